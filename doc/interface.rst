@@ -1,0 +1,574 @@
+=======================
+tws ports and registers
+=======================
+
+The scheduler takes events from its evaluation tile on the insert stream, holds each one until the tick of its
+due time, and hands it back on the issue stream in that tick. Time only moves when the chip's time controller
+sends an advance across the tick barrier, and the scheduler tells the controller when it has issued everything
+due now and what the next due time is. A small register port in its own clock domain controls the heap's power
+and reports drops, barrier errors and occupancy.
+
+This page gives what is seen at the pins, in enough detail to check the block against it. How the block is built
+is in the specification.
+
+Ports
+=====
+
+Every port is registered at the block edge. The two accept signals, ``ins_ready`` and ``reg_ack``, are their port
+flop ANDed with the raw reset pin of their domain, so they fall at once when that reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 9 60
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 850 MHz (period 1176.5 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - Core reset, active low, asserted asynchronously, released synchronously
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - Register clock, 100 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     -
+     - Register-domain reset, active low
+   * - ``ins_valid``
+     - in
+     - 1
+     - clk
+     - Insert stream valid
+   * - ``ins_ready``
+     - out
+     - 1
+     - clk
+     - Insert stream ready
+   * - ``ins_data``
+     - in
+     - 64
+     - clk
+     - Event to insert, fields below
+   * - ``iss_valid``
+     - out
+     - 1
+     - clk
+     - Issue stream valid
+   * - ``iss_ready``
+     - in
+     - 1
+     - clk
+     - Issue stream ready
+   * - ``iss_data``
+     - out
+     - 42
+     - clk
+     - Issued event, fields below
+   * - ``tick_done``
+     - out
+     - 1
+     - clk
+     - Nothing due at the current time is held or in flight
+   * - ``tick_next_time``
+     - out
+     - 32
+     - clk
+     - Earliest due time held, all ones when nothing is held
+   * - ``tick_advance``
+     - in
+     - 1
+     - clk
+     - One-cycle advance pulse
+   * - ``tick_advance_to``
+     - in
+     - 32
+     - clk
+     - New time, valid with ``tick_advance``
+   * - ``reg_req``
+     - in
+     - 1
+     - reg_clk
+     - Request level of the four-phase handshake
+   * - ``reg_we``
+     - in
+     - 1
+     - reg_clk
+     - Write enable, valid with ``reg_req``
+   * - ``reg_addr``
+     - in
+     - 8
+     - reg_clk
+     - Byte address, bits [1:0] ignored
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg_clk
+     - Write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg_clk
+     - Read data, stable while ``reg_ack`` is high
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg_clk
+     - Acknowledge level of the four-phase handshake
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - Scan test mode
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - Chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - Chain outputs, tied low in the RTL until the flow stitches the chains
+
+The insert and issue pins are on the west edge, the tick barrier and ``clk`` on the south edge, and the register
+and scan pins on the north edge.
+
+.. list-table:: Event fields
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - Field
+     - ``ins_data``
+     - ``iss_data``
+     - Meaning
+   * - net
+     - [63:40]
+     - [41:18]
+     - Net number
+   * - value
+     - [39:38]
+     - [17:16]
+     - Four-state value
+   * - delay
+     - [37:16]
+     -
+     - Delay in ticks, 0 to 4,194,303
+   * - tag
+     - [15:0]
+     - [15:0]
+     - Evaluator's tag, returned unchanged
+
+The scheduler never looks inside net, value and tag. An event is issued with exactly the net, value and tag it was
+inserted with.
+
+Timing conventions
+==================
+
+Both streams are valid/ready streams sampled at the rising edge of ``clk``. A transfer takes place at an edge at
+which valid and ready are both high. We say that an event is accepted at that edge, stored when it is accepted and
+not dropped, and held from then until it is issued. "At edge e" means the value that the other side samples at
+edge e.
+
+The block sees time as a 32-bit count of ticks, ``now``, which starts at 0 after a core reset and changes only by
+an advance. A stored event is due at ``now + delay``, with ``now`` taken at the edge that accepts it.
+
+Insert stream
+=============
+
+``ins_ready`` is low while ``rst_n`` is low and for a few cycles after it rises, and rises within 8 cycles of the
+release. Otherwise it stays high. A full store does not push back on the evaluator. The event is accepted and
+dropped instead, because an insert waiting at the port would hold the barrier and move its own due time.
+
+An accepted event goes to the wheel when its delay is below 256 and to the heap otherwise. The wheel holds events
+due within the next 255 ticks and the heap holds the rest. Heap events move into the wheel as time approaches
+them, which is not seen at the pins apart from ``HEAP_COUNT`` and ``POOL_COUNT``.
+
+Drops
+-----
+
+A dropped event is accepted like any other, never issued, counted once in ``DROP_COUNT`` and recorded by exactly
+one sticky bit in ``STATUS``. When several reasons apply, the first in this table is recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Order
+     - ``STATUS`` bit
+     - Condition
+   * - 1
+     - ``DROP_TIME_END``
+     - ``now + delay`` is 0xFFFF_FFFF or carries out of 32 bits. All ones means "nothing held" on
+       ``tick_next_time``, so it is never a due time, and time never wraps.
+   * - 2
+     - ``DROP_HEAP_OFF``
+     - Delay of 256 or more while ``HEAP_ISO`` or ``HEAP_RESET`` is set
+   * - 3
+     - ``DROP_HEAP_FULL``
+     - Delay of 256 or more while the heap holds 255 events, inserts in flight included
+   * - 4
+     - ``DROP_POOL``
+     - Delay below 256 while fewer than two of the eight pool banks have a free entry
+
+The pool has 2,048 entries in eight banks of 256. Because an insert needs a free entry in a bank that the drain is
+not reading, the pool counts as full unless two banks have a free entry. It therefore holds at most 2,047 events,
+and never fewer than 1,792 when it reports full (seven banks full and the free entries all in the eighth). A
+``DROP_POOL`` while fewer than 1,792 entries are in use (wheel events held, heap events moved in included) is an
+error. The heap holds exactly 255 events whatever the
+order of inserts and removals.
+
+A heap event that moves into the wheel is never dropped. It waits in the heap until at least four banks have a free
+entry, or until it falls due, when it is issued from the heap directly.
+
+The drop count and status bit are updated within 5 cycles of the edge that accepts the event, and before
+``tick_done`` is next high.
+
+Issue stream
+============
+
+Every stored event is issued exactly once, in the tick of its due time, that is while ``now`` equals its due time,
+and before ``tick_done`` is high again in that tick. The order of the events of one tick is free. The wheel puts
+each insert at the head of its slot's list, so events of one tick usually leave in an order different from the
+insert order, and the evaluator orders the events of one net within a tick by their tag.
+
+``iss_valid`` comes from a flop. Once it is high, it stays high and ``iss_data`` stays unchanged until an edge at
+which ``iss_ready`` is high. When ``iss_ready`` is held low the block keeps accepting inserts, and ``tick_done``
+stays low until the events due now have all been taken. The evaluator must never make ``iss_ready`` wait on
+``ins_ready``.
+
+.. list-table:: Measured figures
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Insert to issue, delay 0, idle block, ``iss_ready`` high: edges from the accepting edge to the first edge
+       at which ``iss_valid`` is high
+     - Measured on the RTL, see runs/
+
+Tick barrier
+============
+
+``tick_done`` is high when no event due at ``now`` is held anywhere in the block, no insert is in the insert
+pipeline, no heap event is moving into the wheel, the issue stream holds nothing, and the heap has no operation in
+flight. While ``tick_done`` is high, ``tick_next_time`` is valid and stable. It gives the earliest due time of any
+held event, or 0xFFFF_FFFF when nothing is held, so while ``tick_done`` is high it is always later than ``now``.
+While ``tick_done`` is low, ``tick_next_time`` carries no meaning.
+
+Before ``tick_done`` rises, every heap event due within the next 255 ticks has moved into the wheel. The only
+exception is an event waiting for room in the pool, as described under Drops.
+
+Both outputs come from flops. ``tick_done`` falls at the edge that accepts an insert and at the edge that samples
+an advance, so the controller sees it low at the next edge. It rises again only after the block has settled, and
+then ``tick_done`` and ``tick_next_time`` describe every insert and advance already sampled.
+
+Advance
+-------
+
+The controller sends an advance as a one-cycle pulse on ``tick_advance`` with the new time on
+``tick_advance_to``. The scheduler checks it against the ``tick_done`` and ``tick_next_time`` that the controller
+sampled with it, and takes the first outcome that applies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 40 15
+
+   * - Case at the edge that samples the advance
+     - Outcome
+     - ``STATUS`` bit
+   * - ``tick_done`` is low, or an insert is accepted at the same edge
+     - Ignored, time stays
+     - ``ADV_EARLY``
+   * - ``tick_advance_to`` is not after ``now``
+     - Ignored, time stays
+     - ``ADV_BACK``
+   * - ``tick_advance_to`` is after ``tick_next_time``
+     - ``now`` becomes ``tick_next_time``, so no held event is ever overdue
+     - ``ADV_BEYOND``
+   * - Otherwise
+     - ``now`` becomes ``tick_advance_to`` at the next edge
+     -
+
+An insert accepted at the edge that samples an advance counts its delay from the old time, and the advance is
+ignored. When an advance moves time, an insert accepted at any later edge counts from the new time. An advance to 0xFFFF_FFFF with nothing
+held is taken. Time then ends, and every later insert is dropped with ``DROP_TIME_END``.
+
+Barrier rule
+------------
+
+The controller sends an advance at edge k only when all of these hold:
+
+* no insert was accepted at edges k - 3 to k, because every evaluator has been idle for at least four cycles,
+* ``tick_done`` is high at edges k - 1 and k.
+
+Under this rule none of the error bits is ever set. The scheduler does not rely on the rule to keep events. An
+advance that breaks it is ignored or clamped as in the table above, and every stored event is still issued in
+its own tick.
+
+Registers
+=========
+
+The registers live in the core domain and are reached from ``reg_clk`` through a four-phase handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 18 10 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ``CTRL``
+     - read/write
+     - 0x3
+     - [0] ``HEAP_ISO``: heap outputs clamped and heap held empty. [1] ``HEAP_RESET``: heap held in reset.
+   * - 0x04
+     - ``STATUS``
+     - read, write 1 to clear
+     - 0
+     - Sticky flags, listed below
+   * - 0x08
+     - ``DROP_COUNT``
+     - read, any write clears
+     - 0
+     - [31:0] events accepted and dropped, saturating at 0xFFFF_FFFF
+   * - 0x0C
+     - ``NOW``
+     - read
+     - 0
+     - [31:0] current time
+   * - 0x10
+     - ``POOL_COUNT``
+     - read
+     - 0
+     - [11:0] pool entries in use
+   * - 0x14
+     - ``HEAP_COUNT``
+     - read
+     - 0
+     - [8:0] heap entries held, inserts in flight included, 0 while ``HEAP_ISO`` or ``HEAP_RESET`` is set
+
+.. list-table:: ``STATUS`` bits
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Bit
+     - Name
+     - Set when
+   * - 0
+     - ``DROP_POOL``
+     - a wheel event is dropped because the pool is full
+   * - 1
+     - ``DROP_HEAP_FULL``
+     - a heap event is dropped because the heap is full
+   * - 2
+     - ``DROP_HEAP_OFF``
+     - a heap event is dropped because the heap is off
+   * - 3
+     - ``DROP_TIME_END``
+     - an event is dropped because its due time reaches all ones
+   * - 4
+     - ``ADV_EARLY``
+     - an advance is ignored because the block was not done with the tick
+   * - 5
+     - ``ADV_BEYOND``
+     - an advance is clamped to ``tick_next_time``
+   * - 6
+     - ``ADV_BACK``
+     - an advance is ignored because it does not move time forward
+
+Other addresses read 0 and ignore writes, and bits not listed read 0 and ignore writes. Writes to ``NOW``,
+``POOL_COUNT`` and ``HEAP_COUNT`` are ignored. Every request is acknowledged.
+
+A ``STATUS`` bit that is set by the block in the same cycle as a write of 1 clears it stays set. A write to
+``DROP_COUNT`` clears it whatever the data, and a drop in the same cycle is counted, so the count reads 1
+afterwards. The count holds at 0xFFFF_FFFF once there.
+
+Handshake
+---------
+
+An access takes four phases on ``reg_clk``:
+
+1. The requester drives ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises ``reg_req``. It holds them until
+   ``reg_ack`` is high.
+2. The block performs the access in the core domain and raises ``reg_ack``. For a read, ``reg_rdata`` holds the
+   register value while ``reg_ack`` is high. For a write it carries no meaning.
+3. The requester lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The requester raises ``reg_req`` again only after it has seen ``reg_ack`` low.
+
+With both domains out of reset and ``clk`` running, ``reg_ack`` rises within 8 ``reg_clk`` cycles of ``reg_req``
+and falls within 4 cycles after ``reg_req`` falls. A write has taken effect in the core before ``reg_ack`` rises.
+A read returns the value of one core cycle between ``reg_req`` rising and ``reg_ack`` rising.
+
+Resets
+======
+
+Each clock domain has its own reset and reset synchronizer. The synchronizer asserts the reset inside the block
+at the first edge that sees the pin low and releases it two edges after the pin rises. In the ``shift`` mode
+``scan_mode`` bypasses the synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - During the reset
+     - After the reset
+   * - ``rst_n`` alone
+     - ``ins_ready`` is low from the moment the pin falls. Every held event is discarded without a count. Time,
+       wheel, heap, ``CTRL``, ``STATUS`` and ``DROP_COUNT`` return to their reset values, so the heap is off
+       and clamped. ``iss_valid`` and ``tick_done`` may keep their values for up to three edges after the pin
+       falls, and are low from then on. Advances are ignored and set no flag. A register request is held
+       unanswered.
+     - ``now`` is 0 and nothing is held. ``ins_ready`` rises within 8 cycles of the release, ``tick_done`` goes
+       high with ``tick_next_time`` all ones. A register request still raised is performed now, on the reset
+       register values.
+   * - ``reg_rst_n`` alone
+     - ``reg_ack`` is low from the moment the pin falls and the ``reg_clk`` side of the crossing returns to
+       idle. The core domain carries on with inserts, issues and advances, and keeps every register value.
+     - A request still raised, or raised in the first cycle after the release, is performed once the block
+       has seen the core side idle, and is acknowledged within 16 ``reg_clk`` cycles of the release.
+   * - both
+     - Both of the above
+     - Both of the above. A request still raised when both resets have ended is performed then.
+
+An insert offered from the first edge after ``rst_n`` rises waits for ``ins_ready`` and is accepted as usual, with
+its delay counted from time 0. An issue transfer that completes in the first three edges after ``rst_n`` falls
+belongs to the old contents and is not an error. No transfer completes after that until the reset ends.
+
+A register access caught by a reset completes in a defined way. A write in flight when ``reg_rst_n`` falls is
+performed once or not at all, and the requester repeats it after the reset. A write in flight when ``rst_n`` falls
+is acknowledged, and afterwards the register holds either the written value or its reset value. The crossing may
+perform it both before and after the reset, which does no harm because every write here gives the same result when
+repeated. A read in flight when ``rst_n`` falls returns either the value before the reset or the reset value.
+
+Heap power
+==========
+
+The heap and its three macros are on the switched supply ``VDD_SW``. While ``HEAP_ISO`` or ``HEAP_RESET`` is set
+the heap is held in reset and holds nothing, and while ``HEAP_ISO`` is set and ``scan_mode`` is low its outputs
+are clamped. Both bits are set by a core reset, so the block starts with the heap off. In that state inserts with a
+delay of 256 or more are dropped with ``DROP_HEAP_OFF``, ``HEAP_COUNT`` reads 0, and ``tick_next_time`` covers the
+wheel alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Step
+     - Power-down
+     - Power-up
+   * - 1
+     - Write ``CTRL`` = 0x1 (``HEAP_ISO``). The heap is clamped and emptied.
+     - The board switches ``VDD_SW`` on and waits for it to settle.
+   * - 2
+     - Write ``CTRL`` = 0x3 (``HEAP_RESET`` as well).
+     - Write ``CTRL`` = 0x1, clearing ``HEAP_RESET``. The heap stays in reset under ``HEAP_ISO``.
+   * - 3
+     - The board switches ``VDD_SW`` off.
+     - Write ``CTRL`` = 0x0, clearing ``HEAP_ISO``. The heap is empty and running.
+
+Events held in the heap when ``HEAP_ISO`` or ``HEAP_RESET`` is set are lost. They are neither counted nor
+flagged, so software reads ``HEAP_COUNT`` first if it needs to know. Wheel events are not affected. When the write
+is made while the block is at a barrier (``tick_done`` high, evaluator idle), the events lost are exactly the
+stored heap events due 256 or more ticks after ``now``, plus any due sooner that still wait for room in the pool.
+An insert accepted while a ``CTRL`` write is crossing sees either the old or the new value. Inserts accepted
+after ``reg_ack`` has risen see the new value.
+
+Scan
+====
+
+In the functional modes ``scan_en`` and ``scan_mode`` are held low and ``scan_in`` is ignored. The flow stitches
+eight chains: 0 to 3 in the always-on ``clk`` domain, 4 to 6 in the heap domain and 7 in the ``reg_clk`` domain.
+``scan_mode`` bypasses the reset synchronizers, turns the clock gates on and opens the clamps, and ``VDD_SW`` is
+on in the ``shift`` mode.
+
+Where requests meet
+===================
+
+The table lists every case in which two requests can meet on one address or resource, and its outcome at the
+pins. "Free" means that any of the outcomes listed is correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - Insert and drain take one slot in one cycle (a delay-0 insert, or a heap event moving in, for the slot
+       being drained)
+     - Every event of the slot, the new one included, is issued once in the current tick before ``tick_done``
+       rises.
+   * - A head read meets a write to the same head word (four slots share a word, for example inserts to slots
+       5 and 6 on successive edges)
+     - Nothing is seen at the pins. Every event is issued once in its own tick.
+   * - Back-to-back inserts to one slot, any number, on successive edges
+     - All are stored and issued in their tick. Order free.
+   * - Delay 0
+     - Due now. ``tick_done`` is low from the edge after acceptance, and the event is issued before it rises
+       again.
+   * - Delay 255
+     - Wheel event due at ``now + 255``
+   * - Delay 256
+     - Heap event due at ``now + 256``, or dropped with ``DROP_HEAP_OFF`` while the heap is off
+   * - Delay 4,194,303 (largest)
+     - Heap event due at ``now + 4,194,303``, unless that reaches all ones
+   * - Insert accepted at the edge that samples an advance
+     - The insert counts from the old time. The advance is ignored with ``ADV_EARLY``.
+   * - Insert accepted at the edge before an advance
+     - ``tick_done`` is already low at the advance's edge, so the advance is ignored with ``ADV_EARLY``.
+   * - Advance beyond ``tick_next_time``
+     - ``now`` becomes ``tick_next_time``, ``ADV_BEYOND`` is set.
+   * - Advance while ``tick_done`` is low
+     - Ignored, ``ADV_EARLY`` is set.
+   * - Advance to a time not after ``now``
+     - Ignored, ``ADV_BACK`` is set.
+   * - Advance breaking more than one rule
+     - One flag, the first in the advance table.
+   * - Wheel insert at a full pool
+     - Dropped, ``DROP_POOL``
+   * - Heap insert at a full heap
+     - Dropped, ``DROP_HEAP_FULL``. The 256th heap event held is dropped however the inserts and removals
+       alternate between the halves of the heap.
+   * - Heap insert with the heap off
+     - Dropped, ``DROP_HEAP_OFF``
+   * - Due time reaching all ones (delay 255 at ``now`` = 0xFFFF_FF00, or delay 4,194,303 at ``now`` =
+       0xFFC0_0001)
+     - Dropped, ``DROP_TIME_END``, before any other reason
+   * - Heap event moving into the wheel at a nearly full pool
+     - Waits, never dropped, issued in its own tick
+   * - Many heap events due at the tick an advance lands on, while the evaluator inserts
+     - Heap events due now go straight to the issue stream. Evaluator inserts are never delayed by them.
+   * - Issue order within a tick
+     - Free
+   * - ``STATUS`` bit set and cleared by a write in one cycle
+     - The set wins.
+   * - ``DROP_COUNT`` written in the cycle of a drop
+     - Reads 1 afterwards
+   * - ``DROP_COUNT`` at 0xFFFF_FFFF and another drop
+     - Stays at 0xFFFF_FFFF, the ``STATUS`` bit is set.
+   * - ``CTRL`` write crossing while inserts arrive
+     - Each insert sees the old or the new value. Free.
+   * - ``HEAP_ISO`` set while a heap event moves into the wheel
+     - The event is either lost or issued in its tick, never both. Free.
+   * - ``iss_ready`` held low
+     - Inserts are still accepted, ``tick_done`` stays low, nothing is lost.
