@@ -1,0 +1,525 @@
+// Unit testbench of the overflow heap against a reference list of held events
+
+`timescale 1ns/1ps
+
+module heap_unit_tb;
+
+  parameter int HEAP_FLOP_LEVELS = 5;
+
+  localparam int MAX_IDS = 1 << 18;
+  localparam int NONE = 0;
+  localparam int IN_ROOT = 1;
+  localparam int IN_A = 2;
+  localparam int IN_B = 3;
+  localparam int LEFT = 4;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [31:0] now = '0;
+  logic        ins_valid = 1'b0;
+  logic [63:0] ins_entry = '0;
+  logic        root_take = 1'b0;
+  logic        full;
+  logic        root_valid;
+  logic [63:0] root_entry;
+  logic        root_due;
+  logic        root_near;
+  logic [1:0]  top_valid;
+  logic [43:0] top_key;
+  logic        busy;
+  logic [8:0]  count;
+
+  always #1 clk = ~clk;
+
+  tws_heap #(
+    .HEAP_FLOP_LEVELS (HEAP_FLOP_LEVELS)
+  ) dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (1'b0),
+    .now        (now),
+    .ins_valid  (ins_valid),
+    .ins_entry  (ins_entry),
+    .full       (full),
+    .root_valid (root_valid),
+    .root_entry (root_entry),
+    .root_due   (root_due),
+    .root_near  (root_near),
+    .root_take  (root_take),
+    .top_valid  (top_valid),
+    .top_key    (top_key),
+    .busy       (busy),
+    .count      (count)
+  );
+
+  // Reference
+  longint unsigned due_time [MAX_IDS];
+  byte             location [MAX_IDS];
+  int              held [$];
+  int              root_id = -1;
+  int              next_id = 1;
+
+  // Traffic settings of the current phase
+  int  insert_pct;
+  int  issue_pct;
+  int  port_pct;
+  int  advance_pct;
+  int  forced_advance_pct;
+  int  short_pct;
+  int  short_span;
+  int  long_span;
+  bit  ramp_keys;
+  int  ramp_step;
+
+  // Bookkeeping
+  int  errors = 0;
+  int  cycles = 0;
+  int  inserts = 0;
+  int  taken = 0;
+  int  max_count = 0;
+  int  full_cycles = 0;
+  int  crossings = 0;
+  int  busy_crossings = 0;
+  int  replaces = 0;
+  int  swaps = 0;
+  int  root_inserts = 0;
+  int  waited_inserts = 0;
+  int  due_wait = 0;
+  bit  pending_move = 1'b0;
+  int  pending_subheap = 0;
+  bit  previous_start = 1'b0;
+  int  previous_subheap = 0;
+
+  function automatic longint unsigned offset_of(input logic [21:0] key, input logic [31:0] time_now);
+    logic [21:0] difference;
+    difference = key - time_now[21:0];
+    return longint'(difference);
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d now %0d: %s", cycles, now, message);
+    if (errors > 20) begin
+      $fatal(1, "too many errors");
+    end
+  endtask
+
+  function automatic void remove_held(input int id);
+    for (int i = 0; i < held.size(); i++) begin
+      if (held[i] == id) begin
+        held.delete(i);
+        return;
+      end
+    end
+  endfunction
+
+  function automatic longint unsigned reference_min();
+    longint unsigned smallest = 64'hFFFF_FFFF_FFFF;
+    foreach (held[i]) begin
+      if (due_time[held[i]] < smallest) begin
+        smallest = due_time[held[i]];
+      end
+    end
+    return smallest;
+  endfunction
+
+  function automatic longint unsigned draw_delay();
+    longint unsigned delay;
+    if (ramp_keys) begin
+      delay = 256 + longint'(ramp_step);
+    end else if (int'($urandom_range(99)) < short_pct) begin
+      delay = 256 + longint'($urandom_range(short_span - 1));
+    end else begin
+      delay = 256 + longint'($urandom_range(long_span - 1));
+    end
+    return delay;
+  endfunction
+
+  // One cycle of traffic: inputs change after the falling edge, settle in
+  // steps, and the heap's start decision is read just before the rising edge.
+  task automatic cycle();
+    longint unsigned dut_min;
+    longint unsigned true_min;
+    longint unsigned target;
+    logic [31:0]     next_now;
+    bit              any_top_due;
+    int              id;
+    int              subheap;
+    int              held_a;
+    int              held_b;
+
+    @(negedge clk);
+    cycles++;
+
+    // Top that moved into the root in the last cycle
+    if (pending_move) begin
+      id = int'(root_entry[63:22]);
+      if (!root_valid || id <= 0 || id >= MAX_IDS) begin
+        fail("root not filled after a move");
+      end else begin
+        if (int'(location[id]) != IN_A + pending_subheap) begin
+          fail($sformatf("event %0d entered the root from the wrong subheap", id));
+        end
+        location[id] = IN_ROOT;
+        root_id = id;
+      end
+      pending_move = 1'b0;
+    end
+
+    // Held state
+    if ($isunknown({full, root_valid, root_due, root_near, top_valid, busy, count}) ||
+        (root_valid && $isunknown(root_entry)) ||
+        (top_valid[0] && $isunknown(top_key[21:0])) ||
+        (top_valid[1] && $isunknown(top_key[43:22]))) begin
+      fail("unknown value on an output");
+    end
+    if (int'(count) != held.size()) begin
+      fail($sformatf("count %0d, reference %0d", count, held.size()));
+    end
+    if (int'(count) > max_count) begin
+      max_count = int'(count);
+    end
+    if (root_valid != (root_id > 0)) begin
+      fail("root valid differs");
+    end else if (root_valid) begin
+      if (int'(root_entry[63:22]) != root_id || root_entry[21:0] != due_time[root_id][21:0]) begin
+        fail("root entry differs");
+      end
+    end
+    foreach (held[i]) begin
+      if (due_time[held[i]] < longint'(now)) begin
+        fail($sformatf("event %0d overdue", held[i]));
+      end
+    end
+
+    // Subheap tops are the minima of their subheaps once the heap settles
+    held_a = 0;
+    held_b = 0;
+    foreach (held[i]) begin
+      if (location[held[i]] == IN_A) held_a++;
+      if (location[held[i]] == IN_B) held_b++;
+    end
+    if (!busy) begin
+      for (int s = 0; s < 2; s++) begin
+        longint unsigned smallest = 64'hFFFF_FFFF_FFFF;
+        int members = 0;
+        foreach (held[i]) begin
+          if (int'(location[held[i]]) == IN_A + s) begin
+            members++;
+            if (due_time[held[i]] < smallest) begin
+              smallest = due_time[held[i]];
+            end
+          end
+        end
+        if (top_valid[s] != (members > 0)) begin
+          fail($sformatf("top %0d valid %0d with %0d members", s, top_valid[s], members));
+        end else if (members > 0 && top_key[s*22 +: 22] != smallest[21:0]) begin
+          fail($sformatf("top %0d key %0d, minimum %0d", s, top_key[s*22 +: 22], smallest[21:0]));
+        end
+      end
+    end
+
+    // Advance of now, never past the earliest event that the heap shows
+    any_top_due = 1'b0;
+    dut_min = 64'hFFFF_FFFF_FFFF;
+    for (int s = 0; s < 2; s++) begin
+      if (top_valid[s]) begin
+        target = longint'(now) + offset_of(top_key[s*22 +: 22], now);
+        if (target == longint'(now)) any_top_due = 1'b1;
+        if (target < dut_min) dut_min = target;
+      end
+    end
+    if (root_valid) begin
+      target = longint'(now) + offset_of(root_entry[21:0], now);
+      if (target < dut_min) dut_min = target;
+    end
+    true_min = reference_min();
+    next_now = now;
+    if (!busy && !root_due && !any_top_due && int'($urandom_range(99)) < advance_pct) begin
+      if (held.size() == 0) begin
+        if (dut_min != 64'hFFFF_FFFF_FFFF) begin
+          fail("heap shows an event while empty");
+        end
+        next_now = now + 32'd1 + $urandom_range(4000);
+      end else begin
+        if (dut_min != true_min) begin
+          fail($sformatf("heap shows %0d as earliest, reference %0d", dut_min, true_min));
+        end
+        if (dut_min > longint'(now)) begin
+          if ($urandom_range(1) == 0) begin
+            next_now = dut_min[31:0];
+          end else begin
+            next_now = now + 32'd1 + 32'($urandom_range(int'(dut_min - longint'(now) - 1)));
+          end
+        end
+      end
+    end else if (held.size() > 0 && true_min > longint'(now) &&
+                 int'($urandom_range(99)) < forced_advance_pct) begin
+      // Jump during operations, which the block itself never does
+      next_now = now + 32'd1 + 32'($urandom_range(int'(true_min - longint'(now) - 1)));
+    end
+    if (next_now[22] != now[22] && held.size() > 0) begin
+      crossings++;
+      if (busy) busy_crossings++;
+    end
+    now = next_now;
+    #0.1;
+
+    // Due and near against the reference
+    if (root_valid && root_id > 0) begin
+      if (root_due != (due_time[root_id] == longint'(now))) begin
+        fail("root_due differs");
+      end
+      if (root_near != (due_time[root_id] - longint'(now) < 256)) begin
+        fail("root_near differs");
+      end
+    end
+    if (root_due) begin
+      root_take = int'($urandom_range(99)) < issue_pct;
+    end else if (root_near) begin
+      root_take = int'($urandom_range(99)) < port_pct;
+    end else begin
+      root_take = 1'b0;
+    end
+    #0.1;
+
+    // Full is exact: an insert is refused only with 255 held and the root staying
+    if (full != (held.size() == 255 && !(root_take && root_valid))) begin
+      fail($sformatf("full %0d with %0d held", full, held.size()));
+    end
+    if (full) full_cycles++;
+    ins_valid = 1'b0;
+    if (!full && int'($urandom_range(99)) < insert_pct) begin
+      longint unsigned delay;
+      delay = draw_delay();
+      ins_valid = 1'b1;
+      id = next_id;
+      next_id++;
+      due_time[id] = longint'(now) + delay;
+      ins_entry = {42'(id), due_time[id][21:0]};
+    end
+    #0.1;
+
+    // Start decision
+    subheap = int'(dut.start_subheap);
+    if (root_take && root_valid) begin
+      location[root_id] = LEFT;
+      remove_held(root_id);
+      root_id = -1;
+      taken++;
+    end
+    if (dut.start_sink) begin
+      if (previous_start && previous_subheap == subheap) begin
+        fail("delete follows an operation on its own subheap");
+      end
+      if (!ins_valid && dut.sink_item_valid) begin
+        if (root_id <= 0) begin
+          fail("swap without a root event");
+        end else begin
+          location[root_id] = byte'(IN_A + subheap);
+          root_id = -1;
+        end
+        swaps++;
+      end
+      if (ins_valid) replaces++;
+      pending_move = 1'b1;
+      pending_subheap = subheap;
+    end
+    if (ins_valid) begin
+      inserts++;
+      held.push_back(id);
+      if (dut.start_insert || dut.start_sink) begin
+        location[id] = byte'(IN_A + subheap);
+        if (dut.start_insert && (subheap == 0 ? held_b < 127 : held_a < 127) &&
+            dut.waiting[subheap]) begin
+          fail("insert sent to the subheap whose delete waits");
+        end
+        if (dut.start_insert && dut.waiting != 2'b00) waited_inserts++;
+      end else if (dut.root_from_insert) begin
+        location[id] = IN_ROOT;
+        root_id = id;
+        root_inserts++;
+      end else begin
+        fail("insert not stored");
+      end
+    end
+    previous_start = dut.start_insert | dut.start_sink;
+    previous_subheap = subheap;
+
+    // Events due now must leave
+    if (held.size() > 0 && reference_min() == longint'(now)) begin
+      due_wait++;
+      if (due_wait > 300) begin
+        fail("event due now is not leaving");
+        due_wait = 0;
+      end
+    end else begin
+      due_wait = 0;
+    end
+  endtask
+
+  task automatic settings(input int insert, input int issue, input int port, input int advance,
+                          input int forced, input int short_share, input int short_range,
+                          input int long_range);
+    insert_pct = insert;
+    issue_pct = issue;
+    port_pct = port;
+    advance_pct = advance;
+    forced_advance_pct = forced;
+    short_pct = short_share;
+    short_span = short_range;
+    long_span = long_range;
+    ramp_keys = 1'b0;
+  endtask
+
+  task automatic drain();
+    int limit;
+    settings(0, 100, 100, 100, 0, 0, 1, 1);
+    limit = cycles + 20000;
+    while ((held.size() > 0 || busy) && cycles < limit) begin
+      cycle();
+    end
+    if (held.size() > 0) begin
+      fail($sformatf("drain left %0d events", held.size()));
+    end
+  endtask
+
+  // Jump with an empty heap to just below a multiple of 2^22
+  task automatic jump_near_boundary(input int epoch, input int margin);
+    @(negedge clk);
+    now = 32'(epoch) * 32'h0040_0000 - 32'(margin);
+  endtask
+
+  initial begin
+    int seed;
+    int burst_cycles;
+    int burst_replaces;
+    int burst_takes;
+    int start_cycle;
+    int fill;
+
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    for (int i = 0; i < MAX_IDS; i++) begin
+      location[i] = NONE;
+    end
+
+    // Reset, with a jump of now inside it
+    now = 32'h0003_0000;
+    repeat (4) @(negedge clk);
+    now = 32'h0004_0000;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+
+    // Mixed traffic across a 2^22 boundary
+    jump_near_boundary(1, 20000);
+    settings(60, 80, 50, 40, 0, 70, 1500, 60000);
+    repeat (6000) cycle();
+    drain();
+    $display("mixed traffic: %0d cycles, %0d inserts, %0d taken, max count %0d, %0d crossings",
+             cycles, inserts, taken, max_count, crossings);
+
+    // Capacity with long and short delays alternating, root taken only when due
+    jump_near_boundary(2, 400000);
+    settings(100, 100, 0, 10, 0, 0, 1, 1);
+    fill = 0;
+    start_cycle = cycles;
+    max_count = 0;
+    full_cycles = 0;
+    for (int i = 0; i < 1500; i++) begin
+      short_pct = (i % 2 == 0) ? 100 : 0;
+      short_span = 16;
+      long_span = 1 << 20;
+      cycle();
+    end
+    if (max_count != 255 || full_cycles == 0) begin
+      fail($sformatf("capacity: max count %0d, %0d full cycles", max_count, full_cycles));
+    end
+    $display("capacity: max count %0d, full in %0d of %0d cycles, %0d inserts into the root, %0d inserts steered",
+             max_count, full_cycles, cycles - start_cycle, root_inserts, waited_inserts);
+    drain();
+
+    // Replace every cycle on shared paths: bursts at a fixed time in which every
+    // cycle inserts an event later than all held ones and takes the root
+    jump_near_boundary(3, 1500);
+    settings(100, 100, 0, 0, 0, 0, 1, 1);
+    ramp_keys = 1'b1;
+    for (int i = 0; i < 250; i++) begin
+      ramp_step = i;
+      cycle();
+    end
+    ramp_keys = 1'b0;
+    burst_cycles = 0;
+    burst_replaces = 0;
+    burst_takes = 0;
+    for (int burst = 0; burst < 24; burst++) begin
+      int replaces_before;
+      int taken_before;
+      // settle, then move now onto the earliest event
+      settings(0, 0, 0, 0, 0, 0, 1, 1);
+      while (busy) cycle();
+      settings(0, 0, 0, 100, 0, 0, 1, 1);
+      while (!(root_due || (top_valid[0] && top_key[21:0] == now[21:0]) ||
+               (top_valid[1] && top_key[43:22] == now[21:0]))) begin
+        cycle();
+      end
+      settings(100, 100, 100, 0, 0, 0, 1, 1);
+      ramp_keys = 1'b1;
+      replaces_before = replaces;
+      taken_before = taken;
+      for (int i = 0; i < 200; i++) begin
+        ramp_step = i;
+        cycle();
+      end
+      burst_cycles += 200;
+      burst_replaces += replaces - replaces_before;
+      burst_takes += taken - taken_before;
+      ramp_keys = 1'b0;
+    end
+    $display("replace bursts: %0d cycles, %0d replaces, %0d taken, %0d crossings",
+             burst_cycles, burst_replaces, burst_takes, crossings);
+    if (burst_replaces * 100 < burst_cycles * 98 || burst_takes * 100 < burst_cycles * 98) begin
+      fail("replace bursts below one replace and one take per cycle");
+    end
+    drain();
+
+    // Jumps of now while operations are in flight, across ten boundaries
+    for (int epoch = 4; epoch < 14; epoch++) begin
+      jump_near_boundary(epoch, 1200);
+      settings(70, 80, 50, 20, 40, 80, 1500, 200000);
+      repeat (1500) cycle();
+      drain();
+    end
+    $display("jumps in flight: %0d crossings with events held, %0d while busy", crossings, busy_crossings);
+    if (busy_crossings == 0) begin
+      fail("no boundary crossed while operations were in flight");
+    end
+
+    // Every inserted event left exactly once
+    for (int id = 1; id < next_id; id++) begin
+      if (int'(location[id]) != LEFT) begin
+        fail($sformatf("event %0d never left", id));
+      end
+    end
+    if (inserts != taken) begin
+      fail($sformatf("%0d inserted, %0d taken", inserts, taken));
+    end
+
+    $display("HEAP_FLOP_LEVELS %0d: %0d cycles, %0d inserts, %0d taken, %0d replaces, %0d swaps, %0d errors",
+             HEAP_FLOP_LEVELS, cycles, inserts, taken, replaces, swaps, errors);
+    if (errors != 0) begin
+      $fatal(1, "heap unit bench failed");
+    end
+    $display("heap unit bench passed");
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #4000000;
+    $fatal(1, "watchdog expired");
+  end
+
+endmodule
