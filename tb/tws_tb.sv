@@ -1,0 +1,2201 @@
+// Top-level testbench of the tws scheduler, driven and checked at its ports
+
+module tws_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Registers
+  localparam logic [7:0] ADDR_CTRL = 8'h00;
+  localparam logic [7:0] ADDR_STATUS = 8'h04;
+  localparam logic [7:0] ADDR_DROP_COUNT = 8'h08;
+  localparam logic [7:0] ADDR_NOW = 8'h0C;
+  localparam logic [7:0] ADDR_POOL_COUNT = 8'h10;
+  localparam logic [7:0] ADDR_HEAP_COUNT = 8'h14;
+  localparam logic [7:0] ADDR_UNUSED = 8'h40;
+
+  // STATUS bits
+  localparam int DROP_POOL = 0;
+  localparam int DROP_HEAP_FULL = 1;
+  localparam int DROP_HEAP_OFF = 2;
+  localparam int DROP_TIME_END = 3;
+  localparam int ADV_EARLY = 4;
+  localparam int ADV_BEYOND = 5;
+  localparam int ADV_BACK = 6;
+
+  // Limits and latencies of the port description
+  localparam logic [31:0] NEVER = 32'hFFFF_FFFF;
+  localparam int HEAP_ENTRIES = 255;
+  localparam int POOL_MOST = 2047;
+  localparam int POOL_FULL_FLOOR = 1792;
+  localparam int READY_EDGES = 8;
+  localparam int IDLE_LATENCY_EDGES = 7;
+  localparam int DONE_FALL_EDGES = 2;
+  localparam int RESET_HOLD_EDGES = 3;
+  localparam int ADVANCE_STALE_EDGES = 3;
+  localparam int ACK_RISE_CYCLES = 8;
+  localparam int ACK_FALL_CYCLES = 4;
+  localparam int ACK_AFTER_RESET_CYCLES = 16;
+
+  // Event states in the scoreboard
+  localparam logic [2:0] HELD = 3'd0;
+  localparam logic [2:0] MAYBE = 3'd1;
+  localparam logic [2:0] ISSUED = 3'd2;
+  localparam logic [2:0] DROPPED = 3'd3;
+  localparam logic [2:0] LOST = 3'd4;
+  localparam logic [2:0] DISCARDED = 3'd5;
+  localparam logic [2:0] MISSED = 3'd6;
+  localparam logic [2:0] MAYBE_LOST = 3'd7;
+
+  // Kinds of advance
+  localparam int ADVANCE_NORMAL = 0;
+  localparam int ADVANCE_LOW_DONE = 1;
+  localparam int ADVANCE_WITH_INSERT = 2;
+  localparam int ADVANCE_AFTER_INSERT = 3;
+
+  // Ports
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        reg_clk = 1'b0;
+  logic        reg_rst_n = 1'b0;
+  logic        ins_valid = 1'b0;
+  logic        ins_ready;
+  logic [63:0] ins_data = '0;
+  logic        iss_valid;
+  logic        iss_ready = 1'b0;
+  logic [41:0] iss_data;
+  logic        tick_done;
+  logic [31:0] tick_next_time;
+  logic        tick_advance = 1'b0;
+  logic [31:0] tick_advance_to = '0;
+  logic        reg_req = 1'b0;
+  logic        reg_we = 1'b0;
+  logic [7:0]  reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+  logic        reg_ack;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  tws dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .reg_clk         (reg_clk),
+    .reg_rst_n       (reg_rst_n),
+    .ins_valid       (ins_valid),
+    .ins_ready       (ins_ready),
+    .ins_data        (ins_data),
+    .iss_valid       (iss_valid),
+    .iss_ready       (iss_ready),
+    .iss_data        (iss_data),
+    .tick_done       (tick_done),
+    .tick_next_time  (tick_next_time),
+    .tick_advance    (tick_advance),
+    .tick_advance_to (tick_advance_to),
+    .reg_req         (reg_req),
+    .reg_we          (reg_we),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_rdata       (reg_rdata),
+    .reg_ack         (reg_ack),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // Run options
+  string test_name = "smoke";
+  int unsigned seed = 1;
+  real clk_period_ns = 1.1765;
+  logic [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_below(input int limit);
+    if (limit <= 1) begin
+      return 0;
+    end
+    return int'(random32() % 32'(limit));
+  endfunction
+
+  // Failures
+  int failures = 0;
+  longint cycle = 0;
+
+  function automatic void fail(input string reason);
+    failures++;
+    $display("BENCH FAIL %s (test %s, edge %0d, %0.3f ns)", reason, test_name, cycle, $realtime);
+    if (failures >= 12) begin
+      $display("BENCH FAIL stopped after %0d failures", failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic void fatal(input string reason);
+    fail(reason);
+    $display("BENCH FAIL run stopped");
+    $finish;
+  endfunction
+
+  // Clocks
+  initial begin
+    if ($value$plusargs("period_ns=%f", clk_period_ns)) begin
+      $display("clk period %0.4f ns", clk_period_ns);
+    end
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // reg_clk starts at an odd offset so that its edges drift against clk
+  initial begin
+    #3.7;
+    forever begin
+      #5.0;
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  initial begin
+    #80_000;
+    fatal("watchdog: run did not finish within 80 us");
+  end
+
+  // Scoreboard
+  typedef struct packed {
+    logic [63:0] data;
+    logic [31:0] due;
+    logic [31:0] accepted;
+    logic [2:0]  state;
+    logic [1:0]  reason;
+    logic        heap;
+  } record_t;
+
+  record_t records [int];
+  bit live [int];
+  bit heap_live [int];
+  int wheel_live = 0;
+  int due_now_ids [$];
+  int insert_queue [$];
+  int next_id = 1;
+  int queued_heap = 0;
+
+  logic [31:0] now_model = '0;
+  logic [1:0]  ctrl_model = 2'b11;
+  bit          ctrl_changing = 1'b0;
+  bit          check_next_time = 1'b1;
+  longint      expected_drops = 0;
+  logic [6:0]  expected_status = '0;
+
+  int accepted_total = 0;
+  int issued_total = 0;
+  int dropped_total = 0;
+  int lost_total = 0;
+  int discarded_total = 0;
+  longint last_latency = -1;
+  longint max_latency_zero = 0;
+
+  // Controller and driver settings
+  bit auto_advance = 1'b0;
+  bit random_targets = 1'b0;
+  bit advance_when_empty = 1'b0;
+  bit inserts_enabled = 1'b1;
+  bit inserts_after_advance = 1'b0;
+  int insert_gap_pct = 0;
+  int iss_ready_pct = 100;
+  bit noisy_inputs = 1'b1;
+  int heap_cap = 200;
+
+  bit manual_request = 1'b0;
+  bit manual_done = 1'b0;
+  int manual_kind = ADVANCE_NORMAL;
+  int manual_stage = 0;
+  logic [31:0] manual_target = '0;
+
+  // Monitor state
+  bit in_reset = 1'b1;
+  int reset_edges = 0;
+  int since_release = 0;
+  bit ready_seen = 1'b0;
+  bit ready_late = 1'b0;
+  int done_run = 0;
+  int idle_run = 0;
+  longint last_advance_edge = -100;
+  bit quiet = 1'b0;
+  bit quiet_before = 1'b0;
+  logic [31:0] quiet_next_time = '0;
+  bit accepted_before = 1'b0;
+  bit driving = 1'b0;
+  bit issue_waiting = 1'b0;
+  logic [41:0] issue_waiting_data = '0;
+  event sampled;
+
+  // Workload figures
+  bit tick_burst = 1'b0;
+  bit next_tick_burst = 1'b0;
+  int burst_number = 0;
+  int window_burst = 3;
+  longint tick_first_issue = -1;
+  longint tick_last_issue = -1;
+  int tick_issues = 0;
+  int tick_heap_issues = 0;
+  longint previous_last_issue = -1;
+  bit previous_burst = 1'b0;
+  longint burst_valid_edges = 0;
+  longint burst_accepted = 0;
+  longint burst_issue_edges = 0;
+  longint burst_issues = 0;
+  longint burst_heap_issues = 0;
+  longint gap_sum = 0;
+  longint gap_count = 0;
+  real window_start_ns = 0.0;
+  real window_end_ns = 0.0;
+
+  function automatic int insert_id(input logic [63:0] data);
+    return int'({data[47:40], data[15:0]});
+  endfunction
+
+  function automatic int issue_id(input logic [41:0] data);
+    return int'({data[25:18], data[15:0]});
+  endfunction
+
+  // Net bits [7:0] and the tag carry a unique number, the rest is noise
+  function automatic logic [63:0] make_event(input logic [21:0] delay);
+    logic [23:0] id;
+    logic [31:0] noise;
+    id = 24'(next_id);
+    next_id++;
+    noise = random32();
+    return {noise[15:0], id[23:16], noise[17:16], delay, id[15:0]};
+  endfunction
+
+  function automatic void send(input int delay);
+    insert_queue.push_back(delay);
+    if (delay >= 256) begin
+      queued_heap++;
+    end
+  endfunction
+
+  function automatic bit heap_off(input logic [1:0] ctrl);
+    return ctrl != 2'b00;
+  endfunction
+
+  function automatic int heap_far_count();
+    int count;
+    count = 0;
+    foreach (heap_live[id]) begin
+      if (records[id].due - now_model >= 32'd256) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void retire(input int id);
+    live.delete(id);
+    if (records[id].heap) begin
+      heap_live.delete(id);
+    end else begin
+      wheel_live--;
+    end
+  endfunction
+
+  function automatic void record_drop(input int id, input logic [1:0] reason);
+    records[id].state = DROPPED;
+    records[id].reason = reason;
+    expected_drops++;
+    expected_status[reason] = 1'b1;
+    dropped_total++;
+  endfunction
+
+  function automatic void accept(input logic [63:0] data);
+    record_t record;
+    logic [21:0] delay;
+    logic [32:0] due_wide;
+    int id;
+
+    delay = data[37:16];
+    due_wide = {1'b0, now_model} + {11'b0, delay};
+    id = insert_id(data);
+    accepted_total++;
+    if (records.exists(id)) begin
+      fail($sformatf("event number %0d accepted twice", id));
+      return;
+    end
+
+    record.data = data;
+    record.due = due_wide[31:0];
+    record.accepted = 32'(cycle);
+    record.heap = delay >= 22'd256;
+    record.reason = 2'(DROP_POOL);
+    record.state = HELD;
+    if (record.heap && queued_heap > 0) begin
+      queued_heap--;
+    end
+
+    // Drop reasons in the order of the port description
+    if (due_wide >= 33'h0_FFFF_FFFF) begin
+      record.state = DROPPED;
+      record.reason = 2'(DROP_TIME_END);
+    end else if (record.heap) begin
+      if (ctrl_changing) begin
+        fail("bench sequencing: heap insert accepted while a CTRL write crosses");
+      end
+      if (heap_off(ctrl_model)) begin
+        record.state = DROPPED;
+        record.reason = 2'(DROP_HEAP_OFF);
+      end else if (heap_far_count() >= HEAP_ENTRIES) begin
+        record.state = DROPPED;
+        record.reason = 2'(DROP_HEAP_FULL);
+      end else if (heap_live.num() >= HEAP_ENTRIES) begin
+        record.state = MAYBE;
+        record.reason = 2'(DROP_HEAP_FULL);
+      end
+    end else if (wheel_live + heap_live.num() >= POOL_FULL_FLOOR) begin
+      record.state = MAYBE;
+      record.reason = 2'(DROP_POOL);
+    end
+
+    records[id] = record;
+    if (record.state == DROPPED) begin
+      record_drop(id, record.reason);
+    end else begin
+      live[id] = 1'b1;
+      if (record.heap) begin
+        heap_live[id] = 1'b1;
+      end else begin
+        wheel_live++;
+      end
+      if (record.due == now_model && record.state == HELD) begin
+        due_now_ids.push_back(id);
+      end
+    end
+  endfunction
+
+  function automatic void issue(input logic [41:0] data);
+    int id;
+    record_t record;
+
+    id = issue_id(data);
+    if (!records.exists(id)) begin
+      fail($sformatf("issued event %h was never accepted", data));
+      return;
+    end
+    record = records[id];
+    if ({record.data[63:38], record.data[15:0]} != data) begin
+      fail($sformatf("event %0d issued as %h, inserted as %h", id, data, record.data));
+    end
+
+    case (record.state)
+      HELD, MAYBE, MAYBE_LOST: begin
+        if (record.due != now_model) begin
+          fail($sformatf("event %0d due %h issued at time %h", id, record.due, now_model));
+        end
+        records[id].state = ISSUED;
+        retire(id);
+        issued_total++;
+        last_latency = cycle - longint'(record.accepted);
+        if (record.data[37:16] == 22'd0 && last_latency > max_latency_zero) begin
+          max_latency_zero = last_latency;
+        end
+        count_issue(record.heap);
+      end
+      ISSUED: fail($sformatf("event %0d due %h issued twice", id, record.due));
+      DROPPED: fail($sformatf("event %0d issued although it had to be dropped (reason bit %0d)", id, record.reason));
+      LOST: fail($sformatf("event %0d issued although the heap was emptied while it held it", id));
+      DISCARDED: fail($sformatf("event %0d issued although a core reset discarded it", id));
+      MISSED: begin
+        fail($sformatf("event %0d due %h issued late at time %h", id, record.due, now_model));
+        records[id].state = ISSUED;
+      end
+      default: fail("scoreboard state");
+    endcase
+  endfunction
+
+  function automatic void count_issue(input bit from_heap);
+    if (tick_issues == 0) begin
+      tick_first_issue = cycle;
+      if (tick_burst && previous_burst && previous_last_issue >= 0) begin
+        gap_sum += cycle - previous_last_issue;
+        gap_count++;
+      end
+      if (tick_burst && burst_number == window_burst) begin
+        window_start_ns = $realtime;
+      end
+    end
+    tick_last_issue = cycle;
+    tick_issues++;
+    if (from_heap) begin
+      tick_heap_issues++;
+    end
+    if (tick_burst && burst_number == window_burst) begin
+      window_end_ns = $realtime;
+    end
+  endfunction
+
+  function automatic void close_tick();
+    if (tick_burst && tick_issues > 0) begin
+      burst_issue_edges += tick_last_issue - tick_first_issue + 1;
+      burst_issues += tick_issues;
+      burst_heap_issues += tick_heap_issues;
+    end
+    previous_last_issue = (tick_issues > 0) ? tick_last_issue : -1;
+    previous_burst = tick_burst;
+    tick_burst = next_tick_burst;
+    if (tick_burst) begin
+      burst_number++;
+    end
+    tick_issues = 0;
+    tick_heap_issues = 0;
+    tick_first_issue = -1;
+    tick_last_issue = -1;
+  endfunction
+
+  // Outcome of an advance at the edge that samples it
+  function automatic void apply_advance(input bit insert_now, input bit insert_before);
+    logic [31:0] target;
+
+    target = tick_advance_to;
+    last_advance_edge = cycle;
+    if (insert_now || insert_before || !tick_done) begin
+      expected_status[ADV_EARLY] = 1'b1;
+    end else if (target <= now_model) begin
+      expected_status[ADV_BACK] = 1'b1;
+    end else begin
+      if (target > tick_next_time) begin
+        expected_status[ADV_BEYOND] = 1'b1;
+        target = tick_next_time;
+      end
+      now_model = target;
+      close_tick();
+      if (inserts_after_advance) begin
+        inserts_enabled = 1'b1;
+        inserts_after_advance = 1'b0;
+      end
+    end
+  endfunction
+
+  // Everything accepted before a core reset is gone after it
+  function automatic void model_reset();
+    int ids [$];
+    foreach (live[id]) begin
+      ids.push_back(id);
+    end
+    foreach (ids[i]) begin
+      records[ids[i]].state = DISCARDED;
+      discarded_total++;
+    end
+    live.delete();
+    heap_live.delete();
+    wheel_live = 0;
+    due_now_ids.delete();
+    now_model = '0;
+    ctrl_model = 2'b11;
+    expected_drops = 0;
+    expected_status = '0;
+    done_run = 0;
+    quiet = 1'b0;
+  endfunction
+
+  // At a barrier nothing due now is held, and tick_next_time is the earliest held due time
+  function automatic void check_barrier();
+    int ids [$];
+    logic [31:0] held_first;
+    logic [31:0] maybe_first;
+    bit maybe_match;
+    record_t record;
+
+    if (tick_next_time <= now_model && now_model != NEVER) begin
+      fail($sformatf("tick_next_time %h not after now %h at a barrier", tick_next_time, now_model));
+    end
+
+    foreach (live[id]) begin
+      ids.push_back(id);
+    end
+    held_first = NEVER;
+    maybe_first = NEVER;
+    maybe_match = 1'b0;
+    foreach (ids[i]) begin
+      record = records[ids[i]];
+      if (record.due <= now_model) begin
+        if (record.state == HELD) begin
+          fail($sformatf("event %0d due %h not issued before tick_done rose", ids[i], record.due));
+          records[ids[i]].state = MISSED;
+        end else if (record.state == MAYBE) begin
+          record_drop(ids[i], record.reason);
+        end else begin
+          records[ids[i]].state = LOST;
+          lost_total++;
+        end
+        retire(ids[i]);
+      end else if (record.state == HELD) begin
+        if (record.due < held_first) begin
+          held_first = record.due;
+        end
+      end else begin
+        if (record.due < maybe_first) begin
+          maybe_first = record.due;
+        end
+        if (record.due == tick_next_time) begin
+          maybe_match = 1'b1;
+        end
+      end
+    end
+
+    if (!check_next_time) begin
+      return;
+    end
+    if (tick_next_time > held_first) begin
+      fail($sformatf("tick_next_time %h later than held due time %h (now %h)", tick_next_time, held_first, now_model));
+    end else if (tick_next_time < held_first && !maybe_match) begin
+      fail($sformatf("tick_next_time %h earlier than any held due time (first %h, now %h)", tick_next_time, held_first, now_model));
+    end
+
+    // Anything the block no longer reports is gone
+    foreach (ids[i]) begin
+      if (live.exists(ids[i]) && records[ids[i]].due < tick_next_time) begin
+        record = records[ids[i]];
+        if (record.state == HELD) begin
+          records[ids[i]].state = MISSED;
+        end else if (record.state == MAYBE) begin
+          record_drop(ids[i], record.reason);
+        end else begin
+          records[ids[i]].state = LOST;
+          lost_total++;
+        end
+        retire(ids[i]);
+      end
+    end
+  endfunction
+
+  // Core clock monitor, time controller and insert driver
+  always @(posedge clk) begin
+    bit accepted_now;
+    bit pulse;
+    bit force_insert;
+    logic [31:0] target;
+    int kept [$];
+
+    cycle++;
+    kept.delete();
+    accepted_now = ins_valid && ins_ready;
+    pulse = 1'b0;
+    force_insert = 1'b0;
+    target = '0;
+
+    // Core reset
+    if (!rst_n) begin
+      if (!in_reset) begin
+        in_reset = 1'b1;
+        reset_edges = 0;
+      end
+      reset_edges++;
+      ready_seen = 1'b0;
+      ready_late = 1'b0;
+      since_release = 0;
+      if (ins_ready) begin
+        fail("ins_ready high while rst_n is low");
+      end
+      if (reset_edges > RESET_HOLD_EDGES && iss_valid) begin
+        fail("iss_valid high more than three edges into a core reset");
+      end
+      if (reset_edges > RESET_HOLD_EDGES && tick_done) begin
+        fail("tick_done high more than three edges into a core reset");
+      end
+    end else begin
+      since_release++;
+      if (ins_ready) begin
+        ready_seen = 1'b1;
+      end else if (ready_seen) begin
+        fail("ins_ready fell outside reset");
+      end else if (since_release > READY_EDGES + 1 && !ready_late) begin
+        fail($sformatf("ins_ready not high %0d edges after rst_n rose", READY_EDGES));
+        ready_late = 1'b1;
+      end
+    end
+
+    // Issue stream
+    if (issue_waiting && rst_n) begin
+      if (!iss_valid) begin
+        fail("iss_valid fell before the event was taken");
+      end else if (iss_data != issue_waiting_data) begin
+        fail("iss_data changed before the event was taken");
+      end
+    end
+    if (iss_valid && iss_ready) begin
+      if (rst_n || reset_edges <= RESET_HOLD_EDGES) begin
+        issue(iss_data);
+      end
+    end
+    issue_waiting = iss_valid && !iss_ready && rst_n;
+    issue_waiting_data = iss_data;
+    if (quiet && iss_valid && iss_ready && rst_n) begin
+      fail("event issued after tick_done had been high at a barrier");
+    end
+
+    // Advance sampled at this edge
+    if (tick_advance && rst_n) begin
+      apply_advance(accepted_now, accepted_before);
+      if (manual_request && manual_stage == 2) begin
+        manual_request = 1'b0;
+        manual_stage = 0;
+        manual_done = 1'b1;
+      end
+    end
+
+    if (accepted_now) begin
+      accept(ins_data);
+      if (tick_burst) begin
+        burst_accepted++;
+      end
+    end
+    accepted_before = accepted_now;
+
+    if (!rst_n && reset_edges == RESET_HOLD_EDGES) begin
+      model_reset();
+    end
+    if (rst_n && in_reset) begin
+      if (reset_edges < RESET_HOLD_EDGES) begin
+        model_reset();
+      end
+      in_reset = 1'b0;
+    end
+
+    // Barrier
+    if (!rst_n || cycle < last_advance_edge + ADVANCE_STALE_EDGES + 1) begin
+      done_run = 0;
+    end else if (tick_done) begin
+      done_run++;
+    end else begin
+      done_run = 0;
+    end
+    if (ins_valid) begin
+      idle_run = 0;
+    end else begin
+      idle_run++;
+    end
+    if (tick_burst && ins_valid) begin
+      burst_valid_edges++;
+    end
+
+    // A delay-0 event keeps tick_done low from the second edge until it is issued
+    foreach (due_now_ids[i]) begin
+      if (records[due_now_ids[i]].state == HELD) begin
+        if (tick_done && rst_n && cycle >= longint'(records[due_now_ids[i]].accepted) + DONE_FALL_EDGES) begin
+          fail($sformatf("tick_done high while event %0d, due now, is not issued", due_now_ids[i]));
+        end
+        kept.push_back(due_now_ids[i]);
+      end
+    end
+    due_now_ids = kept;
+
+    quiet_before = quiet;
+    quiet = rst_n && ready_seen && since_release > 2 && done_run >= 2 && idle_run >= 4;
+    if (quiet && !quiet_before) begin
+      check_barrier();
+      quiet_next_time = tick_next_time;
+    end else if (quiet && tick_next_time != quiet_next_time) begin
+      fail($sformatf("tick_next_time moved from %h to %h while tick_done stayed high", quiet_next_time, tick_next_time));
+      quiet_next_time = tick_next_time;
+    end
+
+    // Time controller
+    if (rst_n && ready_seen && manual_request) begin
+      case (manual_kind)
+        ADVANCE_NORMAL: begin
+          if (quiet && (insert_queue.size() == 0 || !inserts_enabled)) begin
+            pulse = 1'b1;
+          end
+        end
+        ADVANCE_LOW_DONE: begin
+          if (!tick_done && done_run == 0 && idle_run >= 4 && cycle > last_advance_edge + 4) begin
+            pulse = 1'b1;
+          end
+        end
+        ADVANCE_WITH_INSERT: begin
+          if (quiet && insert_queue.size() > 0) begin
+            pulse = 1'b1;
+            force_insert = 1'b1;
+          end
+        end
+        default: begin
+          if (manual_stage == 0 && quiet && insert_queue.size() > 0) begin
+            force_insert = 1'b1;
+            manual_stage = 1;
+          end else if (manual_stage == 1) begin
+            pulse = 1'b1;
+          end
+        end
+      endcase
+      if (pulse) begin
+        target = manual_target;
+        manual_stage = 2;
+      end
+    end else if (rst_n && ready_seen && auto_advance && quiet && insert_queue.size() == 0) begin
+      if (tick_next_time != NEVER) begin
+        pulse = 1'b1;
+        target = tick_next_time;
+        if (random_targets && random_below(2) == 0) begin
+          target = now_model + 32'd1 + 32'(random_below(int'(tick_next_time - now_model)));
+        end
+      end else if (advance_when_empty) begin
+        pulse = 1'b1;
+        target = now_model + 32'd1 + 32'(random_below(300));
+      end
+    end
+
+    if (pulse) begin
+      tick_advance <= 1'b1;
+      tick_advance_to <= target;
+    end else begin
+      tick_advance <= 1'b0;
+      if (noisy_inputs) begin
+        tick_advance_to <= random32();
+      end
+    end
+
+    // Insert driver, holding an offered event until it is taken
+    if (ins_valid && !accepted_now) begin
+      driving = 1'b1;
+    end else if (force_insert || (inserts_enabled && !pulse && insert_queue.size() > 0 && random_below(100) >= insert_gap_pct)) begin
+      ins_valid <= 1'b1;
+      ins_data <= make_event(22'(insert_queue.pop_front()));
+      driving = 1'b1;
+    end else begin
+      ins_valid <= 1'b0;
+      driving = 1'b0;
+      if (noisy_inputs) begin
+        ins_data <= {random32(), random32()};
+      end
+    end
+
+    iss_ready <= (iss_ready_pct >= 100) || (random_below(100) < iss_ready_pct);
+
+    -> sampled;
+  end
+
+  // Accept signals fall with their reset pin, before any clock edge
+  always @(negedge rst_n) begin
+    #0.05;
+    if (ins_ready) begin
+      fail("ins_ready still high after rst_n fell");
+    end
+  end
+
+  always @(negedge reg_rst_n) begin
+    #0.05;
+    if (reg_ack) begin
+      fail("reg_ack still high after reg_rst_n fell");
+    end
+  end
+
+  // Register port monitor
+  bit ack_before = 1'b0;
+  bit req_before = 1'b0;
+  logic [31:0] rdata_before = '0;
+  int reg_phase = 0;
+  longint reg_edges = 0;
+  longint reg_release_edge = -1000;
+  longint core_release_edge = -1000;
+
+  always @(posedge reg_clk) begin
+    reg_edges++;
+    if (!reg_rst_n) begin
+      if (reg_ack) begin
+        fail("reg_ack high while reg_rst_n is low");
+      end
+      ack_before = 1'b0;
+      req_before = 1'b0;
+      reg_release_edge = reg_edges;
+    end else begin
+      if (reg_ack && !ack_before && !req_before) begin
+        fail("reg_ack rose with no request");
+      end
+      if (reg_ack && ack_before && reg_rdata != rdata_before) begin
+        fail("reg_rdata changed while reg_ack was high");
+      end
+      ack_before = reg_ack;
+      req_before = reg_req;
+    end
+    if (!rst_n) begin
+      core_release_edge = reg_edges;
+    end
+    rdata_before = reg_rdata;
+  end
+
+  // Register requester: one process performs every access that the client tasks below post
+  bit reg_pending = 1'b0;
+  bit request_write = 1'b0;
+  logic [7:0] request_address = '0;
+  logic [31:0] request_data = '0;
+  bit request_at_once = 1'b0;
+  bit request_keep = 1'b0;
+  logic [31:0] result_data = '0;
+  bit result_completed = 1'b0;
+
+  initial begin
+    int waited;
+    longint start_edge;
+    longint deadline;
+    bit late;
+
+    forever begin
+      wait (reg_pending);
+      result_completed = 1'b0;
+      result_data = '0;
+
+      // Phase 1, at once when asked, else at the next edge
+      if (request_at_once) begin
+        reg_addr = request_address;
+        reg_we = request_write;
+        reg_wdata = request_data;
+        reg_req = 1'b1;
+      end else begin
+        // We drive 1 ns after the edge, because a write at the edge itself races the port flops and the
+        // race is settled differently in the RTL and in a netlist
+        @(posedge reg_clk);
+        #1.0;
+        reg_addr = request_address;
+        reg_we = request_write;
+        reg_wdata = request_data;
+        reg_req = 1'b1;
+      end
+      reg_phase = 1;
+      start_edge = reg_edges + 1;
+      late = 1'b0;
+
+      // Phase 2, bounded unless a reset intervenes
+      forever begin
+        @(posedge reg_clk);
+        if ((!reg_rst_n && !request_keep) || (reg_ack && reg_rst_n)) begin
+          break;
+        end
+        deadline = start_edge + 64'(ACK_RISE_CYCLES) + 1;
+        if (reg_release_edge + 64'(ACK_AFTER_RESET_CYCLES) + 1 > deadline) begin
+          deadline = reg_release_edge + 64'(ACK_AFTER_RESET_CYCLES) + 1;
+        end
+        if (core_release_edge + 64'(ACK_AFTER_RESET_CYCLES) + 1 > deadline) begin
+          deadline = core_release_edge + 64'(ACK_AFTER_RESET_CYCLES) + 1;
+        end
+        if (reg_edges > deadline && !late) begin
+          fail($sformatf("reg_ack late for address %h (reg_req seen at reg_clk edge %0d)", request_address, start_edge));
+          late = 1'b1;
+        end
+        if (reg_edges > start_edge + 2000) begin
+          fatal("register access never acknowledged");
+        end
+      end
+
+      // Phases 3 and 4
+      if (reg_rst_n) begin
+        result_data = reg_rdata;
+        result_completed = 1'b1;
+        #1.0;
+        reg_req = 1'b0;
+        reg_phase = 2;
+        waited = 0;
+        forever begin
+          @(posedge reg_clk);
+          if (!reg_rst_n || !reg_ack) begin
+            break;
+          end
+          waited++;
+          if (waited == ACK_FALL_CYCLES + 1 && rst_n) begin
+            fail($sformatf("reg_ack not low %0d reg_clk cycles after reg_req fell", ACK_FALL_CYCLES));
+          end
+          if (waited > 1000) begin
+            fatal("reg_ack never fell");
+          end
+        end
+      end
+      reg_phase = 0;
+      reg_pending = 1'b0;
+    end
+  end
+
+  task automatic reg_start(input bit write, input logic [7:0] address, input logic [31:0] data,
+                           input bit at_once = 1'b0, input bit keep_through_reset = 1'b0);
+    wait (!reg_pending);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_at_once = at_once;
+    request_keep = keep_through_reset;
+    reg_pending = 1'b1;
+  endtask
+
+  task automatic reg_finish(output logic [31:0] data, output bit completed);
+    wait (!reg_pending);
+    data = result_data;
+    completed = result_completed;
+  endtask
+
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit completed, input bit at_once = 1'b0);
+    reg_start(write, address, wdata, at_once);
+    reg_finish(rdata, completed);
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit completed;
+    reg_access(1'b1, address, data, unused, completed);
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+    bit completed;
+    reg_access(1'b0, address, '0, data, completed);
+  endtask
+
+  task automatic core_reset(input int edges);
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (edges) begin
+      @(posedge clk);
+    end
+    #(clk_period_ns * 0.45);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset(input int cycles, input bit drop_request);
+    reg_rst_n = 1'b0;
+    if (drop_request) begin
+      reg_req = 1'b0;
+    end
+    repeat (cycles) begin
+      @(posedge reg_clk);
+    end
+    #4.3;
+    reg_rst_n = 1'b1;
+  endtask
+
+  // Operations of the tests, all performed by one process. The tests call the thin tasks further below, which
+  // keeps the simulator's generated code small enough to build in a few seconds.
+  localparam int OPERATION_EDGES = 0;
+  localparam int OPERATION_SENT = 1;
+  localparam int OPERATION_QUIET = 2;
+  localparam int OPERATION_DRAIN = 3;
+  localparam int OPERATION_ADVANCE = 4;
+  localparam int OPERATION_RUN_TO = 5;
+  localparam int OPERATION_EXPECT = 6;
+  localparam int OPERATION_CTRL = 7;
+  localparam int OPERATION_CHECK = 8;
+  localparam int OPERATION_STATUS_CLEAR = 9;
+  localparam int OPERATION_DROPS_CLEAR = 10;
+
+  bit operation_pending = 1'b0;
+  int operation_code = 0;
+  logic [31:0] operation_a = '0;
+  logic [31:0] operation_b = '0;
+  string operation_text = "";
+
+  task automatic quiet_now();
+    int waited;
+    waited = 0;
+    @(sampled);
+    while (!quiet || insert_queue.size() > 0 || driving) begin
+      @(sampled);
+      waited++;
+      if (waited > 20000) begin
+        fatal("block never reached a barrier");
+      end
+    end
+  endtask
+
+  task automatic advance_now(input logic [31:0] target, input int kind);
+    int waited;
+    manual_target = target;
+    manual_kind = kind;
+    manual_stage = 0;
+    manual_done = 1'b0;
+    manual_request = 1'b1;
+    waited = 0;
+    while (!manual_done) begin
+      @(sampled);
+      waited++;
+      if (waited > 20000) begin
+        fatal($sformatf("advance to %h never sent", target));
+      end
+    end
+  endtask
+
+  task automatic expect_now(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value != expected) begin
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+    end
+  endtask
+
+  // CTRL writes decide which heap events survive
+  task automatic ctrl_now(input logic [31:0] value);
+    int ids [$];
+    bit turning_off;
+
+    turning_off = !heap_off(ctrl_model) && heap_off(value[1:0]);
+    ctrl_changing = heap_off(ctrl_model) != heap_off(value[1:0]);
+    if (turning_off) begin
+      check_next_time = 1'b0;
+    end
+    reg_write(ADDR_CTRL, value);
+    ctrl_model = value[1:0];
+    ctrl_changing = 1'b0;
+    if (turning_off) begin
+      foreach (heap_live[id]) begin
+        ids.push_back(id);
+      end
+      foreach (ids[i]) begin
+        if (records[ids[i]].due - now_model >= 32'd256) begin
+          records[ids[i]].state = LOST;
+          lost_total++;
+          retire(ids[i]);
+        end else if (records[ids[i]].state == HELD) begin
+          records[ids[i]].state = MAYBE_LOST;
+        end
+      end
+      check_next_time = 1'b1;
+      quiet = 1'b0;
+    end
+  endtask
+
+  // Register contents against the scoreboard, at a barrier
+  task automatic check_now();
+    int ids [$];
+    int wheel_count;
+    int near_count;
+    int far_count;
+    int maybe_count;
+    logic [6:0] maybe_bits;
+    logic [31:0] value;
+    record_t record;
+
+    quiet_now();
+    wheel_count = 0;
+    near_count = 0;
+    far_count = 0;
+    maybe_count = 0;
+    maybe_bits = '0;
+    foreach (live[id]) begin
+      ids.push_back(id);
+    end
+    foreach (ids[i]) begin
+      record = records[ids[i]];
+      if (record.state != HELD) begin
+        maybe_count++;
+        if (record.state == MAYBE) begin
+          maybe_bits[record.reason] = 1'b1;
+        end
+      end
+      if (!record.heap) begin
+        wheel_count++;
+      end else if (record.due - now_model >= 32'd256) begin
+        far_count++;
+      end else begin
+        near_count++;
+      end
+    end
+
+    reg_read(ADDR_DROP_COUNT, value);
+    if (64'(value) < expected_drops || 64'(value) > expected_drops + 64'(maybe_count)) begin
+      fail($sformatf("DROP_COUNT reads %0d, expected %0d", value, expected_drops));
+    end
+    reg_read(ADDR_STATUS, value);
+    if ((value[6:0] & ~maybe_bits) != (expected_status & ~maybe_bits) || value[31:7] != '0) begin
+      fail($sformatf("STATUS reads %h, expected %h", value, expected_status));
+    end
+    expect_now(ADDR_NOW, now_model, "NOW at a barrier");
+    expect_now(ADDR_CTRL, 32'(ctrl_model), "CTRL");
+    reg_read(ADDR_POOL_COUNT, value);
+    if (maybe_count == 0 && value != 32'(wheel_count + near_count)) begin
+      fail($sformatf("POOL_COUNT reads %0d, expected %0d", value, wheel_count + near_count));
+    end else if (value > 32'(wheel_count + near_count) || value > POOL_MOST) begin
+      fail($sformatf("POOL_COUNT reads %0d, at most %0d held", value, wheel_count + near_count));
+    end
+    reg_read(ADDR_HEAP_COUNT, value);
+    if (heap_off(ctrl_model) && value != 0) begin
+      fail($sformatf("HEAP_COUNT reads %0d with the heap off", value));
+    end else if (maybe_count == 0 && value != 32'(far_count)) begin
+      fail($sformatf("HEAP_COUNT reads %0d, expected %0d", value, far_count));
+    end else if (value > 32'(far_count + near_count)) begin
+      fail($sformatf("HEAP_COUNT reads %0d, at most %0d held", value, far_count + near_count));
+    end
+  endtask
+
+  initial begin
+    bit saved;
+    int waited;
+
+    forever begin
+      wait (operation_pending);
+      saved = auto_advance;
+      case (operation_code)
+        OPERATION_EDGES: begin
+          repeat (int'(operation_a)) begin
+            @(sampled);
+          end
+        end
+        OPERATION_SENT: begin
+          waited = 0;
+          while (insert_queue.size() > 0 || driving) begin
+            @(sampled);
+            waited++;
+            if (waited > 20000) begin
+              fatal("queued inserts not accepted");
+            end
+          end
+        end
+        OPERATION_QUIET: quiet_now();
+        OPERATION_DRAIN: begin
+          auto_advance = 1'b1;
+          waited = 0;
+          @(sampled);
+          while (insert_queue.size() > 0 || driving || live.num() > 0 || !quiet) begin
+            @(sampled);
+            waited++;
+            if (waited > 40000) begin
+              fatal($sformatf("%0d events still held (time %h, tick_next_time %h)", live.num(), now_model, tick_next_time));
+            end
+          end
+          auto_advance = saved;
+        end
+        OPERATION_ADVANCE: advance_now(operation_a, int'(operation_b));
+        OPERATION_RUN_TO: begin
+          auto_advance = 1'b0;
+          forever begin
+            quiet_now();
+            if (now_model >= operation_a) begin
+              break;
+            end
+            advance_now((tick_next_time < operation_a) ? tick_next_time : operation_a, ADVANCE_NORMAL);
+          end
+          auto_advance = saved;
+        end
+        OPERATION_EXPECT: expect_now(operation_a[7:0], operation_b, operation_text);
+        OPERATION_CTRL: ctrl_now(operation_a);
+        OPERATION_CHECK: begin
+          auto_advance = 1'b0;
+          check_now();
+          auto_advance = saved;
+        end
+        OPERATION_STATUS_CLEAR: begin
+          reg_write(ADDR_STATUS, operation_a);
+          expected_status = expected_status & ~operation_a[6:0];
+        end
+        default: begin
+          reg_write(ADDR_DROP_COUNT, random32());
+          expected_drops = 0;
+        end
+      endcase
+      operation_pending = 1'b0;
+    end
+  end
+
+  task automatic operate(input int code, input logic [31:0] a, input logic [31:0] b, input string text);
+    operation_code = code;
+    operation_a = a;
+    operation_b = b;
+    operation_text = text;
+    operation_pending = 1'b1;
+    wait (!operation_pending);
+  endtask
+
+  task automatic wait_edges(input int count);
+    operate(OPERATION_EDGES, 32'(count), '0, "");
+  endtask
+
+  task automatic wait_sent();
+    operate(OPERATION_SENT, '0, '0, "");
+  endtask
+
+  task automatic wait_quiet();
+    operate(OPERATION_QUIET, '0, '0, "");
+  endtask
+
+  task automatic drain_all();
+    operate(OPERATION_DRAIN, '0, '0, "");
+  endtask
+
+  task automatic advance(input logic [31:0] target, input int kind = ADVANCE_NORMAL);
+    operate(OPERATION_ADVANCE, target, 32'(kind), "");
+  endtask
+
+  // Tick by tick up to a given time
+  task automatic run_to(input logic [31:0] limit);
+    operate(OPERATION_RUN_TO, limit, '0, "");
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected, input string what);
+    operate(OPERATION_EXPECT, 32'(address), expected, what);
+  endtask
+
+  task automatic ctrl_write(input logic [31:0] value);
+    operate(OPERATION_CTRL, value, '0, "");
+  endtask
+
+  task automatic check_registers();
+    operate(OPERATION_CHECK, '0, '0, "");
+  endtask
+
+  task automatic status_clear(input logic [6:0] bits);
+    operate(OPERATION_STATUS_CLEAR, 32'(bits), '0, "");
+  endtask
+
+  task automatic drops_clear();
+    operate(OPERATION_DROPS_CLEAR, '0, '0, "");
+  endtask
+
+  // Random delays of every kind
+  function automatic int random_delay(input int zero_pct, input int heap_pct, input int heap_span);
+    int roll;
+    roll = random_below(100);
+    if (roll < zero_pct) begin
+      return 0;
+    end
+    if (roll < zero_pct + heap_pct && heap_live.num() + queued_heap < heap_cap) begin
+      if (random_below(40) == 0) begin
+        return 22'h3F_FFFF - random_below(4);
+      end
+      return 256 + random_below(heap_span);
+    end
+    if (random_below(6) == 0) begin
+      return 1 + random_below(4);
+    end
+    return 1 + random_below(255);
+  endfunction
+
+  // Background traffic: a few random events in every tick, for a number of ticks
+  int traffic_ticks = 0;
+  int traffic_most = 0;
+  int traffic_zero_pct = 0;
+  int traffic_heap_pct = 0;
+  int traffic_heap_span = 0;
+  bit traffic_running = 1'b0;
+
+  initial begin
+    logic [31:0] seen;
+    int waited;
+
+    forever begin
+      wait (traffic_running);
+      repeat (traffic_ticks) begin
+        seen = now_model;
+        repeat (random_below(traffic_most + 1)) begin
+          send(random_delay(traffic_zero_pct, traffic_heap_pct, traffic_heap_span));
+        end
+        waited = 0;
+        @(sampled);
+        while (now_model == seen && !(live.num() == 0 && insert_queue.size() == 0 && quiet)) begin
+          @(sampled);
+          waited++;
+          if (waited > 5000) begin
+            fatal("traffic: time stopped");
+          end
+        end
+        repeat (random_below(5)) begin
+          @(sampled);
+        end
+      end
+      traffic_running = 1'b0;
+    end
+  end
+
+  task automatic start_traffic(input int ticks, input int most, input int zero_pct, input int heap_pct, input int heap_span);
+    traffic_ticks = ticks;
+    traffic_most = most;
+    traffic_zero_pct = zero_pct;
+    traffic_heap_pct = heap_pct;
+    traffic_heap_span = heap_span;
+    traffic_running = 1'b1;
+  endtask
+
+  task automatic finish_traffic();
+    wait (!traffic_running);
+  endtask
+
+  // Advance rules: each broken rule is seen in STATUS alone
+  task automatic advance_rules();
+    logic [31:0] start;
+    bit saved;
+
+    saved = auto_advance;
+    auto_advance = 1'b0;
+    wait_quiet();
+    status_clear(7'h7F);
+
+    // While tick_done is low, also backwards: only ADV_EARLY
+    start = now_model;
+    iss_ready_pct = 0;
+    send(0);
+    wait_sent();
+    wait_edges(8);
+    advance(start, ADVANCE_LOW_DONE);
+    wait_edges(6);
+    iss_ready_pct = 100;
+    wait_quiet();
+    reg_expect(ADDR_NOW, start, "NOW after an advance while tick_done was low");
+    reg_expect(ADDR_STATUS, 32'(1 << ADV_EARLY), "STATUS after an advance while tick_done was low");
+    status_clear(7'h7F);
+
+    // Beyond tick_next_time
+    send(40);
+    wait_sent();
+    advance(start + 32'd100);
+    if (now_model != start + 32'd40) begin
+      fail($sformatf("advance beyond tick_next_time not clamped to %h", start + 32'd40));
+    end
+    wait_quiet();
+    reg_expect(ADDR_NOW, start + 32'd40, "NOW after an advance beyond tick_next_time");
+    reg_expect(ADDR_STATUS, 32'(1 << ADV_BEYOND), "STATUS after an advance beyond tick_next_time");
+    status_clear(7'h7F);
+
+    // Not after now
+    send(9);
+    wait_sent();
+    advance(now_model);
+    wait_quiet();
+    reg_expect(ADDR_NOW, start + 32'd40, "NOW after an advance to now");
+    reg_expect(ADDR_STATUS, 32'(1 << ADV_BACK), "STATUS after an advance to now");
+    status_clear(7'h7F);
+
+    // Insert accepted at the edge that samples the advance, then at the edge before
+    inserts_enabled = 1'b0;
+    send(3);
+    advance(now_model + 32'd5, ADVANCE_WITH_INSERT);
+    send(6);
+    advance(now_model + 32'd5, ADVANCE_AFTER_INSERT);
+    inserts_enabled = 1'b1;
+    wait_quiet();
+    reg_expect(ADDR_NOW, start + 32'd40, "NOW after advances that met inserts");
+    reg_expect(ADDR_STATUS, 32'(1 << ADV_EARLY), "STATUS after advances that met inserts");
+    status_clear(7'h7F);
+    drain_all();
+    auto_advance = saved;
+  endtask
+
+  // smoke: reset values, a few inserts of each kind, register semantics
+  task automatic test_smoke();
+    longint first_latency;
+
+    reg_expect(ADDR_CTRL, 32'h3, "CTRL after reset");
+    reg_expect(ADDR_STATUS, 0, "STATUS after reset");
+    reg_expect(ADDR_DROP_COUNT, 0, "DROP_COUNT after reset");
+    reg_expect(ADDR_NOW, 0, "NOW after reset");
+    reg_expect(ADDR_POOL_COUNT, 0, "POOL_COUNT after reset");
+    reg_expect(ADDR_HEAP_COUNT, 0, "HEAP_COUNT after reset");
+    reg_write(ADDR_UNUSED, 32'hA5A5_5A5A);
+    reg_write(ADDR_NOW, 32'h0000_1234);
+    reg_write(ADDR_POOL_COUNT, 32'h0000_0077);
+    reg_write(ADDR_HEAP_COUNT, 32'h0000_0055);
+    reg_expect(ADDR_UNUSED, 0, "unused address");
+    reg_expect(8'hFC, 0, "unused address");
+    reg_expect(ADDR_NOW, 0, "NOW after a write");
+    reg_expect(ADDR_POOL_COUNT, 0, "POOL_COUNT after a write");
+    reg_expect(ADDR_HEAP_COUNT, 0, "HEAP_COUNT after a write");
+    reg_expect(ADDR_CTRL + 8'h1, 32'h3, "CTRL at a byte address");
+
+    // Delay 0 into an idle block
+    wait_quiet();
+    send(0);
+    wait_quiet();
+    first_latency = last_latency;
+    $display("delay-0 insert to issue in an idle block: %0d edges", first_latency);
+    repeat (3) begin
+      send(0);
+      wait_quiet();
+      if (last_latency != first_latency) begin
+        fail($sformatf("idle delay-0 latency %0d, earlier %0d", last_latency, first_latency));
+      end
+    end
+    if (first_latency != IDLE_LATENCY_EDGES) begin
+      fail($sformatf("idle delay-0 latency %0d edges, the port description gives %0d", first_latency, IDLE_LATENCY_EDGES));
+    end
+
+    // Wheel delays
+    send(1);
+    send(255);
+    send(0);
+    send(17);
+    send(255);
+    drain_all();
+    check_registers();
+
+    // Heap off after reset
+    send(256);
+    send(300);
+    send(1);
+    drain_all();
+    check_registers();
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFB);
+    reg_expect(ADDR_STATUS, 32'(1 << DROP_HEAP_OFF), "STATUS bit cleared by a write of 0 to it");
+    status_clear(7'(1 << DROP_HEAP_OFF));
+    reg_expect(ADDR_STATUS, 0, "STATUS after write 1 to clear");
+    drops_clear();
+    reg_expect(ADDR_DROP_COUNT, 0, "DROP_COUNT after a write");
+
+    // Heap on, bits above CTRL ignored
+    ctrl_write(32'hFFFF_FFF0);
+    reg_expect(ADDR_CTRL, 0, "CTRL after writing 0xFFFF_FFF0");
+    send(256);
+    send(300);
+    send(1000);
+    send(0);
+    send(1);
+    send(255);
+    send(257);
+    wait_sent();
+    check_registers();
+    drain_all();
+    send(22'h3F_FFFF);
+    send(600);
+    drain_all();
+    check_registers();
+
+    advance_rules();
+  endtask
+
+  // same_slot: inserts meeting the drain on one slot and on one head word
+  task automatic test_same_slot();
+    int length;
+    int offset;
+
+    // Back-to-back delay-0 inserts while the current slot drains
+    for (int round = 0; round < 6; round++) begin
+      iss_ready_pct = (round % 2 == 1) ? 40 : 100;
+      insert_gap_pct = (round >= 4) ? 50 : 0;
+      repeat (20) begin
+        send(0);
+      end
+      wait_quiet();
+    end
+    iss_ready_pct = 100;
+    insert_gap_pct = 0;
+
+    // A slot taken by the drain at every offset against a burst of delay-0 inserts
+    for (int round = 0; round < 32; round++) begin
+      length = 1 + round % 4;
+      offset = round / 4;
+      repeat (length) begin
+        send(1);
+      end
+      wait_sent();
+      inserts_enabled = 1'b0;
+      repeat (3) begin
+        send(0);
+      end
+      advance(now_model + 32'd1);
+      wait_edges(offset);
+      inserts_enabled = 1'b1;
+      wait_quiet();
+    end
+
+    // Slots sharing one head word, in every order
+    advance((now_model | 32'd3) + 32'd1);
+    for (int round = 0; round < 4; round++) begin
+      iss_ready_pct = (round % 2 == 1) ? 50 : 100;
+      insert_gap_pct = (round >= 2) ? 40 : 0;
+      for (int i = 0; i < 48; i++) begin
+        send((i + round) % 4);
+      end
+      for (int i = 0; i < 16; i++) begin
+        send(random_below(4));
+      end
+      wait_sent();
+      drain_all();
+      advance((now_model | 32'd3) + 32'd1);
+    end
+
+    // Random mix on a few slots while draining
+    iss_ready_pct = 70;
+    insert_gap_pct = 30;
+    auto_advance = 1'b1;
+    for (int i = 0; i < 300; i++) begin
+      send(random_below(100) < 40 ? 0 : random_below(6));
+    end
+    drain_all();
+    iss_ready_pct = 100;
+    insert_gap_pct = 0;
+    check_registers();
+  endtask
+
+  // heap_stress: a replace every cycle on shared paths, across a 2^22 epoch
+  task automatic test_heap_stress();
+    logic [31:0] base;
+    logic [31:0] landing;
+
+    ctrl_write(0);
+    base = 32'h003F_FE80;
+    advance(base);
+
+    // Equal, descending and random keys, all inside the window of the landing tick
+    landing = base + 32'd300;
+    repeat (40) begin
+      send(400);
+    end
+    for (int i = 0; i < 40; i++) begin
+      send(500 - 2 * i);
+    end
+    send(300);
+    repeat (69) begin
+      send(300 + random_below(250));
+    end
+    wait_sent();
+    check_registers();
+
+    // While they move into the wheel, long-delay inserts make every heap operation a replace
+    inserts_enabled = 1'b0;
+    inserts_after_advance = 1'b1;
+    for (int i = 0; i < 30; i++) begin
+      send(800 - i);
+    end
+    repeat (30) begin
+      send(600);
+    end
+    repeat (40) begin
+      send(256 + 8 * random_below(60));
+    end
+    advance(landing);
+    wait_sent();
+    check_registers();
+
+    // Tick by tick with inserts of every kind
+    auto_advance = 1'b1;
+    iss_ready_pct = 80;
+    insert_gap_pct = 20;
+    heap_cap = 235;
+    start_traffic(60, 8, 15, 50, 500);
+    finish_traffic();
+    iss_ready_pct = 100;
+    insert_gap_pct = 0;
+    drain_all();
+    check_registers();
+
+    // The heap takes exactly 255 events
+    auto_advance = 1'b0;
+    repeat (270) begin
+      send(2000 + 4 * random_below(50));
+    end
+    wait_sent();
+    check_registers();
+    drain_all();
+    check_registers();
+  endtask
+
+  // reset_core: core reset alone in mid-traffic, with register accesses in flight
+  task automatic test_reset_core();
+    logic [31:0] value;
+    logic [31:0] earlier;
+    logic [31:0] unused;
+    bit completed;
+
+    ctrl_write(0);
+    repeat (30) begin
+      send(1000 + random_below(2000));
+    end
+    wait_sent();
+    reg_expect(ADDR_HEAP_COUNT, 30, "HEAP_COUNT before the reset");
+
+    // Wheel traffic only, so that no insert depends on a CTRL write that a reset catches
+    auto_advance = 1'b1;
+    random_targets = 1'b1;
+    advance_when_empty = 1'b1;
+    iss_ready_pct = 90;
+    insert_gap_pct = 25;
+    start_traffic(150, 10, 30, 0, 0);
+    wait_edges(400);
+
+    // A CTRL write in flight: the register holds the written value afterwards
+    ctrl_changing = 1'b1;
+    reg_start(1'b1, ADDR_CTRL, 32'h0);
+    wait (reg_phase == 1);
+    #2.3;
+    core_reset(14);
+    reg_finish(unused, completed);
+    ctrl_model = 2'b00;
+    ctrl_changing = 1'b0;
+    if (!completed) begin
+      fail("CTRL write caught by a core reset was not completed");
+    end
+    reg_expect(ADDR_CTRL, 32'h0, "CTRL written across a core reset");
+    wait_edges(400);
+
+    // A read in flight returns the old or the reset value, and the earlier write is not repeated
+    earlier = now_model;
+    reg_start(1'b0, ADDR_NOW, '0);
+    wait (reg_phase == 1);
+    #2.3;
+    core_reset(10);
+    reg_finish(value, completed);
+    $display("NOW read across a core reset at time %h returned %h", earlier, value);
+    if (!completed || (value != 0 && value < earlier)) begin
+      fail($sformatf("NOW read across a core reset returned %h (time was %h)", value, earlier));
+    end
+    reg_expect(ADDR_CTRL, 32'h3, "CTRL after a core reset");
+    wait_edges(400);
+
+    // Inserts offered during the reset and a write raised as it ends
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (4) begin
+      send(random_below(50));
+    end
+    repeat (12) begin
+      @(posedge clk);
+    end
+    #(clk_period_ns * 0.45);
+    ctrl_changing = 1'b1;
+    rst_n = 1'b1;
+    reg_access(1'b1, ADDR_CTRL, 32'h0, unused, completed, 1'b1);
+    ctrl_model = 2'b00;
+    ctrl_changing = 1'b0;
+    reg_expect(ADDR_CTRL, 32'h0, "CTRL written in the first cycle after a core reset");
+    repeat (10) begin
+      send(256 + random_below(400));
+    end
+    finish_traffic();
+    random_targets = 1'b0;
+    advance_when_empty = 1'b0;
+    drain_all();
+    iss_ready_pct = 100;
+    insert_gap_pct = 0;
+    check_registers();
+  endtask
+
+  // reset_reg: register-domain reset alone while the core runs
+  task automatic test_reset_reg();
+    logic [31:0] value;
+    logic [31:0] earlier;
+    logic [31:0] unused;
+    bit completed;
+
+    ctrl_write(0);
+    auto_advance = 1'b1;
+    random_targets = 1'b1;
+    advance_when_empty = 1'b1;
+    iss_ready_pct = 85;
+    insert_gap_pct = 30;
+    start_traffic(70, 10, 20, 25, 600);
+    wait_edges(150);
+
+    // A write in flight, dropped by the requester, then a read in the first cycle after
+    reg_start(1'b1, ADDR_UNUSED, 32'h1234_5678);
+    wait (reg_phase == 1);
+    #1.3;
+    reg_reset(3, 1'b1);
+    reg_finish(unused, completed);
+    reg_access(1'b0, ADDR_CTRL, '0, value, completed, 1'b1);
+    if (value != 0) begin
+      fail($sformatf("CTRL reads %h after a register reset, expected 0", value));
+    end
+
+    // A CTRL write held through the reset is performed once after it
+    reg_start(1'b1, ADDR_CTRL, 32'h0, 1'b0, 1'b1);
+    wait (reg_phase == 1);
+    #25.0;
+    reg_reset(4, 1'b0);
+    reg_finish(unused, completed);
+    if (!completed) begin
+      fail("CTRL write held through a register reset was not acknowledged");
+    end
+    reg_expect(ADDR_CTRL, 32'h0, "CTRL after a write held through a register reset");
+
+    // Reset while the acknowledge is still high
+    reg_start(1'b0, ADDR_STATUS, '0);
+    wait (reg_phase == 2);
+    #1.1;
+    reg_reset(3, 1'b1);
+    reg_finish(unused, completed);
+    reg_access(1'b0, ADDR_DROP_COUNT, '0, value, completed, 1'b1);
+    if (value != 32'(expected_drops)) begin
+      fail($sformatf("DROP_COUNT reads %0d after a register reset, expected %0d", value, expected_drops));
+    end
+
+    // Reads keep working while traffic runs
+    while (traffic_running) begin
+      earlier = now_model;
+      reg_read(ADDR_NOW, value);
+      if (value < earlier || value > now_model) begin
+        fail($sformatf("NOW reads %h, time went from %h to %h", value, earlier, now_model));
+      end
+      wait_edges(random_below(100));
+    end
+    random_targets = 1'b0;
+    advance_when_empty = 1'b0;
+    drain_all();
+    iss_ready_pct = 100;
+    insert_gap_pct = 0;
+    check_registers();
+  endtask
+
+  // pool_full: the wheel pool filled past its limit with few slots and the drain busy
+  task automatic test_pool_full();
+    logic [31:0] pool_count;
+    logic [31:0] drops;
+    logic [31:0] status;
+    int in_pool;
+
+    for (int i = 0; i < 2400; i++) begin
+      send((i % 8 == 7) ? 0 : 1 + random_below(3));
+    end
+    wait_sent();
+    wait_quiet();
+    reg_read(ADDR_POOL_COUNT, pool_count);
+    reg_read(ADDR_DROP_COUNT, drops);
+    reg_read(ADDR_STATUS, status);
+    in_pool = accepted_total - issued_total - int'(drops);
+    $display("pool full at %0d entries, %0d events dropped", pool_count, drops);
+    if (pool_count < POOL_FULL_FLOOR || pool_count > POOL_MOST) begin
+      fail($sformatf("POOL_COUNT %0d at a full pool, expected %0d to %0d", pool_count, POOL_FULL_FLOOR, POOL_MOST));
+    end
+    if (drops == 0) begin
+      fail("no drop after 2,400 wheel inserts");
+    end
+    if (pool_count != 32'(in_pool)) begin
+      fail($sformatf("POOL_COUNT %0d but %0d accepted, %0d issued, %0d dropped", pool_count, accepted_total, issued_total, drops));
+    end
+    if (status != 32'(1 << DROP_POOL)) begin
+      fail($sformatf("STATUS %h at a full pool", status));
+    end
+
+    iss_ready_pct = 60;
+    drain_all();
+    check_registers();
+    iss_ready_pct = 100;
+    repeat (60) begin
+      send(random_below(256));
+    end
+    drain_all();
+    check_registers();
+  endtask
+
+  // time_end: due times reaching all ones are dropped, everything else is issued
+  task automatic test_time_end();
+    advance(32'hFFFF_FE00);
+    reg_expect(ADDR_NOW, 32'hFFFF_FE00, "NOW after a jump");
+
+    // Heap off: TIME_END comes before HEAP_OFF
+    send(0);
+    send(1);
+    send(254);
+    send(255);
+    send(256);
+    send(511);
+    send(22'h3F_FFFF);
+    wait_sent();
+    check_registers();
+    status_clear(7'h7F);
+    drops_clear();
+
+    // Heap on
+    ctrl_write(0);
+    send(256);
+    send(510);
+    send(511);
+    send(512);
+    send(300);
+    wait_sent();
+    run_to(32'hFFFF_FF00);
+
+    // At 0xFFFF_FF00
+    send(0);
+    send(127);
+    send(254);
+    send(255);
+    send(256);
+    send(512);
+    send(22'h3F_FFFF);
+    drain_all();
+    check_registers();
+
+    // The last tick, then the end of time
+    run_to(32'hFFFF_FFFE);
+    send(0);
+    send(1);
+    send(300);
+    drain_all();
+    check_registers();
+    advance(NEVER);
+    reg_expect(ADDR_NOW, NEVER, "NOW after an advance to all ones");
+    send(0);
+    send(5);
+    send(400);
+    wait_sent();
+    wait_edges(20);
+    check_registers();
+  endtask
+
+  // heap_jump: land on a tick with many heap events due while the evaluator inserts delay 0
+  task automatic test_heap_jump();
+    logic [31:0] landing;
+
+    ctrl_write(0);
+    for (int round = 0; round < 3; round++) begin
+      landing = now_model + 32'd1000;
+      repeat (40) begin
+        send(int'(landing - now_model));
+      end
+      repeat (30) begin
+        send(int'(landing - now_model) + 1 + random_below(200));
+      end
+      repeat (10) begin
+        send(int'(landing - now_model) + 400);
+      end
+      wait_sent();
+      check_registers();
+
+      iss_ready_pct = (round == 1) ? 60 : 100;
+      insert_gap_pct = (round == 2) ? 50 : 0;
+      inserts_enabled = 1'b0;
+      inserts_after_advance = 1'b1;
+      repeat (24) begin
+        send(0);
+      end
+      max_latency_zero = 0;
+      advance(landing);
+      wait_quiet();
+      $display("landing with 40 heap events due: delay-0 inserts issued within %0d edges", max_latency_zero);
+      iss_ready_pct = 100;
+      insert_gap_pct = 0;
+      drain_all();
+      check_registers();
+    end
+  endtask
+
+  // heapoff: heap events dropped while either CTRL bit is set, wheel unaffected
+  task automatic test_heapoff();
+    logic [1:0] settings [4];
+
+    settings[0] = 2'b11;
+    settings[1] = 2'b01;
+    settings[2] = 2'b10;
+    settings[3] = 2'b00;
+    auto_advance = 1'b0;
+    heap_cap = 1000;
+    reg_expect(ADDR_CTRL, 32'h3, "CTRL after reset");
+    for (int i = 0; i < 4; i++) begin
+      if (i > 0) begin
+        ctrl_write(32'(settings[i]));
+      end
+      repeat (30) begin
+        send(random_delay(10, 35, 3000));
+      end
+      wait_sent();
+      check_registers();
+      drain_all();
+      check_registers();
+    end
+    heap_cap = 200;
+  endtask
+
+  // power_cycle: heap power-down and power-up while the wheel keeps running
+  task automatic test_power_cycle();
+
+    ctrl_write(0);
+    repeat (40) begin
+      send(9000 + random_below(1500));
+    end
+    repeat (20) begin
+      send(1 + random_below(60));
+    end
+    wait_sent();
+    check_registers();
+
+    auto_advance = 1'b1;
+    iss_ready_pct = 90;
+    start_traffic(40, 8, 20, 0, 0);
+    wait_edges(150);
+
+    // Power-down
+    ctrl_write(32'h1);
+    reg_expect(ADDR_HEAP_COUNT, 0, "HEAP_COUNT with HEAP_ISO set");
+    ctrl_write(32'h3);
+    repeat (5) begin
+      send(400 + random_below(300));
+    end
+    wait_sent();
+    wait_edges(200);
+
+    // Power-up
+    ctrl_write(32'h1);
+    repeat (3) begin
+      send(500);
+    end
+    wait_sent();
+    ctrl_write(32'h0);
+    reg_expect(ADDR_HEAP_COUNT, 0, "HEAP_COUNT after power-up");
+    repeat (20) begin
+      send(300 + random_below(600));
+    end
+    finish_traffic();
+    iss_ready_pct = 100;
+    drain_all();
+    check_registers();
+  endtask
+
+  // workload: full-rate bursts, each one tick that issues, leaves the heap and inserts every cycle
+  task automatic test_workload();
+    int EVENTS;
+    int STEP;
+    int BURSTS;
+    logic [31:0] landing;
+    logic [31:0] drops;
+    real insert_rate;
+    real issue_rate;
+    real migrate_rate;
+    real tick_gap;
+
+    EVENTS = 224;
+    STEP = 300;
+    BURSTS = 6;
+    noisy_inputs = 1'b0;
+    iss_ready_pct = 100;
+    insert_gap_pct = 0;
+    ctrl_write(0);
+
+    landing = now_model + STEP;
+    repeat (EVENTS) begin
+      send(STEP);
+    end
+    wait_sent();
+
+    for (int burst = 1; burst <= BURSTS + 1; burst++) begin
+      inserts_enabled = 1'b0;
+      if (burst <= BURSTS) begin
+        repeat (EVENTS) begin
+          send(STEP);
+        end
+      end
+      inserts_after_advance = 1'b1;
+      next_tick_burst = burst <= BURSTS;
+      advance(landing);
+      landing = landing + STEP;
+      wait_quiet();
+    end
+    next_tick_burst = 1'b0;
+
+    insert_rate = 100.0 * real'(burst_accepted - expected_drops) / real'(burst_valid_edges);
+    issue_rate = 100.0 * real'(burst_issues) / real'(burst_issue_edges);
+    migrate_rate = 100.0 * real'(burst_heap_issues) / real'(burst_issue_edges);
+    tick_gap = (gap_count > 0) ? real'(gap_sum) / real'(gap_count) : 0.0;
+    $display("%0d bursts: %0d inserts offered over %0d edges, %0d issues over %0d edges", BURSTS, burst_accepted, burst_valid_edges, burst_issues, burst_issue_edges);
+    $display("FIGURE insert_rate_pct %0.2f", insert_rate);
+    $display("FIGURE issue_rate_pct %0.2f", issue_rate);
+    $display("FIGURE migrate_rate_pct %0.2f", migrate_rate);
+    $display("FIGURE tick_gap_cycles %0.2f", tick_gap);
+    $display("FIGURE burst_start_ns %0.3f", window_start_ns);
+    $display("FIGURE burst_end_ns %0.3f", window_end_ns);
+
+    reg_read(ADDR_DROP_COUNT, drops);
+    if (drops != 0 || expected_drops != 0) begin
+      fail($sformatf("workload dropped %0d events", drops));
+    end
+    if (burst_issue_edges / BURSTS < 200) begin
+      fail($sformatf("bursts average %0d issuing edges, at least 200 needed", burst_issue_edges / BURSTS));
+    end
+    check_registers();
+  endtask
+
+  // random: seeded mix of every delay, register reads and advances
+  task automatic test_random();
+    logic [31:0] value;
+    logic [31:0] earlier;
+
+    ctrl_write(0);
+    advance(32'h003F_FC00 + 32'(random_below(1024)));
+    auto_advance = 1'b1;
+    random_targets = 1'b1;
+    advance_when_empty = 1'b1;
+    iss_ready_pct = 80;
+    insert_gap_pct = 35;
+    heap_cap = 200;
+    start_traffic(150, 10, 20, 30, 3000);
+
+    while (traffic_running) begin
+      wait_edges(20 + random_below(150));
+      earlier = now_model;
+      case (random_below(6))
+        0: begin
+          reg_read(ADDR_NOW, value);
+          if (value < earlier || value > now_model) begin
+            fail($sformatf("NOW reads %h, time went from %h to %h", value, earlier, now_model));
+          end
+        end
+        1: reg_expect(ADDR_DROP_COUNT, 0, "DROP_COUNT in traffic");
+        2: reg_expect(ADDR_STATUS, 0, "STATUS in traffic");
+        3: reg_expect(ADDR_CTRL, 0, "CTRL in traffic");
+        4: begin
+          reg_read(ADDR_HEAP_COUNT, value);
+          if (value > 32'(heap_live.num())) begin
+            fail($sformatf("HEAP_COUNT reads %0d with %0d heap events held", value, heap_live.num()));
+          end
+        end
+        default: reg_write(ADDR_UNUSED, random32());
+      endcase
+    end
+    random_targets = 1'b0;
+    advance_when_empty = 1'b0;
+    iss_ready_pct = 100;
+    insert_gap_pct = 0;
+    drain_all();
+    check_registers();
+    advance_rules();
+  endtask
+
+  // One process for each test keeps the simulator's generated code in pieces
+  bit bench_ready = 1'b0;
+  bit test_finished = 1'b0;
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "smoke") begin
+      test_smoke();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "same_slot") begin
+      test_same_slot();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "heap_stress") begin
+      test_heap_stress();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "reset_reg") begin
+      test_reset_reg();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "pool_full") begin
+      test_pool_full();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "time_end") begin
+      test_time_end();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "heap_jump") begin
+      test_heap_jump();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "heapoff") begin
+      test_heapoff();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "power_cycle") begin
+      test_power_cycle();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "random") begin
+      test_random();
+      test_finished = 1'b1;
+    end
+  end
+
+  // Run
+  initial begin
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    random_state = random_state ^ {32'(seed), ~32'(seed)};
+    repeat (4) begin
+      void'(random32());
+    end
+    $display("test %s, seed %0d", test_name, seed);
+
+    // Both resets from time 0
+    #40.3;
+    reg_rst_n = 1'b1;
+    repeat (20) begin
+      @(posedge clk);
+    end
+    #(clk_period_ns * 0.4);
+    rst_n = 1'b1;
+    wait_quiet();
+
+    case (test_name)
+      "smoke", "same_slot", "heap_stress", "reset_core", "reset_reg", "pool_full", "time_end", "heap_jump", "heapoff",
+      "power_cycle", "workload", "random": begin
+        bench_ready = 1'b1;
+        wait (test_finished);
+      end
+      default: fatal($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Everything accepted is accounted for
+    drain_all();
+    if (live.num() != 0) begin
+      fail($sformatf("%0d events never issued", live.num()));
+    end
+    $display("accepted %0d, issued %0d, dropped %0d, lost with the heap %0d, discarded by reset %0d",
+             accepted_total, issued_total, dropped_total, lost_total, discarded_total);
+    $display("FIGURE cycles %0d", cycle);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures", failures);
+    end
+    $finish;
+  end
+
+endmodule
