@@ -6,7 +6,8 @@ Reviewers who had no part in the plan got only the requirements and the plan, wo
 by step, and reported only the faults that they could show with a failing case. The plan was then fixed. The first
 review gave R1 to R16. A second review of the settled specification gave C1 to C4. Each row gives the failing case,
 its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Runs
-are those of the testbench, named as in the specification.
+are those of the testbench, named as in the specification, and all twelve pass on the RTL. Where a row is not yet
+covered it names the check that will cover it.
 
 .. list-table::
    :header-rows: 1
@@ -23,9 +24,11 @@ are those of the testbench, named as in the specification.
        the current slot and a head read meeting a write to the same word hit the same case.
      - serious
      - The insert is ordered after the take. It links to an empty link and its set wins, the drain takes the old
-       list, an insert to a slot taken meanwhile treats it as empty, and every head read is forwarded from a write
-       to the same word.
-     - ``same_slot``, ``random``
+       list, and an insert to a slot taken meanwhile treats it as empty. An insert's head read is forwarded from
+       the previous insert's write to the same word. The drain's read needs no forwarding, because a write in the
+       cycle of the take belongs to an insert ordered after it.
+     - ``same_slot`` (delay-0 bursts while the slot drains, a take at every offset against a burst, every order
+       of inserts within one head word, with ``iss_ready`` stalls), ``random``
    * - R2
      - Two heap operations one cycle apart on one path. The second reads a key that the first has not settled yet,
        so an event 400 ticks out moves into the wheel early. Forwarding instead would chain seven compares, about
@@ -33,19 +36,24 @@ are those of the testbench, named as in the specification.
      - serious
      - A root over two subheaps whose deletes and replaces alternate, so each operation reads keys settled a cycle
        earlier. Three compares side by side per step, and a wrap bit for a plain 23-bit compare.
-     - ``heap_stress``, sign-off setup timing of the heap step at SS
+     - ``heap_stress`` (replaces on every cycle on shared paths across a 2^22 epoch, equal and descending keys,
+       root trades). Timing of the heap step is not yet covered. Sign-off setup timing at SS on the routed
+       design will cover it.
    * - R3
      - A step reads a child's payload from a macro one cycle after the write that changed it. The operation behind
        copies the old word, and one event is issued twice while another is lost.
      - serious
-     - Macro read and write data are forwarded at every level, a read of a word written in the same cycle too.
-     - ``heap_stress``
+     - Every macro level keeps its last write and forwards it to a read of the same word, and an insert also
+       takes the write made in the cycle of its compare.
+     - ``heap_stress`` and ``workload``, which check every issued payload against the inserted one and every
+       event issued exactly once
    * - R4
      - ``rst_n`` falls between two edges while the registered ``ins_ready`` is still high. The evaluator counts
        the event as delivered, and the reset clears the register that held it.
      - serious
      - ``ins_ready`` and ``reg_ack`` are ANDed with their raw reset pin.
-     - ``reset_core``, ``reset_reg``
+     - ``reset_core`` and ``reset_reg``, which check each accept output low 50 ps after its reset pin falls, in
+       mid-traffic, with inserts offered during the core reset
    * - R5
      - With toggle handshakes, a core-only reset clears the core's toggles after a write. The ``reg_clk`` side
        sees a false acknowledge, and the core replays the last write, for example clearing ``HEAP_ISO`` just set by
@@ -53,62 +61,73 @@ are those of the testbench, named as in the specification.
      - serious
      - A four-phase level handshake. Each side returns to idle in its own reset, and an access still requested
        when the core leaves reset is performed then.
-     - ``reset_core``, ``reset_reg``
+     - ``reset_core`` (a ``CTRL`` write and a read in flight across a core reset, a write raised as it ends),
+       ``reset_reg`` (a write in flight, a write held through the reset, a reset while ``reg_ack`` is high, an
+       access in the first cycle after each)
    * - R6
      - ``HEAP_ISO`` is a scan flop in chains 0 to 3. While a 1 shifts through it the clamps hold the heap chains'
        outputs low, and a flush pattern comes out wrong.
      - serious
      - The clamps are enabled by ``HEAP_ISO`` only while ``scan_mode`` is low, and ``VDD_SW`` is on in ``shift``.
-     - Not yet covered. The scan shift simulation of the final netlist will cover it.
+     - ``power_cycle`` checks the functional half, that ``scan_mode`` keeps the clamps open and the heap out of
+       isolation reset with ``HEAP_ISO`` set. The shift itself is not yet covered. The scan shift simulation
+       through every chain of the final netlist will cover it.
    * - R7
      - Heap off, 2,045 events held, and the 3 free entries all in the bank the drain is reading. An accepted
        insert has no legal bank.
      - serious
      - The pool counts as full unless two banks have a free entry, candidates come from the banks with the most
        free entries, and full stores are dropped and counted.
-     - ``pool_full``
+     - ``pool_full``, which fills the pool past its limit while the drain reads and checks the drop count,
+       exactly-once issue and a full pool between 1,792 and 2,047 entries (2,047 in our runs). The exact case,
+       free entries only in the bank being drained, is not built on purpose.
    * - R8
      - At ``now`` = 0xFFFF_FF00 a delay of 255 is due at all ones, the code for nothing held, and a delay of 512
        wraps below ``now``.
      - serious
      - Time does not wrap and all ones is never a due time. An insert whose due time reaches it is dropped and
        counted.
-     - ``time_end``
+     - ``time_end``, with the heap off and on, at 0xFFFF_FE00, 0xFFFF_FF00, the last tick and after time ends
    * - R9
      - About 2,300 entries allow about 9 events a tick at delay 256, so a steady long-delay workload keeps the
        block busy only part of the time, and sign-off's power and IR would rest on about half the peak.
      - serious
      - The workload is built from full-rate bursts of at least 200 cycles, and sign-off's power window is one
        burst. The specification states the capacity bound.
-     - ``workload``, sign-off power and IR on that window
+     - ``workload`` (six bursts at 100% insert, issue and migration rates, at least 200 issuing cycles a burst).
+       Sign-off power and IR on that window are not yet covered, and will be once the routed design exists.
    * - R10
      - After an advance onto a tick with twenty heap events due, migrations hold the wheel's insert port, and an
        evaluator insert becomes visible about 13 cycles after acceptance, past the required five.
      - serious
      - Heap events due now go straight to the issue buffer. Evaluator inserts always have the wheel's insert port,
        and migrations use free cycles.
-     - ``heap_jump``
+     - ``heap_jump``, which lands three times on a tick with 40 heap events due while 24 delay-0 inserts arrive,
+       and checks that every event is issued once in the landing tick. Visibility within five cycles is not
+       seen at the pins, and the run only prints the insert-to-issue latency.
    * - R11
      - The drain loop has about 730 ps for about 550 ps of logic. Five hold buffers on each bank address pin, for
        the macro's 55 ps hold at FF, add about 240 ps.
      - serious
      - Hold padding on the flop-driven branches ahead of each address multiplexer, the multiplexer-to-pin nets kept
        out of hold repair, and the macro clock pins on the register tree.
-     - Sign-off setup and hold at SS and FF on the routed design, with the drain loop's path reported
+     - Not yet covered. Sign-off setup and hold at SS and FF on the routed design, with the drain loop's path
+       reported, will cover it.
    * - R12
      - A 55 um fence holds one bump column, about two ``VDD_SW`` bumps. Scaled from the kit's reference case the
        drop is about 5 to 6% against 2.4%.
      - serious
      - The fence is about 80 um wide with two bump columns inside, the bumps feed the M9 straps under them, and
        the heap's flops are clock-gated.
-     - Sign-off IR on ``VDD``, ``VDD_SW`` and ``VSS`` with the bump feed points
+     - Not yet covered. Sign-off IR on ``VDD``, ``VDD_SW`` and ``VSS`` with the bump feed points will cover it.
    * - R13
      - The key flops bring the heap to about 8,200 flops and 18,000 to 22,000 cells, against the 14,000 of the
        requirements. A 55 um fence would start at about 65% utilization.
      - serious
      - The plan is about 55,000 cells with a heap of about 20,000, settled at first synthesis, and the fence is
        about 80 um wide.
-     - Sign-off cell count. The fence's placed utilization is not yet covered.
+     - Not yet covered. The cell count by unit at first synthesis and the fence's placed utilization will cover
+       it.
    * - R14
      - Each register file has a read and a write clock, so the block has 18 macro clock pins, not 13. An insertion
        and skew check over 13 pins misses five.
@@ -119,42 +138,49 @@ are those of the testbench, named as in the specification.
      - The insert rate counted accepted events, so a workload that dropped events at a full heap could still pass.
      - minor
      - Count stored inserts only, and fail the run on any drop.
-     - ``workload``
+     - ``workload``, which reads ``DROP_COUNT`` and fails on any drop
    * - R16
      - The kit's register-file models have single-port pins, and its RAM models OR each write into the old word,
        so netlist simulations fail once entries are reused.
      - minor
      - Our own 1R1W and single-port models match the LEF pins, overwrite on write and define read-during-write.
-     - Sign-off gate-level runs of the bench with those models
+     - Every bench run on the RTL uses those models. The gate-level runs of sign-off are not yet made and will
+       cover the netlists.
    * - C1
      - An insert with delay 2 is accepted one edge before an advance to ``now`` + 5. The registered
        ``tick_done`` and ``tick_next_time`` still show the state before the insert, so time moves past the
        event's due time and the event is never issued in its tick.
      - serious
-     - ``tick_done`` falls at the edge that accepts an insert or samples an advance, and rises only after three
+     - ``tick_done`` falls at the edge that accepts an insert or samples an advance, and rises only after four
        quiet cycles. The barrier rule has every evaluator idle four cycles and ``tick_done`` high two cycles before
        an advance. The scheduler ignores an advance sent while ``tick_done`` was low or with an insert, with
        ``ADV_EARLY``, and clamps one beyond the next due time.
-     - ``random``, model unit tests
+     - ``smoke`` and ``random``, which end with an insert accepted at the edge before an advance and one at the
+       advance's edge, an advance while ``tick_done`` is low, one beyond ``tick_next_time`` and one to ``now``,
+       each checked in ``NOW`` and ``STATUS``. Model unit tests.
    * - C2
      - Freed entries went back to a free list threaded through the link fields, which needs a write to the bank.
        During a full-rate burst the drain reads one bank every cycle and the insert writes another, so the link
        write finds no free cycle, and freed entries either leak or stop the drain.
      - serious
-     - Each bank keeps its free entries in a bitmap of flops with a find-first encoder. Freeing sets a bit and
-       needs no bank access.
-     - ``pool_full``, ``workload``, ``random``
+     - Each bank keeps its free entries in a bitmap of flops with a find-first encoder, which tops up a two-deep
+       queue of free addresses. Freeing sets a bit and needs no bank access.
+     - ``workload`` (a drain read and an insert every cycle with no drop), ``pool_full`` (entries reused after
+       the pool has been full), ``random``
    * - C3
      - A heap event moves into the wheel's insert port at a nearly full pool. The two inserts ahead of it take the
        last free entries, and the event, accepted long before, is dropped.
      - serious
      - A heap event enters the insert port only while four banks have a free entry. Otherwise it waits in the root
        until there is room or it falls due, and is then issued directly.
-     - ``pool_full``, model unit tests
+     - ``pool_full``, which fills the pool from reset with 8 and then 3 entries left and checks that a heap
+       event due within the window moves in only with room, waits otherwise, and is issued in its tick. Model
+       unit tests.
    * - C4
      - With strict turns between the subheaps, an insert in subheap A's turn must go to A. Once A holds 127 the
        insert is dropped, while B is still empty and the heap holds only 128.
      - serious
      - Only deletes and replaces alternate. A plain insert goes to either subheap, to the one with more free
        entries, and is never delayed. The capacity is exactly 255.
-     - ``heap_stress``, model unit tests
+     - ``heap_stress``, which fills the heap to exactly 255 several times and keeps it full while time moves, each
+       refill checked against ``HEAP_COUNT`` and ``DROP_COUNT``. Model unit tests.

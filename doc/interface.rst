@@ -15,7 +15,9 @@ Ports
 =====
 
 Every port is registered at the block edge. The two accept signals, ``ins_ready`` and ``reg_ack``, are their port
-flop ANDed with the raw reset pin of their domain, so they fall at once when that reset is asserted.
+flop ANDed with the raw reset pin of their domain, so they fall at once when that reset is asserted. The raw reset
+pins reach no other output, so ``iss_valid``, ``tick_done`` and ``reg_rdata`` follow a reset only through the
+reset synchronizer of their domain (see Resets).
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +37,7 @@ flop ANDed with the raw reset pin of their domain, so they fall at once when tha
      - in
      - 1
      -
-     - Core reset, active low, asserted asynchronously, released synchronously
+     - Core reset, active low. It may change at any time, and the block synchronizes it (see Resets).
    * - ``reg_clk``
      - in
      - 1
@@ -45,7 +47,7 @@ flop ANDed with the raw reset pin of their domain, so they fall at once when tha
      - in
      - 1
      -
-     - Register-domain reset, active low
+     - Register-domain reset, active low, synchronized like ``rst_n``
    * - ``ins_valid``
      - in
      - 1
@@ -140,7 +142,7 @@ flop ANDed with the raw reset pin of their domain, so they fall at once when tha
      - in
      - 8
      -
-     - Chain inputs
+     - Chain inputs, unused in the RTL until the flow stitches the chains
    * - ``scan_out``
      - out
      - 8
@@ -184,7 +186,9 @@ Timing conventions
 Both streams are valid/ready streams sampled at the rising edge of ``clk``. A transfer takes place at an edge at
 which valid and ready are both high. We say that an event is accepted at that edge, stored when it is accepted and
 not dropped, and held from then until it is issued. "At edge e" means the value that the other side samples at
-edge e.
+edge e. Edges of the register port are those of ``reg_clk``, and all others those of ``clk``. After a change of
+an asynchronous pin (a reset or ``reg_req``) we count edges from the first edge that samples the new level, which
+is edge 1.
 
 The block sees time as a 32-bit count of ticks, ``now``, which starts at 0 after a core reset and changes only by
 an advance. A stored event is due at ``now + delay``, with ``now`` taken at the edge that accepts it.
@@ -192,8 +196,8 @@ an advance. A stored event is due at ``now + delay``, with ``now`` taken at the 
 Insert stream
 =============
 
-``ins_ready`` is low while ``rst_n`` is low and for a few cycles after it rises, and rises within 8 cycles of the
-release. Otherwise it stays high. A full store does not push back on the evaluator. The event is accepted and
+``ins_ready`` is low from the moment ``rst_n`` falls until shortly after it rises (the edges are given under
+Resets). Otherwise it stays high. A full store does not push back on the evaluator. The event is accepted and
 dropped instead, because an insert waiting at the port would hold the barrier and move its own due time.
 
 An accepted event goes to the wheel when its delay is below 256 and to the heap otherwise. The wheel holds events
@@ -227,18 +231,26 @@ one sticky bit in ``STATUS``. When several reasons apply, the first in this tabl
      - ``DROP_POOL``
      - Delay below 256 while fewer than two of the eight pool banks have a free entry
 
-The pool has 2,048 entries in eight banks of 256. Because an insert needs a free entry in a bank that the drain is
-not reading, the pool counts as full unless two banks have a free entry. It therefore holds at most 2,047 events,
-and never fewer than 1,792 when it reports full (seven banks full and the free entries all in the eighth). A
-``DROP_POOL`` while fewer than 1,792 entries are in use (wheel events held, heap events moved in included) is an
-error. The heap holds exactly 255 events whatever the
-order of inserts and removals.
+The pool has 2,048 entries in eight banks of 256. An insert needs a free entry in a bank that the drain is not
+reading, so a wheel event is stored only if at least two banks hold a free entry in the cycle in which it is
+written, which ends at the second edge after the edge that accepts it. An entry that the drain reads counts as
+free again from the third cycle after the read. The pool therefore holds at most 2,047 events. After a core reset,
+with no event issued since, wheel events are stored until exactly 2,047 entries are in use, and the next is
+dropped. Once entries have been freed it can report full earlier, when the free entries sit in one bank, but never
+while 257 or more entries are free, since these cannot fit in one bank. A ``DROP_POOL`` is therefore an error
+when, at the edge that accepts the event, fewer than 1,792 events are held in the whole block (accepted, not
+dropped and not yet issued, heap events included).
+
+The heap holds exactly 255 events whatever the order of inserts and removals, inserts in flight included. A heap
+insert is certainly dropped with ``DROP_HEAP_FULL`` when 255 held events are due 256 or more ticks after ``now``,
+since none of them can have left the heap, and certainly stored when fewer than 255 events with a delay of 256 or
+more are held.
 
 A heap event that moves into the wheel is never dropped. It waits in the heap until at least four banks have a free
 entry, or until it falls due, when it is issued from the heap directly.
 
-The drop count and status bit are updated within 5 cycles of the edge that accepts the event, and before
-``tick_done`` is next high.
+``DROP_COUNT`` and the ``STATUS`` bit change at the second edge after the edge that accepts the event, and so
+before ``tick_done`` is next high.
 
 Issue stream
 ============
@@ -249,9 +261,9 @@ each insert at the head of its slot's list, so events of one tick usually leave 
 insert order, and the evaluator orders the events of one net within a tick by their tag.
 
 ``iss_valid`` comes from a flop. Once it is high, it stays high and ``iss_data`` stays unchanged until an edge at
-which ``iss_ready`` is high. When ``iss_ready`` is held low the block keeps accepting inserts, and ``tick_done``
-stays low until the events due now have all been taken. The evaluator must never make ``iss_ready`` wait on
-``ins_ready``.
+which ``iss_ready`` is high, unless a core reset clears it. When ``iss_ready`` is held low the block keeps
+accepting inserts, and ``tick_done`` stays low until the events due now have all been taken. The evaluator must
+never make ``iss_ready`` wait on ``ins_ready``.
 
 .. list-table:: Measured figures
    :header-rows: 1
@@ -261,7 +273,10 @@ stays low until the events due now have all been taken. The evaluator must never
      - Value
    * - Insert to issue, delay 0, idle block, ``iss_ready`` high: edges from the accepting edge to the first edge
        at which ``iss_valid`` is high
-     - Measured on the RTL, see runs/
+     - 7 edges
+
+The block is idle when it is at a barrier, with ``tick_done`` high and nothing due now. The figure is exact in
+simulation of the RTL, and the testbench asserts it.
 
 Tick barrier
 ============
@@ -273,27 +288,47 @@ held event, or 0xFFFF_FFFF when nothing is held, so while ``tick_done`` is high 
 While ``tick_done`` is low, ``tick_next_time`` carries no meaning.
 
 Before ``tick_done`` rises, every heap event due within the next 255 ticks has moved into the wheel. The only
-exception is an event waiting for room in the pool, as described under Drops.
+exception is a heap event waiting for room in the pool, as described under Drops.
 
-Both outputs come from flops. ``tick_done`` falls at the edge that accepts an insert and at the edge that samples
-an advance, so the controller sees it low at the next edge. It rises again only after the block has settled, and
-then ``tick_done`` and ``tick_next_time`` describe every insert and advance already sampled.
+Both outputs come from flops. ``tick_done`` goes low on every input that can change what it reports, and rises
+again only after four cycles in which the block was idle, so that ``tick_done`` and ``tick_next_time`` then
+describe every insert, advance and ``CTRL`` change sampled before. At the pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - ``tick_done``
+   * - Insert accepted at edge j, dropped or not
+     - Low at edges j + 1 to j + 6 at least
+   * - Advance sampled at edge a, taken or ignored
+     - Low at edges a + 1 to a + 5 at least
+   * - Write that changes a ``CTRL`` bit
+     - Low for five edges at least
+   * - Write that leaves ``CTRL`` as it was, or any other register access
+     - Unchanged
+
+In an otherwise idle block the minimums are exact. A delay-5 insert accepted at edge j, for example, gives
+``tick_done`` high again at edge j + 7, and an advance that lands on an empty tick gives it high again at edge
+a + 6.
 
 Advance
 -------
 
-The controller sends an advance as a one-cycle pulse on ``tick_advance`` with the new time on
-``tick_advance_to``. The scheduler checks it against the ``tick_done`` and ``tick_next_time`` that the controller
-sampled with it, and takes the first outcome that applies:
+The controller sends an advance as a pulse on ``tick_advance`` that is high at one edge, with the new time on
+``tick_advance_to`` at the same edge. We call that edge a. The scheduler checks the advance against the
+``tick_done`` and ``tick_next_time`` of edge a, which are the values that the controller sampled with it, and takes
+the first outcome that applies:
 
 .. list-table::
    :header-rows: 1
    :widths: 45 40 15
 
-   * - Case at the edge that samples the advance
+   * - Case at edge a
      - Outcome
      - ``STATUS`` bit
-   * - ``tick_done`` is low, or an insert is accepted at the same edge
+   * - ``tick_done`` is low, or an insert is accepted at edge a
      - Ignored, time stays
      - ``ADV_EARLY``
    * - ``tick_advance_to`` is not after ``now``
@@ -303,24 +338,39 @@ sampled with it, and takes the first outcome that applies:
      - ``now`` becomes ``tick_next_time``, so no held event is ever overdue
      - ``ADV_BEYOND``
    * - Otherwise
-     - ``now`` becomes ``tick_advance_to`` at the next edge
+     - ``now`` becomes ``tick_advance_to``
      -
 
-An insert accepted at the edge that samples an advance counts its delay from the old time, and the advance is
-ignored. When an advance moves time, an insert accepted at any later edge counts from the new time. An advance to 0xFFFF_FFFF with nothing
-held is taken. Time then ends, and every later insert is dropped with ``DROP_TIME_END``.
+A taken advance changes ``now`` at edge a + 1. ``NOW`` reads the new time from then, and an insert accepted at
+edge a + 1 or later counts its delay from it. An insert accepted at edge a counts from the old time, and the
+advance is ignored. An advance to 0xFFFF_FFFF with nothing held is taken. Time then ends, and every later insert
+is dropped with ``DROP_TIME_END``.
 
 Barrier rule
 ------------
 
-The controller sends an advance at edge k only when all of these hold:
+The time controller drives ``tick_advance`` high at edge a only when all of these hold:
 
-* no insert was accepted at edges k - 3 to k, because every evaluator has been idle for at least four cycles,
-* ``tick_done`` is high at edges k - 1 and k.
+* it sampled ``tick_done`` high at edges a - 2 and a - 1,
+* ``tick_advance`` was low at edge a - 1,
+* no insert is accepted at edges a - 3 to a, because every evaluator has been idle for at least four cycles.
 
-Under this rule none of the error bits is ever set. The scheduler does not rely on the rule to keep events. An
-advance that breaks it is ignored or clamped as in the table above, and every stored event is still issued in
-its own tick.
+These are the edges that a registered controller has seen when it decides at edge a - 1. Under the rule none of
+the error bits is set. ``tick_done`` is still high at edge a, because only an insert accepted at edge a - 1, an
+advance at edge a - 1 or a change of ``CTRL`` can lower it there, and the rule excludes the first two. Of the
+insert condition the block itself needs only edges a - 1 and a, since an insert at an earlier edge already holds
+``tick_done`` low at edge a - 2 or a - 1.
+
+No wait is needed after an advance. An advance at edge b holds ``tick_done`` low from edge b + 1 to b + 5, so two
+high samples after it already describe the state that it left.
+
+A write that changes a ``CTRL`` bit lowers ``tick_done`` of its own accord. If that happens at edge a, after the
+controller has sampled ``tick_done`` high at edges a - 2 and a - 1, the advance is ignored with ``ADV_EARLY``.
+Software should therefore change ``CTRL`` while the time controller holds its advances, or check ``ADV_EARLY``
+afterwards.
+
+The scheduler does not rely on the rule to keep events. An advance that breaks it is ignored or clamped as in the
+table above, and every stored event is still issued in its own tick.
 
 Registers
 =========
@@ -360,7 +410,7 @@ The registers live in the core domain and are reached from ``reg_clk`` through a
      - ``POOL_COUNT``
      - read
      - 0
-     - [11:0] pool entries in use
+     - [11:0] pool entries in use, heap events moved into the wheel included
    * - 0x14
      - ``HEAP_COUNT``
      - read
@@ -410,21 +460,47 @@ An access takes four phases on ``reg_clk``:
 
 1. The requester drives ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises ``reg_req``. It holds them until
    ``reg_ack`` is high.
-2. The block performs the access in the core domain and raises ``reg_ack``. For a read, ``reg_rdata`` holds the
-   register value while ``reg_ack`` is high. For a write it carries no meaning.
+2. The block performs the access in the core domain and raises ``reg_ack``. While ``reg_ack`` is high,
+   ``reg_rdata`` holds the register value for a read, and the value before the write for a write.
 3. The requester lowers ``reg_req``.
 4. The block lowers ``reg_ack``. The requester raises ``reg_req`` again only after it has seen ``reg_ack`` low.
 
-With both domains out of reset and ``clk`` running, ``reg_ack`` rises within 8 ``reg_clk`` cycles of ``reg_req``
-and falls within 4 cycles after ``reg_req`` falls. A write has taken effect in the core before ``reg_ack`` rises.
-A read returns the value of one core cycle between ``reg_req`` rising and ``reg_ack`` rising.
+The block takes ``reg_addr``, ``reg_we`` and ``reg_wdata`` at the edge that first samples ``reg_req`` high and
+ignores later changes. A request that is sampled high and lowered again before ``reg_ack`` rises is still
+performed once, and ``reg_ack`` is then high at one edge only. The requester waits for that edge before it raises
+``reg_req`` again. A write has taken effect in the core before ``reg_ack`` rises. A read returns the value of one
+core cycle between ``reg_req`` rising and ``reg_ack`` rising.
+
+With both domains out of reset and ``clk`` running, the handshake takes the edges below, counted from the edge
+that first samples the new level of ``reg_req`` as edge 1. The simulation figures are exact for the RTL. The
+limits leave room for a synchronizer that resolves an edge late in silicon, and a requester and a testbench rely
+on the limits alone. The reset figures below follow the same pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - In simulation
+     - Limit
+   * - ``reg_ack`` high after ``reg_req`` rises
+     - from edge 6
+     - by edge 9
+   * - ``reg_ack`` low after ``reg_req`` falls
+     - from edge 3
+     - by edge 5
 
 Resets
 ======
 
-Each clock domain has its own reset and reset synchronizer. The synchronizer asserts the reset inside the block
-at the first edge that sees the pin low and releases it two edges after the pin rises. In the ``shift`` mode
-``scan_mode`` bypasses the synchronizers.
+Each clock domain has its own reset pin and reset synchronizer. The pin is the synchronous reset of the
+synchronizer's two flops, and apart from the AND at the accept output it reaches nothing else. Counting the first
+edge that samples a new level of the pin as edge 1, the domain's flops are cleared at edge 2 after the pin falls,
+and run again from edge 3 after it rises. With ``scan_mode`` high the synchronizers are bypassed, and the flops
+are cleared and released at edge 1.
+
+``rst_n`` must stay low for at least four ``reg_clk`` periods (40 ns), and ``reg_rst_n`` for at least two. A
+shorter core reset can make the crossing perform an access in flight twice and return the read data of the first.
 
 .. list-table::
    :header-rows: 1
@@ -434,32 +510,56 @@ at the first edge that sees the pin low and releases it two edges after the pin 
      - During the reset
      - After the reset
    * - ``rst_n`` alone
-     - ``ins_ready`` is low from the moment the pin falls. Every held event is discarded without a count. Time,
-       wheel, heap, ``CTRL``, ``STATUS`` and ``DROP_COUNT`` return to their reset values, so the heap is off
-       and clamped. ``iss_valid`` and ``tick_done`` may keep their values for up to three edges after the pin
-       falls, and are low from then on. Advances are ignored and set no flag. A register request is held
-       unanswered.
-     - ``now`` is 0 and nothing is held. ``ins_ready`` rises within 8 cycles of the release, ``tick_done`` goes
-       high with ``tick_next_time`` all ones. A register request still raised is performed now, on the reset
-       register values.
+     - ``ins_ready`` is low from the moment the pin falls. ``iss_valid`` and ``tick_done`` can still be high at
+       edges 1 and 2, and an issue transfer at those edges is an ordinary issue of a held event. From edge 2
+       every event still held is discarded without a count, and time, wheel, heap, ``CTRL``, ``STATUS`` and
+       ``DROP_COUNT`` return to their reset values, so the heap is off and clamped. Advances are ignored and
+       set no flag. A register request is held unanswered, and one already acknowledged completes its
+       handshake as usual.
+     - ``now`` is 0 and nothing is held. ``tick_done`` goes high with ``tick_next_time`` all ones. A register
+       request still raised is performed now, on the reset register values.
    * - ``reg_rst_n`` alone
      - ``reg_ack`` is low from the moment the pin falls and the ``reg_clk`` side of the crossing returns to
        idle. The core domain carries on with inserts, issues and advances, and keeps every register value.
-     - A request still raised, or raised in the first cycle after the release, is performed once the block
-       has seen the core side idle, and is acknowledged within 16 ``reg_clk`` cycles of the release.
+     - ``reg_rdata`` reads 0 until the next access completes. A request still raised, or raised from the first
+       edge after the release, is performed once the block has seen the core side idle.
    * - both
      - Both of the above
      - Both of the above. A request still raised when both resets have ended is performed then.
 
-An insert offered from the first edge after ``rst_n`` rises waits for ``ins_ready`` and is accepted as usual, with
-its delay counted from time 0. An issue transfer that completes in the first three edges after ``rst_n`` falls
-belongs to the old contents and is not an error. No transfer completes after that until the reset ends.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
 
-A register access caught by a reset completes in a defined way. A write in flight when ``reg_rst_n`` falls is
-performed once or not at all, and the requester repeats it after the reset. A write in flight when ``rst_n`` falls
-is acknowledged, and afterwards the register holds either the written value or its reset value. The crossing may
-perform it both before and after the reset, which does no harm because every write here gives the same result when
-repeated. A read in flight when ``rst_n`` falls returns either the value before the reset or the reset value.
+   * - Figure, edges counted from the first that samples the new level of the pin
+     - In simulation
+     - Limit
+   * - ``ins_ready`` high after ``rst_n`` rises
+     - from edge 4
+     - by edge 10
+   * - ``tick_done`` high after ``rst_n`` rises, idle evaluator
+     - from edge 7
+     -
+   * - ``iss_valid`` and ``tick_done`` low after ``rst_n`` falls
+     - from edge 3
+     - by edge 4
+   * - ``reg_ack`` high for a request held through ``reg_rst_n``
+     - from edge 9
+     - by edge 17
+   * - ``reg_ack`` high for a request held through ``rst_n``, in ``reg_clk`` edges after ``rst_n`` rises
+     - from edge 5
+     - by edge 17
+
+An insert offered from edge 1 after ``rst_n`` rises waits for ``ins_ready`` and is accepted as usual, with its
+delay counted from time 0. With ``scan_mode`` high, ``ins_ready`` is high from edge 2.
+
+A register access caught by a reset completes in a defined way. An access in flight when ``reg_rst_n`` falls is
+performed or not and is never acknowledged. A requester that keeps ``reg_req`` high through the reset starts a new
+access after the release, so the access can be performed twice, and so can one that the requester repeats. An
+access in flight when ``rst_n`` falls is acknowledged once, and the core performs it before the reset, after it,
+or both. A written register then holds either the written value or its reset value, and a read returns either the
+value before the reset or the reset value. Every access here gives the same result when repeated, except a
+clearing write to ``STATUS`` or ``DROP_COUNT``, whose second copy also clears what was set between the two.
 
 Heap power
 ==========
@@ -491,16 +591,29 @@ Events held in the heap when ``HEAP_ISO`` or ``HEAP_RESET`` is set are lost. The
 flagged, so software reads ``HEAP_COUNT`` first if it needs to know. Wheel events are not affected. When the write
 is made while the block is at a barrier (``tick_done`` high, evaluator idle), the events lost are exactly the
 stored heap events due 256 or more ticks after ``now``, plus any due sooner that still wait for room in the pool.
-An insert accepted while a ``CTRL`` write is crossing sees either the old or the new value. Inserts accepted
-after ``reg_ack`` has risen see the new value.
+
+An insert accepted while a ``CTRL`` write is crossing sees either the old or the new value, and inserts accepted
+after ``reg_ack`` has risen see the new value. A heap insert that sees the old value of a write that turns the heap
+off is handed to the heap and lost with it, without a count, with one exception. An insert accepted one edge before
+``HEAP_ISO`` takes effect in the core finds the heap already clamped and is dropped with ``DROP_HEAP_FULL``, so
+that bit can be set once while the heap is off. As the accepting edge moves later the outcomes come in this order:
+lost, ``DROP_HEAP_FULL`` (at most one insert, and only when ``HEAP_ISO`` is being set), ``DROP_HEAP_OFF``.
+
+A write that changes either ``CTRL`` bit lowers ``tick_done`` as given under Tick barrier, because
+``tick_next_time`` may change with the heap. The Barrier rule section gives the effect on an advance.
 
 Scan
 ====
 
 In the functional modes ``scan_en`` and ``scan_mode`` are held low and ``scan_in`` is ignored. The flow stitches
 eight chains: 0 to 3 in the always-on ``clk`` domain, 4 to 6 in the heap domain and 7 in the ``reg_clk`` domain.
-``scan_mode`` bypasses the reset synchronizers, turns the clock gates on and opens the clamps, and ``VDD_SW`` is
-on in the ``shift`` mode.
+``VDD_SW`` is on in the ``shift`` mode.
+
+``scan_mode`` high bypasses both reset synchronizers, so each domain follows its reset pin from edge 1. It also
+opens the clamps and stops ``HEAP_ISO`` from holding the heap in reset. ``HEAP_RESET`` and a core reset still
+reset the heap, and the drop rule still follows both ``CTRL`` bits, so a delay of 256 or more is dropped with
+``DROP_HEAP_OFF`` while either bit is set. ``scan_en`` high turns every clock gate of the heap on, whatever
+``scan_mode`` is.
 
 Where requests meet
 ===================
@@ -536,6 +649,12 @@ pins. "Free" means that any of the outcomes listed is correct.
      - The insert counts from the old time. The advance is ignored with ``ADV_EARLY``.
    * - Insert accepted at the edge before an advance
      - ``tick_done`` is already low at the advance's edge, so the advance is ignored with ``ADV_EARLY``.
+   * - Insert accepted at the edge after a taken advance
+     - The insert counts from the new time.
+   * - Advance at the edge after another advance
+     - ``tick_done`` is already low, so the second is ignored with ``ADV_EARLY``.
+   * - A write that changes ``CTRL`` lowers ``tick_done`` at the edge of an advance
+     - The advance is ignored with ``ADV_EARLY``. Free, since the write's timing is not seen at the pins.
    * - Advance beyond ``tick_next_time``
      - ``now`` becomes ``tick_next_time``, ``ADV_BEYOND`` is set.
    * - Advance while ``tick_done`` is low
@@ -558,6 +677,10 @@ pins. "Free" means that any of the outcomes listed is correct.
      - Waits, never dropped, issued in its own tick
    * - Many heap events due at the tick an advance lands on, while the evaluator inserts
      - Heap events due now go straight to the issue stream. Evaluator inserts are never delayed by them.
+   * - A heap event due now sits behind a heap event that waits for room in the pool, while a heap insert is
+       accepted at every edge
+     - The event due now is issued in its tick once an edge passes without a heap insert. ``tick_done`` stays
+       low until then.
    * - Issue order within a tick
      - Free
    * - ``STATUS`` bit set and cleared by a write in one cycle
@@ -567,8 +690,17 @@ pins. "Free" means that any of the outcomes listed is correct.
    * - ``DROP_COUNT`` at 0xFFFF_FFFF and another drop
      - Stays at 0xFFFF_FFFF, the ``STATUS`` bit is set.
    * - ``CTRL`` write crossing while inserts arrive
-     - Each insert sees the old or the new value. Free.
+     - Each insert sees the old or the new value. Free. A heap insert that sees the old value of a write that
+       turns the heap off is lost or dropped as described under Heap power.
    * - ``HEAP_ISO`` set while a heap event moves into the wheel
      - The event is either lost or issued in its tick, never both. Free.
    * - ``iss_ready`` held low
      - Inserts are still accepted, ``tick_done`` stays low, nothing is lost.
+   * - Issue transfer at edge 1 or 2 after ``rst_n`` falls
+     - An ordinary issue of a held event
+   * - ``reg_req`` lowered before ``reg_ack`` rises
+     - The access is performed once, and ``reg_ack`` is high at one edge.
+   * - ``reg_addr``, ``reg_we`` or ``reg_wdata`` changed while ``reg_req`` is high
+     - The values at the edge that first sampled ``reg_req`` high are used.
+   * - Register access in flight at either reset
+     - As described under Resets

@@ -45,19 +45,20 @@ Units
      - Slot head table in two copies with the same contents, so that insert and drain each have a read port
      - 2 x ``fakeregfile_64x64``
    * - ``tws_pool``
-     - Event and link store, free-entry bitmaps and bank choice
+     - Event and link store, free-entry bitmaps with one ``tws_find_first`` encoder per bank, and bank choice
      - 8 x ``fakeram_256x64``, 2,048 free-entry flops
    * - ``tws_bitmap``
      - 256-bit occupancy and the one-cycle search for the next occupied slot
      - flops
    * - ``tws_drain``
      - Walks the current slot's list and merges it with heap events due now into the issue buffer
-     - flops
+     - flops, a four-entry issue buffer
    * - ``tws_time``
      - Current time, tick barrier, next time, advance checks
      - flops
    * - ``tws_heap``
-     - Heap of 255 entries, a root over two subheaps of 127
+     - Heap of 255 entries, a root over two subheaps of 127, with one ``tws_heap_level`` for each of levels 1
+       to 7
      - levels 0 to 4 in flops, levels 5, 6 and 7 in 2 x ``fakeregfile_64x64`` and 1 x ``fakeregfile_128x64``,
        every key in flops
    * - ``tws_clamp``
@@ -70,9 +71,9 @@ Units
      - ``tws_pool_ram``, ``tws_rf64``, ``tws_rf128``, ``tws_clock_gate``, ``tws_sync``, ``tws_reset_sync``
      -
 
-The top ``tws`` instantiates each unit once. The heap instance is ``u_heap`` and the clamp instance ``u_clamp``,
-since the fence and the power intent find them by those names. ``u_heap`` and everything inside it is the
-``VDD_SW`` domain, and nothing else is.
+The top ``tws`` instantiates each unit once, and ``tws_reset_sync`` once for each clock domain. The heap instance
+is ``u_heap`` and the clamp instance ``u_clamp``, since the fence and the power intent find them by those names.
+``u_heap`` and everything inside it is the ``VDD_SW`` domain, and nothing else is.
 
 Main sizes and margins
 ======================
@@ -87,7 +88,7 @@ The requirements estimate about 48,000 cells with a heap of 14,000. The heap is 
 held in flops. It has about 8,200 flops (entries, keys, wrap and valid bits, free counts) and 6,000 to 11,000
 cells of compare and selection, so about 20,000 cells. With about 35,000 in the rest of the block, of which about
 3,300 are flops (2,048 free-entry bits, 256 occupancy bits, pipeline, port and register flops), we plan for about
-55,000 cells. The first synthesis settles this figure. It is 57% of the locked ceiling of 96,000.
+55,000 cells, 57% of the locked ceiling of 96,000. The count by unit is to be settled at first synthesis.
 
 .. list-table:: Macros with ``HEAP_FLOP_LEVELS`` = 5
    :header-rows: 1
@@ -121,7 +122,7 @@ cells of compare and selection, so about 20,000 cells. With about 35,000 in the 
 
 At an average of 0.155 um2 a cell, 55,000 cells take about 8,500 um2. At 52% utilization the core then needs
 (8,500 + 6,835) / 0.52 = 29,490 um2. At 1.5:1 the height is sqrt(29,490 / 1.5) = 140 um and the width 210 um. The
-outline is fixed at RTL freeze from the measured area.
+outline is to be settled from the area measured at first synthesis, and fixed at RTL freeze.
 
 ``HEAP_FLOP_LEVELS`` sets how many heap levels keep their payload in flops. We plan 5, and 4 is accepted. At 4,
 level 4 moves into a fourth ``fakeregfile_64x64`` of the heap, which adds 234 um2 of macro and removes about 670
@@ -130,9 +131,10 @@ payload flops, so the outline stays the same. The block then has 14 macros and 2
 Drain loop
 ----------
 
-The drain reads one pool bank a cycle. The link in the word it reads selects the next bank through the eight-bank
-multiplexer and must reach that bank's address pins in the same cycle. The budget for this loop, from one bank's
-clock pin to another's, is:
+The drain reads one pool bank a cycle. The address of the next entry comes out of the bank just read and must reach
+the next bank's address pins in the same cycle. Each entry also carries the bank of the entry two places on, so the
+next bank is always known a cycle early and comes from a flop, and only the eight address bits ride the loop. The
+budget for this loop, from one bank's clock pin to another's, is:
 
 .. list-table::
    :header-rows: 1
@@ -160,21 +162,26 @@ clock pin to another's, is:
      - 36.5
      - 730
 
-The loop logic is the 64-bit read multiplexer, the bank decode of the link, the late choice between the insert's
-two candidate banks and the address multiplexer of each bank, with about 100 um of wire. The design review put it at
-about 550 ps, which leaves about 180 ps. Five hold buffers on an address pin would cost about 240 ps, so hold
-padding for the bank and head-table inputs goes on the flop-driven branches ahead of each address multiplexer, and
-the multiplexer-to-pin nets are kept out of hold repair.
+The loop logic is an AND-OR selection of the eight address bits over the eight banks, whose one-hot select is a
+flop, an OR with the hold register, and the two-way address multiplexer of each bank, whose select also comes from
+flops, with about 100 um of wire. The bank enables and the insert's choice between its two candidate banks depend
+on flops alone and stay out of the loop. The design review put the earlier loop, which also carried the 64-bit read
+multiplexer, the bank decode of the link and that choice, at about 550 ps with about 180 ps to spare. The loop as
+built is shorter, and placed timing will give its figure. Five hold buffers on an address pin would cost about
+240 ps, so hold padding for the bank and head-table inputs goes on the flop-driven branches ahead of each address
+multiplexer, and the multiplexer-to-pin nets are kept out of hold repair.
 
 Heap step
 ---------
 
-A heap step compares the incoming key with both children's keys (three 23-bit compares side by side), picks the
-smallest and moves one entry down or up a level. It runs from key flops to key flops. The kit's SS flop has a
-clock-to-output of about 110 ps and a setup of about 20 ps at ordinary slews, so the logic has
-(1,141.5 - 80 - 110 - 20) / 1.05 = 887 ps. One step is about 250 ps of compare and pick plus about 150 ps of 64-bit
-multiplexer with its buffered select, about 400 ps in all (estimate). At the macro levels the payload of the
-child that moves up comes out of the macro and passes one forwarding multiplexer into the parent level, with
+A heap step selects the two children's keys with an AND-OR over the one-hot position of the operation, compares
+the incoming key with both (three 23-bit compares side by side), picks the new key and writes it into the entry's
+key flops. It runs from key flops to key flops. The kit's SS flop has a clock-to-output of about 110 ps and a setup
+of about 20 ps at ordinary slews, so the logic has (1,141.5 - 80 - 110 - 20) / 1.05 = 887 ps. The child chosen
+also drives the payload read address of the level below, so above a macro level the step ends at the macro's
+address pins, with (1,141.5 - 80 - 110 - 55) / 1.05 = 854 ps (estimate). We put one step at about 400 ps
+(estimate). Payloads move a cycle behind the keys. At the macro levels the payload of the child that moves up
+comes out of the macro and passes one forwarding multiplexer to the parent level's write port, with
 (1,141.5 - 80 - 240 - 55) / 1.05 = 730 ps available (estimate). For comparison, forwarding results between
 operations would have chained up to seven compares, about 1.75 ns.
 
@@ -195,7 +202,7 @@ is taken at 1.2 mW at full rate, so every IR figure is an estimate.
 Long-delay capacity
 -------------------
 
-The block holds 2,048 + 255, about 2,300 events. An event with delay d is held for d ticks, so a simulation that
+The block holds 2,047 + 255, about 2,300 events. An event with delay d is held for d ticks, so a simulation that
 inserts r events a tick at delay d holds r x d of them. At d = 256 that allows about 2,300 / 256 = 9 events a tick,
 a few cycles of work per tick. A long-delay simulation therefore cannot keep the block busy every cycle, and the
 gap at each barrier halves the activity again.
@@ -208,27 +215,76 @@ burst in steady state, so the IR check sees the peak power.
 Wheel
 =====
 
+Entries and heads
+-----------------
+
+A pool word holds the 42-bit payload, the address of the next entry of its list, and the valid bit and bank of the
+entry after that, two places on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [41:0]
+     - payload
+     - net, value and tag, in the ``iss_data`` order
+   * - [49:42]
+     - next address
+     - address of the next entry, in the bank given by the head or by the entry before
+   * - [52:50]
+     - after bank
+     - bank of the entry after the next
+   * - [53]
+     - after valid
+     - the entry after the next exists
+   * - [63:54]
+     - unused
+     - written as 0
+
+A head field uses 15 of its 16 bits: the bank [14:12] and address [11:4] of the first entry, a valid bit [3] for
+the second entry, and the bank [2:0] of the second entry. A head word of the table holds the fields of four
+slots. So the drain always knows the bank of an entry a cycle before it needs it, and the bank comes from a flop.
+
 Insert pipeline
 ---------------
 
 Inserts take three cycles. Cycle 1 is the port register. Cycle 2 computes the due time and slot, checks the drop
-rules and reads the old head from the insert copy of the head table. Cycle 3 picks a bank, writes the event with
-the old head as its link, writes the new head into both table copies and sets the occupancy bit. An accepted insert
-is visible to the drain from the cycle after cycle 3, within the required five. Evaluator inserts always have the
-wheel's insert port. Heap events use it in cycles with no evaluator wheel insert, so they never delay an insert.
+rules that do not depend on storage, and reads the old head word from the insert copy of the head table. Cycle 3
+writes the event into a bank, writes the new head word into both table copies, sets the occupancy bit, and drops
+the event if the pool has no room. An accepted insert is visible to the drain from the cycle after cycle 3,
+within the required five. Evaluator inserts always have the wheel's insert port. The heap root uses it in a cycle
+in which no evaluator event for the wheel is in cycle 2, so it never delays an insert.
 
-A head word holds four 16-bit heads, and a head write writes the whole word with its three neighbours from the
-cycle-2 read. Every head read, the drain's too, is therefore forwarded from a write to the same word in the same
-cycle. Back-to-back inserts to one slot take the old head from this forwarding path, so the head read-to-write loop
-passes through one flop.
+When an insert puts entry E at the head of a list whose first entry is H, it writes E with H's address as the next
+address and with the second-entry bank and valid bit of the old head field as its after bank and after valid. The
+new head field gives E's bank and address, H's bank as the second bank, and a valid bit set when the slot held a
+list. So every list is written in one word per insert, and no entry is ever rewritten.
+
+The insert writes back the whole head word that it read in cycle 2 with one field replaced. When the insert just
+ahead wrote the same word in the cycle of that read, the register file returns the old word, so we flag the
+meeting in a flop and take the word just written instead. Back-to-back inserts to one slot take the old head from
+this path, so the head read-to-write loop passes through one flop. The drain reads its copy in the cycle in which
+it takes a slot. A head write in that cycle belongs to an insert that is ordered after the take, so the old word
+that the register file returns is the right one, and the drain's read needs no forwarding.
 
 Occupancy and drain
 -------------------
 
 A slot's occupancy bit is the valid bit of its head. A slot whose bit is clear has no list, whatever the table
-holds. The drain takes the current slot by clearing its bit, reads the head from its own copy of the table, and then
-reads one event a cycle, each read's link giving the next bank and address. An empty link ends the list. The drain
-never writes the head table.
+holds. The drain takes the current slot by clearing its bit and reads the head from its own copy of the table. The
+head then waits one cycle in the hold registers, so that no path runs from the head table to a bank's address or
+enable pins. From then on the drain reads one entry a cycle. The next address comes from the word just read, or
+from the hold registers after a stall, and the next bank from a flop loaded with the after bank of the word read
+before it. An entry whose after valid is clear ends the list. The drain never writes the head table.
+
+The drain takes a slot only after its previous list has ended, and not in the cycle after time moves, because the
+registered occupancy of the current slot still belongs to the old slot then. For a delay-0 insert accepted at edge
+j into an idle block, the bit is set at edge j + 2, the drain reads the head at edge j + 3, loads the hold
+registers at edge j + 4 and reads the bank at edge j + 5, and the event passes straight into the ``iss_`` register
+at edge j + 6. The evaluator sees ``iss_valid`` at edge j + 7.
 
 When the drain takes a slot in the same cycle as an insert's cycle 3 to that slot, the insert is ordered after the
 take. It links to an empty link, its set of the occupancy bit wins over the clear, and the drain takes the list as
@@ -236,25 +292,42 @@ it stood before the write. An insert in cycle 2 or 3 to a slot taken meanwhile t
 comes back to the slot after its current list ends. Inserts land at the head of a list, so events of one tick are
 issued in an order other than the insert order.
 
-The bitmap search finds the first occupied slot from the current one in one cycle. It gives the wheel's part of
-``tick_next_time`` as ``now + ((slot - now) mod 256)``.
+Each cycle the bitmap searches, in groups of 16, for the first occupied slot at or after the current one, and
+registers it. It gives the wheel's part of ``tick_next_time`` as ``now + ((slot - now) mod 256)``. The current
+slot's occupancy is registered for the drain.
 
 Banks and free entries
 ----------------------
 
 Each single-port bank does one access a cycle. The drain has priority on every bank and reads one of them. The one
-wheel insert a cycle writes to a bank that the drain is not reading. The insert unit picks a first and a second
-candidate bank a cycle early, from the banks with the most free entries, and the drain's bank chooses between them
-late, which adds one multiplexer to the drain loop.
+wheel insert a cycle writes to a bank that the drain is not reading.
 
-Each bank keeps its free entries as a 256-bit bitmap in flops with a find-first encoder. Freeing an entry sets its
-bit, and no link write is ever needed, so a drain that reads one bank every cycle never loses or delays a free
-entry. A core reset sets every bit in one cycle, so the insert port is ready a few cycles after reset.
+Each bank keeps its free entries as a 256-bit bitmap in flops with its own find-first encoder, which tops up a
+two-deep queue of free addresses. An address leaves the bitmap when it enters the queue, and an insert always
+writes to the address at the head of its bank's queue. A queue is refilled only while it holds fewer than two, so
+the refill never waits on the bank choice of the same cycle. An entry that the drain reads goes back to its bitmap a
+cycle later. Freeing never writes a bank, so a drain that reads one bank every cycle never loses or delays a free
+entry. A core reset sets every bit in one cycle, and the queues fill in the next two, well before the first insert
+reaches them.
 
-The pool counts as full unless two banks have a free entry, so an accepted insert always finds a bank that the
-drain is not reading. A heap event enters the insert port only while four banks have a free entry. Up to two
-inserts can be ahead of it in the pipeline, and it still finds room after them. Otherwise it waits in the heap
-until there is room or until it falls due.
+Each cycle we rank the banks and register the first two as the candidates for the next insert. A bank is eligible
+if it still holds a free entry after this cycle's insert. Eligible banks rank above the others, then by their free
+count before this cycle's insert, with ties to the lower bank. The next insert takes the first candidate unless the
+drain reads that bank in the same cycle, and then the second. The drain's read enable and bank are flops, so the
+choice uses flops alone.
+
+The pool counts as full unless both candidates are eligible. So a wheel insert is stored only if two banks hold a
+free entry in its write cycle, and it always finds a bank that the drain is not reading. An entry that the drain
+reads in cycle r counts as free from cycle r + 3, because it reaches the free count at the end of cycle r + 1, the
+ranking in cycle r + 2, and the candidate flops at the end of that cycle. The pool holds at most 2,047 events, and
+a fill from reset with the drain idle stops at exactly that (measured with inserts on every cycle and with gaps).
+The ranking uses free counts from before the previous insert, so back-to-back inserts can take one bank twice. A
+fill that starts with a few free entries in a few banks can therefore stop with two or more of them left in one
+bank. In the worst case 256 free entries sit in one bank and 1,792 are in use.
+
+A heap event enters the insert port only while four banks hold a free entry, counted from the free counts of the
+current cycle. Up to two inserts can be ahead of it in the pipeline, and it still finds room after them. Otherwise
+it waits in the heap until there is room or until it falls due.
 
 Heap
 ====
@@ -267,7 +340,14 @@ exactly 64 bits, the 42-bit payload and a 22-bit key, the due time modulo 2^22. 
 store, A in the lower half. Levels 0 to ``HEAP_FLOP_LEVELS`` - 1 are in flops. The deeper levels keep their
 payloads in 1R1W macros, and every key, the 224 of the macro levels too, is held in flops. A step must read both
 children's keys and a 1R1W macro delivers one word a cycle. Each macro level then does at most one read, the payload
-of the child that moves up, and one write a cycle, and a read of a word written in the same cycle is forwarded.
+of the child that moves up, and one write a cycle.
+
+Keys move in the cycle of the step, and payloads follow a cycle later through each level's write port. In its
+step a delete or replace reads the payload of the child that moves up, and writes it into the parent's place in
+the next cycle. An insert reads the payload of the node that it will meet at the level below, so that it can carry
+that payload down if it takes the node's place. The macros return the old word when a read meets a write to the
+same address, so each macro level keeps its last write and forwards it. An insert compares with its node a cycle
+after that read, so it also takes a write made in that cycle.
 
 Keys are ordered by their offset from the current time, ``(key - now) mod 2^22``. Each key carries a wrap bit, set
 when the key is numerically below ``now[21:0]`` and so belongs to the next 2^22 epoch. Every compare is then a plain
@@ -278,38 +358,75 @@ at that moment every key held has its wrap bit set and the order is kept. Empty 
 Operations
 ----------
 
-An operation moves down one level a cycle. The heap takes three kinds: an insert, which follows per-node free
-counts towards an empty entry, a delete, which sinks an empty entry along the smaller child, and a replace, which
-does both at once and sinks the incoming entry. The rules are:
+An operation moves down one level a cycle. The heap takes three kinds. An insert keeps the smaller of its item
+and the node it passes, carries the other down, and walks towards the child with more free entries, following the
+free counts that every node keeps for its subtree. A delete sinks an empty entry along the smaller child, and a
+replace sinks the incoming entry the same way until it is no larger than both children. An insert takes one free
+entry from every count on its path when it starts, and a delete gives one back, so the counts reserve room for the
+operations in flight. The rules are:
 
 * At most one operation starts per cycle.
 * A plain insert may go to either subheap in any cycle, and goes to the one with more free entries.
 * A delete or replace in subheap s may start only if the operation started in the previous cycle was not in s. So
   two such operations on one path are two cycles apart, and each reads keys that were settled a cycle earlier.
-* Inserts are never delayed. When a delete waits for subheap s, the insert of that cycle goes to the other subheap
-  if it has room.
+* Inserts are never delayed. When a delete or replace waits out its turn on subheap s, the insert of that cycle
+  goes to the other subheap if it has room, so inserts cannot starve it.
 
-The capacity is exactly 255 whatever the order. The heap reports full when 255 entries are held or reserved by
-inserts in flight, and ``busy`` while an operation is in flight or about to start.
+The heap reports ``full`` when both subheaps are full, the root holds an event and the root is not leaving in the
+same cycle. ``count`` is 254 less the free entries of both subheaps, plus one for a held root, so it includes the
+inserts in flight. When both subheaps are full and the root is free, an insert goes straight into the root, which
+is how the 255th entry is reached. The capacity is exactly 255 whatever the order. ``busy`` is high while an
+operation is in flight, while the root is empty and a top is within 256 ticks, and while a trade (below) is
+wanted, so ``tick_done`` waits for all three.
 
 Leaving the heap
 ----------------
 
-Events leave through the root. A subheap top moves into the root when the root is empty or leaving and the top is
-due within 256 ticks. A root event due now goes to the issue buffer. A root event not yet due goes to the wheel's
-insert port in a cycle with no evaluator wheel insert and with room in the pool. A root event waiting for the port
-never blocks a subheap top that is due now: the heap swaps them by a replace. The order of migration within the
-window does not matter, because the wheel slot orders the issue.
+Events leave through the root. A root event due now goes to the issue buffer when the buffer has a place. A root
+event due within 256 ticks but not now goes to the wheel's insert port in a cycle in which the port is free and
+four banks have room. Each cycle the heap starts at most one operation, chosen in this order:
+
+* With a heap insert in the cycle, when the root is empty or leaving and a subheap top is due within 256 ticks,
+  the top moves into the root and the insert sinks into its place, as one replace. Otherwise the insert goes to a
+  subheap with room, or into a free root when both subheaps are full.
+* Without a heap insert, a top due within 256 ticks refills an empty or leaving root by a delete. Otherwise the
+  root event trades places with a top that is due now while the root is not, or with a top within 256 ticks while
+  the root is beyond the window. The trade is a replace that sinks the root event into the top's subheap.
+
+When both tops qualify, a refill takes the smaller key and a trade prefers a top due now, then the smaller key.
+Each of these operations also obeys the subheap turns above. The root keeps no wrap bit of its own. A key that is
+not overdue lies in the next epoch exactly when it is below ``now[21:0]``, so the bit is formed from ``now`` when
+the root event sinks.
+
+So a root event waiting for the port never blocks a top that is due now, because they trade. A trade needs a cycle
+with no heap insert, so a top due now can stay behind a waiting root event while the pool refuses the root room
+and a heap insert arrives every cycle. ``busy`` keeps ``tick_done`` low meanwhile, and the event is issued in its
+tick once a cycle passes without a heap insert. The order of migration within the window does not matter,
+because the wheel slot orders the issue.
 
 The top computes the heap's part of ``tick_next_time`` from the root key and both subheap top keys as
 ``now + ((key - now) mod 2^22)``.
 
+Clock gating
+------------
+
+The heap gates its clocks by activity with its own ``tws_clock_gate`` instances, 292 of them at
+``HEAP_FLOP_LEVELS`` = 5. There is one for each of the seven levels (operation register, valid, wrap and
+free-count flops), one for the root, one for each of the 254 key entries, and one for each of the 30 payload
+entries of the flop levels 1 to 4. A key entry's 22 key bits are clocked only when the entry is written, and a
+payload entry only when its payload is written. At ``HEAP_FLOP_LEVELS`` = 4 the 16 payload gates of level 4 go,
+which leaves 276. ``scan_en`` drives the test enable of every gate. The macro clocks stay on the ungated ``clk``.
+
 Issue buffer
 ============
 
-The issue buffer merges the drain's events and the heap's events due now, and feeds the ``iss_`` port register. It
-has room for the reads in flight when it stops the drain, so a stall of ``iss_ready`` loses nothing. With
-``iss_ready`` high it issues one event a cycle, sustained.
+The issue buffer holds four events and merges the drain's events with the heap's events due now in front of the
+``iss_`` port register. Events of one tick leave in any order, so a drain event passes straight into the port
+register when the buffer is empty and the register is free, and otherwise joins the buffer. A root event due now
+always joins the buffer. The drain starts a read only while two places are left after the events already on their
+way, a test that we register from the next buffer count so that the drain's read enables start from flops. A root
+event joins only while a place is left after a drain event that lands in the same cycle. So a stall of
+``iss_ready`` loses nothing, and with ``iss_ready`` high the block issues one event a cycle, sustained.
 
 Time and barrier
 ================
@@ -321,16 +438,24 @@ occupied slot time, the root and both subheap tops, or all ones when nothing is 
 
 Time never wraps and all ones is never a due time, so an insert whose due time would reach it is dropped.
 
-The next time passes through registered steps, so the outputs would lag the block by a few cycles, and an insert
-accepted just before an advance could be overtaken by it. To avoid this, ``tick_done`` falls at the edge that
-accepts an insert and at the edge that samples an advance, and rises again only after the block has been quiet for
-three cycles. What the controller sees with ``tick_done`` high is then never out of date. The barrier rule adds
-the controller's side. It advances only after every evaluator has been idle for four cycles and only while
-``tick_done`` has been high for two. The time unit checks every advance against the ``tick_done`` and
-``tick_next_time`` that the controller sampled with it. It ignores an advance sent while ``tick_done`` was low or
-at the edge of an accepted insert, ignores one that does not move time forward, and clamps one beyond the next due
-time to that time. Each case sets its own sticky flag, and no stored event can become overdue, whatever the
-controller does.
+The next time passes through registered steps. The bitmap registers its search, the time unit registers the
+distance of each candidate ahead of ``now`` (mod 256 for the wheel, mod 2^22 for the root and the tops), then the
+smallest of them, and the output register adds it to ``now``. The outputs would therefore lag the block by a few
+cycles, and an insert accepted just before an advance could be overtaken by it. To avoid this, ``tick_done`` falls
+at the edge that accepts an insert and at the edge that samples an advance, taken or ignored, and rises again only
+after four quiet cycles. A cycle is quiet when no insert is in the pipeline, the drain and the issue buffer are
+idle, the heap is not busy and no root event is leaving, no advance is in the port flop, and no change of
+``CTRL`` is still settling (about two cycles, while the clamps and the registered heap reset follow the new bits).
+What the controller sees with ``tick_done`` high is then never out of date.
+
+The barrier rule adds the controller's side. It advances only after every evaluator has been idle for four cycles
+and only while ``tick_done`` has been high for two. The port flops capture ``tick_advance``, ``tick_advance_to``,
+``tick_done`` and ``tick_next_time`` at the same edge, so the time unit checks every advance against the
+``tick_done`` and ``tick_next_time`` that the controller sampled with it. It ignores an advance sent while
+``tick_done`` was low or at the edge of an accepted insert, ignores one that does not move time forward, and clamps
+one beyond the next due time to that time. Each case sets its own sticky flag, and no stored event can become
+overdue, whatever the controller does. A taken advance moves ``now`` at the next edge, so an insert accepted at
+that edge already counts from the new time.
 
 Clocks and resets
 =================
@@ -339,21 +464,35 @@ Clocks and resets
 tree, which reaches every flop and the 18 macro clock pins (8 bank clocks and the read and write clocks of the five
 register files). The target is at most 350 ps of insertion delay with at most 80 ps of skew, at every flop and macro
 pin, and the evaluator and time-controller tiles balance to the same figure. The macro clock pins hang on the
-register tree, not on a separate macro tree. The heap gates the clocks of its levels by activity with its own clock
-gates.
+register tree, not on a separate macro tree. The heap gates the clocks of its flops by activity (see Clock gating
+under Heap), and the macro clocks are never gated.
 
 ``reg_clk`` runs at 100 MHz, asynchronous to ``clk``, and clocks only the ``reg_clk`` side of the register
-crossing. The request level and the acknowledge level each cross through a two-flop synchronizer. The address and
-data are held still while the request is high, so they cross without a synchronizer under a maximum-delay
-constraint of one core period.
+crossing. The request level and the acknowledge level each cross through a two-flop synchronizer. The ``reg_clk``
+side registers ``reg_req``, takes the address, write enable and data in the cycle in which it first sees the
+request, and holds them until the core is done with them. Its state machine (idle, waiting for the acknowledge,
+done, waiting for the acknowledge to fall) forwards one request level and raises ``reg_ack`` once the synchronized
+acknowledge arrives, capturing ``reg_rdata`` from the word that the core held for it. The core side turns each new
+request into a one-cycle access strobe, takes the read data in the same cycle, and keeps its acknowledge high
+until the request falls. The read data is taken on a write too, so a write returns the value before it. The
+address and data are held still while the request is high, so they cross without a synchronizer under a
+maximum-delay constraint of one core period.
 
-Each domain has its own reset synchronizer of two flops, asserted at the first edge that sees the pin low and
-released two edges after the pin rises. ASAP7 scan flops have no asynchronous reset, so every flop uses a
-synchronous reset behind the synchronizer. The accept outputs ``ins_ready`` and ``reg_ack`` are ANDed with their
-raw reset pin, so no port accepts a transfer while the logic behind it is in reset. A reset of one domain alone
-clears that domain and returns its side of the crossing to idle. The ``reg_clk`` side forwards a new request only
-once it sees the core's acknowledge low, so neither reset makes the other side count a transfer twice, and an
-access still requested when the core leaves reset is performed then.
+Each domain has its own reset synchronizer, two ``tws_sync`` flops whose synchronous reset is the raw pin. Its
+output goes low one edge after the pin is first sampled low, so the domain's flops reset at the second edge, and
+it goes high two edges after the pin rises. ASAP7 scan flops have no asynchronous reset, so every other flop uses a
+synchronous reset behind the synchronizer, and the raw pin reaches no flop but the synchronizer's. The accept
+outputs ``ins_ready`` and ``reg_ack`` are their port flop ANDed with the raw pin, so no port accepts a transfer
+while the logic behind it is in reset. Inside, the insert unit accepts on its ready flop alone, so an event taken at
+the edge at which the pin falls is cleared by the reset behind it, like every other held event. The other outputs,
+``iss_valid`` and ``tick_done`` among them, are plain flops that clear at the second edge.
+
+A reset of one domain alone clears that domain and returns its side of the crossing to idle. The ``reg_clk`` side
+forwards a new request only once it sees the core's acknowledge low, and its acknowledge synchronizer resets high,
+so after a ``reg_clk`` reset it first waits to see the core side idle. So neither reset makes the other side count
+a transfer twice, and an access still requested when the core leaves reset is performed then. The shortest core
+reset that *tws ports and registers* allows, four ``reg_clk`` periods, gives the ``reg_clk`` side time to settle
+whether it saw the acknowledge of an access in flight before the core looks at the request again.
 
 The block has three modes: ``func`` with the heap on, ``heapoff`` with the heap off and the clamps set, and
 ``shift`` for scan shift with both clocks at 100 MHz. Setup and hold close in every mode at SS and FF. SLVT cells
@@ -381,10 +520,12 @@ Full scan uses eight chains, and no chain crosses a power or clock domain:
      - ``reg_clk``
      - about 80
 
-``scan_mode`` bypasses the reset synchronizers, turns every clock gate on and opens the clamps. ``VDD_SW`` is on in
-the ``shift`` mode. The clamps are enabled by ``HEAP_ISO`` only while ``scan_mode`` is low, because ``HEAP_ISO`` is
-itself a scan flop in chains 0 to 3, and a 1 passing through it would otherwise block the heap chains. The RTL ties
-``scan_out`` low, and the flow stitches the chains.
+``scan_mode`` bypasses the reset synchronizers and opens the clamps, and ``scan_en`` turns every clock gate on
+through its test enable. ``VDD_SW`` is on in the ``shift`` mode. The clamps are enabled by ``HEAP_ISO`` only while
+``scan_mode`` is low, because ``HEAP_ISO`` is itself a scan flop in chains 0 to 3, and a 1 passing through it would
+otherwise block the heap chains. For the same reason ``HEAP_ISO`` holds the heap in reset only while ``scan_mode``
+is low. The drop rule for long delays still follows both ``CTRL`` bits. The RTL ties ``scan_out`` low and leaves
+``scan_in`` unused, and the flow stitches the chains.
 
 Power domains
 =============
@@ -405,7 +546,10 @@ Power domains
 The clamps in ``u_clamp`` sit in a column just west of the fence, on the paths into the insert unit, the issue
 buffer and the time unit. Valids, data, ``busy`` and ``count`` are ANDed to 0 and ``full`` is ORed to 1, under the
 enable ``HEAP_ISO`` and not ``scan_mode``. The heap's reset is the core reset, or ``HEAP_RESET``, or ``HEAP_ISO``
-while ``scan_mode`` is low, so isolation always empties the heap. Validity lives in flops, so the macros' contents
+while ``scan_mode`` is low, so isolation always empties the heap. It passes one flop, so it takes effect a cycle
+after the clamps. An insert already handed to the heap when the reset takes effect is lost with the heap's other
+events, without a count. Because the clamps force ``full`` high at once, an insert in its third cycle when
+``HEAP_ISO`` is set is dropped with ``DROP_HEAP_FULL`` instead. Validity lives in flops, so the macros' contents
 are never trusted after power-up, and the heap comes back empty. Both supplies are at the same voltage, so no level
 shifters are needed.
 
@@ -447,13 +591,16 @@ Verification
 
 The reference model (``model/tws_model.py``) works at the level of transactions, with no cycles. It covers the
 insert and drop rules with their precedence, the advance checks, issue of everything due at the current time, the
-next time, the registers and the loss of heap contents on isolation. It counts the pool's two-bank rule as a
-capacity (2,047 for inserts, 4 free entries for a heap event moving in), and it moves heap events into the wheel at
-once when they come within the window. Its unit tests run with ``python3 -m pytest -q tests/cases/test_model.py``.
+next time, the registers, the value that a write returns, and the loss of heap contents on isolation. It counts the
+pool's bank rules as capacities, 2,047 for inserts and four free entries for a heap event moving in, which is exact
+while the free entries are spread over the banks, as after a fill from reset with the drain idle. For the rest it
+tells a checker from how many held events a pool drop becomes possible (1,792). It moves heap events into the wheel
+at once when they come within the window. Its unit tests run with
+``python3 -m pytest -q tests/cases/test_model.py``.
 
 The self-checking testbench is written from *tws ports and registers* by an engineer other than the RTL's author.
-It checks that every stored event is issued exactly once in the tick of its due time, that every drop is counted
-and flagged, and that the ports behave as stated. Its runs are:
+It checks that every stored event is issued exactly once in the tick of its due time, with the payload it was
+inserted with, that every drop is counted and flagged, and that the ports behave as stated. Its runs are:
 
 .. list-table::
    :header-rows: 1
@@ -462,53 +609,64 @@ and flagged, and that the ports behave as stated. Its runs are:
    * - Run
      - Checks
    * - ``smoke``
-     - Power-up of the heap, a few inserts of each kind, advances of each outcome, register reads
+     - Register reset values, unmapped addresses and ignored writes, the insert-to-issue latency of an idle block,
+       a few inserts of each kind with the heap off and on, clearing of drops, and advances of each outcome
    * - ``same_slot``
-     - Delay-0 and back-to-back inserts to one slot while it drains, inserts to neighbouring slots of one head word
+     - Delay-0 and back-to-back inserts to one slot while it drains, a take at every offset against a burst,
+       inserts to neighbouring slots of one head word, with ``iss_ready`` stalls
    * - ``heap_stress``
-     - Inserts, deletes and replaces on shared paths every cycle, alternating and skewed between the subheaps, the
-       heap filled to 255
+     - Replaces on every cycle on shared paths across a 2^22 epoch, traffic of every kind, the heap filled to
+       exactly 255 with root trades as time lands on the tops, and the heap kept full while time moves
    * - ``reset_core``
-     - ``rst_n`` alone in mid-traffic, with an access in flight, and an insert and an access in the first cycle
-       after it
+     - ``rst_n`` alone in mid-traffic, with a write and a read in flight, inserts offered during the reset, and a
+       write raised as it ends
    * - ``reset_reg``
-     - ``reg_rst_n`` alone in mid-traffic, with an access in flight, and an access in the first cycle after it
+     - ``reg_rst_n`` alone in mid-traffic, with a write in flight, a write held through the reset, a reset while
+       ``reg_ack`` is high, and an access in the first cycle after each
    * - ``pool_full``
-     - The pool filled to its limit with skewed bank use, heap events moving in at a nearly full pool
+     - The pool filled past its limit while the drain runs, then heap events moving in from reset with 8 and
+       with 3 free entries left
    * - ``time_end``
-     - Inserts and advances near the top of the time range
+     - Inserts and advances near the top of the time range, with the heap off and on
    * - ``heap_jump``
      - An advance onto a tick with many heap events due while the evaluator inserts
    * - ``heapoff``
-     - Operation with the heap off, long delays dropped
+     - Operation under each of the four ``CTRL`` settings, long delays dropped while either bit is set
    * - ``power_cycle``
-     - The power-down and power-up sequences in mid-traffic, heap contents lost, block resumes empty
+     - The power-down and power-up sequences in mid-traffic, heap contents lost, block resumes empty, then a
+       core reset and operation with ``scan_mode`` high
    * - ``workload``
      - Full-rate long-delay bursts, with the figures below
    * - ``random``
-     - Random traffic and random barrier-rule violations against the exactly-once check
+     - Seeded traffic of every delay with random advances within ``tick_next_time`` and register reads, then the
+       advance checks of ``smoke``
 
-The ``workload`` run prints these figures over its bursts:
+The ``workload`` run prints these figures over its six bursts:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 52 20
+   :widths: 24 46 15 15
 
    * - Figure
      - Meaning
      - Goal
+     - RTL
    * - ``insert_rate_pct``
      - 100 x stored inserts / cycles with ``ins_valid`` high
      - at least 99
+     - 100.00
    * - ``issue_rate_pct``
      - 100 x issued events / cycles from each tick's first issue to its last, summed
      - at least 99
+     - 100.00
    * - ``migrate_rate_pct``
      - 100 x events leaving the heap / cycles of the bursts
      - recorded
+     - 100.00
    * - ``tick_gap_cycles``
      - mean cycles from a tick's last issue to the next tick's first
      - recorded
+     - 18.00
 
 The insert rate counts stored inserts only, and the run fails on any drop.
 
@@ -518,5 +676,5 @@ four-state simulation in which no control output is unknown after reset, the fou
 the final netlist (heap outputs unknown while isolated, no always-on flop or output unknown, heap empty after), the
 clock insertion delay and skew, and the SLVT share.
 
-So far only the model's unit tests have been run (30 tests, all passing). The RTL, the testbench and the flow
-have not been run against this specification yet.
+All twelve runs pass on the RTL under Verilator 5.046, and the model's 32 unit tests pass. The runs have not yet
+been made on a netlist.

@@ -4,10 +4,13 @@ TIME_END = 0xFFFF_FFFF
 WHEEL_SPAN = 256
 MAX_DELAY = (1 << 22) - 1
 POOL_ENTRIES = 2048
+POOL_FULL_FLOOR = 1792
 HEAP_ENTRIES = 255
 
-# The pool takes a wheel insert while two banks have a free entry, and a heap event moving in while four do.
-# We count those banks as free entries, which is the case when the free entries are spread over the banks.
+# The block stores a wheel insert while two banks hold a free entry, and lets a heap event in while four do. We
+# count free entries instead of banks, which is exact while the free entries are spread over the banks, as they
+# are when the pool fills from reset with the drain idle, which then takes exactly 2,047. Once entries have been
+# freed the block may already drop when 1,792 events are held, so a checker asks pool_drop_possible.
 INSERT_FREE_MIN = 2
 MIGRATE_FREE_MIN = 4
 
@@ -71,6 +74,12 @@ class Scheduler:
         events = [(event, due) for due, queue in self.wheel.items() for event in queue]
         events += [(event, due) for due, event in self.heap]
         return events
+
+    @property
+    def pool_drop_possible(self):
+        """Whether the block may drop the next wheel insert for want of a second bank with a free entry. Below
+        the floor more than 256 entries are free, and they cannot all sit in one bank."""
+        return self.pool_count + len(self.heap) >= POOL_FULL_FLOOR
 
     # Insert stream
 
@@ -183,7 +192,9 @@ class Scheduler:
         return 0
 
     def write(self, address, data):
+        """Write a register. Returns what reg_rdata carries for the write, the value before it."""
         word = address & 0xFC
+        before = self.read(address)
         if word == CTRL:
             self.ctrl = data & (HEAP_ISO | HEAP_RESET)
             if self.heap_off:
@@ -192,6 +203,7 @@ class Scheduler:
             self.status &= ~data & 0x7F
         elif word == DROP_COUNT:
             self.drop_count = 0
+        return before
 
 
 def replay(trace, heap_on=True):

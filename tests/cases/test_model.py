@@ -147,6 +147,24 @@ def test_pool_takes_2047_wheel_events_and_drops_the_next():
     assert model.read(m.DROP_COUNT) == 1
 
 
+def test_pool_may_drop_only_from_1792_events_held():
+    model = heap_on()
+    for serial in range(1790):
+        assert model.insert(serial, 1 + serial % 255) == m.WHEEL
+    assert model.insert("far", 5000) == m.HEAP
+    assert not model.pool_drop_possible
+
+    assert model.insert("last below", 7) == m.WHEEL
+    assert model.pool_drop_possible
+    assert model.read(m.POOL_COUNT) == 1791
+    assert model.read(m.HEAP_COUNT) == 1
+
+    assert model.advance(255) == "ADV_BEYOND"
+    assert model.now == 1
+    model.issue()
+    assert not model.pool_drop_possible
+
+
 def test_heap_takes_255_events_and_drops_the_next():
     model = heap_on()
     for serial in range(255):
@@ -350,6 +368,20 @@ def test_drop_count_saturates_and_any_write_clears_it():
     model.insert("c", 300)
     assert model.read(m.DROP_COUNT) == 0xFFFF_FFFF
     model.write(m.DROP_COUNT, 0x1234)
+    assert model.read(m.DROP_COUNT) == 0
+
+
+def test_a_write_returns_the_value_before_it():
+    model = m.Scheduler()
+    model.insert("far", 300)
+    model.advance(0)
+    assert model.write(m.CTRL, 0) == 0x3
+    assert model.write(m.CTRL, m.HEAP_ISO) == 0
+    assert model.write(m.STATUS, status_bit("ADV_BACK")) == status_bit("DROP_HEAP_OFF") | status_bit("ADV_BACK")
+    assert model.write(m.DROP_COUNT, 0) == 1
+    assert model.write(m.NOW, 9) == 0
+    assert model.write(0x40, 9) == 0
+    assert model.read(m.STATUS) == status_bit("DROP_HEAP_OFF")
     assert model.read(m.DROP_COUNT) == 0
 
 
