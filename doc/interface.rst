@@ -415,7 +415,7 @@ The registers live in the core domain and are reached from ``reg_clk`` through a
      - ``HEAP_COUNT``
      - read
      - 0
-     - [8:0] heap entries held, inserts in flight included, 0 while ``HEAP_ISO`` or ``HEAP_RESET`` is set
+     - [8:0] heap entries held, inserts in flight included, 0 while the heap is held in reset (Heap power)
 
 .. list-table:: ``STATUS`` bits
    :header-rows: 1
@@ -564,9 +564,9 @@ clearing write to ``STATUS`` or ``DROP_COUNT``, whose second copy also clears wh
 Heap power
 ==========
 
-The heap and its three macros are on the switched supply ``VDD_SW``. While ``HEAP_ISO`` or ``HEAP_RESET`` is set
-the heap is held in reset and holds nothing, and while ``HEAP_ISO`` is set and ``scan_mode`` is low its outputs
-are clamped. Both bits are set by a core reset, so the block starts with the heap off. In that state inserts with a
+The heap and its three macros are on the switched supply ``VDD_SW``. While ``HEAP_RESET`` is set, or
+``HEAP_ISO`` is set with ``scan_mode`` low, the heap is held in reset and holds nothing, and while ``HEAP_ISO`` is
+set and ``scan_mode`` is low its outputs are clamped. Both bits are set by a core reset, so the block starts with the heap off. In that state inserts with a
 delay of 256 or more are dropped with ``DROP_HEAP_OFF``, ``HEAP_COUNT`` reads 0, and ``tick_next_time`` covers the
 wheel alone.
 

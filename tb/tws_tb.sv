@@ -26,6 +26,7 @@ module tws_tb;
   // Limits and latencies of the port description
   localparam logic [31:0] NEVER = 32'hFFFF_FFFF;
   localparam int HEAP_ENTRIES = 255;
+  localparam int POOL_ENTRIES = 2048;
   localparam int POOL_MOST = 2047;
   localparam int POOL_FULL_FLOOR = 1792;
   localparam int READY_EDGES = 8;
@@ -214,6 +215,8 @@ module tws_tb;
   int iss_ready_pct = 100;
   bit noisy_inputs = 1'b1;
   int heap_cap = 200;
+  int pool_floor = POOL_FULL_FLOOR;
+  int near_waiting = 0;
 
   bit manual_request = 1'b0;
   bit manual_done = 1'b0;
@@ -227,6 +230,7 @@ module tws_tb;
   int since_release = 0;
   bit ready_seen = 1'b0;
   bit ready_late = 1'b0;
+  int ready_rise_edges = 0;
   int done_run = 0;
   int idle_run = 0;
   longint last_advance_edge = -100;
@@ -287,6 +291,11 @@ module tws_tb;
 
   function automatic bit heap_off(input logic [1:0] ctrl);
     return ctrl != 2'b00;
+  endfunction
+
+  // Isolation holds the heap in reset and clamps it only while scan_mode is low
+  function automatic bit heap_cleared(input logic [1:0] ctrl);
+    return ctrl[1] || (ctrl[0] && !scan_mode);
   endfunction
 
   function automatic int heap_far_count();
@@ -360,7 +369,7 @@ module tws_tb;
         record.state = MAYBE;
         record.reason = 2'(DROP_HEAP_FULL);
       end
-    end else if (wheel_live + heap_live.num() >= POOL_FULL_FLOOR) begin
+    end else if (wheel_live + heap_live.num() >= pool_floor) begin
       record.state = MAYBE;
       record.reason = 2'(DROP_POOL);
     end
@@ -613,6 +622,9 @@ module tws_tb;
       end
     end else begin
       since_release++;
+      if (ins_ready && !ready_seen) begin
+        ready_rise_edges = since_release;
+      end
       if (ins_ready) begin
         ready_seen = 1'b1;
       end else if (ready_seen) begin
@@ -956,7 +968,11 @@ module tws_tb;
     reg_access(1'b0, address, '0, data, completed);
   endtask
 
+  // The specification asks for rst_n low for at least 40 ns
   task automatic core_reset(input int edges);
+    if (real'(edges) * clk_period_ns < 40.0) begin
+      fatal("core reset shorter than 40 ns");
+    end
     @(posedge clk);
     #(clk_period_ns * 0.3);
     rst_n = 1'b0;
@@ -1042,7 +1058,7 @@ module tws_tb;
     int ids [$];
     bit turning_off;
 
-    turning_off = !heap_off(ctrl_model) && heap_off(value[1:0]);
+    turning_off = !heap_cleared(ctrl_model) && heap_cleared(value[1:0]);
     ctrl_changing = heap_off(ctrl_model) != heap_off(value[1:0]);
     if (turning_off) begin
       check_next_time = 1'b0;
@@ -1074,6 +1090,7 @@ module tws_tb;
     int wheel_count;
     int near_count;
     int far_count;
+    int moved_count;
     int maybe_count;
     logic [6:0] maybe_bits;
     logic [31:0] value;
@@ -1115,17 +1132,19 @@ module tws_tb;
     end
     expect_now(ADDR_NOW, now_model, "NOW at a barrier");
     expect_now(ADDR_CTRL, 32'(ctrl_model), "CTRL");
+    // Heap events inside the window have moved into the wheel, apart from any known to wait for room
+    moved_count = near_count - near_waiting;
     reg_read(ADDR_POOL_COUNT, value);
-    if (maybe_count == 0 && value != 32'(wheel_count + near_count)) begin
-      fail($sformatf("POOL_COUNT reads %0d, expected %0d", value, wheel_count + near_count));
+    if (maybe_count == 0 && value != 32'(wheel_count + moved_count)) begin
+      fail($sformatf("POOL_COUNT reads %0d, expected %0d", value, wheel_count + moved_count));
     end else if (value > 32'(wheel_count + near_count) || value > POOL_MOST) begin
       fail($sformatf("POOL_COUNT reads %0d, at most %0d held", value, wheel_count + near_count));
     end
     reg_read(ADDR_HEAP_COUNT, value);
-    if (heap_off(ctrl_model) && value != 0) begin
+    if (heap_cleared(ctrl_model) && value != 0) begin
       fail($sformatf("HEAP_COUNT reads %0d with the heap off", value));
-    end else if (maybe_count == 0 && value != 32'(far_count)) begin
-      fail($sformatf("HEAP_COUNT reads %0d, expected %0d", value, far_count));
+    end else if (maybe_count == 0 && value != 32'(far_count + near_count - moved_count)) begin
+      fail($sformatf("HEAP_COUNT reads %0d, expected %0d", value, far_count + near_count - moved_count));
     end else if (value > 32'(far_count + near_count)) begin
       fail($sformatf("HEAP_COUNT reads %0d, at most %0d held", value, far_count + near_count));
     end
@@ -1579,12 +1598,50 @@ module tws_tb;
     drain_all();
     check_registers();
 
-    // The heap takes exactly 255 events
+    // The heap takes exactly 255 events. The last one enters the root beyond the window and behind both tops.
+    // Time then moves in small steps, so that the root's distance passes every value on its way in, and then
+    // lands on the tops, so that the root trades places with tops due now.
     auto_advance = 1'b0;
+    for (int round = 0; round < 2; round++) begin
+      base = now_model;
+      repeat (254) begin
+        send(2000 + 4 * random_below(50));
+      end
+      wait_sent();
+      repeat (16) begin
+        send(2500);
+      end
+      wait_sent();
+      check_registers();
+      if (round == 0) begin
+        while (now_model < base + 32'd2100) begin
+          run_to(now_model + 32'd150);
+        end
+      end
+      drain_all();
+      check_registers();
+    end
+
+    heap_churn(40);
+  endtask
+
+  // The heap kept full while time moves, so that every round frees entries scattered over both subheaps
+  // and the refill must find each one, counted exactly against the 255. Due times sit on a 64-tick grid,
+  // which keeps the barriers few.
+  task automatic heap_churn(input int rounds);
+    advance(now_model - now_model % 64 + 64);
     repeat (270) begin
-      send(2000 + 4 * random_below(50));
+      send(256 + 64 * random_below(46));
     end
     wait_sent();
+    check_registers();
+    repeat (rounds) begin
+      run_to(now_model + 32'd128);
+      repeat (40) begin
+        send(256 + 64 * random_below(46));
+      end
+      wait_sent();
+    end
     check_registers();
     drain_all();
     check_registers();
@@ -1618,7 +1675,7 @@ module tws_tb;
     reg_start(1'b1, ADDR_CTRL, 32'h0);
     wait (reg_phase == 1);
     #2.3;
-    core_reset(14);
+    core_reset(40);
     reg_finish(unused, completed);
     ctrl_model = 2'b00;
     ctrl_changing = 1'b0;
@@ -1633,7 +1690,7 @@ module tws_tb;
     reg_start(1'b0, ADDR_NOW, '0);
     wait (reg_phase == 1);
     #2.3;
-    core_reset(10);
+    core_reset(36);
     reg_finish(value, completed);
     $display("NOW read across a core reset at time %h returned %h", earlier, value);
     if (!completed || (value != 0 && value < earlier)) begin
@@ -1776,6 +1833,36 @@ module tws_tb;
     end
     drain_all();
     check_registers();
+
+    // Migration at the room limit. We fill the empty pool with the drain idle. The bank choice takes a bank
+    // with the most free entries as counted a cycle early, so no bank runs out while another holds more than
+    // two, and 8 free entries then lie in at least four banks while 3 lie in at most three.
+    ctrl_write(0);
+    pool_floor = POOL_ENTRIES - 2;
+    send(300);
+    send(400);
+    repeat (POOL_ENTRIES - 8) begin
+      send(200 + random_below(56));
+    end
+    wait_sent();
+    check_registers();
+    advance(now_model + 32'd60);
+    check_registers();
+
+    // The first has moved in, so 4 more leave 3 free entries and the second must wait
+    repeat (4) begin
+      send(140 + random_below(56));
+    end
+    wait_sent();
+    near_waiting = 1;
+    advance(now_model + 32'd100);
+    check_registers();
+    advance(now_model + 32'd30);
+    check_registers();
+    near_waiting = 0;
+    drain_all();
+    check_registers();
+    pool_floor = POOL_FULL_FLOOR;
   endtask
 
   // time_end: due times reaching all ones are dropped, everything else is issued
@@ -1834,7 +1921,8 @@ module tws_tb;
     check_registers();
   endtask
 
-  // heap_jump: land on a tick with many heap events due while the evaluator inserts delay 0
+  // heap_jump: land on a tick with many heap events due while the evaluator inserts delay 0, and later also
+  // long delays that meet the heap events leaving
   task automatic test_heap_jump();
     logic [31:0] landing;
 
@@ -1859,6 +1947,9 @@ module tws_tb;
       inserts_after_advance = 1'b1;
       repeat (24) begin
         send(0);
+        if (round > 0) begin
+          send(256 + random_below(200));
+        end
       end
       max_latency_zero = 0;
       advance(landing);
@@ -1939,6 +2030,50 @@ module tws_tb;
     finish_traffic();
     iss_ready_pct = 100;
     drain_all();
+    check_registers();
+
+    scan_functional();
+  endtask
+
+  // scan_mode high with scan_en low in a functional run. The reset synchronizers are bypassed, so the core
+  // leaves reset two edges sooner, and HEAP_ISO neither clamps nor empties the heap. The heap-off drop rule
+  // still follows the CTRL bits.
+  task automatic scan_functional();
+    int functional_edges;
+
+    functional_edges = ready_rise_edges;
+    scan_mode = 1'b1;
+    core_reset(34);
+    wait_quiet();
+    if (ready_rise_edges != functional_edges - 2) begin
+      fail($sformatf("ins_ready rose %0d edges after a core reset under scan_mode, %0d without it", ready_rise_edges, functional_edges));
+    end
+    reg_expect(ADDR_CTRL, 32'h3, "CTRL after a core reset under scan_mode");
+
+    ctrl_write(0);
+    repeat (30) begin
+      send(300 + random_below(1500));
+    end
+    repeat (10) begin
+      send(1 + random_below(200));
+    end
+    wait_sent();
+    check_registers();
+
+    ctrl_write(32'h1);
+    check_registers();
+    repeat (4) begin
+      send(256 + random_below(500));
+    end
+    repeat (6) begin
+      send(random_below(256));
+    end
+    drain_all();
+    check_registers();
+
+    // Leave scan_mode with the heap empty, since isolation then clears it
+    scan_mode = 1'b0;
+    wait_edges(4);
     check_registers();
   endtask
 
