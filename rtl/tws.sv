@@ -148,7 +148,7 @@ module tws (
   logic        heap_busy;
 
   tws_heap #(
-    .HEAP_FLOP_LEVELS (5)
+    .HEAP_FLOP_LEVELS (4)
   ) u_heap (
     .clk        (clk),
     .rst_n      (heap_rst_n),

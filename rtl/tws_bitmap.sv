@@ -113,7 +113,7 @@ module tws_bitmap (
         index = 4'(i);
       end
     end
-    return index;
+    first_of_16 = index;
   endfunction
 
 endmodule
