@@ -1,0 +1,101 @@
+# Implementation flow of tws: ORFS stages behind content stamps
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON    ?= python3
+
+DESIGN_CONFIG ?= flow/config.mk
+WORK_HOME     ?= build/flow
+NUM_CORES     := 8
+
+# The platform assigns DONT_USE_CELLS outright, so our additions go on the command line.
+# DFFHQx4 has no scan twin, so synthesis must map to DFFHQN flops, which the floorplan swaps for SDFH.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+RESULTS := $(WORK_HOME)/results/asap7/tws/base
+LOGS    := $(WORK_HOME)/logs/asap7/tws/base
+REPORTS := $(WORK_HOME)/reports/asap7/tws/base
+STAMPS  := $(WORK_HOME)/stamps
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath $(DESIGN_CONFIG)) \
+	WORK_HOME=$(abspath $(WORK_HOME)) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# Stage inputs
+RTL_FILES    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES    := $(sort $(wildcard flow/constraints/*.sdc))
+FLOW_SETTINGS = $(DESIGN_CONFIG) $(SDC_FILES) flow/scripts/rc.tcl
+TOOLS        := $(shell yosys -V 2>/dev/null) $(shell openroad -version 2>/dev/null) $(FLOW_HOME)
+STAMP        = $(PYTHON) scripts/flow_stamp.py --text '$(TOOLS)' --text '$(DONT_USE_CELLS)' --text 'NUM_CORES=$(NUM_CORES)'
+
+SYNTH_INPUTS     = design.json $(RTL_FILES) $(FLOW_SETTINGS) scripts/unit_cells.py
+FLOORPLAN_INPUTS = $(STAMPS)/synth.sha $(FLOW_SETTINGS) \
+	flow/scripts/die.tcl flow/scripts/floorplan.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl \
+	flow/scripts/fence.tcl flow/scripts/macros.tcl flow/scripts/domain.tcl flow/scripts/pdn.tcl \
+	flow/scripts/pdn_join.tcl
+PLACE_INPUTS     = $(STAMPS)/floorplan.sha $(FLOW_SETTINGS) flow/scripts/supplies.tcl \
+	flow/scripts/report_place.tcl flow/scripts/picture.tcl
+LEGALIZE_INPUTS  = $(STAMPS)/place.sha $(FLOW_SETTINGS) flow/scripts/domain.tcl \
+	flow/scripts/resize_pre.tcl flow/scripts/cells_before.tcl flow/scripts/cells_after.tcl \
+	flow/scripts/supplies.tcl flow/scripts/report_place.tcl flow/scripts/picture.tcl
+
+.DEFAULT_GOAL := all
+.PHONY: all synth floorplan place legalize ci FORCE
+
+all: legalize
+
+$(STAMPS)/synth.sha: FORCE
+	@$(STAMP) $@ $(SYNTH_INPUTS)
+
+$(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
+	@$(STAMP) $@ $(FLOORPLAN_INPUTS)
+
+$(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
+	@$(STAMP) $@ $(PLACE_INPUTS)
+
+$(STAMPS)/legalize.sha: $(STAMPS)/place.sha FORCE
+	@$(STAMP) $@ $(LEGALIZE_INPUTS)
+
+# Synthesis
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(PYTHON) scripts/unit_cells.py $(REPORTS)/synth_stat.txt $(RESULTS)/1_2_yosys.v | tee $(REPORTS)/synth_units.txt
+
+# Floorplan, macros, taps and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha | $(RESULTS)/1_synth.odb
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+
+# Global placement, then its timing and a picture
+place: $(RESULTS)/3_3_place_gp.odb
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.sha | $(RESULTS)/2_floorplan.odb
+	$(ORFS) clean_place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_place.tcl) RUN_LOG_NAME_STEM=3_3_report \
+		TWS_PLACED=3_3_place_gp
+
+# Repair of slew and load, and detailed placement: the placed database that the clock tree starts from
+legalize: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(STAMPS)/legalize.sha | $(RESULTS)/3_3_place_gp.odb
+	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_place.tcl) RUN_LOG_NAME_STEM=3_place_report \
+		TWS_PLACED=3_place
+
+# Continuous integration
+ci:
+	$(PYTHON) -m pytest -q tests/cases/test_model.py
+	sh scripts/reset_sim.sh
+	signoff run signoff/tws.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
+	$(MAKE) place
+	signoff run signoff/tws.toml --early $(RESULTS)/3_3_place_gp.odb
+	$(PYTHON) scripts/check_placed.py $(RESULTS)/3_3_place_gp.odb

@@ -1,0 +1,61 @@
+# ORFS design configuration for tws on ASAP7
+
+export DESIGN_NAME     = tws
+export DESIGN_NICKNAME = tws
+export PLATFORM        = asap7
+
+TWS_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export TWS_ROOT
+TWS_SCRIPTS = $(TWS_ROOT)/flow/scripts
+
+TWS_DESIGN_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TWS_ROOT)/design.json)
+TWS_DESIGN_MACROS := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(TWS_ROOT)/design.json)
+
+# Sources and macros
+export VERILOG_FILES  = $(addprefix $(TWS_ROOT)/,$(TWS_DESIGN_FILES))
+export SDC_FILE       = $(TWS_ROOT)/flow/constraints/func.sdc
+export TWS_MACROS     = $(TWS_DESIGN_MACROS)
+export ADDITIONAL_LEFS = $(foreach macro,$(TWS_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(TWS_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 0
+
+# Timing corners for repair and reports
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(TWS_SCRIPTS)/rc.tcl
+
+# Floorplan
+export TWS_UTILIZATION  = 52
+export TWS_ASPECT       = 1.5
+export TWS_FENCE_MIN_WIDTH   = 80
+export TWS_FENCE_UTILIZATION = 62
+export TWS_BUMP_PITCH   = 40
+export PRE_FLOORPLAN_TCL   = $(TWS_SCRIPTS)/die.tcl
+export POST_FLOORPLAN_TCL  = $(TWS_SCRIPTS)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TWS_SCRIPTS)/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export PDN_TCL             = $(TWS_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL        = $(TWS_SCRIPTS)/pdn_join.tcl
+
+# Placement
+export PLACE_DENSITY     = 0.62
+# Timing-driven placement sizes and buffers only virtually: cells that it kept would join no
+# group, so repair buffers of heap nets would land outside the fence
+export GPL_KEEP_OVERFLOW = 0
+export POST_GLOBAL_PLACE_TCL = $(TWS_SCRIPTS)/supplies.tcl
+export PRE_RESIZE_TCL    = $(TWS_SCRIPTS)/resize_pre.tcl
+export POST_RESIZE_TCL   = $(TWS_SCRIPTS)/cells_after.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+

@@ -1,0 +1,3 @@
+# Before a step that adds cells
+source $::env(TWS_ROOT)/flow/scripts/domain.tcl
+remember_cells

@@ -1,0 +1,95 @@
+# Heap domain membership for cells that the flow adds after synthesis
+#
+# Cells in the VDD_SW domain are the heap's own (u_heap/) and the physical and repair cells that
+# belong to the fence (fence/). Both names select VDD_SW in the global connections, so every
+# later global_connect keeps them there.
+
+proc in_heap_domain { inst } {
+  return [regexp {^(u_heap|fence)/} [$inst getName]]
+}
+
+# Taps, endcaps and fillers standing in the fence join it by name
+proc claim_fence_cells { } {
+  set block [ord::get_db_block]
+  set fence [lindex [[$block findRegion heap_fence] getBoundaries] 0]
+  set claimed 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { [in_heap_domain $inst] || ![$inst isFixed] || [[$inst getMaster] isBlock]
+         || [$box xMin] < [$fence xMin] || [$box xMax] > [$fence xMax] } {
+      continue
+    }
+    $inst rename "fence/[$inst getName]"
+    incr claimed
+  }
+  return $claimed
+}
+
+# Names of every instance, taken before a step that adds cells
+proc remember_cells { } {
+  set ::tws_cells_before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::tws_cells_before [$inst getName] 1
+  }
+}
+
+# A cell that the step added belongs to the heap domain when a heap cell drives one of its
+# inputs, or when it drives heap cells only. It then joins the fence group, and its name puts it
+# on VDD_SW at the next global_connect.
+# We repeat until no cell changes, so that whole buffer chains follow.
+proc adopt_new_cells { } {
+  set block [ord::get_db_block]
+  set group [$block findGroup heap_fence]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $::tws_cells_before [$inst getName]] && [$inst getGroup] == "NULL" } {
+      lappend candidates $inst
+    }
+  }
+  set adopted 0
+  set changed 1
+  while { $changed } {
+    set changed 0
+    set remaining {}
+    foreach inst $candidates {
+      if { [heap_side $inst] } {
+        $group addInst $inst
+        $inst rename "fence/[$inst getName]"
+        incr adopted
+        set changed 1
+      } else {
+        lappend remaining $inst
+      }
+    }
+    set candidates $remaining
+  }
+  puts "Heap domain: [llength $candidates] new cells on VDD, $adopted on VDD_SW"
+  return $adopted
+}
+
+proc heap_side { inst } {
+  set loads 0
+  set heap_loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    if { [$iterm isInputSignal] } {
+      foreach other [$net getITerms] {
+        if { [$other isOutputSignal] && [in_heap_domain [$other getInst]] } {
+          return 1
+        }
+      }
+    } elseif { [$iterm isOutputSignal] } {
+      incr loads [llength [$net getBTerms]]
+      foreach other [$net getITerms] {
+        if { [$other isInputSignal] } {
+          incr loads
+          incr heap_loads [in_heap_domain [$other getInst]]
+        }
+      }
+    }
+  }
+  return [expr {$loads > 0 && $heap_loads == $loads}]
+}

@@ -1,0 +1,79 @@
+include = "signoff/tws.limits.toml"
+design = "design.json"
+
+# A flat block of about 55,000 cells and 13 macros
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/tws/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/tws/base/6_final.odb"
+gds = "build/flow/results/asap7/tws/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "heapoff"
+sdc = ["flow/constraints/heapoff.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+# Resets. In shift the scan flops take only their chains, so crossings searches no path there and the
+# scan_mode reset bypass needs no entry.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "heapoff"]
+reason = "board resets that may be asserted at any time, each released through its own two-flop synchronizer"
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc/request_level"]
+reason = "the four-phase request level enters the core through u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc/ack_level"]
+reason = "the four-phase acknowledge level returns to reg_clk through u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc/we_held", "u_cdc/addr_held", "u_cdc/wdata_held"]
+gated_by = ["u_cdc/request_level"]
+reason = "held still from before the request level rises until the acknowledge falls, and read by the core only on the access strobe that the synchronized request makes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc/rdata_held"]
+gated_by = ["u_cdc/ack_level"]
+reason = "written by the core on the access strobe before its acknowledge rises, and captured in reg_clk only once the synchronized acknowledge is seen"
+
+# Scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches eight chains after synthesis, while the RTL ties scan_out low and reads no scan_in"
+
+[power]
+workload = "test=workload"
+from_ns = "burst_start_ns"
+to_ns = "burst_end_ns"
+# The bump feed points of each rail (sources.VDD, sources.VDD_SW and sources.VSS) go here with the power grid
