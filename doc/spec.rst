@@ -88,7 +88,13 @@ The requirements estimate about 48,000 cells with a heap of 14,000. The heap is 
 held in flops. It has about 8,200 flops (entries, keys, wrap and valid bits, free counts) and 6,000 to 11,000
 cells of compare and selection, so about 20,000 cells. With about 35,000 in the rest of the block, of which about
 3,300 are flops (2,048 free-entry bits, 256 occupancy bits, pipeline, port and register flops), we plan for about
-55,000 cells, 57% of the locked ceiling of 96,000. The count by unit is to be settled at first synthesis.
+55,000 cells, 57% of the locked ceiling of 96,000.
+
+First synthesis settled the count higher (runs s1 and s2 in runs/). Without an enable flop in the kit, every held
+heap flop first came with a hold multiplexer, and the block was 110,041 cells. With a clock gate per heap entry
+the block was 71,587 cells at ``HEAP_FLOP_LEVELS`` = 5, with the heap at 42,193, the pool at 19,571 and the bitmap
+at 3,657. We therefore set ``HEAP_FLOP_LEVELS`` = 4, which comes nearest the plan, and the planned size is
+corrected to about 70,000 cells, 73% of the ceiling.
 
 .. list-table:: Macros with ``HEAP_FLOP_LEVELS`` = 5
    :header-rows: 1
@@ -124,9 +130,13 @@ At an average of 0.155 um2 a cell, 55,000 cells take about 8,500 um2. At 52% uti
 (8,500 + 6,835) / 0.52 = 29,490 um2. At 1.5:1 the height is sqrt(29,490 / 1.5) = 140 um and the width 210 um. The
 outline is to be settled from the area measured at first synthesis, and fixed at RTL freeze.
 
-``HEAP_FLOP_LEVELS`` sets how many heap levels keep their payload in flops. We plan 5, and 4 is accepted. At 4,
-level 4 moves into a fourth ``fakeregfile_64x64`` of the heap, which adds 234 um2 of macro and removes about 670
-payload flops, so the outline stays the same. The block then has 14 macros and 20 macro clock pins.
+``HEAP_FLOP_LEVELS`` sets how many heap levels keep their payload in flops. We planned 5, and 4 is accepted. At
+4, which the design uses, level 4 moves into a fourth ``fakeregfile_64x64`` of the heap, which adds 234 um2 of
+macro and removes 672 payload flops, so the outline stays the same. The block then has 14 macros and 20 macro
+clock pins.
+
+The placed run p1 (s2 netlist) used a die of 223.99 x 150.66 um, derived from 9,155 um2 of cells, 934 um2 of scan
+flop growth and 6,835 um2 of macros at 52% of the core. The outline is fixed at RTL freeze.
 
 Drain loop
 ----------
@@ -461,8 +471,8 @@ Clocks and resets
 =================
 
 ``clk`` runs at 850 MHz and is timed at SS, 0.63 V and 100 C with 35 ps setup and 10 ps hold uncertainty. It has one
-tree, which reaches every flop and the 18 macro clock pins (8 bank clocks and the read and write clocks of the five
-register files). The target is at most 350 ps of insertion delay with at most 80 ps of skew, at every flop and macro
+tree, which reaches every flop and the 20 macro clock pins (8 bank clocks and the read and write clocks of the six
+register files at ``HEAP_FLOP_LEVELS`` = 4). The target is at most 350 ps of insertion delay with at most 80 ps of skew, at every flop and macro
 pin, and the evaluator and time-controller tiles balance to the same figure. The macro clock pins hang on the
 register tree, not on a separate macro tree. The heap gates the clocks of its flops by activity (see Clock gating
 under Heap), and the macro clocks are never gated.

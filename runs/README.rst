@@ -1,0 +1,94 @@
+====
+Runs
+====
+
+Every run that reached a stage of the flow or a sign-off check has a row here. The records beside this page
+explain the runs that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) unless a column says
+otherwise, with ideal clocks before the clock tree. Cell counts are from synthesis, and area is cell area with the
+macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Cells
+     - Area (um2)
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS SS / FF (ps)
+     - Overflow
+     - DRC
+     - Record
+   * - s1
+     - first full RTL, HEAP_FLOP_LEVELS 5
+     - synthesis
+     - 110,041
+     - 19,226
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `s1 first synthesis <s1_first_synthesis.rst>`_
+   * - s2
+     - heap with per-entry clock gates, HEAP_FLOP_LEVELS 5
+     - synthesis
+     - 71,587
+     - 15,857
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `s1 first synthesis <s1_first_synthesis.rst>`_
+   * - p1
+     - as s2
+     - detailed placement
+     - 71,587
+     - 15,857
+     - -1478
+     - -1309
+     - +17 / -14
+     - not routed
+     - not routed
+     - `p1 first placement <p1_first_placement.rst>`_
+   * - p1w
+     - as s2, fence one site wider
+     - detailed placement
+     - 71,587
+     - 15,857
+     - -1215
+     - -1120
+     - not read
+     - not routed
+     - not routed
+     - `p1 first placement <p1_first_placement.rst>`_
+
+Function runs
+=============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Check
+     - Result
+     - Record
+   * - f1
+     - mutants on the RTL as Yosys reads it
+     - error: the smoke run fails with no mutant on
+     - `f1 bench on the netlist reading <f1_netlist_reading.rst>`_
+   * - f2
+     - mutants, HEAP_FLOP_LEVELS 5
+     - 23 of 30 caught (fail), control 19 of 20
+     - `f2 mutants <f2_mutants.rst>`_
+   * - f3
+     - mutants and coverage, HEAP_FLOP_LEVELS 5
+     - 27 of 30, control 19 of 20, lines 100%, branches 98.7%
+     - `f2 mutants <f2_mutants.rst>`_
+   * - f4
+     - mutants and coverage, HEAP_FLOP_LEVELS 4
+     - 27 of 30, control 19 of 20, coverage pass
+     - `f2 mutants <f2_mutants.rst>`_
