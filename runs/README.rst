@@ -54,6 +54,17 @@ macros.
      - not routed
      - not routed
      - `p1 first placement <p1_first_placement.rst>`_
+   * - s3
+     - commit c68a654, HEAP_FLOP_LEVELS 4 (CI, clean clone)
+     - global placement
+     - 70,717
+     - 15,874
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - `s1 first synthesis <s1_first_synthesis.rst>`_
    * - p1w
      - as s2, fence one site wider
      - detailed placement
@@ -92,3 +103,32 @@ Function runs
      - mutants and coverage, HEAP_FLOP_LEVELS 4
      - 27 of 30, control 19 of 20, coverage pass
      - `f2 mutants <f2_mutants.rst>`_
+
+Own checks seen failing
+=======================
+
+Each of the project's own checks was run once on a bad input, in a patched copy outside the repository, and
+failed with its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - ``scripts/reset_sim.sh``
+     - ``ack_port`` of the crossing without its reset
+     - ``RESET4 FAIL: reg_ack unknown at 92.500 ns``, exit 1
+   * - ``scripts/reset_sim.sh``
+     - ``iss_valid`` without its reset
+     - ``RESET4 FAIL: iss_valid unknown at 37.648 ns``, exit 1
+   * - ``scripts/check_placed.py``
+     - a pool bank moved and unmirrored
+     - FAIL on fence, keep_out and orientation, each with its reason
+   * - ``scripts/check_placed.py``
+     - a signal net on M8, and a ``reg_clk`` flop on chain 0
+     - FAIL on layers, and FAIL on chains
+   * - ``tests/cases/run_heap_unit.sh``
+     - 24 single edits of the heap RTL (forwards, alternation rule, wrap clears, gate enables, steering, full,
+       count, free counts)
+     - 23 caught; the survivor only changes which child wins a tie of equal keys

@@ -67,7 +67,6 @@ payload flops and their gates. The heap engineer's unit synthesis (ABC, RVT, SS)
 at 4, so 4 comes nearest the planned size. The block is then about 70,000 cells, and the specification's planned
 size is corrected to that figure. The locked ceiling of 96,000 still holds.
 
-Not checked
-===========
-
-The level-4 count of the whole block comes from the next synthesis, which is not recorded here yet.
+The first synthesis at HEAP_FLOP_LEVELS 4 (s3, the CI run of commit c68a654) gave 70,717 cells and 15,874 um2,
+with the heap at 41,192 cells. The saving in the flow's mapping is 1,001 cells, smaller than in the heap
+engineer's ABC mapping.
