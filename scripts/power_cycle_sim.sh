@@ -1,0 +1,60 @@
+#!/bin/sh
+# Four-state power-cycle simulation of a tws netlist in Icarus; optional netlist, output folder and seed, from the repository root
+set -eu
+cd "$(dirname "$0")/.."
+
+netlist=${1:-build/flow/results/asap7/tws/base/1_2_yosys.v}
+out=${2:-build/power_cycle}
+seed=${3:-1}
+
+fail() {
+  echo "power_cycle_sim: FAIL, $*"
+  exit 1
+}
+
+[ -f "$netlist" ] || fail "no netlist at $netlist"
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+[ -f "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" ] || fail "no ASAP7 cell models in $cells"
+mkdir -p "$out"
+
+# Cell models by threshold flavour. The kit ships RVT models only, and the LVT and SLVT cells
+# share their functions, so we rename the RVT modules for each flavour that the netlist uses.
+models="$cells/asap7sc7p5t_AO_RVT_TT_201020.v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+models="$models $cells/asap7sc7p5t_OA_RVT_TT_201020.v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+models="$models $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $cells/empty.v"
+for flavour in L SL; do
+  if grep -q "_ASAP7_75t_${flavour}[ (]" "$netlist"; then
+    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_${flavour}/g" $models > "$out/cells_$flavour.v"
+    models="$models $out/cells_$flavour.v"
+  fi
+done
+macros="rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeregfile_128x64.sv"
+
+# Heap outputs, heap state and always-on flops by name
+if ! python3 tests/cases/power_cycle_probes.py "$netlist" "$out/power_cycle_probes.vh" $models $macros > "$out/probes.log" 2>&1; then
+  cat "$out/probes.log"
+  fail "the netlist probes could not be written"
+fi
+cat "$out/probes.log"
+
+if ! iverilog -g2012 -o "$out/power_cycle.vvp" -s power_cycle_tb -I "$out" $models $macros "$netlist" \
+    tests/cases/power_cycle_tb.v > "$out/compile.log" 2>&1; then
+  grep -v "sorry: ifnone" "$out/compile.log" | tail -n 20
+  fail "the netlist does not compile in Icarus"
+fi
+grep -v "sorry: ifnone" "$out/compile.log" | head -n 20
+
+started=$(date +%s)
+vvp -n "$out/power_cycle.vvp" "+seed=$seed" > "$out/power_cycle.log" 2>&1 || true
+finished=$(date +%s)
+grep -v '\$finish called' "$out/power_cycle.log" | tail -n 4
+echo "power_cycle_sim: $netlist, seed $seed, $((finished - started)) s"
+
+last=$(grep -v '\$finish called' "$out/power_cycle.log" | tail -n 1)
+case "$last" in
+  "POWER CYCLE PASS") ;;
+  "POWER CYCLE FAIL"*) fail "${last#POWER CYCLE FAIL }, see $out/power_cycle.log" ;;
+  *) fail "the simulation ended without a verdict, see $out/power_cycle.log" ;;
+esac
+echo "power_cycle_sim: PASS"
