@@ -104,6 +104,30 @@ Function runs
      - 27 of 30, control 19 of 20, coverage pass
      - `f2 mutants <f2_mutants.rst>`_
 
+Netlist simulations
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Check
+     - Result
+   * - n1
+     - synthesized, commit 1199cbb (seeds 1, 2, 3)
+     - ``scripts/power_cycle_sim.sh``
+     - pass, about 5,900 cycles each, 3,464 always-on flops checked every cycle
+   * - n2
+     - globally placed, commit 1199cbb, scan flops swapped in
+     - ``scripts/power_cycle_sim.sh``
+     - pass, 5,906 cycles, 3,437 always-on flops checked
+
+The power-cycle runs give the heap's flops arbitrary known values when the supply returns, since a silicon flop
+settles to 0 or 1. 291 always-on datapath flops without a reset (the drain buffer, ``iss_data`` and the heads'
+written word) are given a value through their D pin once after reset, and any unknown after that fails. Nets, clock
+gate latches and the heap's inputs are not checked, and the final netlist has not been run.
+
 Own checks seen failing
 =======================
 
@@ -132,3 +156,9 @@ failed with its reason.
      - 24 single edits of the heap RTL (forwards, alternation rule, wrap clears, gate enables, steering, full,
        count, free counts)
      - 23 caught; the survivor only changes which child wins a tie of equal keys
+   * - ``scripts/power_cycle_sim.sh``
+     - the clamp of ``root_valid`` replaced by a buffer
+     - ``POWER CYCLE FAIL tick_done unknown``, exit 1
+   * - ``scripts/power_cycle_sim.sh``
+     - the clamp of ``count[7]`` replaced by a buffer
+     - ``POWER CYCLE FAIL always-on flop or macro pin unknown`` (``u_cdc/rdata_held[7]``), exit 1

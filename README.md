@@ -21,7 +21,7 @@ than a period (run p1). The open items are listed in `signoff/pending` and under
 | Clock insertion delay and skew | <= 350 ps, <= 80 ps | not run (no clock tree) | |
 | SLVT share | <= 25% of cells | 0% (LVT and RVT only) | p1 |
 | Static IR drop, VDD, VDD_SW, VSS | <= 2.4% at the workload's power | not run | |
-| Four-state power-cycle simulation | passes on the final netlist | not run | |
+| Four-state power-cycle simulation | passes on the final netlist | pass on the synthesized and placed netlists, final netlist not yet built | n1, n2 |
 | Four-state reset simulation (RTL) | no control output unknown | pass, 4,863 output checks | CI |
 | Cells | about 48,000, ceiling 96,000 | 70,717 at HEAP_FLOP_LEVELS 4 | s3 |
 | Outline | about 1.5:1 at 52% | 223.99 x 150.66 um, 50.3% of the core | p1 |
