@@ -63,6 +63,9 @@ module tws (
   logic [6:0]  status_set;
   logic        drop;
   logic [31:0] now;
+  logic [31:0] now_next;
+  logic [15:0] now_group;
+  logic [15:0] now_place;
   logic [11:0] pool_count;
   logic [8:0]  heap_count;
   logic        heap_iso;
@@ -153,7 +156,7 @@ module tws (
     .clk        (clk),
     .rst_n      (heap_rst_n),
     .scan_en    (scan_en),
-    .now        (now),
+    .now_next   (now_next),
     .ins_valid  (heap_insert),
     .ins_entry  (heap_entry),
     .full       (raw_full),
@@ -238,7 +241,6 @@ module tws (
     .wheel_slot     (wheel_slot),
     .wheel_entry    (wheel_entry),
     .slot_occupied  (slot_occupied),
-    .take           (take),
     .old_head       (old_head),
     .linked         (linked),
     .drop           (drop),
@@ -304,13 +306,12 @@ module tws (
   tws_bitmap u_bitmap (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .set             (wheel_store),
-    .set_slot        (wheel_slot),
-    .clear           (take),
-    .clear_slot      (now[7:0]),
+    .now_group       (now_group),
+    .now_place       (now_place),
     .insert_slot     (head_read_slot),
     .insert_occupied (slot_occupied),
-    .now_slot        (now[7:0]),
+    .set             (wheel_store),
+    .clear           (take),
     .now_occupied    (now_occupied),
     .next_valid      (wheel_next_valid),
     .next_slot       (wheel_next_slot)
@@ -341,6 +342,9 @@ module tws (
     .busy         (drain_busy)
   );
 
+  // Both terms start from flops (the heap's registered root flags through the clamps, the pool's registered
+  // room, the issue buffer's count and the insert port flops), because the heap only hears of the take late in
+  // the cycle.
   assign root_take = root_issue | root_migrate;
 
   // Time and barrier
@@ -368,6 +372,9 @@ module tws (
     .top_valid         (top_valid),
     .top_key           (top_key),
     .now               (now),
+    .now_next          (now_next),
+    .now_group         (now_group),
+    .now_place         (now_place),
     .now_moved         (now_moved),
     .advance_early     (advance_early),
     .advance_back      (advance_back),

@@ -3,6 +3,7 @@
 // a cycle, the link address in the read data driving the next read in the same cycle. The next bank is always
 // a flop, because each entry also carries the bank of the entry two places on. Drain events pass straight to
 // the issue register when the buffer is empty, and otherwise share a four-entry buffer with heap events due now.
+// The buffer is written without regard to iss_ready, which only moves the read side.
 
 module tws_drain (
   input  logic         clk,
@@ -57,8 +58,6 @@ module tws_drain (
   logic         buffer_empty;
   logic         load;
   logic         pop;
-  logic         bypass;
-  logic         drain_write;
   logic         root_credit;
   logic [2:0]   buffer_count_next;
 
@@ -138,24 +137,25 @@ module tws_drain (
   // Heap events due now
   assign root_issue = root_valid && root_due && root_credit;
 
-  // Issue register and buffer. Events of one tick leave in any order, so a drain event may pass the buffer
-  // when the buffer is empty.
+  // Issue register and buffer. Every drain event enters the buffer, and one that finds it empty also goes
+  // straight to the issue register, leaving its copy behind as already read. Events of one tick leave in any
+  // order, so this passing is allowed, and it keeps iss_ready away from the buffer's write enables. The root
+  // payload is written to the next free place whenever there is one, and only counts when it is issued, so no
+  // heap flag reaches the write enables either.
   assign load = !iss_valid || iss_ready;
   assign buffer_empty = buffer_count == 3'd0;
-  assign pop = load && !buffer_empty;
-  assign bypass = load && buffer_empty && data_pending;
-  assign drain_write = data_pending && !bypass;
+  assign pop = load && (!buffer_empty || data_pending);
 
   always_ff @(posedge clk) begin
-    if (drain_write) begin
+    if (data_pending) begin
       buffer[write_pointer] <= payload;
     end
-    if (root_issue) begin
-      buffer[write_pointer + 2'(drain_write)] <= root_payload;
+    if (root_credit) begin
+      buffer[write_pointer + 2'(data_pending)] <= root_payload;
     end
   end
 
-  assign buffer_count_next = buffer_count + 3'(drain_write) + 3'(root_issue) - 3'(pop);
+  assign buffer_count_next = buffer_count + 3'(data_pending) + 3'(root_issue) - 3'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,7 +163,7 @@ module tws_drain (
       read_pointer <= '0;
       buffer_count <= '0;
     end else begin
-      write_pointer <= write_pointer + 2'(drain_write) + 2'(root_issue);
+      write_pointer <= write_pointer + 2'(data_pending) + 2'(root_issue);
       read_pointer <= read_pointer + 2'(pop);
       buffer_count <= buffer_count_next;
     end
@@ -179,9 +179,7 @@ module tws_drain (
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      iss_data <= buffer[read_pointer];
-    end else if (bypass) begin
-      iss_data <= payload;
+      iss_data <= buffer_empty ? payload : buffer[read_pointer];
     end
   end
 

@@ -1,9 +1,10 @@
-// Overflow heap: a root entry over two subheaps of 127 entries (levels 1 to 7),
-// with every key in flops and the payloads of the lower levels in macros.
-// Each cycle at most one operation starts: an insert, a delete that moves a
-// subheap top into the root, or a replace that does both. A delete or replace
-// never follows an operation on the same subheap in the next cycle, so every
-// step compares keys that settled a cycle earlier.
+// Overflow heap: a root queue of two entries over two subheaps of 127 entries
+// (levels 1 to 7), with every key in flops and the payloads of the lower levels in
+// macros. Each cycle at most one operation starts, from registered state alone: an
+// insert, a delete that moves a subheap top into the queue, or a replace that does
+// both. The exposed root is the head of the queue, so a take only shifts the queue
+// and never reaches a subheap in its own cycle. Every output comes from flops, the
+// root flags through one AND gate.
 
 module tws_heap #(
   parameter int HEAP_FLOP_LEVELS = 5
@@ -11,7 +12,7 @@ module tws_heap #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic [31:0] now,
+  input  logic [31:0] now_next,
   input  logic        ins_valid,
   input  logic [63:0] ins_entry,
   output logic        full,
@@ -26,50 +27,114 @@ module tws_heap #(
   output logic [8:0]  count
 );
 
-  // Every key loses its wrap bit when now crosses a multiple of 2^22. No held
+  // Due and near against a time
+  function automatic logic is_due(input logic [21:0] key, input logic [22:0] time_now);
+    is_due = key == time_now[21:0];
+  endfunction
+
+  // The offset is below 256 when the high key bits equal the time's, or exceed
+  // them by one with a borrow from the low bits.
+  function automatic logic is_near(input logic [21:0] key, input logic [22:0] time_now);
+    logic [13:0] key_high_before;
+    key_high_before = key[21:8] - 14'd1;
+    if (key[7:0] >= time_now[7:0]) begin
+      is_near = key[21:8] == time_now[21:8];
+    end else begin
+      is_near = key_high_before == time_now[21:8];
+    end
+  endfunction
+
+  function automatic logic key_less(
+    input logic        a_valid,
+    input logic [22:0] a_key,
+    input logic        b_valid,
+    input logic [22:0] b_key
+  );
+    key_less = a_valid & (!b_valid | (a_key < b_key));
+  endfunction
+
+  // Local time. We register the time of the next cycle, so now_q equals the
+  // block's time in every cycle while its flops sit beside the compares. Every
+  // key loses its wrap bit when the time crosses a multiple of 2^22. No held
   // entry is ever overdue, so a jump crosses at most one such boundary and bit
   // 22 toggles exactly then.
-  logic epoch_bit_q;
-  logic epoch_clear;
+  //
+  // The due and near flags for the next cycle are formed against now_q. After
+  // an edge where the time moved they are stale, so a flop that remembers the
+  // move clears them for one cycle. The time moves only while the heap is
+  // idle, so this costs a cycle after each advance, and now_next, which arrives
+  // late in the cycle, reaches nothing but flops through a few gates.
+  logic [22:0] now_q;
+  logic        epoch_crossing;
+  logic        time_moving;
+  logic        time_moved_q;
+  logic        time_still;
 
   always_ff @(posedge clk) begin
-    epoch_bit_q <= now[22];
+    now_q <= now_next[22:0];
+    time_moved_q <= time_moving;
   end
 
-  assign epoch_clear = now[22] ^ epoch_bit_q;
+  assign epoch_crossing = now_next[22] ^ now_q[22];
+  assign time_moving = now_next[22:0] != now_q[22:0];
+  assign time_still = !time_moved_q;
 
   // Connections between levels, indexed by the receiving level
   logic              load_valid [1:8];
   logic              load_insert [1:8];
   logic [7:0]        load_position [1:8];
-  logic [255:0]      load_select [1:8];
+  logic [127:0]      load_parent [1:8];
   logic              load_item_valid [1:8];
   logic [22:0]       load_item_key [1:8];
   logic [41:0]       load_item_payload [1:8];
   logic              load_node_valid [1:8];
   logic [22:0]       load_node_key [1:8];
-  logic              free_write [1:8];
-  logic [6:0]        free_value_left [1:8];
-  logic [6:0]        free_value_right [1:8];
+  logic [6:0]        load_node_free [1:8];
+  logic [3:0]        load_pair_valid [1:8];
+  logic [4*23-1:0]   load_pair_key [1:8];
+  logic [4*6-1:0]    load_pair_free [1:8];
+  logic [3:0]        load_pair_late [1:8];
   logic              read_enable [1:8];
   logic [7:0]        read_index [1:8];
-  logic              above_active [1:8];
-  logic              level_active [1:7];
-  logic [255:0]      level_valid [1:8];
-  logic [256*23-1:0] level_key [1:8];
-  logic [255:0]      level_free [1:8];
+  logic              above_active [1:7];
+  logic              level_active [1:9];
+  logic [8:0]        level_position [1:9];
+  logic [6:0]        level_node_free [1:9];
+  logic [511:0]      level_valid [1:9];
+  logic [512*23-1:0] level_key [1:9];
+  logic [511:0]      level_free [1:9];
+  logic              record_valid [1:9];
+  logic [8:0]        record_position [1:9];
+  logic              record_key_valid [1:9];
+  logic [22:0]       record_key [1:9];
+  logic              level_write [1:9];
+  logic              level_write_due [1:7];
+  logic              level_write_near [1:7];
   logic [41:0]       read_data_sink [1:8];
   logic [41:0]       read_data_insert [1:7];
   logic [2*42-1:0]   top_payload [1:7];
 
-  assign level_valid[8] = '0;
-  assign level_key[8] = '0;
-  assign level_free[8] = '0;
+  // Nothing below level 7
+  for (genvar j = 8; j <= 9; j++) begin : beyond
+    assign level_valid[j] = '0;
+    assign level_key[j] = '0;
+    assign level_position[j] = '0;
+    assign record_valid[j] = 1'b0;
+    assign record_position[j] = '0;
+    assign record_key_valid[j] = 1'b0;
+    assign record_key[j] = '0;
+    assign level_free[j] = '0;
+    assign level_active[j] = 1'b0;
+    assign level_node_free[j] = '0;
+    assign level_write[j] = 1'b0;
+  end
+
   assign read_data_sink[8] = '0;
 
   for (genvar j = 1; j <= 7; j++) begin : level
     localparam int FREE_BITS = 8 - j;
     localparam int CHILD_FREE_BITS = (j < 7) ? 7 - j : 1;
+    localparam int GRAND_FREE_BITS = (j < 6) ? 6 - j : 1;
 
     if (j > 1) begin : chain
       assign above_active[j] = level_active[j-1];
@@ -82,142 +147,211 @@ module tws_heap #(
       .clk                    (clk),
       .rst_n                  (rst_n),
       .scan_en                (scan_en),
-      .epoch_clear            (epoch_clear),
+      .epoch_crossing         (epoch_crossing),
+      .now_low                (now_q[21:0]),
       .above_active           (above_active[j]),
       .load_valid             (load_valid[j]),
       .load_insert            (load_insert[j]),
       .load_position          (load_position[j][j-1:0]),
-      .load_select            (load_select[j][2**j-1:0]),
+      .load_parent            (load_parent[j][2**(j-1)-1:0]),
       .load_item_valid        (load_item_valid[j]),
       .load_item_key          (load_item_key[j]),
       .load_item_payload      (load_item_payload[j]),
       .load_node_valid        (load_node_valid[j]),
       .load_node_key          (load_node_key[j]),
-      .free_write             (free_write[j]),
-      .free_value_left        (free_value_left[j][FREE_BITS-1:0]),
-      .free_value_right       (free_value_right[j][FREE_BITS-1:0]),
+      .load_node_free         (load_node_free[j][FREE_BITS-1:0]),
+      .load_pair_valid        (load_pair_valid[j]),
+      .load_pair_key          (load_pair_key[j]),
+      .load_pair_free         (load_pair_free[j][4*CHILD_FREE_BITS-1:0]),
+      .load_pair_late         (load_pair_late[j]),
       .read_enable            (read_enable[j]),
       .read_index             (read_index[j][j-1:0]),
       .entry_valid            (level_valid[j][2**j-1:0]),
       .entry_key              (level_key[j][2**j*23-1:0]),
       .entry_free             (level_free[j][2**j*FREE_BITS-1:0]),
+      .record_valid           (record_valid[j]),
+      .record_position        (record_position[j][j-1:0]),
+      .record_key_valid       (record_key_valid[j]),
+      .record_key             (record_key[j]),
+      .active                 (level_active[j]),
+      .position               (level_position[j][j-1:0]),
+      .node_free              (level_node_free[j][FREE_BITS-1:0]),
+      .write_key              (level_write[j]),
+      .write_due              (level_write_due[j]),
+      .write_near             (level_write_near[j]),
       .read_data_sink         (read_data_sink[j]),
       .read_data_insert       (read_data_insert[j]),
       .top_payload            (top_payload[j]),
-      .active                 (level_active[j]),
-      .child_valid            (level_valid[j+1][2**(j+1)-1:0]),
-      .child_key              (level_key[j+1][2**(j+1)*23-1:0]),
-      .child_free             (level_free[j+1][2**(j+1)*CHILD_FREE_BITS-1:0]),
+      .child_record_key_valid (record_key_valid[j+1]),
+      .child_record_key       (record_key[j+1]),
+      .child_node_free        (level_node_free[j+1][CHILD_FREE_BITS-1:0]),
       .child_read_data        (read_data_sink[j+1]),
+      .grandchild_valid            (level_valid[j+2][2**(j+2)-1:0]),
+      .grandchild_key              (level_key[j+2][2**(j+2)*23-1:0]),
+      .grandchild_free             (level_free[j+2][2**(j+2)*GRAND_FREE_BITS-1:0]),
+      .grandchild_active           (level_active[j+2]),
+      .grandchild_write            (level_write[j+2]),
+      .grandchild_position         (level_position[j+2][j+1:0]),
+      .grandchild_node_free        (level_node_free[j+2][GRAND_FREE_BITS-1:0]),
+      .grandchild_record_valid     (record_valid[j+2]),
+      .grandchild_record_position  (record_position[j+2][j+1:0]),
+      .grandchild_record_key_valid (record_key_valid[j+2]),
+      .grandchild_record_key       (record_key[j+2]),
       .next_load_valid        (load_valid[j+1]),
       .next_load_insert       (load_insert[j+1]),
       .next_load_position     (load_position[j+1][j:0]),
-      .next_load_select       (load_select[j+1][2**(j+1)-1:0]),
+      .next_load_parent       (load_parent[j+1][2**j-1:0]),
       .next_load_item_valid   (load_item_valid[j+1]),
       .next_load_item_key     (load_item_key[j+1]),
       .next_load_item_payload (load_item_payload[j+1]),
       .next_load_node_valid   (load_node_valid[j+1]),
       .next_load_node_key     (load_node_key[j+1]),
-      .next_free_write        (free_write[j+1]),
-      .next_free_value_left   (free_value_left[j+1][CHILD_FREE_BITS-1:0]),
-      .next_free_value_right  (free_value_right[j+1][CHILD_FREE_BITS-1:0]),
+      .next_load_node_free    (load_node_free[j+1][CHILD_FREE_BITS-1:0]),
+      .next_load_pair_valid   (load_pair_valid[j+1]),
+      .next_load_pair_key     (load_pair_key[j+1]),
+      .next_load_pair_free    (load_pair_free[j+1][4*GRAND_FREE_BITS-1:0]),
+      .next_load_pair_late    (load_pair_late[j+1]),
       .next_read_enable       (read_enable[j+1]),
       .next_read_index        (read_index[j+1][j:0])
     );
 
-    assign level_valid[j][255:2**j] = '0;
-    assign level_key[j][256*23-1:2**j*23] = '0;
-    assign level_free[j][255:2**j*FREE_BITS] = '0;
+    assign level_valid[j][511:2**j] = '0;
+    assign level_key[j][512*23-1:2**j*23] = '0;
+    assign level_free[j][511:2**j*FREE_BITS] = '0;
+    assign record_position[j][8:j] = '0;
+    assign level_position[j][8:j] = '0;
+
+    if (j > 1) begin : free_bits
+      assign level_node_free[j][6:FREE_BITS] = '0;
+    end
 
     if (j < 7) begin : upper_bits
       assign load_position[j+1][7:j+1] = '0;
-      assign load_select[j+1][255:2**(j+1)] = '0;
+      assign load_parent[j+1][127:2**j] = '0;
       assign read_index[j+1][7:j+1] = '0;
-      assign free_value_left[j+1][6:CHILD_FREE_BITS] = '0;
-      assign free_value_right[j+1][6:CHILD_FREE_BITS] = '0;
+      assign load_node_free[j+1][6:CHILD_FREE_BITS] = '0;
     end else begin : last_bits
-      assign free_value_left[j+1][6:1] = '0;
-      assign free_value_right[j+1][6:1] = '0;
+      assign load_node_free[j+1][6:1] = '0;
+    end
+
+    if (j < 5) begin : upper_free_bits
+      assign load_pair_free[j+1][23:4*GRAND_FREE_BITS] = '0;
+    end else begin : last_free_bits
+      assign load_pair_free[j+1][23:4] = '0;
     end
   end
 
-  // Subheap tops
-  logic [1:0]        top_near;
-  logic [1:0]        top_due;
-  logic [1:0]        top_room;
-  logic [22:0]       top_word [2];
-  logic [6:0]        top_free [2];
-  logic [21:0]       top_offset [2];
+  // Subheap tops, with the level-1 record forwarded. We keep the free counts of
+  // the two tops here, updated when an operation starts, so that the start
+  // decision reads them straight from flops.
+  logic [1:0]  top_valid_now;
+  logic [22:0] top_word [2];
+  logic [6:0]  top_free [2];
+  logic [41:0] top_data [2];
+  logic [1:0]  top_room;
+  logic [1:0]  top_due_next;
+  logic [1:0]  top_near_next;
+  logic [1:0]  top_due_q;
+  logic [1:0]  top_near_q;
+  logic [1:0]  top_due;
+  logic [1:0]  top_near;
 
   for (genvar s = 0; s < 2; s++) begin : top
-    assign top_word[s] = level_key[1][s*23 +: 23];
-    assign top_free[s] = level_free[1][s*7 +: 7];
-    assign top_offset[s] = top_word[s][21:0] - now[21:0];
-    assign top_near[s] = level_valid[1][s] & (top_offset[s][21:8] == '0);
-    assign top_due[s] = level_valid[1][s] & (top_word[s][21:0] == now[21:0]);
+    logic record_hit;
+    logic written;
+
+    assign record_hit = record_valid[1] & (record_position[1][0] == 1'(s));
+    assign written = level_write[1] & (level_position[1][0] == 1'(s));
+
+    assign top_valid_now[s] = record_hit ? record_key_valid[1] : level_valid[1][s];
+    assign top_word[s] = record_hit ? record_key[1] : level_key[1][s*23 +: 23];
+    assign top_data[s] = top_payload[1][s*42 +: 42];
     assign top_room[s] = top_free[s] != '0;
-    assign top_key[s*22 +: 22] = top_word[s][21:0];
+    assign top_due_next[s] = top_valid_now[s] & is_due(top_word[s][21:0], now_q);
+    assign top_near_next[s] = top_valid_now[s] & is_near(top_word[s][21:0], now_q);
+
+    // A top written by the step this cycle takes the step's flags
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        top_due_q[s] <= 1'b0;
+        top_near_q[s] <= 1'b0;
+      end else if (written) begin
+        top_due_q[s] <= level_write_due[1];
+        top_near_q[s] <= level_write_near[1];
+      end else begin
+        top_due_q[s] <= top_due_next[s];
+        top_near_q[s] <= top_near_next[s];
+      end
+    end
+
+    assign top_due[s] = top_due_q[s] & time_still;
+    assign top_near[s] = top_near_q[s] & time_still;
   end
 
-  assign top_valid = level_valid[1][1:0];
-
-  // Root
+  // Root queue: the exposed root and the next root behind it
   logic        root_valid_q;
   logic [21:0] root_key_q;
   logic [41:0] root_payload_q;
-  logic [21:0] root_offset;
+  logic        root_due_q;
+  logic        root_near_q;
+  logic        next_valid_q;
+  logic [21:0] next_key_q;
+  logic [41:0] next_payload_q;
+  logic        next_due_q;
+  logic        next_near_q;
+  logic        root_due_now;
+  logic        root_near_now;
+  logic        next_due;
+  logic        next_near;
 
-  assign root_offset = root_key_q - now[21:0];
-  assign root_due = root_valid_q & (root_key_q == now[21:0]);
-  assign root_near = root_valid_q & (root_offset[21:8] == '0);
+  assign root_due_now = root_due_q & time_still;
+  assign root_near_now = root_near_q & time_still;
+  assign next_due = next_due_q & time_still;
+  assign next_near = next_near_q & time_still;
+
   assign root_valid = root_valid_q;
   assign root_entry = {root_payload_q, root_key_q};
+  assign root_due = root_due_now;
+  assign root_near = root_near_now;
 
-  // Start of an operation
+  // Start of an operation, from registered state and the insert alone
   logic       previous_valid_q;
   logic       previous_subheap_q;
+  logic       insert;
   logic [1:0] allowed;
-  logic       root_leaving;
-  logic       root_free;
+  logic [1:0] top_over_next;
+  logic [1:0] wanted;
   logic [1:0] refill;
-  logic [1:0] swap;
+  logic [1:0] trade;
   logic [1:0] waiting;
   logic       refill_subheap;
-  logic       swap_subheap;
+  logic       trade_subheap;
+  logic       sink_subheap;
   logic       insert_subheap;
-  logic       top_order;
+  logic       full_q;
 
+  assign insert = ins_valid & !full_q;
   assign allowed[0] = !(previous_valid_q & !previous_subheap_q);
   assign allowed[1] = !(previous_valid_q & previous_subheap_q);
-  assign root_leaving = root_valid_q & root_take;
-  assign root_free = !root_valid_q | root_take;
 
-  // A top moves into a free root once it is due within 256 ticks. A root event
-  // that is not due trades places with a top that is, and a root event beyond
-  // the window trades places with a top inside it.
-  assign top_order = top_word[1] < top_word[0];
-
+  // A near top moves into the queue when the next root is free. A next root
+  // that is not due trades places with a top that is, and a next root beyond
+  // the window trades places with a top inside it. The exposed root never
+  // trades, because the wheel side may take it in the same cycle.
   for (genvar s = 0; s < 2; s++) begin : want
-    logic sink_wanted;
-
-    assign sink_wanted = (root_free & top_near[s]) |
-                         (root_valid_q & !root_take &
-                          ((top_due[s] & !root_due) | (top_near[s] & !root_near)));
-    assign refill[s] = root_free & top_near[s] & allowed[s];
-    assign swap[s] = root_valid_q & !root_take & allowed[s] &
-                     ((top_due[s] & !root_due) | (top_near[s] & !root_near));
-    assign waiting[s] = sink_wanted & !allowed[s];
+    assign top_over_next[s] = (top_due[s] & !next_due) | (top_near[s] & !next_near);
+    assign wanted[s] = next_valid_q ? top_over_next[s] : top_near[s];
+    assign refill[s] = !next_valid_q & top_near[s] & allowed[s];
+    assign trade[s] = next_valid_q & top_over_next[s] & allowed[s];
+    assign waiting[s] = wanted[s] & !allowed[s];
   end
 
-  assign refill_subheap = (refill[0] & refill[1]) ? top_order : refill[1];
+  assign refill_subheap = refill[1] & (!refill[0] | (top_due[1] & !top_due[0]));
+  assign trade_subheap = trade[1] & (!trade[0] | (top_due[1] & !top_due[0]));
 
-  always_comb begin
-    if (swap[0] && swap[1]) begin
-      swap_subheap = (top_due[1] != top_due[0]) ? top_due[1] : top_order;
-    end else begin
-      swap_subheap = swap[1];
-    end
-  end
+  // The subheap whose top leaves, whenever one does. It waits for no insert,
+  // so the wide queue muxes hang on it rather than on start_subheap.
+  assign sink_subheap = (|refill) ? refill_subheap : trade_subheap;
 
   // Inserts go to the subheap with more free entries, but away from one whose
   // delete waits out its turn, so that inserts never starve it.
@@ -234,29 +368,33 @@ module tws_heap #(
   end
 
   logic        insert_wrap;
-  logic        root_wrap;
+  logic        next_wrap;
   logic        start_insert;
   logic        start_sink;
   logic        start_subheap;
-  logic        root_from_insert;
+  logic        root_insert;
   logic        sink_item_valid;
-  logic [22:0] sink_item_key;
-  logic [41:0] sink_item_payload;
+  logic [22:0] item_key;
+  logic [41:0] item_payload;
 
   // A key that is not overdue lies in the next epoch exactly when it is below
-  // now, so the root needs no stored wrap bit of its own.
-  assign insert_wrap = ins_entry[21:0] < now[21:0];
-  assign root_wrap = root_key_q < now[21:0];
+  // now, so the queue needs no stored wrap bits of its own.
+  assign insert_wrap = ins_entry[21:0] < now_q[21:0];
+  assign next_wrap = next_key_q < now_q[21:0];
 
+  // The item of a sink is the insert, or the next root in a trade
+  assign item_key = insert ? {insert_wrap, ins_entry[21:0]} : {next_wrap, next_key_q};
+  assign item_payload = insert ? ins_entry[63:22] : next_payload_q;
+
+  // When both subheaps are full, fewer than 255 held means an empty queue, and
+  // the insert goes straight into the root (how 255 is reached).
   always_comb begin
     start_insert = 1'b0;
     start_sink = 1'b0;
-    root_from_insert = 1'b0;
+    root_insert = 1'b0;
     start_subheap = 1'b0;
     sink_item_valid = 1'b0;
-    sink_item_key = {insert_wrap, ins_entry[21:0]};
-    sink_item_payload = ins_entry[63:22];
-    if (ins_valid) begin
+    if (insert) begin
       if (|refill) begin
         start_sink = 1'b1;
         start_subheap = refill_subheap;
@@ -265,17 +403,15 @@ module tws_heap #(
         start_insert = 1'b1;
         start_subheap = insert_subheap;
       end else begin
-        root_from_insert = root_free;
+        root_insert = 1'b1;
       end
     end else if (|refill) begin
       start_sink = 1'b1;
       start_subheap = refill_subheap;
-    end else if (|swap) begin
+    end else if (|trade) begin
       start_sink = 1'b1;
-      start_subheap = swap_subheap;
+      start_subheap = trade_subheap;
       sink_item_valid = 1'b1;
-      sink_item_key = {root_wrap, root_key_q};
-      sink_item_payload = root_payload_q;
     end
   end
 
@@ -291,28 +427,170 @@ module tws_heap #(
     previous_subheap_q <= start_subheap;
   end
 
-  // Level 1 requests
+  // Level 1 requests. Level 1 picks the children of its top from all four
+  // entries of level 2, with the level-2 record and the free count of the
+  // level-2 step forwarded. A key that the level-2 step writes now is marked
+  // late, and level 1 takes it from the record.
+  logic [3:0]      pair_valid;
+  logic [4*23-1:0] pair_key;
+  logic [4*6-1:0]  pair_free;
+  logic [3:0]      pair_late;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      pair_valid[k] = level_valid[2][k];
+      pair_key[k*23 +: 23] = level_key[2][k*23 +: 23];
+      pair_free[k*6 +: 6] = level_free[2][k*6 +: 6];
+      if (level_active[2] && level_position[2][1:0] == 2'(k)) begin
+        pair_free[k*6 +: 6] = level_node_free[2][5:0];
+      end
+      if (record_valid[2] && record_position[2][1:0] == 2'(k)) begin
+        pair_valid[k] = record_key_valid[2];
+        pair_key[k*23 +: 23] = record_key[2];
+      end
+      pair_late[k] = level_write[2] && level_position[2][1:0] == 2'(k);
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : top_count
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        top_free[s] <= 7'd127;
+      end else if (load_valid[1] && start_subheap == 1'(s)) begin
+        top_free[s] <= load_node_free[1];
+      end
+    end
+  end
+
   assign load_valid[1] = start_insert | start_sink;
   assign load_insert[1] = start_insert;
   assign load_position[1] = {7'd0, start_subheap};
-  assign load_select[1] = {254'd0, start_subheap, !start_subheap};
+  assign load_parent[1] = 128'd1;
   assign load_item_valid[1] = start_insert | sink_item_valid;
-  assign load_item_key[1] = sink_item_key;
-  assign load_item_payload[1] = sink_item_payload;
-  assign load_node_valid[1] = top_valid[start_subheap];
-  assign load_node_key[1] = top_word[start_subheap];
-  assign free_write[1] = start_insert | (start_sink & !sink_item_valid);
-  assign free_value_left[1] = start_sink ? top_free[0] + 7'd1 : top_free[0] - 7'd1;
-  assign free_value_right[1] = start_sink ? top_free[1] + 7'd1 : top_free[1] - 7'd1;
+  assign load_item_key[1] = item_key;
+  assign load_item_payload[1] = item_payload;
+  assign load_node_valid[1] = top_valid_now[insert_subheap];
+  assign load_node_key[1] = top_word[insert_subheap];
+  assign load_node_free[1] = start_insert ? top_free[insert_subheap] - 7'd1 :
+                                            top_free[sink_subheap] + 7'(!sink_item_valid);
+  assign load_pair_valid[1] = pair_valid;
+  assign load_pair_key[1] = pair_key;
+  assign load_pair_free[1] = pair_free;
+  assign load_pair_late[1] = pair_late;
   assign read_enable[1] = start_insert;
   assign read_index[1] = {7'd0, start_subheap};
   assign above_active[1] = start_insert | start_sink;
 
-  // Root update
+  // Queue update. The take arrives late, so it only picks between two entries
+  // formed from registered state: the root as it stands (stay) and the root
+  // after a shift (leave). The next root is empty after every take.
+  localparam logic [1:0] FROM_ROOT = 2'd0;
+  localparam logic [1:0] FROM_NEXT = 2'd1;
+  localparam logic [1:0] FROM_TOP = 2'd2;
+  localparam logic [1:0] FROM_INSERT = 2'd3;
+
+  logic        take;
+  logic        swap;
+  logic        top_over_root;
+  logic [1:0]  stay_from;
+  logic        stay_valid;
+  logic [1:0]  behind_from;
+  logic        behind_valid;
+  logic        leave_valid;
+  logic [21:0] top_key_in;
+  logic [21:0] stay_key;
+  logic [41:0] stay_payload;
+  logic [1:0]  stay_flags;
+  logic [21:0] leave_key;
+  logic [41:0] leave_payload;
+  logic [1:0]  leave_flags;
+  logic [21:0] behind_key;
+  logic [41:0] behind_payload;
+  logic [1:0]  behind_flags;
+
+  assign take = root_take & root_valid_q;
+  assign swap = next_valid_q & ((next_due & !root_due_now) | (next_near & !root_near_now));
+  assign top_over_root = (top_due[sink_subheap] & !root_due_now) | (top_near[sink_subheap] & !root_near_now);
+
+  always_comb begin
+    stay_from = FROM_ROOT;
+    stay_valid = root_valid_q;
+    behind_from = FROM_NEXT;
+    behind_valid = next_valid_q;
+    if (root_insert) begin
+      stay_from = FROM_INSERT;
+      stay_valid = 1'b1;
+    end else if (start_sink) begin
+      behind_valid = 1'b1;
+      if (!root_valid_q || top_over_root) begin
+        stay_from = FROM_TOP;
+        stay_valid = 1'b1;
+        behind_from = FROM_ROOT;
+        behind_valid = root_valid_q;
+      end else begin
+        behind_from = FROM_TOP;
+      end
+    end else if (swap) begin
+      stay_from = FROM_NEXT;
+      behind_from = FROM_ROOT;
+    end
+  end
+
+  assign leave_valid = start_sink | next_valid_q;
+
+  // Entries that may stand in the queue in the next cycle
+  assign top_key_in = top_word[sink_subheap][21:0];
+
+  always_comb begin
+    case (stay_from)
+      FROM_ROOT: begin
+        stay_key = root_key_q;
+        stay_payload = root_payload_q;
+      end
+      FROM_NEXT: begin
+        stay_key = next_key_q;
+        stay_payload = next_payload_q;
+      end
+      FROM_TOP: begin
+        stay_key = top_key_in;
+        stay_payload = top_data[sink_subheap];
+      end
+      default: begin
+        stay_key = ins_entry[21:0];
+        stay_payload = ins_entry[63:22];
+      end
+    endcase
+  end
+
+  always_comb begin
+    case (behind_from)
+      FROM_ROOT: begin
+        behind_key = root_key_q;
+        behind_payload = root_payload_q;
+      end
+      FROM_TOP: begin
+        behind_key = top_key_in;
+        behind_payload = top_data[sink_subheap];
+      end
+      default: begin
+        behind_key = next_key_q;
+        behind_payload = next_payload_q;
+      end
+    endcase
+  end
+
+  assign leave_key = start_sink ? top_key_in : next_key_q;
+  assign leave_payload = start_sink ? top_data[sink_subheap] : next_payload_q;
+
+  assign stay_flags = {is_due(stay_key, now_q), is_near(stay_key, now_q)};
+  assign leave_flags = {is_due(leave_key, now_q), is_near(leave_key, now_q)};
+  assign behind_flags = {is_due(behind_key, now_q), is_near(behind_key, now_q)};
+
+  // Root flops
   logic root_clk;
   logic root_clock_enable;
 
-  assign root_clock_enable = start_sink | root_from_insert | root_leaving | !rst_n;
+  assign root_clock_enable = root_take | root_insert | start_sink | swap | !rst_n;
 
   tws_clock_gate u_root_clock_gate (
     .clk         (clk),
@@ -321,28 +599,115 @@ module tws_heap #(
     .gated_clk   (root_clk)
   );
 
-  always_ff @(posedge root_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       root_valid_q <= 1'b0;
-    end else if (start_sink || root_from_insert) begin
-      root_valid_q <= 1'b1;
-    end else if (root_leaving) begin
-      root_valid_q <= 1'b0;
+      root_due_q <= 1'b0;
+      root_near_q <= 1'b0;
+    end else if (take) begin
+      root_valid_q <= leave_valid;
+      {root_due_q, root_near_q} <= leave_flags & {2{leave_valid}};
+    end else begin
+      root_valid_q <= stay_valid;
+      {root_due_q, root_near_q} <= stay_flags & {2{stay_valid}};
     end
   end
 
   always_ff @(posedge root_clk) begin
-    if (start_sink) begin
-      root_key_q <= top_word[start_subheap][21:0];
-      root_payload_q <= top_payload[1][start_subheap*42 +: 42];
-    end else if (root_from_insert) begin
-      root_key_q <= ins_entry[21:0];
-      root_payload_q <= ins_entry[63:22];
+    if (take) begin
+      root_key_q <= leave_key;
+      root_payload_q <= leave_payload;
+    end else begin
+      root_key_q <= stay_key;
+      root_payload_q <= stay_payload;
     end
   end
 
-  // Status
+  // Next-root flops
+  logic next_clk;
+  logic next_clock_enable;
+
+  assign next_clock_enable = start_sink | swap | !rst_n;
+
+  tws_clock_gate u_next_clock_gate (
+    .clk         (clk),
+    .enable      (next_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid_q <= 1'b0;
+      next_due_q <= 1'b0;
+      next_near_q <= 1'b0;
+    end else begin
+      next_valid_q <= behind_valid & !take;
+      {next_due_q, next_near_q} <= behind_flags & {2{behind_valid}};
+    end
+  end
+
+  always_ff @(posedge next_clk) begin
+    next_key_q <= behind_key;
+    next_payload_q <= behind_payload;
+  end
+
+  // Count and full. An insert is refused only while 255 are held at the start
+  // of the cycle, whether or not the root leaves in it.
+  logic [8:0] count_q;
+  logic [8:0] count_plus;
+
+  assign count_plus = count_q + 9'(insert);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_q <= '0;
+      full_q <= 1'b0;
+    end else if (take) begin
+      count_q <= count_plus - 9'd1;
+      full_q <= 1'b0;
+    end else begin
+      count_q <= count_plus;
+      full_q <= count_plus == 9'd255;
+    end
+  end
+
+  assign count = count_q;
+  assign full = full_q;
+
+  // Tops seen by the time unit. The next root is shown in place of one top, so
+  // the earliest shown is the earliest held.
+  logic        top_b_first;
+  logic [1:0]  top_valid_q;
+  logic [43:0] top_key_q;
+
+  assign top_b_first = key_less(top_valid_now[1], top_word[1], top_valid_now[0], top_word[0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      top_valid_q <= '0;
+    end else if (next_valid_q) begin
+      top_valid_q <= {|top_valid_now, 1'b1};
+    end else begin
+      top_valid_q <= top_valid_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_valid_q) begin
+      top_key_q <= {top_b_first ? top_word[1][21:0] : top_word[0][21:0], next_key_q};
+    end else begin
+      top_key_q <= {top_word[1][21:0], top_word[0][21:0]};
+    end
+  end
+
+  assign top_valid = top_valid_q;
+  assign top_key = top_key_q;
+
+  // Busy while an operation starts or is in flight, while a move is wanted,
+  // while anything held is due now, and for two cycles after time moves.
   logic any_active;
+  logic busy_q;
 
   always_comb begin
     any_active = 1'b0;
@@ -351,10 +716,15 @@ module tws_heap #(
     end
   end
 
-  assign full = !(|top_room) & root_valid_q & !root_take;
-  assign count = 9'd254 - {2'd0, top_free[0]} - {2'd0, top_free[1]} + {8'd0, root_valid_q};
-  assign busy = any_active |
-                (!root_valid_q & (|top_near)) |
-                (root_valid_q & (((|top_due) & !root_due) | ((|top_near) & !root_near)));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+    end else begin
+      busy_q <= insert | start_sink | any_active | (|wanted) | swap |
+                root_due_q | next_due_q | (|top_due_q) | time_moving | time_moved_q;
+    end
+  end
+
+  assign busy = busy_q;
 
 endmodule

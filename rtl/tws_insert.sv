@@ -1,8 +1,10 @@
 // Insert pipeline from the insert port to the wheel and the heap.
-// After the port flops, the second cycle adds the delay to the current time, sorts the event to the wheel or
-// the heap, settles the drops that do not depend on storage and reads the slot head, and in a cycle with no
-// evaluator event for the wheel the heap root may use that path instead. The third cycle writes the wheel
-// event or hands the event to the heap, and drops it there if the pool or the heap has no room.
+// The port flops also note whether the event goes to the wheel. The second cycle adds the delay to the current
+// time, settles the drops that do not depend on storage and reads the slot head, and in a cycle with no
+// evaluator event for the wheel the heap root may use that path instead. The third cycle looks up the slot's
+// occupancy, writes the wheel event or hands the event to the heap, and drops it there if the pool or the heap
+// has no room. The decision to take the heap root starts from flops only, because the heap acts on it late in
+// the same cycle.
 
 module tws_insert (
   input  logic        clk,
@@ -37,7 +39,6 @@ module tws_insert (
   output logic [7:0]  wheel_slot,
   output logic [63:0] wheel_entry,
   input  logic        slot_occupied,
-  input  logic        take,
   input  logic [14:0] old_head,
   output logic        linked,
 
@@ -55,9 +56,9 @@ module tws_insert (
 
   logic [21:0] delay;
   logic [41:0] payload;
-  logic [32:0] due;
+  logic [21:0] due;
+  logic        last_epoch;
   logic        time_end;
-  logic        near;
   logic        wheel_event;
 
   logic        wheel_valid;
@@ -65,8 +66,6 @@ module tws_insert (
   logic        heap_valid;
   logic        time_end_pending;
   logic        heap_off_pending;
-  logic        occupied_next;
-  logic        occupied;
 
   // Port
   // The raw reset pin only gates the port output. Inside, we accept on the ready flop, so the pin reaches no
@@ -74,13 +73,17 @@ module tws_insert (
   assign ins_ready = ready & rst_n_pin;
   assign accept = ins_valid & ready;
 
+  // The destination is sorted out as the event is registered, so that the heap root's claim on the wheel
+  // path in the next cycle starts from a flop
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
       event_valid <= 1'b0;
+      wheel_event <= 1'b0;
     end else begin
       ready <= 1'b1;
       event_valid <= accept;
+      wheel_event <= accept && ins_data[37:24] == 14'd0;
     end
   end
 
@@ -93,19 +96,18 @@ module tws_insert (
   // Due time and destination
   assign delay = event_data[37:16];
   assign payload = {event_data[63:38], event_data[15:0]};
-  assign due = {1'b0, now} + 33'(delay);
-  assign time_end = due[32] || due[31:0] == 32'hFFFF_FFFF;
-  assign near = delay[21:8] == 14'd0;
-  assign wheel_event = event_valid && near;
+  assign due = now[21:0] + delay;
+
+  // The due time can only reach all ones in the last 2^22 ticks, where it does exactly when the delay covers
+  // what is left of them. We compare instead of adding all 32 bits.
+  assign last_epoch = &now[31:22];
+  assign time_end = last_epoch && delay >= ~now[21:0];
 
   // Migration uses the wheel path only when the evaluator does not
   assign root_migrate = root_valid && root_near && !root_due && !wheel_event && pool_room;
 
   assign head_read = wheel_event || root_migrate;
   assign head_read_slot = wheel_event ? due[7:0] : root_entry[7:0];
-
-  // Occupancy of our slot as the bitmap will hold it at the end of this cycle, a take losing to a set
-  assign occupied_next = (slot_occupied && !(take && head_read_slot == now[7:0])) || (wheel_store && wheel_slot == head_read_slot);
 
   // Third stage
   always_ff @(posedge clk) begin
@@ -116,24 +118,23 @@ module tws_insert (
       heap_off_pending <= 1'b0;
     end else begin
       wheel_valid <= (wheel_event && !time_end) || root_migrate;
-      heap_valid <= event_valid && !near && !time_end && !heap_off;
+      heap_valid <= event_valid && !wheel_event && !time_end && !heap_off;
       time_end_pending <= event_valid && time_end;
-      heap_off_pending <= event_valid && !near && !time_end && heap_off;
+      heap_off_pending <= event_valid && !wheel_event && !time_end && heap_off;
     end
   end
 
   always_ff @(posedge clk) begin
     wheel_slot <= head_read_slot;
-    occupied <= occupied_next;
     wheel_payload <= wheel_event ? payload : root_entry[63:22];
     heap_entry <= {payload, due[21:0]};
   end
 
   // Wheel write. A slot taken by the drain in this cycle or since our head read holds no list for us to
-  // link to. The entry holds the address of the old head and the bank of the entry after that, whose own
-  // bank the head table keeps.
+  // link to, and the bitmap answers for that. The entry holds the address of the old head and the bank of
+  // the entry after that, whose own bank the head table keeps.
   assign wheel_store = wheel_valid && !pool_full;
-  assign linked = occupied && !(take && wheel_slot == now[7:0]);
+  assign linked = slot_occupied;
   assign wheel_entry = {10'd0, linked && old_head[3], old_head[2:0], old_head[11:4], wheel_payload};
 
   // Heap write

@@ -2,7 +2,8 @@
 // Free entries live in a bitmap per bank with a find-first encoder that tops up a two-address queue, so freeing
 // never writes a bank and an insert always writes the head of its bank's queue. Each cycle we register the two
 // eligible banks with the most free entries, and the next insert takes the first unless the drain, which owns
-// any bank it reads and whose bank is a flop, reads it.
+// any bank it reads and whose bank is a flop, reads it. The ranking is worked out for each place this cycle's
+// insert can go, and the insert picks among the results at the end of the cycle.
 
 module tws_pool (
   input  logic         clk,
@@ -35,9 +36,15 @@ module tws_pool (
   logic [1:0]   queue_count [8];
   logic [7:0]   refill;
   logic [8:0]   free_count [8];
-  logic [7:0]   spare;
-  logic [7:0]   bank_has_free;
-  logic [3:0]   banks_with_free;
+  logic [7:0]   spare_untouched;
+  logic [7:0]   spare_written;
+  logic [7:0]   spare_if_first;
+  logic [7:0]   spare_if_second;
+  logic [63:0]  larger;
+  logic [18:0]  rank_none;
+  logic [18:0]  rank_first;
+  logic [18:0]  rank_second;
+  logic [18:0]  rank_chosen;
 
   logic [7:0]   drain_select;
   logic [7:0]   insert_bank;
@@ -47,26 +54,39 @@ module tws_pool (
   logic         second_valid;
   logic [7:0]   first_select;
   logic [7:0]   second_select;
-  logic [7:0]   first_next;
-  logic [7:0]   second_next;
-  logic [2:0]   first_index;
-  logic [2:0]   second_index;
+  logic [7:0]   first_address;
+  logic [7:0]   second_address;
 
   logic [7:0]   freed_bank;
   logic [7:0]   freed_address;
 
-  // Late bank choice, all from flops
-  assign first_select = 8'd1 << first_bank;
-  assign second_select = 8'd1 << second_bank;
-  assign use_second = drain_read && drain_bank == first_bank;
-
+  // Late bank choice, all from flops. The candidates are kept one-hot, and their numbers are encoded from that.
   for (genvar b = 0; b < 8; b++) begin : g_select
     assign drain_select[b] = drain_read && drain_bank == 3'(b);
-    assign insert_bank[b] = insert_valid && ((first_select[b] && !use_second) || (second_select[b] && use_second));
+    assign insert_bank[b] = insert_valid && (use_second ? second_select[b] : first_select[b]);
   end
 
-  assign head_first = {first_bank, queue_head[first_bank]};
-  assign head_second = {second_bank, queue_head[second_bank]};
+  assign use_second = drain_read && first_select[drain_bank];
+
+  always_comb begin
+    first_bank = 3'd0;
+    second_bank = 3'd0;
+    first_address = 8'd0;
+    second_address = 8'd0;
+    for (int b = 0; b < 8; b++) begin
+      if (first_select[b]) begin
+        first_bank = first_bank | 3'(b);
+      end
+      if (second_select[b]) begin
+        second_bank = second_bank | 3'(b);
+      end
+      first_address = first_address | ({8{first_select[b]}} & queue_head[b]);
+      second_address = second_address | ({8{second_select[b]}} & queue_head[b]);
+    end
+  end
+
+  assign head_first = {first_bank, first_address};
+  assign head_second = {second_bank, second_address};
 
   // Banks
   for (genvar b = 0; b < 8; b++) begin : g_bank
@@ -136,92 +156,78 @@ module tws_pool (
       end else if (insert_bank[b]) begin
         queue_head[b] <= queue_count[b] == 2'd2 ? queue_tail[b] : first_free[b];
       end
-      if (queue_count[b] == 2'd1 && !insert_bank[b]) begin
+      // The tail only counts once the queue holds two, so it is loaded without waiting for the insert
+      if (queue_count[b] == 2'd1) begin
         queue_tail[b] <= first_free[b];
       end
     end
 
+    // The insert decides late, so it only picks between counts worked out from the flops
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         free_count[b] <= 9'd256;
-      end else begin
-        free_count[b] <= free_count[b] - 9'(insert_bank[b]) + 9'(freed_bank[b]);
+      end else if (insert_bank[b] && !freed_bank[b]) begin
+        free_count[b] <= free_count[b] - 9'd1;
+      end else if (!insert_bank[b] && freed_bank[b]) begin
+        free_count[b] <= free_count[b] + 9'd1;
       end
     end
-
-    assign bank_has_free[b] = free_count[b] != 9'd0;
 
     // A bank stays eligible if it still holds a free entry after this cycle's insert. Entries freed in this
     // cycle are not counted, because they only reach the queues a cycle later.
-    assign spare[b] = free_count[b] > 9'd1 || (free_count[b] == 9'd1 && !insert_bank[b]);
+    assign spare_untouched[b] = free_count[b] != 9'd0;
+    assign spare_written[b] = free_count[b] > 9'd1;
   end
+
+  assign spare_if_first = (first_select & spare_written) | (~first_select & spare_untouched);
+  assign spare_if_second = (second_select & spare_written) | (~second_select & spare_untouched);
 
   // Candidates for the next cycle. Eligible banks rank above the others, and then by their free entries before
-  // this cycle's insert, with ties to the lower bank. The free-count compares start from flops, so only the
-  // eligibility bit waits for the insert. All pairs are compared side by side.
-  always_comb begin
-    logic [7:0] beats [8];
-    logic [7:0] second_beats;
-
-    for (int i = 0; i < 8; i++) begin
-      for (int j = 0; j < 8; j++) begin
-        if (i == j) begin
-          beats[i][j] = 1'b1;
-        end else if (spare[i] != spare[j]) begin
-          beats[i][j] = spare[i];
-        end else if (i < j) begin
-          beats[i][j] = free_count[i] >= free_count[j];
-        end else begin
-          beats[i][j] = free_count[i] > free_count[j];
-        end
-      end
-    end
-
-    for (int i = 0; i < 8; i++) begin
-      first_next[i] = &beats[i];
-    end
-
-    for (int i = 0; i < 8; i++) begin
-      second_beats = beats[i] | first_next;
-      second_next[i] = &second_beats && !first_next[i];
-    end
-
-    first_index = 3'd0;
-    second_index = 3'd0;
-    for (int i = 0; i < 8; i++) begin
-      if (first_next[i]) begin
-        first_index = first_index | 3'(i);
-      end
-      if (second_next[i]) begin
-        second_index = second_index | 3'(i);
+  // this cycle's insert, with ties to the lower bank. All pairs are compared side by side.
+  for (genvar i = 0; i < 8; i++) begin : g_larger
+    for (genvar j = 0; j < 8; j++) begin : g_pair
+      if (i < j) begin : g_lower
+        assign larger[8 * i + j] = free_count[i] >= free_count[j];
+      end else begin : g_upper
+        assign larger[8 * i + j] = free_count[i] > free_count[j];
       end
     end
   end
 
+  assign rank_none = rank(spare_untouched, freed_bank, larger);
+  assign rank_first = rank(spare_if_first, freed_bank, larger);
+  assign rank_second = rank(spare_if_second, freed_bank, larger);
+
+  always_comb begin
+    if (!insert_valid) begin
+      rank_chosen = rank_none;
+    end else if (use_second) begin
+      rank_chosen = rank_second;
+    end else begin
+      rank_chosen = rank_first;
+    end
+  end
+
+  // Room for a migration is registered from the banks that will hold a free entry next cycle, so the heap root
+  // decision starts from flops. Entries freed in this cycle count here.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_bank <= 3'd0;
-      second_bank <= 3'd1;
+      first_select <= 8'd1;
+      second_select <= 8'd2;
       first_valid <= 1'b0;
       second_valid <= 1'b0;
+      room <= 1'b1;
     end else begin
-      first_bank <= first_index;
-      second_bank <= second_index;
-      first_valid <= |(first_next & spare);
-      second_valid <= |(second_next & spare);
+      first_select <= rank_chosen[7:0];
+      second_select <= rank_chosen[15:8];
+      first_valid <= rank_chosen[16];
+      second_valid <= rank_chosen[17];
+      room <= rank_chosen[18];
     end
   end
 
   // Insert drops unless two banks hold a free entry, and a migration needs four
-  always_comb begin
-    banks_with_free = 4'd0;
-    for (int b = 0; b < 8; b++) begin
-      banks_with_free = banks_with_free + 4'(bank_has_free[b]);
-    end
-  end
-
   assign full = !(first_valid && second_valid);
-  assign room = banks_with_free >= 4'd4;
 
   // Entries in use
   always_ff @(posedge clk) begin
@@ -231,5 +237,41 @@ module tws_pool (
       count <= count + 12'(insert_valid) - 12'(|freed_bank);
     end
   end
+
+  // Ranking for one placement of this cycle's insert: {room, second valid, first valid, second bank, first bank},
+  // the banks one-hot
+  function automatic logic [18:0] rank(logic [7:0] spare, logic [7:0] freed, logic [63:0] larger_count);
+    logic [63:0] beats;
+    logic [7:0]  first;
+    logic [7:0]  second;
+    logic [3:0]  banks;
+
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        if (i == j) begin
+          beats[8 * i + j] = 1'b1;
+        end else if (spare[i] != spare[j]) begin
+          beats[8 * i + j] = spare[i];
+        end else begin
+          beats[8 * i + j] = larger_count[8 * i + j];
+        end
+      end
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      first[i] = &beats[8 * i +: 8];
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      second[i] = &(beats[8 * i +: 8] | first) && !first[i];
+    end
+
+    banks = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      banks = banks + 4'(spare[i] | freed[i]);
+    end
+
+    rank = {banks >= 4'd4, |(second & spare), |(first & spare), second, first};
+  endfunction
 
 endmodule

@@ -2,7 +2,8 @@
 // An advance is checked against the tick_done and tick_next_time that the controller saw when it sent it, and
 // moves the time at the end of the next cycle. The next time is the smallest distance ahead among the wheel's
 // next occupied slot, the heap root and both subheap tops, added to the time over registered steps, so
-// tick_done rises only after four quiet cycles and the values it shows then hold while it stays high.
+// tick_done rises only after four quiet cycles and the values it shows then hold while it stays high. The
+// current slot is also kept one-hot, by group of 16 and by place in the group, for the wheel's decoders.
 
 module tws_time (
   input  logic        clk,
@@ -25,6 +26,9 @@ module tws_time (
   input  logic [43:0] top_key,
 
   output logic [31:0] now,
+  output logic [31:0] now_next,
+  output logic [15:0] now_group,
+  output logic [15:0] now_place,
   output logic        now_moved,
   output logic        advance_early,
   output logic        advance_back,
@@ -35,7 +39,15 @@ module tws_time (
   logic [31:0] advance_to;
   logic        done_seen;
   logic [31:0] next_seen;
+  logic [31:0] to_above_now;
+  logic [31:0] to_below_now;
+  logic        advance_taken;
+  logic        later_than_now;
+  logic        later_than_next;
   logic        advance_move;
+  logic        move_to_advance;
+  logic        move_to_next;
+  logic        hold_time;
 
   logic [3:0]  offset_valid;
   logic [21:0] offset [3];
@@ -64,26 +76,51 @@ module tws_time (
     end
   end
 
+  // We also compare the advance with the time bit by bit as it is registered, so that the check does not wait
+  // for the time's large load. The time cannot change at that edge when the check counts, because an advance
+  // taken at the edge before has lowered tick_done there.
   always_ff @(posedge clk) begin
     advance_to <= tick_advance_to;
     next_seen <= tick_next_time;
+    to_above_now <= tick_advance_to & ~now;
+    to_below_now <= ~tick_advance_to & now;
   end
 
-  // Advance checks
-  assign advance_early = advance && (!done_seen || accepted);
-  assign advance_back = advance && !advance_early && advance_to <= now;
-  assign advance_beyond = advance && !advance_early && !advance_back && advance_to > next_seen;
-  assign advance_move = advance && !advance_early && !advance_back;
+  // Advance checks. Both compares run side by side, and each outcome is one gate after them.
+  assign later_than_now = to_above_now > to_below_now;
+  assign later_than_next = advance_to > next_seen;
+  assign advance_taken = advance && done_seen && !accepted;
+  assign advance_early = advance && !advance_taken;
+  assign advance_back = advance_taken && !later_than_now;
+  assign advance_beyond = advance_taken && later_than_now && later_than_next;
+  assign advance_move = advance_taken && later_than_now;
+
+  // Time of the next cycle, a flat choice of three flop values, with the core reset folded into the selects
+  assign move_to_advance = rst_n && advance_move && !later_than_next;
+  assign move_to_next = rst_n && advance_beyond;
+  assign hold_time = rst_n && !advance_move;
+  assign now_next = ({32{move_to_advance}} & advance_to) | ({32{move_to_next}} & next_seen) | ({32{hold_time}} & now);
+
+  always_ff @(posedge clk) begin
+    now <= now_next;
+  end
+
+  // Current slot, decoded from the candidates ahead of the choice, so the wheel's decoders start from flops
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now_group <= 16'd1;
+      now_place <= 16'd1;
+    end else if (advance_move) begin
+      now_group <= later_than_next ? 16'd1 << next_seen[7:4] : 16'd1 << advance_to[7:4];
+      now_place <= later_than_next ? 16'd1 << next_seen[3:0] : 16'd1 << advance_to[3:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      now <= '0;
       now_moved <= 1'b0;
     end else begin
       now_moved <= advance_move;
-      if (advance_move) begin
-        now <= advance_beyond ? next_seen : advance_to;
-      end
     end
   end
 

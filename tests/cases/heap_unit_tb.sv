@@ -8,14 +8,14 @@ module heap_unit_tb;
 
   localparam int MAX_IDS = 1 << 18;
   localparam int NONE = 0;
-  localparam int IN_ROOT = 1;
-  localparam int IN_A = 2;
-  localparam int IN_B = 3;
-  localparam int LEFT = 4;
+  localparam int HELD = 1;
+  localparam int LEFT = 2;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic [31:0] now = '0;
+  logic [31:0] now_next = '0;
+  logic [31:0] now_before = '0;
   logic        ins_valid = 1'b0;
   logic [63:0] ins_entry = '0;
   logic        root_take = 1'b0;
@@ -31,13 +31,19 @@ module heap_unit_tb;
 
   always #1 clk = ~clk;
 
+  // The heap sees the time of the next cycle, as the time unit gives it
+  always @(posedge clk) begin
+    now_before <= now;
+    now <= now_next;
+  end
+
   tws_heap #(
     .HEAP_FLOP_LEVELS (HEAP_FLOP_LEVELS)
   ) dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (1'b0),
-    .now        (now),
+    .now_next   (now_next),
     .ins_valid  (ins_valid),
     .ins_entry  (ins_entry),
     .full       (full),
@@ -56,7 +62,6 @@ module heap_unit_tb;
   longint unsigned due_time [MAX_IDS];
   byte             location [MAX_IDS];
   int              held [$];
-  int              root_id = -1;
   int              next_id = 1;
 
   // Traffic settings of the current phase
@@ -81,12 +86,10 @@ module heap_unit_tb;
   int  crossings = 0;
   int  busy_crossings = 0;
   int  replaces = 0;
-  int  swaps = 0;
+  int  trades = 0;
   int  root_inserts = 0;
   int  waited_inserts = 0;
   int  due_wait = 0;
-  bit  pending_move = 1'b0;
-  int  pending_subheap = 0;
   bit  previous_start = 1'b0;
   int  previous_subheap = 0;
 
@@ -137,6 +140,8 @@ module heap_unit_tb;
 
   // One cycle of traffic: inputs change after the falling edge, settle in
   // steps, and the heap's start decision is read just before the rising edge.
+  // A time move chosen here takes effect at the next edge, and no insert is
+  // made in its cycle, as at the block's barrier.
   task automatic cycle();
     longint unsigned dut_min;
     longint unsigned true_min;
@@ -144,27 +149,12 @@ module heap_unit_tb;
     logic [31:0]     next_now;
     bit              any_top_due;
     int              id;
+    int              leaving;
     int              subheap;
-    int              held_a;
-    int              held_b;
 
     @(negedge clk);
     cycles++;
-
-    // Top that moved into the root in the last cycle
-    if (pending_move) begin
-      id = int'(root_entry[63:22]);
-      if (!root_valid || id <= 0 || id >= MAX_IDS) begin
-        fail("root not filled after a move");
-      end else begin
-        if (int'(location[id]) != IN_A + pending_subheap) begin
-          fail($sformatf("event %0d entered the root from the wrong subheap", id));
-        end
-        location[id] = IN_ROOT;
-        root_id = id;
-      end
-      pending_move = 1'b0;
-    end
+    now_next = now;
 
     // Held state
     if ($isunknown({full, root_valid, root_due, root_near, top_valid, busy, count}) ||
@@ -179,12 +169,23 @@ module heap_unit_tb;
     if (int'(count) > max_count) begin
       max_count = int'(count);
     end
-    if (root_valid != (root_id > 0)) begin
-      fail("root valid differs");
-    end else if (root_valid) begin
-      if (int'(root_entry[63:22]) != root_id || root_entry[21:0] != due_time[root_id][21:0]) begin
-        fail("root entry differs");
+    if (root_valid) begin
+      id = int'(root_entry[63:22]);
+      if (id <= 0 || id >= MAX_IDS || int'(location[id]) != HELD) begin
+        fail($sformatf("root shows event %0d, which is not held", id));
+      end else if (root_entry[21:0] != due_time[id][21:0]) begin
+        fail("root key differs");
+      end else begin
+        // Both flags are low in the first cycle after the time moves
+        if (root_due != (due_time[id] == longint'(now) && now == now_before)) begin
+          fail("root_due differs");
+        end
+        if (root_near != (due_time[id] - longint'(now) < 256 && now == now_before)) begin
+          fail("root_near differs");
+        end
       end
+    end else if (root_due || root_near) begin
+      fail("root_due or root_near without a root");
     end
     foreach (held[i]) begin
       if (due_time[held[i]] < longint'(now)) begin
@@ -192,34 +193,7 @@ module heap_unit_tb;
       end
     end
 
-    // Subheap tops are the minima of their subheaps once the heap settles
-    held_a = 0;
-    held_b = 0;
-    foreach (held[i]) begin
-      if (location[held[i]] == IN_A) held_a++;
-      if (location[held[i]] == IN_B) held_b++;
-    end
-    if (!busy) begin
-      for (int s = 0; s < 2; s++) begin
-        longint unsigned smallest = 64'hFFFF_FFFF_FFFF;
-        int members = 0;
-        foreach (held[i]) begin
-          if (int'(location[held[i]]) == IN_A + s) begin
-            members++;
-            if (due_time[held[i]] < smallest) begin
-              smallest = due_time[held[i]];
-            end
-          end
-        end
-        if (top_valid[s] != (members > 0)) begin
-          fail($sformatf("top %0d valid %0d with %0d members", s, top_valid[s], members));
-        end else if (members > 0 && top_key[s*22 +: 22] != smallest[21:0]) begin
-          fail($sformatf("top %0d key %0d, minimum %0d", s, top_key[s*22 +: 22], smallest[21:0]));
-        end
-      end
-    end
-
-    // Advance of now, never past the earliest event that the heap shows
+    // The root and the tops shown give the earliest held event once the heap settles
     any_top_due = 1'b0;
     dut_min = 64'hFFFF_FFFF_FFFF;
     for (int s = 0; s < 2; s++) begin
@@ -234,23 +208,24 @@ module heap_unit_tb;
       if (target < dut_min) dut_min = target;
     end
     true_min = reference_min();
+    if (!busy && dut_min != true_min) begin
+      if (held.size() == 0) begin
+        fail("heap shows an event while empty");
+      end else begin
+        fail($sformatf("heap shows %0d as earliest, reference %0d", dut_min, true_min));
+      end
+    end
+
+    // Advance of now, never past the earliest event that the heap shows
     next_now = now;
     if (!busy && !root_due && !any_top_due && int'($urandom_range(99)) < advance_pct) begin
       if (held.size() == 0) begin
-        if (dut_min != 64'hFFFF_FFFF_FFFF) begin
-          fail("heap shows an event while empty");
-        end
         next_now = now + 32'd1 + $urandom_range(4000);
-      end else begin
-        if (dut_min != true_min) begin
-          fail($sformatf("heap shows %0d as earliest, reference %0d", dut_min, true_min));
-        end
-        if (dut_min > longint'(now)) begin
-          if ($urandom_range(1) == 0) begin
-            next_now = dut_min[31:0];
-          end else begin
-            next_now = now + 32'd1 + 32'($urandom_range(int'(dut_min - longint'(now) - 1)));
-          end
+      end else if (dut_min > longint'(now)) begin
+        if ($urandom_range(1) == 0) begin
+          next_now = dut_min[31:0];
+        end else begin
+          next_now = now + 32'd1 + 32'($urandom_range(int'(dut_min - longint'(now) - 1)));
         end
       end
     end else if (held.size() > 0 && true_min > longint'(now) &&
@@ -262,18 +237,10 @@ module heap_unit_tb;
       crossings++;
       if (busy) busy_crossings++;
     end
-    now = next_now;
+    now_next = next_now;
     #0.1;
 
-    // Due and near against the reference
-    if (root_valid && root_id > 0) begin
-      if (root_due != (due_time[root_id] == longint'(now))) begin
-        fail("root_due differs");
-      end
-      if (root_near != (due_time[root_id] - longint'(now) < 256)) begin
-        fail("root_near differs");
-      end
-    end
+    // Take of the root, late in the cycle
     if (root_due) begin
       root_take = int'($urandom_range(99)) < issue_pct;
     end else if (root_near) begin
@@ -283,13 +250,13 @@ module heap_unit_tb;
     end
     #0.1;
 
-    // Full is exact: an insert is refused only with 255 held and the root staying
-    if (full != (held.size() == 255 && !(root_take && root_valid))) begin
+    // Full is exact: an insert is refused only with 255 held at the start of the cycle
+    if (full != (held.size() == 255)) begin
       fail($sformatf("full %0d with %0d held", full, held.size()));
     end
     if (full) full_cycles++;
     ins_valid = 1'b0;
-    if (!full && int'($urandom_range(99)) < insert_pct) begin
+    if (!full && next_now == now && int'($urandom_range(99)) < insert_pct) begin
       longint unsigned delay;
       delay = draw_delay();
       ins_valid = 1'b1;
@@ -303,45 +270,29 @@ module heap_unit_tb;
     // Start decision
     subheap = int'(dut.start_subheap);
     if (root_take && root_valid) begin
-      location[root_id] = LEFT;
-      remove_held(root_id);
-      root_id = -1;
-      taken++;
+      leaving = int'(root_entry[63:22]);
+      if (leaving > 0 && leaving < MAX_IDS && int'(location[leaving]) == HELD) begin
+        location[leaving] = LEFT;
+        remove_held(leaving);
+        taken++;
+      end
     end
     if (dut.start_sink) begin
       if (previous_start && previous_subheap == subheap) begin
         fail("delete follows an operation on its own subheap");
       end
-      if (!ins_valid && dut.sink_item_valid) begin
-        if (root_id <= 0) begin
-          fail("swap without a root event");
-        end else begin
-          location[root_id] = byte'(IN_A + subheap);
-          root_id = -1;
-        end
-        swaps++;
-      end
+      if (!ins_valid && dut.next_valid_q) trades++;
       if (ins_valid) replaces++;
-      pending_move = 1'b1;
-      pending_subheap = subheap;
     end
     if (ins_valid) begin
       inserts++;
       held.push_back(id);
-      if (dut.start_insert || dut.start_sink) begin
-        location[id] = byte'(IN_A + subheap);
-        if (dut.start_insert && (subheap == 0 ? held_b < 127 : held_a < 127) &&
-            dut.waiting[subheap]) begin
-          fail("insert sent to the subheap whose delete waits");
-        end
-        if (dut.start_insert && dut.waiting != 2'b00) waited_inserts++;
-      end else if (dut.root_from_insert) begin
-        location[id] = IN_ROOT;
-        root_id = id;
-        root_inserts++;
-      end else begin
-        fail("insert not stored");
+      location[id] = HELD;
+      if (dut.start_insert && dut.waiting[subheap] && dut.top_room[1 - subheap]) begin
+        fail("insert sent to the subheap whose delete waits");
       end
+      if (dut.start_insert && dut.waiting != 2'b00) waited_inserts++;
+      if (!dut.start_insert && !dut.start_sink) root_inserts++;
     end
     previous_start = dut.start_insert | dut.start_sink;
     previous_subheap = subheap;
@@ -387,7 +338,7 @@ module heap_unit_tb;
   // Jump with an empty heap to just below a multiple of 2^22
   task automatic jump_near_boundary(input int epoch, input int margin);
     @(negedge clk);
-    now = 32'(epoch) * 32'h0040_0000 - 32'(margin);
+    now_next = 32'(epoch) * 32'h0040_0000 - 32'(margin);
   endtask
 
   initial begin
@@ -407,9 +358,9 @@ module heap_unit_tb;
     end
 
     // Reset, with a jump of now inside it
-    now = 32'h0003_0000;
+    now_next = 32'h0003_0000;
     repeat (4) @(negedge clk);
-    now = 32'h0004_0000;
+    now_next = 32'h0004_0000;
     repeat (2) @(negedge clk);
     rst_n = 1'b1;
 
@@ -507,8 +458,8 @@ module heap_unit_tb;
       fail($sformatf("%0d inserted, %0d taken", inserts, taken));
     end
 
-    $display("HEAP_FLOP_LEVELS %0d: %0d cycles, %0d inserts, %0d taken, %0d replaces, %0d swaps, %0d errors",
-             HEAP_FLOP_LEVELS, cycles, inserts, taken, replaces, swaps, errors);
+    $display("HEAP_FLOP_LEVELS %0d: %0d cycles, %0d inserts, %0d taken, %0d replaces, %0d trades, %0d errors",
+             HEAP_FLOP_LEVELS, cycles, inserts, taken, replaces, trades, errors);
     if (errors != 0) begin
       $fatal(1, "heap unit bench failed");
     end

@@ -4,7 +4,7 @@ set -euo pipefail
 
 root_dir=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root_dir"
-out_dir=build/heap_unit
+out_dir=${HEAP_UNIT_OUT:-build/heap_unit}
 mkdir -p "$out_dir"
 
 sources=(
