@@ -34,8 +34,12 @@ covered it names the check that will cover it.
        so an event 400 ticks out moves into the wheel early. Forwarding instead would chain seven compares, about
        1.75 ns.
      - serious
-     - A root over two subheaps whose deletes and replaces alternate, so each operation reads keys settled a cycle
-       earlier. Three compares side by side per step, and a wrap bit for a plain 23-bit compare.
+     - A root queue over two subheaps whose deletes and replaces alternate, so each operation reads keys settled
+       a cycle earlier. Each level fetches the keys and free counts of its node's children a level early, and
+       marks a key that the step below writes in that cycle as late, so the step takes it from that step's
+       write record. The key that a step writes waits a cycle in the record before it lands in the entries, and
+       every reader takes the record meanwhile. Three compares side by side per step, and a wrap bit for a plain
+       23-bit compare.
      - ``heap_stress`` (replaces on every cycle on shared paths across a 2^22 epoch, equal and descending keys,
        root trades). Timing of the heap step is not yet covered. Sign-off setup timing at SS on the routed
        design will cover it.
@@ -43,8 +47,9 @@ covered it names the check that will cover it.
      - A step reads a child's payload from a macro one cycle after the write that changed it. The operation behind
        copies the old word, and one event is issued twice while another is lost.
      - serious
-     - Every macro level keeps its last write and forwards it to a read of the same word, and an insert also
-       takes the write made in the cycle of its compare.
+     - The write record holds a step's key for a cycle, so its key and payload land in the level at the same
+       edge. Every macro level keeps its last write and forwards it to a read of the same word, and an insert
+       also takes the write made in the cycle of its compare.
      - ``heap_stress`` and ``workload``, which check every issued payload against the inserted one and every
        event issued exactly once
    * - R4

@@ -226,7 +226,8 @@ one sticky bit in ``STATUS``. When several reasons apply, the first in this tabl
      - Delay of 256 or more while ``HEAP_ISO`` or ``HEAP_RESET`` is set
    * - 3
      - ``DROP_HEAP_FULL``
-     - Delay of 256 or more while the heap holds 255 events, inserts in flight included
+     - Delay of 256 or more while the heap holds 255 events, inserts in flight included, at the start of the
+       cycle that ends at the second edge after the accepting edge
    * - 4
      - ``DROP_POOL``
      - Delay below 256 while fewer than two of the eight pool banks have a free entry
@@ -242,9 +243,10 @@ when, at the edge that accepts the event, fewer than 1,792 events are held in th
 dropped and not yet issued, heap events included).
 
 The heap holds exactly 255 events whatever the order of inserts and removals, inserts in flight included. A heap
-insert is certainly dropped with ``DROP_HEAP_FULL`` when 255 held events are due 256 or more ticks after ``now``,
-since none of them can have left the heap, and certainly stored when fewer than 255 events with a delay of 256 or
-more are held.
+event that leaves the heap in the cycle in which an insert reaches a full heap does not make room for it, so that
+insert is dropped. A heap insert is certainly dropped with ``DROP_HEAP_FULL`` when 255 held events are due 256 or
+more ticks after ``now``, since none of them can have left the heap, and certainly stored when fewer than 255 events
+with a delay of 256 or more are held.
 
 A heap event that moves into the wheel is never dropped. It waits in the heap until at least four banks have a free
 entry, or until it falls due, when it is issued from the heap directly.
@@ -309,9 +311,10 @@ describe every insert, advance and ``CTRL`` change sampled before. At the pins:
    * - Write that leaves ``CTRL`` as it was, or any other register access
      - Unchanged
 
-In an otherwise idle block the minimums are exact. A delay-5 insert accepted at edge j, for example, gives
-``tick_done`` high again at edge j + 7, and an advance that lands on an empty tick gives it high again at edge
-a + 6.
+In an otherwise idle block the minimums are exact for a wheel insert, and for an advance while the heap is off.
+A delay-5 insert accepted at edge j, for example, gives ``tick_done`` high again at edge j + 7, and an advance
+that lands on an empty tick gives it high again at edge a + 6. With the heap on, a heap insert gives it high again
+at edge j + 9 and an advance onto an empty tick at edge a + 8, because the heap stays busy for two more cycles.
 
 Advance
 -------
@@ -668,6 +671,8 @@ pins. "Free" means that any of the outcomes listed is correct.
    * - Heap insert at a full heap
      - Dropped, ``DROP_HEAP_FULL``. The 256th heap event held is dropped however the inserts and removals
        alternate between the halves of the heap.
+   * - Heap insert at a full heap in the cycle in which a heap event leaves it
+     - Dropped, ``DROP_HEAP_FULL``. The leaving event frees its place only from the next cycle.
    * - Heap insert with the heap off
      - Dropped, ``DROP_HEAP_OFF``
    * - Due time reaching all ones (delay 255 at ``now`` = 0xFFFF_FF00, or delay 4,194,303 at ``now`` =

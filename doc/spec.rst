@@ -57,9 +57,9 @@ Units
      - Current time, tick barrier, next time, advance checks
      - flops
    * - ``tws_heap``
-     - Heap of 255 entries, a root over two subheaps of 127, with one ``tws_heap_level`` for each of levels 1
-       to 7
-     - levels 0 to 4 in flops, levels 5, 6 and 7 in 2 x ``fakeregfile_64x64`` and 1 x ``fakeregfile_128x64``,
+     - Heap of 255 entries, a two-entry root queue over two subheaps of 127, with one ``tws_heap_level`` for
+       each of levels 1 to 7
+     - levels 0 to 3 in flops, levels 4 to 7 in 3 x ``fakeregfile_64x64`` and 1 x ``fakeregfile_128x64``,
        every key in flops
    * - ``tws_clamp``
      - AND and OR clamps on every heap output, in the always-on region
@@ -184,16 +184,21 @@ multiplexer, and the multiplexer-to-pin nets are kept out of hold repair.
 Heap step
 ---------
 
-A heap step selects the two children's keys with an AND-OR over the one-hot position of the operation, compares
-the incoming key with both (three 23-bit compares side by side), picks the new key and writes it into the entry's
-key flops. It runs from key flops to key flops. The kit's SS flop has a clock-to-output of about 110 ps and a setup
-of about 20 ps at ordinary slews, so the logic has (1,141.5 - 80 - 110 - 20) / 1.05 = 887 ps. The child chosen
-also drives the payload read address of the level below, so above a macro level the step ends at the macro's
-address pins, with (1,141.5 - 80 - 110 - 55) / 1.05 = 854 ps (estimate). We put one step at about 400 ps
-(estimate). Payloads move a cycle behind the keys. At the macro levels the payload of the child that moves up
-comes out of the macro and passes one forwarding multiplexer to the parent level's write port, with
-(1,141.5 - 80 - 240 - 55) / 1.05 = 730 ps available (estimate). For comparison, forwarding results between
-operations would have chained up to seven compares, about 1.75 ns.
+A heap step starts at flops. The level above has already fetched the keys and free counts of the node's two
+children, together with those of the sibling's children, into the operation register, so the step needs no selection
+over the level. A child's key comes from its flop, or from the write record of the step below through a 2:1
+multiplexer whose select is a flop. The step compares the incoming key with both children (three 23-bit compares
+side by side), picks the new key and writes it into the level's write record. The kit's SS flop has a
+clock-to-output of about 110 ps and a setup of about 20 ps at ordinary slews, so the logic has (1,141.5 - 80 - 110 -
+20) / 1.05 = 887 ps. The child chosen also drives the payload read address of the level below, so above a macro
+level the step ends at the macro's address pins, with (1,141.5 - 80 - 110 - 55) / 1.05 = 854 ps (estimate). We put
+one step at about 400 ps (estimate) when it still began with the selection of the children over the level, and the
+early fetch takes that selection out of it. The fetch for the level below runs beside the step, from flops to flops,
+as an AND-OR over at most 16 parents followed by a 2:1 side multiplexer and the record forwarding. Keys and payloads
+land in a level at the same edge. At the macro levels the payload of the child that moves up comes out of the macro
+and passes one forwarding multiplexer to the parent level's write port, with (1,141.5 - 80 - 240 - 55) / 1.05 = 730
+ps available (estimate). For comparison, forwarding results between operations would have chained up to seven
+compares, about 1.75 ns.
 
 Supply and bumps
 ----------------
@@ -261,12 +266,17 @@ slots. So the drain always knows the bank of an entry a cycle before it needs it
 Insert pipeline
 ---------------
 
-Inserts take three cycles. Cycle 1 is the port register. Cycle 2 computes the due time and slot, checks the drop
-rules that do not depend on storage, and reads the old head word from the insert copy of the head table. Cycle 3
-writes the event into a bank, writes the new head word into both table copies, sets the occupancy bit, and drops
-the event if the pool has no room. An accepted insert is visible to the drain from the cycle after cycle 3,
+Inserts take three cycles. Cycle 1 is the port register, which also notes whether the delay sends the event to
+the wheel. Cycle 2 computes the due time and slot, checks the drop rules that do not depend on storage, and reads
+the old head word from the insert copy of the head table. The due time can reach all ones only in the last 2^22
+ticks, and there it does exactly when the delay covers what is left of them, so the time-end check is a compare of
+22 bits instead of a 32-bit add. Cycle 3 looks up the slot's occupancy, writes the event into a bank, writes the
+new head word into both table copies, sets the occupancy bit, and drops the event if the pool or the heap has no
+room. An accepted insert is visible to the drain from the cycle after cycle 3,
 within the required five. Evaluator inserts always have the wheel's insert port. The heap root uses it in a cycle
-in which no evaluator event for the wheel is in cycle 2, so it never delays an insert.
+in which no evaluator event for the wheel is in cycle 2, so it never delays an insert. The decision to take the
+root starts from flops (the heap's registered root flags through the clamps, the pool's registered room, the issue
+buffer's count and the port flops), because the heap acts on the take late in the same cycle.
 
 When an insert puts entry E at the head of a list whose first entry is H, it writes E with H's address as the next
 address and with the second-entry bank and valid bit of the old head field as its after bank and after valid. The
@@ -336,8 +346,9 @@ fill that starts with a few free entries in a few banks can therefore stop with 
 bank. In the worst case 256 free entries sit in one bank and 1,792 are in use.
 
 A heap event enters the insert port only while four banks hold a free entry, counted from the free counts of the
-current cycle. Up to two inserts can be ahead of it in the pipeline, and it still finds room after them. Otherwise
-it waits in the heap until there is room or until it falls due.
+current cycle. The pool registers this room at the end of the cycle before, from the banks that will then hold a
+free entry, so the heap's take starts from a flop. Up to two inserts can be ahead of it in the pipeline, and it
+still finds room after them. Otherwise it waits in the heap until there is room or until it falls due.
 
 Heap
 ====
@@ -345,25 +356,76 @@ Heap
 Structure
 ---------
 
-The heap is a root entry (level 0) over two subheaps, A and B, of 127 entries each (levels 1 to 7). An entry is
-exactly 64 bits, the 42-bit payload and a 22-bit key, the due time modulo 2^22. Level L of both subheaps sits in one
-store, A in the lower half. Levels 0 to ``HEAP_FLOP_LEVELS`` - 1 are in flops. The deeper levels keep their
-payloads in 1R1W macros, and every key, the 224 of the macro levels too, is held in flops. A step must read both
-children's keys and a 1R1W macro delivers one word a cycle. Each macro level then does at most one read, the payload
-of the child that moves up, and one write a cycle.
+The heap is a root queue of two entries (level 0) over two subheaps, A and B, of 127 entries each (levels 1 to
+7). An entry is exactly 64 bits, the 42-bit payload and a 22-bit key, the due time modulo 2^22. Level L of both
+subheaps sits in one store, A in the lower half. Levels 0 to ``HEAP_FLOP_LEVELS`` - 1 are in flops. The deeper
+levels keep their payloads in 1R1W macros, and every key, the 240 of the macro levels at ``HEAP_FLOP_LEVELS`` = 4
+too, is held in flops. A step must read both children's keys and a 1R1W macro delivers one word a cycle. Each
+macro level then does at most one read, the payload of the child that moves up, and one write a cycle.
 
-Keys move in the cycle of the step, and payloads follow a cycle later through each level's write port. In its
-step a delete or replace reads the payload of the child that moves up, and writes it into the parent's place in
-the next cycle. An insert reads the payload of the node that it will meet at the level below, so that it can carry
-that payload down if it takes the node's place. The macros return the old word when a read meets a write to the
-same address, so each macro level keeps its last write and forwards it. An insert compares with its node a cycle
-after that read, so it also takes a write made in that cycle.
+An operation register at each level carries the operation down one level a cycle. Along with it, each level
+fetches the keys, valid bits and free counts of the four grandchildren of its node, so the level below finds its
+children already in flops whichever child the step goes to. When the
+step two levels down writes one of these entries in the cycle of the fetch, the fetch marks it late, and the level
+below takes it from that step's write record in the next cycle.
+
+A step writes its key into the level's write record, a set of flops that lands in the entry at the next edge.
+Payloads follow the same timing through each level's write port, so a step's key and payload land in the level at
+the same edge. Until then every reader, the fetch above and the operation behind, takes the key from the record.
+In its step a delete or replace reads the payload of the child that moves up, and writes it into the parent's
+place at that edge. An insert reads the payload of the node that it will meet at the level below, so that it can
+carry that payload down if it takes the node's place. The macros return the old word when a read meets a write to
+the same address, so each macro level keeps its last write and forwards it. An insert compares with its node a
+cycle after that read, so it also takes a write made in that cycle.
 
 Keys are ordered by their offset from the current time, ``(key - now) mod 2^22``. Each key carries a wrap bit, set
 when the key is numerically below ``now[21:0]`` and so belongs to the next 2^22 epoch. Every compare is then a plain
-23-bit compare of {wrap, key}. When the current time crosses a multiple of 2^22, every wrap bit is cleared. No heap
-event is ever overdue, since an advance never moves time past ``tick_next_time``, and every delay is below 2^22. So
-at that moment every key held has its wrap bit set and the order is kept. Empty entries count as the largest key.
+23-bit compare of {wrap, key}. When the current time crosses a multiple of 2^22, every wrap bit is cleared, and so
+is the wrap bit of every key carried by an operation in that cycle. No heap event is ever overdue, since an advance
+never moves time past ``tick_next_time``, and every delay is below 2^22. So at that moment every key held has its
+wrap bit set and the order is kept. Empty entries count as the largest key.
+
+Time and outputs
+----------------
+
+The heap takes ``now_next`` from the time unit, the value that ``now`` will hold after the next edge, and registers
+its bits [22:0]. Its local copy therefore equals ``now`` in every cycle, and its flops sit beside the compares.
+``now_next`` arrives late in the cycle and reaches nothing but flops through a few gates. The due and near flags of
+the root, the next root and both subheap tops are formed a cycle ahead against the local time and registered. After
+an edge at which the time moved they belong to the old time, so a flop that remembers the move masks them for one
+cycle. The time moves only while the heap is idle, so this costs a cycle after each advance, in which nothing
+leaves the heap.
+
+Every output comes from a flop, and ``root_due`` and ``root_near`` pass one AND gate after theirs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Output
+     - Timing and meaning
+   * - ``root_valid``, ``root_entry``
+     - The head of the root queue. A take in cycle t shows at edge t + 1.
+   * - ``root_due``, ``root_near``
+     - The root is due now, or due within 256 ticks. Exact for the current root, and 0 in the first cycle after
+       ``now`` changes.
+   * - ``full``
+     - High exactly when 255 events are held at the start of the cycle. A take in the same cycle does not clear
+       it, and the heap ignores ``ins_valid`` while it is high.
+   * - ``count``
+     - Events held, inserts in flight included. An up/down counter that follows each insert and each take at the
+       next edge.
+   * - ``top_valid``, ``top_key``
+     - The shown tops, one cycle behind the heap's state. While a next root is held, slot 0 shows the next root
+       and slot 1 the earlier of the two subheap tops. Otherwise they are the tops of A and B.
+   * - ``busy``
+     - Registered from an insert or the start of an operation, an operation in flight, a refill, trade or swap
+       that is wanted, a root, next root or top due now, and a change of time. So it is high in the cycle after
+       each of these, and in the first two cycles with a new ``now``.
+
+The capacity is exactly 255 whatever the order of inserts and removals. Because ``full`` is registered, an insert
+that meets 255 held events in the cycle in which the root leaves is dropped. Once ``busy`` is low, the earliest of
+the root and the shown tops is the earliest event held, which is all that ``tick_next_time`` needs.
 
 Operations
 ----------
@@ -373,7 +435,8 @@ and the node it passes, carries the other down, and walks towards the child with
 free counts that every node keeps for its subtree. A delete sinks an empty entry along the smaller child, and a
 replace sinks the incoming entry the same way until it is no larger than both children. An insert takes one free
 entry from every count on its path when it starts, and a delete gives one back, so the counts reserve room for the
-operations in flight. The rules are:
+operations in flight. The start of each operation is decided from registered state and the insert alone. The rules
+are:
 
 * At most one operation starts per cycle.
 * A plain insert may go to either subheap in any cycle, and goes to the one with more free entries.
@@ -382,50 +445,61 @@ operations in flight. The rules are:
 * Inserts are never delayed. When a delete or replace waits out its turn on subheap s, the insert of that cycle
   goes to the other subheap if it has room, so inserts cannot starve it.
 
-The heap reports ``full`` when both subheaps are full, the root holds an event and the root is not leaving in the
-same cycle. ``count`` is 254 less the free entries of both subheaps, plus one for a held root, so it includes the
-inserts in flight. When both subheaps are full and the root is free, an insert goes straight into the root, which
-is how the 255th entry is reached. The capacity is exactly 255 whatever the order. ``busy`` is high while an
-operation is in flight, while the root is empty and a top is within 256 ticks, and while a trade (below) is
-wanted, so ``tick_done`` waits for all three.
+When both subheaps are full and fewer than 255 events are held, the root queue is empty, and an insert goes
+straight into the root. This is how the 255th entry is reached.
 
 Leaving the heap
 ----------------
 
-Events leave through the root. A root event due now goes to the issue buffer when the buffer has a place. A root
-event due within 256 ticks but not now goes to the wheel's insert port in a cycle in which the port is free and
-four banks have room. Each cycle the heap starts at most one operation, chosen in this order:
+Events leave through the root queue. Its head, the root, is the only entry that the top sees, and behind it the
+heap may hold a next root. A root event due now goes to the issue buffer when the buffer has a place. A root event
+due within 256 ticks but not now goes to the wheel's insert port in a cycle in which the port is free and four
+banks have room. Either way the top raises ``root_take``. The take arrives late in the cycle, so it only chooses
+between two queue states formed from registered state, the queue as it stands and the queue after a shift. It
+drives those multiplexers, the clock-gate enable of the root flops, the next root's valid bit, ``count`` and
+``full``, and never reaches a subheap in its own cycle. At the next edge the next root, or a top moved out in the
+same cycle, becomes the root, and the next root is empty after every take. One take and one insert are sustained
+every cycle.
 
-* With a heap insert in the cycle, when the root is empty or leaving and a subheap top is due within 256 ticks,
-  the top moves into the root and the insert sinks into its place, as one replace. Otherwise the insert goes to a
-  subheap with room, or into a free root when both subheaps are full.
-* Without a heap insert, a top due within 256 ticks refills an empty or leaving root by a delete. Otherwise the
-  root event trades places with a top that is due now while the root is not, or with a top within 256 ticks while
-  the root is beyond the window. The trade is a replace that sinks the root event into the top's subheap.
+Each cycle the heap starts at most one operation, chosen in this order:
 
-When both tops qualify, a refill takes the smaller key and a trade prefers a top due now, then the smaller key.
-Each of these operations also obeys the subheap turns above. The root keeps no wrap bit of its own. A key that is
-not overdue lies in the next epoch exactly when it is below ``now[21:0]``, so the bit is formed from ``now`` when
-the root event sinks.
+* With a heap insert in the cycle, when no next root is held and a subheap top is due within 256 ticks, the top
+  moves into the queue and the insert sinks into its place, as one replace. Otherwise the insert goes to a subheap
+  with room, or into an empty queue when both subheaps are full.
+* Without a heap insert, a top due within 256 ticks refills the queue by a delete when no next root is held.
+  Otherwise the next root trades places with a top that is due now while the next root is not, or with a top
+  within 256 ticks while the next root is beyond the window. The trade is a replace that sinks the next root into
+  the top's subheap.
 
-So a root event waiting for the port never blocks a top that is due now, because they trade. A trade needs a cycle
-with no heap insert, so a top due now can stay behind a waiting root event while the pool refuses the root room
-and a heap insert arrives every cycle. ``busy`` keeps ``tick_done`` low meanwhile, and the event is issued in its
-tick once a cycle passes without a heap insert. The order of migration within the window does not matter,
-because the wheel slot orders the issue.
+The root itself never trades, because the top may take it in the same cycle. A top that moves into the queue
+becomes the root when the queue is empty, or when it is due now while the root is not, or within the window while
+the root is beyond it. The old root then waits behind it. Otherwise the top becomes the next root. In a cycle in
+which no top moves in, the two queue entries swap in place when the next root is due now while the root is not, or
+within the window while the root is beyond it. When both tops qualify, a refill or a trade prefers a top due now,
+and otherwise takes the top of A. Each of these operations also obeys the subheap turns above. The queue keeps no
+wrap bits of its own. A key that is not overdue lies in the next epoch exactly when it is below ``now[21:0]``, so
+the bit is formed from the local time when the insert or the next root sinks.
 
-The top computes the heap's part of ``tick_next_time`` from the root key and both subheap top keys as
+So a root event waiting for the port never blocks a top that is due now, because the top moves in ahead of it. A
+trade needs a cycle with no heap insert, so a top due now can stay behind a next root that is not due while the
+pool refuses the root room and a heap insert arrives every cycle. ``busy`` keeps ``tick_done`` low meanwhile, and
+the event is issued in its tick once a cycle passes without a heap insert. The order of migration within the
+window does not matter, because the wheel slot orders the issue.
+
+The time unit computes the heap's part of ``tick_next_time`` from the root key and both shown top keys as
 ``now + ((key - now) mod 2^22)``.
 
 Clock gating
 ------------
 
-The heap gates its clocks by activity with its own ``tws_clock_gate`` instances, 292 of them at
-``HEAP_FLOP_LEVELS`` = 5. There is one for each of the seven levels (operation register, valid, wrap and
-free-count flops), one for the root, one for each of the 254 key entries, and one for each of the 30 payload
-entries of the flop levels 1 to 4. A key entry's 22 key bits are clocked only when the entry is written, and a
-payload entry only when its payload is written. At ``HEAP_FLOP_LEVELS`` = 4 the 16 payload gates of level 4 go,
-which leaves 276. ``scan_en`` drives the test enable of every gate. The macro clocks stay on the ungated ``clk``.
+The heap gates its clocks by activity with its own ``tws_clock_gate`` instances, 277 of them at
+``HEAP_FLOP_LEVELS`` = 4. There is one for each of the seven levels (operation register, write record, valid, wrap
+and free-count flops), one for the root, one for the next root, one for each of the 254 key entries, and one for
+each of the 14 payload entries of the flop levels 1 to 3. A key entry's 22 key bits are clocked only when the
+write record lands in the entry, and a payload entry only when its payload is written. At ``HEAP_FLOP_LEVELS`` = 5
+the 16 payload gates of level 4 are added, which gives 293. ``scan_en`` drives the test enable of every gate. The
+macro clocks stay on the ungated ``clk``. Wide selects (the side and parent of each operation, and the wrap clear)
+are kept as several copies of the same flop, so that each copy drives a small load.
 
 Issue buffer
 ============
@@ -442,9 +516,10 @@ Time and barrier
 ================
 
 The time unit holds the 32-bit ``now``, which starts at 0. It raises ``tick_done`` when no event due now is held in
-the wheel slot, the heap root or a subheap top, no insert is in the pipeline or a migration, the issue buffer and
+the wheel slot, the root queue or a subheap top, no insert is in the pipeline or a migration, the issue buffer and
 the port register are empty and the heap is not busy. ``tick_next_time`` is the smallest of the wheel's next
-occupied slot time, the root and both subheap tops, or all ones when nothing is held. Both outputs are registered.
+occupied slot time, the root and the two tops that the heap shows, or all ones when nothing is held. Both outputs
+are registered.
 
 Time never wraps and all ones is never a due time, so an insert whose due time would reach it is dropped.
 
@@ -466,6 +541,20 @@ and only while ``tick_done`` has been high for two. The port flops capture ``tic
 one beyond the next due time to that time. Each case sets its own sticky flag, and no stored event can become
 overdue, whatever the controller does. A taken advance moves ``now`` at the next edge, so an insert accepted at
 that edge already counts from the new time.
+
+The checks start from flops. As the advance is registered, the port flops also take ``tick_advance_to`` and
+``now`` bit by bit, as the bits set in the advance and clear in ``now`` and the reverse, and a magnitude compare of
+the two words tells whether the advance moves time forward. So the check does not wait for the large load of
+``now``. The time cannot change at that edge when the check counts, because an advance taken at the edge before
+has already lowered ``tick_done``. The compare with the sampled ``tick_next_time`` runs beside it, and each outcome
+is one gate after the two compares.
+
+The D input of the time register, ``now_next``, is a flat AND-OR choice of three flop values (the advance, the
+sampled next time and ``now``), with the core reset folded into the selects so that it is 0 during reset. The heap
+takes ``now_next`` and registers its own copy of the time. The time unit also keeps the current slot one-hot, as a
+group of 16 slots and a place in the group, loaded at the advance from the same two candidates, so the bitmap's
+set, clear and search decoders start from flops. The heap masks its due flags in the first cycle with a new time
+and stays busy for two, so with the heap on ``tick_done`` rises two cycles later after an advance.
 
 Clocks and resets
 =================
@@ -676,7 +765,7 @@ The ``workload`` run prints these figures over its six bursts:
    * - ``tick_gap_cycles``
      - mean cycles from a tick's last issue to the next tick's first
      - recorded
-     - 18.00
+     - 14.00
 
 The insert rate counts stored inserts only, and the run fails on any drop.
 
