@@ -65,6 +65,28 @@ macros.
      - not routed
      - not routed
      - `s1 first synthesis <s1_first_synthesis.rst>`_
+   * - s4
+     - commit ba04c7f, registered heap handshake (CI, clean clone)
+     - synthesis
+     - 72,609
+     - 16,111
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `p2 registered handshake <p2_registered_handshake.rst>`_
+   * - p2
+     - as s4
+     - detailed placement
+     - 72,609
+     - 16,111
+     - -461 (func), -495 (flow SDC)
+     - -90.8 (func), -170.9 (flow SDC)
+     - +27.8 / -13.5
+     - not routed
+     - not routed
+     - `p2 registered handshake <p2_registered_handshake.rst>`_
    * - p1w
      - as s2, fence one site wider
      - detailed placement
@@ -102,6 +124,10 @@ Function runs
    * - f4
      - mutants and coverage, HEAP_FLOP_LEVELS 4
      - 27 of 30, control 19 of 20, coverage pass
+     - `f2 mutants <f2_mutants.rst>`_
+   * - f5
+     - mutants and coverage, commit ba04c7f (registered heap handshake)
+     - 28 of 30, control 17 of 20, coverage pass
      - `f2 mutants <f2_mutants.rst>`_
 
 Netlist simulations

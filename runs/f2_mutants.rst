@@ -57,3 +57,23 @@ In f3 and f4 a control mutant also survives: a level-6 child free bit inverted. 
 sits in the heap, and so again only the order within a tick. The three uncovered branches are two trades at once
 with one top due and the other only near, the root's clock running with nothing to do (only the clock gates' test
 enable causes it), and the acknowledge still high in the crossing's last state.
+
+After the heap was restructured for timing (f5, commit ba04c7f) the draw moved, and five mutants survive that no
+test answers yet. They stay listed here until the bench catches them or their effect is shown to be only the free
+order within a tick.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor of f5
+     - Draw
+   * - ``tws_heap_level.sv:196``: ``write_key`` inverted in the level-6 forward from the write record
+     - all
+   * - ``tws_heap.sv:364``: bit 0 of a constant inverted in ``top_free[0]``, in the insert's subheap choice
+     - all
+   * - ``tws_heap_level.sv:425``: a constant inverted in the level-7 valid bit of an insert
+     - control
+   * - ``tws_heap.sv:513``: ``top_due[1]`` stuck at 0 in the choice of a top over the root
+     - control
+   * - ``tws_heap_level.sv:339``: the clear of a level-7 valid bit stuck
+     - control

@@ -7,9 +7,6 @@ The s2 netlist was placed on the designed floorplan: die 223.99 x 150.66 um (cor
 18 um channels, and 20 bumps on the 40 um grid (6 VDD, 4 VDD_SW, 10 VSS). Utilization after repair was 50.3% of
 the core and 56.7% of the fence.
 
-.. image:: place.png
-   :width: 600
-
 Placed timing missed by more than a period.
 
 .. list-table::
