@@ -38,7 +38,8 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.sha $(FLOW_SETTINGS) \
 PLACE_INPUTS     = $(STAMPS)/floorplan.sha $(FLOW_SETTINGS) flow/scripts/supplies.tcl \
 	flow/scripts/report_place.tcl flow/scripts/picture.tcl
 LEGALIZE_INPUTS  = $(STAMPS)/place.sha $(FLOW_SETTINGS) flow/scripts/domain.tcl \
-	flow/scripts/resize_pre.tcl flow/scripts/cells_before.tcl flow/scripts/cells_after.tcl \
+	flow/scripts/resize_pre.tcl flow/scripts/place_repair.tcl flow/scripts/cells_before.tcl \
+	flow/scripts/cells_after.tcl \
 	flow/scripts/supplies.tcl flow/scripts/report_place.tcl flow/scripts/picture.tcl
 
 .DEFAULT_GOAL := all

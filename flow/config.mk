@@ -21,12 +21,21 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis
 export CORNER                  = WC
-export ASAP7_USE_VT            = LVT RVT
+# The first flavour gives the flops and clock buffers
+export ASAP7_USE_VT            = LVT RVT SLVT
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# The stock adder map builds the heap's compares and the free counts from HAxp5 and FAx1 ripple
+# chains, which set the worst paths. It also places HAxp5, which the platform bars.
 export ADDER_MAP_FILE          =
-export SYNTH_ARGS              = -noabc
 export ABC_AREA                = 0
+
+# Synthesis maps to LVT and RVT only. Given SLVT, ABC put it in a fifth of the cells, while the
+# repair steps take it only on failing paths and keep it far below the 25% that leakage allows.
+# The flow's DONT_USE_CELLS comes from make's command line, so it needs an override here.
+ifneq ($(filter do-yosys,$(MAKECMDGOALS)),)
+override DONT_USE_CELLS += *_ASAP7_75t_SL
+endif
 
 # Timing corners for repair and reports
 export CORNERS        = slow fast
@@ -55,7 +64,9 @@ export PLACE_DENSITY     = 0.62
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(TWS_SCRIPTS)/supplies.tcl
 export PRE_RESIZE_TCL    = $(TWS_SCRIPTS)/resize_pre.tcl
-export POST_RESIZE_TCL   = $(TWS_SCRIPTS)/cells_after.tcl
+export POST_RESIZE_TCL   = $(TWS_SCRIPTS)/place_repair.tcl
+export TWS_PLACE_REPAIR_ITERATIONS   = 1000
+export TWS_PLACE_REPAIR_SETUP_MARGIN = 50
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

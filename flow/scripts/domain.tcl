@@ -67,6 +67,27 @@ proc adopt_new_cells { } {
   return $adopted
 }
 
+# A new always-on cell that a repair put inside the fence goes just west of the row gap before
+# it, at the same height. Left inside, the legalizer would have to carry it across the fence and
+# gives up (DPL-0036).
+proc move_new_cells_out_of_fence { } {
+  set block [ord::get_db_block]
+  set fence [lindex [[$block findRegion heap_fence] getBoundaries] 0]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set west [expr {[$fence xMin] - 10 * $site_width}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { [dict exists $::tws_cells_before [$inst getName]] || [$inst getGroup] != "NULL"
+         || [[$inst getBBox] xMax] <= [$fence xMin] } {
+      continue
+    }
+    $inst setLocation [expr {$west - [[$inst getMaster] getWidth]}] [[$inst getBBox] yMin]
+    incr moved
+  }
+  puts "Heap domain: $moved new always-on cells moved out of the fence"
+  return $moved
+}
+
 proc heap_side { inst } {
   set loads 0
   set heap_loads 0

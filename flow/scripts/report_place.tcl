@@ -74,6 +74,23 @@ foreach inst [$block getInsts] {
 puts $out [format "\nUtilization: core %.1f%% of %.0f um2, fence %.1f%% of %.0f um2 (cells, taps and macros)" \
   [expr {100 * $core_cells / [area_um2 $core]}] [area_um2 $core] \
   [expr {100 * $fence_cells / [area_um2 $fence]}] [area_um2 $fence]]
+
+# Standard cells by threshold voltage, against the 25% SLVT limit
+set flavours [dict create L 0 R 0 SL 0]
+set standard_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] != "CORE" } {
+    continue
+  }
+  incr standard_cells
+  if { [regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour] } {
+    dict incr flavours $flavour
+  }
+}
+puts $out [format "Standard cells: %d, of them LVT %d, RVT %d, SLVT %d (%.1f%%)" $standard_cells \
+  [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL] \
+  [expr {100.0 * [dict get $flavours SL] / max($standard_cells, 1)}]]
 close $out
 puts [exec cat $report]
 
