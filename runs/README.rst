@@ -87,6 +87,17 @@ macros.
      - not routed
      - not routed
      - `p2 registered handshake <p2_registered_handshake.rst>`_
+   * - s5
+     - commit 78f5684 (RTL of ba04c7f), ABC mapping (CI, clean clone)
+     - global placement
+     - 71,538
+     - 15,944
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - `p3 flow settings <p3_flow_settings.rst>`_
    * - p1w
      - as s2, fence one site wider
      - detailed placement
