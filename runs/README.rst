@@ -98,6 +98,17 @@ macros.
      - not routed
      - not routed
      - `p3 flow settings <p3_flow_settings.rst>`_
+   * - p3
+     - as s5
+     - detailed placement
+     - 71,538
+     - 15,944
+     - +16.7
+     - 0
+     - +10.1 / -14.4
+     - not routed
+     - not routed
+     - `p3 flow settings <p3_flow_settings.rst>`_
    * - p1w
      - as s2, fence one site wider
      - detailed placement

@@ -7,8 +7,6 @@ take only shifts, and the wheel's take decision starts from flops (record p1 giv
 flow of a clean clone followed by ``make legalize``, with the same floorplan as p1: die 223.99 x 150.39 um,
 utilization 51.9% of the core and 56.1% of the fence. Synthesis gave 72,609 cells (heap 43,547, pool 19,867).
 
-.. image:: place.png
-   :width: 600
 
 .. list-table::
    :header-rows: 1

@@ -96,7 +96,15 @@ just west of it.
 Run p3
 ======
 
+.. image:: place.png
+   :width: 600
+
 p3 is the CI flow of a clean clone of commit 78f5684 (RTL of commit ba04c7f) followed by ``make legalize``.
 Its CI part passed in 19.5 minutes. Synthesis gave 71,538 cells and 15,944 um2 (s5). After global placement and
 the repairs the block held 64,822 standard cells (LVT 20,723, RVT 44,099, SLVT 0), at 50.7% of the core and 54.4%
 of the fence.
+
+After ``make legalize`` p3 placed at SS WNS +16.7 ps with TNS 0 (FF +317.5 ps), hold +10.1 ps at SS and -14.4 ps at
+FF (the fakeram write-data hold with ideal clocks, left to the clock-tree stage), 69,190 cells of which 366 SLVT
+(0.5%), at 52.5% of the core and 56.4% of the fence. These are the flow's figures, whose SDC leaves the scan
+controls free.

@@ -7,24 +7,24 @@ banks. Later ones sit in a pipelined heap of 255 entries on a switchable supply 
 wheel as time approaches them. A tick barrier exchanges next-time and advance words with the chip's time
 controller. The block is built flat in ASAP7 at 850 MHz with 14 SRAM macros.
 
-![Placed layout, run p2](runs/place.png)
+![Placed layout, run p3](runs/place.png)
 
-The block is **not signed off**. It is placed but not yet routed, and its placed timing misses the clock by 461 ps
-in the functional mode (run p2). The open items are listed in `signoff/pending` and under Status below.
+The block is **not signed off**. It is placed but not yet routed. Placed timing meets the clock at SS with ideal
+clocks (run p3). The open items are listed in `signoff/pending` and under Status below.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C) | 850 MHz, WNS >= 0 | placed WNS -461 ps, TNS -90.8 ns (func) | p2 |
+| Core clock at SS (0.63 V, 100 C) | 850 MHz, WNS >= 0 | placed WNS +16.7 ps, TNS 0 (ideal clocks) | p3 |
 | Setup and hold, every mode, SS and FF | closed | not run (not routed) | |
 | Clock insertion delay and skew | <= 350 ps, <= 80 ps | not run (no clock tree) | |
-| SLVT share | <= 25% of cells | 0% (LVT and RVT only) | p1 |
+| SLVT share | <= 25% of cells | 0.5% after placement | p3 |
 | Static IR drop, VDD, VDD_SW, VSS | <= 2.4% at the workload's power | not run | |
 | Four-state power-cycle simulation | passes on the final netlist | pass on the synthesized and placed netlists, final netlist not yet built | n1, n2 |
 | Four-state reset simulation (RTL) | no control output unknown | pass, 4,863 output checks | CI |
-| Cells | about 48,000, ceiling 96,000 | 72,609 at HEAP_FLOP_LEVELS 4 | s4 |
-| Outline | about 1.5:1 at 52% | 223.99 x 150.39 um, 51.9% of the core, fence 56.1% | p2 |
+| Cells | about 48,000, ceiling 96,000 | 71,538 at HEAP_FLOP_LEVELS 4 | s5 |
+| Outline | about 1.5:1 at 52% | 1.5:1, 52.5% of the core, fence 56.4% | p3 |
 | Insert rate, long-delay workload | >= 99% | 100% | bench `test=workload` |
 | Issue rate, long-delay workload | >= 99% | 100% | bench `test=workload` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | f5 |
@@ -69,6 +69,5 @@ placement). Results go to `build/flow/`. Stages rebuild when the content of thei
 ## Status
 
 The RTL is complete at full size and passes its bench, mutants and coverage. It is not frozen. The heap-to-wheel
-handshake is registered (run p2), and the remaining placed misses are heap steps whose fanout chains the flow has
-not yet repaired. The clock tree, scan stitching, routing, GDS, the hand-off views, IR drop and the power-cycle
+handshake is registered (run p2), and the flow maps with ABC and repairs setup at placement (run p3). The clock tree, scan stitching, routing, GDS, the hand-off views, IR drop and the power-cycle
 simulation of the final netlist are the next work, and `make signoff` does not exist yet.
