@@ -8,7 +8,7 @@ import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-DEFAULT_ODB = "build/flow/results/asap7/tws/base/3_3_place_gp.odb"
+DEFAULT_ODB = "build/flow/results/asap7/tws/base/3_place.odb"
 
 # Targets. Numbers that the flow sets (utilization, aspect, fence width and fill, row halo, routing layers) are
 # read from flow/config.mk, and these are the tolerances around them.
@@ -45,6 +45,9 @@ CHAINS = {
 
 BANK_MASTER = "fakeram_256x64"
 HEAP_UNIT = "u_heap/"
+SCAN_CLAMP = "u_clamp/scan_clamp_"
+# Names on the switched supply: the heap's own cells and the cells that the flow adds to its domain
+HEAP_DOMAIN = re.compile(r"^u_heap/|(^|/)fence_[^/]*$")
 FENCE_NAME = "heap_fence"
 
 
@@ -431,6 +434,9 @@ def next_on_chain(net, visited):
             outputs = [term for term in inst.getITerms() if term.isOutputSignal()]
             if len(inputs) == 1 and len(outputs) == 1 and not inst.getMaster().isSequential():
                 pending.append(outputs[0].getNet())
+            elif inst.getName().startswith(SCAN_CLAMP) and iterm.getMTerm().getName() == "A":
+                # A heap chain's clamp: A carries the chain, B the clamps' pass enable
+                pending.append(inst.findITerm("Y").getNet())
     return reached
 
 
@@ -497,9 +503,10 @@ def check_supplies(block, report):
     fence = region.getBoundaries()[0] if region is not None and region.getBoundaries() else None
     problems = []
     for inst in block.getInsts():
-        # Heap cells, and fixed cells of no unit that stand in the fence (taps), are on the switched supply
+        # Heap cells, the flow's cells of the heap domain (fence_), and fixed cells of no unit that stand in the
+        # fence (taps), are on the switched supply
         in_fence = fence is not None and inst.isFixed() and inside(inst.getBBox(), fence)
-        supply = "VDD_SW" if inst.getName().startswith(HEAP_UNIT) or in_fence else "VDD"
+        supply = "VDD_SW" if HEAP_DOMAIN.search(inst.getName()) or in_fence else "VDD"
         for iterm in inst.getITerms():
             kind = iterm.getSigType()
             if kind not in ("POWER", "GROUND"):

@@ -1,11 +1,47 @@
 # Heap domain membership for cells that the flow adds after synthesis
 #
 # Cells in the VDD_SW domain are the heap's own (u_heap/) and the physical and repair cells that
-# belong to the fence (fence/). Both names select VDD_SW in the global connections, so every
-# later global_connect keeps them there.
+# belong to the fence, whose own name starts with fence_. Both names select VDD_SW in the global
+# connections, so every later global_connect keeps them there. The mark goes on the last part of
+# the name: a path that names no module instance (fence/...) leaves the parasitics of its nets
+# unread.
 
 proc in_heap_domain { inst } {
-  return [regexp {^(u_heap|fence)/} [$inst getName]]
+  if { [regexp {^u_heap/|(^|/)fence_[^/]*$} [$inst getName]] } {
+    return 1
+  }
+  set group [$inst getGroup]
+  return [expr {$group ne "NULL" && [$group getName] eq "heap_fence"}]
+}
+
+# Global routing keeps the names of the instances that its repair adds until the incremental
+# route ends (DRT-0297 on a renamed buffer), so there the renames wait for rename_heap_cells.
+set ::tws_renames_held 0
+set ::tws_held_renames {}
+
+proc join_heap_domain { inst } {
+  if { $::tws_renames_held } {
+    lappend ::tws_held_renames $inst
+    return
+  }
+  set name [$inst getName]
+  set cut [string last "/" $name]
+  $inst rename "[string range $name 0 $cut]fence_[string range $name [expr {$cut + 1}] end]"
+}
+
+proc rename_heap_cells { } {
+  set ::tws_renames_held 0
+  set held $::tws_held_renames
+  set ::tws_held_renames {}
+  foreach inst $held {
+    join_heap_domain $inst
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getSigType] eq "POWER" } {
+        $iterm disconnect
+      }
+    }
+  }
+  return [llength $held]
 }
 
 # Taps, endcaps and fillers standing in the fence join it by name
@@ -19,7 +55,7 @@ proc claim_fence_cells { } {
          || [$box xMin] < [$fence xMin] || [$box xMax] > [$fence xMax] } {
       continue
     }
-    $inst rename "fence/[$inst getName]"
+    join_heap_domain $inst
     incr claimed
   }
   return $claimed
@@ -54,7 +90,7 @@ proc adopt_new_cells { } {
     foreach inst $candidates {
       if { [heap_side $inst] } {
         $group addInst $inst
-        $inst rename "fence/[$inst getName]"
+        join_heap_domain $inst
         incr adopted
         set changed 1
       } else {

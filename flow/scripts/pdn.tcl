@@ -17,8 +17,8 @@ set bump_pitch $::env(TWS_BUMP_PITCH)
 # Supply nets: the heap's cells and the fence's own cells on VDD_SW, the rest on VDD
 source $::env(TWS_ROOT)/flow/scripts/domain.tcl
 set claimed [claim_fence_cells]
-add_global_connection -net VDD_SW -inst_pattern {^(u_heap|fence)/.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -inst_pattern {^(?!(u_heap|fence)/).*} -pin_pattern {^VDD$} -power
+add_global_connection -net VDD_SW -inst_pattern {^u_heap/.*|^(.*/)?fence_[^/]*$} -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -inst_pattern {^(?!u_heap/)(?!(.*/)?fence_[^/]*$).*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 
