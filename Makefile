@@ -3,7 +3,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON    ?= python3
 
-DESIGN_CONFIG ?= flow/config.mk
+# flow/backend.mk includes flow/config.mk and adds the settings of the stages after global placement
+DESIGN_CONFIG ?= flow/backend.mk
 WORK_HOME     ?= build/flow
 NUM_CORES     := 8
 
@@ -26,7 +27,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Stage inputs
 RTL_FILES    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES    := $(sort $(wildcard flow/constraints/*.sdc))
-FLOW_SETTINGS = $(DESIGN_CONFIG) $(SDC_FILES) flow/scripts/rc.tcl
+FLOW_SETTINGS = flow/config.mk $(SDC_FILES) flow/scripts/rc.tcl
+BACKEND_SETTINGS = $(FLOW_SETTINGS) flow/backend.mk
 TOOLS        := $(shell yosys -V 2>/dev/null) $(shell openroad -version 2>/dev/null) $(FLOW_HOME)
 STAMP        = $(PYTHON) scripts/flow_stamp.py --text '$(TOOLS)' --text '$(DONT_USE_CELLS)' --text 'NUM_CORES=$(NUM_CORES)'
 
@@ -37,15 +39,23 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.sha $(FLOW_SETTINGS) \
 	flow/scripts/pdn_join.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan.sha $(FLOW_SETTINGS) flow/scripts/supplies.tcl \
 	flow/scripts/report_place.tcl flow/scripts/picture.tcl
-LEGALIZE_INPUTS  = $(STAMPS)/place.sha $(FLOW_SETTINGS) flow/scripts/domain.tcl \
+LEGALIZE_INPUTS  = $(STAMPS)/place.sha $(BACKEND_SETTINGS) flow/scripts/domain.tcl \
 	flow/scripts/resize_pre.tcl flow/scripts/place_repair.tcl flow/scripts/cells_before.tcl \
-	flow/scripts/cells_after.tcl \
+	flow/scripts/cells_after.tcl flow/scripts/scan_stitch.tcl \
 	flow/scripts/supplies.tcl flow/scripts/report_place.tcl flow/scripts/picture.tcl
+CTS_INPUTS       = $(STAMPS)/legalize.sha $(BACKEND_SETTINGS) flow/scripts/cts.tcl flow/scripts/cts_repair.tcl \
+	flow/scripts/fence_cells.tcl flow/scripts/drain_loop.tcl flow/scripts/stage_report.tcl \
+	flow/scripts/domain.tcl flow/scripts/supplies.tcl
+GROUTE_INPUTS    = $(STAMPS)/cts.sha $(BACKEND_SETTINGS) flow/scripts/groute.tcl flow/scripts/groute_report.tcl \
+	flow/scripts/fence_cells.tcl flow/scripts/drain_loop.tcl flow/scripts/stage_report.tcl \
+	flow/scripts/domain.tcl flow/scripts/supplies.tcl
+ROUTE_INPUTS     = $(STAMPS)/groute.sha $(BACKEND_SETTINGS)
+FINISH_INPUTS    = $(STAMPS)/route.sha $(BACKEND_SETTINGS)
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place legalize ci FORCE
+.PHONY: all synth floorplan place legalize cts groute route finish views signoff ci FORCE
 
-all: legalize
+all: views
 
 $(STAMPS)/synth.sha: FORCE
 	@$(STAMP) $@ $(SYNTH_INPUTS)
@@ -58,6 +68,18 @@ $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
 
 $(STAMPS)/legalize.sha: $(STAMPS)/place.sha FORCE
 	@$(STAMP) $@ $(LEGALIZE_INPUTS)
+
+$(STAMPS)/cts.sha: $(STAMPS)/legalize.sha FORCE
+	@$(STAMP) $@ $(CTS_INPUTS)
+
+$(STAMPS)/groute.sha: $(STAMPS)/cts.sha FORCE
+	@$(STAMP) $@ $(GROUTE_INPUTS)
+
+$(STAMPS)/route.sha: $(STAMPS)/groute.sha FORCE
+	@$(STAMP) $@ $(ROUTE_INPUTS)
+
+$(STAMPS)/finish.sha: $(STAMPS)/route.sha FORCE
+	@$(STAMP) $@ $(FINISH_INPUTS)
 
 # Synthesis
 synth: $(RESULTS)/1_synth.odb
@@ -92,11 +114,62 @@ $(RESULTS)/3_place.odb: $(STAMPS)/legalize.sha | $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_place.tcl) RUN_LOG_NAME_STEM=3_place_report \
 		TWS_PLACED=3_place
 
+# Clock tree, with setup and hold repair against the built tree
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha | $(RESULTS)/3_place.odb
+	$(ORFS) clean_cts
+	$(ORFS) do-4_1_cts do-4_cts
+
+# Global routing with its repair
+groute: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/groute.sha | $(RESULTS)/4_cts.odb
+	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide
+	$(ORFS) do-5_1_grt
+
+# Detailed routing and fill cells
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha | $(RESULTS)/5_1_grt.odb
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, final database, netlist, parasitics and GDS
+finish: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(STAMPS)/finish.sha | $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+
+# Hand-off views: GDS, abstract LEF, Liberty a corner, netlist, parasitics, constraints, UPF and scan chains.
+# Each Liberty view is written in a session of its own, since with both corners loaded the fast view takes
+# the slow corner's clock-to-output.
+VIEWS := build/views
+
+views: $(VIEWS)/tws.lef
+
+$(VIEWS)/tws.lef: $(RESULTS)/6_final.gds
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	cp $(RESULTS)/tws_slow.lib $(RESULTS)/tws_fast.lib $(RESULTS)/6_final.gds $(RESULTS)/6_final.v \
+		$(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(REPORTS)/scan_chains.txt flow/tws.upf $(VIEWS)/
+	cp flow/constraints/*.sdc $(VIEWS)/
+	cp $(RESULTS)/tws.lef $@
+
+# Full sign-off from the committed files: the flow to GDS, the views, the sign-off command and our own checks
+signoff: views
+	signoff run signoff/tws.toml; echo $$? > build/signoff_status
+	bash scripts/own_checks.sh; echo $$? > build/own_checks_status
+	test "$$(cat build/signoff_status)" = 0 && test "$$(cat build/own_checks_status)" = 0
+
 # Continuous integration
 ci:
 	$(PYTHON) -m pytest -q tests/cases/test_model.py
 	sh scripts/reset_sim.sh
 	signoff run signoff/tws.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
-	$(MAKE) place
-	signoff run signoff/tws.toml --early $(RESULTS)/3_3_place_gp.odb
-	$(PYTHON) scripts/check_placed.py $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) legalize
+	signoff run signoff/tws.toml --early $(RESULTS)/3_place.odb
+	$(PYTHON) scripts/check_placed.py $(RESULTS)/3_place.odb
