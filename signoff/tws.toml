@@ -1,4 +1,4 @@
-include = "signoff/tws.limits.toml"
+include = ["signoff/tws.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # A flat block of about 55,000 cells and 13 macros
@@ -76,4 +76,4 @@ reason = "the flow swaps in scan flops and stitches eight chains after synthesis
 workload = "test=workload"
 from_ns = "burst_start_ns"
 to_ns = "burst_end_ns"
-# The bump feed points of each rail (sources.VDD, sources.VDD_SW and sources.VSS) go here with the power grid
+# Bump feed points of each rail come from signoff/power_sources.toml
