@@ -77,3 +77,31 @@ order within a tick.
      - control
    * - ``tws_heap_level.sv:339``: the clear of a level-7 valid bit stuck
      - control
+
+Run f6 (RTL of ba04c7f, same draw) sharpened the bench again. It catches 30 of 30 mutants over all modules and 18
+of 20 in control logic, with 100% of lines and 99.7% of branches (``signoff run --only bench,mutants,coverage``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor of f5
+     - Fate in f6
+   * - ``tws_heap_level.sv:196``, level-6 forward
+     - caught by ``heap_jump``: a refill empties a level-6 node and an insert then follows its path, once for each
+       of four cycle offsets. The mutant lands the insert on level 7 under an empty node, and it is never issued.
+   * - ``tws_heap.sv:364``, subheap choice
+     - caught by ``heap_jump``, where 100 heap events due at one tick must issue within 1% of one a cycle (199
+       edges against 100), and by ``workload``, whose insert and issue rates are now asserted at 99% (97.9%)
+   * - ``tws_heap_level.sv:339``, level-7 valid clear
+     - caught by ``power_cycle``, which now fills the heap to 255, cycles the power and fills it again. The
+       entry that kept its valid bit through the heap reset swallows an insert.
+   * - ``tws_heap_level.sv:425``, level-7 insert valid
+     - survives and cannot be caught. The mutated multiplexer output differs only in cycles when level 7 is idle,
+       and every reader of that value (the record and entry key valid flops, level 5's grandchild read and level
+       6's late pair) takes it only at an edge on which level 7 was active and wrote the clean value.
+   * - ``tws_heap.sv:513``, ``top_due[1]`` in the choice of a top over the root
+     - survives. It only changes the order of the root queue when subheap B's top is due while the root is near
+       but not due. The top then leaves one cycle later in the same tick, with ``tick_done`` low throughout, and
+       the issue order within a tick is free.
+
+Both survivors were run by hand in a copy of the RTL against all twelve runs, which pass.

@@ -1862,7 +1862,38 @@ module tws_tb;
     near_waiting = 0;
     drain_all();
     check_registers();
+    queue_swap();
     pool_floor = POOL_FULL_FLOOR;
+  endtask
+
+  // Two heap events come within the window in one advance while wheel inserts on every cycle keep them from
+  // the wheel, and those inserts then fill the pool. The later one, from subheap A, stands in the root and the
+  // earlier one behind it, so when time reaches the earlier one the queue must put it first and issue it from
+  // the heap.
+  task automatic queue_swap();
+    logic [31:0] start;
+
+    start = now_model;
+    send(300);
+    send(256);
+    wait_sent();
+    inserts_enabled = 1'b0;
+    repeat (POOL_ENTRIES - 1) begin
+      send(212 + random_below(44));
+    end
+    inserts_after_advance = 1'b1;
+    advance(start + 32'd45);
+    wait_sent();
+    near_waiting = 2;
+    check_registers();
+    reg_expect(ADDR_HEAP_COUNT, 2, "HEAP_COUNT with two heap events waiting for room");
+    advance(start + 32'd256);
+    near_waiting = 1;
+    check_registers();
+    reg_expect(ADDR_HEAP_COUNT, 1, "HEAP_COUNT after the earlier waiting heap event fell due");
+    near_waiting = 0;
+    drain_all();
+    check_registers();
   endtask
 
   // time_end: due times reaching all ones are dropped, everything else is issued
@@ -1927,6 +1958,8 @@ module tws_tb;
     logic [31:0] landing;
 
     ctrl_write(0);
+    heap_burst(100);
+    refill_then_insert();
     for (int round = 0; round < 3; round++) begin
       landing = now_model + 32'd1000;
       repeat (40) begin
@@ -1959,6 +1992,46 @@ module tws_tb;
       insert_gap_pct = 0;
       drain_all();
       check_registers();
+    end
+  endtask
+
+  // A refill followed closely by a plain insert into the same subheap. With 63 events in the subheap, levels 1
+  // to 6 are full, so the refill empties a node on level 6, and the insert, which follows the free counts, must
+  // land in that node. Each round moves the insert one cycle later against the refill.
+  task automatic refill_then_insert();
+    for (int offset = 0; offset < 4; offset++) begin
+      send(300);
+      repeat (125) begin
+        send(2000);
+      end
+      wait_sent();
+      inserts_enabled = 1'b0;
+      send(2000);
+      advance(now_model + 32'd100);
+      wait_edges(offset);
+      inserts_enabled = 1'b1;
+      wait_sent();
+      drain_all();
+    end
+  endtask
+
+  // A tick whose events all leave the heap issues them at the workload's rate. Each subheap starts a delete only
+  // every other cycle, so this holds only while the inserts have been spread over both.
+  task automatic heap_burst(input int events);
+    logic [31:0] landing;
+    longint span;
+
+    landing = now_model + 32'd1000;
+    repeat (events) begin
+      send(1000);
+    end
+    wait_sent();
+    advance(landing);
+    wait_quiet();
+    span = tick_last_issue - tick_first_issue + 1;
+    $display("%0d heap events of one tick issued over %0d edges", tick_issues, span);
+    if (tick_issues != events || 99 * span > 100 * longint'(events)) begin
+      fail($sformatf("%0d heap events of one tick issued over %0d edges", tick_issues, span));
     end
   endtask
 
@@ -2032,7 +2105,35 @@ module tws_tb;
     drain_all();
     check_registers();
 
+    full_power_cycle();
     scan_functional();
+  endtask
+
+  // Power-down and power-up with all 255 heap entries held. Every entry must come back empty, so the events
+  // stored afterwards, all due later than the lost ones, fill the heap again and leave it exactly as stored.
+  task automatic full_power_cycle();
+    bit saved;
+
+    saved = auto_advance;
+    auto_advance = 1'b0;
+    repeat (HEAP_ENTRIES) begin
+      send(1000 + 8 * random_below(4));
+    end
+    wait_sent();
+    check_registers();
+    ctrl_write(32'h1);
+    ctrl_write(32'h3);
+    ctrl_write(32'h1);
+    ctrl_write(32'h0);
+    reg_expect(ADDR_HEAP_COUNT, 0, "HEAP_COUNT after a power cycle of a full heap");
+    repeat (HEAP_ENTRIES) begin
+      send(1200 + 8 * random_below(4));
+    end
+    wait_sent();
+    check_registers();
+    drain_all();
+    check_registers();
+    auto_advance = saved;
   endtask
 
   // scan_mode high with scan_en low in a functional run. The reset synchronizers are bypassed, so the core
@@ -2130,6 +2231,9 @@ module tws_tb;
     $display("FIGURE burst_start_ns %0.3f", window_start_ns);
     $display("FIGURE burst_end_ns %0.3f", window_end_ns);
 
+    if (insert_rate < 99.0 || issue_rate < 99.0) begin
+      fail($sformatf("bursts reach an insert rate of %0.2f%% and an issue rate of %0.2f%%, at least 99%% needed", insert_rate, issue_rate));
+    end
     reg_read(ADDR_DROP_COUNT, drops);
     if (drops != 0 || expected_drops != 0) begin
       fail($sformatf("workload dropped %0d events", drops));
