@@ -567,11 +567,11 @@ clearing write to ``STATUS`` or ``DROP_COUNT``, whose second copy also clears wh
 Heap power
 ==========
 
-The heap and its three macros are on the switched supply ``VDD_SW``. While ``HEAP_RESET`` is set, or
-``HEAP_ISO`` is set with ``scan_mode`` low, the heap is held in reset and holds nothing, and while ``HEAP_ISO`` is
-set and ``scan_mode`` is low its outputs are clamped. Both bits are set by a core reset, so the block starts with the heap off. In that state inserts with a
-delay of 256 or more are dropped with ``DROP_HEAP_OFF``, ``HEAP_COUNT`` reads 0, and ``tick_next_time`` covers the
-wheel alone.
+The heap and its four macros are on the switched supply ``VDD_SW``. While ``HEAP_RESET`` is set, or ``HEAP_ISO`` is
+set with ``scan_mode`` low, the heap is held in reset and holds nothing, and while ``HEAP_ISO`` is set and
+``scan_mode`` is low its outputs are clamped. Both bits are set by a core reset, so the block starts with the heap
+off. In that state inserts with a delay of 256 or more are dropped with ``DROP_HEAP_OFF``, ``HEAP_COUNT`` reads 0,
+and ``tick_next_time`` covers the wheel alone.
 
 .. list-table::
    :header-rows: 1
@@ -611,6 +611,11 @@ Scan
 In the functional modes ``scan_en`` and ``scan_mode`` are held low and ``scan_in`` is ignored. The flow stitches
 eight chains: 0 to 3 in the always-on ``clk`` domain, 4 to 6 in the heap domain and 7 in the ``reg_clk`` domain.
 ``VDD_SW`` is on in the ``shift`` mode.
+
+The chain list ``scan_chains.txt`` comes with the netlist. It gives each chain's clock, domain and length, and its
+flops in shift order from ``scan_in``. Every scan flop passes on its inverted output, so a chain of L flops returns
+the bit shifted in at edge n at edge n + L, inverted when L is odd. Chain 7 shifts on ``reg_clk`` and the others on
+``clk``.
 
 ``scan_mode`` high bypasses both reset synchronizers, so each domain follows its reset pin from edge 1. It also
 opens the clamps and stops ``HEAP_ISO`` from holding the heap in reset. ``HEAP_RESET`` and a core reset still

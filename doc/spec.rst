@@ -127,16 +127,18 @@ corrected to about 70,000 cells, 73% of the ceiling.
      -
 
 At an average of 0.155 um2 a cell, 55,000 cells take about 8,500 um2. At 52% utilization the core then needs
-(8,500 + 6,835) / 0.52 = 29,490 um2. At 1.5:1 the height is sqrt(29,490 / 1.5) = 140 um and the width 210 um. The
-outline is to be settled from the area measured at first synthesis, and fixed at RTL freeze.
+(8,500 + 6,835) / 0.52 = 29,490 um2. At 1.5:1 the height is sqrt(29,490 / 1.5) = 140 um and the width 210 um.
 
 ``HEAP_FLOP_LEVELS`` sets how many heap levels keep their payload in flops. We planned 5, and 4 is accepted. At
 4, which the design uses, level 4 moves into a fourth ``fakeregfile_64x64`` of the heap, which adds 234 um2 of
 macro and removes 672 payload flops, so the outline stays the same. The block then has 14 macros and 20 macro
 clock pins.
 
-The placed run p1 (s2 netlist) used a die of 223.99 x 150.66 um, derived from 9,155 um2 of cells, 934 um2 of scan
-flop growth and 6,835 um2 of macros at 52% of the core. The outline is fixed at RTL freeze.
+The flow derives the outline from the synthesized netlist and counts every flop at the area of the scan flop that
+replaces it. The 9,019 um2 of cells, 990 um2 of scan growth and 7,069 um2 of the 14 macros need a core of
+17,079 / 0.52 = 32,844 um2. At 1.5:1, rounded to whole rows and to 0.432 um in width, the core is
+222.048 x 147.96 um, and six rows of margin all round give a die of 225.288 x 151.2 um. The outline is fixed at
+RTL freeze from measured area.
 
 Drain loop
 ----------
@@ -203,12 +205,43 @@ compares, about 1.75 ns.
 Supply and bumps
 ----------------
 
-Bumps sit on a 40 um grid. The 210 x 140 um block has room for 5 columns of 3 bumps. The fence is 80 um wide and the
-full height, so two columns fall inside it. Its 6 bumps alternate ``VDD_SW`` and ``VSS``, which gives 3 ``VDD_SW``
-bumps, and ``VDD_SW`` is fed only from them. The other 9 bumps carry ``VDD`` and ``VSS``. A 55 um fence would hold
-one column and about two ``VDD_SW`` bumps, which is too few (see the design review). The fence width is set by the
-bumps, not by area: the heap's roughly 3,100 um2 of cells and 749 um2 of macros fill the 11,200 um2 fence to about
-35%, which leaves room for the fourth macro at ``HEAP_FLOP_LEVELS`` = 4.
+The heap's fence runs from x = 135.27 um to the east edge of the core, the full height. It is 88.4 um wide in the
+core and 90.0 um to the die edge. Its width is the heap's area (cells, scan growth and macros) at
+``TWS_FENCE_UTILIZATION`` over the core height, rounded up to 10 um, and never less than ``TWS_FENCE_MIN_WIDTH``,
+the 80 um that two bump columns need. Both are set in ``flow/config.mk``. At 62% the heap's 7,503 um2 gives
+90 um, and the fence edge then moves west to the site grid.
+
+Bumps sit on a 40 um grid as a checkerboard of power and ground. The columns are counted from the fence edge,
+which falls midway between two of them, so the fence holds whole columns. On this die the columns stand at
+x = 35.27, 75.27, 115.27, 155.27 and 195.27 um and the rows at y = 15.6, 55.6, 95.6 and 135.6 um, which gives
+20 bumps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Net
+     - Bumps
+     - Where
+   * - ``VDD``
+     - 6
+     - The power places of the three columns outside the fence
+   * - ``VDD_SW``
+     - 4
+     - The power places of both columns inside the fence, the only feed of ``VDD_SW``
+   * - ``VSS``
+     - 10
+     - Six outside the fence and four inside
+
+A 55 um fence would hold one column and about two ``VDD_SW`` bumps, which is too few (see the design review).
+
+The M8 and M9 straps run in power and ground pairs on a 20 um pitch, with a pair centred on every bump line, so
+each bump lies 4 um from a strap of its own net. The always-on part and the fence have grids of their own, so
+``VSS`` in M8 and M9 splits at the fence edge. We join the two halves by bridging every ``VSS`` rail on M1 and M2
+across the row gap west of the fence, and each half has its own ``VSS`` bumps. Sign-off takes each bump as ten
+feed points along the M9 strap of its net under a 16 um pad, which ``scripts/power_sources.py`` writes to
+``signoff/power_sources.toml`` from the floorplan. The package has not fixed the pad size, and a small pad errs
+towards more drop.
 
 The static drop limit is 3% of each of ``VDD``, ``VDD_SW`` and ``VSS`` at 1.25 times the power of the peak
 workload. Static drop is linear in current, so the limit at the workload's power is 3% / 1.25 = 2.4%. Each macro
@@ -268,15 +301,17 @@ Insert pipeline
 
 Inserts take three cycles. Cycle 1 is the port register, which also notes whether the delay sends the event to
 the wheel. Cycle 2 computes the due time and slot, checks the drop rules that do not depend on storage, and reads
-the old head word from the insert copy of the head table. The due time can reach all ones only in the last 2^22
-ticks, and there it does exactly when the delay covers what is left of them, so the time-end check is a compare of
-22 bits instead of a 32-bit add. Cycle 3 looks up the slot's occupancy, writes the event into a bank, writes the
-new head word into both table copies, sets the occupancy bit, and drops the event if the pool or the heap has no
-room. An accepted insert is visible to the drain from the cycle after cycle 3,
-within the required five. Evaluator inserts always have the wheel's insert port. The heap root uses it in a cycle
-in which no evaluator event for the wheel is in cycle 2, so it never delays an insert. The decision to take the
-root starts from flops (the heap's registered root flags through the clamps, the pool's registered room, the issue
-buffer's count and the port flops), because the heap acts on the take late in the same cycle.
+the old head word from the insert copy of the head table. The bitmap registers the slot in the same cycle, as a
+one-hot group and place. The due time can reach all ones only in the last 2^22 ticks, and there it does exactly
+when the delay covers what is left of them, so the time-end check is a compare of 22 bits instead of a 32-bit add.
+Cycle 3 looks up the slot's occupancy from those flops, writes the event into a bank, writes the new head word
+into both table copies and sets the occupancy bit, or hands a long-delay event to the heap. It drops the event if
+the pool or the heap has no room, and counts the drops settled in cycle 2. An accepted insert is visible to the
+drain from the cycle after cycle 3, within the required five. Evaluator inserts always have the wheel's insert
+port. The heap root uses it in a cycle in which no evaluator event for the wheel is in cycle 2, so it never delays
+an insert. The decision to take the root starts from flops (the heap's registered root flags through the clamps,
+the pool's registered room, the issue buffer's count and the port flops), because the heap acts on the take late
+in the same cycle.
 
 When an insert puts entry E at the head of a list whose first entry is H, it writes E with H's address as the next
 address and with the second-entry bank and valid bit of the old head field as its after bank and after valid. The
@@ -332,9 +367,11 @@ reaches them.
 
 Each cycle we rank the banks and register the first two as the candidates for the next insert. A bank is eligible
 if it still holds a free entry after this cycle's insert. Eligible banks rank above the others, then by their free
-count before this cycle's insert, with ties to the lower bank. The next insert takes the first candidate unless the
-drain reads that bank in the same cycle, and then the second. The drain's read enable and bank are flops, so the
-choice uses flops alone.
+count before this cycle's insert, with ties to the lower bank. Entries freed in the cycle are not counted, since
+they reach the queues only a cycle later. This cycle's insert picks its bank late, so the ranking is worked out
+three times side by side, for no insert and for an insert into either candidate, and the insert's choice selects
+one of them at the end of the cycle. The next insert takes the first candidate unless the drain reads that bank in
+the same cycle, and then the second. The drain's read enable and bank are flops, so the choice uses flops alone.
 
 The pool counts as full unless both candidates are eligible. So a wheel insert is stored only if two banks hold a
 free entry in its write cycle, and it always finds a bank that the drain is not reading. An entry that the drain
@@ -505,12 +542,17 @@ Issue buffer
 ============
 
 The issue buffer holds four events and merges the drain's events with the heap's events due now in front of the
-``iss_`` port register. Events of one tick leave in any order, so a drain event passes straight into the port
-register when the buffer is empty and the register is free, and otherwise joins the buffer. A root event due now
-always joins the buffer. The drain starts a read only while two places are left after the events already on their
-way, a test that we register from the next buffer count so that the drain's read enables start from flops. A root
-event joins only while a place is left after a drain event that lands in the same cycle. So a stall of
-``iss_ready`` loses nothing, and with ``iss_ready`` high the block issues one event a cycle, sustained.
+``iss_`` port register. Every drain event is written into the buffer. One that finds the buffer empty and the
+port register free also passes straight into the register, and its copy counts as read at once. Events of one tick
+leave in any order, so this is allowed. The root payload is written into the next place after any drain event of
+the cycle whenever that place is free, and counts only in a cycle in which a root event due now is issued, so a
+root event due now always goes through the buffer. Neither ``iss_ready`` nor a heap flag reaches the buffer's
+write enables, and ``iss_ready`` only moves the read side.
+
+The drain starts a read only while two places are left after the events already on their way, a test that we
+register from the next buffer count so that the drain's read enables start from flops. A root event joins only
+while a place is left after a drain event that lands in the same cycle. So a stall of ``iss_ready`` loses nothing,
+and with ``iss_ready`` high the block issues one event a cycle, sustained.
 
 Time and barrier
 ================
@@ -561,10 +603,19 @@ Clocks and resets
 
 ``clk`` runs at 850 MHz and is timed at SS, 0.63 V and 100 C with 35 ps setup and 10 ps hold uncertainty. It has one
 tree, which reaches every flop and the 20 macro clock pins (8 bank clocks and the read and write clocks of the six
-register files at ``HEAP_FLOP_LEVELS`` = 4). The target is at most 350 ps of insertion delay with at most 80 ps of skew, at every flop and macro
-pin, and the evaluator and time-controller tiles balance to the same figure. The macro clock pins hang on the
-register tree, not on a separate macro tree. The heap gates the clocks of its flops by activity (see Clock gating
-under Heap), and the macro clocks are never gated.
+register files at ``HEAP_FLOP_LEVELS`` = 4). The target is at most 350 ps of insertion delay with at most 80 ps of
+skew, at every flop and macro pin, and the evaluator and time-controller tiles balance to the same figure. The heap
+gates the clocks of its flops by activity (see Clock gating under Heap), and the macro clocks are never gated.
+
+The tree is built from SLVT buffers, BUFx12 at the leaves and BUFx24 at the root, and the builder estimates clock
+wires on M5. The RTL's ICGx1 drives a whole heap level, up to 718 registers, and the buffers that the builder put
+under it set the insertion delay of the whole tree. So before the build every clock gate becomes an ICGx5 SLVT,
+and a gate with more than 32 registers gets copies with the same enable, each at the centre of its own 32
+registers at most. The 20 macro clock pins leave ``clk`` while the tree is built, so that the builder makes no
+separate macro tree for them. Afterwards each macro gets its own BUFx12 beside its clock pins, fed from the
+nearest net that drives the last stage before the flops, so a macro is one stage from that net as the flops are.
+A macro clock pin loads its net with 25 fF, which on a leaf net would slow that leaf's flops. A BUFx24 at the
+``clk`` port takes the long net from the south edge to the root off the driver outside the block.
 
 ``reg_clk`` runs at 100 MHz, asynchronous to ``clk``, and clocks only the ``reg_clk`` side of the register
 crossing. The request level and the acknowledge level each cross through a two-flop synchronizer. The ``reg_clk``
@@ -600,31 +651,54 @@ are at most 25% of all cells.
 Scan
 ====
 
-Full scan uses eight chains, and no chain crosses a power or clock domain:
+Full scan uses eight chains, and no chain crosses a power or clock domain. The RTL ties ``scan_out`` low and
+leaves ``scan_in`` unused, and the flow builds the chains. The floorplan swaps every flop for the SDFH of the same
+drive and flavour, with ``scan_en`` on its scan enable. The chains are stitched by location on the repaired
+placement, before legalization.
+
+Within a domain the flops are grouped by the clock gate that clocks them, so that a link mostly joins two sinks of
+one branch of the tree and needs no hold padding in shift. The groups are taken in a serpentine over their
+centres, and the flops of a group in a serpentine over 4 um bands. The order is then cut into chains whose lengths
+differ by one at most. No chain ends on a synchronizer's first stage, and where one would, the nearest other flop
+takes its place at the end. SDFH has only QN, so each flop takes the QN of the one before and a chain inverts
+once a flop. A heap chain leaves through an AND2 clamp (``u_clamp/scan_clamp_N``) in the clamp column, with the
+clamps' pass net on its other input, so it is clamped like every other heap output and open while ``scan_mode`` is
+high. The other chains leave through a buffer. The lengths are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 25 60
+   :widths: 15 30 20
 
-   * - Chains
+   * - Chain
      - Domain
-     - Flops (estimate)
-   * - 0 to 3
+     - Flops
+   * - 0 to 2
      - ``clk``, always on
-     - about 3,300, so about 830 a chain
-   * - 4 to 6
+     - 880 each
+   * - 3
+     - ``clk``, always on
+     - 879
+   * - 4
      - ``clk``, heap on ``VDD_SW``
-     - about 8,200, so about 2,700 a chain
+     - 3,284
+   * - 5 and 6
+     - ``clk``, heap on ``VDD_SW``
+     - 3,283 each
    * - 7
      - ``reg_clk``
-     - about 80
+     - 57
+   * - all
+     -
+     - 13,426
+
+The flow writes the chain list to its reports as ``scan_chains.txt``, with each chain's clock, domain, length and
+flops in shift order, and hands it off with the netlist.
 
 ``scan_mode`` bypasses the reset synchronizers and opens the clamps, and ``scan_en`` turns every clock gate on
 through its test enable. ``VDD_SW`` is on in the ``shift`` mode. The clamps are enabled by ``HEAP_ISO`` only while
 ``scan_mode`` is low, because ``HEAP_ISO`` is itself a scan flop in chains 0 to 3, and a 1 passing through it would
 otherwise block the heap chains. For the same reason ``HEAP_ISO`` holds the heap in reset only while ``scan_mode``
-is low. The drop rule for long delays still follows both ``CTRL`` bits. The RTL ties ``scan_out`` low and leaves
-``scan_in`` unused, and the flow stitches the chains.
+is low. The drop rule for long delays still follows both ``CTRL`` bits.
 
 Power domains
 =============
@@ -638,7 +712,7 @@ Power domains
    * - ``VDD``
      - Everything outside the fence, always on
    * - ``VDD_SW``
-     - ``u_heap`` with its three macros and clock gates, in the fenced region, switched by the board
+     - ``u_heap`` with its four macros and clock gates, in the fenced region, switched by the board
    * - ``VSS``
      - Common ground, joined in metal between the regions
 
@@ -658,7 +732,8 @@ sequences are in *tws ports and registers*, section Heap power.
 Floorplan
 =========
 
-The signals route on M1 to M7, and M8 and M9 carry only power. The outline is about 210 x 140 um.
+The signals route on M1 to M7, and M8 and M9 carry only power. The die is 225.288 x 151.2 um, and the fence and
+bumps are given under Supply and bumps.
 
 .. list-table::
    :header-rows: 1
@@ -675,11 +750,12 @@ The signals route on M1 to M7, and M8 and M9 carry only power. The outline is ab
        sit in the channels and between the rows, so every bank pin lies within about 60 um of the link
        multiplexer.
    * - East, fenced
-     - The heap on ``VDD_SW``, about 80 um wide and the full height. Its macros stand on the east edge with pins
-       facing west, 28 + 28 + 33.6 = 89.6 um of the 140 um height (117.6 um with a fourth macro), and the flop
-       levels lie between them and the fence edge.
+     - The heap on ``VDD_SW``, from x = 135.27 um to the core's east edge and the full height. Its four macros
+       stand on the east edge with pins facing west, 3 x 28 + 33.6 = 117.6 um of the 147.96 um core height, and
+       the flop levels lie between them and the fence edge.
    * - Fence boundary
-     - Clamp cells in a column just west of the fence
+     - Clamp cells in a column 4.32 um wide just west of the fence. The rows on the always-on side stop ten
+       sites short of the fence edge, so no cell on ``VDD`` abuts it.
    * - South
      - Time unit, ``tick_`` pins and ``clk``
    * - North
@@ -724,16 +800,20 @@ inserted with, that every drop is counted and flagged, and that the ports behave
        ``reg_ack`` is high, and an access in the first cycle after each
    * - ``pool_full``
      - The pool filled past its limit while the drain runs, then heap events moving in from reset with 8 and
-       with 3 free entries left
+       with 3 free entries left, then two heap events waiting for room at a full pool, the later one in the root,
+       which must swap with the next root when the earlier one falls due
    * - ``time_end``
      - Inserts and advances near the top of the time range, with the heap off and on
    * - ``heap_jump``
-     - An advance onto a tick with many heap events due while the evaluator inserts
+     - A tick of 100 events that all leave the heap, issued at no less than 99% of one a cycle. A refill followed
+       by a plain insert into the same subheap, at four cycle offsets. An advance onto a tick with many heap
+       events due while the evaluator inserts
    * - ``heapoff``
      - Operation under each of the four ``CTRL`` settings, long delays dropped while either bit is set
    * - ``power_cycle``
-     - The power-down and power-up sequences in mid-traffic, heap contents lost, block resumes empty, then a
-       core reset and operation with ``scan_mode`` high
+     - The power-down and power-up sequences in mid-traffic, heap contents lost, block resumes empty. A power
+       cycle with all 255 heap entries held, after which ``HEAP_COUNT`` reads 0 and the heap takes 255 new events
+       and issues them. Then a core reset and operation with ``scan_mode`` high
    * - ``workload``
      - Full-rate long-delay bursts, with the figures below
    * - ``random``
@@ -744,36 +824,59 @@ The ``workload`` run prints these figures over its six bursts:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 46 15 15
+   :widths: 24 56 20
 
    * - Figure
      - Meaning
      - Goal
-     - RTL
    * - ``insert_rate_pct``
      - 100 x stored inserts / cycles with ``ins_valid`` high
      - at least 99
-     - 100.00
    * - ``issue_rate_pct``
      - 100 x issued events / cycles from each tick's first issue to its last, summed
      - at least 99
-     - 100.00
    * - ``migrate_rate_pct``
      - 100 x events leaving the heap / cycles of the bursts
      - recorded
-     - 100.00
    * - ``tick_gap_cycles``
      - mean cycles from a tick's last issue to the next tick's first
      - recorded
-     - 14.00
 
-The insert rate counts stored inserts only, and the run fails on any drop.
+The run fails on any drop and when the insert or issue rate misses its goal. The insert rate counts stored inserts
+only.
 
 Sign-off covers the bench on RTL and netlists, coverage, mutants, equivalence, clock-domain crossings, timing in
-every mode, the layout checks and static IR. Our own scripts cover a scan shift simulation through every chain, a
-four-state simulation in which no control output is unknown after reset, the four-state power-cycle simulation of
-the final netlist (heap outputs unknown while isolated, no always-on flop or output unknown, heap empty after), the
-clock insertion delay and skew, and the SLVT share.
+every mode, the layout checks and static IR. Our own checks cover the rest, and ``scripts/own_checks.sh`` runs
+them on the final layout. A check that fails is either listed in ``signoff/pending`` or fails the script.
 
-All twelve runs pass on the RTL under Verilator 5.046, and the model's 32 unit tests pass. The runs have not yet
-been made on a netlist.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Check
+     - What it checks
+   * - ``clock_tree``
+     - The rising-edge arrival of ``clk`` at every flop and at the 20 macro clock pins, at SS and FF without the
+       OCV derates. The latest must be at most 350 ps and the spread at most 80 ps, and every sink must be reached
+       by ``clk`` alone through nets that carry parasitics.
+   * - ``slvt_share``
+     - SLVT cells as a share of all standard cells, fillers, taps and antenna cells left out, at most 25%.
+   * - ``floorplan``
+     - Utilization and aspect ratio against the flow's settings, the fence (every heap cell inside, nothing else)
+       and its fill, legal macro places with their keep-outs, macro orientation, pin sides, eight chains each
+       from ``scan_in`` to ``scan_out`` within one clock and power domain, the supply of every cell, and signal
+       routing on M7 at most. CI runs it on the legalized database too.
+   * - ``scan_shift``
+     - A simulation of the final netlist in Icarus, in ``shift`` with both clocks at 100 MHz, that shifts a random
+       pattern through all eight chains from the chain list. Every ``scan_out`` bit, inverted for a chain of odd
+       length, and the final value of every flop must match.
+   * - ``reset_sim``
+     - A four-state simulation of the RTL in Icarus through both resets, each reset alone and a little traffic. No
+       control output may be unknown from a few edges into reset on, and no data output after release.
+   * - ``power_cycle``
+     - A four-state simulation of the final netlist in Icarus through the power-down and power-up sequences in
+       traffic. The heap's outputs are driven unknown while it is isolated and its flops and macros are unknown
+       while ``VDD_SW`` is off. No always-on flop or output may become unknown, and the heap must come back empty
+       and issue new events in their ticks.
+
+The results of the runs and checks are kept in ``runs/`` and the README.
