@@ -210,7 +210,7 @@ def check_fence(block, settings, report):
     for inst in block.getInsts():
         name = inst.getName()
         box = inst.getBBox()
-        if name.startswith(HEAP_UNIT):
+        if HEAP_DOMAIN.search(name):
             heap_count += 1
             if not inst.isPlaced():
                 continue
