@@ -23,9 +23,10 @@ mkdir -p "$out"
 models="$cells/asap7sc7p5t_AO_RVT_TT_201020.v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
 models="$models $cells/asap7sc7p5t_OA_RVT_TT_201020.v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 models="$models $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $cells/empty.v"
+rvt_models=$models
 for flavour in L SL; do
   if grep -q "_ASAP7_75t_${flavour}[ (]" "$netlist"; then
-    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_${flavour}/g" $models > "$out/cells_$flavour.v"
+    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_${flavour}/g" $rvt_models > "$out/cells_$flavour.v"
     models="$models $out/cells_$flavour.v"
   fi
 done
