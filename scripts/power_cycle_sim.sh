@@ -14,23 +14,9 @@ fail() {
 
 [ -f "$netlist" ] || fail "no netlist at $netlist"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
-[ -f "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" ] || fail "no ASAP7 cell models in $cells"
 mkdir -p "$out"
-
-# Cell models by threshold flavour. The kit ships RVT models only, and the LVT and SLVT cells
-# share their functions, so we rename the RVT modules for each flavour that the netlist uses.
-models="$cells/asap7sc7p5t_AO_RVT_TT_201020.v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
-models="$models $cells/asap7sc7p5t_OA_RVT_TT_201020.v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-models="$models $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $cells/empty.v"
-rvt_models=$models
-for flavour in L SL; do
-  if grep -q "_ASAP7_75t_${flavour}[ (]" "$netlist"; then
-    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_${flavour}/g" $rvt_models > "$out/cells_$flavour.v"
-    models="$models $out/cells_$flavour.v"
-  fi
-done
-macros="rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeregfile_128x64.sv"
+. scripts/cell_models.sh
+cell_models "$netlist" "$out"
 
 # Heap outputs, heap state and always-on flops by name
 if ! python3 tests/cases/power_cycle_probes.py "$netlist" "$out/power_cycle_probes.vh" $models $macros > "$out/probes.log" 2>&1; then

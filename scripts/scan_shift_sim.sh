@@ -19,29 +19,9 @@ cd "$(dirname "$0")/.."
 [ -f "$netlist" ] || fail "no netlist at $netlist"
 [ -f "$chains" ] || fail "no chain list at $chains"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
-[ -f "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" ] || fail "no ASAP7 cell models in $cells"
 mkdir -p "$out"
-
-# The netlist carries no delays, and the clock tree and clock gates put a varying number of zero-delay steps
-# ahead of each clock pin. Flop outputs get 10 ps so that every flop samples SI before its neighbour moves.
-sed -e 's/^\(\s*\)buf (QN, int_fwire_IQN);/\1buf #(0.01) (QN, int_fwire_IQN);/' \
-    -e 's/^\(\s*\)buf (Q, int_fwire_IQ);/\1buf #(0.01) (Q, int_fwire_IQ);/' \
-    "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/cells_seq.v"
-grep -q 'buf #(0.01) (QN, int_fwire_IQN)' "$out/cells_seq.v" || fail "the flop models did not take the output delay"
-
-# Cell models by threshold flavour. The kit ships RVT models only, so the LVT and SLVT modules are renamed copies.
-models="$cells/asap7sc7p5t_AO_RVT_TT_201020.v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
-models="$models $cells/asap7sc7p5t_OA_RVT_TT_201020.v $out/cells_seq.v"
-models="$models $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $cells/empty.v"
-rvt_models=$models
-for flavour in L SL; do
-  if grep -q "_ASAP7_75t_${flavour}[ (]" "$netlist"; then
-    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_${flavour}/g" $rvt_models > "$out/cells_$flavour.v"
-    models="$models $out/cells_$flavour.v"
-  fi
-done
-macros="rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeregfile_128x64.sv"
+. scripts/cell_models.sh
+cell_models "$netlist" "$out"
 
 # Chain lengths, clocks and flop probes from the chain list
 python3 tests/cases/scan_shift_chains.py "$netlist" "$chains" "$out/scan_shift_chains.vh" ||
