@@ -134,6 +134,9 @@ proc after_clock_tree { args } {
 
 # Tree cells standing in the fence that feed heap cells only join it and VDD_SW. Those that feed
 # always-on cells move out, and those outside stay where they are, on VDD.
+# The tree builder names a delay buffer after the module of its loads, so one ahead of heap clock
+# gates already carries a u_heap/ name. It must still join the group, or it is taken for an
+# always-on cell and moved west of the fence, 70 um from its gates.
 proc place_tree_cells { } {
   set added [added_cells]
   set joined 0
@@ -141,11 +144,13 @@ proc place_tree_cells { } {
   while { $changed } {
     set changed 0
     foreach inst $added {
-      if { [in_heap_domain $inst] || ![inside_fence $inst] || ![feeds_heap_only $inst] } {
+      if { [$inst getGroup] ne "NULL" || ![inside_fence $inst] || ![feeds_heap_only $inst] } {
         continue
       }
+      if { ![in_heap_domain $inst] } {
+        join_heap_domain $inst
+      }
       [[ord::get_db_block] findGroup heap_fence] addInst $inst
-      join_heap_domain $inst
       incr joined
       set changed 1
     }
