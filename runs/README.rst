@@ -120,6 +120,17 @@ macros.
      - not routed
      - not routed
      - `p1 first placement <p1_first_placement.rst>`_
+   * - c1
+     - as s5, chains stitched by location alone
+     - clock tree; global routing stopped (DRT-0297)
+     - 71,538
+     - 18,003 after the tree
+     - +2.5 (tree, placement parasitics)
+     - 0
+     - +12.8 / +6.6
+     - stopped
+     - not routed
+     - `c1 first clock tree <c1_first_clock_tree.rst>`_
 
 Function runs
 =============
@@ -151,6 +162,10 @@ Function runs
      - mutants and coverage, commit ba04c7f (registered heap handshake)
      - 28 of 30, control 17 of 20, coverage pass
      - `f2 mutants <f2_mutants.rst>`_
+   * - f6
+     - mutants and coverage, RTL of ba04c7f, bench of 8e2fa15
+     - 30 of 30, control 18 of 20, lines 100%, branches 99.7%
+     - `f2 mutants <f2_mutants.rst>`_
 
 Netlist simulations
 ===================
@@ -170,11 +185,19 @@ Netlist simulations
      - globally placed, commit 1199cbb, scan flops swapped in
      - ``scripts/power_cycle_sim.sh``
      - pass, 5,906 cycles, 3,437 always-on flops checked
+   * - n3
+     - placed and stitched in run c1 (chains as in commit 0718257)
+     - ``scripts/scan_shift_sim.sh``
+     - pass, all 13,426 flops in their listed order, 513 to 3,740 bits checked a chain, 13 minutes
+   * - n4
+     - synthesized, commit 9d57205 (shared cell models with a 10 ps flop output delay)
+     - ``scripts/power_cycle_sim.sh``
+     - pass, 5,999 cycles, 3,603 always-on flops checked every cycle
 
 The power-cycle runs give the heap's flops arbitrary known values when the supply returns, since a silicon flop
 settles to 0 or 1. 291 always-on datapath flops without a reset (the drain buffer, ``iss_data`` and the heads'
 written word) are given a value through their D pin once after reset, and any unknown after that fails. Nets, clock
-gate latches and the heap's inputs are not checked, and the final netlist has not been run.
+gate latches and the heap's inputs are not checked.
 
 Own checks seen failing
 =======================
@@ -210,3 +233,18 @@ failed with its reason.
    * - ``scripts/power_cycle_sim.sh``
      - the clamp of ``count[7]`` replaced by a buffer
      - ``POWER CYCLE FAIL always-on flop or macro pin unknown`` (``u_cdc/rdata_held[7]``), exit 1
+   * - ``scripts/scan_shift_sim.sh``
+     - the ``SI`` nets of two neighbours on chain 5 swapped (``tests/cases/scan_shift_negative.sh``)
+     - chain 5 FAIL, 255 of 514 bits wrong and 820 flops out of order, the other seven chains pass
+   * - ``scripts/scan_shift_sim.sh``
+     - the first ``SI`` of chain 7 left floating
+     - chain 7 FAIL, 3,740 of 3,740 bits unknown
+   * - ``scripts/clock_report.sh``
+     - limits of 100 ps and 1 ps (``tests/cases/clock_report_negative.sh``)
+     - ``FAIL insertion 294.6 ps ... exceeds 100 ps`` and ``FAIL skew 44.0 ps exceeds 1 ps``
+   * - ``scripts/clock_report.sh``
+     - a copy with bank 0's clock and one flop's clock cut and one head table removed
+     - both pins reached by no clock, and 18 macro clock pins on 13 macros where 20 are expected
+   * - ``scripts/slvt_share.py``
+     - a copy with every third logic cell made SLVT (``tests/cases/slvt_share_negative.sh``)
+     - ``SLVT SHARE FAIL``, 35.7% of cells over 25%

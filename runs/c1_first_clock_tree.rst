@@ -46,8 +46,42 @@ The own clock check on the database after the tree (placement parasitics, clock 
      - 79.0
 
 The latest sinks were heap level-6 flops behind a delay buffer that the tree builder added
-(``u_heap/level[6].u_level/delaybuf_1_clk``). The builder counted the 407 clock gates as macro sinks and built
-them a tree of their own, which it then balanced against the 3,637 ungated registers.
+(``u_heap/level[6].u_level/delaybuf_1_clk``). The builder counts the 407 clock gates as macro sinks, builds them a
+tree of their own and balances it against the 3,637 ungated registers with eleven delay buffers. It names each
+after the module of its loads, so three of them carried a ``u_heap/`` name. Our hook that settles new tree cells
+skipped every cell with such a name when it chose the cells that join the fence, and the next step took the
+three for always-on cells and moved them just west of the fence, about 70 um from their gates. Each then took
+about 51 ps where one beside its gates takes 27 ps. The hook now decides by group membership (commit f55b77c). A
+run of the tree alone on the same database, with no repair, then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - SS insertion (ps)
+     - SS skew (ps)
+     - FF insertion (ps)
+     - FF skew (ps)
+   * - as run in c1
+     - 249.7 to 343.1
+     - 93.5
+     - 170.2 to 249.2
+     - 79.0
+   * - delay buffers kept in the fence
+     - 249.7 to 302.9
+     - 53.3
+     - 170.2 to 210.6
+     - 40.4
+   * - the same, leaf clusters of 20 um instead of 40 um
+     - 244.2 to 302.9
+     - 58.7
+     - 167.5 to 210.6
+     - 43.1
+
+The smaller leaf clusters were worse, and after a plain global route (our own session, not the flow's
+settings) their skew read 107 ps against 79.1 ps, so the clusters stay at 40 um. On that global route the
+always-on register tree grew by about 41 ps, 28 ps of it on one leaf net that clocks a flop 39 um from its
+buffer, which leaves little margin to the 80 ps target.
 
 Global routing stopped after its repair:
 
