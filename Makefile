@@ -50,7 +50,7 @@ GROUTE_INPUTS    = $(STAMPS)/cts.sha $(BACKEND_SETTINGS) flow/scripts/groute.tcl
 	flow/scripts/fence_cells.tcl flow/scripts/drain_loop.tcl flow/scripts/stage_report.tcl \
 	flow/scripts/domain.tcl flow/scripts/supplies.tcl
 ROUTE_INPUTS     = $(STAMPS)/groute.sha $(BACKEND_SETTINGS)
-FINISH_INPUTS    = $(STAMPS)/route.sha $(BACKEND_SETTINGS)
+FINISH_INPUTS    = $(STAMPS)/route.sha $(BACKEND_SETTINGS) flow/scripts/final_domain.tcl flow/scripts/domain.tcl
 
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan place legalize cts groute route finish views signoff ci FORCE

@@ -24,5 +24,5 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL  = $(TWS_SCRIPTS)/groute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TWS_SCRIPTS)/groute_report.tcl
 
-# Final report: the power-only layers' resistance, as in every other stage
-export PRE_FINAL_REPORT_TCL = $(TWS_SCRIPTS)/rc.tcl
+# Final report: the power-only layers' resistance, and fill and repair cells in the fence on VDD_SW
+export PRE_FINAL_REPORT_TCL = $(TWS_SCRIPTS)/final_domain.tcl

@@ -6,12 +6,17 @@
 # the name: a path that names no module instance (fence/...) leaves the parasitics of its nets
 # unread.
 
-proc in_heap_domain { inst } {
-  if { [regexp {^u_heap/|(^|/)fence_[^/]*$} [$inst getName]] } {
-    return 1
-  }
+proc has_heap_name { inst } {
+  return [regexp {^u_heap/|(^|/)fence_[^/]*$} [$inst getName]]
+}
+
+proc in_fence_group { inst } {
   set group [$inst getGroup]
   return [expr {$group ne "NULL" && [$group getName] eq "heap_fence"}]
+}
+
+proc in_heap_domain { inst } {
+  return [expr {[has_heap_name $inst] || [in_fence_group $inst]}]
 }
 
 # Global routing keeps the names of the instances that its repair adds until the incremental
@@ -26,7 +31,18 @@ proc join_heap_domain { inst } {
   }
   set name [$inst getName]
   set cut [string last "/" $name]
-  $inst rename "[string range $name 0 $cut]fence_[string range $name [expr {$cut + 1}] end]"
+  set base "[string range $name 0 $cut]fence_[string range $name [expr {$cut + 1}] end]"
+
+  # The resizer can give cells of different modules one name (split), so a rename can collide
+  set new_name $base
+  set suffix 0
+  while { ![$inst rename $new_name] } {
+    incr suffix
+    if { $suffix > 1000 } {
+      utl::error FLW 975 "No free name for $name in the heap domain."
+    }
+    set new_name "${base}_$suffix"
+  }
 }
 
 proc rename_heap_cells { } {
@@ -51,7 +67,7 @@ proc claim_fence_cells { } {
   set claimed 0
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    if { [in_heap_domain $inst] || ![$inst isFixed] || [[$inst getMaster] isBlock]
+    if { [has_heap_name $inst] || ![$inst isFixed] || [[$inst getMaster] isBlock]
          || [$box xMin] < [$fence xMin] || [$box xMax] > [$fence xMax] } {
       continue
     }
@@ -77,12 +93,19 @@ proc adopt_new_cells { } {
   set block [ord::get_db_block]
   set group [$block findGroup heap_fence]
   set candidates {}
+  set adopted 0
   foreach inst [$block getInsts] {
-    if { ![dict exists $::tws_cells_before [$inst getName]] && [$inst getGroup] == "NULL" } {
+    if { [dict exists $::tws_cells_before [$inst getName]] } {
+      continue
+    }
+    # The resizer puts some new cells straight into their driver's group
+    if { [$inst getGroup] == "NULL" } {
       lappend candidates $inst
+    } elseif { [in_fence_group $inst] && ![has_heap_name $inst] } {
+      join_heap_domain $inst
+      incr adopted
     }
   }
-  set adopted 0
   set changed 1
   while { $changed } {
     set changed 0
@@ -149,4 +172,52 @@ proc heap_side { inst } {
     }
   }
   return [expr {$loads > 0 && $heap_loads == $loads}]
+}
+
+# Before the final report: every cell standing in the fence goes on VDD_SW. Fill cells and any repair
+# cell that joined the group without its name are claimed here. A logic cell of the always-on domain
+# inside the fence, or a heap cell outside it, has no rail of its own supply, and is reported.
+proc settle_fence_supplies { } {
+  set block [ord::get_db_block]
+  set fence [lindex [[$block findRegion heap_fence] getBoundaries] 0]
+  set claimed 0
+  set intruders {}
+  set strays {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inside [expr {$x >= [$fence xMin] && $x <= [$fence xMax] && $y >= [$fence yMin] && $y <= [$fence yMax]}]
+    if { !$inside } {
+      if { [in_heap_domain $inst] } {
+        lappend strays [$inst getName]
+      }
+      continue
+    }
+    if { [has_heap_name $inst] } {
+      continue
+    }
+    if { [in_fence_group $inst] || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE" } {
+      join_heap_domain $inst
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getSigType] eq "POWER" } {
+          $iterm disconnect
+        }
+      }
+      incr claimed
+    } else {
+      lappend intruders [$inst getName]
+    }
+  }
+  global_connect
+  puts "Heap domain: $claimed cells in the fence claimed for VDD_SW"
+  if { [llength $intruders] > 0 } {
+    utl::warn FLW 973 "[llength $intruders] always-on cells stand in the fence, such as [lindex $intruders 0]."
+  }
+  if { [llength $strays] > 0 } {
+    utl::warn FLW 974 "[llength $strays] heap cells stand outside the fence, such as [lindex $strays 0]."
+  }
 }
