@@ -226,6 +226,7 @@ module tws_tb;
 
   // Monitor state
   bit in_reset = 1'b1;
+  bit ran_before = 1'b0;
   int reset_edges = 0;
   int since_release = 0;
   bit ready_seen = 1'b0;
@@ -643,8 +644,10 @@ module tws_tb;
         fail("iss_data changed before the event was taken");
       end
     end
+    // In the first edges of a reset an event already on its way still leaves, but the power-up reset starts from
+    // arbitrary flop values and carries no event
     if (iss_valid && iss_ready) begin
-      if (rst_n || reset_edges <= RESET_HOLD_EDGES) begin
+      if (rst_n || (ran_before && reset_edges <= RESET_HOLD_EDGES)) begin
         issue(iss_data);
       end
     end
@@ -680,6 +683,7 @@ module tws_tb;
         model_reset();
       end
       in_reset = 1'b0;
+      ran_before = 1'b1;
     end
 
     // Barrier
