@@ -65,6 +65,16 @@ from = ["u_cdc/rdata_held"]
 gated_by = ["u_cdc/ack_level"]
 reason = "written by the core on the access strobe before its acknowledge rises, and captured in reg_clk only once the synchronized acknowledge is seen"
 
+# Register port bits that no register takes
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]",
+         "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]",
+         "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+         "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]",
+         "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the address is a byte address whose bits [1:0] are ignored, and the widest writable register is STATUS with bits [6:0], so the write data above bit 6 reaches no register (doc/interface.rst, Registers)"
+
 # Scan is stitched in the layout
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
