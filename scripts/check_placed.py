@@ -133,6 +133,12 @@ def is_standard_cell(inst):
     return not master.isBlock() and master.getType().startswith(("CORE", "ENDCAP"))
 
 
+def is_fill(inst):
+    """Filler and decap cells, which the router's last step adds and utilization leaves out."""
+    master = inst.getMaster()
+    return master.getType() == "CORE_SPACER" or master.getName().startswith(("FILLER", "DECAP"))
+
+
 def is_legalized(block):
     """Every placed row cell sits on a row, as after detailed placement (global placement leaves them anywhere)."""
     cells = [inst for inst in block.getInsts() if is_standard_cell(inst) and inst.isPlaced()]
@@ -166,7 +172,7 @@ def check_outline(block, settings, report):
     for inst in block.getInsts():
         if inst.getMaster().isBlock():
             macros += area(block, inst.getBBox())
-        elif is_standard_cell(inst):
+        elif is_standard_cell(inst) and not is_fill(inst):
             cells += area(block, inst.getBBox())
     utilization = 100.0 * (cells + macros) / (core_width * core_height)
     planned = float(settings.get("TWS_UTILIZATION", 52))
@@ -216,7 +222,7 @@ def check_fence(block, settings, report):
                 continue
             if inst.getMaster().isBlock():
                 heap_macros += area(block, box)
-            else:
+            elif not is_fill(inst):
                 heap_cells += area(block, box)
             middle_x = (box.xMin() + box.xMax()) // 2
             middle_y = (box.yMin() + box.yMax()) // 2
