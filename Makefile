@@ -53,7 +53,7 @@ ROUTE_INPUTS     = $(STAMPS)/groute.sha $(BACKEND_SETTINGS)
 FINISH_INPUTS    = $(STAMPS)/route.sha $(BACKEND_SETTINGS) flow/scripts/final_domain.tcl flow/scripts/domain.tcl
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place legalize cts groute route finish views signoff ci FORCE
+.PHONY: all synth floorplan place legalize cts groute route finish views picture signoff ci FORCE
 
 all: views
 
@@ -158,6 +158,13 @@ $(VIEWS)/tws.lef: $(RESULTS)/6_final.gds
 		$(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(REPORTS)/scan_chains.txt flow/tws.upf $(VIEWS)/
 	cp flow/constraints/*.sdc $(VIEWS)/
 	cp $(RESULTS)/tws.lef $@
+
+# Routed layout picture for the README, reduced to 48 colours (ImageMagick)
+picture: runs/route.png
+
+runs/route.png: $(RESULTS)/6_final.gds flow/scripts/route_picture.tcl
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/route_picture.tcl) RUN_LOG_NAME_STEM=6_picture
+	convert $(WORK_HOME)/route.png -resize 900x -colors 48 -strip $@
 
 # Full sign-off from the committed files: the flow to GDS, the views, the sign-off command and our own checks
 signoff: views
