@@ -131,6 +131,17 @@ macros.
      - stopped
      - not routed
      - `c1 first clock tree <c1_first_clock_tree.rst>`_
+   * - r1
+     - RTL of ba04c7f, chains by clock gate, flow of f55b77c (finish 02eb0ff)
+     - GDS, full sign-off and own checks
+     - 71,846
+     - 17,992 (10,923 cells, 7,069 macros)
+     - -14.1 (func, extracted)
+     - -0.084
+     - -7.3 / -0.45
+     - 0
+     - 0
+     - `r1 first route <r1_first_route.rst>`_
 
 Function runs
 =============

@@ -7,28 +7,32 @@ banks. Later ones sit in a pipelined heap of 255 entries on a switchable supply 
 wheel as time approaches them. A tick barrier exchanges next-time and advance words with the chip's time
 controller. The block is built flat in ASAP7 at 850 MHz with 14 SRAM macros.
 
-![Placed layout, run p3](runs/place.png)
+![Routed layout, run r1](runs/route.png)
 
-The block is **not signed off**. It is placed but not yet routed. Placed timing meets the clock at SS with ideal
-clocks (run p3). The open items are listed in `signoff/pending` and under Status below.
+The block is **not signed off**. It is routed to GDS with no router violation and passes DRC, LVS, equivalence
+and every timing check but a few setup, hold and slew misses of under 15 ps, and its static IR drop is over the
+limit on all three rails (run r1). Every open item is listed in `signoff/pending`, and under Status below.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C) | 850 MHz, WNS >= 0 | placed WNS +16.7 ps, TNS 0 (ideal clocks) | p3 |
-| Setup and hold, every mode, SS and FF | closed | not run (not routed) | |
-| Clock insertion delay and skew | <= 350 ps, <= 80 ps | not run (no clock tree) | |
-| SLVT share | <= 25% of cells | 0.5% after placement | p3 |
-| Static IR drop, VDD, VDD_SW, VSS | <= 2.4% at the workload's power | not run | |
-| Four-state power-cycle simulation | passes on the final netlist | pass on the synthesized and placed netlists, final netlist not yet built | n1, n2 |
-| Four-state reset simulation (RTL) | no control output unknown | pass, 4,863 output checks | CI |
-| Cells | about 48,000, ceiling 96,000 | 71,538 at HEAP_FLOP_LEVELS 4 | s5 |
-| Outline | about 1.5:1 at 52% | 1.5:1, 52.5% of the core, fence 56.4% | p3 |
-| Insert rate, long-delay workload | >= 99% | 100% | bench `test=workload` |
-| Issue rate, long-delay workload | >= 99% | 100% | bench `test=workload` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | f5 |
-| Line and branch coverage | 90% each | pass | f5 |
+| Core clock at SS (0.63 V, 100 C), `func` and `heapoff` | 850 MHz, setup slack >= 0 | -14.1 ps, 13 endpoints | r1 |
+| Hold, every mode, SS, TT and FF | slack >= 0 | -7.3 ps at SS, -0.45 ps at FF | r1 |
+| Setup, `shift` at 100 MHz | slack >= 0 | +206 ps | r1 |
+| Clock insertion delay and skew, every flop and macro clock pin | <= 350 ps, <= 80 ps | SS 313.2 ps and 71.9 ps, FF 222.9 ps and 55.2 ps | r1 |
+| SLVT share | <= 25% of cells | 3.8% of 74,006 | r1 |
+| Static IR drop at the workload's power | <= 2.4% on VDD, VDD_SW and VSS | VDD 3.30%, VDD_SW 5.83%, VSS 5.28% | r1 |
+| Power of the workload burst (estimate, typical-only macro views) | reported | 89.1 mW, 64.4 mW of it in the macros | r1 |
+| Signals on M1 to M7, DRC, LVS | clean | 0 router violations, DRC and LVS pass | r1 |
+| Four-state power-cycle simulation | passes on the final netlist | pass | r1 |
+| Scan shift of all eight chains | passes on the final netlist | pass, 13,426 flops | r1 |
+| Four-state reset simulation (RTL) | no control output unknown | pass, 4,863 output checks | r1 |
+| Cells | about 48,000, ceiling 96,000 | 71,846 at synthesis, 74,006 placed with the tree and repairs | r1 |
+| Outline | about 1.5:1 at 52% | 225.288 x 151.2 um die, 52.5% placed, 55.3% routed | r1 |
+| Insert and issue rate, long-delay workload | >= 99% | 100%, 100% | bench `test=workload` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | f6 |
+| Line and branch coverage | 90% each | 100%, 99.7% | f6 |
 
 Runs are listed in `runs/README.rst`, each with its record.
 
@@ -59,15 +63,39 @@ The test command is
     make ci
 
 It runs the model's unit tests, the four-state reset simulation, `signoff` on lock, design, bench, mutants and
-coverage, the flow through global placement (`make place`), `signoff --early` on the placed database and
-`scripts/check_placed.py`, which holds the placed design to the floorplan targets. `.ci/run` installs what these
-steps need and calls `make ci`.
+coverage, the flow through legalization and scan stitching (`make legalize`), `signoff --early` on the placed
+database and `scripts/check_placed.py`, which holds it to the floorplan and scan targets. `.ci/run` installs what
+these steps need and calls `make ci`.
 
-Other targets are `make synth`, `make floorplan`, `make place` and `make legalize` (repair and detailed
-placement). Results go to `build/flow/`. Stages rebuild when the content of their inputs changes.
+`make signoff` builds everything from the committed files to GDS and the hand-off views, then runs
+`signoff run signoff/tws.toml` and `scripts/own_checks.sh`. It takes about three hours. The stages are `make
+synth`, `floorplan`, `place`, `legalize`, `cts`, `groute`, `route`, `finish` (GDS) and `views` (GDS, abstract
+LEF, Liberty at SS and FF, netlist, SPEF, SDC, UPF and the scan chain list in `build/views/`). Results go to
+`build/flow/`. Stages rebuild when the content of their inputs changes.
+
+The sign-off command measures what it can. Our own scripts cover the rest and are held to `signoff/pending`
+in the same way:
+
+| Script | Checks |
+| --- | --- |
+| `scripts/clock_report.sh` | insertion delay and skew of `clk` at every flop and macro clock pin, SS and FF |
+| `scripts/slvt_share.py` | SLVT share of the standard cells |
+| `scripts/check_placed.py` | outline, utilization, fence, macros, pins, scan chains, supplies and routing layers |
+| `scripts/scan_shift_sim.sh` | a random pattern shifted through all eight chains of the final netlist |
+| `scripts/reset_sim.sh` | four-state reset of the RTL, no control output unknown |
+| `scripts/power_cycle_sim.sh` | four-state power cycle of the heap in the final netlist |
 
 ## Status
 
-The RTL is complete at full size and passes its bench, mutants and coverage. It is not frozen. The heap-to-wheel
-handshake is registered (run p2), and the flow maps with ABC and repairs setup at placement (run p3). The clock tree, scan stitching, routing, GDS, the hand-off views, IR drop and the power-cycle
-simulation of the final netlist are the next work, and `make signoff` does not exist yet.
+The RTL is frozen at commit ba04c7f, its last change. Since then a change needs a reason from a report, a review
+or a failing test. The first full pass (run r1) called for no RTL change: its misses are in timing repair, port
+buffering and the power grid.
+
+What is open, with its figure, stands in `signoff/pending`:
+
+- setup at SS in `func` and `heapoff` (-14.1 ps) and hold at SS and FF (-7.3 ps, -0.45 ps)
+- slew over 0.32 ns at 131 pins after extraction, and five scan ports without a buffer
+- clock slew at four flop clock pins at TT (60.6 ps against 60 ps)
+- static IR drop on all three rails (up to 5.83% against 2.4%)
+
+Figures that rest on the SRAM macros' typical-only timing and power views are estimates.
