@@ -142,6 +142,32 @@ macros.
      - 0
      - 0
      - `r1 first route <r1_first_route.rst>`_
+   * - e1
+     - as r1, ECO on the routed database
+     - ECO route, 1,634 router violations left
+     - 71,846
+     - not measured
+     - -1.0 (flow constraints, extracted)
+     - -0.001
+     - +17.3 / -2.1
+     - 0
+     - 1,634 router violations
+     - `e1 first ECO <e1_first_eco.rst>`_
+
+Power grid runs
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Database
+     - Result
+     - Record
+   * - i1
+     - copies of r1's routed database with the grid rebuilt
+     - r1's grid 3.30%, 5.83%, 5.28% on VDD, VDD_SW, VSS, as sign-off; the denser grid 1.34%, 1.64%, 1.69%
+     - `i1 IR drop <i1_ir_drop.rst>`_
 
 Function runs
 =============
