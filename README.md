@@ -98,4 +98,8 @@ What is open, with its figure, stands in `signoff/pending`:
 - clock slew at four flop clock pins at TT (60.6 ps against 60 ps)
 - static IR drop on all three rails (up to 5.83% against 2.4%)
 
-Figures that rest on the SRAM macros' typical-only timing and power views are estimates.
+An ECO on the routed database (`flow/scripts/eco.tcl`, run e1) brought setup to -1.0 ps, but its route kept
+1,634 violations, so it is not part of `make` yet. A denser M5, M6, M8 and M9 grid brought the drop under 1.7% on
+every rail in a copy of the database (run i1) and is the next floorplan change. The Liberty views are written
+from the flow's constraints, whose port driving cell adds to every arc. Figures that rest on the SRAM macros'
+typical-only timing and power views are estimates.
