@@ -226,7 +226,17 @@ dict for {number chain} $chains {
   if { $in_net eq "NULL" } {
     utl::error FLW 925 "scan_in\[$number\] has no net."
   }
-  set previous $in_net
+  # Every scan port has a buffer of its own beside it, as every other port. The scan ports stand west of the
+  # fence, so the buffer stays in the always-on domain.
+  set in_buffer [odb::dbInst_create $block $out_master "scan_in_buf_$number"]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$number"]
+  [$in_buffer findITerm A] connect $in_net
+  [$in_buffer findITerm Y] connect $previous
+  set pin_box [[$block findBTerm "scan_in\[$number\]"] getBBox]
+  set core [$block getCoreArea]
+  $in_buffer setLocation [$pin_box xMin] [expr {min([$pin_box yMin], [$core yMax] - 2 * [[$in_buffer getMaster] getHeight])}]
+  $in_buffer setPlacementStatus PLACED
+
   foreach inst $chain {
     set si [$inst findITerm SI]
     $si disconnect
@@ -248,12 +258,18 @@ dict for {number chain} $chains {
   lassign [scan_location [lindex $chain end]] x y
   if { $domain eq "heap" } {
     lassign [scan_clamp_pass_net $x $y] pass_net near
-    set cell [odb::dbInst_create $block $clamp_master "u_clamp/scan_clamp_$number"]
-    [$cell findITerm A] connect $previous
-    [$cell findITerm B] connect $pass_net
-    [$cell findITerm Y] connect $out_net
+    set clamp [odb::dbInst_create $block $clamp_master "u_clamp/scan_clamp_$number"]
+    set clamped [odb::dbNet_create $block "scan_clamped_$number"]
+    [$clamp findITerm A] connect $previous
+    [$clamp findITerm B] connect $pass_net
+    [$clamp findITerm Y] connect $clamped
     lassign [scan_location $near] x y
-    $clamp_group addInst $cell
+    $clamp_group addInst $clamp
+    $clamp setLocation $x $y
+    $clamp setPlacementStatus PLACED
+    set cell [odb::dbInst_create $block $out_master "scan_out_buf_$number"]
+    [$cell findITerm A] connect $clamped
+    [$cell findITerm Y] connect $out_net
   } else {
     set cell [odb::dbInst_create $block $out_master "scan_out_buf_$number"]
     [$cell findITerm A] connect $previous
