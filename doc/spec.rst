@@ -663,7 +663,8 @@ differ by one at most. No chain ends on a synchronizer's first stage, and where 
 takes its place at the end. SDFH has only QN, so each flop takes the QN of the one before and a chain inverts
 once a flop. A heap chain leaves through an AND2 clamp (``u_clamp/scan_clamp_N``) in the clamp column, with the
 clamps' pass net on its other input, so it is clamped like every other heap output and open while ``scan_mode`` is
-high. Every ``scan_in`` and ``scan_out`` port has a buffer of its own beside it, after the clamp for a heap chain. The lengths are:
+high. Every ``scan_in`` and ``scan_out`` port has a buffer of its own beside it, after the clamp for a heap
+chain. The lengths are:
 
 .. list-table::
    :header-rows: 1
