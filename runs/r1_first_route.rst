@@ -103,3 +103,17 @@ The clock check, the SLVT share, the scan shift simulation of the final netlist 
 eight chains), the four-state reset simulation and the power-cycle simulation of the final netlist passed. The
 floorplan check failed on utilization (96.2%) because it counted filler cells, which it now leaves out; it then
 passed on the same database.
+
+Second sign-off run
+===================
+
+With the bench fix and the listed register bits, and with the four misses above in ``signoff/pending``, a second
+full run on the same database (``signoff run --record``, commit 074831e) ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN tws (not signed off): 24 passed; open: ir, slack, clocks, electrical; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+It wrote ``runs/signoff.csv``, against which later runs are compared. The ``rtl`` check took 41 minutes of the
+58, and compares the outputs with ``scan_en`` and ``scan_mode`` at 0 only.

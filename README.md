@@ -9,9 +9,10 @@ controller. The block is built flat in ASAP7 at 850 MHz with 14 SRAM macros.
 
 ![Routed layout, run r1](runs/route.png)
 
-The block is **not signed off**. It is routed to GDS with no router violation and passes DRC, LVS, equivalence
-and every timing check but a few setup, hold and slew misses of under 15 ps, and its static IR drop is over the
-limit on all three rails (run r1). Every open item is listed in `signoff/pending`, and under Status below.
+The block is **not signed off**. It is routed to GDS with no router violation, and the full sign-off run ends
+`SIGNOFF OPEN` with 24 checks passed, DRC, LVS, equivalence and gate-level simulation among them. Open are a few
+setup, hold and slew misses of under 15 ps and the static IR drop, which is over the limit on all three rails
+(run r1). Every open item is listed in `signoff/pending`, and under Status below.
 
 ## Targets
 
