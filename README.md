@@ -99,6 +99,8 @@ What is open, with its figure, stands in `signoff/pending`:
 - clock slew at four flop clock pins at TT (60.6 ps against 60 ps)
 - static IR drop on all three rails (up to 5.83% against 2.4%)
 
+Run r1 was built stage by stage from the placed database of CI, with the hooks of the commits named in its
+record. `make signoff` has not yet run from a clean checkout, and since r1 the stitch also buffers every scan port.
 An ECO on the routed database (`flow/scripts/eco.tcl`, run e1) brought setup to -1.0 ps, but its route kept
 1,634 violations, so it is not part of `make` yet. A denser M5, M6, M8 and M9 grid brought the drop under 1.7% on
 every rail in a copy of the database (run i1) and is the next floorplan change. The Liberty views are written
