@@ -47,6 +47,7 @@ CTS_INPUTS       = $(STAMPS)/legalize.sha $(BACKEND_SETTINGS) flow/scripts/cts.t
 	flow/scripts/fence_cells.tcl flow/scripts/drain_loop.tcl flow/scripts/stage_report.tcl \
 	flow/scripts/domain.tcl flow/scripts/supplies.tcl
 GROUTE_INPUTS    = $(STAMPS)/cts.sha $(BACKEND_SETTINGS) flow/scripts/groute.tcl flow/scripts/groute_report.tcl \
+	flow/scripts/groute_repair.tcl \
 	flow/scripts/fence_cells.tcl flow/scripts/drain_loop.tcl flow/scripts/stage_report.tcl \
 	flow/scripts/domain.tcl flow/scripts/supplies.tcl
 ROUTE_INPUTS     = $(STAMPS)/groute.sha $(BACKEND_SETTINGS)
@@ -145,15 +146,15 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish.sha | $(RESULTS)/5_route.odb
 
 # Hand-off views: GDS, abstract LEF, Liberty a corner, netlist, parasitics, constraints, UPF and scan chains.
 # Each Liberty view is written in a session of its own, since with both corners loaded the fast view takes
-# the slow corner's clock-to-output.
+# the slow corner's clock-to-output, and without the ports' driving cell (TWS_VIEWS, flow/constraints/clocks.sdc).
 VIEWS := build/views
 
 views: $(VIEWS)/tws.lef
 
 $(VIEWS)/tws.lef: $(RESULTS)/6_final.gds
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
+	TWS_VIEWS=1 $(ORFS) do-generate_abstract CORNERS=slow
+	TWS_VIEWS=1 $(ORFS) do-generate_abstract CORNERS=fast
 	cp $(RESULTS)/tws_slow.lib $(RESULTS)/tws_fast.lib $(RESULTS)/6_final.gds $(RESULTS)/6_final.v \
 		$(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(REPORTS)/scan_chains.txt flow/tws.upf $(VIEWS)/
 	cp flow/constraints/*.sdc $(VIEWS)/

@@ -235,11 +235,14 @@ x = 35.27, 75.27, 115.27, 155.27 and 195.27 um and the rows at y = 15.6, 55.6, 9
 
 A 55 um fence would hold one column and about two ``VDD_SW`` bumps, which is too few (see the design review).
 
-The M8 and M9 straps run in power and ground pairs on a 20 um pitch, with a pair centred on every bump line, so
-each bump lies 4 um from a strap of its own net. The always-on part and the fence have grids of their own, so
+The M8 and M9 straps are 1.8 um wide and alternate power and ground, seven pairs to the 40 um bump pitch, with
+a pair centred on every bump line, so each bump covers two straps of its own net. M5 straps run at a 2.7 um
+pitch in both grids, and M6 straps at 5.4 um outside the fence and 2.7 um inside it, where the heap register
+files on the east edge draw their current from the last bump column. The always-on part and the fence have
+grids of their own, so
 ``VSS`` in M8 and M9 splits at the fence edge. We join the two halves by bridging every ``VSS`` rail on M1 and M2
-across the row gap west of the fence, and each half has its own ``VSS`` bumps. Sign-off takes each bump as ten
-feed points along the M9 strap of its net under a 16 um pad, which ``scripts/power_sources.py`` writes to
+across the row gap west of the fence, and each half has its own ``VSS`` bumps. Sign-off takes each bump as nine
+feed points along each of the two M9 straps of its net under a 16 um pad, which ``scripts/power_sources.py`` writes to
 ``signoff/power_sources.toml`` from the floorplan. The package has not fixed the pad size, and a small pad errs
 towards more drop.
 

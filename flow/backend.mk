@@ -13,14 +13,20 @@ export TWS_CLOCK_FLAVOUR = SL
 export PRE_CTS_TCL  = $(TWS_SCRIPTS)/cts.tcl
 export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list BUFx12_ASAP7_75t_$(TWS_CLOCK_FLAVOUR) -root_buf BUFx24_ASAP7_75t_$(TWS_CLOCK_FLAVOUR) \
-  -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 60
 # Port budgets follow the built tree: repair runs in our own hook once the constraints are read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TWS_SCRIPTS)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 10
+# Margins over the flow's estimates. Against the extracted wires of sign-off, run r1 read setup
+# 15 ps worse than at global route, hold at FF up to 10 ps worse, and slew up to 47% worse.
+export HOLD_SLACK_MARGIN = 15
+export TWS_SETUP_MARGIN  = 25
 
-# Global routing
+# Global routing, with our own repair after it (flow/scripts/groute_repair.tcl)
+export SKIP_INCREMENTAL_REPAIR = 1
+export TWS_GRT_SLEW_MARGIN = 20
+export TWS_GRT_CAP_MARGIN  = 10
 export PRE_GLOBAL_ROUTE_TCL  = $(TWS_SCRIPTS)/groute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TWS_SCRIPTS)/groute_report.tcl
 

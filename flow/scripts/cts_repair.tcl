@@ -19,7 +19,7 @@ settle_before_legalization
 # Setup first, with the drain loop free to be resized and rebuffered. While the RTL misses the
 # clock by far this takes hours, and TWS_CTS_SETUP_REPAIR = 0 leaves it to a later stage.
 if { ![info exists ::env(TWS_CTS_SETUP_REPAIR)] || $::env(TWS_CTS_SETUP_REPAIR) } {
-  repair_timing_helper -setup
+  repair_timing_helper -setup -setup_margin $::env(TWS_SETUP_MARGIN)
 }
 
 # Hold, with the drain loop held

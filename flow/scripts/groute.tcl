@@ -1,5 +1,4 @@
-# Before global routing: the built tree's constraints, the drain loop held, and repair cells kept
-# in their domains
+# Before global routing: the built tree's constraints, and repair cells kept in their domains
 
 source $::env(TWS_ROOT)/flow/scripts/fence_cells.tcl
 source $::env(TWS_ROOT)/flow/scripts/drain_loop.tcl
@@ -11,8 +10,8 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 source $::env(TWS_ROOT)/flow/constraints/func.sdc
 
-# The stage repairs slew, setup and hold after routing, and legalizes after each repair
-set ::tws_drain_loop_nets [hold_drain_loop]
+# Repair after routing is ours (flow/scripts/groute_repair.tcl), and legalizes after each step.
+# Heap cells that it adds are renamed only once the incremental routes are done.
 set ::tws_renames_held 1
 settle_before_legalization
 

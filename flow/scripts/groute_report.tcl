@@ -1,6 +1,7 @@
-# After global routing: supplies of the repair cells, timing at both corners, and a picture
+# After global routing: repair, supplies of the repair cells, timing at both corners, and a picture
 
 source $::env(TWS_ROOT)/flow/scripts/stage_report.tcl
+source $::env(TWS_ROOT)/flow/scripts/groute_repair.tcl
 
 check_drain_loop $::tws_drain_loop_nets
 puts "Heap domain: [rename_heap_cells] repair cells renamed after the incremental route"

@@ -2,9 +2,9 @@
 #
 # Rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9 whose strap pairs lie
 # under the 40 um bump grid. Bump columns are counted from the fence edge, which falls midway
-# between two columns, so that the fence holds whole columns (two at its narrowest). Each bump
-# column and row has one power and one ground strap 4 um either side of it, so every bump of a
-# checkerboard lands on a strap of its own net.
+# between two columns, so that the fence holds whole columns (two at its narrowest). The mesh
+# alternates power and ground straps, seven pairs to a bump pitch, with one pair centred on every
+# bump column and row, so every bump of a checkerboard covers two straps of its own net.
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -47,14 +47,17 @@ proc pair_offset { line area_start pitch width spacing } {
   return $offset
 }
 
-set mesh_width 1.6
-set mesh_spacing 6.4
-set mesh_pitch [expr {$bump_pitch / 2.0}]
+# M8 and M9 carry only power, so the mesh takes as much of them as the rules allow. Straps of
+# 1.8 um stay under the 1.805 um width at which the kit wants two cuts a via, and seven pairs
+# to a bump pitch keep the 1 um spacing that wide straps need.
+set mesh_width 1.8
+set mesh_pitch [expr {$bump_pitch / 7.0}]
+set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
 set bump_column [expr {[ord::dbu_to_microns [$fence xMin]] + $bump_pitch / 2.0}]
 set bump_row [expr {$die_height / 2.0 + $bump_pitch / 2.0}]
 
 # Bumps: a checkerboard of power and ground on the bump pitch. Each is fed at the M9 strap of its
-# net under it, 4 um west of its centre for power and 4 um east for ground.
+# net next to its centre, west of it for power and east of it for ground.
 set fence_x [ord::dbu_to_microns [$fence xMin]]
 set first_column [expr {$bump_column - $bump_pitch * floor(($bump_column - $bump_pitch / 4.0) / $bump_pitch)}]
 set first_row [expr {$bump_row - $bump_pitch * floor(($bump_row - $bump_pitch / 4.0) / $bump_pitch)}]
@@ -73,7 +76,7 @@ for { set x $first_column } { $x <= $die_width - $bump_pitch / 4.0 } { set x [ex
   }
 }
 
-proc add_grid { name domain area } {
+proc add_grid { name domain area m5_pitch m6_pitch } {
   upvar mesh_width mesh_width mesh_spacing mesh_spacing mesh_pitch mesh_pitch
   upvar bump_column bump_column bump_row bump_row
   set x0 [ord::dbu_to_microns [$area xMin]]
@@ -82,8 +85,8 @@ proc add_grid { name domain area } {
   define_pdn_grid -name $name -voltage_domains $domain -pins {M9} -starts_with POWER
   add_pdn_stripe -grid $name -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid $name -layer M2 -width 0.018 -followpins
-  add_pdn_stripe -grid $name -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-  add_pdn_stripe -grid $name -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_stripe -grid $name -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
+  add_pdn_stripe -grid $name -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
   add_pdn_stripe -grid $name -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
   add_pdn_stripe -grid $name -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
     -offset [pair_offset $bump_row $y0 $mesh_pitch $mesh_width $mesh_spacing]
@@ -100,8 +103,11 @@ proc add_grid { name domain area } {
   add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch 0.114
 }
 
-add_grid core_grid CORE $core
-add_grid heap_grid HEAP $fence
+# M5 straps at 2.7 um halve the run along the macros' M4 supply pins and the rails to a strap.
+# The fence draws almost half of the block's current from its eight bumps, with its macros on the
+# east edge beyond the last bump column, so it also doubles its M6 straps.
+add_grid core_grid CORE $core 2.7 5.4
+add_grid heap_grid HEAP $fence 2.7 2.7
 
 # Macro supply pins are M4 stripes: the M5 straps above them take vias down. The grid takes
 # regular expressions for instances, and the macros' names hold brackets.
