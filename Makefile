@@ -44,10 +44,11 @@ LEGALIZE_INPUTS  = $(STAMPS)/place.sha $(BACKEND_SETTINGS) flow/scripts/domain.t
 	flow/scripts/cells_after.tcl flow/scripts/scan_stitch.tcl \
 	flow/scripts/supplies.tcl flow/scripts/report_place.tcl flow/scripts/picture.tcl
 CTS_INPUTS       = $(STAMPS)/legalize.sha $(BACKEND_SETTINGS) flow/scripts/cts.tcl flow/scripts/cts_repair.tcl \
+	flow/scripts/port_hold.tcl \
 	flow/scripts/fence_cells.tcl flow/scripts/drain_loop.tcl flow/scripts/stage_report.tcl \
 	flow/scripts/domain.tcl flow/scripts/supplies.tcl
 GROUTE_INPUTS    = $(STAMPS)/cts.sha $(BACKEND_SETTINGS) flow/scripts/groute.tcl flow/scripts/groute_report.tcl \
-	flow/scripts/groute_repair.tcl \
+	flow/scripts/groute_repair.tcl flow/scripts/port_hold.tcl \
 	flow/scripts/fence_cells.tcl flow/scripts/drain_loop.tcl flow/scripts/stage_report.tcl \
 	flow/scripts/domain.tcl flow/scripts/supplies.tcl
 ROUTE_INPUTS     = $(STAMPS)/groute.sha $(BACKEND_SETTINGS)

@@ -19,8 +19,9 @@ export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TWS_SCRIPTS)/cts_repair.tcl
 # Margins over the flow's estimates. Against the extracted wires of sign-off, run r1 read setup
-# 15 ps worse than at global route, hold at FF up to 10 ps worse, and slew up to 47% worse.
-export HOLD_SLACK_MARGIN = 15
+# 15 ps worse than at global route and slew up to 47% worse. Hold lost 9 ps at an input port and
+# little elsewhere, so the ports get 10 ps more of their own (flow/scripts/port_hold.tcl).
+export HOLD_SLACK_MARGIN = 10
 export TWS_SETUP_MARGIN  = 25
 
 # Global routing, with our own repair after it (flow/scripts/groute_repair.tcl)

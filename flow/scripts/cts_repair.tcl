@@ -10,6 +10,7 @@ source $::env(TWS_ROOT)/flow/scripts/stage_report.tcl
 set ::clock_tree_built 1
 estimate_parasitics -placement
 source $::env(TWS_ROOT)/flow/constraints/func.sdc
+source $::env(TWS_ROOT)/flow/scripts/port_hold.tcl
 estimate_parasitics -placement
 
 report_slack "Timing after the tree, before repair"

@@ -9,6 +9,7 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 estimate_parasitics -placement
 source $::env(TWS_ROOT)/flow/constraints/func.sdc
+source $::env(TWS_ROOT)/flow/scripts/port_hold.tcl
 
 # Repair after routing is ours (flow/scripts/groute_repair.tcl), and legalizes after each step.
 # Heap cells that it adds are renamed only once the incremental routes are done.
