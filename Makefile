@@ -168,9 +168,12 @@ runs/route.png: $(RESULTS)/6_final.gds flow/scripts/route_picture.tcl
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/route_picture.tcl) RUN_LOG_NAME_STEM=6_picture
 	convert $(WORK_HOME)/route.png -resize 900x -colors 48 -strip $@
 
-# Full sign-off from the committed files: the flow to GDS, the views, the sign-off command and our own checks
+# Full sign-off from the committed files: the flow to GDS, the views, the sign-off command and our own checks.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_ARGS ?=
+
 signoff: views
-	signoff run signoff/tws.toml; echo $$? > build/signoff_status
+	signoff run signoff/tws.toml $(SIGNOFF_ARGS); echo $$? > build/signoff_status
 	bash scripts/own_checks.sh; echo $$? > build/own_checks_status
 	test "$$(cat build/signoff_status)" = 0 && test "$$(cat build/own_checks_status)" = 0
 
