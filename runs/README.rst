@@ -153,6 +153,17 @@ macros.
      - 0
      - 1,634 router violations
      - `e1 first ECO <e1_first_eco.rst>`_
+   * - r2
+     - RTL of ba04c7f, ``make signoff`` in a clean clone (flow of 7d70b3e to legalization, aa50c1e after)
+     - GDS, full sign-off and own checks
+     - 71,538
+     - 18,226 (11,157 cells, 7,069 macros)
+     - -0.57 (func, extracted)
+     - -0.0006
+     - +4.4 / +1.1
+     - 0
+     - 0
+     - `r2 make signoff <r2_make_signoff.rst>`_
 
 Power grid runs
 ===============
@@ -168,6 +179,10 @@ Power grid runs
      - copies of r1's routed database with the grid rebuilt
      - r1's grid 3.30%, 5.83%, 5.28% on VDD, VDD_SW, VSS, as sign-off; the denser grid 1.34%, 1.64%, 1.69%
      - `i1 IR drop <i1_ir_drop.rst>`_
+   * - r2
+     - r2's routed database, with the grid of i1 built by the flow
+     - sign-off 1.34%, 1.64%, 1.73% on VDD, VDD_SW, VSS, against 2.4%
+     - `r2 make signoff <r2_make_signoff.rst>`_
 
 Function runs
 =============
