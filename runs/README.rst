@@ -156,8 +156,8 @@ macros.
    * - r2
      - RTL of ba04c7f, ``make signoff`` in a clean clone (flow of 7d70b3e to legalization, aa50c1e after)
      - GDS, full sign-off and own checks
-     - 71,538
-     - 18,226 (11,157 cells, 7,069 macros)
+     - 71,846
+     - 18,060 (10,990 cells, 7,069 macros)
      - -0.57 (func, extracted)
      - -0.0006
      - +4.4 / +1.1

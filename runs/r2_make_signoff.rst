@@ -83,3 +83,68 @@ Global routing's own estimate was 116 ps worse than placement's before its repai
 back: the drain's long nets, which r1 held free of any repair here, were among the 211 slew misses. The repair
 then held 25 ps of setup margin, and sign-off read 26 ps less on the extracted wires, against 15 ps less in r1.
 From the clock tree to GDS took 96 minutes on 8 threads, detailed routing 46 of them (32 in r1).
+
+Sign-off
+========
+
+``make signoff SIGNOFF_ARGS=--record`` ran the whole of ``signoff run signoff/tws.toml`` on the routed database and
+wrote ``runs/signoff.csv``. It took 50 minutes; the ``rtl`` check ended last, at 49 minutes.
+
+.. code-block:: text
+
+   SIGNOFF FAIL tws (not signed off): 23 passed; failed: ir; open: slack, clocks, electrical; not applicable:
+   lock, frozen, antenna, rebuilt, levels, faults, record
+
+``ir`` failed only on its pending item (``nothing fails under the pending row tws:ir: remove the row``): all three
+rails passed. ``lock`` read N/A since the clone had no copy of the locked limits beside it; from the working copy
+at the same commit it passes. The other checks passed, among them equiv, rtl, gatesim (24 of 24), structure,
+crossings, grid, lvs, drc, routing, parasitics, corners, power, sdc, constrained, exceptions, macros, bench,
+coverage, mutants, placement, size and goals.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.000572 ns (at least 0), u_pool/first_select[0]$_SDFF_PN1_/QN to
+        u_pool/queue_count[2][1]$_SDFF_PN0_/D; 1 of 28143 endpoints miss, by 0.000572 ns in all
+   pass hold/func/SS: 0.004362 ns (at least 0), scan_in[3] to u_pool/free_entries[5][185]$_SDFF_PN1_/SI
+   pass hold/func/FF: 0.001105 ns (at least 0), u_heap/root_key_q[7]$_DFF_P_/QN to
+        u_heads/u_insert_copy/u_macro/raddr_in[5]
+   pass setup/shift/SS: 0.17532 ns (at least 0), rst_n to u_heap/busy_q$_SDFF_PN0_/D
+   fail slew/func/SS: 1 pins over; worst u_pool/_15138_/Y 0.3253 ns (at most 0.32)
+   fail slew/func/TT (clocks): 67.222 ps (at most 60), u_pool/free_entries[3][60]$_SDFF_PN1_/CLK; 1 of 13426 pins over
+   pass drop/VSS: 1.7349 % (at most 2.4), 12.1 mV at clkbuf_3_4_0_clk_regs (77.436, 18.36)
+   pass drop/VDD: 1.3377 % (at most 2.4), 9.36 mV at u_heads/u_drain_copy/u_macro (70.816, 76.56)
+   pass drop/VDD_SW: 1.6374 % (at most 2.4), 11.5 mV at u_heap/level[4].u_level/macro_payload.rf64.u_payload/u_macro (219.478, 24.72)
+
+Against r1: setup from -14.1 ps at 13 endpoints to -0.57 ps at one, hold from -7.3 ps to +1.1 ps, data slew from
+131 pins to one, IR drop from 5.83% to 1.73% at worst, the last as run i1 estimated on a copy of r1. The clock slew
+at TT moved from 60.6 ps at four pins to 67.2 ps at one: the leaf net ``clknet_leaf_36_clk_regs`` has 24 flops
+in a box 30.8 x 8.1 um, and its route runs round the head-table macros between them. Power of the workload burst
+is 89.4 mW, 64.4 mW of it in the macros (estimate, typical-only macro views). 74,614 standard cells, 3.8% SLVT,
+10,990 um2 of cells and 7,069 um2 of macros, 55.5% of the core.
+
+Own checks
+==========
+
+``scripts/own_checks.sh`` on the final database: the SLVT share, the floorplan check (55.5% of the core, the
+fence's free area 59.5% filled), the scan shift of all eight chains, the four-state reset simulation and the
+power-cycle simulation passed. The clock check failed at SS:
+
+.. code-block:: text
+
+   corner  flops macro pins  min (ps)  max (ps) insertion      skew  result latest sink
+   SS      13369         20     248.6     332.4     332.4      83.8  FAIL   u_heads/u_insert_copy/u_macro/rclk
+   FF      13369         20     173.4     232.2     232.2      58.7  pass   u_heads/u_insert_copy/u_macro/rclk
+
+The latest sinks are the insert head table's two clock pins, 5 ps after the latest flop at FF. The skew was
+71.9 ps in r1, whose leaf clusters held up to 30 flops within 40 um. r2 took clusters of at most 24 flops within
+30 um to cure the clock slew, which it did not; how much of the wider spread they caused is not separated from
+r2's other changes. The check is listed as ``clock_tree`` in ``signoff/pending``.
+
+Next
+====
+
+- Setup (-0.57 ps, one endpoint) and data slew (one pin): a change of cell flavour on the routed database, as a
+  scripted stage between routing and the GDS. LVT, RVT and SLVT cells of ASAP7 share their footprint and pins, so
+  it needs no new routing.
+- Clock slew and skew: split or re-seat the leaf clusters that run round a macro, and hang the head tables' clock
+  pins one buffer earlier or on a nearer leaf.

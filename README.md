@@ -7,33 +7,36 @@ banks. Later ones sit in a pipelined heap of 255 entries on a switchable supply 
 wheel as time approaches them. A tick barrier exchanges next-time and advance words with the chip's time
 controller. The block is built flat in ASAP7 at 850 MHz with 14 SRAM macros.
 
-![Routed layout, run r1](runs/route.png)
+![Routed layout, run r2](runs/route.png)
 
-The block is **not signed off**. It is routed to GDS with no router violation, and the full sign-off run ends
-`SIGNOFF OPEN` with 24 checks passed, DRC, LVS, equivalence and gate-level simulation among them. Open are a few
-setup, hold and slew misses of under 15 ps and the static IR drop, which is over the limit on all three rails
-(run r1). Every open item is listed in `signoff/pending`, and under Status below.
+The block is **not signed off**. `make signoff` builds it from a clean checkout to GDS with no router violation
+(run r2). Its sign-off run passes 23 checks, among them DRC, LVS, equivalence, gate-level simulation, power and
+the static IR drop on all three rails, and hold in every mode and corner. Open are one setup endpoint 0.57 ps
+short at SS, one data pin and one flop clock pin over their slew limits, and the clock skew at SS in our own
+check (83.8 ps against 80 ps). Every open item is listed in `signoff/pending`, and under Status below.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C), `func` and `heapoff` | 850 MHz, setup slack >= 0 | -14.1 ps, 13 endpoints | r1 |
-| Hold, every mode, SS, TT and FF | slack >= 0 | -7.3 ps at SS, -0.45 ps at FF | r1 |
-| Setup, `shift` at 100 MHz | slack >= 0 | +206 ps | r1 |
-| Clock insertion delay and skew, every flop and macro clock pin | <= 350 ps, <= 80 ps | SS 313.2 ps and 71.9 ps, FF 222.9 ps and 55.2 ps | r1 |
-| SLVT share | <= 25% of cells | 3.8% of 74,006 | r1 |
-| Static IR drop at the workload's power | <= 2.4% on VDD, VDD_SW and VSS | VDD 3.30%, VDD_SW 5.83%, VSS 5.28% | r1 |
-| Power of the workload burst (estimate, typical-only macro views) | reported | 89.1 mW, 64.4 mW of it in the macros | r1 |
-| Signals on M1 to M7, DRC, LVS | clean | 0 router violations, DRC and LVS pass | r1 |
-| Four-state power-cycle simulation | passes on the final netlist | pass | r1 |
-| Scan shift of all eight chains | passes on the final netlist | pass, 13,426 flops | r1 |
-| Four-state reset simulation (RTL) | no control output unknown | pass, 4,863 output checks | r1 |
-| Cells | about 48,000, ceiling 96,000 | 71,846 at synthesis, 74,006 placed with the tree and repairs | r1 |
-| Outline | about 1.5:1 at 52% | 225.288 x 151.2 um die, 52.5% placed, 55.3% routed | r1 |
-| Insert and issue rate, long-delay workload | >= 99% | 100%, 100% | bench `test=workload` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | f6 |
-| Line and branch coverage | 90% each | 100%, 99.7% | f6 |
+| Core clock at SS (0.63 V, 100 C), `func` and `heapoff` | 850 MHz, setup slack >= 0 | -0.57 ps at 1 of 28,143 endpoints | r2 |
+| Hold, every mode, SS, TT and FF | slack >= 0 | met: +4.4 ps at SS, +7.1 ps at TT, +1.1 ps at FF | r2 |
+| Setup, `shift` at 100 MHz | slack >= 0 | +175 ps | r2 |
+| Data slew at SS | <= 0.32 ns | 0.3253 ns at 1 pin | r2 |
+| Clock slew at flop clock pins, TT | <= 60 ps | 67.2 ps at 1 of 13,426 pins | r2 |
+| Clock insertion delay and skew, every flop and macro clock pin | <= 350 ps, <= 80 ps | SS 332.4 ps and 83.8 ps, FF 232.2 ps and 58.7 ps | r2 |
+| SLVT share | <= 25% of cells | 3.8% of 74,614 | r2 |
+| Static IR drop at the workload's power | <= 2.4% on VDD, VDD_SW and VSS | VDD 1.34%, VDD_SW 1.64%, VSS 1.73% | r2 |
+| Power of the workload burst (estimate, typical-only macro views) | reported | 89.4 mW, 64.4 mW of it in the macros | r2 |
+| Signals on M1 to M7, DRC, LVS | clean | 0 router violations, DRC and LVS pass | r2 |
+| Four-state power-cycle simulation | passes on the final netlist | pass | r2 |
+| Scan shift of all eight chains | passes on the final netlist | pass, 13,426 flops | r2 |
+| Four-state reset simulation (RTL) | no control output unknown | pass, 4,863 output checks | r2 |
+| Cells | about 48,000, ceiling 96,000 | 71,846 at synthesis, 74,614 placed with the tree and repairs | r2 |
+| Outline | about 1.5:1 at 52% | 225.288 x 151.2 um die, 52.5% placed, 55.5% routed | r2 |
+| Insert and issue rate, long-delay workload | >= 99% | 100%, 100% | r2, bench `test=workload` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | r2 |
+| Line and branch coverage | 90% each | 100%, 99.7% | r2 |
 
 Runs are listed in `runs/README.rst`, each with its record.
 
@@ -91,20 +94,22 @@ in the same way:
 ## Status
 
 The RTL is frozen at commit ba04c7f, its last change. Since then a change needs a reason from a report, a review
-or a failing test. The first full pass (run r1) called for no RTL change: its misses are in timing repair, port
-buffering and the power grid.
+or a failing test. Neither run r1 nor run r2 called for one: their misses are in timing repair, the clock tree and
+the power grid.
 
 What is open, with its figure, stands in `signoff/pending`:
 
-- setup at SS in `func` and `heapoff` (-14.1 ps) and hold at SS and FF (-7.3 ps, -0.45 ps)
-- slew over 0.32 ns at 131 pins after extraction, and five scan ports without a buffer
-- clock slew at four flop clock pins at TT (60.6 ps against 60 ps)
-- static IR drop on all three rails (up to 5.83% against 2.4%)
+- setup at SS in `func` and `heapoff`: -0.57 ps at one endpoint (`u_pool/first_select[0]` to
+  `u_pool/queue_count[2][1]`)
+- data slew 0.3253 ns at one pin at SS (`u_pool/_15138_/Y`)
+- clock slew 67.2 ps at one flop clock pin at TT, at the far end of a leaf net that runs round the head-table macros
+- clock skew 83.8 ps at SS in `scripts/clock_report.sh` (latest sinks the insert head table's clock pins)
 
-Run r1 was built stage by stage from the placed database of CI, with the hooks of the commits named in its
-record. `make signoff` has not yet run from a clean checkout, and since r1 the stitch also buffers every scan port.
-An ECO on the routed database (`flow/scripts/eco.tcl`, run e1) brought setup to -1.0 ps, but its route kept
-1,634 violations, so it is not part of `make` yet. A denser M5, M6, M8 and M9 grid brought the drop under 1.7% on
-every rail in a copy of the database (run i1) and is the next floorplan change. The Liberty views are written
-from the flow's constraints, whose port driving cell adds to every arc. Figures that rest on the SRAM macros'
-typical-only timing and power views are estimates.
+Run r2 is the first `make signoff` from a clean clone. It stopped twice, and each fix was pulled into the same
+clone before `make signoff` went on from the first changed stage (see its record). Its sign-off run ended
+`SIGNOFF FAIL` only because `signoff/pending` still listed the IR drop of r1, which now passes. With the rows
+renewed, `signoff run --only ir,slack,clocks,electrical` on the same database gave the verdict in the record.
+The remaining setup and slew misses are small enough for a change of cell flavour on the routed database, which
+needs no new routing; that ECO is not written yet, and `flow/scripts/eco.tcl` (run e1) is still not part of
+`make`. The `lock` check compares the locked limits with a copy beside the checkout, which the clean clone of r2
+did not have, so it read N/A there; run from the working copy at the same commit it passes. Figures that rest on the SRAM macros' typical-only timing and power views are estimates.
