@@ -115,6 +115,20 @@ coverage, mutants, placement, size and goals.
    pass drop/VDD: 1.3377 % (at most 2.4), 9.36 mV at u_heads/u_drain_copy/u_macro (70.816, 76.56)
    pass drop/VDD_SW: 1.6374 % (at most 2.4), 11.5 mV at u_heap/level[4].u_level/macro_payload.rf64.u_payload/u_macro (219.478, 24.72)
 
+With ``signoff/pending`` renewed (commit ac6f7b8: the IR row removed, the other rows given r2's figures), the
+four checks that had not passed ran again on the same database:
+
+.. code-block:: text
+
+   $ signoff run signoff/tws.toml --only ir,slack,clocks,electrical
+   OPEN  electrical   16 of 19 items passed, 399 s
+   OPEN  slack        52 of 54 items passed, 402 s
+   PASS  ir           3 of 3 items passed, 660 s
+   OPEN  clocks       21 of 24 items passed, 849 s
+   SIGNOFF PARTIAL tws (not signed off): 1 passed; open: slack, clocks, electrical; not run: ...
+
+Together with the full run, every check of r2 passes or is listed in ``signoff/pending``.
+
 Against r1: setup from -14.1 ps at 13 endpoints to -0.57 ps at one, hold from -7.3 ps to +1.1 ps, data slew from
 131 pins to one, IR drop from 5.83% to 1.73% at worst, the last as run i1 estimated on a copy of r1. The clock slew
 at TT moved from 60.6 ps at four pins to 67.2 ps at one: the leaf net ``clknet_leaf_36_clk_regs`` has 24 flops
@@ -138,7 +152,10 @@ power-cycle simulation passed. The clock check failed at SS:
 The latest sinks are the insert head table's two clock pins, 5 ps after the latest flop at FF. The skew was
 71.9 ps in r1, whose leaf clusters held up to 30 flops within 40 um. r2 took clusters of at most 24 flops within
 30 um to cure the clock slew, which it did not; how much of the wider spread they caused is not separated from
-r2's other changes. The check is listed as ``clock_tree`` in ``signoff/pending``.
+r2's other changes. The check is listed as ``clock_tree`` in ``signoff/pending``. The same script, run by
+``make signoff`` once the clone had the renewed rows, ended ``OWN CHECKS DONE: every check passes or is listed in
+signoff/pending``. ``make signoff`` itself exited with an error, since the sign-off run had ended ``SIGNOFF FAIL``
+on the IR row. Its last leg, from global routing to the end of the own checks, took 155 minutes.
 
 Next
 ====

@@ -108,7 +108,8 @@ What is open, with its figure, stands in `signoff/pending`:
 Run r2 is the first `make signoff` from a clean clone. It stopped twice, and each fix was pulled into the same
 clone before `make signoff` went on from the first changed stage (see its record). Its sign-off run ended
 `SIGNOFF FAIL` only because `signoff/pending` still listed the IR drop of r1, which now passes. With the rows
-renewed, `signoff run --only ir,slack,clocks,electrical` on the same database gave the verdict in the record.
+renewed, `signoff run --only ir,slack,clocks,electrical` on the same database passed `ir` and left `slack`,
+`clocks` and `electrical` open, so every check of r2 passes or is listed.
 The remaining setup and slew misses are small enough for a change of cell flavour on the routed database, which
 needs no new routing; that ECO is not written yet, and `flow/scripts/eco.tcl` (run e1) is still not part of
 `make`. The `lock` check compares the locked limits with a copy beside the checkout, which the clean clone of r2
