@@ -8,12 +8,14 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export PRE_DETAIL_PLACE_TCL = $(TWS_SCRIPTS)/scan_stitch.tcl
 
 # Clock tree: SLVT buffers from a BUFx24 root, clock gates sized and copied per 32 registers, the
-# macro clock pins hung on the register tree after the build (flow/scripts/cts.tcl)
+# macro clock pins hung on the register tree after the build (flow/scripts/cts.tcl). Leaf clusters
+# hold up to 30 flops within 40 um: the 24 within 30 um of run r2 left its skew at 83.8 ps against
+# 71.9 ps in r1, and did not cure the clock slew either (a leaf round a macro, mended at global route).
 export TWS_CLOCK_FLAVOUR = SL
 export PRE_CTS_TCL  = $(TWS_SCRIPTS)/cts.tcl
 export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list BUFx12_ASAP7_75t_$(TWS_CLOCK_FLAVOUR) -root_buf BUFx24_ASAP7_75t_$(TWS_CLOCK_FLAVOUR) \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 60
 # Port budgets follow the built tree: repair runs in our own hook once the constraints are read again
 export SKIP_CTS_REPAIR_TIMING = 1
