@@ -280,5 +280,323 @@ proc clocks_flops { net } {
   return 0
 }
 
+# Balance of the outlying sinks, once the tree's arrivals exist (called by flow/scripts/cts_repair.tcl)
+#
+# On the tree of run r2 (slow corner, placement estimates, no derates) the flops' clocks arrived between 265 and
+# 297 ps, but two heap flops that the builder left alone on trunk nets at 247 and 250 ps, the heap register files'
+# clock buffers at 257 to 263 ps and the head tables' at 303 and 306 ps. A flop alone on its net, or a macro
+# clock buffer, whose arrival lies more than the given outlier (ps) from the median flop moves to a clock net near
+# it that brings it nearest that median. A flop only takes a net behind the same clock gates as its own, and a
+# macro buffer only an ungated one; an always-on sink never takes a net driven from the heap domain.
+proc clock_arrival { pin } {
+  return [get_property $pin arrival_max_rise]
+}
+
+# Timer pins of the clk tree by instance and pin name, found by a walk from the port through buffers and
+# clock gates
+proc map_clock_pins { } {
+  set ::tws_clock_pins [dict create]
+  set pending [list [get_nets [[[[ord::get_db_block] findBTerm clk] getNet] getName]]]
+  set seen [dict create]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm eq "NULL" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      dict set ::tws_clock_pins "[$inst getName]/[[$iterm getMTerm] getName]" $pin
+      if { ![$iterm isInputSignal] || [dict exists $seen [$inst getName]]
+           || ![regexp {^(BUF|ICG)} [[$inst getMaster] getName]] } {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+        set output_net [get_nets -quiet -of_objects $output]
+        if { $output_net ne "" && $output_net ne "NULL" } {
+          lappend pending $output_net
+          dict set ::tws_clock_pins "[$inst getName]/[[[sta::sta_to_db_pin $output] getMTerm] getName]" $output
+        }
+      }
+    }
+  }
+}
+
+proc sta_pin { iterm } {
+  set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if { ![dict exists $::tws_clock_pins $key] } {
+    utl::error FLW 982 "Clock pin $key is not on the walk from the clk port."
+  }
+  return [dict get $::tws_clock_pins $key]
+}
+
+# Clock gates between a clock net and the clock port, outermost last
+proc gating_of { net } {
+  if { [dict exists $::tws_gating [$net getName]] } {
+    return [dict get $::tws_gating [$net getName]]
+  }
+  set gates {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver ne "" } {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match "ICG*" $master] } {
+      set gates [concat [list [$inst getName]] [gating_of [[$inst findITerm CLK] getNet]]]
+    } elseif { [string match "BUF*" $master] } {
+      set gates [gating_of [[$inst findITerm A] getNet]]
+    } else {
+      set gates [list "?[$inst getName]"]
+    }
+  }
+  dict set ::tws_gating [$net getName] $gates
+  return $gates
+}
+
+proc net_driver_inst { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc balance_clock_sinks { outlier } {
+  set ::tws_gating [dict create]
+  map_clock_pins
+  set block [ord::get_db_block]
+  set destroyed [dict create]
+  set reach [ord::microns_to_dbu 40]
+  set clock_net [[$block findBTerm clk] getNet]
+
+  # Flops on clk and their arrivals
+  set flop_arrivals {}
+  set flops_of [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    if { [get_name [lindex [get_property $pin clocks] 0]] ne "clk" } {
+      continue
+    }
+    set arrival [clock_arrival $pin]
+    lappend flop_arrivals $arrival
+    dict lappend flops_of [[$iterm getNet] getName] [list $iterm $arrival]
+  }
+  set sorted [lsort -real $flop_arrivals]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+
+  # Candidate nets: every net of the clk tree with its loads' mean arrival and their places
+  set candidates {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" || [$net getName] eq [$clock_net getName] } {
+      continue
+    }
+    set driver [net_driver_inst $net]
+    if { $driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]
+         || [string match "*_clkbuf" [$driver getName]]
+         || ![dict exists $::tws_clock_pins "[$driver getName]/Y"] } {
+      continue
+    }
+    set gating [gating_of $net]
+    if { [lsearch -glob $gating "\?*"] >= 0 } {
+      continue
+    }
+    set sum 0.0
+    set count 0
+    set points {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set sum [expr {$sum + [clock_arrival [sta_pin $iterm]]}]
+        incr count
+        lappend points [lrange [$iterm getAvgXY] 1 2]
+      }
+    }
+    if { $count > 0 } {
+      lappend candidates [list $net [expr {$sum / $count}] $points $gating [in_heap_domain $driver] [$net getName]]
+    }
+  }
+
+  # Outlying sinks: lone flops, and the macro clock buffers
+  set sinks {}
+  dict for {name items} $flops_of {
+    if { [llength $items] > 2 } {
+      continue
+    }
+    foreach item $items {
+      lassign $item iterm arrival
+      if { abs($arrival - $median) > $outlier } {
+        lappend sinks [list $iterm $arrival [gating_of [$iterm getNet]] 0]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { ![string match "*_clkbuf" [$inst getName]] } {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set sum 0.0
+    set count 0
+    foreach iterm [$output getITerms] {
+      if { [$iterm isInputSignal] } {
+        set sum [expr {$sum + [clock_arrival [sta_pin $iterm]]}]
+        incr count
+      }
+    }
+    set arrival [expr {$sum / $count}]
+    set input [$inst findITerm A]
+    set delay [expr {$arrival - [clock_arrival [sta_pin $input]]}]
+    if { abs($arrival - $median) > $outlier } {
+      lappend sinks [list $input $arrival {} $delay]
+    }
+  }
+
+  puts [format "Clock balance: median flop arrival %.1f ps, %d sinks more than %s ps from it" $median \
+    [llength $sinks] $outlier]
+  set moved 0
+  set changes {}
+  foreach sink $sinks {
+    lassign $sink iterm arrival gating delay
+    set inst [$iterm getInst]
+    set heap [in_heap_domain $inst]
+    lassign [$iterm getAvgXY] found x y
+    set old [$iterm getNet]
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate net mean points net_gating heap_driver name
+      if { [dict exists $destroyed $name] || $net_gating ne $gating || ($heap_driver && !$heap) || [$net getName] eq [$old getName] } {
+        continue
+      }
+      set near 0
+      foreach point $points {
+        if { abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $reach } {
+          set near 1
+          break
+        }
+      }
+      if { !$near } {
+        continue
+      }
+      # A buffer's input adds its own delay behind the net; a flop's pin arrives with the loads
+      set predicted [expr {$mean + $delay}]
+      if { $best eq "" || abs($predicted - $median) < abs([lindex $best 1] - $median) } {
+        set best [list $net $predicted]
+      }
+    }
+    if { $best eq "" || abs([lindex $best 1] - $median) >= abs($arrival - $median) - 2.0 } {
+      puts [format "  %-70s %7.1f ps, kept on %s" [$inst getName]/[[$iterm getMTerm] getName] $arrival \
+        [$old getName]]
+      continue
+    }
+    lassign $best net predicted
+    $iterm disconnect
+    $iterm connect $net
+    incr moved
+    lappend changes [list $iterm $old $arrival $delay]
+    # A trunk buffer left with no load goes, with its net
+    set loads 0
+    foreach other [$old getITerms] {
+      incr loads [$other isInputSignal]
+    }
+    if { $loads == 0 } {
+      set driver [net_driver_inst $old]
+      puts "  [$driver getName] drives nothing now and is removed"
+      dict set destroyed [$old getName] 1
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old
+    }
+    puts [format "  %-70s %7.1f ps, to %s (about %.1f ps)" [$inst getName]/[[$iterm getMTerm] getName] $arrival \
+      [$net getName] $predicted]
+  }
+
+  # The prediction takes the net's mean arrival and leaves out the wire to the new tap. A macro buffer that lands
+  # further from the median than it stood goes back to its old net.
+  estimate_parasitics -placement
+  foreach change $changes {
+    lassign $change iterm old arrival delay
+    set inst [$iterm getInst]
+    if { [[$iterm getMTerm] getName] ne "A" } {
+      continue
+    }
+    set now [macro_buffer_arrival $inst]
+    if { abs($now - $median) > abs($arrival - $median) } {
+      $iterm disconnect
+      $iterm connect $old
+      incr moved -1
+      puts [format "  %-70s back to %s: %.1f ps on the new net" [$inst getName] [$old getName] $now]
+    } else {
+      puts [format "  %-70s %.1f ps now" [$inst getName] $now]
+    }
+  }
+
+  # A macro buffer still early by more than the outlier gets a buffer of the same kind ahead of it, beside it
+  set delayed {}
+  foreach inst [$block getInsts] {
+    if { ![string match "*_clkbuf" [$inst getName]] } {
+      continue
+    }
+    set now [macro_buffer_arrival $inst]
+    if { $now >= $median - $outlier } {
+      continue
+    }
+    set input [$inst findITerm A]
+    set feed [$input getNet]
+    set delay [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_delay"]
+    set delay_net [odb::dbNet_create $block "[[[$inst findITerm Y] getNet] getName]_delay"]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delay_net
+    $input disconnect
+    $input connect $delay_net
+    lassign [$inst getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    if { [$inst getGroup] ne "NULL" } {
+      [$inst getGroup] addInst $delay
+    }
+    lappend delayed [list $inst $delay $feed $delay_net $now]
+  }
+  if { [llength $delayed] > 0 } {
+    map_clock_pins
+    estimate_parasitics -placement
+  }
+  foreach item $delayed {
+    lassign $item inst delay feed delay_net before
+    set now [macro_buffer_arrival $inst]
+    if { abs($now - $median) > abs($before - $median) } {
+      set input [$inst findITerm A]
+      $input disconnect
+      $input connect $feed
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
+      puts [format "  %-70s no delay buffer: %.1f ps with it" [$inst getName] $now]
+    } else {
+      incr moved
+      puts [format "  %-70s %.1f ps after a delay buffer (%.1f ps)" [$inst getName] $now $before]
+    }
+  }
+  return $moved
+}
+
+proc macro_buffer_arrival { inst } {
+  set sum 0.0
+  set count 0
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if { [$load isInputSignal] } {
+      set sum [expr {$sum + [clock_arrival [sta_pin $load]]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
 trace add execution clock_tree_synthesis leave after_clock_tree
 remember_cells

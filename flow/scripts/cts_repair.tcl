@@ -13,6 +13,11 @@ source $::env(TWS_ROOT)/flow/constraints/func.sdc
 source $::env(TWS_ROOT)/flow/scripts/port_hold.tcl
 estimate_parasitics -placement
 
+# Lone flops and macro clock buffers more than 12 ps from the median flop's arrival move to a nearer net
+# (flow/scripts/cts.tcl)
+puts "Clock balance: [balance_clock_sinks 12] sinks moved"
+estimate_parasitics -placement
+
 report_slack "Timing after the tree, before repair"
 
 settle_before_legalization
