@@ -52,10 +52,12 @@ GROUTE_INPUTS    = $(STAMPS)/cts.sha $(BACKEND_SETTINGS) flow/scripts/groute.tcl
 	flow/scripts/fence_cells.tcl flow/scripts/drain_loop.tcl flow/scripts/stage_report.tcl \
 	flow/scripts/domain.tcl flow/scripts/supplies.tcl
 ROUTE_INPUTS     = $(STAMPS)/groute.sha $(BACKEND_SETTINGS)
-FINISH_INPUTS    = $(STAMPS)/route.sha $(BACKEND_SETTINGS) flow/scripts/final_domain.tcl flow/scripts/domain.tcl
+ECO_INPUTS       = $(STAMPS)/route.sha $(BACKEND_SETTINGS) flow/scripts/eco_swap.tcl flow/scripts/stage_report.tcl \
+	flow/scripts/supplies.tcl
+FINISH_INPUTS    = $(STAMPS)/eco.sha $(BACKEND_SETTINGS) flow/scripts/final_domain.tcl flow/scripts/domain.tcl
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place legalize cts groute route finish views picture signoff ci FORCE
+.PHONY: all synth floorplan place legalize cts groute route eco finish views picture signoff ci FORCE
 
 all: views
 
@@ -80,7 +82,10 @@ $(STAMPS)/groute.sha: $(STAMPS)/cts.sha FORCE
 $(STAMPS)/route.sha: $(STAMPS)/groute.sha FORCE
 	@$(STAMP) $@ $(ROUTE_INPUTS)
 
-$(STAMPS)/finish.sha: $(STAMPS)/route.sha FORCE
+$(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
+	@$(STAMP) $@ $(ECO_INPUTS)
+
+$(STAMPS)/finish.sha: $(STAMPS)/eco.sha FORCE
 	@$(STAMP) $@ $(FINISH_INPUTS)
 
 # Synthesis
@@ -131,11 +136,19 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/groute.sha | $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 
 # Detailed routing and fill cells
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_3_fillcell.odb
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sha | $(RESULTS)/5_1_grt.odb
-	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha | $(RESULTS)/5_1_grt.odb
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_4_* $(RESULTS)/5_route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# Flavour swap on the routed database against its extracted wires: the final database's input
+eco: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.sha | $(RESULTS)/5_3_fillcell.odb
+	rm -f $(RESULTS)/5_4_* $(RESULTS)/5_route.*
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_swap.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) do-5_route.sdc
 
 # Metal fill, final database, netlist, parasitics and GDS
 finish: $(RESULTS)/6_final.gds
