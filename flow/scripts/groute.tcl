@@ -16,6 +16,145 @@ source $::env(TWS_ROOT)/flow/scripts/port_hold.tcl
 set ::tws_renames_held 1
 settle_before_legalization
 
+# A clock leaf whose flops lie on both sides of a macro is routed round it and gives its far flops a slow edge
+# (run r2: 67.2 ps at TT after extraction on a leaf of 24 flops on both sides of the drain head table, where global
+# routing had estimated 46.5 ps at the slow corner). Such a leaf is split across the macro, with a copy of its
+# driver (buffer or clock gate) at the centre of each part, before global routing: a split after it stopped the
+# incremental route's legalization (signal 11 in grt::GlobalRouter::addDirtyNet).
+
+# Sinks of a clock net as {x y iterm}, and its driver, or "" when a port or no single cell drives it
+proc leaf_sinks { net } {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if { [llength [$net getBTerms]] > 0 } {
+    set driver ""
+  }
+  return [list $driver $sinks]
+}
+
+# Moves the second part of the sinks to a copy of the driver, and places each driver at the centre of its part
+proc split_leaf { net driver first second why } {
+  set block [ord::get_db_block]
+  set name [$net getName]
+  set suffix 1
+  while { [$block findInst "[$driver getName]_split$suffix"] ne "NULL" } {
+    incr suffix
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split$suffix"]
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set copy_net [odb::dbNet_create $block "${name}_split$suffix"]
+  $copy_net setSigType CLOCK
+  foreach iterm [$copy getITerms] {
+    if { [$iterm isOutputSignal] } {
+      $iterm connect $copy_net
+    }
+  }
+  foreach sink $second {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $driver setLocation {*}[mean_point $first]
+  $copy setLocation {*}[mean_point $second]
+  $copy setPlacementStatus PLACED
+  # A copy of a heap cell joins the fence group, and the next legalization gives it its domain
+  if { [in_fence_group $driver] } {
+    [$block findGroup heap_fence] addInst $copy
+  }
+  puts [format "Clock leaf %s split %d + %d: %s" $name [llength $first] [llength $second] $why]
+}
+
+proc split_leaves_across_macros { } {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+    }
+  }
+  set split 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    lassign [leaf_sinks $net] driver sinks
+    if { $driver eq "" || [llength $sinks] < 2 || [[$driver getMaster] isBlock] } {
+      continue
+    }
+    # Leaf nets only: every sink a flop
+    set leaf 1
+    foreach sink $sinks {
+      if { ![regexp {^(SDF|DFF)} [[[[lindex $sink 2] getInst] getMaster] getName]] } {
+        set leaf 0
+        break
+      }
+    }
+    if { !$leaf } {
+      continue
+    }
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set x_low [tcl::mathfunc::min {*}$xs]
+    set x_high [tcl::mathfunc::max {*}$xs]
+    set y_low [tcl::mathfunc::min {*}$ys]
+    set y_high [tcl::mathfunc::max {*}$ys]
+    foreach macro $macros {
+      lassign $macro left bottom right top macro_name
+      set axis ""
+      if { $x_low < $left && $x_high > $right && $y_high > $bottom && $y_low < $top } {
+        set axis 0
+        set cut [expr {($left + $right) / 2}]
+      } elseif { $y_low < $bottom && $y_high > $top && $x_high > $left && $x_low < $right } {
+        set axis 1
+        set cut [expr {($bottom + $top) / 2}]
+      }
+      if { $axis eq "" } {
+        continue
+      }
+      set first {}
+      set second {}
+      foreach sink $sinks {
+        if { [lindex $sink $axis] < $cut } {
+          lappend first $sink
+        } else {
+          lappend second $sink
+        }
+      }
+      split_leaf $net $driver $first $second "sinks on both sides of $macro_name"
+      incr split
+      break
+    }
+  }
+  return $split
+}
+
+# Mean place of a list of {x y ...} items, in database units
+proc mean_point { items } {
+  set count [llength $items]
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / $count}] [expr {[tcl::mathop::+ {*}$ys] / $count}]]
+}
+
+set split [split_leaves_across_macros]
+puts "Clock leaves split across macros: $split"
+if { $split > 0 } {
+  detailed_placement
+}
+
 proc orfs_write_sdc { output_file } {
   file copy -force $::env(RESULTS_DIR)/4_cts.sdc $output_file
 }
