@@ -153,6 +153,9 @@ set split [split_leaves_across_macros]
 puts "Clock leaves split across macros: $split"
 if { $split > 0 } {
   detailed_placement
+  # The copies were made in the database, so the estimates are taken again: the repair after global routing
+  # stops otherwise (EST-0104, inconsistent parasitics state, r3 second try)
+  estimate_parasitics -placement
 }
 
 proc orfs_write_sdc { output_file } {

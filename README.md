@@ -74,7 +74,8 @@ these steps need and calls `make ci`.
 `make signoff` builds everything from the committed files to GDS and the hand-off views, then runs
 `signoff run signoff/tws.toml` and `scripts/own_checks.sh`. It takes about three hours. `make signoff
 SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, the figures that later sign-off runs are compared with. The stages are `make
-synth`, `floorplan`, `place`, `legalize`, `cts`, `groute`, `route`, `finish` (GDS) and `views` (GDS, abstract
+synth`, `floorplan`, `place`, `legalize`, `cts`, `groute`, `route`, `eco` (a change of cell flavour on the
+routed database against its extracted wires, `flow/scripts/eco_swap.tcl`), `finish` (GDS) and `views` (GDS, abstract
 LEF, Liberty at SS and FF, netlist, SPEF, SDC, UPF and the scan chain list in `build/views/`). Each Liberty view
 is written in a session of its own and without the ports' driving cell. Results go to
 `build/flow/`. Stages rebuild when the content of their inputs changes.
