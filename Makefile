@@ -52,7 +52,7 @@ GROUTE_INPUTS    = $(STAMPS)/cts.sha $(BACKEND_SETTINGS) flow/scripts/groute.tcl
 	flow/scripts/fence_cells.tcl flow/scripts/drain_loop.tcl flow/scripts/stage_report.tcl \
 	flow/scripts/domain.tcl flow/scripts/supplies.tcl
 ROUTE_INPUTS     = $(STAMPS)/groute.sha $(BACKEND_SETTINGS)
-ECO_INPUTS       = $(STAMPS)/route.sha $(BACKEND_SETTINGS) flow/scripts/eco_swap.tcl flow/scripts/stage_report.tcl \
+ECO_INPUTS       = $(STAMPS)/route.sha $(BACKEND_SETTINGS) flow/scripts/eco_swap.tcl flow/scripts/stage_report.tcl flow/scripts/port_hold.tcl \
 	flow/scripts/supplies.tcl
 FINISH_INPUTS    = $(STAMPS)/eco.sha $(BACKEND_SETTINGS) flow/scripts/final_domain.tcl flow/scripts/domain.tcl
 

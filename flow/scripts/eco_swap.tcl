@@ -12,7 +12,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source $::env(TWS_ROOT)/flow/scripts/stage_report.tcl
-set_propagated_clock [all_clocks]
 
 # Margins over the flow's own extraction (ps), and a bound on the swaps. Sign-off's data slew limit is 320 ps at
 # the slow corner.
@@ -28,6 +27,11 @@ write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 foreach scene [get_scenes] {
   read_spef -corner $scene $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
+# The constraints as written carry the port budgets without the tree's mean arrival, from which they count, so
+# they are read again with the tree marked built, as in the repair hooks of the tree and of global routing
+set ::clock_tree_built 1
+source $::env(TWS_ROOT)/flow/constraints/func.sdc
+source $::env(TWS_ROOT)/flow/scripts/port_hold.tcl
 report_slack "Timing of the routed database, extracted"
 
 # The SLVT cell of the same function and size, or "" for a cell that has none or is SLVT already
