@@ -52,7 +52,8 @@ GROUTE_INPUTS    = $(STAMPS)/cts.sha $(BACKEND_SETTINGS) flow/scripts/groute.tcl
 	flow/scripts/fence_cells.tcl flow/scripts/drain_loop.tcl flow/scripts/stage_report.tcl \
 	flow/scripts/domain.tcl flow/scripts/supplies.tcl
 ROUTE_INPUTS     = $(STAMPS)/groute.sha $(BACKEND_SETTINGS)
-ECO_INPUTS       = $(STAMPS)/route.sha $(BACKEND_SETTINGS) flow/scripts/eco_swap.tcl flow/scripts/stage_report.tcl flow/scripts/port_hold.tcl \
+ECO_INPUTS       = $(STAMPS)/route.sha $(BACKEND_SETTINGS) flow/scripts/eco_swap.tcl flow/scripts/eco_apply.tcl \
+	flow/scripts/stage_report.tcl flow/scripts/port_hold.tcl \
 	flow/scripts/supplies.tcl
 FINISH_INPUTS    = $(STAMPS)/eco.sha $(BACKEND_SETTINGS) flow/scripts/final_domain.tcl flow/scripts/domain.tcl
 
@@ -148,6 +149,7 @@ eco: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.sha | $(RESULTS)/5_3_fillcell.odb
 	rm -f $(RESULTS)/5_4_* $(RESULTS)/5_route.*
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_swap.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_apply.tcl) RUN_LOG_NAME_STEM=5_4_eco_apply
 	$(ORFS) do-5_route.sdc
 
 # Metal fill, final database, netlist, parasitics and GDS

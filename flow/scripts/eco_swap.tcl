@@ -7,7 +7,9 @@
 #     SLVT, one stage at a time, until it meets the margin or has no stage left to swap;
 #   - each pin whose slew at the slow corner exceeds the margin below its limit gets its driver swapped.
 # A swap that takes either corner's hold below its margin (or below the slack that it had, if that was lower)
-# goes back. The database is written as 5_route.odb, which the final stage reads.
+# goes back. The swaps are written as a script, which flow/scripts/eco_apply.tcl applies to the routed database
+# as loaded afresh: extract_parasitics drops the router's wire patches, so a database written after it loses them
+# (run e2: 13 wires missing from the GDS, thousands of spacing and enclosure markers).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -189,6 +191,10 @@ dict for {name change} $::swapped {
 }
 report_slack "Timing after the flavour swap, extracted"
 
-# The swapped cells keep their supply pins, which the fence's rule joins again
-source $::env(TWS_ROOT)/flow/scripts/supplies.tcl
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+set out [open $::env(RESULTS_DIR)/5_4_eco_swaps.tcl w]
+puts $out "# Flavour swaps found by flow/scripts/eco_swap.tcl (generated), applied by flow/scripts/eco_apply.tcl"
+dict for {name change} $::swapped {
+  lassign $change before after reason
+  puts $out [list swap_cell $name $before $after]
+}
+close $out
