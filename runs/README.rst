@@ -164,6 +164,28 @@ macros.
      - 0
      - 0
      - `r2 make signoff <r2_make_signoff.rst>`_
+   * - e2
+     - as r2: a clean clone at 7f012a0 to detailed routing, then the flavour swap (37bba4d, again with 54880c7)
+     - GDS; full sign-off on the first swap, then lvs, drc, routing, slack and electrical on the second
+     - 71,846
+     - 18,060 (10,990 cells, 7,069 macros)
+     - +19.3 (func, extracted)
+     - 0
+     - +4.4 / +1.1
+     - 0
+     - 0
+     - `e2 flavour swap and r3 balanced clock tree <r3_clock_balance.rst>`_
+   * - r3
+     - RTL of ba04c7f, a clean clone (flow of af6afff to legalization, 050171a for the tree, 003623c after)
+     - detailed routing and the flavour swap; finish and sign-off not reached
+     - 71,846
+     - 18,142 at global routing, before its repair
+     - +16.8 (func, flow's extraction)
+     - 0
+     - +5.4 / -4.2 (flow's constraints, 10 ps more at the input ports)
+     - 0
+     - 0 (router)
+     - `e2 flavour swap and r3 balanced clock tree <r3_clock_balance.rst>`_
 
 Power grid runs
 ===============

@@ -10,21 +10,23 @@ controller. The block is built flat in ASAP7 at 850 MHz with 14 SRAM macros.
 ![Routed layout, run r2](runs/route.png)
 
 The block is **not signed off**. `make signoff` builds it from a clean checkout to GDS with no router violation
-(run r2). Its sign-off run passes 23 checks, among them DRC, LVS, equivalence, gate-level simulation, power and
-the static IR drop on all three rails, and hold in every mode and corner. Open are one setup endpoint 0.57 ps
-short at SS, one data pin and one flop clock pin over their slew limits, and the clock skew at SS in our own
-check (83.8 ps against 80 ps). Every open item is listed in `signoff/pending`, and under Status below.
+(run r2). On r2's routed database the flavour-swap stage closes setup and data slew (run e2): sign-off passes
+setup (+19.3 ps at SS) and hold in every mode and corner, slew, LVS, DRC and routing on its final database, and
+its full run on the first version of the stage passed IR drop on all three rails, power, equivalence and
+gate-level simulation. r2's clock tree missed the clock slew at one flop clock pin at TT and the
+skew at SS in our own check (83.8 ps against 80 ps). The new tree of run r3 reads 46.6 ps and 39.9 ps on its
+routed database in our own checks, but r3 has not yet reached GDS and sign-off. See Status below.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C), `func` and `heapoff` | 850 MHz, setup slack >= 0 | -0.57 ps at 1 of 28,143 endpoints | r2 |
-| Hold, every mode, SS, TT and FF | slack >= 0 | met: +4.4 ps at SS, +7.1 ps at TT, +1.1 ps at FF | r2 |
-| Setup, `shift` at 100 MHz | slack >= 0 | +175 ps | r2 |
-| Data slew at SS | <= 0.32 ns | 0.3253 ns at 1 pin | r2 |
-| Clock slew at flop clock pins, TT | <= 60 ps | 67.2 ps at 1 of 13,426 pins | r2 |
-| Clock insertion delay and skew, every flop and macro clock pin | <= 350 ps, <= 80 ps | SS 332.4 ps and 83.8 ps, FF 232.2 ps and 58.7 ps | r2 |
+| Core clock at SS (0.63 V, 100 C), `func` and `heapoff` | 850 MHz, setup slack >= 0 | +19.3 ps | e2 |
+| Hold, every mode, SS, TT and FF | slack >= 0 | met: +4.4 ps at SS, +7.1 ps at TT, +1.1 ps at FF | e2 |
+| Setup, `shift` at 100 MHz | slack >= 0 | +175 ps | e2 |
+| Data slew at SS | <= 0.32 ns | 0.2986 ns at worst | e2 |
+| Clock slew at flop clock pins, TT | <= 60 ps | 46.6 ps at worst, in our own TT session on the routed database (sign-off not yet run; r2: 67.2 ps) | r3 |
+| Clock insertion delay and skew, every flop and macro clock pin | <= 350 ps, <= 80 ps | SS 301.7 ps and 39.9 ps, FF 206.4 ps and 27.6 ps, on the routed database (r2: 83.8 ps at SS) | r3 |
 | SLVT share | <= 25% of cells | 3.8% of 74,614 | r2 |
 | Static IR drop at the workload's power | <= 2.4% on VDD, VDD_SW and VSS | VDD 1.34%, VDD_SW 1.64%, VSS 1.73% | r2 |
 | Power of the workload burst (estimate, typical-only macro views) | reported | 89.4 mW, 64.4 mW of it in the macros | r2 |
@@ -95,23 +97,30 @@ in the same way:
 ## Status
 
 The RTL is frozen at commit ba04c7f, its last change. Since then a change needs a reason from a report, a review
-or a failing test. Neither run r1 nor run r2 called for one: their misses are in timing repair, the clock tree and
-the power grid.
+or a failing test. No run since has called for one: the misses of r1, r2, e2 and r3 are in timing repair, the
+clock tree and the power grid.
 
-What is open, with its figure, stands in `signoff/pending`:
+`signoff/pending` is empty. Its last two rows, the clock slew at TT and the clock skew of r2's tree, were removed
+on our own measurements of r3's routed database (below); r3's sign-off run has not been made, and it decides.
 
-- setup at SS in `func` and `heapoff`: -0.57 ps at one endpoint (`u_pool/first_select[0]` to
-  `u_pool/queue_count[2][1]`)
-- data slew 0.3253 ns at one pin at SS (`u_pool/_15138_/Y`)
-- clock slew 67.2 ps at one flop clock pin at TT, at the far end of a leaf net that runs round the head-table macros
-- clock skew 83.8 ps at SS in `scripts/clock_report.sh` (latest sinks the insert head table's clock pins)
+Run e2 took r2's routed database through the new flavour-swap stage (`make eco`, between `route` and `finish`):
+against the extracted wires it swaps the slowest RVT or LVT stage of each setup path under a 10 ps margin, and the
+driver of each pin over 300 ps of slew, to the SLVT cell of the same footprint, and keeps no swap that costs hold.
+Five cells changed, and sign-off's slack and electrical checks passed in every mode and corner. Its first version
+wrote the database after extraction, which drops the router's wire patches, and the full sign-off run of e2 then
+failed DRC, LVS and routing; the stage now applies its swaps to the routed database loaded afresh
+(`flow/scripts/eco_apply.tcl`). Taken again that way, LVS, DRC, routing, slack and electrical all passed on the
+new final database; the other checks were not run again on it.
 
-Run r2 is the first `make signoff` from a clean clone. It stopped twice, and each fix was pulled into the same
-clone before `make signoff` went on from the first changed stage (see its record). Its sign-off run ended
-`SIGNOFF FAIL` only because `signoff/pending` still listed the IR drop of r1, which now passes. With the rows
-renewed, `signoff run --only ir,slack,clocks,electrical` on the same database passed `ir` and left `slack`,
-`clocks` and `electrical` open, so every check of r2 passes or is listed.
-The remaining setup and slew misses are small enough for a change of cell flavour on the routed database, which
-needs no new routing; that ECO is not written yet, and `flow/scripts/eco.tcl` (run e1) is still not part of
-`make`. The `lock` check compares the locked limits with a copy beside the checkout, which the clean clone of r2
-did not have, so it read N/A there; run from the working copy at the same commit it passes. Figures that rest on the SRAM macros' typical-only timing and power views are estimates.
+Run r3 builds the clock tree that r2's misses called for: leaf clusters of 30 flops within 40 um, lone flops and
+macro clock buffers moved next to the median arrival or given a delay buffer, and leaf nets across a macro split
+before global routing. At the tree stage its skew in our own check is 30.0 ps at SS against 58.5 ps for r2's tree
+at the same stage. r3 passed global routing (+25.3 ps setup, hold +18.6 / +9.8 ps, no overflow, after two
+stops that its record gives) and detailed routing (0 violations). On its routed database the flow's extraction
+reads +16.8 ps of setup at SS, our own clock check 39.9 ps of skew at SS (301.7 ps insertion), and a TT session of
+our own, which gave sign-off's figure to the pin on e2, 46.6 ps of clock slew at worst. Its finish stage, views,
+sign-off run and the rest of the own checks had not run when the session ended.
+
+The `lock` check compares the locked limits with a copy beside the checkout, which a clean clone does not have,
+so it reads N/A there; run from the working copy it passes. Figures that rest on the SRAM macros' typical-only
+timing and power views are estimates.
