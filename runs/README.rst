@@ -177,14 +177,14 @@ macros.
      - `e2 flavour swap and r3 balanced clock tree <r3_clock_balance.rst>`_
    * - r3
      - RTL of ba04c7f, a clean clone (flow of af6afff to legalization, 050171a for the tree, 003623c after)
-     - detailed routing and the flavour swap; finish and sign-off not reached
+     - GDS and a full sign-off run: SIGNOFF PASS (finish and views by hand)
      - 71,846
-     - 18,142 at global routing, before its repair
-     - +16.8 (func, flow's extraction)
+     - 18,048 (10,979 cells, 7,069 macros)
+     - +16.8 (func, sign-off)
      - 0
-     - +5.4 / -4.2 (flow's constraints, 10 ps more at the input ports)
+     - +17.5 / +4.0 (sign-off)
      - 0
-     - 0 (router)
+     - 0
      - `e2 flavour swap and r3 balanced clock tree <r3_clock_balance.rst>`_
 
 Power grid runs

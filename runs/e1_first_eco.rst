@@ -5,7 +5,8 @@ e1 first ECO
 Run e1 tried to close run r1's timing and slew misses on the routed database with ``flow/scripts/eco.tcl``: a
 buffer at each scan port that met logic directly, then ``repair_design`` with a 20% slew margin, setup repair with
 a 40 ps margin and hold repair with 3 ps, the drain loop held free of hold buffers, only new and resized cells
-legalized, and the nets of every changed cell routed again. The database it wrote is not used.
+legalized, and the nets of every changed cell routed again. The database it wrote is not used. The script is no
+longer in the tree (the last commit holding it is 1f83bb1); the flavour-swap stage of run e2 took its place.
 
 Getting there took several attempts, each stopped by the tool:
 

@@ -219,6 +219,60 @@ clock check and a TT session of our own (Liberty at TT, the same SPEF; on e2's f
    worst clock pin slew at TT: 46.6 ps at u_insert/event_data[0]$_DFF_P_/CLK (r2: 67.2 ps)
 
 The skew fell from 83.8 ps (r2) to 39.9 ps at SS and the worst clock slew at TT from 67.2 to 46.6 ps. The two
-clock rows of ``signoff/pending`` were removed on these figures. The finish stage, the views, ``signoff run`` and
-the other own checks of r3 had not run when the session ended; they are the next step, and the sign-off run
-decides the clock slew.
+clock rows of ``signoff/pending`` were removed on these figures before r3's sign-off run.
+
+Sign-off
+--------
+
+In the next session the finish stage (fill, final report, GDS), the two Liberty views and the rest of the views
+ran by hand in the same clone at commit 1f83bb1, whose finish and view steps are those of 54880c7; ``make`` was
+not used there, since r3's stamps were written by the flows of three commits and ``make`` would have rebuilt it
+from legalization. ``signoff run signoff/tws.toml --record`` and ``scripts/own_checks.sh`` then ran side by side
+(62 minutes; the ``rtl`` check ended last, at 3,679 s):
+
+.. code-block:: text
+
+   SIGNOFF PASS tws: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` reads N/A because the clone has no copy of the locked limits beside it. The worst paths and the other
+items are in `r3_signoff.txt <r3_signoff.txt>`_ (generated from the run's report). The main ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - SS
+     - TT
+     - FF
+   * - setup, ``func`` and ``heapoff``
+     - +16.8 ps
+     - +251.9 ps
+     - +318.1 ps
+   * - hold, every mode
+     - +17.5 ps
+     - +10.4 ps
+     - +4.0 ps
+   * - setup, ``shift``
+     - +148.1 ps
+     - +440.0 ps
+     - +602.7 ps
+   * - data slew
+     - 0.2982 ns
+     - 0.2059 ns
+     - 0.1904 ns
+   * - clock slew at flop clock pins
+     -
+     - 46.56 ps (u_insert/event_data[0])
+     -
+   * - port skew of ``clk``
+     - 24.3 ps (limit 58.8)
+     - 18.7 ps
+     - 15.4 ps
+
+IR drop: VDD 1.34%, VDD_SW 1.64%, VSS 1.69% (limit 2.4%). Power of the workload burst 89.1 mW at TT (an
+estimate: the macros have typical-only views). DRC, LVS and routing pass with 0 opens and 0 shorts. The own
+checks all passed: clock insertion and skew as above (SS 301.7 and 39.9 ps, FF 206.4 and 27.6 ps), SLVT 3.8%,
+floorplan, scan shift of all eight chains, the four-state reset and power-cycle simulations.
+
+r3 is the first run whose every sign-off check passes. It is not one uninterrupted ``make signoff`` of one
+commit: its stages came from three commits' flows, and its finish ran by hand.

@@ -7,38 +7,35 @@ banks. Later ones sit in a pipelined heap of 255 entries on a switchable supply 
 wheel as time approaches them. A tick barrier exchanges next-time and advance words with the chip's time
 controller. The block is built flat in ASAP7 at 850 MHz with 14 SRAM macros.
 
-![Routed layout, run r2](runs/route.png)
+![Routed layout, run r3](runs/route.png)
 
-The block is **not signed off**. `make signoff` builds it from a clean checkout to GDS with no router violation
-(run r2). On r2's routed database the flavour-swap stage closes setup and data slew (run e2): sign-off passes
-setup (+19.3 ps at SS) and hold in every mode and corner, slew, LVS, DRC and routing on its final database, and
-its full run on the first version of the stage passed IR drop on all three rails, power, equivalence and
-gate-level simulation. r2's clock tree missed the clock slew at one flop clock pin at TT and the
-skew at SS in our own check (83.8 ps against 80 ps). The new tree of run r3 reads 46.6 ps and 39.9 ps on its
-routed database in our own checks, but r3 has not yet reached GDS and sign-off. See Status below.
+Run r3 reached GDS and a full `signoff run signoff/tws.toml` with **SIGNOFF PASS** (27 checks passed; `lock`
+and six others not applicable in its clone), and every own check passed on its final database. r3 is not yet one
+uninterrupted `make signoff` of a single commit: its stages came from the flows of three commits, and its finish
+and views ran by hand. See Status below.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C), `func` and `heapoff` | 850 MHz, setup slack >= 0 | +19.3 ps | e2 |
-| Hold, every mode, SS, TT and FF | slack >= 0 | met: +4.4 ps at SS, +7.1 ps at TT, +1.1 ps at FF | e2 |
-| Setup, `shift` at 100 MHz | slack >= 0 | +175 ps | e2 |
-| Data slew at SS | <= 0.32 ns | 0.2986 ns at worst | e2 |
-| Clock slew at flop clock pins, TT | <= 60 ps | 46.6 ps at worst, in our own TT session on the routed database (sign-off not yet run; r2: 67.2 ps) | r3 |
-| Clock insertion delay and skew, every flop and macro clock pin | <= 350 ps, <= 80 ps | SS 301.7 ps and 39.9 ps, FF 206.4 ps and 27.6 ps, on the routed database (r2: 83.8 ps at SS) | r3 |
-| SLVT share | <= 25% of cells | 3.8% of 74,614 | r2 |
-| Static IR drop at the workload's power | <= 2.4% on VDD, VDD_SW and VSS | VDD 1.34%, VDD_SW 1.64%, VSS 1.73% | r2 |
-| Power of the workload burst (estimate, typical-only macro views) | reported | 89.4 mW, 64.4 mW of it in the macros | r2 |
-| Signals on M1 to M7, DRC, LVS | clean | 0 router violations, DRC and LVS pass | r2 |
-| Four-state power-cycle simulation | passes on the final netlist | pass | r2 |
-| Scan shift of all eight chains | passes on the final netlist | pass, 13,426 flops | r2 |
-| Four-state reset simulation (RTL) | no control output unknown | pass, 4,863 output checks | r2 |
-| Cells | about 48,000, ceiling 96,000 | 71,846 at synthesis, 74,614 placed with the tree and repairs | r2 |
-| Outline | about 1.5:1 at 52% | 225.288 x 151.2 um die, 52.5% placed, 55.5% routed | r2 |
-| Insert and issue rate, long-delay workload | >= 99% | 100%, 100% | r2, bench `test=workload` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | r2 |
-| Line and branch coverage | 90% each | 100%, 99.7% | r2 |
+| Core clock at SS (0.63 V, 100 C), `func` and `heapoff` | 850 MHz, setup slack >= 0 | +16.8 ps | r3 |
+| Hold, every mode, SS, TT and FF | slack >= 0 | met: +17.5 ps at SS, +10.4 ps at TT, +4.0 ps at FF | r3 |
+| Setup, `shift` at 100 MHz | slack >= 0 | +148.1 ps | r3 |
+| Data slew at SS | <= 0.32 ns | 0.2982 ns at worst | r3 |
+| Clock slew at flop clock pins, TT | <= 60 ps | 46.56 ps at worst (r2: 67.2 ps) | r3 |
+| Clock insertion delay and skew, every flop and macro clock pin | <= 350 ps, <= 80 ps | SS 301.7 ps and 39.9 ps, FF 206.4 ps and 27.6 ps (own check; r2: 83.8 ps at SS) | r3 |
+| SLVT share | <= 25% of cells | 3.8% of 74,550 | r3 |
+| Static IR drop at the workload's power | <= 2.4% on VDD, VDD_SW and VSS | VDD 1.34%, VDD_SW 1.64%, VSS 1.69% | r3 |
+| Power of the workload burst (estimate, typical-only macro views) | reported | 89.1 mW at TT | r3 |
+| Signals on M1 to M7, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts, DRC and LVS pass | r3 |
+| Four-state power-cycle simulation | passes on the final netlist | pass | r3 |
+| Scan shift of all eight chains | passes on the final netlist | pass, 13,426 flops | r3 |
+| Four-state reset simulation (RTL) | no control output unknown | pass, 4,863 output checks | r3 |
+| Cells | about 48,000, ceiling 96,000 | 71,846 at synthesis, 74,550 placed with the tree and repairs | r3 |
+| Outline | about 1.5:1 at 52% | 225.288 x 151.2 um die, 55.4% of the core routed | r3 |
+| Insert and issue rate, long-delay workload | >= 99% | 100%, 100% | r3, bench `test=workload` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | r3 |
+| Line and branch coverage | 90% each | 100%, 99.7% | r3 |
 
 Runs are listed in `runs/README.rst`, each with its record.
 
@@ -78,7 +75,8 @@ these steps need and calls `make ci`.
 SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, the figures that later sign-off runs are compared with. The stages are `make
 synth`, `floorplan`, `place`, `legalize`, `cts`, `groute`, `route`, `eco` (a change of cell flavour on the
 routed database against its extracted wires, `flow/scripts/eco_swap.tcl`), `finish` (GDS) and `views` (GDS, abstract
-LEF, Liberty at SS and FF, netlist, SPEF, SDC, UPF and the scan chain list in `build/views/`). Each Liberty view
+LEF, Liberty at SS and FF, netlist, SPEF, SDC, UPF and the scan chain list in `build/views/`). `make excerpt RUN=name` writes
+`runs/name_signoff.txt`, a short excerpt of the last sign-off report. Each Liberty view
 is written in a session of its own and without the ports' driving cell. Results go to
 `build/flow/`. Stages rebuild when the content of their inputs changes.
 
@@ -97,11 +95,12 @@ in the same way:
 ## Status
 
 The RTL is frozen at commit ba04c7f, its last change. Since then a change needs a reason from a report, a review
-or a failing test. No run since has called for one: the misses of r1, r2, e2 and r3 are in timing repair, the
-clock tree and the power grid.
+or a failing test. No run since has called for one: the misses of r1, r2 and e2 were in timing repair, the clock tree and
+the power grid, and r3 has none.
 
-`signoff/pending` is empty. Its last two rows, the clock slew at TT and the clock skew of r2's tree, were removed
-on our own measurements of r3's routed database (below); r3's sign-off run has not been made, and it decides.
+`signoff/pending` is empty: r3's sign-off run and own checks passed every item. Its last two rows, the clock
+slew at TT and the clock skew of r2's tree, had been removed on our own measurements of r3's routed database, and
+r3's sign-off run then passed `clocks` (46.56 ps at worst at TT, port skew 24.3 ps at SS).
 
 Run e2 took r2's routed database through the new flavour-swap stage (`make eco`, between `route` and `finish`):
 against the extracted wires it swaps the slowest RVT or LVT stage of each setup path under a 10 ps margin, and the
@@ -118,8 +117,13 @@ before global routing. At the tree stage its skew in our own check is 30.0 ps at
 at the same stage. r3 passed global routing (+25.3 ps setup, hold +18.6 / +9.8 ps, no overflow, after two
 stops that its record gives) and detailed routing (0 violations). On its routed database the flow's extraction
 reads +16.8 ps of setup at SS, our own clock check 39.9 ps of skew at SS (301.7 ps insertion), and a TT session of
-our own, which gave sign-off's figure to the pin on e2, 46.6 ps of clock slew at worst. Its finish stage, views,
-sign-off run and the rest of the own checks had not run when the session ended.
+our own, which gave sign-off's figure to the pin on e2, 46.6 ps of clock slew at worst. In the next session its
+finish and views ran by hand in the same clone (`make` would have rebuilt it from legalization, since its stamps
+were written by three commits' flows), and `signoff run signoff/tws.toml --record` passed: setup +16.8 ps at SS,
+hold +4.0 ps at FF at worst, clock slew 46.56 ps, IR drop 1.69% at worst (VSS), DRC, LVS and routing clean. The
+worst paths per mode and corner, the clock items and the IR figures are in `runs/r3_signoff.txt`, generated from
+its report by `scripts/signoff_excerpt.py`. One uninterrupted `make signoff` from a clean clone of a single commit
+is the step that remains.
 
 The `lock` check compares the locked limits with a copy beside the checkout, which a clean clone does not have,
 so it reads N/A there; run from the working copy it passes. Figures that rest on the SRAM macros' typical-only
