@@ -186,6 +186,17 @@ macros.
      - 0
      - 0
      - `e2 flavour swap and r3 balanced clock tree <r3_clock_balance.rst>`_
+   * - r4
+     - RTL of ba04c7f, a clean clone at 1f83bb1, one ``make signoff``
+     - GDS and a full sign-off run: SIGNOFF PASS, every own check passes
+     - 71,846
+     - 18,048 (10,979 cells, 7,069 macros)
+     - +16.8 (func, sign-off)
+     - 0
+     - +17.5 / +4.0 (sign-off)
+     - 0
+     - 0
+     - `r4 make signoff, one pass <r4_make_signoff.rst>`_
 
 Power grid runs
 ===============

@@ -7,35 +7,35 @@ banks. Later ones sit in a pipelined heap of 255 entries on a switchable supply 
 wheel as time approaches them. A tick barrier exchanges next-time and advance words with the chip's time
 controller. The block is built flat in ASAP7 at 850 MHz with 14 SRAM macros.
 
-![Routed layout, run r3](runs/route.png)
+![Routed layout, run r4](runs/route.png)
 
-Run r3 reached GDS and a full `signoff run signoff/tws.toml` with **SIGNOFF PASS** (27 checks passed; `lock`
-and six others not applicable in its clone), and every own check passed on its final database. r3 is not yet one
-uninterrupted `make signoff` of a single commit: its stages came from the flows of three commits, and its finish
-and views ran by hand. See Status below.
+The block is **signed off**. Run r4, one `make signoff` from a clean clone on 8 threads, built it from the
+committed files to GDS and the hand-off views in 2 h 32 min, and `signoff run signoff/tws.toml` then gave
+**SIGNOFF PASS** (28 checks passed, the rest not applicable to this block). Every own check passed on the same
+final database, and `signoff/pending` is empty.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C), `func` and `heapoff` | 850 MHz, setup slack >= 0 | +16.8 ps | r3 |
-| Hold, every mode, SS, TT and FF | slack >= 0 | met: +17.5 ps at SS, +10.4 ps at TT, +4.0 ps at FF | r3 |
-| Setup, `shift` at 100 MHz | slack >= 0 | +148.1 ps | r3 |
-| Data slew at SS | <= 0.32 ns | 0.2982 ns at worst | r3 |
-| Clock slew at flop clock pins, TT | <= 60 ps | 46.56 ps at worst (r2: 67.2 ps) | r3 |
-| Clock insertion delay and skew, every flop and macro clock pin | <= 350 ps, <= 80 ps | SS 301.7 ps and 39.9 ps, FF 206.4 ps and 27.6 ps (own check; r2: 83.8 ps at SS) | r3 |
-| SLVT share | <= 25% of cells | 3.8% of 74,550 | r3 |
-| Static IR drop at the workload's power | <= 2.4% on VDD, VDD_SW and VSS | VDD 1.34%, VDD_SW 1.64%, VSS 1.69% | r3 |
-| Power of the workload burst (estimate, typical-only macro views) | reported | 89.1 mW at TT | r3 |
-| Signals on M1 to M7, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts, DRC and LVS pass | r3 |
-| Four-state power-cycle simulation | passes on the final netlist | pass | r3 |
-| Scan shift of all eight chains | passes on the final netlist | pass, 13,426 flops | r3 |
-| Four-state reset simulation (RTL) | no control output unknown | pass, 4,863 output checks | r3 |
-| Cells | about 48,000, ceiling 96,000 | 71,846 at synthesis, 74,550 placed with the tree and repairs | r3 |
-| Outline | about 1.5:1 at 52% | 225.288 x 151.2 um die, 55.4% of the core routed | r3 |
-| Insert and issue rate, long-delay workload | >= 99% | 100%, 100% | r3, bench `test=workload` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | r3 |
-| Line and branch coverage | 90% each | 100%, 99.7% | r3 |
+| Core clock at SS (0.63 V, 100 C), `func` and `heapoff` | 850 MHz, setup slack >= 0 | +16.8 ps | r4 |
+| Hold, every mode, SS, TT and FF | slack >= 0 | met: +17.5 ps at SS, +10.4 ps at TT, +4.0 ps at FF | r4 |
+| Setup, `shift` at 100 MHz | slack >= 0 | +148.1 ps | r4 |
+| Data slew at SS | <= 0.32 ns | 0.2982 ns at worst | r4 |
+| Clock slew at flop clock pins, TT | <= 60 ps | 46.56 ps at worst (r2: 67.2 ps) | r4 |
+| Clock insertion delay and skew, every flop and macro clock pin | <= 350 ps, <= 80 ps | SS 301.7 ps and 39.9 ps, FF 206.4 ps and 27.6 ps (own check; r2: 83.8 ps at SS) | r4 |
+| SLVT share | <= 25% of cells | 3.8% of 74,550 | r4 |
+| Static IR drop at the workload's power | <= 2.4% on VDD, VDD_SW and VSS | VDD 1.34%, VDD_SW 1.64%, VSS 1.69% | r4 |
+| Power of the workload burst (estimate, typical-only macro views) | reported | 89.1 mW at TT | r4 |
+| Signals on M1 to M7, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts, DRC and LVS pass | r4 |
+| Four-state power-cycle simulation | passes on the final netlist | pass | r4 |
+| Scan shift of all eight chains | passes on the final netlist | pass, 13,426 flops | r4 |
+| Four-state reset simulation (RTL) | no control output unknown | pass, 4,863 output checks | r4 |
+| Cells | about 48,000, ceiling 96,000 | 71,846 at synthesis, 74,550 placed with the tree and repairs | r4 |
+| Outline | about 1.5:1 at 52% | 225.288 x 151.2 um die, 52.5% of the core at legalization, 55.4% routed | r4 |
+| Insert and issue rate, long-delay workload | >= 99% | 100%, 100% | r4, bench `test=workload` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | r4 |
+| Line and branch coverage | 90% each | 100%, 99.7% | r4 |
 
 Runs are listed in `runs/README.rst`, each with its record.
 
@@ -95,36 +95,26 @@ in the same way:
 ## Status
 
 The RTL is frozen at commit ba04c7f, its last change. Since then a change needs a reason from a report, a review
-or a failing test. No run since has called for one: the misses of r1, r2 and e2 were in timing repair, the clock tree and
-the power grid, and r3 has none.
+or a failing test. No run since has called for one: the misses of r1, r2 and e2 were in timing repair, the clock
+tree and the power grid, and r3 and r4 have none. At legalization the frozen RTL's cells, taps and macros fill
+52.5% of the 222.0 x 148.0 um core, so the die of 225.288 x 151.2 um follows from the measured area at 52% and
+1.5:1 (record of r4).
 
-`signoff/pending` is empty: r3's sign-off run and own checks passed every item. Its last two rows, the clock
-slew at TT and the clock skew of r2's tree, had been removed on our own measurements of r3's routed database, and
-r3's sign-off run then passed `clocks` (46.56 ps at worst at TT, port skew 24.3 ps at SS).
+Run r4 is one `make signoff SIGNOFF_ARGS=--record` from a clean clone at commit 1f83bb1, whose stage inputs are
+those of the current commit. It reached GDS with no router violation and passed the whole sign-off run, with
+`lock` compared against the locked limits beside the clone, and every own check. Each stage gave the same figures
+as r3, so the flow repeats at 8 threads. The worst paths per mode and corner, the clock items and the IR figures
+per rail are in `runs/r4_signoff.txt`, generated from its report by `scripts/signoff_excerpt.py`.
+`signoff/pending` is empty.
 
-Run e2 took r2's routed database through the new flavour-swap stage (`make eco`, between `route` and `finish`):
-against the extracted wires it swaps the slowest RVT or LVT stage of each setup path under a 10 ps margin, and the
-driver of each pin over 300 ps of slew, to the SLVT cell of the same footprint, and keeps no swap that costs hold.
-Five cells changed, and sign-off's slack and electrical checks passed in every mode and corner. Its first version
-wrote the database after extraction, which drops the router's wire patches, and the full sign-off run of e2 then
-failed DRC, LVS and routing; the stage now applies its swaps to the routed database loaded afresh
-(`flow/scripts/eco_apply.tcl`). Taken again that way, LVS, DRC, routing, slack and electrical all passed on the
-new final database; the other checks were not run again on it.
+The closing steps were these. The flavour-swap stage (`make eco`, run e2) swaps, against the extracted wires of
+the routed database, the slowest RVT or LVT stage of each setup path under a 10 ps margin and the driver of each
+pin over 300 ps of slew to the SLVT cell of the same footprint, keeping no swap that costs hold. It writes its
+swaps as a script and applies them to the routed database loaded afresh, since a database written after
+extraction loses the router's wire patches. The clock tree of r3 uses leaf clusters of 30 flops within 40 um,
+moves lone flops and macro clock buffers next to the median arrival or gives them a delay buffer, and splits leaf
+nets that run across a macro before global routing. It took the skew at SS from 83.8 ps (r2) to 39.9 ps and the
+worst clock slew at TT from 67.2 to 46.56 ps. The records in `runs/` give each run's figures.
 
-Run r3 builds the clock tree that r2's misses called for: leaf clusters of 30 flops within 40 um, lone flops and
-macro clock buffers moved next to the median arrival or given a delay buffer, and leaf nets across a macro split
-before global routing. At the tree stage its skew in our own check is 30.0 ps at SS against 58.5 ps for r2's tree
-at the same stage. r3 passed global routing (+25.3 ps setup, hold +18.6 / +9.8 ps, no overflow, after two
-stops that its record gives) and detailed routing (0 violations). On its routed database the flow's extraction
-reads +16.8 ps of setup at SS, our own clock check 39.9 ps of skew at SS (301.7 ps insertion), and a TT session of
-our own, which gave sign-off's figure to the pin on e2, 46.6 ps of clock slew at worst. In the next session its
-finish and views ran by hand in the same clone (`make` would have rebuilt it from legalization, since its stamps
-were written by three commits' flows), and `signoff run signoff/tws.toml --record` passed: setup +16.8 ps at SS,
-hold +4.0 ps at FF at worst, clock slew 46.56 ps, IR drop 1.69% at worst (VSS), DRC, LVS and routing clean. The
-worst paths per mode and corner, the clock items and the IR figures are in `runs/r3_signoff.txt`, generated from
-its report by `scripts/signoff_excerpt.py`. One uninterrupted `make signoff` from a clean clone of a single commit
-is the step that remains.
-
-The `lock` check compares the locked limits with a copy beside the checkout, which a clean clone does not have,
-so it reads N/A there; run from the working copy it passes. Figures that rest on the SRAM macros' typical-only
-timing and power views are estimates.
+The `lock` check compares the locked limits with a copy beside the checkout, so a clone without one reads N/A
+there (r3). Figures that rest on the SRAM macros' typical-only timing and power views are estimates.
