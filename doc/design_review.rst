@@ -6,8 +6,8 @@ Reviewers who had no part in the plan got only the requirements and the plan, wo
 by step, and reported only the faults that they could show with a failing case. The plan was then fixed. The first
 review gave R1 to R16. A second review of the settled specification gave C1 to C4. Each row gives the failing case,
 its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Runs
-are those of the testbench, named as in the specification, and all twelve pass on the RTL. Where a row is not yet
-covered it names the check that will cover it.
+are those of the testbench, named as in the specification, and all twelve pass on the RTL and on both netlists.
+Rows that only the layout could cover name run r4, whose ``make signoff`` passed sign-off and every own check.
 
 .. list-table::
    :header-rows: 1
@@ -41,8 +41,8 @@ covered it names the check that will cover it.
        every reader takes the record meanwhile. Three compares side by side per step, and a wrap bit for a plain
        23-bit compare.
      - ``heap_stress`` (replaces on every cycle on shared paths across a 2^22 epoch, equal and descending keys,
-       root trades). Timing of the heap step is not yet covered. Sign-off setup timing at SS on the routed
-       design will cover it.
+       root trades). The heap step's timing is sign-off setup at SS on the routed design: its worst path (level 5
+       to level 6 key) has +16.8 ps in r4.
    * - R3
      - A step reads a child's payload from a macro one cycle after the write that changed it. The operation behind
        copies the old word, and one event is issued twice while another is lost.
@@ -75,8 +75,9 @@ covered it names the check that will cover it.
      - serious
      - The clamps are enabled by ``HEAP_ISO`` only while ``scan_mode`` is low, and ``VDD_SW`` is on in ``shift``.
      - ``power_cycle`` checks the functional half, that ``scan_mode`` keeps the clamps open and the heap out of
-       isolation reset with ``HEAP_ISO`` set. The shift itself is not yet covered. The scan shift simulation
-       through every chain of the final netlist will cover it.
+       isolation reset with ``HEAP_ISO`` set. The shift is covered by the scan shift simulation of the final
+       netlist (r4), which holds ``scan_mode`` high and shifts a random pattern through every chain, so
+       ``HEAP_ISO`` takes both values while the heap chains pass the clamps with no wrong bit.
    * - R7
      - Heap off, 2,045 events held, and the 3 free entries all in the bank the drain is reading. An accepted
        insert has no legal bank.
@@ -100,7 +101,7 @@ covered it names the check that will cover it.
      - The workload is built from full-rate bursts of at least 200 cycles, and sign-off's power window is one
        burst. The specification states the capacity bound.
      - ``workload`` (six bursts at 100% insert, issue and migration rates, at least 200 issuing cycles a burst).
-       Sign-off power and IR on that window are not yet covered, and will be once the routed design exists.
+       Sign-off power (89.1 mW at TT, an estimate) and IR drop (1.69% at worst) rest on one burst in r4.
    * - R10
      - After an advance onto a tick with twenty heap events due, migrations hold the wheel's insert port, and an
        evaluator insert becomes visible about 13 cycles after acceptance, past the required five.
@@ -116,29 +117,32 @@ covered it names the check that will cover it.
      - serious
      - Hold padding on the flop-driven branches ahead of each address multiplexer, the multiplexer-to-pin nets kept
        out of hold repair, and the macro clock pins on the register tree.
-     - Not yet covered. Sign-off setup and hold at SS and FF on the routed design, with the drain loop's path
-       reported, will cover it.
+     - Sign-off setup and hold pass at SS and FF on the routed design (r4: +16.8 ps setup, +4.0 ps hold at
+       worst). The flow keeps the 192 multiplexer-to-pin nets out of hold repair and stops on a hold buffer
+       found there (``flow/scripts/drain_loop.tcl``).
    * - R12
      - A 55 um fence holds one bump column, about two ``VDD_SW`` bumps. Scaled from the kit's reference case the
        drop is about 5 to 6% against 2.4%.
      - serious
      - The fence is about 80 um wide with two bump columns inside, the bumps feed the M9 straps under them, and
        the heap's flops are clock-gated.
-     - Not yet covered. Sign-off IR on ``VDD``, ``VDD_SW`` and ``VSS`` with the bump feed points will cover it.
+     - Sign-off IR with the bump feed points (r4): ``VDD`` 1.34%, ``VDD_SW`` 1.64%, ``VSS`` 1.69%, against
+       2.4%.
    * - R13
      - The key flops bring the heap to about 8,200 flops and 18,000 to 22,000 cells, against the 14,000 of the
        requirements. A 55 um fence would start at about 65% utilization.
      - serious
      - The plan is about 55,000 cells with a heap of about 20,000, settled at first synthesis, and the fence is
        about 80 um wide.
-     - Not yet covered. The cell count by unit at first synthesis and the fence's placed utilization will cover
-       it.
+     - The cell count by unit at first synthesis (record of s1) and the fence's utilization in r4: 56.4% of the
+       fence with its macros at placement, 59.6% of the area its macros leave once routed.
    * - R14
      - Each register file has a read and a write clock, so the block has 18 macro clock pins, not 13. An insertion
        and skew check over 13 pins misses five.
      - minor
      - Count 18 sinks and tie both register-file clocks to ``clk`` in the wrappers.
-     - Not yet covered. The insertion and skew script will cover it.
+     - The insertion and skew script counts 20 macro clock pins on the 14 macros of the final design (r4:
+       39.9 ps of skew at SS).
    * - R15
      - The insert rate counted accepted events, so a workload that dropped events at a full heap could still pass.
      - minor
@@ -149,8 +153,8 @@ covered it names the check that will cover it.
        so netlist simulations fail once entries are reused.
      - minor
      - Our own 1R1W and single-port models match the LEF pins, overwrite on write and define read-during-write.
-     - Every bench run on the RTL uses those models. The gate-level runs of sign-off are not yet made and will
-       cover the netlists.
+     - Every bench run on the RTL uses those models, and sign-off's gate-level runs of the synthesized and final
+       netlists pass all twelve (r4).
    * - C1
      - An insert with delay 2 is accepted one edge before an advance to ``now`` + 5. The registered
        ``tick_done`` and ``tick_next_time`` still show the state before the insert, so time moves past the

@@ -71,7 +71,7 @@ database and `scripts/check_placed.py`, which holds it to the floorplan and scan
 these steps need and calls `make ci`.
 
 `make signoff` builds everything from the committed files to GDS and the hand-off views, then runs
-`signoff run signoff/tws.toml` and `scripts/own_checks.sh`. It takes about three hours. `make signoff
+`signoff run signoff/tws.toml` and `scripts/own_checks.sh`. It takes about four hours on 8 threads (r4: 4 h 04 min). `make signoff
 SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, the figures that later sign-off runs are compared with. The stages are `make
 synth`, `floorplan`, `place`, `legalize`, `cts`, `groute`, `route`, `eco` (a change of cell flavour on the
 routed database against its extracted wires, `flow/scripts/eco_swap.tcl`), `finish` (GDS) and `views` (GDS, abstract
