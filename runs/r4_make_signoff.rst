@@ -107,10 +107,11 @@ final netlist passes. ``make`` ended with status 0 at 4 h 04 min.
 Area and outline
 ================
 
-At legalization the cells, taps and macros of the frozen RTL (ba04c7f) cover about 17,250 um2, 52.5% of the
-222.0 x 148.0 um core. At 52% that area needs 33,170 um2 of core, 223.1 x 148.7 um at 1.5:1, so the committed
-die of 225.288 x 151.2 um (core 222.0 x 148.0 um) follows from the measured area. Routed, with the tree, the hold
-buffers and the repairs, the core is 55.4% full (11,146 um2 of cells and 7,069 um2 of macros).
+The outline follows from the synthesized netlist of the frozen RTL (ba04c7f), as the specification derives it:
+9,019 um2 of cells, 990 um2 of scan growth and 7,069 um2 of macros need 17,079 / 0.52 = 32,844 um2 of core, so the
+core is 222.048 x 147.96 um at 1.5:1 and the die 225.288 x 151.2 um. At legalization r4 measures 52.5% of that
+core (cells, taps and macros). Routed, with the tree, the hold buffers and the repairs, the core is 55.4% full
+(11,146 um2 of cells and 7,069 um2 of macros).
 
 Not run
 =======

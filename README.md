@@ -96,9 +96,8 @@ in the same way:
 
 The RTL is frozen at commit ba04c7f, its last change. Since then a change needs a reason from a report, a review
 or a failing test. No run since has called for one: the misses of r1, r2 and e2 were in timing repair, the clock
-tree and the power grid, and r3 and r4 have none. At legalization the frozen RTL's cells, taps and macros fill
-52.5% of the 222.0 x 148.0 um core, so the die of 225.288 x 151.2 um follows from the measured area at 52% and
-1.5:1 (record of r4).
+tree and the power grid, and r3 and r4 have none. The die of 225.288 x 151.2 um follows from the frozen RTL's
+synthesized area at 52% and 1.5:1 (`doc/spec.rst`), and r4 measures 52.5% of the core at legalization.
 
 Run r4 is one `make signoff SIGNOFF_ARGS=--record` from a clean clone at commit 1f83bb1, whose stage inputs are
 those of the current commit. It reached GDS with no router violation and passed the whole sign-off run, with
