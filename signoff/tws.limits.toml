@@ -97,3 +97,10 @@ min = 99.0
 [[goal]]
 figure = "bench_issue_rate_pct"
 min = 99.0
+
+# Outline from RTL freeze: 17,079 um2 of cells, scan flops and macros at 52%
+# needs 32,844 um2 of core; at 1.5:1 on the row and site grid, with its margin,
+# the die is 225.288 x 151.2 um
+[[goal]]
+figure = "die_area_um2"
+max = 34064.0
