@@ -276,9 +276,17 @@ never make ``iss_ready`` wait on ``ins_ready``.
    * - Insert to issue, delay 0, idle block, ``iss_ready`` high: edges from the accepting edge to the first edge
        at which ``iss_valid`` is high
      - 7 edges
+   * - Advance to issue, idle block, ``iss_ready`` high, no insert accepted from the advance on: edges from the
+       edge that takes the advance to the first edge at which ``iss_valid`` is high, on a tick with events due
+     - 7 edges at most
+   * - The same, when the tick lies 256 or more ticks after the time that the advance leaves, so that its events
+       are all still in the heap
+     - 6 edges
 
-The block is idle when it is at a barrier, with ``tick_done`` high and nothing due now. The figure is exact in
-simulation of the RTL, and the testbench asserts it.
+The block is idle when it is at a barrier, with ``tick_done`` high and nothing due now. The first and third
+figures are exact in simulation of the RTL, and the testbench asserts all three. An event held in the wheel takes
+7 edges after an advance, and one still in the heap can take fewer, so only the bound is given for the general
+case. After the first event, the order and the timing of the events of one tick are free.
 
 Tick barrier
 ============
