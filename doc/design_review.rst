@@ -133,7 +133,8 @@ Rows that only the layout could cover name run r4, whose ``make signoff`` passed
        requirements. A 55 um fence would start at about 65% utilization.
      - serious
      - The plan is about 55,000 cells with a heap of about 20,000, settled at first synthesis, and the fence is
-       about 80 um wide.
+       about 80 um wide. First synthesis corrected the plan to about 70,000 cells, since the heap came to about
+       42,000 (Cells and area in the specification).
      - The cell count by unit at first synthesis (record of s1) and the fence's utilization in r4: 56.4% of the
        fence with its macros at placement, 59.6% of the area its macros leave once routed.
    * - R14

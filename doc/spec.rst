@@ -96,7 +96,11 @@ the block was 71,587 cells at ``HEAP_FLOP_LEVELS`` = 5, with the heap at 42,193,
 at 3,657. We therefore set ``HEAP_FLOP_LEVELS`` = 4, which comes nearest the plan, and the planned size is
 corrected to about 70,000 cells, 73% of the ceiling.
 
-.. list-table:: Macros with ``HEAP_FLOP_LEVELS`` = 5
+The block as built has 71,846 cells at synthesis, as sign-off counts them, and 74,550 once placed with the clock
+tree and repairs (run r4). Of the 71,538 cells that ``scripts/unit_cells.py`` assigns to units in that run's
+netlist, the heap has 42,932, the pool 19,805 and the bitmap 2,764.
+
+.. list-table:: Macros as built, ``HEAP_FLOP_LEVELS`` = 4
    :header-rows: 1
    :widths: 25 20 10 20 25
 
@@ -112,9 +116,9 @@ corrected to about 70,000 cells, 73% of the ceiling.
      - pool banks
    * - ``fakeregfile_64x64``
      - 8.36 x 28.0
-     - 4
-     - 4 x 234.1 = 936.3
-     - two head tables, heap levels 5 and 6
+     - 5
+     - 5 x 234.1 = 1,170.4
+     - two head tables, heap levels 4, 5 and 6
    * - ``fakeregfile_128x64``
      - 8.36 x 33.6
      - 1
@@ -122,17 +126,18 @@ corrected to about 70,000 cells, 73% of the ceiling.
      - heap level 7
    * - total
      -
-     - 13
-     - 6,835
+     - 14
+     - 7,069
      -
 
-At an average of 0.155 um2 a cell, 55,000 cells take about 8,500 um2. At 52% utilization the core then needs
-(8,500 + 6,835) / 0.52 = 29,490 um2. At 1.5:1 the height is sqrt(29,490 / 1.5) = 140 um and the width 210 um.
-
 ``HEAP_FLOP_LEVELS`` sets how many heap levels keep their payload in flops. We planned 5, and 4 is accepted. At
-4, which the design uses, level 4 moves into a fourth ``fakeregfile_64x64`` of the heap, which adds 234 um2 of
-macro and removes 672 payload flops, so the outline stays the same. The block then has 14 macros and 20 macro
-clock pins.
+4, which the design uses, level 4 moves into a fifth ``fakeregfile_64x64``, which adds 234 um2 of macro and
+removes 672 payload flops. The block therefore has 14 macros and 20 macro clock pins, one macro and two clock
+pins more than the requirements name.
+
+The plan at ``HEAP_FLOP_LEVELS`` = 5 had 13 macros of 6,835 um2. At an average of 0.155 um2 a cell, its 55,000
+cells took about 8,500 um2, so at 52% utilization the core needed (8,500 + 6,835) / 0.52 = 29,490 um2, about
+210 x 140 um at 1.5:1. The larger count and the extra macro moved the outline to the one below.
 
 The flow derives the outline from the synthesized netlist and counts every flop at the area of the scan flop that
 replaces it. The 9,019 um2 of cells, 990 um2 of scan growth and 7,069 um2 of the 14 macros need a core of
@@ -777,7 +782,7 @@ tells a checker from how many held events a pool drop becomes possible (1,792). 
 at once when they come within the window. Its unit tests run with
 ``python3 -m pytest -q tests/cases/test_model.py``.
 
-The self-checking testbench is written from *tws ports and registers* by an engineer other than the RTL's author.
+The self-checking testbench is written from *tws ports and registers* alone, without reading the RTL.
 It checks that every stored event is issued exactly once in the tick of its due time, with the payload it was
 inserted with, that every drop is counted and flagged, and that the ports behave as stated. Its runs are:
 

@@ -1,7 +1,7 @@
 include = ["signoff/tws.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
-# A flat block of about 55,000 cells and 13 macros
+# A flat block of about 72,000 cells at synthesis and 14 macros (run r4)
 patience = 4
 
 [files]

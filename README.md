@@ -31,7 +31,7 @@ final database, and `signoff/pending` is empty.
 | Four-state power-cycle simulation | passes on the final netlist | pass | r4 |
 | Scan shift of all eight chains | passes on the final netlist | pass, 13,426 flops | r4 |
 | Four-state reset simulation (RTL) | no control output unknown | pass, 4,863 output checks | r4 |
-| Cells | about 48,000, ceiling 96,000 | 71,846 at synthesis, 74,550 placed with the tree and repairs | r4 |
+| Cells | about 48,000, ceiling 96,000; plan corrected to about 70,000 at first synthesis, since every heap key is also held in flops (heap about 42,000) | 71,846 at synthesis, 74,550 placed with the tree and repairs | r4 |
 | Outline | about 1.5:1 at 52% | 225.288 x 151.2 um die, 52.5% of the core at legalization, 55.4% routed | r4 |
 | Insert and issue rate, long-delay workload | >= 99% | 100%, 100% | r4, bench `test=workload` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | r4 |
