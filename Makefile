@@ -58,7 +58,7 @@ ECO_INPUTS       = $(STAMPS)/route.sha $(BACKEND_SETTINGS) flow/scripts/eco_swap
 FINISH_INPUTS    = $(STAMPS)/eco.sha $(BACKEND_SETTINGS) flow/scripts/final_domain.tcl flow/scripts/domain.tcl
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place legalize cts groute route eco finish views picture excerpt signoff ci FORCE
+.PHONY: all synth floorplan place legalize cts groute route eco finish views picture excerpt irmaps signoff ci FORCE
 
 all: views
 
@@ -189,6 +189,11 @@ RUN ?=
 excerpt:
 	test -n "$(RUN)"
 	$(PYTHON) scripts/signoff_excerpt.py $(RUN) build/signoff/tws/report.json > runs/$(RUN)_signoff.txt
+
+# Per-rail static IR maps of the last sign-off run for runs/ (make irmaps RUN=r5), drawn by scripts/ir_maps.py
+irmaps:
+	test -n "$(RUN)"
+	$(PYTHON) scripts/ir_maps.py $(RUN)
 
 # Full sign-off from the committed files: the flow to GDS, the views, the sign-off command and our own checks.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
