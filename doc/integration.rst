@@ -1,0 +1,959 @@
+=======================
+tws integration notes
+=======================
+
+``tws`` is one of the 32 event schedulers of the gate-level simulation accelerator. It sits between its evaluation
+tile on the west edge and the chip's time controller to the south, with a small register port on the north edge.
+The block is flat, in ASAP7, and runs its core clock at 850 MHz. Its die is 225.288 x 151.2 um and holds 74,550
+placed cells and 14 SRAM macros. The overflow heap and four of the macros sit in a fenced region at the east end on
+the switched supply ``VDD_SW``, and the rest of the block is on ``VDD``. Signals use M1 to M7, and M8 and M9
+carry power only.
+
+Every figure here comes from run r4, the signed-off build (``make signoff`` from a clean clone at commit 1f83bb1,
+SIGNOFF PASS). How the block works and what is seen at its pins are given in *tws specification* and *tws ports
+and registers*, and these notes give only what the chip needs from them.
+
+Views
+=====
+
+The block is handed off with these views, built by ``make views``:
+
+* layout (GDS)
+* abstract (LEF)
+* timing models at SS and FF (Liberty)
+* netlist, with its scan chain list
+* parasitics (SPEF)
+* constraints by mode (SDC)
+* power intent (UPF)
+* static IR maps of ``VDD``, ``VDD_SW`` and ``VSS``
+
+Pins and supplies
+=================
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.24 um rectangle on the die edge. The east edge has none. The abstract obstructs
+M1 to M9 over the whole block except a 1.62 um strip along the east edge, where the layout has no metal. Positions
+below are pin centres along the edge, in x on the south and north edges and in y on the west edge. In every bus the
+lowest bit lies at the lower position.
+
+.. list-table:: Signal pins by edge (run r4, abstract LEF)
+   :header-rows: 1
+   :widths: 10 28 12 8 8 17 17
+
+   * - Edge
+     - Pins
+     - Direction
+     - Bits
+     - Layer
+     - From (um)
+     - To (um)
+   * - west
+     - ``iss_data[41:0]``
+     - output
+     - 42
+     - M4
+     - 18.732
+     - 66.636
+   * - west
+     - ``iss_ready``
+     - input
+     - 1
+     - M4
+     - 67.788
+     - 67.788
+   * - west
+     - ``iss_valid``
+     - output
+     - 1
+     - M4
+     - 68.988
+     - 68.988
+   * - west
+     - ``ins_data[63:0]``
+     - input
+     - 64
+     - M4
+     - 76.044
+     - 133.788
+   * - west
+     - ``ins_ready``
+     - output
+     - 1
+     - M4
+     - 134.700
+     - 134.700
+   * - west
+     - ``ins_valid``
+     - input
+     - 1
+     - M4
+     - 135.612
+     - 135.612
+   * - south
+     - ``tick_advance``
+     - input
+     - 1
+     - M5
+     - 11.580
+     - 11.580
+   * - south
+     - ``tick_advance_to[31:0]``
+     - input
+     - 32
+     - M5
+     - 13.116
+     - 60.156
+   * - south
+     - ``clk``
+     - input
+     - 1
+     - M5
+     - 64.428
+     - 64.428
+   * - south
+     - ``rst_n``
+     - input
+     - 1
+     - M5
+     - 65.436
+     - 65.436
+   * - south
+     - ``tick_done``
+     - output
+     - 1
+     - M5
+     - 69.852
+     - 69.852
+   * - south
+     - ``tick_next_time[31:0]``
+     - output
+     - 32
+     - M5
+     - 71.628
+     - 127.644
+   * - north
+     - ``reg_ack``
+     - output
+     - 1
+     - M5
+     - 11.388
+     - 11.388
+   * - north
+     - ``reg_addr[7:0]``
+     - input
+     - 8
+     - M5
+     - 12.444
+     - 20.076
+   * - north
+     - ``reg_clk``
+     - input
+     - 1
+     - M5
+     - 21.180
+     - 21.180
+   * - north
+     - ``reg_rdata[31:0]``
+     - output
+     - 32
+     - M5
+     - 22.284
+     - 56.028
+   * - north
+     - ``reg_req``
+     - input
+     - 1
+     - M5
+     - 57.132
+     - 57.132
+   * - north
+     - ``reg_rst_n``
+     - input
+     - 1
+     - M5
+     - 58.188
+     - 58.188
+   * - north
+     - ``reg_wdata[31:0]``
+     - input
+     - 32
+     - M5
+     - 59.292
+     - 93.084
+   * - north
+     - ``reg_we``
+     - input
+     - 1
+     - M5
+     - 94.140
+     - 94.140
+   * - north
+     - ``scan_en``
+     - input
+     - 1
+     - M5
+     - 98.268
+     - 98.268
+   * - north
+     - ``scan_in[7:0]``
+     - input
+     - 8
+     - M5
+     - 99.996
+     - 112.092
+   * - north
+     - ``scan_mode``
+     - input
+     - 1
+     - M5
+     - 113.820
+     - 113.820
+   * - north
+     - ``scan_out[7:0]``
+     - output
+     - 8
+     - M5
+     - 115.548
+     - 127.644
+
+That is 273 signal pins: 110 on the west edge, 68 on the south edge and 95 on the north edge. ``reg_addr[1:0]``
+and ``reg_wdata[31:7]`` reach no register (*tws ports and registers*, section Registers), so the timing views give
+them no arc.
+
+Bumps and feed points
+---------------------
+
+The supplies enter through bumps at a 40 um pitch, in a checkerboard of power and ground. The abstract gives each
+supply as its M9 straps, 1.8 um wide and running from y = 1.611 to 149.589 um: 24 straps of ``VDD`` between
+x = 4.37 and 131.878 um, 16 of ``VDD_SW`` between x = 135.799 and 223.309 um, and 38 of ``VSS`` across the die.
+Sign-off feeds each bump through nine points along each of the two M9 straps of its net under a 16 um pad, each
+point a 1.8 um square. The package has not fixed the pad size, and a small pad errs towards more drop. The
+currents below are those entering at each bump's feed points at the workload (see Power and IR drop).
+
+.. list-table:: Bumps and their feed points on M9 (run r4)
+   :header-rows: 1
+   :widths: 12 11 11 24 22 20
+
+   * - Rail
+     - Bump x (um)
+     - Bump y (um)
+     - Strap x (um)
+     - Feed y (um)
+     - Current (mA)
+   * - ``VDD``
+     - 35.27
+     - 55.60
+     - 33.840, 39.554
+     - 48.500 to 62.700
+     - 12.93
+   * - ``VDD``
+     - 35.27
+     - 135.60
+     - 33.840, 39.554
+     - 128.500 to 142.700
+     - 7.89
+   * - ``VDD``
+     - 75.27
+     - 15.60
+     - 73.838, 79.552
+     - 8.500 to 22.700
+     - 10.82
+   * - ``VDD``
+     - 75.27
+     - 95.60
+     - 73.838, 79.552
+     - 88.500 to 102.700
+     - 19.96
+   * - ``VDD``
+     - 115.27
+     - 55.60
+     - 113.836, 119.550
+     - 48.500 to 62.700
+     - 10.91
+   * - ``VDD``
+     - 115.27
+     - 135.60
+     - 113.836, 119.550
+     - 128.500 to 142.700
+     - 6.30
+   * - ``VDD_SW``
+     - 155.27
+     - 15.60
+     - 153.841, 159.555
+     - 8.500 to 22.700
+     - 10.74
+   * - ``VDD_SW``
+     - 155.27
+     - 95.60
+     - 153.841, 159.555
+     - 88.500 to 102.700
+     - 8.70
+   * - ``VDD_SW``
+     - 195.27
+     - 55.60
+     - 193.839, 199.553
+     - 48.500 to 62.700
+     - 25.12
+   * - ``VDD_SW``
+     - 195.27
+     - 135.60
+     - 193.839, 199.553
+     - 128.500 to 142.700
+     - 13.91
+   * - ``VSS``
+     - 35.27
+     - 15.60
+     - 30.983, 36.697
+     - 8.500 to 22.700
+     - 7.33
+   * - ``VSS``
+     - 35.27
+     - 95.60
+     - 30.983, 36.697
+     - 88.500 to 102.700
+     - 12.27
+   * - ``VSS``
+     - 75.27
+     - 55.60
+     - 70.981, 76.695
+     - 48.500 to 62.700
+     - 19.10
+   * - ``VSS``
+     - 75.27
+     - 135.60
+     - 70.981, 76.695
+     - 128.500 to 142.700
+     - 10.62
+   * - ``VSS``
+     - 115.27
+     - 15.60
+     - 110.979, 116.693
+     - 8.500 to 22.700
+     - 8.36
+   * - ``VSS``
+     - 115.27
+     - 95.60
+     - 110.979, 116.693
+     - 88.500 to 102.700
+     - 10.88
+   * - ``VSS``
+     - 155.27
+     - 55.60
+     - 150.984, 156.698
+     - 48.500 to 62.700
+     - 10.94
+   * - ``VSS``
+     - 155.27
+     - 135.60
+     - 150.984, 156.698
+     - 128.500 to 142.700
+     - 6.40
+   * - ``VSS``
+     - 195.27
+     - 15.60
+     - 190.982, 196.696
+     - 8.500 to 22.700
+     - 18.13
+   * - ``VSS``
+     - 195.27
+     - 95.60
+     - 190.982, 196.696
+     - 88.500 to 102.700
+     - 23.26
+
+Switched region
+---------------
+
+The heap's fence is the rectangle from (135.27, 1.62) to (223.668, 149.58) um, the full height of the core from
+its west edge at x = 135.27 um to the core's east edge. ``VDD_SW`` has its own grid over exactly this region and
+is fed only from the two bump columns above it, at x = 155.27 and 195.27 um. Those columns also carry four of the
+``VSS`` bumps. The clamp cells stand in a column from (130.41, 1.62) to (134.73, 149.58) um on the ``VDD`` side.
+The block has no power switch of its own, so ``VDD_SW`` is switched off the block, on the board.
+
+Clocks
+======
+
+``clk`` has one tree from the south-edge pin to every flop and the 20 macro clock pins. ``reg_clk`` clocks only the
+57 flops on its side of the register crossing. The figures below are the late arrival of the rising edge at each pin, without
+the OCV derates, on the final database with sign-off's extraction, in the functional mode and with the
+constraints' BUFx4 driving each clock pin. The port registers are those that the interface inputs reach and those
+that launch onto the outputs (261 for ``clk``, 48 for ``reg_clk``). SS is 0.63 V and 100 C, FF 0.77 V and 0 C,
+and TT takes the kit's typical libraries. The macros have a typical view only, at every corner.
+
+.. list-table:: Insertion delay (run r4, ps)
+   :header-rows: 1
+   :widths: 12 26 8 13 13 13 15
+
+   * - Clock
+     - Pins
+     - Corner
+     - Minimum
+     - Mean
+     - Maximum
+     - Skew
+   * - ``clk``
+     - 261 port registers
+     - SS
+     - 268.8
+     - 277.2
+     - 298.8
+     - 30.0
+   * - ``clk``
+     - 261 port registers
+     - TT
+     - 210.5
+     - 218.1
+     - 236.9
+     - 26.5
+   * - ``clk``
+     - 261 port registers
+     - FF
+     - 179.1
+     - 187.3
+     - 204.4
+     - 25.2
+   * - ``clk``
+     - 13,389 sinks (13,369 flops, 20 macro pins)
+     - SS
+     - 261.8
+     - 276.1
+     - 301.7
+     - 39.9
+   * - ``clk``
+     - 13,389 sinks
+     - TT
+     - 208.1
+     - 219.4
+     - 239.1
+     - 31.1
+   * - ``clk``
+     - 13,389 sinks
+     - FF
+     - 178.8
+     - 190.1
+     - 206.4
+     - 27.6
+   * - ``reg_clk``
+     - 48 port registers
+     - SS
+     - 105.0
+     - 106.6
+     - 108.3
+     - 3.3
+   * - ``reg_clk``
+     - 48 port registers
+     - TT
+     - 79.2
+     - 80.9
+     - 82.6
+     - 3.4
+   * - ``reg_clk``
+     - 48 port registers
+     - FF
+     - 66.7
+     - 68.5
+     - 70.3
+     - 3.6
+   * - ``reg_clk``
+     - 57 sinks (all flops)
+     - SS
+     - 105.0
+     - 106.6
+     - 108.3
+     - 3.3
+   * - ``reg_clk``
+     - 57 sinks
+     - TT
+     - 79.2
+     - 80.8
+     - 82.6
+     - 3.4
+   * - ``reg_clk``
+     - 57 sinks
+     - FF
+     - 66.7
+     - 68.4
+     - 70.3
+     - 3.6
+
+The evaluator and time-controller tiles balance their own trees to the same figure. With the chip's tree reaching
+each tile's clock pin at the same time, their port registers then see ``clk`` as the block's do, at a mean of
+277.2 ps after the pin at SS, 218.1 ps at TT and 187.3 ps at FF. The block keeps its insertion
+delay within 350 ps and its skew within 80 ps at every sink, and r4 has 301.7 ps and 39.9 ps at SS. The port
+budgets below count from the mean arrival at the flops, which sign-off also uses as its reference. ``reg_clk`` is
+asynchronous to ``clk`` and needs no balancing against it.
+
+Port timing
+===========
+
+The outside's budget of each interface is the specification's, in the functional modes: 590 ps each way for the
+insert stream, 470 ps for the issue stream and 640 ps for the tick barrier, all on the 1,176.5 ps core clock, and
+4.5 ns for the register port on the 10 ns ``reg_clk``. The scan ports are held to 20% of the period of their
+clock. The block's share is the period less that budget. The Liberty views give setup and hold against the clock
+pin, and clock-to-output from it, here at the ports' 10 fF load.
+
+.. list-table:: Port timing from the Liberty views (run r4, ps)
+   :header-rows: 1
+   :widths: 32 10 15 15 14 14
+
+   * - Ports
+     - Clock
+     - SS setup or latest output
+     - SS hold or earliest output
+     - FF setup or latest output
+     - FF hold or earliest output
+   * - ``ins_valid``, ``ins_data`` (in)
+     - ``clk``
+     - 109.4
+     - 210.7
+     - 16.9
+     - 141.4
+   * - ``ins_ready`` (out)
+     - ``clk``
+     - 545.1
+     - 537.3
+     - 319.9
+     - 319.2
+   * - ``iss_ready`` (in)
+     - ``clk``
+     - 183.4
+     - 118.5
+     - 64.9
+     - 95.4
+   * - ``iss_valid``, ``iss_data`` (out)
+     - ``clk``
+     - 528.5
+     - 397.2
+     - 321.2
+     - 253.1
+   * - ``tick_advance``, ``tick_advance_to`` (in)
+     - ``clk``
+     - -69.5
+     - 221.1
+     - -76.8
+     - 151.0
+   * - ``tick_done``, ``tick_next_time`` (out)
+     - ``clk``
+     - 487.9
+     - 392.6
+     - 284.8
+     - 246.4
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` (in)
+     - ``reg_clk``
+     - 75.3
+     - 10.9
+     - 23.3
+     - 27.2
+   * - ``reg_ack``, ``reg_rdata`` (out)
+     - ``reg_clk``
+     - 324.7
+     - 198.6
+     - 188.1
+     - 124.2
+   * - ``scan_in[6:0]`` (in)
+     - ``clk``
+     - -124.5
+     - 203.2
+     - -81.8
+     - 137.7
+   * - ``scan_out[6:0]`` (out)
+     - ``clk``
+     - 653.6
+     - 418.8
+     - 395.0
+     - 273.8
+   * - ``scan_in[7]`` (in)
+     - ``reg_clk``
+     - 30.9
+     - -2.9
+     - -4.9
+     - 24.5
+   * - ``scan_out[7]`` (out)
+     - ``reg_clk``
+     - 192.4
+     - 192.1
+     - 118.4
+     - 117.3
+   * - ``scan_en``, ``scan_mode`` (in)
+     - ``clk``
+     - 504.8
+     - 188.2
+     - 260.8
+     - 134.8
+
+The block's use of its share counts from the mean flop arrival of the table above (276.1 ps at SS, 190.1 ps at
+FF for ``clk``, 106.6 and 68.4 ps for ``reg_clk``). For an input it is the setup plus that arrival, and for an
+output the latest output less it. The setup margin is the share less the use and the 35 ps setup uncertainty, and
+the hold margin is what is left above the 10 ps hold uncertainty with the outside's minimum delay at 0.
+
+.. list-table:: Budgets and what the block uses (run r4, ps)
+   :header-rows: 1
+   :widths: 30 11 11 11 11 13 13
+
+   * - Ports
+     - Outside's budget
+     - Block's share
+     - Used at SS
+     - Used at FF
+     - Setup margin at SS
+     - Hold margin at FF
+   * - insert stream in
+     - 590
+     - 586.5
+     - 385.5
+     - 207.0
+     - 166.0
+     - 38.7
+   * - insert stream out
+     - 590
+     - 586.5
+     - 269.0
+     - 129.8
+     - 282.5
+     - 119.1
+   * - issue stream in
+     - 470
+     - 706.5
+     - 459.5
+     - 255.0
+     - 212.0
+     - 84.7
+   * - issue stream out
+     - 470
+     - 706.5
+     - 252.4
+     - 131.1
+     - 419.1
+     - 53.0
+   * - tick barrier in
+     - 640
+     - 536.5
+     - 206.6
+     - 113.3
+     - 294.9
+     - 29.1
+   * - tick barrier out
+     - 640
+     - 536.5
+     - 211.8
+     - 94.7
+     - 289.7
+     - 46.3
+   * - register port in
+     - 4,500
+     - 5,500
+     - 181.9
+     - 91.7
+     - 5,283.1
+     - 31.2
+   * - register port out
+     - 4,500
+     - 5,500
+     - 218.1
+     - 119.7
+     - 5,246.9
+     - 45.8
+   * - ``scan_in[6:0]``
+     - 235.3
+     - 941.2
+     - 151.6
+     - 108.3
+     - 754.6
+     - 42.4
+   * - ``scan_out[6:0]``
+     - 235.3
+     - 941.2
+     - 377.5
+     - 204.9
+     - 528.7
+     - 73.7
+   * - ``scan_in[7]``
+     - 2,000
+     - 8,000
+     - 137.5
+     - 63.5
+     - 7,827.5
+     - 33.9
+   * - ``scan_out[7]``
+     - 2,000
+     - 8,000
+     - 85.8
+     - 50.0
+     - 7,879.2
+     - 38.9
+
+These margins are nominal. Sign-off times the same ports with 5% OCV and from the early or late arrival of its
+reference flop, and its worst port slacks in r4 are smaller: output setup +256.0 ps at SS (``ins_ready``), input
+hold +17.5 ps at SS (``scan_in[3]``) and +10.4 ps at TT (``tick_advance_to[0]``), and output hold +47.4 ps at FF
+(``scan_out[7]``). The chip should therefore keep at least the budgeted minimum delays of 0 on every port.
+
+``rst_n`` and ``reg_rst_n`` are asynchronous (see Resets). They also reach ``ins_ready`` and ``reg_ack`` through
+the AND that drops each accept output at once, 427 to 437 ps after ``rst_n`` and 169 to 178 ps after
+``reg_rst_n`` at SS. In ``shift`` both clocks run at 10 ns and every port has 2 ns each way. ``scan_mode`` also
+reaches ``scan_out[6:4]`` combinationally through the heap chains' clamps.
+
+Resets
+======
+
+Each clock domain has its own active-low reset pin and synchronizer, and either may be asserted and released at
+any time, alone or together, in any order. The flops reset synchronously, so the domain's clock must run while its
+reset is low. *tws ports and registers*, section Resets, gives what each reset does at the ports.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 14 18 24 22 22
+
+   * - Pin
+     - Shortest low time
+     - Flops cleared
+     - Flops running
+     - Accept output
+   * - ``rst_n``
+     - 4 ``reg_clk`` periods (40 ns)
+     - at the 2nd ``clk`` edge after the pin falls
+     - from the 3rd edge after it rises
+     - ``ins_ready`` low at once, high by the 10th edge
+   * - ``reg_rst_n``
+     - 2 ``reg_clk`` periods (20 ns)
+     - at the 2nd ``reg_clk`` edge
+     - from the 3rd edge
+     - ``reg_ack`` low at once
+
+A core reset sets ``CTRL`` to 0x3, so the block always comes out of reset with the heap off and clamped. With
+``scan_mode`` high the synchronizers are bypassed and each domain follows its pin from the first edge.
+
+Heap power
+==========
+
+The heap and its four macros lose their contents when ``VDD_SW`` is off and come back empty. ``CTRL`` (address
+0x00) holds ``HEAP_ISO`` in bit 0, which clamps the heap's outputs and holds the heap empty, and ``HEAP_RESET`` in
+bit 1. The sequences are those of *tws ports and registers*, section Heap power:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Step
+     - Power-down
+     - Power-up
+   * - 1
+     - Write ``CTRL`` = 0x1 (``HEAP_ISO``).
+     - Switch ``VDD_SW`` on and wait for it to settle.
+   * - 2
+     - Write ``CTRL`` = 0x3 (``HEAP_RESET`` as well).
+     - Write ``CTRL`` = 0x1.
+   * - 3
+     - Switch ``VDD_SW`` off.
+     - Write ``CTRL`` = 0x0.
+
+Each step waits only for the write before it to complete its handshake. A write has taken effect in the core
+before ``reg_ack`` rises, which takes 6 ``reg_clk`` edges in simulation and at most 9, while the clamps and the
+registered heap reset settle within two core cycles. The settling time of ``VDD_SW`` is the board's. Each change of
+a ``CTRL`` bit holds ``tick_done`` low for at least five ``clk`` edges, so software changes ``CTRL`` while the time
+controller holds its advances, or checks ``ADV_EARLY`` afterwards.
+
+Events held in the heap at power-down are lost without a count or a flag, so software reads ``HEAP_COUNT``
+(0x14) first if it needs the number. While the heap is off, inserts with a delay of 256 or more are dropped and
+counted with ``DROP_HEAP_OFF``, and wheel events are not affected. After power-up ``HEAP_COUNT`` reads 0, and every
+insert accepted after ``reg_ack`` of the last write has risen sees the heap on. The four-state power-cycle simulation of the r4 netlist passes through both
+sequences in traffic, with the heap's outputs driven unknown while it is isolated.
+
+The power intent gives two states, ``heap_on`` and ``heap_off``, with both supplies at 0.63 to 0.77 V when on.
+Every heap output is clamped in the always-on domain, to 1 for ``full`` and to 0 for the rest, under
+``HEAP_ISO`` and not ``scan_mode``. Both domains run at one voltage, so there are no level shifters, and there is
+no retention.
+
+Scan
+====
+
+Full scan uses eight chains, stitched in the layout. The chain list that comes with the netlist gives each chain's
+clock, domain, length and flops in shift order from ``scan_in``. Each flop passes on its inverted output, so a
+chain of odd length returns its input inverted.
+
+.. list-table:: Scan chains (run r4)
+   :header-rows: 1
+   :widths: 14 16 40 30
+
+   * - Chain
+     - Clock
+     - Domain
+     - Flops
+   * - 0 to 2
+     - ``clk``
+     - always on
+     - 880 each
+   * - 3
+     - ``clk``
+     - always on
+     - 879
+   * - 4
+     - ``clk``
+     - heap, ``VDD_SW``
+     - 3,284
+   * - 5 and 6
+     - ``clk``
+     - heap, ``VDD_SW``
+     - 3,283 each
+   * - 7
+     - ``reg_clk``
+     - always on
+     - 57
+   * - all
+     -
+     -
+     - 13,426
+
+Shift runs at 100 MHz on both clocks, with ``scan_en`` and ``scan_mode`` high and ``VDD_SW`` on. ``scan_en``
+turns every clock gate on. ``scan_mode`` bypasses both reset synchronizers, opens the clamps, including the AND
+clamps through which chains 4 to 6 leave the heap, and stops ``HEAP_ISO`` from holding the heap in reset. In the
+functional modes both are held low. In r4 the ``shift`` mode closes with +148.1 ps of setup and +17.5 ps of hold
+at SS, and a random pattern shifted through all eight chains of the final netlist comes out intact.
+
+Power and IR drop
+=================
+
+The workload is a long-delay burst that inserts, issues and moves an event from the heap every cycle, taken at TT
+and 0.7 V. Its power is an estimate, because the SRAM macros have typical-only views and each is taken at its
+view's power plus the 1.2 mW at full rate that the specification sets. The activity comes from a simulation without
+cell delays, so glitch power is left out.
+
+.. list-table:: Power at the workload by rail (run r4, estimate)
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Rail
+     - Current (mA)
+     - Power (mW)
+     - Bumps
+   * - ``VDD``
+     - 68.8
+     - 48.17
+     - 6, from 6.30 to 19.96 mA each
+   * - ``VDD_SW``
+     - 58.5
+     - 40.93
+     - 4, from 8.70 to 25.12 mA each
+   * - ``VSS``
+     - 127.3
+     - 89.10
+     - 10, from 6.40 to 23.26 mA each
+
+.. list-table:: Power at the workload by group (run r4, estimate)
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Group
+     - Power (mW)
+   * - macros
+     - 64.38
+   * - clock tree
+     - 13.08
+   * - sequential
+     - 8.42
+   * - combinational
+     - 3.22
+   * - total
+     - 89.10
+
+Of the macros' 64.38 mW, 47.58 mW is what their typical views give at the workload's activity and 16.80 mW is the
+1.2 mW added for each of the 14.
+
+The drop is static, with ideal supplies at the feed points. It is linear in current, so the drop at 1.25 times the
+workload's power is 1.25 times the drop at the workload, and the specification's limit there is 3% of the supply
+(21 mV).
+
+.. list-table:: Static IR drop (run r4, estimate)
+   :header-rows: 1
+   :widths: 12 15 13 15 13 32
+
+   * - Rail
+     - Workload (mV)
+     - Workload (%)
+     - 1.25 times (mV)
+     - 1.25 times (%)
+     - Worst node
+   * - ``VDD``
+     - 9.35
+     - 1.34
+     - 11.69
+     - 1.67
+     - ``u_heads/u_drain_copy/u_macro`` (70.82, 76.56)
+   * - ``VDD_SW``
+     - 11.48
+     - 1.64
+     - 14.35
+     - 2.05
+     - ``u_heap/level[4]`` payload macro (219.48, 24.72)
+   * - ``VSS``
+     - 11.83
+     - 1.69
+     - 14.78
+     - 2.11
+     - ``u_heap/level[5]`` payload macro (219.48, 57.12)
+
+The drop of the chip's own grid, the bumps and the package comes on top of these figures, since the two drops
+add. The 3% limit belongs to the block alone, so the chip's share must be budgeted separately. The per-rail maps
+among the views show where the drop lies.
+
+Not checked, or resting on estimates
+====================================
+
+* The SRAM macros have a single typical view (0.7 V, 25 C). Their timing at SS and FF is that view, with 10% more
+  OCV derate than the cells, and their power is that view plus 1.2 mW each, so every power and IR figure is an
+  estimate.
+* The DRC deck ran on 74 of the die's 368 windows, as sign-off draws them, and the macros enter it as their LEF
+  pins alone. Its 90,422 markers in 16 rules that stock blocks break too were not judged.
+* Current density was not checked, because the ASAP7 technology LEF has no limits. The largest current in one
+  grid segment at the workload is 2.27 mA on ``VDD`` (M9), 3.67 mA on ``VDD_SW`` (M8) and 2.40 mA on ``VSS``
+  (M8), for the chip's own rules.
+* Antennas were not checked, since the kit has no antenna rules, and the layout has no antenna diodes.
+* The drop is static only. Dynamic drop and the inrush when ``VDD_SW`` is switched on were not analysed.
+* The Liberty views give ``VDD``, ``VDD_SW`` and ``VSS`` as plain input pins without a supply group, so the
+  domain of each port comes from the UPF alone. They were written under the flow's functional constraints, which
+  leave the scan controls free, and there are none at TT.
+* The views' hold figures can be more lenient than sign-off. At ``scan_in[3]`` the slow view gives 203.2 ps,
+  while sign-off's path at SS needs about 226 ps at the pin (the flop's clock at 302.2 ps and its 5.7 ps hold, less
+  81.6 ps from the pin to its scan input).
+* The clock figures take the constraints' BUFx4 as the driver of each clock pin. The chip's own driver and slew at
+  the pin shift them.
+* Timing includes no crosstalk delay, since OpenSTA does not analyse it, and the on-chip variation is a flat 5%.
+* Scan was checked by shifting only. No test patterns or fault coverage exist.
+
+Rebuilding
+==========
+
+``make views`` rebuilds the views from a clean checkout into ``build/views/``, and ``make signoff`` also runs
+sign-off and the project's own checks (about four hours on 8 threads in r4). The tools measured in this
+environment are the ones that r4's logs and sign-off report name:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Tool
+     - Version
+   * - OpenROAD (``openroad -version``)
+     - 26Q2
+   * - Yosys (``yosys -V``)
+     - 0.69+post (git sha1 v0.69)
+   * - OpenROAD-flow-scripts (``$FLOW_HOME``)
+     - /opt/orfs/flow, not a git checkout, so its commit is not known
+   * - Sign-off (``signoff --version``)
+     - 1.6d
+
+The figures in these notes come from four scripts, run on the build and on sign-off's outputs in
+``build/signoff/tws/``:
+
+.. code-block:: text
+
+   python3 scripts/pins_by_edge.py --lef build/views/tws.lef
+   bash scripts/clock_insertion.sh --odb build/flow/results/asap7/tws/base/6_final.odb \
+       --spef build/signoff/tws/parasitics/SS.spef --out build/clock_insertion.tsv
+   python3 scripts/port_timing.py --slow build/views/tws_slow.lib --fast build/views/tws_fast.lib \
+       --arrivals build/clock_insertion.tsv
+   python3 scripts/rail_power.py --signoff build/signoff/tws
+
+The clock script runs one OpenROAD session a corner. Its figures over every sink at SS and FF equal those of the
+project's own clock check in r4.
