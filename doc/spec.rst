@@ -784,7 +784,9 @@ at once when they come within the window. Its unit tests run with
 
 The self-checking testbench is written from *tws ports and registers* alone, without reading the RTL.
 It checks that every stored event is issued exactly once in the tick of its due time, with the payload it was
-inserted with, that every drop is counted and flagged, and that the ports behave as stated. Its runs are:
+inserted with, that every drop is counted and flagged, and that the ports behave as stated. In every run it also
+counts the edges from each taken advance to the first issue and holds them to the figures of *tws ports and
+registers* (Issue stream) wherever their conditions hold. Its runs are:
 
 .. list-table::
    :header-rows: 1
@@ -810,13 +812,15 @@ inserted with, that every drop is counted and flagged, and that the ports behave
    * - ``pool_full``
      - The pool filled past its limit while the drain runs, then heap events moving in from reset with 8 and
        with 3 free entries left, then two heap events waiting for room at a full pool, the later one in the root,
-       which must swap with the next root when the earlier one falls due
+       which must swap with the next root when the earlier one falls due in a tick shared with two wheel events
    * - ``time_end``
      - Inserts and advances near the top of the time range, with the heap off and on
    * - ``heap_jump``
      - A tick of 100 events that all leave the heap, issued at no less than 99% of one a cycle. A refill followed
        by a plain insert into the same subheap, at four cycle offsets. An advance onto a tick with many heap
-       events due while the evaluator inserts
+       events due while the evaluator inserts. The advance-to-issue latency onto heap events far ahead (one, 60
+       together, and a full heap with its earliest event inserted first to fourth and its last due inside the
+       window of the landing) and onto wheel events, inserted or moved in from the heap
    * - ``heapoff``
      - Operation under each of the four ``CTRL`` settings, long delays dropped while either bit is set
    * - ``power_cycle``

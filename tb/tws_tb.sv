@@ -31,6 +31,9 @@ module tws_tb;
   localparam int POOL_FULL_FLOOR = 1792;
   localparam int READY_EDGES = 8;
   localparam int IDLE_LATENCY_EDGES = 7;
+  localparam int ADVANCE_LATENCY_MOST = 7;
+  localparam int ADVANCE_LATENCY_FAR = 6;
+  localparam int LATENCY_GIVE_UP_EDGES = 100;
   localparam int DONE_FALL_EDGES = 2;
   localparam int RESET_HOLD_EDGES = 3;
   localparam int ADVANCE_STALE_EDGES = 3;
@@ -264,6 +267,21 @@ module tws_tb;
   longint gap_count = 0;
   real window_start_ns = 0.0;
   real window_end_ns = 0.0;
+
+  // Advance-to-issue monitor, with the edge counts seen in each kind of landing: beyond the window, and within it
+  // with events inserted into the wheel, moved in from the heap, or both
+  bit latency_armed = 1'b0;
+  bit latency_far = 1'b0;
+  bit latency_late = 1'b0;
+  longint latency_edge = 0;
+  logic [31:0] latency_from = '0;
+  int latency_due = 0;
+  int latency_kind = 0;
+  int latency_count = 0;
+  int latency_last = -1;
+  int landing_count [4] = '{0, 0, 0, 0};
+  int landing_least [4] = '{0, 0, 0, 0};
+  int landing_most [4] = '{0, 0, 0, 0};
 
   function automatic int insert_id(input logic [63:0] data);
     return int'({data[47:40], data[15:0]});
@@ -593,6 +611,7 @@ module tws_tb;
     bit pulse;
     bit force_insert;
     logic [31:0] target;
+    logic [31:0] time_before;
     int kept [$];
 
     cycle++;
@@ -658,8 +677,13 @@ module tws_tb;
     end
 
     // Advance sampled at this edge
+    watch_latency(accepted_now);
     if (tick_advance && rst_n) begin
+      time_before = now_model;
       apply_advance(accepted_now, accepted_before);
+      if (now_model != time_before && quiet && tick_done && iss_ready && !ctrl_writing()) begin
+        arm_latency(time_before);
+      end
       if (manual_request && manual_stage == 2) begin
         manual_request = 1'b0;
         manual_stage = 0;
@@ -972,6 +996,126 @@ module tws_tb;
     reg_access(1'b0, address, '0, data, completed);
   endtask
 
+  // Advance to issue. A taken advance from an idle block onto a tick with events due, with iss_ready high and no
+  // insert accepted until the first issue, gives iss_valid within 7 edges, and in exactly 6 when the tick lies
+  // 256 or more ticks ahead. A CTRL write in flight can change what the heap holds, so it ends the watch.
+  function automatic bit ctrl_writing();
+    return reg_pending && request_write && request_address[7:2] == 6'd0;
+  endfunction
+
+  function automatic void arm_latency(input logic [31:0] from);
+    int heap_due;
+    int wheel_due;
+
+    if (latency_armed && latency_late) begin
+      end_latency(-1);
+    end
+    latency_armed = 1'b0;
+    heap_due = 0;
+    wheel_due = 0;
+    foreach (live[id]) begin
+      if (records[id].due == now_model && records[id].state == HELD) begin
+        if (records[id].heap) begin
+          heap_due++;
+        end else begin
+          wheel_due++;
+        end
+      end
+    end
+    if (heap_due + wheel_due == 0) begin
+      return;
+    end
+
+    latency_armed = 1'b1;
+    latency_late = 1'b0;
+    latency_edge = cycle;
+    latency_from = from;
+    latency_due = heap_due + wheel_due;
+    latency_far = now_model - from >= 32'd256;
+    if (latency_far) begin
+      latency_kind = 0;
+    end else if (heap_due == 0) begin
+      latency_kind = 1;
+    end else if (wheel_due == 0) begin
+      latency_kind = 2;
+    end else begin
+      latency_kind = 3;
+    end
+  endfunction
+
+  function automatic void end_latency(input int edges);
+    int bound;
+    string got;
+    string expected;
+
+    latency_armed = 1'b0;
+    if (latency_far) begin
+      bound = ADVANCE_LATENCY_FAR;
+      expected = $sformatf("exactly %0d, all events due being in the heap", bound);
+    end else begin
+      bound = ADVANCE_LATENCY_MOST;
+      expected = $sformatf("at most %0d", bound);
+    end
+    if (edges < 0) begin
+      got = $sformatf("more than %0d", cycle - latency_edge);
+    end else begin
+      got = $sformatf("%0d", edges);
+    end
+    if (edges < 0 || edges > bound || (latency_far && edges != bound)) begin
+      fail($sformatf("advance at edge %0d from time %h to %h (%0d events due): first iss_valid after %s edges, expected %s",
+                     latency_edge, latency_from, now_model, latency_due, got, expected));
+    end
+    latency_count++;
+    latency_last = edges;
+    if (edges >= 0) begin
+      if (landing_count[latency_kind] == 0 || edges < landing_least[latency_kind]) begin
+        landing_least[latency_kind] = edges;
+      end
+      if (edges > landing_most[latency_kind]) begin
+        landing_most[latency_kind] = edges;
+      end
+      landing_count[latency_kind]++;
+    end
+  endfunction
+
+  // Once the bound has passed, the watch goes on only to report the count
+  function automatic void watch_latency(input bit accepted_now);
+    longint elapsed;
+
+    if (!latency_armed) begin
+      return;
+    end
+    elapsed = cycle - latency_edge;
+    if (!rst_n) begin
+      if (latency_late) begin
+        end_latency(-1);
+      end
+      latency_armed = 1'b0;
+    end else if (iss_valid) begin
+      end_latency(int'(elapsed));
+    end else if (elapsed >= (latency_far ? ADVANCE_LATENCY_FAR : ADVANCE_LATENCY_MOST)) begin
+      latency_late = 1'b1;
+      if (elapsed >= LATENCY_GIVE_UP_EDGES) begin
+        end_latency(-1);
+      end
+    end else if (!iss_ready || accepted_now || ctrl_writing()) begin
+      latency_armed = 1'b0;
+    end
+  endfunction
+
+  function automatic void report_latency();
+    string names [4];
+    names[0] = "beyond the window";
+    names[1] = "wheel inserts";
+    names[2] = "moved in from the heap";
+    names[3] = "wheel inserts and heap events";
+    for (int k = 0; k < 4; k++) begin
+      if (landing_count[k] > 0) begin
+        $display("advance to issue, %s: %0d to %0d edges (landings: %0d)", names[k], landing_least[k], landing_most[k], landing_count[k]);
+      end
+    end
+  endfunction
+
   // The specification asks for rst_n low for at least 40 ns
   task automatic core_reset(input int edges);
     if (real'(edges) * clk_period_ns < 40.0) begin
@@ -1250,6 +1394,22 @@ module tws_tb;
 
   task automatic advance(input logic [31:0] target, input int kind = ADVANCE_NORMAL);
     operate(OPERATION_ADVANCE, target, 32'(kind), "");
+  endtask
+
+  // An advance that the monitor must measure, from the landing kind planned
+  task automatic measured_advance(input logic [31:0] target, input bit far, input string what);
+    int earlier_count;
+
+    earlier_count = latency_count;
+    advance(target);
+    wait_quiet();
+    if (latency_count != earlier_count + 1) begin
+      fail($sformatf("%s: advance to %h not measured by the advance-to-issue monitor", what, target));
+    end else if (latency_far != far) begin
+      fail($sformatf("%s: landing at %h not %s the window", what, now_model, far ? "beyond" : "within"));
+    end else begin
+      $display("%s: first issue %0d edges after the advance", what, latency_last);
+    end
   endtask
 
   // Tick by tick up to a given time
@@ -1873,7 +2033,8 @@ module tws_tb;
   // Two heap events come within the window in one advance while wheel inserts on every cycle keep them from
   // the wheel, and those inserts then fill the pool. The later one, from subheap A, stands in the root and the
   // earlier one behind it, so when time reaches the earlier one the queue must put it first and issue it from
-  // the heap.
+  // the heap. Two wheel events share that tick, so the drain and the heap issue in it together. Their entries
+  // are freed in at most two banks, which leaves the later heap event still short of room.
   task automatic queue_swap();
     logic [31:0] start;
 
@@ -1882,7 +2043,10 @@ module tws_tb;
     send(256);
     wait_sent();
     inserts_enabled = 1'b0;
-    repeat (POOL_ENTRIES - 1) begin
+    repeat (2) begin
+      send(211);
+    end
+    repeat (POOL_ENTRIES - 3) begin
       send(212 + random_below(44));
     end
     inserts_after_advance = 1'b1;
@@ -1891,7 +2055,7 @@ module tws_tb;
     near_waiting = 2;
     check_registers();
     reg_expect(ADDR_HEAP_COUNT, 2, "HEAP_COUNT with two heap events waiting for room");
-    advance(start + 32'd256);
+    measured_advance(start + 32'd256, 1'b0, "heap event waiting for room, due with two wheel events");
     near_waiting = 1;
     check_registers();
     reg_expect(ADDR_HEAP_COUNT, 1, "HEAP_COUNT after the earlier waiting heap event fell due");
@@ -1997,6 +2161,72 @@ module tws_tb;
       drain_all();
       check_registers();
     end
+
+    advance_latency();
+  endtask
+
+  // Advances onto heap events far ahead, one alone, many together and a full heap, then onto events in the wheel
+  task automatic advance_latency();
+    logic [31:0] start;
+    logic [31:0] landing;
+
+    // One heap event at the edge of the window and far beyond it, and one reached by a clamped advance
+    send(256);
+    wait_sent();
+    measured_advance(now_model + 32'd256, 1'b1, "one heap event 256 ticks ahead");
+    send(3000);
+    wait_sent();
+    measured_advance(now_model + 32'd3000, 1'b1, "one heap event 3000 ticks ahead");
+    send(700);
+    wait_sent();
+    measured_advance(now_model + 32'd5000, 1'b1, "one heap event 700 ticks ahead, advance clamped");
+    status_clear(7'(1 << ADV_BEYOND));
+
+    // Many heap events due together, and more that move into the wheel at the same landing
+    landing = now_model + 32'd800;
+    repeat (60) begin
+      send(800);
+    end
+    repeat (20) begin
+      send(801 + random_below(255));
+    end
+    wait_sent();
+    measured_advance(landing, 1'b1, "60 heap events due together");
+    measured_advance(tick_next_time, 1'b0, "heap events moved into the wheel at the landing before");
+    drain_all();
+
+    // A full heap with its earliest event inserted first to fourth. The last insert goes to the root queue and is
+    // due inside the window of the landing, so the earliest event must pass it on its way out.
+    for (int position = 1; position <= 4; position++) begin
+      landing = now_model + 32'd1000;
+      for (int i = 1; i < HEAP_ENTRIES; i++) begin
+        send((i == position) ? 1000 : 1256 + 16 * random_below(8));
+      end
+      send(1100);
+      wait_sent();
+      reg_expect(ADDR_HEAP_COUNT, HEAP_ENTRIES, "HEAP_COUNT with the heap full");
+      measured_advance(landing, 1'b1, $sformatf("full heap, earliest event inserted %0d of 255", position));
+      measured_advance(landing + 32'd100, 1'b0, "full heap, last insert moved into the wheel");
+      drain_all();
+    end
+
+    // Wheel inserts alone, heap events moved in at an earlier landing, and both in one tick
+    repeat (4) begin
+      send(5);
+    end
+    wait_sent();
+    measured_advance(now_model + 32'd5, 1'b0, "four wheel events");
+    start = now_model;
+    send(400);
+    send(450);
+    wait_sent();
+    advance(start + 32'd200);
+    send(200);
+    send(250);
+    wait_sent();
+    measured_advance(start + 32'd400, 1'b0, "wheel inserts and a heap event moved in");
+    measured_advance(start + 32'd450, 1'b0, "wheel insert and a heap event moved in");
+    check_registers();
   endtask
 
   // A refill followed closely by a plain insert into the same subheap. With 63 events in the subheap, levels 1
@@ -2432,6 +2662,7 @@ module tws_tb;
     end
     $display("accepted %0d, issued %0d, dropped %0d, lost with the heap %0d, discarded by reset %0d",
              accepted_total, issued_total, dropped_total, lost_total, discarded_total);
+    report_latency();
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0) begin
       $display("BENCH PASS");
