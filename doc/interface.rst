@@ -276,8 +276,9 @@ never make ``iss_ready`` wait on ``ins_ready``.
    * - Insert to issue, delay 0, idle block, ``iss_ready`` high: edges from the accepting edge to the first edge
        at which ``iss_valid`` is high
      - 7 edges
-   * - Advance to issue, idle block, ``iss_ready`` high, no insert accepted from the advance on: edges from the
-       edge that takes the advance to the first edge at which ``iss_valid`` is high, on a tick with events due
+   * - Advance to issue, idle block, ``iss_ready`` high, no insert accepted and no ``CTRL`` write made from the
+       advance on: edges from the edge that takes the advance to the first edge at which ``iss_valid`` is high,
+       on a tick with events due
      - 7 edges at most
    * - The same, when the tick lies 256 or more ticks after the time that the advance leaves, so that its events
        are all still in the heap

@@ -251,6 +251,10 @@ Function runs
      - mutants and coverage, RTL of ba04c7f, bench of 8e2fa15
      - 30 of 30, control 18 of 20, lines 100%, branches 99.7%
      - `f2 mutants <f2_mutants.rst>`_
+   * - f7
+     - mutants and coverage, RTL of ba04c7f, bench of b242268 (advance-to-issue latency)
+     - 30 of 30, control 18 of 20, lines 100%, branches 99.7%
+     - `f2 mutants <f2_mutants.rst>`_
 
 Netlist simulations
 ===================

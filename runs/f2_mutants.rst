@@ -105,3 +105,18 @@ of 20 in control logic, with 100% of lines and 99.7% of branches (``signoff run 
        the issue order within a tick is free.
 
 Both survivors were run by hand in a copy of the RTL against all twelve runs, which pass.
+
+Run f7 (RTL of ba04c7f, bench of b242268, ``signoff run --only bench,mutants,coverage``) adds the advance-to-issue
+latency of *tws ports and registers* (Issue stream) to the bench. A monitor in every run checks each advance taken
+out of an idle block with ``iss_ready`` high, and ``heap_jump`` lands on purpose on one heap event from far, on 60
+together, on a full heap with its earliest event inserted first to fourth, and on wheel events. Every landing
+beyond the window took exactly 6 edges (28 landings) and every other one 7, apart from a heap event waiting for
+room in ``pool_full``, which took 6. Coverage is unchanged at 810 of 810 lines and 352 of 353 branches. The draw
+is the same, and so are the result (30 of 30, 18 of 20 in control logic) and the two survivors.
+
+The ``tws_heap.sv:513`` mutant can only change the issue edge when the exposed root holds a heap event that is
+inside the window but waits for room in the pool, and a subheap B top that is earlier than it falls due. The top
+then goes behind the root and swaps ahead of it one cycle later, so it is issued at 7 edges instead of 6, which
+the interface allows for any event of a tick inside the window. We found no sequence at the ports that reaches
+that state, since a top that comes inside the window enters the queue within two cycles unless the queue already
+holds two earlier events, but this is reasoning on the RTL and was not proven.
