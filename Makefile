@@ -58,7 +58,7 @@ ECO_INPUTS       = $(STAMPS)/route.sha $(BACKEND_SETTINGS) flow/scripts/eco_swap
 FINISH_INPUTS    = $(STAMPS)/eco.sha $(BACKEND_SETTINGS) flow/scripts/final_domain.tcl flow/scripts/domain.tcl
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place legalize cts groute route eco finish views picture excerpt irmaps signoff ci FORCE
+.PHONY: all synth floorplan place legalize cts groute route eco finish views picture excerpt irmaps pathgroups signoff ci FORCE
 
 all: views
 
@@ -194,6 +194,11 @@ excerpt:
 irmaps:
 	test -n "$(RUN)"
 	$(PYTHON) scripts/ir_maps.py $(RUN)
+
+# Worst setup and hold slack of each named risk's path group at SS and FF on the final database, from sign-off's
+# extraction (scripts/path_groups.sh); a record for the hand-off, not a check
+pathgroups:
+	bash scripts/path_groups.sh
 
 # Full sign-off from the committed files: the flow to GDS, the views, the sign-off command and our own checks.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
