@@ -164,17 +164,60 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish.sha | $(RESULTS)/5_route.odb
 # Each Liberty view is written in a session of its own, since with both corners loaded the fast view takes
 # the slow corner's clock-to-output, and without the ports' driving cell (TWS_VIEWS, flow/constraints/clocks.sdc).
 VIEWS := build/views
+VIEW_MODES := func heapoff shift
+VIEW_RUNS := $(foreach mode,$(VIEW_MODES),$(mode)_ss $(mode)_ff)
+VIEWS_INPUTS = $(STAMPS)/finish.sha flow/tws.upf flow/scripts/views_sdc.tcl flow/scripts/views_scan.tcl \
+	flow/scripts/views_sta.tcl scripts/views_summary.py
 
-views: $(VIEWS)/tws.lef
+$(STAMPS)/views.sha: $(STAMPS)/finish.sha FORCE
+	@$(STAMP) --text '$(shell sta -version 2>/dev/null)' $@ $(VIEWS_INPUTS)
 
-$(VIEWS)/tws.lef: $(RESULTS)/6_final.gds
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+views: $(VIEWS)/sta_summary.txt
+
+# Sign-off times SS with maximum RC and FF with minimum RC. ASAP7 has one rule set, so both SPEF views are the
+# final database's extraction, which takes the rules file and via resistances that sign-off takes (run r4: the
+# same capacitance and resistance on every net as sign-off's SS.spef).
+$(VIEWS)/sta_summary.txt: $(STAMPS)/views.sha | $(RESULTS)/6_final.gds
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/sta
 	TWS_VIEWS=1 $(ORFS) do-generate_abstract CORNERS=slow
 	TWS_VIEWS=1 $(ORFS) do-generate_abstract CORNERS=fast
 	cp $(RESULTS)/tws_slow.lib $(RESULTS)/tws_fast.lib $(RESULTS)/6_final.gds $(RESULTS)/6_final.v \
 		$(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(REPORTS)/scan_chains.txt flow/tws.upf $(VIEWS)/
 	cp flow/constraints/*.sdc $(VIEWS)/
-	cp $(RESULTS)/tws.lef $@
+	cp $(RESULTS)/tws.lef $(VIEWS)/
+	cp $(RESULTS)/6_final.spef $(VIEWS)/tws_max_rc.spef
+	cp $(RESULTS)/6_final.spef $(VIEWS)/tws_min_rc.spef
+	$(MAKE) --no-print-directory -j 4 view-sessions
+	$(PYTHON) scripts/views_summary.py $(VIEW_RUNS:%=$(VIEWS)/sta/%.txt) > $(VIEWS)/sta_summary.part
+	mv $(VIEWS)/sta_summary.part $@
+
+# Sessions of the views stage at one thread each, four at a time: constraints of each mode and corner as sign-off
+# reads them, written flat (tws_MODE_CORNER.sdc), the scan chains traced on the final database, and the final
+# netlist timed in OpenSTA with those constraints
+.PHONY: view-sessions
+view-sessions: $(VIEWS)/tws_scan.def $(VIEW_RUNS:%=$(VIEWS)/tws_%.sdc) $(VIEW_RUNS:%=$(VIEWS)/sta/%.txt)
+
+# Mode, corner and views of a run such as func_ss; the Liberty of the slow or fast corner as the flow lists it
+view_mode    = $(firstword $(subst _, ,$(1)))
+view_corner  = $(if $(filter %_ss,$(1)),SS,FF)
+view_role    = $(if $(filter %_ss,$(1)),slow,fast)
+view_spef    = $(VIEWS)/$(if $(filter %_ss,$(1)),tws_max_rc.spef,tws_min_rc.spef)
+view_liberty = $(shell $(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
+
+$(VIEWS)/tws_%.sdc:
+	SIGNOFF_MODE=$(call view_mode,$*) SIGNOFF_CORNER=$(call view_corner,$*) SIGNOFF_ROLE=$(call view_role,$*) \
+	TWS_VIEW_SPEF=$(abspath $(call view_spef,$*)) TWS_VIEW_SDC=$(abspath $@) \
+		$(ORFS) NUM_CORES=1 run RUN_SCRIPT=$(abspath flow/scripts/views_sdc.tcl) RUN_LOG_NAME_STEM=views_sdc_$*
+
+$(VIEWS)/tws_scan.def:
+	TWS_VIEW_SCAN_DEF=$(abspath $@) TWS_VIEW_SCAN_TABLE=$(abspath $(VIEWS)/tws_scan_chains.csv) \
+		$(ORFS) NUM_CORES=1 run RUN_SCRIPT=$(abspath flow/scripts/views_scan.tcl) RUN_LOG_NAME_STEM=views_scan
+
+$(VIEWS)/sta/%.txt: $(VIEWS)/tws_%.sdc
+	TWS_RUN=$* TWS_LIB_FILES='$(call view_liberty,$(if $(filter %_ss,$*),SLOW,FAST))' \
+	TWS_NETLIST=$(RESULTS)/6_final.v TWS_VIEW_SDC=$< TWS_VIEW_SPEF=$(call view_spef,$*) TWS_SLACK_FILE=$@ \
+		sta -no_splash -threads 1 -exit flow/scripts/views_sta.tcl > $(LOGS)/views_sta_$*.log 2>&1 \
+		|| { tail -n 20 $(LOGS)/views_sta_$*.log; exit 1; }
 
 # Routed layout picture for the README, reduced to 48 colours (ImageMagick)
 picture: runs/route.png
