@@ -160,14 +160,14 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish.sha | $(RESULTS)/5_route.odb
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 
-# Hand-off views: GDS, abstract LEF, Liberty a corner, netlist, parasitics, constraints, UPF and scan chains.
+# Hand-off views: GDS, abstract LEF, Liberty a corner, netlist, parasitics, constraints, UPF and scan description.
 # Each Liberty view is written in a session of its own, since with both corners loaded the fast view takes
 # the slow corner's clock-to-output, and without the ports' driving cell (TWS_VIEWS, flow/constraints/clocks.sdc).
 VIEWS := build/views
 VIEW_MODES := func heapoff shift
 VIEW_RUNS := $(foreach mode,$(VIEW_MODES),$(mode)_ss $(mode)_ff)
 VIEWS_INPUTS = $(STAMPS)/finish.sha flow/tws.upf flow/scripts/views_sdc.tcl flow/scripts/views_scan.tcl \
-	flow/scripts/views_sta.tcl scripts/views_summary.py
+	flow/scripts/views_sta.tcl scripts/views_summary.py scripts/views_liberty.py
 
 $(STAMPS)/views.sha: $(STAMPS)/finish.sha FORCE
 	@$(STAMP) --text '$(shell sta -version 2>/dev/null)' $@ $(VIEWS_INPUTS)
@@ -181,12 +181,13 @@ $(VIEWS)/sta_summary.txt: $(STAMPS)/views.sha | $(RESULTS)/6_final.gds
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/sta
 	TWS_VIEWS=1 $(ORFS) do-generate_abstract CORNERS=slow
 	TWS_VIEWS=1 $(ORFS) do-generate_abstract CORNERS=fast
-	cp $(RESULTS)/tws_slow.lib $(RESULTS)/tws_fast.lib $(RESULTS)/6_final.gds $(RESULTS)/6_final.v \
-		$(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(REPORTS)/scan_chains.txt flow/tws.upf $(VIEWS)/
-	cp flow/constraints/*.sdc $(VIEWS)/
-	cp $(RESULTS)/tws.lef $(VIEWS)/
+	cp $(RESULTS)/tws_slow.lib $(RESULTS)/tws_fast.lib $(RESULTS)/tws.lef $(REPORTS)/scan_chains.txt flow/tws.upf \
+		$(VIEWS)/
+	cp $(RESULTS)/6_final.gds $(VIEWS)/tws.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/tws.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/tws_max_rc.spef
 	cp $(RESULTS)/6_final.spef $(VIEWS)/tws_min_rc.spef
+	$(PYTHON) scripts/views_liberty.py $(VIEW_LIBERTY) $(call view_liberty,SLOW) $(call view_liberty,FAST)
 	$(MAKE) --no-print-directory -j 4 view-sessions
 	$(PYTHON) scripts/views_summary.py $(VIEW_RUNS:%=$(VIEWS)/sta/%.txt) > $(VIEWS)/sta_summary.part
 	mv $(VIEWS)/sta_summary.part $@
@@ -204,9 +205,15 @@ view_role    = $(if $(filter %_ss,$(1)),slow,fast)
 view_spef    = $(VIEWS)/$(if $(filter %_ss,$(1)),tws_max_rc.spef,tws_min_rc.spef)
 view_liberty = $(shell $(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 
+# The timing sessions read the sequential Liberty from copies in which the clock gates pass an edge in shift
+# (scripts/views_liberty.py); the copies stay in the build folder
+VIEW_LIBERTY = build/views_liberty
+view_libraries = $(foreach lib,$(call view_liberty,$(1)),$(if $(findstring _SEQ_,$(notdir $(lib))),$(abspath $(VIEW_LIBERTY))/$(notdir $(lib:.gz=)),$(lib)))
+
 $(VIEWS)/tws_%.sdc:
 	SIGNOFF_MODE=$(call view_mode,$*) SIGNOFF_CORNER=$(call view_corner,$*) SIGNOFF_ROLE=$(call view_role,$*) \
 	TWS_VIEW_SPEF=$(abspath $(call view_spef,$*)) TWS_VIEW_SDC=$(abspath $@) \
+	TWS_VIEW_LIBS='$(call view_libraries,$(if $(filter %_ss,$*),SLOW,FAST))' \
 		$(ORFS) NUM_CORES=1 run RUN_SCRIPT=$(abspath flow/scripts/views_sdc.tcl) RUN_LOG_NAME_STEM=views_sdc_$*
 
 $(VIEWS)/tws_scan.def:
@@ -214,8 +221,8 @@ $(VIEWS)/tws_scan.def:
 		$(ORFS) NUM_CORES=1 run RUN_SCRIPT=$(abspath flow/scripts/views_scan.tcl) RUN_LOG_NAME_STEM=views_scan
 
 $(VIEWS)/sta/%.txt: $(VIEWS)/tws_%.sdc
-	TWS_RUN=$* TWS_LIB_FILES='$(call view_liberty,$(if $(filter %_ss,$*),SLOW,FAST))' \
-	TWS_NETLIST=$(RESULTS)/6_final.v TWS_VIEW_SDC=$< TWS_VIEW_SPEF=$(call view_spef,$*) TWS_SLACK_FILE=$@ \
+	TWS_RUN=$* TWS_LIB_FILES='$(call view_libraries,$(if $(filter %_ss,$*),SLOW,FAST))' \
+	TWS_NETLIST=$(VIEWS)/tws.v TWS_VIEW_SDC=$< TWS_VIEW_SPEF=$(call view_spef,$*) TWS_SLACK_FILE=$@ \
 		sta -no_splash -threads 1 -exit flow/scripts/views_sta.tcl > $(LOGS)/views_sta_$*.log 2>&1 \
 		|| { tail -n 20 $(LOGS)/views_sta_$*.log; exit 1; }
 

@@ -1,6 +1,6 @@
 # Flat constraints of one mode and corner for the hand-off views
 
-foreach name {SIGNOFF_MODE SIGNOFF_CORNER SIGNOFF_ROLE TWS_VIEW_SPEF TWS_VIEW_SDC} {
+foreach name {SIGNOFF_MODE SIGNOFF_CORNER SIGNOFF_ROLE TWS_VIEW_SPEF TWS_VIEW_SDC TWS_VIEW_LIBS} {
   if { ![info exists ::env($name)] } {
     utl::error FLW 990 "$name is not set: the views are built by make views."
   }
@@ -11,16 +11,14 @@ set sdc $::env(TWS_VIEW_SDC)
 
 # The corner's libraries alone, macros included, so that the reference pins are chosen on its delays
 suppress_message STA 1212
-foreach lib $::env([string toupper $role]_LIB_FILES) {
+foreach lib $::env(TWS_VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(TWS_VIEW_SPEF)
 
 # The mode's constraints as sign-off reads them: clocks propagated, and every port delay counted from the
-# register nearest the clock's mean arrival at this corner. In shift the kit's Liberty lets no rising edge
-# through the clock gates (flow/scripts/views_sta.tcl), so there the mean leaves out the gated heap flops, and
-# clk's reference pin differs from the one that sign-off picks with its own Liberty copies, which keep that arc.
+# register nearest the clock's mean arrival at this corner
 set ::clock_tree_built 1
 source $::env(TWS_ROOT)/flow/constraints/$mode.sdc
 

@@ -84,16 +84,18 @@ foreach value [list $setup $hold] {
   }
 }
 
-# With the kit's Liberty the timer disables a clock gate's rising CLK to GCLK arc while scan_en holds SE at 1
-# (report_disabled_edges: CLK GCLK constant SE=1), so in shift no rising edge passes the gates and the flops
-# behind them go untimed. Every register of the block takes the rising edge, and we count the clock pins that
-# none reaches, so that the summary shows it.
+# Every register of the block takes the rising edge. With the kit's own sequential Liberty the clock gates
+# would pass none in shift (scripts/views_liberty.py), so a clock pin that no edge reaches fails the session.
 set unclocked 0
 foreach pin [all_registers -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
   if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
     incr unclocked
   }
+}
+
+if { $unclocked > 0 } {
+  stop "$unclocked register clock pins of $::env(TWS_RUN) are reached by no clock"
 }
 
 set channel [open $::env(TWS_SLACK_FILE) w]
