@@ -16,16 +16,98 @@ and registers*, and these notes give only what the chip needs from them.
 Views
 =====
 
-The block is handed off with these views, built by ``make views``:
+``make views`` writes the views into ``build/views/``, and ``make irmaps RUN=name`` draws the IR maps of the
+last sign-off run into ``runs/``.
 
-* layout (GDS)
-* abstract (LEF)
-* timing models at SS and FF (Liberty)
-* netlist, with its scan chain list
-* parasitics (SPEF)
-* constraints by mode (SDC)
-* power intent (UPF)
-* static IR maps of ``VDD``, ``VDD_SW`` and ``VSS``
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``tws.gds``
+     - Layout, with the macros as the kit's abstracts
+   * - ``tws.lef``
+     - Abstract, pins and obstructions on M1 to M9, supplies as M9 straps
+   * - ``tws_slow.lib``, ``tws_fast.lib``
+     - Timing models at SS and FF, each written in a session of its own and without a driving cell on the ports
+   * - ``tws.v``
+     - Final netlist with the scan flops and the stitched chains
+   * - ``tws_max_rc.spef``, ``tws_min_rc.spef``
+     - Parasitics for SS (maximum RC) and FF (minimum RC). The kit has one set of extraction rules, so both
+       files are the same extraction, made with the rules and via resistances that sign-off takes.
+   * - ``tws_MODE_CORNER.sdc``
+     - Constraints of ``func``, ``heapoff`` and ``shift`` at ``ss`` and ``ff``, flat and in ps. Each holds the
+       clocks, uncertainty, derates, exceptions, case analysis and port delays that sign-off reads, with every
+       port delay given against the ``-reference_pin`` of the register at the clock's mean arrival.
+   * - ``tws_scan.def``, ``tws_scan_chains.csv``
+     - The eight chains as a DEF ``SCANCHAINS`` section traced on the final database, and a table of each
+       chain's ports, length, clock, edge, domain and control levels
+   * - ``scan_chains.txt``
+     - Every chain's flops in shift order, as stitched
+   * - ``tws.upf``
+     - Power intent, two domains
+   * - ``sta_summary.txt``
+     - Worst slack of ``tws.v`` in OpenSTA with these constraints and parasitics, one session for each mode and
+       corner
+   * - ``runs/RUN_ir_VDD.png``, ``runs/RUN_ir_VDD_SW.png``, ``runs/RUN_ir_VSS.png``
+     - Static IR maps of each rail with its bumps, the fence and the worst point
+
+The timing sessions of the views read the kit's sequential Liberty with one change, made in a copy at build time
+(``scripts/views_liberty.py``). The kit's clock-gate cells carry the condition ``(ENA) + (!ENA * SE)`` on their
+CLK to GCLK arcs, and with ``scan_en`` held high OpenSTA then lets no edge through the gates, so the heap flops go
+untimed in ``shift``. The copies drop that condition from those arcs alone, as sign-off does. A chip that times
+the block with the kit's files as they are sees the same ``func`` and ``heapoff`` timing, but in ``shift`` it
+leaves the gated flops out.
+
+On r4's database the views' timing equals sign-off's in every mode and corner, to the 1 fs that both print:
+
+.. list-table:: Worst slack of the final netlist, views in OpenSTA and sign-off (run r4, ps)
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Mode
+     - Corner
+     - Setup, views
+     - Setup, sign-off
+     - Hold, views
+     - Hold, sign-off
+   * - ``func``
+     - SS
+     - +16.8
+     - +16.8
+     - +17.5
+     - +17.5
+   * - ``func``
+     - FF
+     - +318.1
+     - +318.1
+     - +4.0
+     - +4.0
+   * - ``heapoff``
+     - SS
+     - +16.8
+     - +16.8
+     - +17.5
+     - +17.5
+   * - ``heapoff``
+     - FF
+     - +318.1
+     - +318.1
+     - +4.0
+     - +4.0
+   * - ``shift``
+     - SS
+     - +148.1
+     - +148.1
+     - +17.5
+     - +17.5
+   * - ``shift``
+     - FF
+     - +602.7
+     - +602.7
+     - +4.0
+     - +4.0
 
 Pins and supplies
 =================
@@ -228,8 +310,8 @@ Bumps and feed points
 The supplies enter through bumps at a 40 um pitch, in a checkerboard of power and ground. The abstract gives each
 supply as its M9 straps, 1.8 um wide and running from y = 1.611 to 149.589 um: 24 straps of ``VDD`` between
 x = 4.37 and 131.878 um, 16 of ``VDD_SW`` between x = 135.799 and 223.309 um, and 38 of ``VSS`` across the die.
-Sign-off feeds each bump through nine points along each of the two M9 straps of its net under a 16 um pad, each
-point a 1.8 um square. The package has not fixed the pad size, and a small pad errs towards more drop. The
+Each bump feeds the grid at nine points on each of the two M9 straps of its net under a 16 um pad, each point a
+1.8 um square, as signoff/power_sources.toml gives them to the drop analysis. The package has not fixed the pad size, and a small pad errs towards more drop. The
 currents below are those entering at each bump's feed points at the workload (see Power and IR drop).
 
 .. list-table:: Bumps and their feed points on M9 (run r4)
@@ -768,9 +850,11 @@ no retention.
 Scan
 ====
 
-Full scan uses eight chains, stitched in the layout. The chain list that comes with the netlist gives each chain's
-clock, domain, length and flops in shift order from ``scan_in``. Each flop passes on its inverted output, so a
-chain of odd length returns its input inverted.
+Full scan uses eight chains, stitched in the layout. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, every
+flop shifts on the rising edge of its clock, and ``scan_en`` and ``scan_mode`` are both active high. The views
+give the chains as a DEF ``SCANCHAINS`` section (``tws_scan.def``) and as a table (``tws_scan_chains.csv``), both
+traced on the final database, and the chain list gives each chain's flops in shift order from ``scan_in``. Each
+flop passes on its inverted output, so a chain of odd length returns its input inverted.
 
 .. list-table:: Scan chains (run r4)
    :header-rows: 1
@@ -924,22 +1008,29 @@ Not checked, or resting on estimates
 Rebuilding
 ==========
 
-``make views`` rebuilds the views from a clean checkout into ``build/views/``, and ``make signoff`` also runs
-sign-off and the project's own checks (about four hours on 8 threads in r4). The tools measured in this
-environment are the ones that r4's logs and sign-off report name:
+``make views`` rebuilds the views from a clean checkout into ``build/views/``. It runs the flow to GDS first,
+about two and a half hours on 8 threads, and the views themselves take about ten minutes. ``make signoff`` also
+runs sign-off and the project's own checks (about four hours in r4). The tools are those installed with this
+environment:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 36 64
 
    * - Tool
      - Version
    * - OpenROAD (``openroad -version``)
      - 26Q2
+   * - OpenSTA (``sta -version``)
+     - 3.1.0
    * - Yosys (``yosys -V``)
      - 0.69+post (git sha1 v0.69)
    * - OpenROAD-flow-scripts (``$FLOW_HOME``)
      - /opt/orfs/flow, not a git checkout, so its commit is not known
+   * - KLayout
+     - 0.30.8
+   * - Icarus Verilog, Verilator
+     - 13.0, 5.046
    * - Sign-off (``signoff --version``)
      - 1.6d
 

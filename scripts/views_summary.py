@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Worst setup and hold slack of the view timing sessions (flow/scripts/views_sta.tcl), as one table."""
+# Worst setup and hold slack of the view timing sessions (flow/scripts/views_sta.tcl), as one table
 
 import argparse
 import math
@@ -31,7 +31,7 @@ def main():
         mode, corner = words[0].split("_")
         rows.append((mode, corner.upper(), words[1], words[2], words[3]))
 
-    print("# Worst slack (ns) of 6_final.v in OpenSTA with the views' SDC and SPEF, one session a mode and corner,")
+    print("# Worst slack (ns) of tws.v in OpenSTA with the views' SDC and SPEF, one session a mode and corner,")
     print("# and the register clock pins that no clock reaches")
     print(f"{'mode':<8} {'corner':<6} {'setup':>10} {'hold':>10} {'unclocked':>10}")
     for mode, corner, setup, hold, unclocked in rows:
