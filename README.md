@@ -47,7 +47,7 @@ Runs are listed in `runs/README.rst`, each with its record.
 | `tb/tws_tb.sv` | Self-checking top-level testbench, twelve runs listed in `design.json` |
 | `model/` | Transaction-level reference model in Python |
 | `tests/cases/` | Model unit tests, the heap unit bench and the four-state reset simulation |
-| `doc/` | Specification, interface, design review |
+| `doc/` | Specification, interface, design review, integration notes |
 | `flow/` | ORFS configuration, floorplan, fence, power grid and scan hooks, constraints by mode |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `scripts/` | The project's own checks and flow helpers |
@@ -74,11 +74,20 @@ these steps need and calls `make ci`.
 `signoff run signoff/tws.toml` and `scripts/own_checks.sh`. It takes about four hours on 8 threads (r4: 4 h 04 min). `make signoff
 SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, the figures that later sign-off runs are compared with. The stages are `make
 synth`, `floorplan`, `place`, `legalize`, `cts`, `groute`, `route`, `eco` (a change of cell flavour on the
-routed database against its extracted wires, `flow/scripts/eco_swap.tcl`), `finish` (GDS) and `views` (GDS, abstract
-LEF, Liberty at SS and FF, netlist, SPEF, SDC, UPF and the scan chain list in `build/views/`). `make excerpt RUN=name` writes
-`runs/name_signoff.txt`, a short excerpt of the last sign-off report. Each Liberty view
-is written in a session of its own and without the ports' driving cell. Results go to
-`build/flow/`. Stages rebuild when the content of their inputs changes.
+routed database against its extracted wires, `flow/scripts/eco_swap.tcl`), `finish` (GDS) and `views`. Results go to `build/flow/`. Stages rebuild when the content of their inputs
+changes.
+
+`make views` writes the hand-off views into `build/views/`: GDS, abstract LEF, Liberty at SS and FF (each
+written in a session of its own and without the ports' driving cell), the final netlist with its scan chains,
+SPEF for the maximum and minimum RC corners, flat SDC for each mode at SS and FF, the scan chains as a DEF
+`SCANCHAINS` section and a table, and the UPF. It then times the netlist with those views in OpenSTA, one session
+for each mode and corner, into `build/views/sta_summary.txt`. `doc/integration.rst` describes the views for the
+chip's integration.
+
+After a sign-off run, `make excerpt RUN=name` writes `runs/name_signoff.txt`, a short excerpt of its report,
+`make irmaps RUN=name` draws the static IR map of each rail into `runs/`, and `make pathgroups` reports the worst
+slack of each named risk's path group (drain loop, bitmap search, head bypass, heap steps, migration, ports) at
+SS and FF into `build/path_groups.txt`.
 
 The sign-off command measures what it can. Our own scripts cover the rest and are held to `signoff/pending`
 in the same way:
