@@ -58,7 +58,8 @@ ECO_INPUTS       = $(STAMPS)/route.sha $(BACKEND_SETTINGS) flow/scripts/eco_swap
 FINISH_INPUTS    = $(STAMPS)/eco.sha $(BACKEND_SETTINGS) flow/scripts/final_domain.tcl flow/scripts/domain.tcl
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place legalize cts groute route eco finish views picture excerpt irmaps pathgroups signoff ci FORCE
+.PHONY: all synth floorplan place legalize cts groute route eco finish views picture excerpt irmaps pathgroups \
+	signoff ci ci-checks ci-placed FORCE
 
 all: views
 
@@ -259,11 +260,19 @@ signoff: views
 	bash scripts/own_checks.sh; echo $$? > build/own_checks_status
 	test "$$(cat build/signoff_status)" = 0 && test "$$(cat build/own_checks_status)" = 0
 
-# Continuous integration
+# Continuous integration: the quick checks run beside the flow, and ci fails when either part fails
 ci:
+	MAKE='$(MAKE)' bash scripts/ci.sh
+
+ci-checks:
 	$(PYTHON) -m pytest -q tests/cases/test_model.py
 	sh scripts/reset_sim.sh
 	signoff run signoff/tws.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
-	$(MAKE) legalize
+
+# The placed database must be the stitched and legalized one, so the flow goes on to 3_place.odb.
+# SKIP_REPORT_METRICS drops only the ORFS timing and power reports of each stage, which no check
+# reads. It saves about 9 minutes and leaves every database as it is.
+ci-placed:
+	$(MAKE) legalize SKIP_REPORT_METRICS=1
 	signoff run signoff/tws.toml --early $(RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_placed.py $(RESULTS)/3_place.odb
