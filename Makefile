@@ -269,9 +269,8 @@ ci-checks:
 	sh scripts/reset_sim.sh
 	signoff run signoff/tws.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
 
-# The placed database must be the stitched and legalized one, so the flow goes on to 3_place.odb.
-# SKIP_REPORT_METRICS drops only the ORFS timing and power reports of each stage, which no check
-# reads. It saves about 9 minutes and leaves every database as it is.
+# The checks need the stitched and legalized database, 3_place.odb. No check reads the ORFS metric
+# reports of the stages, so they are skipped, which saves about 9 minutes and changes no database.
 ci-placed:
 	$(MAKE) legalize SKIP_REPORT_METRICS=1
 	signoff run signoff/tws.toml --early $(RESULTS)/3_place.odb

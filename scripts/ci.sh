@@ -7,7 +7,7 @@ make=${MAKE:-make}
 minutes=${CI_TIMEOUT_MINUTES:-90}
 logs=build/ci
 
-for tool in "$make" timeout tee; do
+for tool in "$make" timeout tee nice; do
   if ! command -v "$tool" >/dev/null; then
     echo "ci: FAIL, $tool is not installed"
     exit 1
@@ -19,15 +19,17 @@ mkdir -p "$logs"
 # One part under the time limit, with its exit status and wall time
 run_part() {
   local name=$1
+  shift
   local start=$SECONDS
-  timeout --kill-after=60 "${minutes}m" "$make" --no-print-directory "$name" &
+  "$@" timeout --kill-after=60 "${minutes}m" "$make" --no-print-directory "$name" &
   echo $! > "$logs/$name.pid"
   wait $!
   local status=$?
   echo "$status $((SECONDS - start))" > "$logs/$name.status"
 }
 
-# timeout runs each part in a process group of its own, so an interrupt is passed on by hand
+# timeout runs each part in a process group of its own, so an interrupt is passed on by hand. Both parts
+# run in the background, as bash takes a signal only between commands or in wait.
 stop_parts() {
   for pid_file in "$logs"/*.pid; do
     kill -TERM "$(cat "$pid_file")" 2>/dev/null
@@ -36,10 +38,12 @@ stop_parts() {
 }
 trap stop_parts INT TERM
 
-# Quick checks in the background, the flow in the foreground
-run_part ci-checks > "$logs/ci-checks.log" 2>&1 &
+# Quick checks into their log, the flow to the console and its log. The checks run at a lower priority,
+# since they finish far ahead of the flow, whose stages would otherwise wait for cores on a busy machine.
+run_part ci-checks nice -n 10 > "$logs/ci-checks.log" 2>&1 &
 checks=$!
-run_part ci-placed 2>&1 | tee "$logs/ci-placed.log"
+run_part ci-placed 2>&1 | tee "$logs/ci-placed.log" &
+wait $!
 wait "$checks"
 
 echo
