@@ -105,14 +105,17 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha | $(RESULTS)/1_synth.odb
 	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
 
-# Global placement, then its timing and a picture
+# Global placement, then its timing and a picture. CI leaves the report out (PLACE_REPORTS=0), since no check
+# reads it.
+PLACE_REPORTS ?= 1
+
 place: $(RESULTS)/3_3_place_gp.odb
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.sha | $(RESULTS)/2_floorplan.odb
 	$(ORFS) clean_place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_place.tcl) RUN_LOG_NAME_STEM=3_3_report \
-		TWS_PLACED=3_3_place_gp
+	$(if $(filter 1,$(PLACE_REPORTS)),$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_place.tcl) \
+		RUN_LOG_NAME_STEM=3_3_report TWS_PLACED=3_3_place_gp)
 
 # Repair of slew and load, and detailed placement: the placed database that the clock tree starts from
 legalize: $(RESULTS)/3_place.odb
@@ -120,8 +123,8 @@ legalize: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(STAMPS)/legalize.sha | $(RESULTS)/3_3_place_gp.odb
 	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.*
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_place.tcl) RUN_LOG_NAME_STEM=3_place_report \
-		TWS_PLACED=3_place
+	$(if $(filter 1,$(PLACE_REPORTS)),$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_place.tcl) \
+		RUN_LOG_NAME_STEM=3_place_report TWS_PLACED=3_place)
 
 # Clock tree, with setup and hold repair against the built tree
 cts: $(RESULTS)/4_cts.odb
@@ -272,6 +275,6 @@ ci-checks:
 # The checks need the stitched and legalized database, 3_place.odb. No check reads the ORFS metric
 # reports of the stages, so they are skipped, which saves about 9 minutes and changes no database.
 ci-placed:
-	$(MAKE) legalize SKIP_REPORT_METRICS=1
+	$(MAKE) legalize SKIP_REPORT_METRICS=1 PLACE_REPORTS=0
 	signoff run signoff/tws.toml --early $(RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_placed.py $(RESULTS)/3_place.odb
