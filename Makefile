@@ -250,9 +250,11 @@ irmaps:
 	$(PYTHON) scripts/ir_maps.py $(RUN)
 
 # Worst setup and hold slack of each named risk's path group at SS and FF on the final database, from sign-off's
-# extraction (scripts/path_groups.sh); a record for the hand-off, not a check
+# extraction (scripts/path_groups.sh), and its excerpt for runs/ (make pathgroups RUN=r5); a record, not a check
 pathgroups:
+	test -n "$(RUN)"
 	bash scripts/path_groups.sh
+	$(PYTHON) scripts/path_groups_excerpt.py $(RUN) build/path_groups.txt > runs/$(RUN)_path_groups.txt
 
 # Full sign-off from the committed files: the flow to GDS, the views, the sign-off command and our own checks.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.

@@ -197,6 +197,17 @@ macros.
      - 0
      - 0
      - `r4 make signoff, one pass <r4_make_signoff.rst>`_
+   * - r5
+     - RTL of ba04c7f, commit 3e88263 on r4's database (no stage input changed)
+     - full sign-off run with the outline goal and the latency bench: SIGNOFF PASS, every own check passes
+     - 71,846
+     - 18,048 (10,979 cells, 7,069 macros)
+     - +16.8 (func, sign-off)
+     - 0
+     - +17.5 / +4.0 (sign-off)
+     - 0
+     - 0
+     - `r5 sign-off of main on r4 <r5_signoff_of_main.rst>`_
 
 Power grid runs
 ===============

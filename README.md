@@ -11,8 +11,10 @@ controller. The block is built flat in ASAP7 at 850 MHz with 14 SRAM macros.
 
 The block is **signed off**. Run r4, one `make signoff` from a clean clone on 8 threads, built it from the
 committed files to GDS and the hand-off views in 2 h 32 min, and `signoff run signoff/tws.toml` then gave
-**SIGNOFF PASS** (28 checks passed, the rest not applicable to this block). Every own check passed on the same
-final database, and `signoff/pending` is empty.
+**SIGNOFF PASS** (28 checks passed, the rest not applicable to this block). Run r5 signed off the later main on
+the same database, since no stage input has changed: with the outline's goal among the locked limits and the
+testbench's latency checks, sign-off gave **SIGNOFF PASS** with 29 checks passed, `record` among them, and every
+own check passed again. `signoff/pending` is empty.
 
 ## Targets
 
@@ -32,7 +34,7 @@ final database, and `signoff/pending` is empty.
 | Scan shift of all eight chains | passes on the final netlist | pass, 13,426 flops | r4 |
 | Four-state reset simulation (RTL) | no control output unknown | pass, 4,863 output checks | r4 |
 | Cells | about 48,000, ceiling 96,000; plan corrected to about 70,000 at first synthesis, since every heap key is also held in flops (heap about 42,000) | 71,846 at synthesis, 74,550 placed with the tree and repairs | r4 |
-| Outline | about 1.5:1 at 52% | 225.288 x 151.2 um die, 52.5% of the core at legalization, 55.4% routed | r4 |
+| Outline | about 1.5:1 at 52%; die area at most 34,064 um2 | 225.288 x 151.2 um die (34,063.5 um2), 52.5% of the core at legalization, 55.4% routed | r4, r5 |
 | Insert and issue rate, long-delay workload | >= 99% | 100%, 100% | r4, bench `test=workload` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | r4 |
 | Line and branch coverage | 90% each | 100%, 99.7% | r4 |
@@ -88,9 +90,9 @@ for each mode and corner, into `build/views/sta_summary.txt`. `doc/integration.r
 chip's integration.
 
 After a sign-off run, `make excerpt RUN=name` writes `runs/name_signoff.txt`, a short excerpt of its report,
-`make irmaps RUN=name` draws the static IR map of each rail into `runs/`, and `make pathgroups` reports the worst
+`make irmaps RUN=name` draws the static IR map of each rail into `runs/`, and `make pathgroups RUN=name` reports the worst
 slack of each named risk's path group (drain loop, bitmap search, head bypass, heap steps, migration, ports) at
-SS and FF into `build/path_groups.txt`.
+SS and FF into `build/path_groups.txt` and its excerpt into `runs/`.
 
 The sign-off command measures what it can. Our own scripts cover the rest and are held to `signoff/pending`
 in the same way:
@@ -117,6 +119,12 @@ those of the current commit. It reached GDS with no router violation and passed 
 as r3, so the flow repeats at 8 threads. The worst paths per mode and corner, the clock items and the IR figures
 per rail are in `runs/r4_signoff.txt`, generated from its report by `scripts/signoff_excerpt.py`.
 `signoff/pending` is empty.
+
+Run r5 (`runs/r5_signoff_of_main.rst`) repeated the sign-off run and the own checks on r4's database for the
+later main. `goals` holds the die to the locked 34,064 um2, and `record` finds every main figure within 2% of
+`runs/signoff.csv`. `runs/r5_path_groups.txt` gives the slack of each named risk's path group at SS and FF. The
+heap step from level 5 to level 6 carries the block's worst setup path (+16.8 ps at SS), the drain loop has
++396.2 ps and the bitmap search +320.1 ps, and the IR maps of each rail are `runs/r4_ir_*.png`.
 
 The closing steps were these. The flavour-swap stage (`make eco`, run e2) swaps, against the extracted wires of
 the routed database, the slowest RVT or LVT stage of each setup path under a 10 ps margin and the driver of each
