@@ -308,11 +308,12 @@ Bumps and feed points
 ---------------------
 
 The supplies enter through bumps at a 40 um pitch, in a checkerboard of power and ground. The abstract gives each
-supply as its M9 straps, 1.8 um wide and running from y = 1.611 to 149.589 um: 24 straps of ``VDD`` between
-x = 4.37 and 131.878 um, 16 of ``VDD_SW`` between x = 135.799 and 223.309 um, and 38 of ``VSS`` across the die.
-Each bump feeds the grid at nine points on each of the two M9 straps of its net under a 16 um pad, each point a
-1.8 um square, as signoff/power_sources.toml gives them to the drop analysis. The package has not fixed the pad size, and a small pad errs towards more drop. The
-currents below are those entering at each bump's feed points at the workload (see Power and IR drop).
+supply as its M9 straps, 1.8 um wide and running from y = 1.611 to 149.589 um: 24 straps of ``VDD`` between x =
+4.37 and 131.878 um, 16 of ``VDD_SW`` between x = 135.799 and 223.309 um, and 38 of ``VSS`` across the die. Each
+bump feeds the grid at nine points on each of the two M9 straps of its net under a 16 um pad, each point a 1.8 um
+square, as signoff/power_sources.toml gives them to the drop analysis. The package has not fixed the pad size, and
+a small pad errs towards more drop. The currents below are those entering at each bump's feed points at the
+workload (see Power and IR drop).
 
 .. list-table:: Bumps and their feed points on M9 (run r4)
    :header-rows: 1
@@ -458,11 +459,11 @@ Clocks
 ======
 
 ``clk`` has one tree from the south-edge pin to every flop and the 20 macro clock pins. ``reg_clk`` clocks only the
-57 flops on its side of the register crossing. The figures below are the late arrival of the rising edge at each pin, without
-the OCV derates, on the final database with sign-off's extraction, in the functional mode and with the
+57 flops on its side of the register crossing. The figures below are the late arrival of the rising edge at each
+pin, without the OCV derates, on the final database with sign-off's extraction, in the functional mode and with the
 constraints' BUFx4 driving each clock pin. The port registers are those that the interface inputs reach and those
-that launch onto the outputs (261 for ``clk``, 48 for ``reg_clk``). SS is 0.63 V and 100 C, FF 0.77 V and 0 C,
-and TT takes the kit's typical libraries. The macros have a typical view only, at every corner.
+that launch onto the outputs (261 for ``clk``, 48 for ``reg_clk``). SS is 0.63 V and 100 C, FF 0.77 V and 0 C, and
+TT takes the kit's typical libraries. The macros have a typical view only, at every corner.
 
 .. list-table:: Insertion delay (run r4, ps)
    :header-rows: 1
@@ -832,15 +833,21 @@ bit 1. The sequences are those of *tws ports and registers*, section Heap power:
 
 Each step waits only for the write before it to complete its handshake. A write has taken effect in the core
 before ``reg_ack`` rises, which takes 6 ``reg_clk`` edges in simulation and at most 9, while the clamps and the
-registered heap reset settle within two core cycles. The settling time of ``VDD_SW`` is the board's. Each change of
+registered heap reset settle within two core cycles. ``reg_ack`` passes a two-flop synchronizer in ``reg_clk``
+after the core has taken the write, so by the time the requester sees it those two core cycles have long passed.
+No count of core cycles therefore needs to be added: the board can switch ``VDD_SW`` off once ``reg_ack`` of the
+0x3 write has risen, and the 0x1 write of power-up can follow as soon as ``VDD_SW`` has settled, because the heap
+is held in reset from the moment its supply returns until ``HEAP_ISO`` is cleared. The settling time of
+``VDD_SW`` is the board's. Each change of
 a ``CTRL`` bit holds ``tick_done`` low for at least five ``clk`` edges, so software changes ``CTRL`` while the time
 controller holds its advances, or checks ``ADV_EARLY`` afterwards.
 
-Events held in the heap at power-down are lost without a count or a flag, so software reads ``HEAP_COUNT``
-(0x14) first if it needs the number. While the heap is off, inserts with a delay of 256 or more are dropped and
-counted with ``DROP_HEAP_OFF``, and wheel events are not affected. After power-up ``HEAP_COUNT`` reads 0, and every
-insert accepted after ``reg_ack`` of the last write has risen sees the heap on. The four-state power-cycle simulation of the r4 netlist passes through both
-sequences in traffic, with the heap's outputs driven unknown while it is isolated.
+Events held in the heap at power-down are lost without a count or a flag, so software reads ``HEAP_COUNT`` (0x14)
+first if it needs the number. While the heap is off, inserts with a delay of 256 or more are dropped and counted
+with ``DROP_HEAP_OFF``, and wheel events are not affected. After power-up ``HEAP_COUNT`` reads 0, and every insert
+accepted after ``reg_ack`` of the last write has risen sees the heap on. The four-state power-cycle simulation of
+the r4 netlist passes through both sequences in traffic, with the heap's outputs driven unknown while it is
+isolated.
 
 The power intent gives two states, ``heap_on`` and ``heap_off``, with both supplies at 0.63 to 0.77 V when on.
 Every heap output is clamped in the always-on domain, to 1 for ``full`` and to 0 for the rest, under
