@@ -267,6 +267,22 @@ Function runs
      - 30 of 30, control 18 of 20, lines 100%, branches 99.7%
      - `f2 mutants <f2_mutants.rst>`_
 
+CI runs
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+     - Record
+   * - ci1
+     - 3f72aaa to f812c80
+     - ``.ci/run`` from 47 min 26 s to 36 min 41 s with every check kept, the quick checks beside the flow and the
+       flow's reports left out; the 20-minute aim is not met
+     - `ci1 time of make ci <ci1_ci_time.rst>`_
+
 Netlist simulations
 ===================
 

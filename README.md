@@ -72,8 +72,10 @@ coverage, the flow through legalization and scan stitching (`make legalize`), `s
 database and `scripts/check_placed.py`, which holds it to the floorplan and scan targets. The first three run as
 `make ci-checks` beside the rest (`make ci-placed`), each with its log in `build/ci/`, and `make ci` fails when
 either part fails. The flow skips the ORFS metric reports there (`SKIP_REPORT_METRICS=1`), which changes none of its
-databases. `.ci/run` installs what these steps need and calls `make ci`. From a clean checkout it takes about 37
-minutes on 15 cores, and the flow to `3_place.odb` sets that time, with global placement alone at 11 minutes.
+databases. The project's own placement reports are left out there too (`PLACE_REPORTS=0`). `.ci/run` installs what these
+steps need and calls `make ci`. From a clean checkout it takes about 37 minutes on 15 cores beside other work,
+against the 20 that the requirements aim at. The flow to `3_place.odb` sets that time, with global placement
+alone at 11 to 13 minutes (`runs/ci1_ci_time.rst`).
 
 `make signoff` builds everything from the committed files to GDS and the hand-off views, then runs
 `signoff run signoff/tws.toml` and `scripts/own_checks.sh`. It takes about four hours on 8 threads (r4: 4 h 04 min). `make signoff
