@@ -831,16 +831,15 @@ bit 1. The sequences are those of *tws ports and registers*, section Heap power:
      - Switch ``VDD_SW`` off.
      - Write ``CTRL`` = 0x0.
 
-Each step waits only for the write before it to complete its handshake. A write has taken effect in the core
-before ``reg_ack`` rises, which takes 6 ``reg_clk`` edges in simulation and at most 9, while the clamps and the
-registered heap reset settle within two core cycles. ``reg_ack`` passes a two-flop synchronizer in ``reg_clk``
-after the core has taken the write, so by the time the requester sees it those two core cycles have long passed.
-No count of core cycles therefore needs to be added: the board can switch ``VDD_SW`` off once ``reg_ack`` of the
-0x3 write has risen, and the 0x1 write of power-up can follow as soon as ``VDD_SW`` has settled, because the heap
-is held in reset from the moment its supply returns until ``HEAP_ISO`` is cleared. The settling time of
-``VDD_SW`` is the board's. Each change of
-a ``CTRL`` bit holds ``tick_done`` low for at least five ``clk`` edges, so software changes ``CTRL`` while the time
-controller holds its advances, or checks ``ADV_EARLY`` afterwards.
+Each step waits only for the write before it to complete its handshake. A write has taken effect in the core before
+``reg_ack`` rises, which takes 6 ``reg_clk`` edges in simulation and at most 9, while the clamps and the registered
+heap reset settle within two core cycles. ``reg_ack`` passes a two-flop synchronizer in ``reg_clk`` after the core
+has taken the write, so by the time the requester sees it those two core cycles have long passed. No count of core
+cycles therefore needs to be added: the board can switch ``VDD_SW`` off once ``reg_ack`` of the 0x3 write has
+risen, and the 0x1 write of power-up can follow as soon as ``VDD_SW`` has settled, because the heap is held in
+reset from the moment its supply returns until ``HEAP_ISO`` is cleared. The settling time of ``VDD_SW`` is the
+board's. Each change of a ``CTRL`` bit holds ``tick_done`` low for at least five ``clk`` edges, so software changes
+``CTRL`` while the time controller holds its advances, or checks ``ADV_EARLY`` afterwards.
 
 Events held in the heap at power-down are lost without a count or a flag, so software reads ``HEAP_COUNT`` (0x14)
 first if it needs the number. While the heap is off, inserts with a delay of 256 or more are dropped and counted
@@ -986,7 +985,8 @@ workload's power is 1.25 times the drop at the workload, and the specification's
 
 The drop of the chip's own grid, the bumps and the package comes on top of these figures, since the two drops
 add. The 3% limit belongs to the block alone, so the chip's share must be budgeted separately. The per-rail maps
-among the views show where the drop lies.
+(``runs/r4_ir_VDD.png``, ``runs/r4_ir_VDD_SW.png`` and ``runs/r4_ir_VSS.png``) show where the drop lies, with the
+bumps, the fence and the worst point marked.
 
 Not checked, or resting on estimates
 ====================================
