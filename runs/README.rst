@@ -208,6 +208,19 @@ macros.
      - 0
      - 0
      - `r5 sign-off of main on r4 <r5_signoff_of_main.rst>`_
+   * - r6
+     - RTL of ba04c7f, a clean clone at 239e93a, ``make signoff SIGNOFF_ARGS=--release`` as a rehearsal of the views
+       stage from an empty build
+     - stopped by the end of the session in detailed routing (4,890 violations after its third pass); the tree
+       (1,915 hold buffers) and global routing (+25.3 ps, hold +18.6 / +9.8 ps, 8 leaves split) repeated r4
+     - 71,846
+     - n/a
+     - +25.3 (global route)
+     - 0
+     - +18.6 / +9.8 (global route, SS / FF)
+     - 0
+     - n/a
+     - none
 
 Power grid runs
 ===============
