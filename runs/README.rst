@@ -221,6 +221,17 @@ macros.
      - 0
      - n/a
      - none
+   * - r7
+     - RTL of ba04c7f, a clean clone at 97a237c, one ``make signoff SIGNOFF_ARGS=--release`` from an empty build
+     - GDS, views and a full sign-off run: SIGNOFF PASS under ``--release``, every own check passes (release 1.0)
+     - 71,846
+     - 18,048 (10,979 cells, 7,069 macros)
+     - +16.8 (func, sign-off)
+     - 0
+     - +17.5 / +4.0 (sign-off)
+     - 0
+     - 0
+     - `r7 release 1.0 <r7_release.rst>`_
 
 Power grid runs
 ===============
