@@ -9,8 +9,8 @@ placed cells and 14 SRAM macros. The overflow heap and four of the macros sit in
 the switched supply ``VDD_SW``, and the rest of the block is on ``VDD``. Signals use M1 to M7, and M8 and M9
 carry power only.
 
-Every figure here comes from run r4, the signed-off build (``make signoff`` from a clean clone at commit 1f83bb1,
-SIGNOFF PASS). How the block works and what is seen at its pins are given in *tws specification* and *tws ports
+Every figure here comes from run r7, the build of release 1.0 (``make signoff SIGNOFF_ARGS=--release`` from a
+clean clone at commit 97a237c, SIGNOFF PASS). How the block works and what is seen at its pins are given in *tws specification* and *tws ports
 and registers*, and these notes give only what the chip needs from them.
 
 Views
@@ -60,9 +60,9 @@ untimed in ``shift``. The copies drop that condition from those arcs alone, as s
 the block with the kit's files as they are sees the same ``func`` and ``heapoff`` timing, but in ``shift`` it
 leaves the gated flops out.
 
-On r4's database the views' timing equals sign-off's in every mode and corner, to the 1 fs that both print:
+On r7's database the views' timing equals sign-off's in every mode and corner, to the 1 fs that both print:
 
-.. list-table:: Worst slack of the final netlist, views in OpenSTA and sign-off (run r4, ps)
+.. list-table:: Worst slack of the final netlist, views in OpenSTA and sign-off (run r7, ps)
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -120,7 +120,7 @@ M1 to M9 over the whole block except a 1.62 um strip along the east edge, where 
 below are pin centres along the edge, in x on the south and north edges and in y on the west edge. In every bus the
 lowest bit lies at the lower position.
 
-.. list-table:: Signal pins by edge (run r4, abstract LEF)
+.. list-table:: Signal pins by edge (run r7, abstract LEF)
    :header-rows: 1
    :widths: 10 28 12 8 8 17 17
 
@@ -315,7 +315,7 @@ square, as signoff/power_sources.toml gives them to the drop analysis. The packa
 a small pad errs towards more drop. The currents below are those entering at each bump's feed points at the
 workload (see Power and IR drop).
 
-.. list-table:: Bumps and their feed points on M9 (run r4)
+.. list-table:: Bumps and their feed points on M9 (run r7)
    :header-rows: 1
    :widths: 12 11 11 24 22 20
 
@@ -465,7 +465,7 @@ constraints' BUFx4 driving each clock pin. The port registers are those that the
 that launch onto the outputs (261 for ``clk``, 48 for ``reg_clk``). SS is 0.63 V and 100 C, FF 0.77 V and 0 C, and
 TT takes the kit's typical libraries. The macros have a typical view only, at every corner.
 
-.. list-table:: Insertion delay (run r4, ps)
+.. list-table:: Insertion delay (run r7, ps)
    :header-rows: 1
    :widths: 12 26 8 13 13 13 15
 
@@ -564,7 +564,7 @@ TT takes the kit's typical libraries. The macros have a typical view only, at ev
 The evaluator and time-controller tiles balance their own trees to the same figure. With the chip's tree reaching
 each tile's clock pin at the same time, their port registers then see ``clk`` as the block's do, at a mean of
 277.2 ps after the pin at SS, 218.1 ps at TT and 187.3 ps at FF. The block keeps its insertion
-delay within 350 ps and its skew within 80 ps at every sink, and r4 has 301.7 ps and 39.9 ps at SS. The port
+delay within 350 ps and its skew within 80 ps at every sink, and r7 has 301.7 ps and 39.9 ps at SS. The port
 budgets below count from the mean arrival at the flops, which sign-off also uses as its reference. ``reg_clk`` is
 asynchronous to ``clk`` and needs no balancing against it.
 
@@ -577,7 +577,7 @@ insert stream, 470 ps for the issue stream and 640 ps for the tick barrier, all 
 clock. The block's share is the period less that budget. The Liberty views give setup and hold against the clock
 pin, and clock-to-output from it, here at the ports' 10 fF load.
 
-.. list-table:: Port timing from the Liberty views (run r4, ps)
+.. list-table:: Port timing from the Liberty views (run r7, ps)
    :header-rows: 1
    :widths: 32 10 15 15 14 14
 
@@ -671,7 +671,7 @@ FF for ``clk``, 106.6 and 68.4 ps for ``reg_clk``). For an input it is the setup
 output the latest output less it. The setup margin is the share less the use and the 35 ps setup uncertainty, and
 the hold margin is what is left above the 10 ps hold uncertainty with the outside's minimum delay at 0.
 
-.. list-table:: Budgets and what the block uses (run r4, ps)
+.. list-table:: Budgets and what the block uses (run r7, ps)
    :header-rows: 1
    :widths: 30 11 11 11 11 13 13
 
@@ -768,7 +768,7 @@ the hold margin is what is left above the 10 ps hold uncertainty with the outsid
      - 38.9
 
 These margins are nominal. Sign-off times the same ports with 5% OCV and from the early or late arrival of its
-reference flop, and its worst port slacks in r4 are smaller: output setup +256.0 ps at SS (``ins_ready``), input
+reference flop, and its worst port slacks in r7 are smaller: output setup +256.0 ps at SS (``ins_ready``), input
 hold +17.5 ps at SS (``scan_in[3]``) and +10.4 ps at TT (``tick_advance_to[0]``), and output hold +47.4 ps at FF
 (``scan_out[7]``). The chip should therefore keep at least the budgeted minimum delays of 0 on every port.
 
@@ -845,7 +845,7 @@ Events held in the heap at power-down are lost without a count or a flag, so sof
 first if it needs the number. While the heap is off, inserts with a delay of 256 or more are dropped and counted
 with ``DROP_HEAP_OFF``, and wheel events are not affected. After power-up ``HEAP_COUNT`` reads 0, and every insert
 accepted after ``reg_ack`` of the last write has risen sees the heap on. The four-state power-cycle simulation of
-the r4 netlist passes through both sequences in traffic, with the heap's outputs driven unknown while it is
+the r7 netlist passes through both sequences in traffic, with the heap's outputs driven unknown while it is
 isolated.
 
 The power intent gives two states, ``heap_on`` and ``heap_off``, with both supplies at 0.63 to 0.77 V when on.
@@ -862,7 +862,7 @@ give the chains as a DEF ``SCANCHAINS`` section (``tws_scan.def``) and as a tabl
 traced on the final database, and the chain list gives each chain's flops in shift order from ``scan_in``. Each
 flop passes on its inverted output, so a chain of odd length returns its input inverted.
 
-.. list-table:: Scan chains (run r4)
+.. list-table:: Scan chains (run r7)
    :header-rows: 1
    :widths: 14 16 40 30
 
@@ -898,7 +898,7 @@ flop passes on its inverted output, so a chain of odd length returns its input i
 Shift runs at 100 MHz on both clocks, with ``scan_en`` and ``scan_mode`` high and ``VDD_SW`` on. ``scan_en``
 turns every clock gate on. ``scan_mode`` bypasses both reset synchronizers, opens the clamps, including the AND
 clamps through which chains 4 to 6 leave the heap, and stops ``HEAP_ISO`` from holding the heap in reset. In the
-functional modes both are held low. In r4 the ``shift`` mode closes with +148.1 ps of setup and +17.5 ps of hold
+functional modes both are held low. In r7 the ``shift`` mode closes with +148.1 ps of setup and +17.5 ps of hold
 at SS, and a random pattern shifted through all eight chains of the final netlist comes out intact.
 
 Power and IR drop
@@ -909,7 +909,7 @@ and 0.7 V. Its power is an estimate, because the SRAM macros have typical-only v
 view's power plus the 1.2 mW at full rate that the specification sets. The activity comes from a simulation without
 cell delays, so glitch power is left out.
 
-.. list-table:: Power at the workload by rail (run r4, estimate)
+.. list-table:: Power at the workload by rail (run r7, estimate)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -930,7 +930,7 @@ cell delays, so glitch power is left out.
      - 89.10
      - 10, from 6.40 to 23.26 mA each
 
-.. list-table:: Power at the workload by group (run r4, estimate)
+.. list-table:: Power at the workload by group (run r7, estimate)
    :header-rows: 1
    :widths: 40 20
 
@@ -954,7 +954,7 @@ The drop is static, with ideal supplies at the feed points. It is linear in curr
 workload's power is 1.25 times the drop at the workload, and the specification's limit there is 3% of the supply
 (21 mV).
 
-.. list-table:: Static IR drop (run r4, estimate)
+.. list-table:: Static IR drop (run r7, estimate)
    :header-rows: 1
    :widths: 12 15 13 15 13 32
 
@@ -985,7 +985,7 @@ workload's power is 1.25 times the drop at the workload, and the specification's
 
 The drop of the chip's own grid, the bumps and the package comes on top of these figures, since the two drops
 add. The 3% limit belongs to the block alone, so the chip's share must be budgeted separately. The per-rail maps
-(``runs/r4_ir_VDD.png``, ``runs/r4_ir_VDD_SW.png`` and ``runs/r4_ir_VSS.png``) show where the drop lies, with the
+(``runs/r7_ir_VDD.png``, ``runs/r7_ir_VDD_SW.png`` and ``runs/r7_ir_VSS.png``) show where the drop lies, with the
 bumps, the fence and the worst point marked.
 
 Not checked, or resting on estimates
@@ -1016,8 +1016,9 @@ Rebuilding
 ==========
 
 ``make views`` rebuilds the views from a clean checkout into ``build/views/``. It runs the flow to GDS first,
-about two and a half hours on 8 threads, and the views themselves take about ten minutes. ``make signoff`` also
-runs sign-off and the project's own checks (about four hours in r4). The tools are those installed with this
+which took 1 h 17 min on 8 threads in r7, and the views themselves took 4 minutes. ``make signoff`` also runs
+sign-off and the project's own checks, 1 h 58 min in all in r7. Earlier builds on a slower machine took about
+four hours. The tools are those installed with this
 environment:
 
 .. list-table::
@@ -1054,4 +1055,4 @@ The figures in these notes come from four scripts, run on the build and on sign-
    python3 scripts/rail_power.py --signoff build/signoff/tws
 
 The clock script runs one OpenROAD session a corner. Its figures over every sink at SS and FF equal those of the
-project's own clock check in r4.
+project's own clock check in r7.
