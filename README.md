@@ -7,39 +7,74 @@ banks. Later ones sit in a pipelined heap of 255 entries on a switchable supply 
 wheel as time approaches them. A tick barrier exchanges next-time and advance words with the chip's time
 controller. The block is built flat in ASAP7 at 850 MHz with 14 SRAM macros.
 
-![Routed layout, run r4](runs/route.png)
+![Routed layout, run r7](runs/route.png)
 
-The block is **signed off**. Run r4, one `make signoff` from a clean clone on 8 threads, built it from the
-committed files to GDS and the hand-off views in 2 h 32 min, and `signoff run signoff/tws.toml` then gave
-**SIGNOFF PASS** (28 checks passed, the rest not applicable to this block). Run r5 signed off the later main on
-the same database, since no stage input has changed: with the outline's goal among the locked limits and the
-testbench's latency checks, sign-off gave **SIGNOFF PASS** with 29 checks passed, `record` among them, and every
-own check passed again. `signoff/pending` is empty.
+Release 1.0 is commit 97a237c. Run r7, one `make signoff SIGNOFF_ARGS=--release` from a clean clone of that
+commit with an empty `build/` on 8 threads, built it from the committed files to GDS and the hand-off views, and
+`signoff run signoff/tws.toml --release` gave **SIGNOFF PASS** (29 checks passed, `record` among them, the rest
+not applicable to this block). Every own check passed and `signoff/pending` is empty.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C), `func` and `heapoff` | 850 MHz, setup slack >= 0 | +16.8 ps | r4 |
-| Hold, every mode, SS, TT and FF | slack >= 0 | met: +17.5 ps at SS, +10.4 ps at TT, +4.0 ps at FF | r4 |
-| Setup, `shift` at 100 MHz | slack >= 0 | +148.1 ps | r4 |
-| Data slew at SS | <= 0.32 ns | 0.2982 ns at worst | r4 |
-| Clock slew at flop clock pins, TT | <= 60 ps | 46.56 ps at worst (r2: 67.2 ps) | r4 |
-| Clock insertion delay and skew, every flop and macro clock pin | <= 350 ps, <= 80 ps | SS 301.7 ps and 39.9 ps, FF 206.4 ps and 27.6 ps (own check; r2: 83.8 ps at SS) | r4 |
-| SLVT share | <= 25% of cells | 3.8% of 74,550 | r4 |
-| Static IR drop at the workload's power | <= 2.4% on VDD, VDD_SW and VSS | VDD 1.34%, VDD_SW 1.64%, VSS 1.69% | r4 |
-| Power of the workload burst (estimate, typical-only macro views) | reported | 89.1 mW at TT | r4 |
-| Signals on M1 to M7, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts, DRC and LVS pass | r4 |
-| Four-state power-cycle simulation | passes on the final netlist | pass | r4 |
-| Scan shift of all eight chains | passes on the final netlist | pass, 13,426 flops | r4 |
-| Four-state reset simulation (RTL) | no control output unknown | pass, 4,863 output checks | r4 |
-| Cells | about 48,000, ceiling 96,000; plan corrected to about 70,000 at first synthesis, since every heap key is also held in flops (heap about 42,000) | 71,846 at synthesis, 74,550 placed with the tree and repairs | r4 |
-| Outline | about 1.5:1 at 52%; die area at most 34,064 um2 | 225.288 x 151.2 um die (34,063.5 um2), 52.5% of the core at legalization, 55.4% routed | r4, r5 |
-| Insert and issue rate, long-delay workload | >= 99% | 100%, 100% | r4, bench `test=workload` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | r4 |
-| Line and branch coverage | 90% each | 100%, 99.7% | r4 |
+| Core clock at SS (0.63 V, 100 C), `func` and `heapoff` | 850 MHz, setup slack >= 0 | +16.8 ps | r7 |
+| Hold, every mode, SS, TT and FF | slack >= 0 | met: +17.5 ps at SS, +10.4 ps at TT, +4.0 ps at FF | r7 |
+| Setup, `shift` at 100 MHz | slack >= 0 | +148.1 ps | r7 |
+| Data slew at SS | <= 0.32 ns | 0.2982 ns at worst | r7 |
+| Clock slew at flop clock pins, TT | <= 60 ps | 46.56 ps at worst (r2: 67.2 ps) | r7 |
+| Clock insertion delay and skew, every flop and macro clock pin | <= 350 ps, <= 80 ps | SS 301.7 ps and 39.9 ps, FF 206.4 ps and 27.6 ps (own check; r2: 83.8 ps at SS) | r7 |
+| SLVT share | <= 25% of cells | 3.8% of 74,550 | r7 |
+| Static IR drop at the workload's power | <= 2.4% on VDD, VDD_SW and VSS | VDD 1.34%, VDD_SW 1.64%, VSS 1.69% | r7 |
+| Power of the workload burst (estimate, typical-only macro views) | reported | 89.1 mW at TT | r7 |
+| Signals on M1 to M7, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts, DRC and LVS pass | r7 |
+| Four-state power-cycle simulation | passes on the final netlist | pass | r7 |
+| Scan shift of all eight chains | passes on the final netlist | pass, 13,426 flops | r7 |
+| Four-state reset simulation (RTL) | no control output unknown | pass, 4,863 output checks | r7 |
+| Cells | about 48,000, ceiling 96,000; plan corrected to about 70,000 at first synthesis, since every heap key is also held in flops (heap about 42,000) | 71,846 at synthesis, 74,550 placed with the tree and repairs | r7 |
+| Outline | about 1.5:1 at 52%; die area at most 34,064 um2 | 225.288 x 151.2 um die (34,063.5 um2), 52.5% of the core at legalization, 55.4% routed | r7 |
+| Insert and issue rate, long-delay workload | >= 99% | 100%, 100% | r7, bench `test=workload` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | r7 |
+| Line and branch coverage | 90% each | 100%, 99.7% | r7 |
 
 Runs are listed in `runs/README.rst`, each with its record.
+
+## Release 1.0
+
+Release 1.0 is commit 97a237c, and run r7 is its release run (`runs/r7_release.rst`). The clean clone went to
+GDS in 1 h 17 min and through the views, sign-off and the own checks in 1 h 58 min in all. Every figure equals
+r4's, and the views' timing in OpenSTA equals sign-off's in every mode and corner. `record` judged the run
+against the committed `runs/signoff.csv`, which was not renewed, since no figure moved. The commits after
+97a237c add only the run's records and documents.
+
+The chip's integration takes the views that `make views` writes into `build/views/` from a clean checkout:
+
+| View | Files |
+| --- | --- |
+| Layout and abstract | `tws.gds`, `tws.lef` |
+| Timing models at SS and FF | `tws_slow.lib`, `tws_fast.lib` |
+| Final netlist with the scan flops and chains | `tws.v` |
+| Parasitics at maximum and minimum RC | `tws_max_rc.spef`, `tws_min_rc.spef` |
+| Constraints of `func`, `heapoff` and `shift` at SS and FF | `tws_MODE_CORNER.sdc` |
+| Scan chains | `tws_scan.def` (`SCANCHAINS`), `tws_scan_chains.csv`, `scan_chains.txt` |
+| Power intent | `tws.upf` |
+| Timing of the netlist with these views | `sta_summary.txt` |
+
+The per-rail IR maps are `runs/r7_ir_VDD.png`, `runs/r7_ir_VDD_SW.png` and `runs/r7_ir_VSS.png`, and
+`doc/integration.rst` gives pins, bumps, clock insertion, port timing, resets, the `VDD_SW` sequence, scan, power
+and what the notes cannot vouch for.
+
+Closed: every target of the table above, in every mode, with the three rails inside their drop limit and the
+power-cycle simulation passing. Open, or resting on estimates:
+
+- The block has 14 SRAM macros with 20 macro clock pins, where the requirements count 13. The spec's macro table
+  gives them as built.
+- The planned cell count was corrected from about 48,000 to about 70,000 at first synthesis, since every heap key
+  is also held in flops. The die stays within the locked 34,064 um2.
+- Power, and the timing and IR figures at the macros, rest on the macros' typical-only views and are estimates.
+- The DRC deck runs on the windows that sign-off draws (74 of the die's 368).
+- CI takes about 37 minutes against the 20 that the requirements aim at.
+- Two mutants of the control set survive (18 of 20 caught, against 70%), argued in `runs/f2_mutants.rst`.
 
 ## Layout of the repository
 
@@ -78,7 +113,8 @@ against the 20 that the requirements aim at. The flow to `3_place.odb` sets that
 alone at 11 to 13 minutes (`runs/ci1_ci_time.rst`).
 
 `make signoff` builds everything from the committed files to GDS and the hand-off views, then runs
-`signoff run signoff/tws.toml` and `scripts/own_checks.sh`. It takes about four hours on 8 threads (r4: 4 h 04 min). `make signoff
+`signoff run signoff/tws.toml` and `scripts/own_checks.sh`. It took 1 h 58 min on 8 threads in r7 and 4 h 04 min in r4,
+whose placement alone took 27 minutes against r7's 12. `make signoff
 SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, the figures that later sign-off runs are compared with. The stages are `make
 synth`, `floorplan`, `place`, `legalize`, `cts`, `groute`, `route`, `eco` (a change of cell flavour on the
 routed database against its extracted wires, `flow/scripts/eco_swap.tcl`), `finish` (GDS) and `views`. Results go to `build/flow/`. Stages rebuild when the content of their inputs
@@ -112,21 +148,17 @@ in the same way:
 
 The RTL is frozen at commit ba04c7f, its last change. Since then a change needs a reason from a report, a review
 or a failing test. No run since has called for one: the misses of r1, r2 and e2 were in timing repair, the clock
-tree and the power grid, and r3 and r4 have none. The die of 225.288 x 151.2 um follows from the frozen RTL's
-synthesized area at 52% and 1.5:1 (`doc/spec.rst`), and r4 measures 52.5% of the core at legalization.
+tree and the power grid, and r3, r4 and r7 have none. The die of 225.288 x 151.2 um follows from the frozen RTL's
+synthesized area at 52% and 1.5:1 (`doc/spec.rst`), and r7 measures 52.5% of the core at legalization.
 
-Run r4 is one `make signoff SIGNOFF_ARGS=--record` from a clean clone at commit 1f83bb1, whose stage inputs are
-those of the current commit. It reached GDS with no router violation and passed the whole sign-off run, with
-`lock` compared against the locked limits beside the clone, and every own check. Each stage gave the same figures
-as r3, so the flow repeats at 8 threads. The worst paths per mode and corner, the clock items and the IR figures
-per rail are in `runs/r4_signoff.txt`, generated from its report by `scripts/signoff_excerpt.py`.
-`signoff/pending` is empty.
-
-Run r5 (`runs/r5_signoff_of_main.rst`) repeated the sign-off run and the own checks on r4's database for the
-later main. `goals` holds the die to the locked 34,064 um2, and `record` finds every main figure within 2% of
-`runs/signoff.csv`. `runs/r5_path_groups.txt` gives the slack of each named risk's path group at SS and FF. The
-heap step from level 5 to level 6 carries the block's worst setup path (+16.8 ps at SS), the drain loop has
-+396.2 ps and the bitmap search +320.1 ps, and the IR maps of each rail are `runs/r4_ir_*.png`.
+Run r4 was the first `make signoff` from a clean clone to pass in one go (commit 1f83bb1, with `--record`,
+which wrote `runs/signoff.csv`), and r5 signed off the later main on its database with the outline goal and
+the testbench's latency checks. Run r7 repeated r4 from an empty build at the release commit and gave the same
+figures at every stage, so the flow repeats at 8 threads. `runs/r7_signoff.txt`, generated from its report by
+`scripts/signoff_excerpt.py`, gives the worst paths per mode and corner, the clock items and the IR figures per
+rail. `runs/r7_path_groups.txt` gives the slack of each named risk's path group at SS and FF. The heap step from
+level 5 to level 6 carries the block's worst setup path (+16.8 ps at SS), the drain loop has +396.2 ps and the
+bitmap search +320.1 ps.
 
 The closing steps were these. The flavour-swap stage (`make eco`, run e2) swaps, against the extracted wires of
 the routed database, the slowest RVT or LVT stage of each setup path under a 10 ps margin and the driver of each
