@@ -306,6 +306,12 @@ CI runs
      - ``.ci/run`` from 47 min 26 s to 36 min 41 s with every check kept, the quick checks beside the flow and the
        flow's reports left out; the 20-minute aim is not met
      - `ci1 time of make ci <ci1_ci_time.rst>`_
+   * - ci2
+     - ec7a582
+     - ``.ci/run`` on a clean clone with an empty HOME: pass in 14 min 02 s on 15 cores with nothing else running
+       (quick checks 2 min 57 s, flow to the stitched placement and its checks 14 min 01 s, global placement 4 min
+       08 s)
+     - none
 
 Netlist simulations
 ===================

@@ -73,7 +73,7 @@ power-cycle simulation passing. Open, or resting on estimates:
   is also held in flops. The die stays within the locked 34,064 um2.
 - Power, and the timing and IR figures at the macros, rest on the macros' typical-only views and are estimates.
 - The DRC deck runs on the windows that sign-off draws (74 of the die's 368).
-- CI takes about 37 minutes against the 20 that the requirements aim at.
+- CI took 14 minutes on an idle machine (ci2) and 37 beside other work (ci1), against the 20-minute aim.
 - Two mutants of the control set survive (18 of 20 caught, against 70%), argued in `runs/f2_mutants.rst`.
 
 ## Layout of the repository
@@ -108,9 +108,10 @@ database and `scripts/check_placed.py`, which holds it to the floorplan and scan
 `make ci-checks` beside the rest (`make ci-placed`), each with its log in `build/ci/`, and `make ci` fails when
 either part fails. The flow skips the ORFS metric reports there (`SKIP_REPORT_METRICS=1`), which changes none of its
 databases. The project's own placement reports are left out there too (`PLACE_REPORTS=0`). `.ci/run` installs what these
-steps need and calls `make ci`. From a clean checkout it takes about 37 minutes on 15 cores beside other work,
-against the 20 that the requirements aim at. The flow to `3_place.odb` sets that time, with global placement
-alone at 11 to 13 minutes (`runs/ci1_ci_time.rst`).
+steps need and calls `make ci`. From a clean clone of ec7a582 it took 14 min 02 s on 15 cores with nothing else
+running (run ci2), within the 20 minutes that the requirements aim at. The flow to `3_place.odb` sets that time,
+with global placement at 4 minutes there. Beside other work on an earlier machine it took 37 minutes, with global
+placement at 11 to 13 (`runs/ci1_ci_time.rst`).
 
 `make signoff` builds everything from the committed files to GDS and the hand-off views, then runs
 `signoff run signoff/tws.toml` and `scripts/own_checks.sh`. It took 1 h 58 min on 8 threads in r7 and 4 h 04 min in r4,
