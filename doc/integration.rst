@@ -805,7 +805,9 @@ reset is low. *tws ports and registers*, section Resets, gives what each reset d
      - ``reg_ack`` low at once
 
 A core reset sets ``CTRL`` to 0x3, so the block always comes out of reset with the heap off and clamped. With
-``scan_mode`` high the synchronizers are bypassed and each domain follows its pin from the first edge.
+``scan_mode`` high the synchronizers are bypassed and each domain follows its pin from the first edge. At power-up
+the issue and barrier outputs carry no meaning until the first core reset has cleared them, and *tws ports and
+registers*, section Resets, gives the edge from which the evaluator and the time controller may act on them.
 
 Heap power
 ==========
@@ -838,7 +840,7 @@ has taken the write, so by the time the requester sees it those two core cycles 
 cycles therefore needs to be added: the board can switch ``VDD_SW`` off once ``reg_ack`` of the 0x3 write has
 risen, and the 0x1 write of power-up can follow as soon as ``VDD_SW`` has settled, because the heap is held in
 reset from the moment its supply returns until ``HEAP_ISO`` is cleared. The settling time of ``VDD_SW`` is the
-board's. Each change of a ``CTRL`` bit holds ``tick_done`` low for at least five ``clk`` edges, so software changes
+board's. Each change of a ``CTRL`` bit holds ``tick_done`` low for at least four ``clk`` edges, so software changes
 ``CTRL`` while the time controller holds its advances, or checks ``ADV_EARLY`` afterwards.
 
 Events held in the heap at power-down are lost without a count or a flag, so software reads ``HEAP_COUNT`` (0x14)

@@ -42,7 +42,8 @@ reset synchronizer of their domain (see Resets).
      - in
      - 1
      -
-     - Register clock, 100 MHz, asynchronous to ``clk``
+     - Register clock, 100 MHz, asynchronous to ``clk``. It may stop between accesses while ``reg_req`` and
+       ``reg_ack`` are low.
    * - ``reg_rst_n``
      - in
      - 1
@@ -295,7 +296,8 @@ Tick barrier
 ``tick_done`` is high when no event due at ``now`` is held anywhere in the block, no insert is in the insert
 pipeline, no heap event is moving into the wheel, the issue stream holds nothing, and the heap has no operation in
 flight. While ``tick_done`` is high, ``tick_next_time`` is valid and stable. It gives the earliest due time of any
-held event, or 0xFFFF_FFFF when nothing is held, so while ``tick_done`` is high it is always later than ``now``.
+held event, or 0xFFFF_FFFF when nothing is held, so while ``tick_done`` is high it is always later than ``now``,
+except after time has ended, when both are all ones.
 While ``tick_done`` is low, ``tick_next_time`` carries no meaning.
 
 Before ``tick_done`` rises, every heap event due within the next 255 ticks has moved into the wheel. The only
@@ -316,14 +318,23 @@ describe every insert, advance and ``CTRL`` change sampled before. At the pins:
    * - Advance sampled at edge a, taken or ignored
      - Low at edges a + 1 to a + 5 at least
    * - Write that changes a ``CTRL`` bit
-     - Low for five edges at least
+     - Low for four edges at least
    * - Write that leaves ``CTRL`` as it was, or any other register access
      - Unchanged
 
 In an otherwise idle block the minimums are exact for a wheel insert, and for an advance while the heap is off.
 A delay-5 insert accepted at edge j, for example, gives ``tick_done`` high again at edge j + 7, and an advance
-that lands on an empty tick gives it high again at edge a + 6. With the heap on, a heap insert gives it high again
-at edge j + 9 and an advance onto an empty tick at edge a + 8, because the heap stays busy for two more cycles.
+that lands on an empty tick gives it high again at edge a + 6. With the heap on, an advance onto an empty tick
+gives it high again at edge a + 8, because the heap stays busy for two more cycles. A ``CTRL`` write holds it low
+for exactly four edges when the heap stays held in reset, as between 0x1, 0x2 and 0x3, and for five when it turns
+the heap on or off.
+
+A heap insert keeps the heap busy while it walks down to its free entry, one level a cycle. In an otherwise idle
+block it gives ``tick_done`` high again at edge j + 8 + L, where L is the level at which the insert comes to rest,
+so from j + 9 into an empty heap to j + 15 at level 7. The 255th event goes into the root queue (L = 0) and gives
+j + 8. While the heap has taken only inserts since it was last empty, both subheaps fill evenly, and an insert that
+finds n events held comes to rest at level 1 for n of 0 or 1, level 2 for 2 to 5, level 3 for 6 to 13, and in
+general at level L for n from 2^L - 2 to 2^(L+1) - 3, up to level 7 for 126 to 253.
 
 Advance
 -------
@@ -353,10 +364,10 @@ the first outcome that applies:
      - ``now`` becomes ``tick_advance_to``
      -
 
-A taken advance changes ``now`` at edge a + 1. ``NOW`` reads the new time from then, and an insert accepted at
-edge a + 1 or later counts its delay from it. An insert accepted at edge a counts from the old time, and the
-advance is ignored. An advance to 0xFFFF_FFFF with nothing held is taken. Time then ends, and every later insert
-is dropped with ``DROP_TIME_END``.
+The flag is set at edge a + 1. A taken advance changes ``now`` at edge a + 1. ``NOW`` reads the new time from
+then, and an insert accepted at edge a + 1 or later counts its delay from it. An insert accepted at edge a counts
+from the old time, and the advance is ignored. An advance to 0xFFFF_FFFF with nothing held is taken. Time then
+ends, and every later insert is dropped with ``DROP_TIME_END``.
 
 Barrier rule
 ------------
@@ -461,6 +472,9 @@ The registers live in the core domain and are reached from ``reg_clk`` through a
 Other addresses read 0 and ignore writes, and bits not listed read 0 and ignore writes. Writes to ``NOW``,
 ``POOL_COUNT`` and ``HEAP_COUNT`` are ignored. Every request is acknowledged.
 
+``POOL_COUNT`` and ``HEAP_COUNT`` are exact at a barrier with the evaluator idle. During traffic each can lag the
+entries it covers by up to two cycles.
+
 A ``STATUS`` bit that is set by the block in the same cycle as a write of 1 clears it stays set. A write to
 ``DROP_COUNT`` clears it whatever the data, and a drop in the same cycle is counted, so the count reads 1
 afterwards. The count holds at 0xFFFF_FFFF once there.
@@ -479,9 +493,13 @@ An access takes four phases on ``reg_clk``:
 
 The block takes ``reg_addr``, ``reg_we`` and ``reg_wdata`` at the edge that first samples ``reg_req`` high and
 ignores later changes. A request that is sampled high and lowered again before ``reg_ack`` rises is still
-performed once, and ``reg_ack`` is then high at one edge only. The requester waits for that edge before it raises
-``reg_req`` again. A write has taken effect in the core before ``reg_ack`` rises. A read returns the value of one
-core cycle between ``reg_req`` rising and ``reg_ack`` rising.
+performed once, and ``reg_ack`` is then high at one edge only, from edge 6 and by edge 9 after ``reg_req`` rises.
+The fall figures below do not apply to it. The requester waits for that edge before it raises ``reg_req`` again.
+A request lowered in the same cycle in which ``reg_ack`` rises is an ordinary one, whose ``reg_ack`` falls as the
+table gives. Both rules hold from edge 4 after ``reg_rst_n`` rises, and Resets gives the limit before then.
+
+A write has taken effect in the core before ``reg_ack`` rises. A read returns the value of one core cycle between
+``reg_req`` rising and ``reg_ack`` rising.
 
 With both domains out of reset and ``clk`` running, the handshake takes the edges below, counted from the edge
 that first samples the new level of ``reg_req`` as edge 1. The simulation figures are exact for the RTL. The
@@ -523,18 +541,22 @@ shorter core reset can make the crossing perform an access in flight twice and r
      - After the reset
    * - ``rst_n`` alone
      - ``ins_ready`` is low from the moment the pin falls. ``iss_valid`` and ``tick_done`` can still be high at
-       edges 1 and 2, and an issue transfer at those edges is an ordinary issue of a held event. From edge 2
-       every event still held is discarded without a count, and time, wheel, heap, ``CTRL``, ``STATUS`` and
-       ``DROP_COUNT`` return to their reset values, so the heap is off and clamped. Advances are ignored and
-       set no flag. A register request is held unanswered, and one already acknowledged completes its
-       handshake as usual.
+       edges 1 and 2, and an issue transfer at those edges is an ordinary issue of a held event. At power-up
+       nothing is held, and ``iss_valid``, ``iss_data``, ``tick_done`` and ``tick_next_time`` carry no meaning
+       before edge 4 of the first core reset, so the evaluator and the time controller do not act on them before
+       then. From edge 2 every event still held is discarded without a count, and time, wheel, heap, ``CTRL``,
+       ``STATUS`` and ``DROP_COUNT`` return to their reset values, so the heap is off and clamped. Advances are
+       ignored and set no flag. A register request is held unanswered, and one already acknowledged completes
+       its handshake as usual.
      - ``now`` is 0 and nothing is held. ``tick_done`` goes high with ``tick_next_time`` all ones. A register
        request still raised is performed now, on the reset register values.
    * - ``reg_rst_n`` alone
      - ``reg_ack`` is low from the moment the pin falls and the ``reg_clk`` side of the crossing returns to
        idle. The core domain carries on with inserts, issues and advances, and keeps every register value.
-     - ``reg_rdata`` reads 0 until the next access completes. A request still raised, or raised from the first
-       edge after the release, is performed once the block has seen the core side idle.
+     - ``reg_rdata`` reads 0 until the next access completes. The ``reg_clk`` flops run from edge 3 and see the
+       core side idle from edge 4. A request first sampled high before edge 4 must keep ``reg_req``,
+       ``reg_addr``, ``reg_we`` and ``reg_wdata`` until ``reg_ack`` is high, and it is then performed once. A
+       request first sampled from edge 4 on is an ordinary one.
    * - both
      - Both of the above
      - Both of the above. A request still raised when both resets have ended is performed then.
@@ -555,12 +577,18 @@ shorter core reset can make the crossing perform an access in flight twice and r
    * - ``iss_valid`` and ``tick_done`` low after ``rst_n`` falls
      - from edge 3
      - by edge 4
-   * - ``reg_ack`` high for a request held through ``reg_rst_n``
+   * - ``reg_ack`` high for a request held through ``reg_rst_n``, or first sampled high before edge 4 after it
+       rises
      - from edge 9
      - by edge 17
    * - ``reg_ack`` high for a request held through ``rst_n``, in ``reg_clk`` edges after ``rst_n`` rises
-     - from edge 5
+     - from edge 4
      - by edge 17
+
+A request that breaks the limit after ``reg_rst_n`` can be lost or take the fields of edge 3. A read of ``CTRL``
+first sampled at edge 2, with ``reg_addr`` changed after edge 2, returns the register at the address of edge 3. A
+request sampled high only at edge 2, only at edges 2 and 3, or only at edge 3 is never performed, and ``reg_ack``
+never rises for it.
 
 An insert offered from edge 1 after ``rst_n`` rises waits for ``ins_ready`` and is accepted as usual, with its
 delay counted from time 0. With ``scan_mode`` high, ``ins_ready`` is high from edge 2.
@@ -716,10 +744,12 @@ pins. "Free" means that any of the outcomes listed is correct.
    * - ``iss_ready`` held low
      - Inserts are still accepted, ``tick_done`` stays low, nothing is lost.
    * - Issue transfer at edge 1 or 2 after ``rst_n`` falls
-     - An ordinary issue of a held event
+     - An ordinary issue of a held event, except at power-up (see Resets)
    * - ``reg_req`` lowered before ``reg_ack`` rises
-     - The access is performed once, and ``reg_ack`` is high at one edge.
+     - The access is performed once, and ``reg_ack`` is high at one edge. Before edge 4 after ``reg_rst_n``
+       rises, see Resets.
    * - ``reg_addr``, ``reg_we`` or ``reg_wdata`` changed while ``reg_req`` is high
-     - The values at the edge that first sampled ``reg_req`` high are used.
+     - The values at the edge that first sampled ``reg_req`` high are used. Before edge 4 after ``reg_rst_n``
+       rises, see Resets.
    * - Register access in flight at either reset
      - As described under Resets

@@ -401,12 +401,13 @@ Heap
 Structure
 ---------
 
-The heap is a root queue of two entries (level 0) over two subheaps, A and B, of 127 entries each (levels 1 to
-7). An entry is exactly 64 bits, the 42-bit payload and a 22-bit key, the due time modulo 2^22. Level L of both
-subheaps sits in one store, A in the lower half. Levels 0 to ``HEAP_FLOP_LEVELS`` - 1 are in flops. The deeper
-levels keep their payloads in 1R1W macros, and every key, the 240 of the macro levels at ``HEAP_FLOP_LEVELS`` = 4
-too, is held in flops. A step must read both children's keys and a 1R1W macro delivers one word a cycle. Each
-macro level then does at most one read, the payload of the child that moves up, and one write a cycle.
+The heap is a root queue of two entries (level 0) over two subheaps, A and B, of 127 entries each (levels 1 to 7).
+An entry is exactly 64 bits, the 42-bit payload in [63:22] and a 22-bit key in [21:0], the due time modulo 2^22, as
+``ins_entry`` and ``root_entry`` carry them. Level L of both subheaps sits in one store, A in the lower half.
+Levels 0 to ``HEAP_FLOP_LEVELS`` - 1 are in flops. The deeper levels keep their payloads in 1R1W macros, and every
+key, the 240 of the macro levels at ``HEAP_FLOP_LEVELS`` = 4 too, is held in flops. A step must read both
+children's keys and a 1R1W macro delivers one word a cycle. Each macro level then does at most one read, the
+payload of the child that moves up, and one write a cycle.
 
 An operation register at each level carries the operation down one level a cycle. Along with it, each level
 fetches the keys, valid bits and free counts of the four grandchildren of its node, so the level below finds its
@@ -461,8 +462,9 @@ Every output comes from a flop, and ``root_due`` and ``root_near`` pass one AND 
      - Events held, inserts in flight included. An up/down counter that follows each insert and each take at the
        next edge.
    * - ``top_valid``, ``top_key``
-     - The shown tops, one cycle behind the heap's state. While a next root is held, slot 0 shows the next root
-       and slot 1 the earlier of the two subheap tops. Otherwise they are the tops of A and B.
+     - The shown tops, one cycle behind the heap's state. Slot 0 is ``top_key[21:0]`` with ``top_valid[0]``, and
+       slot 1 is ``top_key[43:22]`` with ``top_valid[1]``. While a next root is held, slot 0 shows the next root
+       and slot 1 the earlier of the two subheap tops. Otherwise slot 0 is the top of A and slot 1 that of B.
    * - ``busy``
      - Registered from an insert or the start of an operation, an operation in flight, a refill, trade or swap
        that is wanted, a root, next root or top due now, and a change of time. So it is high in the cycle after
@@ -471,6 +473,11 @@ Every output comes from a flop, and ``root_due`` and ``root_near`` pass one AND 
 The capacity is exactly 255 whatever the order of inserts and removals. Because ``full`` is registered, an insert
 that meets 255 held events in the cycle in which the root leaves is dropped. Once ``busy`` is low, the earliest of
 the root and the shown tops is the earliest event held, which is all that ``tick_next_time`` needs.
+
+The heap relies on the top to keep these rules at its inputs: every insert is due 256 or more ticks after ``now``
+and never comes in a cycle in which the time changes, ``root_take`` comes only while ``root_due`` or ``root_near``
+is high, ``now_next`` changes only after at least four cycles with ``busy`` low and no insert or take and never
+past the earliest entry held, and a reset lasts at least 30 cycles.
 
 Operations
 ----------
