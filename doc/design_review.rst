@@ -6,7 +6,8 @@ Reviewers who had no part in the plan got only the requirements and the plan, wo
 by step, and reported only the faults that they could show with a failing case. The plan was then fixed. The first
 review gave R1 to R16. A second review of the settled specification gave C1 to C4. Each row gives the failing case,
 its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Runs
-are those of the testbench, named as in the specification, and all twelve pass on the RTL and on both netlists.
+are those of the testbench, named as in the specification, and all twelve pass on the RTL. Sign-off last ran them
+on both netlists in r7, where they passed with an earlier ``workload`` run.
 Rows that only the layout could cover name run r4, whose ``make signoff`` passed sign-off and every own check.
 
 .. list-table::
@@ -98,10 +99,13 @@ Rows that only the layout could cover name run r4, whose ``make signoff`` passed
      - About 2,300 entries allow about 9 events a tick at delay 256, so a steady long-delay workload keeps the
        block busy only part of the time, and sign-off's power and IR would rest on about half the peak.
      - serious
-     - The workload is built from full-rate bursts of at least 200 cycles, and sign-off's power window is one
-       burst. The specification states the capacity bound.
-     - ``workload`` (six bursts at 100% insert, issue and migration rates, at least 200 issuing cycles a burst).
-       Sign-off power (89.1 mW at TT, an estimate) and IR drop (1.69% at worst) rest on one burst in r4.
+     - The workload is built from full-rate bursts of at least 200 cycles, in each of which the drain issues
+       from the pool, a heap event moves into the wheel and a long-delay insert goes into the heap every cycle.
+       Sign-off's power window is one burst. The specification states the capacity bound.
+     - ``workload`` (six bursts at 100% insert, issue and migration rates, with migration counted as moves into
+       the wheel, and windows of 242 edges). The power (89.1 mW at TT, an estimate) and IR drop (1.69% at
+       worst) of r4 and r7 were measured on an earlier window in which every event left the heap straight for
+       the issue stream, and no sign-off run has measured the present one.
    * - R10
      - After an advance onto a tick with twenty heap events due, migrations hold the wheel's insert port, and an
        evaluator insert becomes visible about 13 cycles after acceptance, past the required five.
@@ -175,8 +179,9 @@ Rows that only the layout could cover name run r4, whose ``make signoff`` passed
      - serious
      - Each bank keeps its free entries in a bitmap of flops with a find-first encoder, which tops up a two-deep
        queue of free addresses. Freeing sets a bit and needs no bank access.
-     - ``workload`` (a drain read and an insert every cycle with no drop), ``pool_full`` (entries reused after
-       the pool has been full), ``random``
+     - ``workload`` (in every burst the drain reads the pool every cycle while 248 heap events move into it
+       through the wheel's insert port, with no drop), ``pool_full`` (entries reused after the pool has been
+       full), ``random``
    * - C3
      - A heap event moves into the wheel's insert port at a nearly full pool. The two inserts ahead of it take the
        last free entries, and the event, accepted long before, is dropped.

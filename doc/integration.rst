@@ -10,7 +10,8 @@ the switched supply ``VDD_SW``, and the rest of the block is on ``VDD``. Signals
 carry power only.
 
 Every figure here comes from run r7, the build of release 1.0 (``make signoff SIGNOFF_ARGS=--release`` from a
-clean clone at commit 97a237c, SIGNOFF PASS). How the block works and what is seen at its pins are given in *tws specification* and *tws ports
+clean clone at commit 97a237c, SIGNOFF PASS), apart from the workload's window under Power and IR drop, which the
+testbench gives. How the block works and what is seen at its pins are given in *tws specification* and *tws ports
 and registers*, and these notes give only what the chip needs from them.
 
 Views
@@ -312,8 +313,8 @@ supply as its M9 straps, 1.8 um wide and running from y = 1.611 to 149.589 um: 2
 4.37 and 131.878 um, 16 of ``VDD_SW`` between x = 135.799 and 223.309 um, and 38 of ``VSS`` across the die. Each
 bump feeds the grid at nine points on each of the two M9 straps of its net under a 16 um pad, each point a 1.8 um
 square, as signoff/power_sources.toml gives them to the drop analysis. The package has not fixed the pad size, and
-a small pad errs towards more drop. The currents below are those entering at each bump's feed points at the
-workload (see Power and IR drop).
+a small pad errs towards more drop. The currents below are those entering at each bump's feed points at r7's
+workload, whose window is described under Power and IR drop.
 
 .. list-table:: Bumps and their feed points on M9 (run r7)
    :header-rows: 1
@@ -904,10 +905,17 @@ at SS, and a random pattern shifted through all eight chains of the final netlis
 Power and IR drop
 =================
 
-The workload is a long-delay burst that inserts, issues and moves an event from the heap every cycle, taken at TT
-and 0.7 V. Its power is an estimate, because the SRAM macros have typical-only views and each is taken at its
-view's power plus the 1.2 mW at full rate that the specification sets. The activity comes from a simulation without
-cell delays, so glitch power is left out.
+The workload is one burst of the testbench's ``workload`` run, a tick in which the drain issues an event from the
+pool, a heap event moves into the wheel and a long-delay insert goes into the heap every cycle. Its window is the
+third burst, 242 edges from 2,768.9 to 3,052.3 ns (bench ``test=workload`` on the RTL). Power is taken at TT and
+0.7 V. It is an estimate, because the SRAM macros have typical-only views and each is taken at its view's power
+plus the 1.2 mW at full rate that the specification sets. The activity comes from a simulation without cell
+delays, so glitch power is left out.
+
+The power and drop figures below, the bump currents above and the IR maps are r7's, and r7 took its window from
+an earlier ``workload`` run. Every event of that burst left the heap root straight for the issue stream, so no
+pool bank, head table or occupancy bit switched and no event moved into the wheel. They leave out the power of
+those parts, and no sign-off run has yet measured the present window.
 
 .. list-table:: Power at the workload by rail (run r7, estimate)
    :header-rows: 1
@@ -997,7 +1005,7 @@ Not checked, or resting on estimates
 * The DRC deck ran on 74 of the die's 368 windows, as sign-off draws them, and the macros enter it as their LEF
   pins alone. Its 90,422 markers in 16 rules that stock blocks break too were not judged.
 * Current density was not checked, because the ASAP7 technology LEF has no limits. The largest current in one
-  grid segment at the workload is 2.27 mA on ``VDD`` (M9), 3.67 mA on ``VDD_SW`` (M8) and 2.40 mA on ``VSS``
+  grid segment at r7's workload is 2.27 mA on ``VDD`` (M9), 3.67 mA on ``VDD_SW`` (M8) and 2.40 mA on ``VSS``
   (M8), for the chip's own rules.
 * Antennas were not checked, since the kit has no antenna rules, and the layout has no antenna diodes.
 * The drop is static only. Dynamic drop and the inrush when ``VDD_SW`` is switched on were not analysed.

@@ -263,10 +263,19 @@ inserts r events a tick at delay d holds r x d of them. At d = 256 that allows a
 a few cycles of work per tick. A long-delay simulation therefore cannot keep the block busy every cycle, and the
 gap at each barrier halves the activity again.
 
-The workload reaches full rate in bursts. A burst is one tick in which, every cycle, the block issues an event due
-now, one event leaves the heap and one long-delay insert is accepted, for at least 200 cycles and with no drop.
-The heap's count stays level because one event enters and one leaves each cycle. Sign-off's power window is one
-burst in steady state, so the IR check sees the peak power.
+The workload reaches full rate in bursts. A burst is one tick, reached by an advance of fewer than 256 ticks, in
+which the drain issues an event of that tick from the pool, a heap event moves into the wheel and a long-delay
+insert goes into the heap on every cycle, for at least 200 cycles and with no drop. The heap's count stays level
+because one event enters and one leaves each cycle, and the pool's because one event moves in and one is issued.
+
+All three run at full rate together, since none of them waits for another. Long-delay inserts go to the heap and
+leave the wheel's insert port to the migration in every cycle. The migration writes a pool bank that the drain is
+not reading. It reads the insert copy of the head table and writes both copies, while the drain reads its own copy
+only when it takes the slot. In the heap, each cycle starts one replace, which moves a subheap's top into the root
+queue and sinks the insert into its place. A subheap gives up a top at most every other cycle, so the events that
+will move must sit in both subheaps. A run of inserts with one delay spreads them over both, and the replaces keep
+them spread because they alternate between the subheaps. Sign-off's power window is one burst in steady state, so
+the IR check sees the peak power.
 
 Wheel
 =====
@@ -833,7 +842,14 @@ registers* (Issue stream) wherever their conditions hold. Its runs are:
      - Seeded traffic of every delay with random advances within ``tick_next_time`` and register reads, then the
        advance checks of ``smoke``
 
-The ``workload`` run prints these figures over its six bursts:
+The ``workload`` run builds its bursts as a chain, 200 ticks apart. The 248 events inserted in one burst, all with
+a delay of 400, lie beyond the window until the next advance, move into the wheel during the next burst and are
+issued in the one after. A burst's window runs from its first issue to its last issue or its last accepted insert,
+whichever comes first, so the pins show an issue and an insert at every edge of it. The pins do not show the edge
+at which a heap event moves, so the bench counts the heap events that each burst's advance brings within the
+window, and at the barrier after the burst it checks with ``POOL_COUNT`` and ``HEAP_COUNT`` that all of them have
+moved. The heap holds 248 events at each advance, so a migration more than six events behind the inserts would
+fill the heap and drop an insert. The run prints these figures:
 
 .. list-table::
    :header-rows: 1
@@ -843,20 +859,23 @@ The ``workload`` run prints these figures over its six bursts:
      - Meaning
      - Goal
    * - ``insert_rate_pct``
-     - 100 x stored inserts / cycles with ``ins_valid`` high
+     - 100 x (inserts accepted in the six windows - drops) / edges of the windows
      - at least 99
    * - ``issue_rate_pct``
-     - 100 x issued events / cycles from each tick's first issue to its last, summed
+     - 100 x issues in the six windows / edges of the windows
      - at least 99
    * - ``migrate_rate_pct``
-     - 100 x events leaving the heap / cycles of the bursts
-     - recorded
-   * - ``tick_gap_cycles``
-     - mean cycles from a tick's last issue to the next tick's first
+     - 100 x heap events moved into the wheel in the six burst ticks / edges from each burst's first issue to its
+       last
+     - at least 99
+   * - ``burst_cycles``
+     - edges of the third burst's window
+     - at least 200 in every burst
+   * - ``burst_start_ns``, ``burst_end_ns``
+     - the third burst's window, which sign-off takes for power
      - recorded
 
-The run fails on any drop and when the insert or issue rate misses its goal. The insert rate counts stored inserts
-only.
+The run fails on any drop, when a rate misses its goal and when a window is shorter than 200 edges.
 
 Sign-off covers the bench on RTL and netlists, coverage, mutants, equivalence, clock-domain crossings, timing in
 every mode, the layout checks and static IR. Our own checks cover the rest, and ``scripts/own_checks.sh`` runs

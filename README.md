@@ -25,15 +25,15 @@ not applicable to this block). Every own check passed and `signoff/pending` is e
 | Clock slew at flop clock pins, TT | <= 60 ps | 46.56 ps at worst (r2: 67.2 ps) | r7 |
 | Clock insertion delay and skew, every flop and macro clock pin | <= 350 ps, <= 80 ps | SS 301.7 ps and 39.9 ps, FF 206.4 ps and 27.6 ps (own check; r2: 83.8 ps at SS) | r7 |
 | SLVT share | <= 25% of cells | 3.8% of 74,550 | r7 |
-| Static IR drop at the workload's power | <= 2.4% on VDD, VDD_SW and VSS | VDD 1.34%, VDD_SW 1.64%, VSS 1.69% | r7 |
-| Power of the workload burst (estimate, typical-only macro views) | reported | 89.1 mW at TT | r7 |
+| Static IR drop at the workload's power | <= 2.4% on VDD, VDD_SW and VSS | VDD 1.34%, VDD_SW 1.64%, VSS 1.69%, on an earlier window with the pool and migration idle | r7 |
+| Power of the workload burst (estimate, typical-only macro views) | reported | 89.1 mW at TT, on that earlier window | r7 |
 | Signals on M1 to M7, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts, DRC and LVS pass | r7 |
 | Four-state power-cycle simulation | passes on the final netlist | pass | r7 |
 | Scan shift of all eight chains | passes on the final netlist | pass, 13,426 flops | r7 |
 | Four-state reset simulation (RTL) | no control output unknown | pass, 4,863 output checks | r7 |
 | Cells | about 48,000, ceiling 96,000; plan corrected to about 70,000 at first synthesis, since every heap key is also held in flops (heap about 42,000) | 71,846 at synthesis, 74,550 placed with the tree and repairs | r7 |
 | Outline | about 1.5:1 at 52%; die area at most 34,064 um2 | 225.288 x 151.2 um die (34,063.5 um2), 52.5% of the core at legalization, 55.4% routed | r7 |
-| Insert and issue rate, long-delay workload | >= 99% | 100%, 100% | r7, bench `test=workload` |
+| Insert, issue and migration rate, long-delay workload bursts | >= 99% each, windows of at least 200 edges | 100%, 100%, 100% (migration counted as moves into the wheel), windows of 242 edges | bench `test=workload` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | r7 |
 | Line and branch coverage | 90% each | 100%, 99.7% | r7 |
 
@@ -64,9 +64,13 @@ The per-rail IR maps are `runs/r7_ir_VDD.png`, `runs/r7_ir_VDD_SW.png` and `runs
 `doc/integration.rst` gives pins, bumps, clock insertion, port timing, resets, the `VDD_SW` sequence, scan, power
 and what the notes cannot vouch for.
 
-Closed: every target of the table above, in every mode, with the three rails inside their drop limit and the
-power-cycle simulation passing. Open, or resting on estimates:
+Closed in r7: every target of the table above, in every mode, with the three rails inside their drop limit on
+r7's workload window and the power-cycle simulation passing. Open, or resting on estimates:
 
+- Power and static IR drop were measured in r7 on a window in which every event left the heap straight for the
+  issue stream, with no pool access and no event moving into the wheel. The workload's present window is a
+  burst in which the drain issues from the pool, a heap event moves into the wheel and a long-delay insert goes
+  into the heap every cycle (bench `test=workload`), and no sign-off run has measured it yet.
 - The block has 14 SRAM macros with 20 macro clock pins, where the requirements count 13. The spec's macro table
   gives them as built.
 - The planned cell count was corrected from about 48,000 to about 70,000 at first synthesis, since every heap key
