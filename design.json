@@ -62,7 +62,7 @@
       "+test=reset_reg",
       "+test=pool_full",
       "+test=time_end",
-      "+test=heap_jump",
+      "+test=heap_jump,heap_rate",
       "+test=heapoff",
       "+test=power_cycle",
       "+test=workload",

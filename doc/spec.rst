@@ -821,6 +821,12 @@ registers* (Issue stream) wherever their conditions hold. Its runs are:
        events due while the evaluator inserts. The advance-to-issue latency onto heap events far ahead (one, 60
        together, and a full heap with its earliest event inserted first to fourth and its last due inside the
        window of the landing) and onto wheel events, inserted or moved in from the heap
+   * - ``heap_rate``
+     - Ticks of 120 heap events inserted into an empty heap on 240 successive edges together with 120 events of
+       delays from 5,000 to 6,000. Alternating the two puts the whole tick in one subheap, and four random orders
+       drawn from the seed spread it unevenly. Each order is run with and without a heap insert on every edge from
+       the advance, and each tick must issue at no less than 99% of one event a cycle with no insert dropped. The
+       test shares its simulation run with ``heap_jump``.
    * - ``heapoff``
      - Operation under each of the four ``CTRL`` settings, long delays dropped while either bit is set
    * - ``power_cycle``

@@ -2269,6 +2269,129 @@ module tws_tb;
     end
   endtask
 
+  // heap_rate: ticks of 120 heap events inserted among 120 far later ones. From an empty heap the plain inserts
+  // go to the two subheaps in turn, so when the two kinds alternate the whole tick sits in one subheap.
+  localparam int RATE_EVENTS = 120;
+  localparam int RATE_DELAY = 600;
+  localparam int RATE_LONG_LEAST = 5000;
+  localparam int RATE_LONG_SPAN = 1001;
+  localparam int RATE_EXTRA_DELAY = 3000;
+  localparam int RATE_EXTRA_COUNT = 128;
+
+  task automatic test_heap_rate();
+    ctrl_write(0);
+    auto_advance = 1'b0;
+    inserts_enabled = 1'b1;
+    iss_ready_pct = 100;
+    insert_gap_pct = 0;
+    drain_all();
+
+    rate_tick("alternating delays", "heap_rate_alternate_pct", 1'b0, 1'b0);
+    rate_tick("alternating delays, heap insert every edge", "heap_rate_alternate_insert_pct", 1'b0, 1'b1);
+    for (int order = 1; order <= 4; order++) begin
+      rate_tick($sformatf("random order %0d", order), $sformatf("heap_rate_random%0d_pct", order), 1'b1, 1'b0);
+    end
+    for (int order = 1; order <= 4; order++) begin
+      rate_tick($sformatf("random order %0d, heap insert every edge", order),
+                $sformatf("heap_rate_random%0d_insert_pct", order), 1'b1, 1'b1);
+    end
+    check_registers();
+  endtask
+
+  // Reading a missing record would create it, so we look first
+  function automatic longint accepted_edge(input int id);
+    if (!records.exists(id)) begin
+      return -1;
+    end
+    return longint'(records[id].accepted);
+  endfunction
+
+  // One tick at now + 600 from an empty heap, measured from its first issue to its last
+  task automatic rate_tick(input string what, input string figure, input bit shuffled, input bit inserting);
+    int delays [$];
+    int first_id;
+    int last_id;
+    int pick;
+    int kept;
+    int dropped_before;
+    logic [31:0] landing;
+    longint span;
+    real rate;
+
+    wait_quiet();
+    if (live.num() != 0) begin
+      fail($sformatf("%s: %0d events held before the inserts", what, live.num()));
+    end
+    dropped_before = dropped_total;
+    landing = now_model + RATE_DELAY;
+
+    // Delays in edge order, the even edges due at the landing
+    for (int i = 0; i < 2 * RATE_EVENTS; i++) begin
+      delays.push_back((i % 2 == 0) ? RATE_DELAY : RATE_LONG_LEAST + random_below(RATE_LONG_SPAN));
+    end
+    if (shuffled) begin
+      for (int i = delays.size() - 1; i > 0; i--) begin
+        pick = random_below(i + 1);
+        kept = delays[i];
+        delays[i] = delays[pick];
+        delays[pick] = kept;
+      end
+    end
+
+    first_id = next_id;
+    last_id = next_id + delays.size() - 1;
+    foreach (delays[i]) begin
+      send(delays[i]);
+    end
+    wait_sent();
+    if (accepted_edge(first_id) < 0 || accepted_edge(last_id) - accepted_edge(first_id) != delays.size() - 1) begin
+      fail($sformatf("%s: the %0d inserts were not accepted on successive edges", what, delays.size()));
+    end
+    wait_quiet();
+    if (tick_next_time != landing) begin
+      fail($sformatf("%s: tick_next_time %h at the barrier, expected %h", what, tick_next_time, landing));
+    end
+
+    // Extra inserts from the edge after the advance. At one issue an edge they cover the tick, and the heap
+    // never fills.
+    first_id = next_id;
+    last_id = next_id + RATE_EXTRA_COUNT - 1;
+    if (inserting) begin
+      inserts_enabled = 1'b0;
+      repeat (RATE_EXTRA_COUNT) begin
+        send(RATE_EXTRA_DELAY);
+      end
+      inserts_after_advance = 1'b1;
+    end
+    advance(landing);
+    if (now_model != landing) begin
+      fail($sformatf("%s: advance to %h not taken", what, landing));
+    end
+    wait_quiet();
+    if (inserting) begin
+      if (accepted_edge(first_id) != last_advance_edge + 1 ||
+          accepted_edge(last_id) != last_advance_edge + RATE_EXTRA_COUNT) begin
+        fail($sformatf("%s: the %0d inserts after the advance were not accepted on its next edges", what, RATE_EXTRA_COUNT));
+      end
+    end
+
+    span = tick_last_issue - tick_first_issue + 1;
+    rate = (tick_issues > 0) ? 100.0 * real'(tick_issues) / real'(span) : 0.0;
+    $display("%s: %0d heap events of one tick issued over %0d edges", what, tick_issues, span);
+    $display("FIGURE %s %0.2f", figure, rate);
+    if (tick_issues != RATE_EVENTS) begin
+      fail($sformatf("%s: %0d of the %0d events due at %h issued in their tick", what, tick_issues, RATE_EVENTS, landing));
+    end else if (99 * span > 100 * longint'(RATE_EVENTS)) begin
+      fail($sformatf("%s: %0d heap events of one tick issued over %0d edges (%0.2f%%), at least 99%% needed",
+                     what, tick_issues, span, rate));
+    end
+
+    drain_all();
+    if (dropped_total != dropped_before) begin
+      fail($sformatf("%s: %0d heap inserts dropped", what, dropped_total - dropped_before));
+    end
+  endtask
+
   // heapoff: heap events dropped while either CTRL bit is set, wheel unaffected
   task automatic test_heapoff();
     logic [1:0] settings [4];
@@ -2525,107 +2648,145 @@ module tws_tb;
   endtask
 
   // One process for each test keeps the simulator's generated code in pieces
-  bit bench_ready = 1'b0;
+  event test_start;
   bit test_finished = 1'b0;
 
   initial begin
-    wait (bench_ready);
-    if (test_name == "smoke") begin
-      test_smoke();
-      test_finished = 1'b1;
+    forever begin
+      @(test_start);
+      if (test_name == "smoke") begin
+        test_smoke();
+        test_finished = 1'b1;
+      end
     end
   end
 
   initial begin
-    wait (bench_ready);
-    if (test_name == "same_slot") begin
-      test_same_slot();
-      test_finished = 1'b1;
+    forever begin
+      @(test_start);
+      if (test_name == "same_slot") begin
+        test_same_slot();
+        test_finished = 1'b1;
+      end
     end
   end
 
   initial begin
-    wait (bench_ready);
-    if (test_name == "heap_stress") begin
-      test_heap_stress();
-      test_finished = 1'b1;
+    forever begin
+      @(test_start);
+      if (test_name == "heap_stress") begin
+        test_heap_stress();
+        test_finished = 1'b1;
+      end
     end
   end
 
   initial begin
-    wait (bench_ready);
-    if (test_name == "reset_core") begin
-      test_reset_core();
-      test_finished = 1'b1;
+    forever begin
+      @(test_start);
+      if (test_name == "reset_core") begin
+        test_reset_core();
+        test_finished = 1'b1;
+      end
     end
   end
 
   initial begin
-    wait (bench_ready);
-    if (test_name == "reset_reg") begin
-      test_reset_reg();
-      test_finished = 1'b1;
+    forever begin
+      @(test_start);
+      if (test_name == "reset_reg") begin
+        test_reset_reg();
+        test_finished = 1'b1;
+      end
     end
   end
 
   initial begin
-    wait (bench_ready);
-    if (test_name == "pool_full") begin
-      test_pool_full();
-      test_finished = 1'b1;
+    forever begin
+      @(test_start);
+      if (test_name == "pool_full") begin
+        test_pool_full();
+        test_finished = 1'b1;
+      end
     end
   end
 
   initial begin
-    wait (bench_ready);
-    if (test_name == "time_end") begin
-      test_time_end();
-      test_finished = 1'b1;
+    forever begin
+      @(test_start);
+      if (test_name == "time_end") begin
+        test_time_end();
+        test_finished = 1'b1;
+      end
     end
   end
 
   initial begin
-    wait (bench_ready);
-    if (test_name == "heap_jump") begin
-      test_heap_jump();
-      test_finished = 1'b1;
+    forever begin
+      @(test_start);
+      if (test_name == "heap_jump") begin
+        test_heap_jump();
+        test_finished = 1'b1;
+      end
     end
   end
 
   initial begin
-    wait (bench_ready);
-    if (test_name == "heapoff") begin
-      test_heapoff();
-      test_finished = 1'b1;
+    forever begin
+      @(test_start);
+      if (test_name == "heap_rate") begin
+        test_heap_rate();
+        test_finished = 1'b1;
+      end
     end
   end
 
   initial begin
-    wait (bench_ready);
-    if (test_name == "power_cycle") begin
-      test_power_cycle();
-      test_finished = 1'b1;
+    forever begin
+      @(test_start);
+      if (test_name == "heapoff") begin
+        test_heapoff();
+        test_finished = 1'b1;
+      end
     end
   end
 
   initial begin
-    wait (bench_ready);
-    if (test_name == "workload") begin
-      test_workload();
-      test_finished = 1'b1;
+    forever begin
+      @(test_start);
+      if (test_name == "power_cycle") begin
+        test_power_cycle();
+        test_finished = 1'b1;
+      end
     end
   end
 
   initial begin
-    wait (bench_ready);
-    if (test_name == "random") begin
-      test_random();
-      test_finished = 1'b1;
+    forever begin
+      @(test_start);
+      if (test_name == "workload") begin
+        test_workload();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_start);
+      if (test_name == "random") begin
+        test_random();
+        test_finished = 1'b1;
+      end
     end
   end
 
   // Run
   initial begin
+    string listed;
+    string tests [$];
+    int start;
+
     if ($value$plusargs("test=%s", test_name)) begin
     end
     if ($value$plusargs("seed=%d", seed)) begin
@@ -2646,14 +2807,32 @@ module tws_tb;
     rst_n = 1'b1;
     wait_quiet();
 
-    case (test_name)
-      "smoke", "same_slot", "heap_stress", "reset_core", "reset_reg", "pool_full", "time_end", "heap_jump", "heapoff",
-      "power_cycle", "workload", "random": begin
-        bench_ready = 1'b1;
-        wait (test_finished);
+    // A run can name several tests, separated by commas, which follow each other after a drain
+    listed = test_name;
+    start = 0;
+    for (int i = 0; i <= listed.len(); i++) begin
+      if (i == listed.len() || listed[i] == ",") begin
+        tests.push_back(listed.substr(start, i - 1));
+        start = i + 1;
       end
-      default: fatal($sformatf("unknown test %s", test_name));
-    endcase
+    end
+    foreach (tests[i]) begin
+      case (tests[i])
+        "smoke", "same_slot", "heap_stress", "reset_core", "reset_reg", "pool_full", "time_end", "heap_jump",
+        "heap_rate", "heapoff", "power_cycle", "workload", "random": begin
+        end
+        default: fatal($sformatf("unknown test %s", tests[i]));
+      endcase
+    end
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        drain_all();
+      end
+      test_finished = 1'b0;
+      test_name = tests[i];
+      -> test_start;
+      wait (test_finished);
+    end
 
     // Everything accepted is accounted for
     drain_all();

@@ -93,6 +93,18 @@ module heap_unit_tb;
   bit  previous_start = 1'b0;
   int  previous_subheap = 0;
 
+  // Planned inserts and time moves, and the takes of one measured due time
+  int                planned [$];
+  int                planned_full = 0;
+  bit                move_pending = 1'b0;
+  logic [31:0]       move_target = '0;
+  int                idle_cycles = 0;
+  bit                turns_checked = 1'b1;
+  longint unsigned   measured_due = 0;
+  int                due_takes = 0;
+  int                first_due_take = -1;
+  int                last_due_take = -1;
+
   function automatic longint unsigned offset_of(input logic [21:0] key, input logic [31:0] time_now);
     logic [21:0] difference;
     difference = key - time_now[21:0];
@@ -216,9 +228,18 @@ module heap_unit_tb;
       end
     end
 
-    // Advance of now, never past the earliest event that the heap shows
+    // Advance of now, never past the earliest event that the heap shows. A planned move waits for four cycles
+    // with busy low and no insert or take, as the block's barrier gives them.
     next_now = now;
-    if (!busy && !root_due && !any_top_due && int'($urandom_range(99)) < advance_pct) begin
+    if (move_pending) begin
+      if (idle_cycles >= 4) begin
+        if (held.size() > 0 && longint'(move_target) > reference_min()) begin
+          fail($sformatf("planned move to %0d past the earliest event held, %0d", move_target, reference_min()));
+        end
+        next_now = move_target;
+        move_pending = 1'b0;
+      end
+    end else if (!busy && !root_due && !any_top_due && int'($urandom_range(99)) < advance_pct) begin
       if (held.size() == 0) begin
         next_now = now + 32'd1 + $urandom_range(4000);
       end else if (dut_min > longint'(now)) begin
@@ -256,7 +277,17 @@ module heap_unit_tb;
     end
     if (full) full_cycles++;
     ins_valid = 1'b0;
-    if (!full && next_now == now && int'($urandom_range(99)) < insert_pct) begin
+    if (planned.size() > 0 && !move_pending) begin
+      if (full) begin
+        planned_full++;
+      end else if (next_now == now) begin
+        ins_valid = 1'b1;
+        id = next_id;
+        next_id++;
+        due_time[id] = longint'(now) + longint'(planned.pop_front());
+        ins_entry = {42'(id), due_time[id][21:0]};
+      end
+    end else if (!full && next_now == now && int'($urandom_range(99)) < insert_pct) begin
       longint unsigned delay;
       delay = draw_delay();
       ins_valid = 1'b1;
@@ -275,10 +306,15 @@ module heap_unit_tb;
         location[leaving] = LEFT;
         remove_held(leaving);
         taken++;
+        if (due_time[leaving] == measured_due && root_due) begin
+          if (first_due_take < 0) first_due_take = cycles;
+          last_due_take = cycles;
+          due_takes++;
+        end
       end
     end
     if (dut.start_sink) begin
-      if (previous_start && previous_subheap == subheap) begin
+      if (turns_checked && previous_start && previous_subheap == subheap) begin
         fail("delete follows an operation on its own subheap");
       end
       if (!ins_valid && dut.next_valid_q) trades++;
@@ -296,6 +332,11 @@ module heap_unit_tb;
     end
     previous_start = dut.start_insert | dut.start_sink;
     previous_subheap = subheap;
+    if (!busy && !ins_valid && !root_take) begin
+      idle_cycles++;
+    end else begin
+      idle_cycles = 0;
+    end
 
     // Events due now must leave
     if (held.size() > 0 && reference_min() == longint'(now)) begin
@@ -333,6 +374,105 @@ module heap_unit_tb;
     if (held.size() > 0) begin
       fail($sformatf("drain left %0d events", held.size()));
     end
+  endtask
+
+  task automatic planned_move(input logic [31:0] target);
+    int limit;
+    move_target = target;
+    move_pending = 1'b1;
+    limit = cycles + 1000;
+    while (move_pending && cycles < limit) begin
+      cycle();
+    end
+    if (move_pending) begin
+      fail($sformatf("no four quiet cycles for a move to %0d", target));
+      move_pending = 1'b0;
+    end
+  endtask
+
+  // Drain that keeps the heap's rules: time moves only onto the earliest event held
+  task automatic ruled_drain();
+    int limit;
+    longint unsigned earliest;
+    settings(0, 100, 100, 0, 0, 0, 1, 1);
+    limit = cycles + 40000;
+    while ((held.size() > 0 || busy) && cycles < limit) begin
+      earliest = reference_min();
+      if (held.size() > 0 && !move_pending && earliest > longint'(now)) begin
+        move_target = earliest[31:0];
+        move_pending = 1'b1;
+      end
+      cycle();
+    end
+    move_pending = 1'b0;
+    if (held.size() > 0) begin
+      fail($sformatf("drain left %0d events", held.size()));
+    end
+  endtask
+
+  // A tick of 120 events inserted among 120 far later ones. Inserts into an empty heap go to the two subheaps
+  // in turn, so when the two kinds alternate the whole tick sits in one subheap. The rate counts the takes of
+  // the tick while root_due is high, from the first to the last.
+  task automatic rate_case(input string what, input bit shuffled, input bit inserting);
+    int delays [$];
+    int pick;
+    int kept;
+    int start_cycle;
+    int span;
+    int limit;
+    longint unsigned landing;
+    real rate;
+
+    ruled_drain();
+    landing = longint'(now) + 600;
+    for (int i = 0; i < 240; i++) begin
+      delays.push_back((i % 2 == 0) ? 600 : 5000 + int'($urandom_range(1000)));
+    end
+    if (shuffled) begin
+      for (int i = delays.size() - 1; i > 0; i--) begin
+        pick = int'($urandom_range(i));
+        kept = delays[i];
+        delays[i] = delays[pick];
+        delays[pick] = kept;
+      end
+    end
+    planned = delays;
+    planned_full = 0;
+    start_cycle = cycles;
+    while (planned.size() > 0) begin
+      cycle();
+    end
+    if (cycles - start_cycle != delays.size()) begin
+      fail($sformatf("%s: %0d inserts took %0d cycles", what, delays.size(), cycles - start_cycle));
+    end
+
+    // Extra inserts from the cycle after the move, enough to cover the tick at one take a cycle
+    if (inserting) begin
+      repeat (128) planned.push_back(3000);
+    end
+    measured_due = landing;
+    due_takes = 0;
+    first_due_take = -1;
+    last_due_take = -1;
+    planned_move(landing[31:0]);
+    limit = cycles + 2000;
+    while ((planned.size() > 0 || reference_min() == landing) && cycles < limit) begin
+      cycle();
+    end
+
+    span = last_due_take - first_due_take + 1;
+    rate = (due_takes > 0) ? 100.0 * real'(due_takes) / real'(span) : 0.0;
+    $display("rate, %s: %0d due entries taken over %0d cycles, %0.2f%%, %0d inserts held back by full",
+             what, due_takes, span, rate, planned_full);
+    if (due_takes != 120) begin
+      fail($sformatf("%s: %0d of the 120 entries due at %0d taken while due", what, due_takes, landing));
+    end else if (99 * span > 100 * 120) begin
+      fail($sformatf("%s: take rate %0.2f%%, at least 99%% needed", what, rate));
+    end
+    if (planned_full > 0) begin
+      fail($sformatf("%s: %0d inserts held back by a full heap", what, planned_full));
+    end
+    ruled_drain();
   endtask
 
   // Jump with an empty heap to just below a multiple of 2^22
@@ -447,6 +587,25 @@ module heap_unit_tb;
     if (busy_crossings == 0) begin
       fail("no boundary crossed while operations were in flight");
     end
+
+    // Take rate of ticks held in one subheap, after a reset of 32 cycles. The subheap turns are left
+    // unchecked here, since these cases judge the rate at the ports alone.
+    ruled_drain();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (32) @(negedge clk);
+    rst_n = 1'b1;
+    turns_checked = 1'b0;
+    settings(0, 100, 100, 0, 0, 0, 1, 1);
+    rate_case("alternating delays", 1'b0, 1'b0);
+    rate_case("alternating delays, insert every cycle", 1'b0, 1'b1);
+    for (int order = 1; order <= 4; order++) begin
+      rate_case($sformatf("random order %0d", order), 1'b1, 1'b0);
+    end
+    for (int order = 1; order <= 4; order++) begin
+      rate_case($sformatf("random order %0d, insert every cycle", order), 1'b1, 1'b1);
+    end
+    turns_checked = 1'b1;
 
     // Every inserted event left exactly once
     for (int id = 1; id < next_id; id++) begin

@@ -19,6 +19,7 @@ sources=(
   tests/cases/heap_unit_tb.sv
 )
 
+failed=0
 for levels in 5 4; do
   obj="$out_dir/obj_levels$levels"
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
@@ -28,21 +29,27 @@ for levels in 5 4; do
       echo "build failed at HEAP_FLOP_LEVELS=$levels"
       exit 1
     }
+  # Every run goes ahead after a failure, so that the rate lines of both sizes are shown
   for seed in 1 2 3; do
     log="$out_dir/run_levels${levels}_seed$seed.log"
-    if ! "$obj/heap_unit_tb" +seed=$seed > "$log" 2>&1; then
-      tail -30 "$log"
+    status=0
+    "$obj/heap_unit_tb" +seed=$seed > "$log" 2>&1 || status=$?
+    echo "seed $seed:"
+    grep -E "^(mixed|capacity|replace|jumps|rate|HEAP_FLOP)" "$log" || true
+    if [ "$status" -ne 0 ]; then
+      { grep -E "^ERROR|Fatal" "$log" || tail -5 "$log"; } | tail -20
       echo "run failed at HEAP_FLOP_LEVELS=$levels, seed $seed"
-      exit 1
-    fi
-    if ! grep -q "heap unit bench passed" "$log"; then
+      failed=1
+    elif ! grep -q "heap unit bench passed" "$log"; then
       tail -30 "$log"
       echo "no pass line at HEAP_FLOP_LEVELS=$levels, seed $seed"
-      exit 1
+      failed=1
     fi
-    echo "seed $seed:"
-    grep -E "^(mixed|capacity|replace|jumps|HEAP_FLOP)" "$log"
   done
 done
 
+if [ "$failed" -ne 0 ]; then
+  echo "HEAP UNIT FAIL"
+  exit 1
+fi
 echo "HEAP UNIT PASS"
