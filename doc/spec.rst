@@ -501,13 +501,44 @@ are:
 
 * At most one operation starts per cycle.
 * A plain insert may go to either subheap in any cycle, and goes to the one with more free entries.
-* A delete or replace in subheap s may start only if the operation started in the previous cycle was not in s. So
-  two such operations on one path are two cycles apart, and each reads keys that were settled a cycle earlier.
+* A delete or replace in subheap s may start only if the operation started in the previous cycle was not in s,
+  unless both are forced sinks (below). So two operations that compare on one path are two cycles apart, and each
+  reads keys that were settled a cycle earlier.
 * Inserts are never delayed. When a delete or replace waits out its turn on subheap s, the insert of that cycle
   goes to the other subheap if it has room, so inserts cannot starve it.
 
 When both subheaps are full and fewer than 255 events are held, the root queue is empty, and an insert goes
 straight into the root. This is how the 255th entry is reached.
+
+Keys due now are all equal and the smallest that the heap can hold, since no event is ever overdue. A delete or
+replace whose subheap top has a child due now therefore needs no compare at level 1: it moves that child up, and
+its item, which is never due, sinks on that side. We call it a forced sink. The start picks the child from the keys
+of level 2 as the step at level 2 in that cycle leaves them, and takes the side that the last sink in the subheap
+did not take when both children are due. When the other child will still be due at the next step, the next delete
+or replace in the same subheap may start in the following cycle, forced to that other child. The queue then takes
+the child that the sink ahead is moving up straight from level 2, its key from the entry or the write record and
+its payload from the entry or the write port. No step writes the other child in that cycle, so consecutive sinks in
+a subheap alternate between the two sides of level 2, and each side still sees an operation only every other cycle,
+as the steps below need.
+
+Whether the other child will be due is known from registered state. After a sink that started in its turn it is
+the other child's key as the step at level 2 leaves it. After a forced sink that followed another, the step at
+level 2 is about to rewrite that child, and level 1 tells from its fetch of the grandchildren whether a key due now
+will move up. A grandchild that the step at level 3 writes in that cycle counts as due when that step moves a due
+key. A step leaves a key due now in its node exactly when one of its children is due, or, for an insert, when the
+node is, because an item is never due.
+
+A run of forced sinks ends when one side of level 2 has no key due left. The next sink in that subheap would have
+to wait a cycle, so the queue instead takes the child that the last sink is moving up, without starting an
+operation. The top of the subheap is then a hole. The next operation in that subheap is a sink that fills it, a
+replace when a heap insert comes in that cycle and a delete otherwise, and it moves nothing into the queue. A hole
+is never shown to the time unit, takes no plain insert and keeps ``busy`` high.
+
+Forced sinks keep the rate only while both sides of a subheap hold keys due now, so inserts spread equal keys over
+the two sides. At the start an insert chooses the child with the larger key, and when both children hold the key
+that it carries down, it takes the two sides in turn. It takes the chosen side only when that side has room, and
+otherwise the one with more free entries, as before. The choice reads level 2 as the insert on level 2 in that
+cycle leaves it, so inserts two cycles apart into one subheap see each other.
 
 Leaving the heap
 ----------------
@@ -520,7 +551,9 @@ between two queue states formed from registered state, the queue as it stands an
 drives those multiplexers, the clock-gate enable of the root flops, the next root's valid bit, ``count`` and
 ``full``, and never reaches a subheap in its own cycle. At the next edge the next root, or a top moved out in the
 same cycle, becomes the root, and the next root is empty after every take. One take and one insert are sustained
-every cycle.
+every cycle for events due now, whichever subheap holds them. A top that is within 256 ticks but not due still
+leaves its subheap only every other cycle, so migration keeps one move a cycle only while both subheaps hold such
+events.
 
 Each cycle the heap starts at most one operation, chosen in this order:
 
@@ -537,7 +570,8 @@ becomes the root when the queue is empty, or when it is due now while the root i
 the root is beyond it. The old root then waits behind it. Otherwise the top becomes the next root. In a cycle in
 which no top moves in, the two queue entries swap in place when the next root is due now while the root is not, or
 within the window while the root is beyond it. When both tops qualify, a refill or a trade prefers a top due now,
-and otherwise takes the top of A. Each of these operations also obeys the subheap turns above. The queue keeps no
+and otherwise takes the top of A, or of B when the last operation was in A, so that the sinking inserts stay
+spread over both. Each of these operations also obeys the subheap turns above. The queue keeps no
 wrap bits of its own. A key that is not overdue lies in the next epoch exactly when it is below ``now[21:0]``, so
 the bit is formed from the local time when the insert or the next root sinks.
 

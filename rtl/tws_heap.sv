@@ -2,9 +2,11 @@
 // (levels 1 to 7), with every key in flops and the payloads of the lower levels in
 // macros. Each cycle at most one operation starts, from registered state alone: an
 // insert, a delete that moves a subheap top into the queue, or a replace that does
-// both. The exposed root is the head of the queue, so a take only shifts the queue
-// and never reaches a subheap in its own cycle. Every output comes from flops, the
-// root flags through one AND gate.
+// both. Deletes and replaces in one subheap are two cycles apart, except that keys
+// due now, which need no compare, leave one subheap every cycle. The exposed root
+// is the head of the queue, so a take only shifts the queue and never reaches a
+// subheap in its own cycle. Every output comes from flops, the root flags through
+// one AND gate.
 
 module tws_heap #(
   parameter int HEAP_FLOP_LEVELS = 5
@@ -112,7 +114,13 @@ module tws_heap #(
   logic              level_write_near [1:7];
   logic [41:0]       read_data_sink [1:8];
   logic [41:0]       read_data_insert [1:7];
-  logic [2*42-1:0]   top_payload [1:7];
+  logic              load_chosen [1:7];
+  logic              load_chosen_right [1:7];
+  logic              level_forecast_due [1:7];
+  logic              level_step_due [1:9];
+  logic              level_insert_valid [1:7];
+  logic [22:0]       level_insert_key [1:7];
+  logic [4*42-1:0]   current_payload [1:7];
 
   // Nothing below level 7
   for (genvar j = 8; j <= 9; j++) begin : beyond
@@ -127,6 +135,7 @@ module tws_heap #(
     assign level_active[j] = 1'b0;
     assign level_node_free[j] = '0;
     assign level_write[j] = 1'b0;
+    assign level_step_due[j] = 1'b0;
   end
 
   assign read_data_sink[8] = '0;
@@ -138,6 +147,8 @@ module tws_heap #(
 
     if (j > 1) begin : chain
       assign above_active[j] = level_active[j-1];
+      assign load_chosen[j] = 1'b0;
+      assign load_chosen_right[j] = 1'b0;
     end
 
     tws_heap_level #(
@@ -164,6 +175,8 @@ module tws_heap #(
       .load_pair_key          (load_pair_key[j]),
       .load_pair_free         (load_pair_free[j][4*CHILD_FREE_BITS-1:0]),
       .load_pair_late         (load_pair_late[j]),
+      .load_chosen            (load_chosen[j]),
+      .load_chosen_right      (load_chosen_right[j]),
       .read_enable            (read_enable[j]),
       .read_index             (read_index[j][j-1:0]),
       .entry_valid            (level_valid[j][2**j-1:0]),
@@ -179,9 +192,13 @@ module tws_heap #(
       .write_key              (level_write[j]),
       .write_due              (level_write_due[j]),
       .write_near             (level_write_near[j]),
+      .forecast_due           (level_forecast_due[j]),
+      .step_due               (level_step_due[j]),
+      .insert_item_valid      (level_insert_valid[j]),
+      .insert_item_key        (level_insert_key[j]),
       .read_data_sink         (read_data_sink[j]),
       .read_data_insert       (read_data_insert[j]),
-      .top_payload            (top_payload[j]),
+      .current_payload        (current_payload[j]),
       .child_record_key_valid (record_key_valid[j+1]),
       .child_record_key       (record_key[j+1]),
       .child_node_free        (level_node_free[j+1][CHILD_FREE_BITS-1:0]),
@@ -197,6 +214,7 @@ module tws_heap #(
       .grandchild_record_position  (record_position[j+2][j+1:0]),
       .grandchild_record_key_valid (record_key_valid[j+2]),
       .grandchild_record_key       (record_key[j+2]),
+      .grandchild_step_due         (level_step_due[j+2]),
       .next_load_valid        (load_valid[j+1]),
       .next_load_insert       (load_insert[j+1]),
       .next_load_position     (load_position[j+1][j:0]),
@@ -255,6 +273,9 @@ module tws_heap #(
   logic [1:0]  top_near_q;
   logic [1:0]  top_due;
   logic [1:0]  top_near;
+  logic [1:0]  fast_q;
+  logic [1:0]  take_ready;
+  logic [1:0]  hole_q;
 
   for (genvar s = 0; s < 2; s++) begin : top
     logic record_hit;
@@ -263,9 +284,9 @@ module tws_heap #(
     assign record_hit = record_valid[1] & (record_position[1][0] == 1'(s));
     assign written = level_write[1] & (level_position[1][0] == 1'(s));
 
-    assign top_valid_now[s] = record_hit ? record_key_valid[1] : level_valid[1][s];
+    assign top_valid_now[s] = !hole_q[s] & (record_hit ? record_key_valid[1] : level_valid[1][s]);
     assign top_word[s] = record_hit ? record_key[1] : level_key[1][s*23 +: 23];
-    assign top_data[s] = top_payload[1][s*42 +: 42];
+    assign top_data[s] = current_payload[1][s*42 +: 42];
     assign top_room[s] = top_free[s] != '0;
     assign top_due_next[s] = top_valid_now[s] & is_due(top_word[s][21:0], now_q);
     assign top_near_next[s] = top_valid_now[s] & is_near(top_word[s][21:0], now_q);
@@ -284,8 +305,10 @@ module tws_heap #(
       end
     end
 
-    assign top_due[s] = top_due_q[s] & time_still;
-    assign top_near[s] = top_near_q[s] & time_still;
+    // While a forced sink is one cycle ahead in the subheap, its flags still
+    // show the top that the queue took, and the top it moves up is due.
+    assign top_due[s] = (top_due_q[s] & time_still & !hole_q[s]) | fast_q[s] | take_ready[s];
+    assign top_near[s] = (top_near_q[s] & time_still & !hole_q[s]) | fast_q[s] | take_ready[s];
   end
 
   // Root queue: the exposed root and the next root behind it
@@ -331,8 +354,8 @@ module tws_heap #(
   logic       full_q;
 
   assign insert = ins_valid & !full_q;
-  assign allowed[0] = !(previous_valid_q & !previous_subheap_q);
-  assign allowed[1] = !(previous_valid_q & previous_subheap_q);
+  assign allowed[0] = !(previous_valid_q & !previous_subheap_q) | fast_q[0];
+  assign allowed[1] = !(previous_valid_q & previous_subheap_q) | fast_q[1];
 
   // A near top moves into the queue when the next root is free. A next root
   // that is not due trades places with a top that is, and a next root beyond
@@ -346,12 +369,29 @@ module tws_heap #(
     assign waiting[s] = wanted[s] & !allowed[s];
   end
 
-  assign refill_subheap = refill[1] & (!refill[0] | (top_due[1] & !top_due[0]));
-  assign trade_subheap = trade[1] & (!trade[0] | (top_due[1] & !top_due[0]));
+  // Between two equal candidates we take the subheap that the last operation
+  // did not use, so that the sinking inserts stay spread over both subheaps.
+  assign refill_subheap = refill[1] & (!refill[0] | (top_due[1] & !top_due[0]) |
+                                       ((top_due[1] == top_due[0]) & fast_q[0]));
+  assign trade_subheap = trade[1] & (!trade[0] | (top_due[1] & !top_due[0]) |
+                                     ((top_due[1] == top_due[0]) & fast_q[0]));
 
-  // The subheap whose top leaves, whenever one does. It waits for no insert,
-  // so the wide queue muxes hang on it rather than on start_subheap.
-  assign sink_subheap = (|refill) ? refill_subheap : trade_subheap;
+  // When a forced sink is one cycle ahead and no sink can follow it, the queue
+  // may still take the due child that it moves up, without an operation. The
+  // top is then a hole until a sink, with the next insert as its item if there
+  // is one, fills it. A hole is never shown and takes no plain insert.
+  logic take_only;
+  logic take_subheap;
+  logic hole_fill;
+  logic hole_subheap;
+
+  assign take_subheap = take_ready[1];
+  assign hole_subheap = hole_q[1];
+
+  // The subheap whose top leaves, or whose hole is filled. It waits for no
+  // insert, so the wide queue muxes hang on it rather than on start_subheap.
+  assign sink_subheap = (|refill) ? refill_subheap : (|trade) ? trade_subheap :
+                        (|hole_q) ? hole_subheap : take_subheap;
 
   // Inserts go to the subheap with more free entries, but away from one whose
   // delete waits out its turn, so that inserts never starve it.
@@ -371,6 +411,7 @@ module tws_heap #(
   logic        next_wrap;
   logic        start_insert;
   logic        start_sink;
+  logic        top_moves;
   logic        start_subheap;
   logic        root_insert;
   logic        sink_item_valid;
@@ -399,6 +440,10 @@ module tws_heap #(
         start_sink = 1'b1;
         start_subheap = refill_subheap;
         sink_item_valid = 1'b1;
+      end else if (|hole_q) begin
+        start_sink = 1'b1;
+        start_subheap = hole_subheap;
+        sink_item_valid = 1'b1;
       end else if (|top_room) begin
         start_insert = 1'b1;
         start_subheap = insert_subheap;
@@ -412,6 +457,27 @@ module tws_heap #(
       start_sink = 1'b1;
       start_subheap = trade_subheap;
       sink_item_valid = 1'b1;
+    end else if (|hole_q) begin
+      start_sink = 1'b1;
+      start_subheap = hole_subheap;
+    end
+  end
+
+  // A hole fill moves nothing into the queue
+  assign hole_fill = |hole_q & !(|refill) & !(|trade);
+  assign take_only = (|take_ready) & !next_valid_q & !start_sink & !(start_insert & insert_subheap == take_subheap) &
+                     !root_insert;
+  assign top_moves = (start_sink & !hole_fill) | take_only;
+
+  for (genvar s = 0; s < 2; s++) begin : hole
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hole_q[s] <= 1'b0;
+      end else if (take_only && take_subheap == 1'(s)) begin
+        hole_q[s] <= 1'b1;
+      end else if (start_sink && hole_fill && hole_subheap == 1'(s)) begin
+        hole_q[s] <= 1'b0;
+      end
     end
   end
 
@@ -452,6 +518,126 @@ module tws_heap #(
     end
   end
 
+  // Forced sinks. Keys due now are the smallest there can be, so a sink whose
+  // subheap top has a child due now can move that child up without compares.
+  // When the other child is also due at the next step, the next sink in the
+  // subheap may start one cycle later: the queue takes the child that the
+  // first sink is moving up straight from level 2, and the second sink is
+  // forced to the other child, whose key no step is writing. Consecutive
+  // sinks in one subheap therefore alternate sides at level 2, where each
+  // side still sees one operation every two cycles.
+  logic [3:0] child_due;
+  logic       fast_start;
+  logic       left_due;
+  logic       right_due;
+  logic       start_forced;
+  logic       start_right;
+  logic       other_due;
+  logic [1:0] side_q;
+  logic [1:0] child_index;
+
+  for (genvar k = 0; k < 4; k++) begin : child
+    assign child_due[k] = (level_active[2] && level_position[2][1:0] == 2'(k)) ? level_step_due[2] :
+                          pair_valid[k] & is_due(pair_key[k*23 +: 22], now_q);
+  end
+
+  assign fast_start = fast_q[sink_subheap];
+  assign left_due = child_due[{sink_subheap, 1'b0}];
+  assign right_due = child_due[{sink_subheap, 1'b1}];
+  assign start_forced = fast_start | left_due | right_due;
+  // Sides alternate, so that the two sides of a subheap run dry together
+  assign start_right = fast_start ? !side_q[sink_subheap] :
+                                    (left_due & right_due) ? !side_q[sink_subheap] : !left_due;
+
+  // After a forced sink one cycle ahead, the step below it is about to write
+  // the other child, and level 1 forecasts that write from its fetch.
+  assign other_due = fast_start ? level_forecast_due[1] : (start_right ? left_due : right_due);
+
+  for (genvar s = 0; s < 2; s++) begin : fast
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fast_q[s] <= 1'b0;
+        take_ready[s] <= 1'b0;
+      end else begin
+        fast_q[s] <= start_sink & (sink_subheap == 1'(s)) & start_forced & other_due;
+        take_ready[s] <= start_sink & (sink_subheap == 1'(s)) & start_forced & !other_due;
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : last_side
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        side_q[s] <= 1'b0;
+      end else if (start_sink && start_forced && sink_subheap == 1'(s)) begin
+        side_q[s] <= start_right;
+      end
+    end
+  end
+
+  assign child_index = {sink_subheap, side_q[sink_subheap]};
+
+  // Insert steering. The forced sinks above need the events due in one tick
+  // spread evenly over both sides of the subheap, so an insert heads for the
+  // larger child, and when both children hold the key that it carries down, it
+  // takes the two sides in turn. Steering only picks between sides with room.
+  logic [22:0] insert_key;
+  logic [1:0]  steer;
+  logic [1:0]  steer_right;
+  logic [1:0]  steer_by_turn;
+  logic [1:0]  turn_q;
+
+  assign insert_key = {insert_wrap, ins_entry[21:0]};
+
+  // Children as an insert on level 2 leaves them, so that inserts two cycles
+  // apart in one subheap see each other
+  logic [3:0]  landing_valid;
+  logic [22:0] landing_key [4];
+
+  for (genvar k = 0; k < 4; k++) begin : landing
+    logic passing;
+
+    assign passing = level_insert_valid[2] && level_position[2][1:0] == 2'(k) &&
+                     key_less(1'b1, level_insert_key[2], pair_valid[k], pair_key[k*23 +: 23]);
+    assign landing_valid[k] = pair_valid[k] | passing;
+    assign landing_key[k] = passing ? level_insert_key[2] : pair_key[k*23 +: 23];
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : steering
+    logic        left_valid;
+    logic        right_valid;
+    logic [22:0] left_key;
+    logic [22:0] right_key;
+    logic        left_smaller;
+    logic        right_smaller;
+    logic        children_equal;
+    logic        carried_equal;
+
+    assign left_valid = landing_valid[2*s];
+    assign right_valid = landing_valid[2*s+1];
+    assign left_key = landing_key[2*s];
+    assign right_key = landing_key[(2*s+1)];
+    assign left_smaller = key_less(left_valid, left_key, right_valid, right_key);
+    assign right_smaller = key_less(right_valid, right_key, left_valid, left_key);
+    assign children_equal = left_valid & right_valid & (left_key == right_key);
+
+    // The insert keeps the smaller of its key and the top and carries the other
+    assign carried_equal = key_less(1'b1, insert_key, top_valid_now[s], top_word[s]) ?
+                           top_word[s] == left_key : insert_key == left_key;
+
+    assign steer_by_turn[s] = children_equal & carried_equal;
+    assign steer[s] = left_smaller | right_smaller | steer_by_turn[s];
+    assign steer_right[s] = steer_by_turn[s] ? turn_q[s] : left_smaller;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        turn_q[s] <= 1'b0;
+      end else if (start_insert && insert_subheap == 1'(s) && steer_by_turn[s]) begin
+        turn_q[s] <= !turn_q[s];
+      end
+    end
+  end
+
   for (genvar s = 0; s < 2; s++) begin : top_count
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -477,6 +663,8 @@ module tws_heap #(
   assign load_pair_key[1] = pair_key;
   assign load_pair_free[1] = pair_free;
   assign load_pair_late[1] = pair_late;
+  assign load_chosen[1] = start_sink ? start_forced : start_insert & steer[insert_subheap];
+  assign load_chosen_right[1] = start_sink ? start_right : steer_right[insert_subheap];
   assign read_enable[1] = start_insert;
   assign read_index[1] = {7'd0, start_subheap};
   assign above_active[1] = start_insert | start_sink;
@@ -498,6 +686,8 @@ module tws_heap #(
   logic        behind_valid;
   logic        leave_valid;
   logic [21:0] top_key_in;
+  logic [41:0] top_payload_in;
+  logic        from_child;
   logic [21:0] stay_key;
   logic [41:0] stay_payload;
   logic [1:0]  stay_flags;
@@ -520,7 +710,7 @@ module tws_heap #(
     if (root_insert) begin
       stay_from = FROM_INSERT;
       stay_valid = 1'b1;
-    end else if (start_sink) begin
+    end else if (top_moves) begin
       behind_valid = 1'b1;
       if (!root_valid_q || top_over_root) begin
         stay_from = FROM_TOP;
@@ -536,10 +726,12 @@ module tws_heap #(
     end
   end
 
-  assign leave_valid = start_sink | next_valid_q;
+  assign leave_valid = top_moves | next_valid_q;
 
   // Entries that may stand in the queue in the next cycle
-  assign top_key_in = top_word[sink_subheap][21:0];
+  assign from_child = fast_start | take_only;
+  assign top_key_in = from_child ? pair_key[child_index*23 +: 22] : top_word[sink_subheap][21:0];
+  assign top_payload_in = from_child ? current_payload[2][child_index*42 +: 42] : top_data[sink_subheap];
 
   always_comb begin
     case (stay_from)
@@ -553,7 +745,7 @@ module tws_heap #(
       end
       FROM_TOP: begin
         stay_key = top_key_in;
-        stay_payload = top_data[sink_subheap];
+        stay_payload = top_payload_in;
       end
       default: begin
         stay_key = ins_entry[21:0];
@@ -570,7 +762,7 @@ module tws_heap #(
       end
       FROM_TOP: begin
         behind_key = top_key_in;
-        behind_payload = top_data[sink_subheap];
+        behind_payload = top_payload_in;
       end
       default: begin
         behind_key = next_key_q;
@@ -579,8 +771,8 @@ module tws_heap #(
     endcase
   end
 
-  assign leave_key = start_sink ? top_key_in : next_key_q;
-  assign leave_payload = start_sink ? top_data[sink_subheap] : next_payload_q;
+  assign leave_key = top_moves ? top_key_in : next_key_q;
+  assign leave_payload = top_moves ? top_payload_in : next_payload_q;
 
   assign stay_flags = {is_due(stay_key, now_q), is_near(stay_key, now_q)};
   assign leave_flags = {is_due(leave_key, now_q), is_near(leave_key, now_q)};
@@ -590,7 +782,7 @@ module tws_heap #(
   logic root_clk;
   logic root_clock_enable;
 
-  assign root_clock_enable = root_take | root_insert | start_sink | swap | !rst_n;
+  assign root_clock_enable = root_take | root_insert | top_moves | swap | !rst_n;
 
   tws_clock_gate u_root_clock_gate (
     .clk         (clk),
@@ -627,7 +819,7 @@ module tws_heap #(
   logic next_clk;
   logic next_clock_enable;
 
-  assign next_clock_enable = start_sink | swap | !rst_n;
+  assign next_clock_enable = top_moves | swap | !rst_n;
 
   tws_clock_gate u_next_clock_gate (
     .clk         (clk),
@@ -720,7 +912,7 @@ module tws_heap #(
     if (!rst_n) begin
       busy_q <= 1'b0;
     end else begin
-      busy_q <= insert | start_sink | any_active | (|wanted) | swap |
+      busy_q <= insert | start_sink | take_only | (|hole_q) | any_active | (|wanted) | swap |
                 root_due_q | next_due_q | (|top_due_q) | time_moving | time_moved_q;
     end
   end

@@ -41,6 +41,8 @@ module tws_heap_level #(
   input  logic [4*23-1:0]                      load_pair_key,
   input  logic [4*CHILD_FREE_BITS-1:0]         load_pair_free,
   input  logic [3:0]                           load_pair_late,
+  input  logic                                 load_chosen,
+  input  logic                                 load_chosen_right,
 
   // payload read requested by the level above
   input  logic                                 read_enable,
@@ -60,9 +62,13 @@ module tws_heap_level #(
   output logic                                 write_key,
   output logic                                 write_due,
   output logic                                 write_near,
+  output logic                                 forecast_due,
+  output logic                                 step_due,
+  output logic                                 insert_item_valid,
+  output logic [22:0]                          insert_item_key,
   output logic [41:0]                          read_data_sink,
   output logic [41:0]                          read_data_insert,
-  output logic [2*42-1:0]                      top_payload,
+  output logic [4*42-1:0]                      current_payload,
 
   // state of the two levels below
   input  logic                                 child_record_key_valid,
@@ -80,6 +86,7 @@ module tws_heap_level #(
   input  logic [LEVEL+1:0]                     grandchild_record_position,
   input  logic                                 grandchild_record_key_valid,
   input  logic [22:0]                          grandchild_record_key,
+  input  logic                                 grandchild_step_due,
 
   // operation and requests for the level below
   output logic                                 next_load_valid,
@@ -169,6 +176,8 @@ module tws_heap_level #(
   logic [CHILD_FREE_BITS-1:0] pair_free [4];
   logic [3:0]           pair_late;
   logic [3:0]           pick;
+  logic                 op_chosen;
+  logic                 op_chosen_right;
   logic                 left_free_late;
   logic                 right_free_late;
   logic                 forward_node;
@@ -250,6 +259,22 @@ module tws_heap_level #(
   end
 
   assign position = op_position;
+  assign insert_item_valid = active & op_insert;
+  assign insert_item_key = item_key;
+
+  // Side chosen at the start for a level-1 step. A sink is forced to a child
+  // that will be due when the step runs, and moves it up without the compares,
+  // which lets a second sink follow one cycle behind in the same subheap. An
+  // insert takes the chosen side when it has room, to spread equal keys.
+  if (LEVEL == 1) begin : chosen
+    always_ff @(posedge gated_clk) begin
+      op_chosen <= load_chosen;
+      op_chosen_right <= load_chosen_right;
+    end
+  end else begin : not_chosen
+    assign op_chosen = 1'b0;
+    assign op_chosen_right = 1'b0;
+  end
 
   // Write record, written into the entries at the next edge. On the wide
   // levels the entries take their own copy of the key and valid, so the
@@ -412,9 +437,10 @@ module tws_heap_level #(
 
   assign insert_place = !node_valid;
   assign insert_swap = node_valid & item_before_node;
-  assign insert_right = right_free > left_free;
-  assign sink_stop = LAST | !(left_before_item | right_before_item);
-  assign go_right = op_insert ? insert_right : right_before_left;
+  assign insert_right = op_chosen ? (op_chosen_right ? right_free != '0 : left_free == '0) :
+                                    right_free > left_free;
+  assign sink_stop = LAST | (!op_chosen & !(left_before_item | right_before_item));
+  assign go_right = op_insert ? insert_right : (op_chosen ? op_chosen_right : right_before_left);
   assign go_down = op_insert ? (!LAST & node_valid) : !sink_stop;
 
   always_comb begin
@@ -562,6 +588,33 @@ module tws_heap_level #(
     assign next_load_pair_late = '0;
   end
 
+  // Whether the child that a forced level-1 sink moves up will be due again
+  // after the step below, from the grandchildren fetched for that step. A late
+  // grandchild is due when the step two levels down writes a due key.
+  if (LEVEL == 1) begin : forecast
+    logic [3:0] grand_due;
+
+    for (genvar k = 0; k < 4; k++) begin : grand
+      assign grand_due[k] = next_load_pair_late[k] ? grandchild_step_due :
+                            next_load_pair_valid[k] & is_due(next_load_pair_key[k*23 +: 22]);
+    end
+
+    assign forecast_due = active & !op_insert & op_chosen &
+                          (op_chosen_right ? |grand_due[3:2] : |grand_due[1:0]);
+  end else begin : no_forecast
+    assign forecast_due = 1'b0;
+  end
+
+  // Whether the node holds a key due now after the step. An item is never due,
+  // so a sink leaves one exactly when a child is due, and an insert passes a
+  // due node untouched. Levels 2 and 3 tell the forced sinks above.
+  if (LEVEL == 2 || LEVEL == 3) begin : due_write
+    assign step_due = active & (op_insert ? node_valid & is_due(node_key[21:0]) :
+                                (left_valid & is_due(left_key[21:0])) | (right_valid & is_due(right_key[21:0])));
+  end else begin : no_due_write
+    assign step_due = 1'b0;
+  end
+
   // An insert takes one free entry below and a delete gives one back. A replace
   // leaves the counts alone. Both children's new counts are formed beside the
   // compares, so the choice only steers the value.
@@ -651,7 +704,7 @@ module tws_heap_level #(
 
     assign read_data_sink = (last_write_enable_q && last_write_address_q == op_position) ?
                             last_write_data_q : macro_read_data[41:0];
-    assign top_payload = '0;
+    assign current_payload = '0;
   end else begin : flop_payload
     logic [41:0] payload [ENTRIES];
 
@@ -680,14 +733,18 @@ module tws_heap_level #(
       end
     end
 
-    // Current payloads of the two subheap tops, for the move into the root
-    if (LEVEL == 1) begin : tops
-      for (genvar s = 0; s < 2; s++) begin : top
-        assign top_payload[s*42 +: 42] = (write_enable_q && write_address_q == LEVEL'(s)) ?
-                                         write_data : payload[s];
+    // Current payloads of the subheap tops and of their children, for the
+    // move into the root
+    if (LEVEL <= 2) begin : tops
+      for (genvar i = 0; i < ENTRIES; i++) begin : top
+        assign current_payload[i*42 +: 42] = (write_enable_q && write_address_q == LEVEL'(i)) ?
+                                             write_data : payload[i];
+      end
+      if (LEVEL == 1) begin : unused
+        assign current_payload[4*42-1:2*42] = '0;
       end
     end else begin : no_tops
-      assign top_payload = '0;
+      assign current_payload = '0;
     end
   end
 

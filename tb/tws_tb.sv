@@ -2280,8 +2280,7 @@ module tws_tb;
     end
   endtask
 
-  // A tick whose events all leave the heap issues them at the workload's rate. Each subheap starts a delete only
-  // every other cycle, so this holds only while the inserts have been spread over both.
+  // A tick whose events all leave the heap issues them at the workload's rate
   task automatic heap_burst(input int events);
     logic [31:0] landing;
     longint span;

@@ -92,6 +92,10 @@ module heap_unit_tb;
   int  due_wait = 0;
   bit  previous_start = 1'b0;
   int  previous_subheap = 0;
+  bit  previous_forced = 1'b0;
+  int  forced_sinks = 0;
+  int  follow_sinks = 0;
+  bit  previous_right = 1'b0;
 
   // Planned inserts and time moves, and the takes of one measured due time
   int                planned [$];
@@ -99,7 +103,6 @@ module heap_unit_tb;
   bit                move_pending = 1'b0;
   logic [31:0]       move_target = '0;
   int                idle_cycles = 0;
-  bit                turns_checked = 1'b1;
   longint unsigned   measured_due = 0;
   int                due_takes = 0;
   int                first_due_take = -1;
@@ -314,11 +317,14 @@ module heap_unit_tb;
       end
     end
     if (dut.start_sink) begin
-      if (turns_checked && previous_start && previous_subheap == subheap) begin
+      if (previous_start && previous_subheap == subheap &&
+          !(previous_forced && dut.load_chosen[1] && dut.load_chosen_right[1] != previous_right)) begin
         fail("delete follows an operation on its own subheap");
       end
       if (!ins_valid && dut.next_valid_q) trades++;
       if (ins_valid) replaces++;
+      if (dut.load_chosen[1]) forced_sinks++;
+      if (dut.fast_start) follow_sinks++;
     end
     if (ins_valid) begin
       inserts++;
@@ -336,6 +342,17 @@ module heap_unit_tb;
       idle_cycles++;
     end else begin
       idle_cycles = 0;
+    end
+    previous_forced = dut.start_sink & dut.load_chosen[1];
+    previous_right = dut.load_chosen_right[1];
+
+    // A forced step moves up a child that is due now
+    if (dut.level[1].u_level.active && !dut.level[1].u_level.op_insert && dut.level[1].u_level.op_chosen) begin
+      if (dut.level[1].u_level.op_chosen_right ?
+          !(dut.level[1].u_level.right_valid && dut.level[1].u_level.right_key[21:0] == now[21:0]) :
+          !(dut.level[1].u_level.left_valid && dut.level[1].u_level.left_key[21:0] == now[21:0])) begin
+        fail("forced step on a child that is not due");
+      end
     end
 
     // Events due now must leave
@@ -588,14 +605,12 @@ module heap_unit_tb;
       fail("no boundary crossed while operations were in flight");
     end
 
-    // Take rate of ticks held in one subheap, after a reset of 32 cycles. The subheap turns are left
-    // unchecked here, since these cases judge the rate at the ports alone.
+    // Take rate of ticks held in one subheap, after a reset of 32 cycles
     ruled_drain();
     @(negedge clk);
     rst_n = 1'b0;
     repeat (32) @(negedge clk);
     rst_n = 1'b1;
-    turns_checked = 1'b0;
     settings(0, 100, 100, 0, 0, 0, 1, 1);
     rate_case("alternating delays", 1'b0, 1'b0);
     rate_case("alternating delays, insert every cycle", 1'b0, 1'b1);
@@ -605,7 +620,6 @@ module heap_unit_tb;
     for (int order = 1; order <= 4; order++) begin
       rate_case($sformatf("random order %0d, insert every cycle", order), 1'b1, 1'b1);
     end
-    turns_checked = 1'b1;
 
     // Every inserted event left exactly once
     for (int id = 1; id < next_id; id++) begin
@@ -619,6 +633,7 @@ module heap_unit_tb;
 
     $display("HEAP_FLOP_LEVELS %0d: %0d cycles, %0d inserts, %0d taken, %0d replaces, %0d trades, %0d errors",
              HEAP_FLOP_LEVELS, cycles, inserts, taken, replaces, trades, errors);
+    $display("forced sinks: %0d, of which %0d one cycle behind another in the same subheap", forced_sinks, follow_sinks);
     if (errors != 0) begin
       $fatal(1, "heap unit bench failed");
     end
