@@ -36,7 +36,7 @@ Rows that only the layout could cover name run r4, whose ``make signoff`` passed
        1.75 ns.
      - serious
      - A root queue over two subheaps whose deletes and replaces alternate, so each operation reads keys settled
-       a cycle earlier. Each level fetches the keys and free counts of its node's children a level early, and
+       a cycle earlier. Only sinks of keys due now, which need no compare, may follow each other (H1). Each level fetches the keys and free counts of its node's children a level early, and
        marks a key that the step below writes in that cycle as late, so the step takes it from that step's
        write record. The key that a step writes waits a cycle in the record before it lands in the entries, and
        every reader takes the record meanwhile. Three compares side by side per step, and a wrap bit for a plain
@@ -199,3 +199,16 @@ Rows that only the layout could cover name run r4, whose ``make signoff`` passed
        entries, and is never delayed. The capacity is exactly 255.
      - ``heap_stress``, which fills the heap to exactly 255 several times and keeps it full while time moves, each
        refill checked against ``HEAP_COUNT`` and ``DROP_COUNT``. Model unit tests.
+   * - H1
+     - A tick of 120 events that all sit in one subheap, as when inserts of delay 600 and of 5,000 to 6,000
+       alternate and the plain inserts alternate between A and B. Its refills start only every other cycle, so
+       the tick issues at 50% of one event a cycle, 48.8% with a heap insert on every edge, and at 78.8% to 100%
+       when the two delays come in random order.
+     - serious
+     - Forced sinks (specification, Heap, Operations). A sink whose top has a child due now moves it up without
+       compares, and the next sink in the subheap may start a cycle later on the other side, so runs alternate
+       between the two sides of level 2. Inserts spread equal keys over both sides, sink sides alternate, and a
+       run that cannot go on ends with a take of the last child moved up and a hole that the next sink fills.
+     - ``heap_rate`` (the case above with and without a heap insert on every edge, and four random orders each
+       way, each held to 99%) and the heap unit bench's ten rate cases at both ``HEAP_FLOP_LEVELS`` and three
+       seeds, all at 99.17% to 100% on the RTL. ``heap_jump`` (100 events of one tick) and ``workload``.
