@@ -875,8 +875,11 @@ registers* (Issue stream) wherever their conditions hold. Its runs are:
      - Ticks of 120 heap events inserted into an empty heap on 240 successive edges together with 120 events of
        delays from 5,000 to 6,000. Alternating the two puts the whole tick in one subheap, and four random orders
        drawn from the seed spread it unevenly. Each order is run with and without a heap insert on every edge from
-       the advance, and each tick must issue at no less than 99% of one event a cycle with no insert dropped. The
-       test shares its simulation run with ``heap_jump``.
+       the advance. Then one subheap holds a tick of 127 events and the other 127 events due 1 to 16 ticks later,
+       whose tops also want the queue, once with the tick in each subheap. The same two are run with a 255th
+       insert far beyond the landing, which fills the heap and goes into the root, so that both tops can trade
+       with it once it is the next root. Each tick must issue at no less than 99% of one event a cycle with no
+       insert dropped. The test shares its simulation run with ``heap_jump``.
    * - ``heapoff``
      - Operation under each of the four ``CTRL`` settings, long delays dropped while either bit is set
    * - ``power_cycle``

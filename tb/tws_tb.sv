@@ -2299,16 +2299,24 @@ module tws_tb;
     end
   endtask
 
-  // heap_rate: ticks of 120 heap events inserted among 120 far later ones. From an empty heap the plain inserts
-  // go to the two subheaps in turn, so when the two kinds alternate the whole tick sits in one subheap.
+  // heap_rate: ticks of heap events inserted into an empty heap among other heap events. From an empty heap the
+  // plain inserts go to the two subheaps in turn, so when the two kinds alternate the whole tick sits in one
+  // subheap.
   localparam int RATE_EVENTS = 120;
   localparam int RATE_DELAY = 600;
   localparam int RATE_LONG_LEAST = 5000;
   localparam int RATE_LONG_SPAN = 1001;
+  localparam int RATE_NEAR_SPAN = 16;
   localparam int RATE_EXTRA_DELAY = 3000;
   localparam int RATE_EXTRA_COUNT = 128;
 
+  int rate_delays [$];
+
   task automatic test_heap_rate();
+    string parity [2];
+
+    parity[0] = "even";
+    parity[1] = "odd";
     ctrl_write(0);
     auto_advance = 1'b0;
     inserts_enabled = 1'b1;
@@ -2316,16 +2324,75 @@ module tws_tb;
     insert_gap_pct = 0;
     drain_all();
 
-    rate_tick("alternating delays", "heap_rate_alternate_pct", 1'b0, 1'b0);
-    rate_tick("alternating delays, heap insert every edge", "heap_rate_alternate_insert_pct", 1'b0, 1'b1);
+    rate_alternate();
+    rate_tick("alternating delays", "heap_rate_alternate_pct", 1'b0);
+    rate_alternate();
+    rate_tick("alternating delays, heap insert every edge", "heap_rate_alternate_insert_pct", 1'b1);
     for (int order = 1; order <= 4; order++) begin
-      rate_tick($sformatf("random order %0d", order), $sformatf("heap_rate_random%0d_pct", order), 1'b1, 1'b0);
+      rate_alternate();
+      rate_shuffle();
+      rate_tick($sformatf("random order %0d", order), $sformatf("heap_rate_random%0d_pct", order), 1'b0);
     end
     for (int order = 1; order <= 4; order++) begin
+      rate_alternate();
+      rate_shuffle();
       rate_tick($sformatf("random order %0d, heap insert every edge", order),
-                $sformatf("heap_rate_random%0d_insert_pct", order), 1'b1, 1'b1);
+                $sformatf("heap_rate_random%0d_insert_pct", order), 1'b1);
+    end
+
+    // A whole subheap due at the landing and the other one holding events due a few ticks later, whose tops
+    // want the queue too. The two parities of edges put the tick once in each subheap.
+    for (int odd = 0; odd < 2; odd++) begin
+      rate_split(1'(odd), 1'b0);
+      rate_tick($sformatf("subheaps due and near, tick on %s edges", parity[odd]), "", 1'b0);
+    end
+
+    // The same with a 255th insert far beyond the landing, which goes straight into the root of the full heap.
+    // The first due top to leave puts it behind as the next root, and both tops can then trade with it, one
+    // due now and one near.
+    for (int odd = 0; odd < 2; odd++) begin
+      rate_split(1'(odd), 1'b1);
+      rate_tick($sformatf("full heap with a far root, tick on %s edges", parity[odd]), "", 1'b0);
     end
     check_registers();
+  endtask
+
+  // Due and far events on alternate edges, the due ones on even edges. The delays are drawn at the barrier
+  // before the inserts.
+  task automatic rate_alternate();
+    wait_quiet();
+    rate_delays.delete();
+    for (int i = 0; i < 2 * RATE_EVENTS; i++) begin
+      rate_delays.push_back((i % 2 == 0) ? RATE_DELAY : RATE_LONG_LEAST + random_below(RATE_LONG_SPAN));
+    end
+  endtask
+
+  function automatic void rate_shuffle();
+    int pick;
+    int kept;
+    for (int i = rate_delays.size() - 1; i > 0; i--) begin
+      pick = random_below(i + 1);
+      kept = rate_delays[i];
+      rate_delays[i] = rate_delays[pick];
+      rate_delays[pick] = kept;
+    end
+  endfunction
+
+  // 127 events due at the landing on one parity of edges and 127 due up to 16 ticks after it on the other,
+  // with one far event at the end when asked
+  task automatic rate_split(input bit due_odd, input bit far_root);
+    wait_quiet();
+    rate_delays.delete();
+    for (int i = 0; i < HEAP_ENTRIES - 1; i++) begin
+      if (i % 2 == int'(due_odd)) begin
+        rate_delays.push_back(RATE_DELAY);
+      end else begin
+        rate_delays.push_back(RATE_DELAY + 1 + random_below(RATE_NEAR_SPAN));
+      end
+    end
+    if (far_root) begin
+      rate_delays.push_back(RATE_LONG_LEAST + random_below(RATE_LONG_SPAN));
+    end
   endtask
 
   // Reading a missing record would create it, so we look first
@@ -2336,46 +2403,37 @@ module tws_tb;
     return longint'(records[id].accepted);
   endfunction
 
-  // One tick at now + 600 from an empty heap, measured from its first issue to its last
-  task automatic rate_tick(input string what, input string figure, input bit shuffled, input bit inserting);
-    int delays [$];
+  // One tick at now + 600 from an empty heap, inserted from rate_delays on successive edges and measured from
+  // its first issue to its last. The figure is printed when named.
+  task automatic rate_tick(input string what, input string figure, input bit inserting);
+    int due_count;
     int first_id;
     int last_id;
-    int pick;
-    int kept;
     int dropped_before;
     logic [31:0] landing;
     longint span;
     real rate;
 
-    wait_quiet();
     if (live.num() != 0) begin
       fail($sformatf("%s: %0d events held before the inserts", what, live.num()));
     end
     dropped_before = dropped_total;
     landing = now_model + RATE_DELAY;
-
-    // Delays in edge order, the even edges due at the landing
-    for (int i = 0; i < 2 * RATE_EVENTS; i++) begin
-      delays.push_back((i % 2 == 0) ? RATE_DELAY : RATE_LONG_LEAST + random_below(RATE_LONG_SPAN));
-    end
-    if (shuffled) begin
-      for (int i = delays.size() - 1; i > 0; i--) begin
-        pick = random_below(i + 1);
-        kept = delays[i];
-        delays[i] = delays[pick];
-        delays[pick] = kept;
+    due_count = 0;
+    foreach (rate_delays[i]) begin
+      if (rate_delays[i] == RATE_DELAY) begin
+        due_count++;
       end
     end
 
     first_id = next_id;
-    last_id = next_id + delays.size() - 1;
-    foreach (delays[i]) begin
-      send(delays[i]);
+    last_id = next_id + rate_delays.size() - 1;
+    foreach (rate_delays[i]) begin
+      send(rate_delays[i]);
     end
     wait_sent();
-    if (accepted_edge(first_id) < 0 || accepted_edge(last_id) - accepted_edge(first_id) != delays.size() - 1) begin
-      fail($sformatf("%s: the %0d inserts were not accepted on successive edges", what, delays.size()));
+    if (accepted_edge(first_id) < 0 || accepted_edge(last_id) - accepted_edge(first_id) != rate_delays.size() - 1) begin
+      fail($sformatf("%s: the %0d inserts were not accepted on successive edges", what, rate_delays.size()));
     end
     wait_quiet();
     if (tick_next_time != landing) begin
@@ -2408,10 +2466,12 @@ module tws_tb;
     span = tick_last_issue - tick_first_issue + 1;
     rate = (tick_issues > 0) ? 100.0 * real'(tick_issues) / real'(span) : 0.0;
     $display("%s: %0d heap events of one tick issued over %0d edges", what, tick_issues, span);
-    $display("FIGURE %s %0.2f", figure, rate);
-    if (tick_issues != RATE_EVENTS) begin
-      fail($sformatf("%s: %0d of the %0d events due at %h issued in their tick", what, tick_issues, RATE_EVENTS, landing));
-    end else if (99 * span > 100 * longint'(RATE_EVENTS)) begin
+    if (figure != "") begin
+      $display("FIGURE %s %0.2f", figure, rate);
+    end
+    if (tick_issues != due_count) begin
+      fail($sformatf("%s: %0d of the %0d events due at %h issued in their tick", what, tick_issues, due_count, landing));
+    end else if (99 * span > 100 * longint'(due_count)) begin
       fail($sformatf("%s: %0d heap events of one tick issued over %0d edges (%0.2f%%), at least 99%% needed",
                      what, tick_issues, span, rate));
     end
