@@ -357,14 +357,15 @@ module tws_heap #(
   assign allowed[0] = !(previous_valid_q & !previous_subheap_q) | fast_q[0];
   assign allowed[1] = !(previous_valid_q & previous_subheap_q) | fast_q[1];
 
-  // A near top moves into the queue when the next root is free. A next root
+  // A near top moves into the queue when the next root is free, but not while
+  // the other subheap ends a run of due keys with a take and a hole. A next root
   // that is not due trades places with a top that is, and a next root beyond
   // the window trades places with a top inside it. The exposed root never
   // trades, because the wheel side may take it in the same cycle.
   for (genvar s = 0; s < 2; s++) begin : want
     assign top_over_next[s] = (top_due[s] & !next_due) | (top_near[s] & !next_near);
     assign wanted[s] = next_valid_q ? top_over_next[s] : top_near[s];
-    assign refill[s] = !next_valid_q & top_near[s] & allowed[s];
+    assign refill[s] = !next_valid_q & top_near[s] & allowed[s] & !((take_ready[1-s] | hole_q[1-s]) & !top_due[s]);
     assign trade[s] = next_valid_q & top_over_next[s] & allowed[s];
     assign waiting[s] = wanted[s] & !allowed[s];
   end

@@ -2343,15 +2343,22 @@ module tws_tb;
     // A whole subheap due at the landing and the other one holding events due a few ticks later, whose tops
     // want the queue too. The two parities of edges put the tick once in each subheap.
     for (int odd = 0; odd < 2; odd++) begin
-      rate_split(1'(odd), 1'b0);
+      rate_split(HEAP_ENTRIES / 2, 1'(odd), 1'b0);
       rate_tick($sformatf("subheaps due and near, tick on %s edges", parity[odd]), "", 1'b0);
+    end
+
+    // The same with a tick of 120, so that the subheaps are not full
+    for (int odd = 0; odd < 2; odd++) begin
+      rate_split(RATE_EVENTS, 1'(odd), 1'b0);
+      rate_tick($sformatf("subheaps due and near, %0d events, tick on %s edges", RATE_EVENTS, parity[odd]), "",
+                1'b0);
     end
 
     // The same with a 255th insert far beyond the landing, which goes straight into the root of the full heap.
     // The first due top to leave puts it behind as the next root, and both tops can then trade with it, one
     // due now and one near.
     for (int odd = 0; odd < 2; odd++) begin
-      rate_split(1'(odd), 1'b1);
+      rate_split(HEAP_ENTRIES / 2, 1'(odd), 1'b1);
       rate_tick($sformatf("full heap with a far root, tick on %s edges", parity[odd]), "", 1'b0);
     end
     check_registers();
@@ -2378,12 +2385,12 @@ module tws_tb;
     end
   endfunction
 
-  // 127 events due at the landing on one parity of edges and 127 due up to 16 ticks after it on the other,
+  // Events due at the landing on one parity of edges and as many due up to 16 ticks after it on the other,
   // with one far event at the end when asked
-  task automatic rate_split(input bit due_odd, input bit far_root);
+  task automatic rate_split(input int events, input bit due_odd, input bit far_root);
     wait_quiet();
     rate_delays.delete();
-    for (int i = 0; i < HEAP_ENTRIES - 1; i++) begin
+    for (int i = 0; i < 2 * events; i++) begin
       if (i % 2 == int'(due_odd)) begin
         rate_delays.push_back(RATE_DELAY);
       end else begin
