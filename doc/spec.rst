@@ -532,7 +532,9 @@ A run of forced sinks ends when one side of level 2 has no key due left. The nex
 to wait a cycle, so the queue instead takes the child that the last sink is moving up, without starting an
 operation. The top of the subheap is then a hole. The next operation in that subheap is a sink that fills it, a
 replace when a heap insert comes in that cycle and a delete otherwise, and it moves nothing into the queue. A hole
-is never shown to the time unit, takes no plain insert and keeps ``busy`` high.
+is never shown to the time unit, takes no plain insert and keeps ``busy`` high. In those cycles a refill from the
+other subheap waits unless its top is due too, so that a near event does not take the queue ahead of the last due
+ones.
 
 Forced sinks keep the rate only while both sides of a subheap hold keys due now, so inserts spread equal keys over
 the two sides. At the start an insert chooses the child with the larger key, and when both children hold the key
@@ -876,7 +878,8 @@ registers* (Issue stream) wherever their conditions hold. Its runs are:
        delays from 5,000 to 6,000. Alternating the two puts the whole tick in one subheap, and four random orders
        drawn from the seed spread it unevenly. Each order is run with and without a heap insert on every edge from
        the advance. Then one subheap holds a tick of 127 events and the other 127 events due 1 to 16 ticks later,
-       whose tops also want the queue, once with the tick in each subheap. The same two are run with a 255th
+       whose tops also want the queue, once with the tick in each subheap, and the same with 120 events on each
+       side, so that the subheaps are not full. The two ticks of 127 are run again with a 255th
        insert far beyond the landing, which fills the heap and goes into the root, so that both tops can trade
        with it once it is the next root. Each tick must issue at no less than 99% of one event a cycle with no
        insert dropped. The test shares its simulation run with ``heap_jump``.
