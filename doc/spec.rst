@@ -537,7 +537,8 @@ other subheap waits unless its top is due too, so that a near event does not tak
 ones.
 
 Forced sinks keep the rate only while both sides of a subheap hold keys due now, so inserts spread equal keys over
-the two sides. At the start an insert chooses the child with the larger key, and when both children hold the key
+the two sides. A tick that fills a whole subheap keeps both sides due to its last event and leaves with no gap at
+all. A smaller one can end a run with one side empty and lose an edge before its last event. At the start an insert chooses the child with the larger key, and when both children hold the key
 that it carries down, it takes the two sides in turn. It takes the chosen side only when that side has room, and
 otherwise the one with more free entries, as before. The choice reads level 2 as the insert on level 2 in that
 cycle leaves it, so inserts two cycles apart into one subheap see each other.
@@ -882,7 +883,7 @@ registers* (Issue stream) wherever their conditions hold. Its runs are:
        side, so that the subheaps are not full. The two ticks of 127 are run again with a 255th
        insert far beyond the landing, which fills the heap and goes into the root, so that both tops can trade
        with it once it is the next root. Each tick must issue at no less than 99% of one event a cycle with no
-       insert dropped. The test shares its simulation run with ``heap_jump``.
+       insert dropped, and the four ticks of 127 at one event on every edge. The test shares its simulation run with ``heap_jump``.
    * - ``heapoff``
      - Operation under each of the four ``CTRL`` settings, long delays dropped while either bit is set
    * - ``power_cycle``

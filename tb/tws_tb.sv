@@ -2341,15 +2341,16 @@ module tws_tb;
     end
 
     // A whole subheap due at the landing and the other one holding events due a few ticks later, whose tops
-    // want the queue too. The two parities of edges put the tick once in each subheap.
+    // want the queue too. The two parities of edges put the tick once in each subheap. Both sides of a full
+    // subheap stay due to its last event, so such a tick leaves with no gap at all.
     for (int odd = 0; odd < 2; odd++) begin
-      rate_split(HEAP_ENTRIES / 2, 1'(odd), 1'b0);
-      rate_tick($sformatf("subheaps due and near, tick on %s edges", parity[odd]), "", 1'b0);
+      rate_split(HEAP_ENTRIES / 2, HEAP_ENTRIES / 2, 1'(odd), 1'b0);
+      rate_tick($sformatf("subheaps due and near, tick on %s edges", parity[odd]), "", 1'b0, 1'b1);
     end
 
     // The same with a tick of 120, so that the subheaps are not full
     for (int odd = 0; odd < 2; odd++) begin
-      rate_split(RATE_EVENTS, 1'(odd), 1'b0);
+      rate_split(RATE_EVENTS, RATE_EVENTS, 1'(odd), 1'b0);
       rate_tick($sformatf("subheaps due and near, %0d events, tick on %s edges", RATE_EVENTS, parity[odd]), "",
                 1'b0);
     end
@@ -2358,8 +2359,8 @@ module tws_tb;
     // The first due top to leave puts it behind as the next root, and both tops can then trade with it, one
     // due now and one near.
     for (int odd = 0; odd < 2; odd++) begin
-      rate_split(HEAP_ENTRIES / 2, 1'(odd), 1'b1);
-      rate_tick($sformatf("full heap with a far root, tick on %s edges", parity[odd]), "", 1'b0);
+      rate_split(HEAP_ENTRIES / 2, HEAP_ENTRIES / 2, 1'(odd), 1'b1);
+      rate_tick($sformatf("full heap with a far root, tick on %s edges", parity[odd]), "", 1'b0, 1'b1);
     end
     check_registers();
   endtask
@@ -2385,13 +2386,13 @@ module tws_tb;
     end
   endfunction
 
-  // Events due at the landing on one parity of edges and as many due up to 16 ticks after it on the other,
-  // with one far event at the end when asked
-  task automatic rate_split(input int events, input bit due_odd, input bit far_root);
+  // Pairs of edges, the first due_events of one parity due at the landing and every other insert due up to 16
+  // ticks after it, with one far event at the end when asked
+  task automatic rate_split(input int due_events, input int pairs, input bit due_odd, input bit far_root);
     wait_quiet();
     rate_delays.delete();
-    for (int i = 0; i < 2 * events; i++) begin
-      if (i % 2 == int'(due_odd)) begin
+    for (int i = 0; i < 2 * pairs; i++) begin
+      if (i % 2 == int'(due_odd) && i / 2 < due_events) begin
         rate_delays.push_back(RATE_DELAY);
       end else begin
         rate_delays.push_back(RATE_DELAY + 1 + random_below(RATE_NEAR_SPAN));
@@ -2412,7 +2413,7 @@ module tws_tb;
 
   // One tick at now + 600 from an empty heap, inserted from rate_delays on successive edges and measured from
   // its first issue to its last. The figure is printed when named.
-  task automatic rate_tick(input string what, input string figure, input bit inserting);
+  task automatic rate_tick(input string what, input string figure, input bit inserting, input bit gapless = 1'b0);
     int due_count;
     int first_id;
     int last_id;
@@ -2481,6 +2482,9 @@ module tws_tb;
     end else if (99 * span > 100 * longint'(due_count)) begin
       fail($sformatf("%s: %0d heap events of one tick issued over %0d edges (%0.2f%%), at least 99%% needed",
                      what, tick_issues, span, rate));
+    end else if (gapless && span != longint'(due_count)) begin
+      fail($sformatf("%s: %0d heap events of one tick issued over %0d edges, one an edge needed", what, tick_issues,
+                     span));
     end
 
     drain_all();
