@@ -96,9 +96,9 @@ the block was 71,587 cells at ``HEAP_FLOP_LEVELS`` = 5, with the heap at 42,193,
 at 3,657. We therefore set ``HEAP_FLOP_LEVELS`` = 4, which comes nearest the plan, and the planned size is
 corrected to about 70,000 cells, 73% of the ceiling.
 
-The block as built has 71,846 cells at synthesis, as sign-off counts them, and 74,550 once placed with the clock
-tree and repairs (run r4). Of the 71,538 cells that ``scripts/unit_cells.py`` assigns to units in that run's
-netlist, the heap has 42,932, the pool 19,805 and the bitmap 2,764.
+The block as built has 74,879 cells that ``scripts/unit_cells.py`` assigns to units in the synthesized netlist of
+run r8. The heap has 46,176 of them, the pool 19,805 and the bitmap 2,764. The forced sinks of the heap (see Heap,
+Operations) added about 3,200 cells to the 42,932 that the heap had in r4.
 
 .. list-table:: Macros as built, ``HEAP_FLOP_LEVELS`` = 4
    :header-rows: 1
@@ -140,10 +140,11 @@ cells took about 8,500 um2, so at 52% utilization the core needed (8,500 + 6,835
 210 x 140 um at 1.5:1. The larger count and the extra macro moved the outline to the one below.
 
 The flow derives the outline from the synthesized netlist and counts every flop at the area of the scan flop that
-replaces it. The 9,019 um2 of cells, 990 um2 of scan growth and 7,069 um2 of the 14 macros need a core of
-17,079 / 0.52 = 32,844 um2. At 1.5:1, rounded to whole rows and to 0.432 um in width, the core is
-222.048 x 147.96 um, and six rows of margin all round give a die of 225.288 x 151.2 um. The outline is fixed at
-RTL freeze from measured area.
+replaces it. The 9,377 um2 of cells, 991 um2 of scan growth and 7,069 um2 of the 14 macros (run r8) need a core of
+17,437 / 0.531 = 32,839 um2. At 1.5:1, rounded to whole rows and to 0.432 um in width, the core is
+222.048 x 147.96 um, and six rows of margin all round give a die of 225.288 x 151.2 um, the 34,064 um2 that the
+limit allows. At 53.0% the core rounds to one row more and the die exceeds the limit, so the planned utilization is
+53.1%, where it was 52% before the heap grew.
 
 Drain loop
 ----------

@@ -232,6 +232,19 @@ macros.
      - 0
      - 0
      - `r7 release 1.0 <r7_release.rst>`_
+   * - r8
+     - RTL of 9a79ebf (forced sinks), a clean clone with an empty build, ``make signoff SIGNOFF_ARGS=--record``,
+       switched to c3e1092 (testbench and spec only) before its sign-off step
+     - routed, GDS and views; sign-off still running when this row was written, with every check ended so far
+       passing
+     - 74,879 (units count)
+     - 17,437 placed area with scan growth and macros
+     - +25.2 (global route, after repair)
+     - 0
+     - +10.0 (global route, after repair)
+     - 0
+     - not recorded
+     - no record yet
 
 Power grid runs
 ===============

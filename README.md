@@ -9,10 +9,12 @@ controller. The block is built flat in ASAP7 at 850 MHz with 14 SRAM macros.
 
 ![Routed layout, run r7](runs/route.png)
 
-Release 1.0 is commit 97a237c. Run r7, one `make signoff SIGNOFF_ARGS=--release` from a clean clone of that
-commit with an empty `build/` on 8 threads, built it from the committed files to GDS and the hand-off views, and
-`signoff run signoff/tws.toml --release` gave **SIGNOFF PASS** (29 checks passed, `record` among them, the rest
-not applicable to this block). Every own check passed and `signoff/pending` is empty.
+Release 1.0 is commit 97a237c, signed off in run r7 (**SIGNOFF PASS**, every own check passed). Since then the
+heap lets events due now leave one subheap every cycle (forced sinks, commit 9a79ebf, `doc/spec.rst`, Heap,
+Operations), the workload's power window loads the wheel, and the floorplan's core is at 53.1%. Main is therefore
+not signed off yet. Run r8 builds main from a clean clone to GDS and the views and runs sign-off; it had not ended
+when this commit was made, so none of its figures appear here and the targets below are still r7's, measured on
+the RTL and workload window of release 1.0.
 
 ## Targets
 
@@ -31,9 +33,10 @@ not applicable to this block). Every own check passed and `signoff/pending` is e
 | Four-state power-cycle simulation | passes on the final netlist | pass | r7 |
 | Scan shift of all eight chains | passes on the final netlist | pass, 13,426 flops | r7 |
 | Four-state reset simulation (RTL) | no control output unknown | pass, 4,863 output checks | r7 |
-| Cells | about 48,000, ceiling 96,000; plan corrected to about 70,000 at first synthesis, since every heap key is also held in flops (heap about 42,000) | 71,846 at synthesis, 74,550 placed with the tree and repairs | r7 |
-| Outline | about 1.5:1 at 52%; die area at most 34,064 um2 | 225.288 x 151.2 um die (34,063.5 um2), 52.5% of the core at legalization, 55.4% routed | r7 |
-| Insert, issue and migration rate, long-delay workload bursts | >= 99% each, windows of at least 200 edges | 100%, 100%, 100% (migration counted as moves into the wheel), windows of 242 edges | bench `test=workload` |
+| Cells | about 48,000, ceiling 96,000; plan corrected to about 70,000 at first synthesis, since every heap key is also held in flops (heap about 46,000) | 74,879 at synthesis (units count) | r8 synthesis |
+| Outline | about 1.5:1 at 53.1%; die area at most 34,064 um2 | 225.288 x 151.2 um die (34,063.5 um2), 56% of the core at global routing | r8 floorplan and global route |
+| Insert, issue and migration rate, long-delay workload bursts | >= 99% each, windows of at least 200 edges | 100%, 100%, 100% (migration counted as moves into the wheel), windows of 242 edges | bench `test=workload` on the RTL of main |
+| Issue rate of a tick held in one subheap | >= 99% | 99.17% to 100% in all heap_rate ticks, seeds 1 to 6; ticks that fill a subheap 100% | bench `test=heap_jump,heap_rate` on the RTL of main |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | r7 |
 | Line and branch coverage | 90% each | 100%, 99.7% | r7 |
 
@@ -44,8 +47,8 @@ Runs are listed in `runs/README.rst`, each with its record.
 Release 1.0 is commit 97a237c, and run r7 is its release run (`runs/r7_release.rst`). The clean clone went to
 GDS in 1 h 17 min and through the views, sign-off and the own checks in 1 h 58 min in all. Every figure equals
 r4's, and the views' timing in OpenSTA equals sign-off's in every mode and corner. `record` judged the run
-against the committed `runs/signoff.csv`, which was not renewed, since no figure moved. The commits after
-97a237c add only the run's records and documents.
+against the committed `runs/signoff.csv`, which was not renewed, since no figure moved. Later commits change the
+heap's RTL, the testbench and the floorplan's utilization, so these views describe release 1.0, not main.
 
 The chip's integration takes the views that `make views` writes into `build/views/` from a clean checkout:
 
@@ -64,9 +67,14 @@ The per-rail IR maps are `runs/r7_ir_VDD.png`, `runs/r7_ir_VDD_SW.png` and `runs
 `doc/integration.rst` gives pins, bumps, clock insertion, port timing, resets, the `VDD_SW` sequence, scan, power
 and what the notes cannot vouch for.
 
-Closed in r7: every target of the table above, in every mode, with the three rails inside their drop limit on
-r7's workload window and the power-cycle simulation passing. Open, or resting on estimates:
+Closed in r7, for release 1.0: every target of the table above, in every mode, with the three rails inside their
+drop limit on r7's workload window and the power-cycle simulation passing. Open, or resting on estimates:
 
+- Main's RTL (forced sinks in the heap) is not signed off. Its timing, IR drop and power come from run r8, which
+  had not ended when this commit was made. In r8 the flow routed with no global-route overflow and setup +25.2 ps
+  after the repair at global route, and the sign-off checks that had ended by then passed.
+- A heap_rate tick of 60 events in a full heap with a far root (a variant not in the bench) loses one edge on most
+  seeds, 60 over 61 edges (98.4%). A tick smaller than a subheap can end a run with one side empty.
 - Power and static IR drop were measured in r7 on a window in which every event left the heap straight for the
   issue stream, with no pool access and no event moving into the wheel. The workload's present window is a
   burst in which the drain issues from the pool, a heap event moves into the wheel and a long-delay insert goes
@@ -78,7 +86,8 @@ r7's workload window and the power-cycle simulation passing. Open, or resting on
 - Power, and the timing and IR figures at the macros, rest on the macros' typical-only views and are estimates.
 - The DRC deck runs on the windows that sign-off draws (74 of the die's 368).
 - CI took 14 minutes on an idle machine (ci2) and 37 beside other work (ci1), against the 20-minute aim.
-- Two mutants of the control set survive (18 of 20 caught, against 70%), argued in `runs/f2_mutants.rst`.
+- Two mutants of the control set survive (105 and 107, the two of `runs/f2_mutants.rst` at their new lines), and
+  the control mutants caught rose to 90% with the heap_rate cases.
 
 ## Layout of the repository
 
@@ -151,10 +160,10 @@ in the same way:
 
 ## Status
 
-The RTL is frozen at commit ba04c7f, its last change. Since then a change needs a reason from a report, a review
-or a failing test. No run since has called for one: the misses of r1, r2 and e2 were in timing repair, the clock
-tree and the power grid, and r3, r4 and r7 have none. The die of 225.288 x 151.2 um follows from the frozen RTL's
-synthesized area at 52% and 1.5:1 (`doc/spec.rst`), and r7 measures 52.5% of the core at legalization.
+The RTL was frozen at commit ba04c7f until a failing case reopened the heap: a tick whose events all sat in one
+subheap issued at 50% of one event a cycle (design review H1). Commits 5a0f745 and 9a79ebf changed the heap, and
+the bench's heap_rate run covers the case. The die of 225.288 x 151.2 um follows from the synthesized area at
+53.1% and 1.5:1 (`doc/spec.rst`), since at 52% the larger heap would have needed a die over the limit.
 
 Run r4 was the first `make signoff` from a clean clone to pass in one go (commit 1f83bb1, with `--record`,
 which wrote `runs/signoff.csv`), and r5 signed off the later main on its database with the outline goal and
