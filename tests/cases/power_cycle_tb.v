@@ -275,12 +275,14 @@ module power_cycle_tb;
       expect_known("iss_valid", {63'd0, iss_valid});
       expect_known("tick_done", {63'd0, tick_done});
       expect_known("tick_next_time", {32'd0, tick_next_time});
-      expect_known("scan_out", {56'd0, scan_out});
       if (iss_valid) begin
         expect_known("iss_data", {22'd0, iss_data});
       end
     end
+    // A chain's last flop drives its scan_out in every mode, and it may be one that no reset loads, so we
+    // check scan_out with the always-on flops, once those hold a known value
     if (check_state) begin
+      expect_known("scan_out", {56'd0, scan_out});
       always_on_state_check;
       if (unknown_state > 0) fail("always-on flop or macro pin unknown");
     end
