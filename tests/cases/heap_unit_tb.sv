@@ -78,6 +78,13 @@ module heap_unit_tb;
 
   // Bookkeeping
   int  errors = 0;
+  bit  directed_only;
+  bit  trace_on = 1'b0;
+  int  trace_from = -1;
+  int  trace_to = -2;
+  int  take_only_count = 0;
+  int  hole_fill_count = 0;
+  int  hole_trade_count = 0;
   int  cycles = 0;
   int  inserts = 0;
   int  taken = 0;
@@ -355,6 +362,22 @@ module heap_unit_tb;
       end
     end
 
+    // The queue takes its entry from the subheap in which the operation starts
+    if (dut.start_sink && dut.sink_subheap != dut.start_subheap) begin
+      fail($sformatf("sink starts in subheap %0d while the queue reads subheap %0d", dut.start_subheap,
+                     dut.sink_subheap));
+    end
+    if (dut.take_only) take_only_count++;
+    if (dut.start_sink && dut.hole_q != 2'b00) hole_fill_count++;
+    if (ins_valid && dut.hole_q != 2'b00 && dut.trade != 2'b00) hole_trade_count++;
+
+    if (trace_on || (cycles >= trace_from && cycles <= trace_to)) begin
+      $display("trace %0d: now %0d ins %0d take %0d rdue %0d rv %0d nv %0d | start i%0d s%0d sub %0d forced %0d right %0d fast %0d other %0d | fq %b tr %b hole %b take_only %0d | top_free %0d %0d cnt %0d full %0d",
+               cycles, now, ins_valid, root_take, root_due, root_valid, dut.next_valid_q, dut.start_insert, dut.start_sink,
+               dut.start_subheap, dut.start_forced, dut.start_right, dut.fast_start, dut.other_due, dut.fast_q, dut.take_ready,
+               dut.hole_q, dut.take_only, dut.top_free[0], dut.top_free[1], count, full);
+    end
+
     // Events due now must leave
     if (held.size() > 0 && reference_min() == longint'(now)) begin
       due_wait++;
@@ -427,6 +450,26 @@ module heap_unit_tb;
     end
   endtask
 
+  // Drain that keeps the heap's rules and stops once nothing held is due at or before last
+  task automatic ruled_drain_until(input longint unsigned last);
+    int limit;
+    longint unsigned earliest;
+    settings(0, 100, 100, 0, 0, 0, 1, 1);
+    limit = cycles + 40000;
+    while ((reference_min() <= last || busy) && cycles < limit) begin
+      earliest = reference_min();
+      if (earliest <= last && !move_pending && earliest > longint'(now)) begin
+        move_target = earliest[31:0];
+        move_pending = 1'b1;
+      end
+      cycle();
+    end
+    move_pending = 1'b0;
+    if (reference_min() <= last) begin
+      fail($sformatf("drain left events due by %0d", last));
+    end
+  endtask
+
   // A tick of 120 events inserted among 120 far later ones. Inserts into an empty heap go to the two subheaps
   // in turn, so when the two kinds alternate the whole tick sits in one subheap. The rate counts the takes of
   // the tick while root_due is high, from the first to the last.
@@ -492,6 +535,144 @@ module heap_unit_tb;
     ruled_drain();
   endtask
 
+  // Takes of the tick due at landing, from the move onto it until the tick has left, with a number of later
+  // inserts, one a cycle from the cycle after the move
+  task automatic measure_tick(input string what, input longint unsigned landing, input int events,
+                              input int extras);
+    int  limit;
+    int  moved;
+    int  span;
+    real rate;
+
+    repeat (extras) planned.push_back(3000);
+    measured_due = landing;
+    due_takes = 0;
+    first_due_take = -1;
+    last_due_take = -1;
+    planned_full = 0;
+    planned_move(landing[31:0]);
+    moved = cycles;
+    trace_on = $test$plusargs("trace");
+    limit = cycles + 2000;
+    while (reference_min() == landing && cycles < limit) begin
+      cycle();
+    end
+    planned = {};
+
+    // The rate is judged on ticks of 100 or more, where one lost cycle stays within 1%
+    trace_on = 1'b0;
+    span = last_due_take - first_due_take + 1;
+    rate = (due_takes > 0) ? 100.0 * real'(due_takes) / real'(span) : 0.0;
+    $display("directed, %s: %0d due entries taken over %0d cycles, %0.2f%%, first %0d cycles after the move, %0d inserts held back by full",
+             what, due_takes, span, rate, first_due_take - moved, planned_full);
+    if (first_due_take - moved > 4) begin
+      fail($sformatf("%s: first entry due taken %0d cycles after the move", what, first_due_take - moved));
+    end
+    if (due_takes != events) begin
+      fail($sformatf("%s: %0d of the %0d entries due at %0d taken while due", what, due_takes, events, landing));
+    end else if (events >= 100 && 99 * span > 100 * events) begin
+      fail($sformatf("%s: take rate %0.2f%%, at least 99%% needed", what, rate));
+    end
+    ruled_drain();
+  endtask
+
+  // Inserts of the planned delays, one a cycle
+  task automatic insert_planned(input int delays [$]);
+    planned = delays;
+    while (planned.size() > 0) begin
+      cycle();
+    end
+  endtask
+
+  // A tick in subheap A while B is full of later events. Near and far inserts alternate so that A takes the
+  // near ones and B the far ones, and the near ones then leave. Every insert of the tick then goes to A, one a
+  // cycle, so that no insert sees the one just ahead of it at level 2.
+  task automatic rate_other_full(input string what, input int events, input int fillers, input bit shuffled,
+                                 input bit inserting);
+    int delays [$];
+    int pick;
+    int kept;
+    longint unsigned landing;
+
+    ruled_drain();
+    for (int i = 0; i < 254; i++) begin
+      delays.push_back((i % 2 == 0) ? 300 : 200000 + int'($urandom_range(1000)));
+    end
+    insert_planned(delays);
+    ruled_drain_until(longint'(now) + 300);
+    if (int'(dut.top_free[1]) != 0 || int'(dut.top_free[0]) != 127) begin
+      fail($sformatf("%s: free counts %0d and %0d after the fill", what, dut.top_free[0], dut.top_free[1]));
+    end
+
+    landing = longint'(now) + 600;
+    delays = {};
+    repeat (events) delays.push_back(600);
+    repeat (fillers) delays.push_back(5000 + int'($urandom_range(1000)));
+    if (shuffled) begin
+      for (int i = delays.size() - 1; i > 0; i--) begin
+        pick = int'($urandom_range(i));
+        kept = delays[i];
+        delays[i] = delays[pick];
+        delays[pick] = kept;
+      end
+    end
+    insert_planned(delays);
+    measure_tick(what, landing, events, inserting ? events : 0);
+  endtask
+
+  // Subheap A holds a few events of a tick and B is full of later ones. From the cycle after the move onto the
+  // tick a later event is inserted every cycle, and only A has room for it.
+  task automatic starve_other_full(input string what, input int events, input int extras);
+    int delays [$];
+    longint unsigned landing;
+
+    ruled_drain();
+    for (int i = 0; i < 254; i++) begin
+      delays.push_back((i % 2 == 0) ? 300 : 200000 + int'($urandom_range(1000)));
+    end
+    insert_planned(delays);
+    ruled_drain_until(longint'(now) + 300);
+    landing = longint'(now) + 600;
+    delays = {};
+    repeat (events) delays.push_back(600);
+    insert_planned(delays);
+    measure_tick(what, landing, events, extras);
+  endtask
+
+  // Random traffic whose events crowd onto a few ticks, so that forced sinks, holes and trades meet, while
+  // the wheel port takes a near root only now and then
+  task automatic crowded_ticks(input int insert, input int issue, input int port, input int advance, input int span,
+                               input int length);
+    int takes_before;
+    int fills_before;
+    takes_before = take_only_count;
+    fills_before = hole_fill_count;
+    settings(insert, issue, port, advance, 0, 90, span, 3000);
+    repeat (length) cycle();
+    ruled_drain();
+    $display("crowded ticks, insert %0d%%, issue %0d%%, port %0d%%, advance %0d%%, span %0d: %0d takes without an operation, %0d hole fills, %0d errors so far",
+             insert, issue, port, advance, span, take_only_count - takes_before, hole_fill_count - fills_before, errors);
+  endtask
+
+  task automatic directed_cases();
+    settings(0, 100, 100, 0, 0, 0, 1, 1);
+    crowded_ticks(50, 100, 10, 2, 4, 5000);
+    crowded_ticks(70, 100, 0, 1, 2, 5000);
+    crowded_ticks(40, 90, 20, 2, 8, 5000);
+    crowded_ticks(90, 100, 5, 1, 3, 5000);
+    crowded_ticks(60, 100, 30, 5, 1, 5000);
+    crowded_ticks(80, 100, 0, 3, 300, 5000);
+    starve_other_full("4 events of a tick in A with B full, 100 inserts from the move", 4, 100);
+    starve_other_full("60 events of a tick in A with B full, 150 inserts from the move", 60, 150);
+    starve_other_full("120 events of a tick in A with B full, 120 inserts from the move", 120, 120);
+    rate_other_full("tick in A with B full", 120, 0, 1'b0, 1'b0);
+    for (int order = 1; order <= 3; order++) begin
+      rate_other_full($sformatf("tick of 120 among 7 later in A with B full, order %0d", order), 120, 7, 1'b1, 1'b0);
+      rate_other_full($sformatf("tick of 120 among 7 later in A with B full, order %0d, insert every cycle", order),
+                      120, 7, 1'b1, 1'b1);
+    end
+  endtask
+
   // Jump with an empty heap to just below a multiple of 2^22
   task automatic jump_near_boundary(input int epoch, input int margin);
     @(negedge clk);
@@ -514,12 +695,20 @@ module heap_unit_tb;
       location[i] = NONE;
     end
 
+    directed_only = $test$plusargs("directed");
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+
     // Reset, with a jump of now inside it
     now_next = 32'h0003_0000;
     repeat (4) @(negedge clk);
     now_next = 32'h0004_0000;
     repeat (2) @(negedge clk);
     rst_n = 1'b1;
+
+    if (directed_only) begin
+      directed_cases();
+    end else begin
 
     // Mixed traffic across a 2^22 boundary
     jump_near_boundary(1, 20000);
@@ -619,6 +808,8 @@ module heap_unit_tb;
     end
     for (int order = 1; order <= 4; order++) begin
       rate_case($sformatf("random order %0d, insert every cycle", order), 1'b1, 1'b1);
+    end
+
     end
 
     // Every inserted event left exactly once
