@@ -96,9 +96,9 @@ the block was 71,587 cells at ``HEAP_FLOP_LEVELS`` = 5, with the heap at 42,193,
 at 3,657. We therefore set ``HEAP_FLOP_LEVELS`` = 4, which comes nearest the plan, and the planned size is
 corrected to about 70,000 cells, 73% of the ceiling.
 
-The block as built has 71,846 cells at synthesis, as sign-off counts them, and 74,550 once placed with the clock
-tree and repairs (run r4). Of the 71,538 cells that ``scripts/unit_cells.py`` assigns to units in that run's
-netlist, the heap has 42,932, the pool 19,805 and the bitmap 2,764.
+The block as built has 74,879 cells that ``scripts/unit_cells.py`` assigns to units in the synthesized netlist of
+run r8. The heap has 46,176 of them, the pool 19,805 and the bitmap 2,764. The forced sinks of the heap (see Heap,
+Operations) added about 3,200 cells to the 42,932 that the heap had in r4.
 
 .. list-table:: Macros as built, ``HEAP_FLOP_LEVELS`` = 4
    :header-rows: 1
@@ -140,10 +140,11 @@ cells took about 8,500 um2, so at 52% utilization the core needed (8,500 + 6,835
 210 x 140 um at 1.5:1. The larger count and the extra macro moved the outline to the one below.
 
 The flow derives the outline from the synthesized netlist and counts every flop at the area of the scan flop that
-replaces it. The 9,019 um2 of cells, 990 um2 of scan growth and 7,069 um2 of the 14 macros need a core of
-17,079 / 0.52 = 32,844 um2. At 1.5:1, rounded to whole rows and to 0.432 um in width, the core is
-222.048 x 147.96 um, and six rows of margin all round give a die of 225.288 x 151.2 um. The outline is fixed at
-RTL freeze from measured area.
+replaces it. The 9,377 um2 of cells, 991 um2 of scan growth and 7,069 um2 of the 14 macros (run r8) need a core of
+17,437 / 0.531 = 32,839 um2. At 1.5:1, rounded to whole rows and to 0.432 um in width, the core is
+222.048 x 147.96 um, and six rows of margin all round give a die of 225.288 x 151.2 um, the 34,064 um2 that the
+limit allows. At 53.0% the core rounds to one row more and the die exceeds the limit, so the planned utilization is
+53.1%, where it was 52% before the heap grew.
 
 Drain loop
 ----------
@@ -532,10 +533,13 @@ A run of forced sinks ends when one side of level 2 has no key due left. The nex
 to wait a cycle, so the queue instead takes the child that the last sink is moving up, without starting an
 operation. The top of the subheap is then a hole. The next operation in that subheap is a sink that fills it, a
 replace when a heap insert comes in that cycle and a delete otherwise, and it moves nothing into the queue. A hole
-is never shown to the time unit, takes no plain insert and keeps ``busy`` high.
+is never shown to the time unit, takes no plain insert and keeps ``busy`` high. In those cycles a refill from the
+other subheap waits unless its top is due too, so that a near event does not take the queue ahead of the last due
+ones.
 
 Forced sinks keep the rate only while both sides of a subheap hold keys due now, so inserts spread equal keys over
-the two sides. At the start an insert chooses the child with the larger key, and when both children hold the key
+the two sides. A tick that fills a whole subheap keeps both sides due to its last event and leaves with no gap at
+all. A smaller one can end a run with one side empty and lose an edge before its last event. At the start an insert chooses the child with the larger key, and when both children hold the key
 that it carries down, it takes the two sides in turn. It takes the chosen side only when that side has room, and
 otherwise the one with more free entries, as before. The choice reads level 2 as the insert on level 2 in that
 cycle leaves it, so inserts two cycles apart into one subheap see each other.
@@ -875,8 +879,12 @@ registers* (Issue stream) wherever their conditions hold. Its runs are:
      - Ticks of 120 heap events inserted into an empty heap on 240 successive edges together with 120 events of
        delays from 5,000 to 6,000. Alternating the two puts the whole tick in one subheap, and four random orders
        drawn from the seed spread it unevenly. Each order is run with and without a heap insert on every edge from
-       the advance, and each tick must issue at no less than 99% of one event a cycle with no insert dropped. The
-       test shares its simulation run with ``heap_jump``.
+       the advance. Then one subheap holds a tick of 127 events and the other 127 events due 1 to 16 ticks later,
+       whose tops also want the queue, once with the tick in each subheap, and the same with 120 events on each
+       side, so that the subheaps are not full. The two ticks of 127 are run again with a 255th
+       insert far beyond the landing, which fills the heap and goes into the root, so that both tops can trade
+       with it once it is the next root. Each tick must issue at no less than 99% of one event a cycle with no
+       insert dropped, and the four ticks of 127 at one event on every edge. The test shares its simulation run with ``heap_jump``.
    * - ``heapoff``
      - Operation under each of the four ``CTRL`` settings, long delays dropped while either bit is set
    * - ``power_cycle``
