@@ -4,10 +4,10 @@ Design review
 
 Reviewers who had no part in the plan got only the requirements and the plan, worked concrete cases through it step
 by step, and reported only the faults that they could show with a failing case. The plan was then fixed. The first
-review gave R1 to R16. A second review of the settled specification gave C1 to C4. Each row gives the failing case,
-its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Runs
-are those of the testbench, named as in the specification, and all twelve pass on the RTL. Sign-off last ran them
-on both netlists in r7, where they passed with an earlier ``workload`` run.
+review gave R1 to R16. A second review of the settled specification gave C1 to C4, and the reviews of the heap's
+forced sinks gave H1 to H4. Each row gives the failing case, its severity, the fix now in the specification or the
+reason for none, and the test or run that covers it. Runs are those of the testbench, named as in the
+specification, and all twelve pass on the RTL. Sign-off last ran them on both netlists in r8, where they passed.
 Rows that only the layout could cover name run r4, whose ``make signoff`` passed sign-off and every own check.
 
 .. list-table::
@@ -103,9 +103,8 @@ Rows that only the layout could cover name run r4, whose ``make signoff`` passed
        from the pool, a heap event moves into the wheel and a long-delay insert goes into the heap every cycle.
        Sign-off's power window is one burst. The specification states the capacity bound.
      - ``workload`` (six bursts at 100% insert, issue and migration rates, with migration counted as moves into
-       the wheel, and windows of 242 edges). The power (89.1 mW at TT, an estimate) and IR drop (1.69% at
-       worst) of r4 and r7 were measured on an earlier window in which every event left the heap straight for
-       the issue stream, and no sign-off run has measured the present one.
+       the wheel, and windows of 242 edges). Sign-off in r8 took power and IR from the third burst: 90.8 mW at
+       TT and 1.70% drop at worst (``VSS``), both estimates.
    * - R10
      - After an advance onto a tick with twenty heap events due, migrations hold the wheel's insert port, and an
        evaluator insert becomes visible about 13 cycles after acceptance, past the required five.
@@ -130,8 +129,8 @@ Rows that only the layout could cover name run r4, whose ``make signoff`` passed
      - serious
      - The fence is about 80 um wide with two bump columns inside, the bumps feed the M9 straps under them, and
        the heap's flops are clock-gated.
-     - Sign-off IR with the bump feed points (r4): ``VDD`` 1.34%, ``VDD_SW`` 1.64%, ``VSS`` 1.69%, against
-       2.4%.
+     - Sign-off IR with the bump feed points at the workload burst (r8, estimates): ``VDD`` 1.34%, ``VDD_SW``
+       1.65%, ``VSS`` 1.70%, against 2.4%.
    * - R13
      - The key flops bring the heap to about 8,200 flops and 18,000 to 22,000 cells, against the 14,000 of the
        requirements. A 55 um fence would start at about 65% utilization.
@@ -212,3 +211,30 @@ Rows that only the layout could cover name run r4, whose ``make signoff`` passed
      - ``heap_rate`` (the case above with and without a heap insert on every edge, and four random orders each
        way, each held to 99%) and the heap unit bench's ten rate cases at both ``HEAP_FLOP_LEVELS`` and three
        seeds, all at 99.17% to 100% on the RTL. ``heap_jump`` (100 events of one tick) and ``workload``.
+   * - H2
+     - Subheap B is full and A holds a few events of a tick. From the cycle after the advance onto the tick, a later
+       event is inserted on every edge. Every insert must go to A, and a plain insert in A bars a delete in A in
+       the next cycle, so A's due top leaves only when A is full: 103 cycles after the advance with 4 events due
+       and 100 inserts, 70 with 60 and 150, 10 with 120 and 120.
+     - serious
+     - Open, with no fix in the RTL yet. The intended fix lets a forced sink follow a plain insert one cycle behind, on the side
+       that the insert does not take, since an insert never displaces a due top, and lets a due top that waits
+       behind a plain insert leave without an operation.
+     - Heap unit bench ``+directed`` (``tests/cases/run_heap_directed.sh``), which fails on main at both
+       ``HEAP_FLOP_LEVELS`` and seeds 1 to 3
+   * - H3
+     - A tick of 120 among 7 later events in A, with B full and a heap insert on every edge. The take without an
+       operation gives way to the plain insert into A, and later a root insert holds takes back, so the tick
+       issues at 96.0% to 97.6%.
+     - serious
+     - Open, with no fix in the RTL yet. The intended fix keeps a take without an operation from giving way to a
+       plain insert, which then passes under the hole, and lets a root insert share its cycle with such a take.
+     - Heap unit bench ``+directed``, as H2
+   * - H4
+     - With B full, two inserts one cycle apart into A can take the same side, because steering sees an insert at
+       level 2 but not one at level 1. A tick of 120 among 7 later events then issues at 97.56% (seed 3,
+       ``HEAP_FLOP_LEVELS`` 4).
+     - minor
+     - Open, with no fix in the RTL yet. The intended fix has each plain insert keep the side and key that it
+       carries, for the next insert's steering to count.
+     - Heap unit bench ``+directed``, as H2

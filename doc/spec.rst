@@ -506,7 +506,8 @@ are:
   unless both are forced sinks (below). So two operations that compare on one path are two cycles apart, and each
   reads keys that were settled a cycle earlier.
 * Inserts are never delayed. When a delete or replace waits out its turn on subheap s, the insert of that cycle
-  goes to the other subheap if it has room, so inserts cannot starve it.
+  goes to the other subheap if it has room. When the other subheap is full, the insert goes to s and the delete
+  waits again, so inserts on every edge can hold it back until s is full (design review H2, open).
 
 When both subheaps are full and fewer than 255 events are held, the root queue is empty, and an insert goes
 straight into the root. This is how the 255th entry is reached.

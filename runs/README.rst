@@ -234,17 +234,17 @@ macros.
      - `r7 release 1.0 <r7_release.rst>`_
    * - r8
      - RTL of 9a79ebf (forced sinks), a clean clone with an empty build, ``make signoff SIGNOFF_ARGS=--record``,
-       switched to c3e1092 (testbench and spec only) before its sign-off step
-     - routed, GDS and views; sign-off still running when this row was written, with every check ended so far
-       passing
-     - 74,879 (units count)
-     - 17,437 placed area with scan growth and macros
-     - +25.2 (global route, after repair)
+       its sign-off step at 5b79946 (testbench, spec and records only)
+     - GDS, views and a full sign-off run: SIGNOFF PASS, ``runs/signoff.csv`` renewed; five own checks pass, and
+       ``power_cycle`` passes after a bench correction
+     - 75,472
+     - 18,426 (11,357 cells, 7,069 macros)
+     - +14.6 (func, sign-off)
      - 0
-     - +10.0 (global route, after repair)
+     - +25.1 / +0.8 (sign-off)
      - 0
-     - not recorded
-     - no record yet
+     - 0
+     - `r8 sign-off of main <r8_signoff.rst>`_
 
 Power grid runs
 ===============

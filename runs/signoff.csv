@@ -1,21 +1,31 @@
 name,figure,value
-tws,bench_burst_end_ns,1278.9
-tws,bench_burst_start_ns,1016.65
-tws,bench_cycles,2636
+tws,bench_burst_cycles,242
+tws,bench_burst_end_ns,3052.31
+tws,bench_burst_start_ns,2768.89
+tws,bench_cycles,7449
+tws,bench_heap_rate_alternate_insert_pct,100
+tws,bench_heap_rate_alternate_pct,99.17
+tws,bench_heap_rate_random1_insert_pct,100
+tws,bench_heap_rate_random1_pct,100
+tws,bench_heap_rate_random2_insert_pct,100
+tws,bench_heap_rate_random2_pct,100
+tws,bench_heap_rate_random3_insert_pct,100
+tws,bench_heap_rate_random3_pct,100
+tws,bench_heap_rate_random4_insert_pct,100
+tws,bench_heap_rate_random4_pct,100
 tws,bench_insert_rate_pct,100
 tws,bench_issue_rate_pct,100
 tws,bench_migrate_rate_pct,100
-tws,bench_tick_gap_cycles,14
-tws,cell_area_um2,10979.2
+tws,cell_area_um2,11357.2
 tws,core_area_um2,32854.2
 tws,die_area_um2,34063.5
 tws,excepted_endpoints,5982
 tws,exceptions,10
-tws,hold_slack_ns,0.004005
+tws,hold_slack_ns,0.000766
 tws,max_delays_ns,1.176
 tws,period_ns,1.1765
-tws,power_mw,89.0988
-tws,setup_slack_ns,0.016825
-tws,synth_cells,71846
-tws,timed_endpoints,84772
-tws,wire_length_um,522733
+tws,power_mw,90.8136
+tws,setup_slack_ns,0.01458
+tws,synth_cells,75472
+tws,timed_endpoints,84844
+tws,wire_length_um,567614

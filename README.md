@@ -7,48 +7,52 @@ banks. Later ones sit in a pipelined heap of 255 entries on a switchable supply 
 wheel as time approaches them. A tick barrier exchanges next-time and advance words with the chip's time
 controller. The block is built flat in ASAP7 at 850 MHz with 14 SRAM macros.
 
-![Routed layout, run r7](runs/route.png)
+![Routed layout, run r8](runs/route.png)
 
-Release 1.0 is commit 97a237c, signed off in run r7 (**SIGNOFF PASS**, every own check passed). Since then the
-heap lets events due now leave one subheap every cycle (forced sinks, commit 9a79ebf, `doc/spec.rst`, Heap,
-Operations), the workload's power window loads the wheel, and the floorplan's core is at 53.1%. Main is therefore
-not signed off yet. Run r8 builds main from a clean clone to GDS and the views and runs sign-off; it had not ended
-when this commit was made, so none of its figures appear here and the targets below are still r7's, measured on
-the RTL and workload window of release 1.0.
+Main is signed off in run r8 (**SIGNOFF PASS**, every own check passed, `runs/r8_signoff.rst`). r8 laid out the
+RTL and flow inputs of commit 9a79ebf, in which the heap lets events due now leave one subheap every cycle (forced
+sinks, `doc/spec.rst`, Heap, Operations), and its sign-off ran the testbench of commit 5b79946, whose workload
+window loads the wheel. Later commits change only documents, run records and the project's own benches. Release
+1.0 is still commit 97a237c, signed off in run r7. The heap unit bench's directed cases of a full subheap fail on
+this RTL (design review H2 to H4), and those faults are open.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C), `func` and `heapoff` | 850 MHz, setup slack >= 0 | +16.8 ps | r7 |
-| Hold, every mode, SS, TT and FF | slack >= 0 | met: +17.5 ps at SS, +10.4 ps at TT, +4.0 ps at FF | r7 |
-| Setup, `shift` at 100 MHz | slack >= 0 | +148.1 ps | r7 |
-| Data slew at SS | <= 0.32 ns | 0.2982 ns at worst | r7 |
-| Clock slew at flop clock pins, TT | <= 60 ps | 46.56 ps at worst (r2: 67.2 ps) | r7 |
-| Clock insertion delay and skew, every flop and macro clock pin | <= 350 ps, <= 80 ps | SS 301.7 ps and 39.9 ps, FF 206.4 ps and 27.6 ps (own check; r2: 83.8 ps at SS) | r7 |
-| SLVT share | <= 25% of cells | 3.8% of 74,550 | r7 |
-| Static IR drop at the workload's power | <= 2.4% on VDD, VDD_SW and VSS | VDD 1.34%, VDD_SW 1.64%, VSS 1.69%, on an earlier window with the pool and migration idle | r7 |
-| Power of the workload burst (estimate, typical-only macro views) | reported | 89.1 mW at TT, on that earlier window | r7 |
-| Signals on M1 to M7, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts, DRC and LVS pass | r7 |
-| Four-state power-cycle simulation | passes on the final netlist | pass | r7 |
-| Scan shift of all eight chains | passes on the final netlist | pass, 13,426 flops | r7 |
-| Four-state reset simulation (RTL) | no control output unknown | pass, 4,863 output checks | r7 |
-| Cells | about 48,000, ceiling 96,000; plan corrected to about 70,000 at first synthesis, since every heap key is also held in flops (heap about 46,000) | 74,879 at synthesis (units count) | r8 synthesis |
-| Outline | about 1.5:1 at 53.1%; die area at most 34,064 um2 | 225.288 x 151.2 um die (34,063.5 um2), 56% of the core at global routing | r8 floorplan and global route |
-| Insert, issue and migration rate, long-delay workload bursts | >= 99% each, windows of at least 200 edges | 100%, 100%, 100% (migration counted as moves into the wheel), windows of 242 edges | bench `test=workload` on the RTL of main |
-| Issue rate of a tick held in one subheap | >= 99% | 99.17% to 100% in all heap_rate ticks, seeds 1 to 6; ticks that fill a subheap 100% | bench `test=heap_jump,heap_rate` on the RTL of main |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | r7 |
-| Line and branch coverage | 90% each | 100%, 99.7% | r7 |
+| Core clock at SS (0.63 V, 100 C), `func` and `heapoff` | 850 MHz, setup slack >= 0 | +14.6 ps | r8 |
+| Hold, every mode, SS, TT and FF | slack >= 0 | met: +25.1 ps at SS, +11.1 ps at TT, +0.8 ps at FF | r8 |
+| Setup, `shift` at 100 MHz | slack >= 0 | +125.2 ps | r8 |
+| Data slew at SS | <= 0.32 ns | 0.3146 ns at worst | r8 |
+| Clock slew at flop clock pins, TT | <= 60 ps | 57.51 ps at worst (r2: 67.2 ps) | r8 |
+| Clock insertion delay and skew, every flop and macro clock pin | <= 350 ps, <= 80 ps | SS 319.9 ps and 63.6 ps, FF 229.6 ps and 52.7 ps (own check; r2: 83.8 ps skew at SS) | r8 |
+| SLVT share | <= 25% of cells | 4.2% of 77,825 | r8 |
+| Static IR drop at the workload's power (estimate) | <= 2.4% on VDD, VDD_SW and VSS | VDD 1.34%, VDD_SW 1.65%, VSS 1.70% | r8 |
+| Power of the workload burst (estimate, typical-only macro views) | reported | 90.8 mW at TT | r8 |
+| Signals on M1 to M7, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts, DRC and LVS pass | r8 |
+| Four-state power-cycle simulation | passes on the final netlist | pass | r8 |
+| Scan shift of all eight chains | passes on the final netlist | pass, 13,438 flops | r8 |
+| Four-state reset simulation (RTL) | no control output unknown | pass, 4,863 output checks | r8 |
+| Cells | about 48,000, ceiling 96,000; plan corrected to about 70,000 at first synthesis, since every heap key is also held in flops (heap about 46,000) | 75,472 at synthesis, 77,825 placed | r8 |
+| Outline | about 1.5:1 at 53.1%; die area at most 34,064 um2 | 225.288 x 151.2 um die (34,063.5 um2), 56.6% of the core when routed | r8 |
+| Insert, issue and migration rate, long-delay workload bursts | >= 99% each, windows of at least 200 edges | 100%, 100%, 100% (migration counted as moves into the wheel), windows of 242 edges | r8 (bench `test=workload`) |
+| Issue rate of a tick held in one subheap | >= 99% | 99.17% to 100% in every heap_rate tick; not met with the other subheap full (heap unit bench `+directed`: 96.0% to 97.6%, and a due top held back up to 103 cycles) | r8 (bench `test=heap_jump,heap_rate`); heap unit bench on the RTL of main |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | r8 |
+| Line and branch coverage | 90% each | 100%, 99.75% | r8 |
 
 Runs are listed in `runs/README.rst`, each with its record.
 
-## Release 1.0
+## Sign-off of main and release 1.0
 
-Release 1.0 is commit 97a237c, and run r7 is its release run (`runs/r7_release.rst`). The clean clone went to
-GDS in 1 h 17 min and through the views, sign-off and the own checks in 1 h 58 min in all. Every figure equals
-r4's, and the views' timing in OpenSTA equals sign-off's in every mode and corner. `record` judged the run
-against the committed `runs/signoff.csv`, which was not renewed, since no figure moved. Later commits change the
-heap's RTL, the testbench and the floorplan's utilization, so these views describe release 1.0, not main.
+Run r8 signs off main (`runs/r8_signoff.rst`). The clean clone went to GDS in 3 h 13 min on 8 threads, and its
+sign-off run took 2 h 28 min, most of it in the `rtl` check (8,866 s), so a full `make signoff` now takes about
+six hours on this machine. It ran with `--record` and renewed `runs/signoff.csv`, and the views' timing in
+OpenSTA equals sign-off's in every mode and corner. The power-cycle check first failed on r8 at the reset
+release, because chain 0 now ends on a data flop that no reset loads and the bench checked `scan_out` before it
+gives such flops a value. The bench now checks `scan_out` with the always-on flops, and it passes on r8's netlist.
+
+Release 1.0 is commit 97a237c, and run r7 is its release run (`runs/r7_release.rst`), with the heap before the
+forced sinks. It has not been followed by a release run of main.
 
 The chip's integration takes the views that `make views` writes into `build/views/` from a clean checkout:
 
@@ -63,22 +67,26 @@ The chip's integration takes the views that `make views` writes into `build/view
 | Power intent | `tws.upf` |
 | Timing of the netlist with these views | `sta_summary.txt` |
 
-The per-rail IR maps are `runs/r7_ir_VDD.png`, `runs/r7_ir_VDD_SW.png` and `runs/r7_ir_VSS.png`, and
+The per-rail IR maps are `runs/r8_ir_VDD.png`, `runs/r8_ir_VDD_SW.png` and `runs/r8_ir_VSS.png`, and
 `doc/integration.rst` gives pins, bumps, clock insertion, port timing, resets, the `VDD_SW` sequence, scan, power
 and what the notes cannot vouch for.
 
-Closed in r7, for release 1.0: every target of the table above, in every mode, with the three rails inside their
-drop limit on r7's workload window and the power-cycle simulation passing. Open, or resting on estimates:
+Closed in r8: every target of the table above but the rate of a tick held in one subheap while the other is
+full, in every mode, with the three rails inside their drop limit on the workload burst and the power-cycle
+simulation passing. Open, or resting on estimates:
 
-- Main's RTL (forced sinks in the heap) is not signed off. Its timing, IR drop and power come from run r8, which
-  had not ended when this commit was made. In r8 the flow routed with no global-route overflow and setup +25.2 ps
-  after the repair at global route, and the sign-off checks that had ended by then passed.
+- With one subheap full, heap inserts on every edge hold back the other subheap's due top, by up to 103 cycles
+  with 4 events due, and a tick of 120 among later events issues at 96.0% to 97.6%. Two inserts one cycle apart
+  can also take the same side, with a tick then at 97.56%. The heap unit bench's directed cases
+  (`tests/cases/run_heap_directed.sh`) fail on main's RTL for these three (design review H2 to H4), and they
+  are listed misses until the heap is mended and laid out again.
 - A heap_rate tick of 60 events in a full heap with a far root (a variant not in the bench) loses one edge on most
   seeds, 60 over 61 edges (98.4%). A tick smaller than a subheap can end a run with one side empty.
-- Power and static IR drop were measured in r7 on a window in which every event left the heap straight for the
-  issue stream, with no pool access and no event moving into the wheel. The workload's present window is a
-  burst in which the drain issues from the pool, a heap event moves into the wheel and a long-delay insert goes
-  into the heap every cycle (bench `test=workload`), and no sign-off run has measured it yet.
+- Reading the heap's start logic shows that an insert, a hole in one subheap and a trade wanted in the other in
+  the same cycle would fill the hole while the queue and the forced flags follow the trade's subheap. No run has
+  hit this case.
+- The fast-corner hold margin is +0.8 ps in sign-off (the flow's own extraction gave -3.3 ps on the same scan
+  path), and the clock slew is 57.51 ps against 60 ps.
 - The block has 14 SRAM macros with 20 macro clock pins, where the requirements count 13. The spec's macro table
   gives them as built.
 - The planned cell count was corrected from about 48,000 to about 70,000 at first synthesis, since every heap key
@@ -127,8 +135,8 @@ with global placement at 4 minutes there. Beside other work on an earlier machin
 placement at 11 to 13 (`runs/ci1_ci_time.rst`).
 
 `make signoff` builds everything from the committed files to GDS and the hand-off views, then runs
-`signoff run signoff/tws.toml` and `scripts/own_checks.sh`. It took 1 h 58 min on 8 threads in r7 and 4 h 04 min in r4,
-whose placement alone took 27 minutes against r7's 12. `make signoff
+`signoff run signoff/tws.toml` and `scripts/own_checks.sh`. It took about six hours on 8 threads in r8 (the flow
+3 h 13 min, sign-off 2 h 28 min), against 1 h 58 min in r7 before the heap grew. `make signoff
 SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, the figures that later sign-off runs are compared with. The stages are `make
 synth`, `floorplan`, `place`, `legalize`, `cts`, `groute`, `route`, `eco` (a change of cell flavour on the
 routed database against its extracted wires, `flow/scripts/eco_swap.tcl`), `finish` (GDS) and `views`. Results go to `build/flow/`. Stages rebuild when the content of their inputs
@@ -168,11 +176,12 @@ the bench's heap_rate run covers the case. The die of 225.288 x 151.2 um follows
 Run r4 was the first `make signoff` from a clean clone to pass in one go (commit 1f83bb1, with `--record`,
 which wrote `runs/signoff.csv`), and r5 signed off the later main on its database with the outline goal and
 the testbench's latency checks. Run r7 repeated r4 from an empty build at the release commit and gave the same
-figures at every stage, so the flow repeats at 8 threads. `runs/r7_signoff.txt`, generated from its report by
-`scripts/signoff_excerpt.py`, gives the worst paths per mode and corner, the clock items and the IR figures per
-rail. `runs/r7_path_groups.txt` gives the slack of each named risk's path group at SS and FF. The heap step from
-level 5 to level 6 carries the block's worst setup path (+16.8 ps at SS), the drain loop has +396.2 ps and the
-bitmap search +320.1 ps.
+figures at every stage, so the flow repeats at 8 threads. Run r8 laid out the heap with forced sinks and signed
+off main with `--record`. `runs/r8_signoff.txt`, generated from its report by `scripts/signoff_excerpt.py`, gives
+the worst paths per mode and corner, the clock items and the IR figures per rail. `runs/r8_path_groups.txt` gives
+the slack of each named risk's path group at SS and FF. A path inside heap level 4 carries the block's worst setup
+slack (+14.6 ps at SS), the heap steps' groups have +21.0 to +91.0 ps, the drain loop +352.3 ps and the bitmap
+search +337.9 ps.
 
 The closing steps were these. The flavour-swap stage (`make eco`, run e2) swaps, against the extracted wires of
 the routed database, the slowest RVT or LVT stage of each setup path under a 10 ps margin and the driver of each
