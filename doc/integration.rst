@@ -4,15 +4,16 @@ tws integration notes
 
 ``tws`` is one of the 32 event schedulers of the gate-level simulation accelerator. It sits between its evaluation
 tile on the west edge and the chip's time controller to the south, with a small register port on the north edge.
-The block is flat, in ASAP7, and runs its core clock at 850 MHz. Its die is 225.288 x 151.2 um and holds 74,550
+The block is flat, in ASAP7, and runs its core clock at 850 MHz. Its die is 225.288 x 151.2 um and holds 77,825
 placed cells and 14 SRAM macros. The overflow heap and four of the macros sit in a fenced region at the east end on
 the switched supply ``VDD_SW``, and the rest of the block is on ``VDD``. Signals use M1 to M7, and M8 and M9
 carry power only.
 
-Every figure here comes from run r7, the build of release 1.0 (``make signoff SIGNOFF_ARGS=--release`` from a
-clean clone at commit 97a237c, SIGNOFF PASS), apart from the workload's window under Power and IR drop, which the
-testbench gives. How the block works and what is seen at its pins are given in *tws specification* and *tws ports
-and registers*, and these notes give only what the chip needs from them.
+Every figure here comes from run r8, apart from the power-cycle simulation under Heap power, which is r7's. Run r8
+took a clean clone with the flow inputs of commit 9a79ebf through the flow to GDS and the views, then ran ``make
+signoff SIGNOFF_ARGS=--record`` at commit 5b79946, which has the same RTL and flow inputs. Sign-off gave SIGNOFF
+PASS with 28 checks passed. How the block works and what is seen at its pins are given in *tws specification* and
+*tws ports and registers*, and these notes give only what the chip needs from them.
 
 Views
 =====
@@ -61,9 +62,11 @@ untimed in ``shift``. The copies drop that condition from those arcs alone, as s
 the block with the kit's files as they are sees the same ``func`` and ``heapoff`` timing, but in ``shift`` it
 leaves the gated flops out.
 
-On r7's database the views' timing equals sign-off's in every mode and corner, to the 1 fs that both print:
+On r8's database the views' timing agrees with sign-off's in every mode and corner to within 1 fs, the last digit
+that both print. The only difference is the FF setup slack of ``func`` and ``heapoff``, 319.414 ps in the views and
+319.413 ps in sign-off.
 
-.. list-table:: Worst slack of the final netlist, views in OpenSTA and sign-off (run r7, ps)
+.. list-table:: Worst slack of the final netlist, views in OpenSTA and sign-off (run r8, ps)
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -75,40 +78,40 @@ On r7's database the views' timing equals sign-off's in every mode and corner, t
      - Hold, sign-off
    * - ``func``
      - SS
-     - +16.8
-     - +16.8
-     - +17.5
-     - +17.5
+     - +14.6
+     - +14.6
+     - +25.1
+     - +25.1
    * - ``func``
      - FF
-     - +318.1
-     - +318.1
-     - +4.0
-     - +4.0
+     - +319.4
+     - +319.4
+     - +0.8
+     - +0.8
    * - ``heapoff``
      - SS
-     - +16.8
-     - +16.8
-     - +17.5
-     - +17.5
+     - +14.6
+     - +14.6
+     - +25.1
+     - +25.1
    * - ``heapoff``
      - FF
-     - +318.1
-     - +318.1
-     - +4.0
-     - +4.0
+     - +319.4
+     - +319.4
+     - +0.8
+     - +0.8
    * - ``shift``
      - SS
-     - +148.1
-     - +148.1
-     - +17.5
-     - +17.5
+     - +125.2
+     - +125.2
+     - +25.1
+     - +25.1
    * - ``shift``
      - FF
-     - +602.7
-     - +602.7
-     - +4.0
-     - +4.0
+     - +610.6
+     - +610.6
+     - +0.8
+     - +0.8
 
 Pins and supplies
 =================
@@ -121,7 +124,7 @@ M1 to M9 over the whole block except a 1.62 um strip along the east edge, where 
 below are pin centres along the edge, in x on the south and north edges and in y on the west edge. In every bus the
 lowest bit lies at the lower position.
 
-.. list-table:: Signal pins by edge (run r7, abstract LEF)
+.. list-table:: Signal pins by edge (run r8, abstract LEF)
    :header-rows: 1
    :widths: 10 28 12 8 8 17 17
 
@@ -313,10 +316,10 @@ supply as its M9 straps, 1.8 um wide and running from y = 1.611 to 149.589 um: 2
 4.37 and 131.878 um, 16 of ``VDD_SW`` between x = 135.799 and 223.309 um, and 38 of ``VSS`` across the die. Each
 bump feeds the grid at nine points on each of the two M9 straps of its net under a 16 um pad, each point a 1.8 um
 square, as signoff/power_sources.toml gives them to the drop analysis. The package has not fixed the pad size, and
-a small pad errs towards more drop. The currents below are those entering at each bump's feed points at r7's
+a small pad errs towards more drop. The currents below are those entering at each bump's feed points at the
 workload, whose window is described under Power and IR drop.
 
-.. list-table:: Bumps and their feed points on M9 (run r7)
+.. list-table:: Bumps and their feed points on M9 (run r8)
    :header-rows: 1
    :widths: 12 11 11 24 22 20
 
@@ -331,121 +334,121 @@ workload, whose window is described under Power and IR drop.
      - 55.60
      - 33.840, 39.554
      - 48.500 to 62.700
-     - 12.93
+     - 13.21
    * - ``VDD``
      - 35.27
      - 135.60
      - 33.840, 39.554
      - 128.500 to 142.700
-     - 7.89
+     - 8.22
    * - ``VDD``
      - 75.27
      - 15.60
      - 73.838, 79.552
      - 8.500 to 22.700
-     - 10.82
+     - 10.95
    * - ``VDD``
      - 75.27
      - 95.60
      - 73.838, 79.552
      - 88.500 to 102.700
-     - 19.96
+     - 20.33
    * - ``VDD``
      - 115.27
      - 55.60
      - 113.836, 119.550
      - 48.500 to 62.700
-     - 10.91
+     - 11.29
    * - ``VDD``
      - 115.27
      - 135.60
      - 113.836, 119.550
      - 128.500 to 142.700
-     - 6.30
+     - 6.37
    * - ``VDD_SW``
      - 155.27
      - 15.60
      - 153.841, 159.555
      - 8.500 to 22.700
-     - 10.74
+     - 10.76
    * - ``VDD_SW``
      - 155.27
      - 95.60
      - 153.841, 159.555
      - 88.500 to 102.700
-     - 8.70
+     - 8.80
    * - ``VDD_SW``
      - 195.27
      - 55.60
      - 193.839, 199.553
      - 48.500 to 62.700
-     - 25.12
+     - 25.34
    * - ``VDD_SW``
      - 195.27
      - 135.60
      - 193.839, 199.553
      - 128.500 to 142.700
-     - 13.91
+     - 14.48
    * - ``VSS``
      - 35.27
      - 15.60
      - 30.983, 36.697
      - 8.500 to 22.700
-     - 7.33
+     - 7.44
    * - ``VSS``
      - 35.27
      - 95.60
      - 30.983, 36.697
      - 88.500 to 102.700
-     - 12.27
+     - 12.70
    * - ``VSS``
      - 75.27
      - 55.60
      - 70.981, 76.695
      - 48.500 to 62.700
-     - 19.10
+     - 19.40
    * - ``VSS``
      - 75.27
      - 135.60
      - 70.981, 76.695
      - 128.500 to 142.700
-     - 10.62
+     - 10.83
    * - ``VSS``
      - 115.27
      - 15.60
      - 110.979, 116.693
      - 8.500 to 22.700
-     - 8.36
+     - 8.50
    * - ``VSS``
      - 115.27
      - 95.60
      - 110.979, 116.693
      - 88.500 to 102.700
-     - 10.88
+     - 11.17
    * - ``VSS``
      - 155.27
      - 55.60
      - 150.984, 156.698
      - 48.500 to 62.700
-     - 10.94
+     - 10.78
    * - ``VSS``
      - 155.27
      - 135.60
      - 150.984, 156.698
      - 128.500 to 142.700
-     - 6.40
+     - 6.98
    * - ``VSS``
      - 195.27
      - 15.60
      - 190.982, 196.696
      - 8.500 to 22.700
-     - 18.13
+     - 18.39
    * - ``VSS``
      - 195.27
      - 95.60
      - 190.982, 196.696
      - 88.500 to 102.700
-     - 23.26
+     - 23.53
 
 Switched region
 ---------------
@@ -463,10 +466,10 @@ Clocks
 57 flops on its side of the register crossing. The figures below are the late arrival of the rising edge at each
 pin, without the OCV derates, on the final database with sign-off's extraction, in the functional mode and with the
 constraints' BUFx4 driving each clock pin. The port registers are those that the interface inputs reach and those
-that launch onto the outputs (261 for ``clk``, 48 for ``reg_clk``). SS is 0.63 V and 100 C, FF 0.77 V and 0 C, and
+that launch onto the outputs (261 for ``clk``, 49 for ``reg_clk``). SS is 0.63 V and 100 C, FF 0.77 V and 0 C, and
 TT takes the kit's typical libraries. The macros have a typical view only, at every corner.
 
-.. list-table:: Insertion delay (run r7, ps)
+.. list-table:: Insertion delay (run r8, ps)
    :header-rows: 1
    :widths: 12 26 8 13 13 13 15
 
@@ -480,92 +483,92 @@ TT takes the kit's typical libraries. The macros have a typical view only, at ev
    * - ``clk``
      - 261 port registers
      - SS
-     - 268.8
-     - 277.2
-     - 298.8
-     - 30.0
+     - 269.0
+     - 284.5
+     - 319.2
+     - 50.3
    * - ``clk``
      - 261 port registers
      - TT
-     - 210.5
-     - 218.1
-     - 236.9
-     - 26.5
+     - 213.3
+     - 227.2
+     - 259.9
+     - 46.6
    * - ``clk``
      - 261 port registers
      - FF
-     - 179.1
-     - 187.3
-     - 204.4
-     - 25.2
+     - 184.0
+     - 197.2
+     - 229.0
+     - 45.0
    * - ``clk``
-     - 13,389 sinks (13,369 flops, 20 macro pins)
+     - 13,401 sinks (13,381 flops, 20 macro pins)
      - SS
-     - 261.8
-     - 276.1
-     - 301.7
-     - 39.9
+     - 256.4
+     - 282.1
+     - 319.9
+     - 63.6
    * - ``clk``
-     - 13,389 sinks
+     - 13,401 sinks
      - TT
-     - 208.1
-     - 219.4
-     - 239.1
-     - 31.1
+     - 204.0
+     - 225.6
+     - 260.5
+     - 56.6
    * - ``clk``
-     - 13,389 sinks
+     - 13,401 sinks
      - FF
-     - 178.8
-     - 190.1
-     - 206.4
-     - 27.6
+     - 177.0
+     - 196.5
+     - 229.6
+     - 52.7
    * - ``reg_clk``
-     - 48 port registers
+     - 49 port registers
      - SS
-     - 105.0
-     - 106.6
-     - 108.3
-     - 3.3
+     - 112.0
+     - 112.8
+     - 114.1
+     - 2.2
    * - ``reg_clk``
-     - 48 port registers
+     - 49 port registers
      - TT
-     - 79.2
-     - 80.9
-     - 82.6
-     - 3.4
+     - 84.3
+     - 85.3
+     - 86.7
+     - 2.3
    * - ``reg_clk``
-     - 48 port registers
+     - 49 port registers
      - FF
-     - 66.7
-     - 68.5
-     - 70.3
-     - 3.6
+     - 71.4
+     - 72.4
+     - 73.9
+     - 2.5
    * - ``reg_clk``
      - 57 sinks (all flops)
      - SS
-     - 105.0
-     - 106.6
-     - 108.3
-     - 3.3
+     - 112.0
+     - 112.9
+     - 114.1
+     - 2.2
    * - ``reg_clk``
      - 57 sinks
      - TT
-     - 79.2
-     - 80.8
-     - 82.6
-     - 3.4
+     - 84.3
+     - 85.3
+     - 86.7
+     - 2.3
    * - ``reg_clk``
      - 57 sinks
      - FF
-     - 66.7
-     - 68.4
-     - 70.3
-     - 3.6
+     - 71.4
+     - 72.4
+     - 73.9
+     - 2.5
 
 The evaluator and time-controller tiles balance their own trees to the same figure. With the chip's tree reaching
 each tile's clock pin at the same time, their port registers then see ``clk`` as the block's do, at a mean of
-277.2 ps after the pin at SS, 218.1 ps at TT and 187.3 ps at FF. The block keeps its insertion
-delay within 350 ps and its skew within 80 ps at every sink, and r7 has 301.7 ps and 39.9 ps at SS. The port
+284.5 ps after the pin at SS, 227.2 ps at TT and 197.2 ps at FF. The block keeps its insertion
+delay within 350 ps and its skew within 80 ps at every sink, and r8 has 319.9 ps and 63.6 ps at SS. The port
 budgets below count from the mean arrival at the flops, which sign-off also uses as its reference. ``reg_clk`` is
 asynchronous to ``clk`` and needs no balancing against it.
 
@@ -578,7 +581,7 @@ insert stream, 470 ps for the issue stream and 640 ps for the tick barrier, all 
 clock. The block's share is the period less that budget. The Liberty views give setup and hold against the clock
 pin, and clock-to-output from it, here at the ports' 10 fF load.
 
-.. list-table:: Port timing from the Liberty views (run r7, ps)
+.. list-table:: Port timing from the Liberty views (run r8, ps)
    :header-rows: 1
    :widths: 32 10 15 15 14 14
 
@@ -590,89 +593,89 @@ pin, and clock-to-output from it, here at the ports' 10 fF load.
      - FF hold or earliest output
    * - ``ins_valid``, ``ins_data`` (in)
      - ``clk``
-     - 109.4
-     - 210.7
-     - 16.9
-     - 141.4
+     - 78.6
+     - 180.7
+     - 7.7
+     - 133.0
    * - ``ins_ready`` (out)
      - ``clk``
-     - 545.1
-     - 537.3
-     - 319.9
-     - 319.2
+     - 538.4
+     - 537.2
+     - 331.4
+     - 330.8
    * - ``iss_ready`` (in)
      - ``clk``
-     - 183.4
-     - 118.5
-     - 64.9
-     - 95.4
+     - 148.7
+     - 124.2
+     - 46.1
+     - 110.3
    * - ``iss_valid``, ``iss_data`` (out)
      - ``clk``
-     - 528.5
-     - 397.2
-     - 321.2
-     - 253.1
+     - 510.2
+     - 413.8
+     - 315.3
+     - 267.2
    * - ``tick_advance``, ``tick_advance_to`` (in)
      - ``clk``
-     - -69.5
-     - 221.1
-     - -76.8
-     - 151.0
+     - -59.8
+     - 187.8
+     - -76.5
+     - 144.8
    * - ``tick_done``, ``tick_next_time`` (out)
      - ``clk``
-     - 487.9
-     - 392.6
-     - 284.8
-     - 246.4
+     - 503.6
+     - 390.4
+     - 298.3
+     - 249.3
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` (in)
      - ``reg_clk``
-     - 75.3
-     - 10.9
-     - 23.3
-     - 27.2
+     - 92.1
+     - 20.9
+     - 34.6
+     - 34.1
    * - ``reg_ack``, ``reg_rdata`` (out)
      - ``reg_clk``
-     - 324.7
-     - 198.6
-     - 188.1
-     - 124.2
+     - 250.8
+     - 199.7
+     - 155.1
+     - 125.1
    * - ``scan_in[6:0]`` (in)
      - ``clk``
-     - -124.5
-     - 203.2
-     - -81.8
-     - 137.7
+     - -64.4
+     - 198.6
+     - -87.9
+     - 145.3
    * - ``scan_out[6:0]`` (out)
      - ``clk``
-     - 653.6
-     - 418.8
-     - 395.0
-     - 273.8
+     - 734.5
+     - 444.7
+     - 458.6
+     - 306.5
    * - ``scan_in[7]`` (in)
      - ``reg_clk``
-     - 30.9
-     - -2.9
-     - -4.9
-     - 24.5
+     - 29.4
+     - -1.9
+     - -6.1
+     - 25.6
    * - ``scan_out[7]`` (out)
      - ``reg_clk``
-     - 192.4
-     - 192.1
-     - 118.4
-     - 117.3
+     - 191.1
+     - 191.1
+     - 119.1
+     - 117.9
    * - ``scan_en``, ``scan_mode`` (in)
      - ``clk``
-     - 504.8
-     - 188.2
-     - 260.8
-     - 134.8
+     - 520.0
+     - 174.4
+     - 284.0
+     - 144.5
 
-The block's use of its share counts from the mean flop arrival of the table above (276.1 ps at SS, 190.1 ps at
-FF for ``clk``, 106.6 and 68.4 ps for ``reg_clk``). For an input it is the setup plus that arrival, and for an
+The block's use of its share counts from the mean flop arrival of the table above (282.1 ps at SS, 196.5 ps at
+FF for ``clk``, 112.9 and 72.4 ps for ``reg_clk``). For an input it is the setup plus that arrival, and for an
 output the latest output less it. The setup margin is the share less the use and the 35 ps setup uncertainty, and
 the hold margin is what is left above the 10 ps hold uncertainty with the outside's minimum delay at 0.
 
-.. list-table:: Budgets and what the block uses (run r7, ps)
+.. list-table:: Budgets and what the block uses (run r8, ps)
    :header-rows: 1
    :widths: 30 11 11 11 11 13 13
 
@@ -686,95 +689,95 @@ the hold margin is what is left above the 10 ps hold uncertainty with the outsid
    * - insert stream in
      - 590
      - 586.5
-     - 385.5
-     - 207.0
-     - 166.0
-     - 38.7
+     - 360.7
+     - 204.2
+     - 190.8
+     - 53.5
    * - insert stream out
      - 590
      - 586.5
-     - 269.0
-     - 129.8
-     - 282.5
-     - 119.1
+     - 256.3
+     - 134.9
+     - 295.2
+     - 124.3
    * - issue stream in
      - 470
      - 706.5
-     - 459.5
-     - 255.0
-     - 212.0
-     - 84.7
+     - 430.8
+     - 242.6
+     - 240.7
+     - 76.2
    * - issue stream out
      - 470
      - 706.5
-     - 252.4
-     - 131.1
-     - 419.1
-     - 53.0
+     - 228.1
+     - 118.8
+     - 443.4
+     - 60.7
    * - tick barrier in
      - 640
      - 536.5
-     - 206.6
-     - 113.3
-     - 294.9
-     - 29.1
+     - 222.3
+     - 120.0
+     - 279.2
+     - 41.7
    * - tick barrier out
      - 640
      - 536.5
-     - 211.8
-     - 94.7
-     - 289.7
-     - 46.3
+     - 221.5
+     - 101.8
+     - 280.0
+     - 42.8
    * - register port in
      - 4,500
      - 5,500
-     - 181.9
-     - 91.7
-     - 5,283.1
-     - 31.2
+     - 205.0
+     - 107.0
+     - 5,260.0
+     - 28.3
    * - register port out
      - 4,500
      - 5,500
-     - 218.1
-     - 119.7
-     - 5,246.9
-     - 45.8
+     - 137.9
+     - 82.7
+     - 5,327.1
+     - 42.7
    * - ``scan_in[6:0]``
      - 235.3
      - 941.2
-     - 151.6
-     - 108.3
-     - 754.6
-     - 42.4
+     - 217.7
+     - 108.6
+     - 688.5
+     - 41.2
    * - ``scan_out[6:0]``
      - 235.3
      - 941.2
-     - 377.5
-     - 204.9
-     - 528.7
-     - 73.7
+     - 452.4
+     - 262.1
+     - 453.8
+     - 100.0
    * - ``scan_in[7]``
      - 2,000
      - 8,000
-     - 137.5
-     - 63.5
-     - 7,827.5
-     - 33.9
+     - 142.3
+     - 66.3
+     - 7,822.7
+     - 36.8
    * - ``scan_out[7]``
      - 2,000
      - 8,000
-     - 85.8
-     - 50.0
-     - 7,879.2
-     - 38.9
+     - 78.2
+     - 46.7
+     - 7,886.8
+     - 35.5
 
 These margins are nominal. Sign-off times the same ports with 5% OCV and from the early or late arrival of its
-reference flop, and its worst port slacks in r7 are smaller: output setup +256.0 ps at SS (``ins_ready``), input
-hold +17.5 ps at SS (``scan_in[3]``) and +10.4 ps at TT (``tick_advance_to[0]``), and output hold +47.4 ps at FF
-(``scan_out[7]``). The chip should therefore keep at least the budgeted minimum delays of 0 on every port.
+reference flop, and its worst port slacks in r8 are smaller: output setup +258.1 ps at SS (``tick_done``), input
+hold +25.1 ps at SS (``scan_in[0]``) and +6.6 ps at FF (``scan_in[3]``), and output hold +45.3 ps at FF
+(``tick_next_time[28]``). The chip should therefore keep at least the budgeted minimum delays of 0 on every port.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous (see Resets). They also reach ``ins_ready`` and ``reg_ack`` through
-the AND that drops each accept output at once, 427 to 437 ps after ``rst_n`` and 169 to 178 ps after
+the AND that drops each accept output at once, 433 to 443 ps after ``rst_n`` and 121 to 124 ps after
 ``reg_rst_n`` at SS. In ``shift`` both clocks run at 10 ns and every port has 2 ns each way. ``scan_mode`` also
 reaches ``scan_out[6:4]`` combinationally through the heap chains' clamps.
 
@@ -865,7 +868,7 @@ give the chains as a DEF ``SCANCHAINS`` section (``tws_scan.def``) and as a tabl
 traced on the final database, and the chain list gives each chain's flops in shift order from ``scan_in``. Each
 flop passes on its inverted output, so a chain of odd length returns its input inverted.
 
-.. list-table:: Scan chains (run r7)
+.. list-table:: Scan chains (run r8)
    :header-rows: 1
    :widths: 14 16 40 30
 
@@ -884,11 +887,11 @@ flop passes on its inverted output, so a chain of odd length returns its input i
    * - 4
      - ``clk``
      - heap, ``VDD_SW``
-     - 3,284
+     - 3,288
    * - 5 and 6
      - ``clk``
      - heap, ``VDD_SW``
-     - 3,283 each
+     - 3,287 each
    * - 7
      - ``reg_clk``
      - always on
@@ -896,12 +899,12 @@ flop passes on its inverted output, so a chain of odd length returns its input i
    * - all
      -
      -
-     - 13,426
+     - 13,438
 
 Shift runs at 100 MHz on both clocks, with ``scan_en`` and ``scan_mode`` high and ``VDD_SW`` on. ``scan_en``
 turns every clock gate on. ``scan_mode`` bypasses both reset synchronizers, opens the clamps, including the AND
 clamps through which chains 4 to 6 leave the heap, and stops ``HEAP_ISO`` from holding the heap in reset. In the
-functional modes both are held low. In r7 the ``shift`` mode closes with +148.1 ps of setup and +17.5 ps of hold
+functional modes both are held low. In r8 the ``shift`` mode closes with +125.2 ps of setup and +25.1 ps of hold
 at SS, and a random pattern shifted through all eight chains of the final netlist comes out intact.
 
 Power and IR drop
@@ -909,17 +912,12 @@ Power and IR drop
 
 The workload is one burst of the testbench's ``workload`` run, a tick in which the drain issues an event from the
 pool, a heap event moves into the wheel and a long-delay insert goes into the heap every cycle. Its window is the
-third burst, 242 edges from 2,768.9 to 3,052.3 ns (bench ``test=workload`` on the RTL). Power is taken at TT and
-0.7 V. It is an estimate, because the SRAM macros have typical-only views and each is taken at its view's power
-plus the 1.2 mW at full rate that the specification sets. The activity comes from a simulation without cell
-delays, so glitch power is left out.
+third burst, 242 edges from 2,768.9 to 3,052.3 ns (bench ``test=workload`` on the RTL), and r8's sign-off
+counted the activity over that window. Power is taken at TT and 0.7 V. It is an estimate, because the SRAM macros
+have typical-only views and each is taken at its view's power plus the 1.2 mW at full rate that the specification
+sets. The activity comes from a simulation without cell delays, so glitch power is left out.
 
-The power and drop figures below, the bump currents above and the IR maps are r7's, and r7 took its window from
-an earlier ``workload`` run. Every event of that burst left the heap root straight for the issue stream, so no
-pool bank, head table or occupancy bit switched and no event moved into the wheel. They leave out the power of
-those parts, and no sign-off run has yet measured the present window.
-
-.. list-table:: Power at the workload by rail (run r7, estimate)
+.. list-table:: Power at the workload by rail (run r8, estimate)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -928,43 +926,43 @@ those parts, and no sign-off run has yet measured the present window.
      - Power (mW)
      - Bumps
    * - ``VDD``
-     - 68.8
-     - 48.17
-     - 6, from 6.30 to 19.96 mA each
+     - 70.4
+     - 49.26
+     - 6, from 6.37 to 20.33 mA each
    * - ``VDD_SW``
-     - 58.5
-     - 40.93
-     - 4, from 8.70 to 25.12 mA each
+     - 59.4
+     - 41.56
+     - 4, from 8.80 to 25.34 mA each
    * - ``VSS``
-     - 127.3
-     - 89.10
-     - 10, from 6.40 to 23.26 mA each
+     - 129.7
+     - 90.81
+     - 10, from 6.98 to 23.53 mA each
 
-.. list-table:: Power at the workload by group (run r7, estimate)
+.. list-table:: Power at the workload by group (run r8, estimate)
    :header-rows: 1
    :widths: 40 20
 
    * - Group
      - Power (mW)
    * - macros
-     - 64.38
+     - 64.47
    * - clock tree
-     - 13.08
+     - 13.59
    * - sequential
-     - 8.42
+     - 8.57
    * - combinational
-     - 3.22
+     - 4.19
    * - total
-     - 89.10
+     - 90.81
 
-Of the macros' 64.38 mW, 47.58 mW is what their typical views give at the workload's activity and 16.80 mW is the
+Of the macros' 64.47 mW, 47.67 mW is what their typical views give at the workload's activity and 16.80 mW is the
 1.2 mW added for each of the 14.
 
 The drop is static, with ideal supplies at the feed points. It is linear in current, so the drop at 1.25 times the
 workload's power is 1.25 times the drop at the workload, and the specification's limit there is 3% of the supply
 (21 mV).
 
-.. list-table:: Static IR drop (run r7, estimate)
+.. list-table:: Static IR drop (run r8, estimate)
    :header-rows: 1
    :widths: 12 15 13 15 13 32
 
@@ -975,27 +973,27 @@ workload's power is 1.25 times the drop at the workload, and the specification's
      - 1.25 times (%)
      - Worst node
    * - ``VDD``
-     - 9.35
+     - 9.40
      - 1.34
-     - 11.69
-     - 1.67
+     - 11.75
+     - 1.68
      - ``u_heads/u_drain_copy/u_macro`` (70.82, 76.56)
    * - ``VDD_SW``
-     - 11.48
-     - 1.64
-     - 14.35
-     - 2.05
+     - 11.57
+     - 1.65
+     - 14.46
+     - 2.07
      - ``u_heap/level[4]`` payload macro (219.48, 24.72)
    * - ``VSS``
-     - 11.83
-     - 1.69
-     - 14.78
-     - 2.11
+     - 11.91
+     - 1.70
+     - 14.88
+     - 2.13
      - ``u_heap/level[5]`` payload macro (219.48, 57.12)
 
 The drop of the chip's own grid, the bumps and the package comes on top of these figures, since the two drops
 add. The 3% limit belongs to the block alone, so the chip's share must be budgeted separately. The per-rail maps
-(``runs/r7_ir_VDD.png``, ``runs/r7_ir_VDD_SW.png`` and ``runs/r7_ir_VSS.png``) show where the drop lies, with the
+(``runs/r8_ir_VDD.png``, ``runs/r8_ir_VDD_SW.png`` and ``runs/r8_ir_VSS.png``) show where the drop lies, with the
 bumps, the fence and the worst point marked.
 
 Not checked, or resting on estimates
@@ -1005,18 +1003,18 @@ Not checked, or resting on estimates
   OCV derate than the cells, and their power is that view plus 1.2 mW each, so every power and IR figure is an
   estimate.
 * The DRC deck ran on 74 of the die's 368 windows, as sign-off draws them, and the macros enter it as their LEF
-  pins alone. Its 90,422 markers in 16 rules that stock blocks break too were not judged.
+  pins alone. Its 91,283 markers in 16 rules that stock blocks break too were not judged.
 * Current density was not checked, because the ASAP7 technology LEF has no limits. The largest current in one
-  grid segment at r7's workload is 2.27 mA on ``VDD`` (M9), 3.67 mA on ``VDD_SW`` (M8) and 2.40 mA on ``VSS``
+  grid segment at r8's workload is 2.31 mA on ``VDD`` (M9), 3.77 mA on ``VDD_SW`` (M8) and 2.42 mA on ``VSS``
   (M8), for the chip's own rules.
 * Antennas were not checked, since the kit has no antenna rules, and the layout has no antenna diodes.
 * The drop is static only. Dynamic drop and the inrush when ``VDD_SW`` is switched on were not analysed.
 * The Liberty views give ``VDD``, ``VDD_SW`` and ``VSS`` as plain input pins without a supply group, so the
   domain of each port comes from the UPF alone. They were written under the flow's functional constraints, which
   leave the scan controls free, and there are none at TT.
-* The views' hold figures can be more lenient than sign-off. At ``scan_in[3]`` the slow view gives 203.2 ps,
-  while sign-off's path at SS needs about 226 ps at the pin (the flop's clock at 302.2 ps and its 5.7 ps hold, less
-  81.6 ps from the pin to its scan input).
+* The views' hold figures can be more lenient than sign-off. At ``scan_in[0]`` the slow view gives 198.6 ps,
+  while sign-off's path at SS needs about 221 ps at the pin (the flop's clock at 291.9 ps and its 5.3 ps hold, less
+  76.3 ps from the pin to its scan input).
 * The clock figures take the constraints' BUFx4 as the driver of each clock pin. The chip's own driver and slew at
   the pin shift them.
 * Timing includes no crosstalk delay, since OpenSTA does not analyse it, and the on-chip variation is a flat 5%.
@@ -1026,10 +1024,10 @@ Rebuilding
 ==========
 
 ``make views`` rebuilds the views from a clean checkout into ``build/views/``. It runs the flow to GDS first,
-which took 1 h 17 min on 8 threads in r7, and the views themselves took 4 minutes. ``make signoff`` also runs
-sign-off and the project's own checks, 1 h 58 min in all in r7. Earlier builds on a slower machine took about
-four hours. The tools are those installed with this
-environment:
+which took 3 h 13 min on 8 threads in r8 (global routing 49 min and detailed routing 1 h 10 min of it), and the
+views themselves took 8 minutes. ``make signoff`` also runs sign-off and the project's own checks, 2 h 44 min in
+all in r8. Sign-off took 2 h 28 min of that, and its ``rtl`` check alone ran for 8,866 s. The tools are those
+installed with this environment:
 
 .. list-table::
    :header-rows: 1
@@ -1065,4 +1063,5 @@ The figures in these notes come from four scripts, run on the build and on sign-
    python3 scripts/rail_power.py --signoff build/signoff/tws
 
 The clock script runs one OpenROAD session a corner. Its figures over every sink at SS and FF equal those of the
-project's own clock check in r7.
+project's own clock check in r8. Sign-off's worst port slacks under Port timing and its ``scan_in[0]`` hold path
+are read from its own timing reports, ``build/signoff/tws/timing/func/CORNER/sta.tsv`` and ``hold.rpt``.
