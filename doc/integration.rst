@@ -9,10 +9,9 @@ placed cells and 14 SRAM macros. The overflow heap and four of the macros sit in
 the switched supply ``VDD_SW``, and the rest of the block is on ``VDD``. Signals use M1 to M7, and M8 and M9
 carry power only.
 
-Every figure here comes from run r8, apart from the power-cycle simulation under Heap power, which is r7's. Run r8
-took a clean clone with the flow inputs of commit 9a79ebf through the flow to GDS and the views, then ran ``make
-signoff SIGNOFF_ARGS=--record`` at commit 5b79946, which has the same RTL and flow inputs. Sign-off gave SIGNOFF
-PASS with 28 checks passed. How the block works and what is seen at its pins are given in *tws specification* and
+Every figure here comes from run r8. It took a clean clone with the flow inputs of commit 9a79ebf through the flow
+to GDS and the views, then ran ``make signoff SIGNOFF_ARGS=--record`` at commit 5b79946, which has the same RTL and
+flow inputs. Sign-off gave SIGNOFF PASS with 28 checks passed. How the block works and what is seen at its pins are given in *tws specification* and
 *tws ports and registers*, and these notes give only what the chip needs from them.
 
 Views
@@ -851,7 +850,7 @@ Events held in the heap at power-down are lost without a count or a flag, so sof
 first if it needs the number. While the heap is off, inserts with a delay of 256 or more are dropped and counted
 with ``DROP_HEAP_OFF``, and wheel events are not affected. After power-up ``HEAP_COUNT`` reads 0, and every insert
 accepted after ``reg_ack`` of the last write has risen sees the heap on. The four-state power-cycle simulation of
-the r7 netlist passes through both sequences in traffic, with the heap's outputs driven unknown while it is
+the r8 netlist passes through both sequences in traffic, with the heap's outputs driven unknown while it is
 isolated.
 
 The power intent gives two states, ``heap_on`` and ``heap_off``, with both supplies at 0.63 to 0.77 V when on.
