@@ -503,14 +503,18 @@ are:
 * At most one operation starts per cycle.
 * A plain insert may go to either subheap in any cycle, and goes to the one with more free entries.
 * A delete or replace in subheap s may start only if the operation started in the previous cycle was not in s,
-  unless both are forced sinks (below). So two operations that compare on one path are two cycles apart, and each
-  reads keys that were settled a cycle earlier.
-* Inserts are never delayed. When a delete or replace waits out its turn on subheap s, the insert of that cycle
-  goes to the other subheap if it has room. When the other subheap is full, the insert goes to s and the delete
-  waits again, so inserts on every edge can hold it back until s is full (design review H2, open).
+  unless it is a forced sink (below) that follows a forced sink or a plain insert, on the other side of level 2.
+  So two operations that compare on one path are two cycles apart, and each reads keys that were settled a cycle
+  earlier.
+* Inserts are never delayed. When a delete or replace, or the fill of a hole (below), waits out its turn on
+  subheap s, the insert of that cycle goes to the other subheap if it has room. When the other subheap is full,
+  the insert goes to s. A top due now that waits behind it then leaves by a forced sink that follows the insert,
+  or without an operation, so inserts on every edge do not hold a due top back.
 
-When both subheaps are full and fewer than 255 events are held, the root queue is empty, and an insert goes
-straight into the root. This is how the 255th entry is reached.
+When both subheaps are full and fewer than 255 events are held, the root queue holds at most one entry, since at
+most one subheap top is a hole, and an insert goes straight into the queue (a root insert). It becomes the root
+when the queue is empty or the root is taken in that cycle, and the next root otherwise. This is how the 255th
+entry is reached.
 
 Keys due now are all equal and the smallest that the heap can hold, since no event is ever overdue. A delete or
 replace whose subheap top has a child due now therefore needs no compare at level 1: it moves that child up, and
@@ -523,6 +527,14 @@ its payload from the entry or the write port. No step writes the other child in 
 a subheap alternate between the two sides of level 2, and each side still sees an operation only every other cycle,
 as the steps below need.
 
+A forced sink may also follow a plain insert one cycle behind in the same subheap, on the side of level 2 that the
+insert does not take. An insert carries a key that is never due and never displaces a top due within 256 ticks,
+so the top and the due child on the other side stay as they are. The insert's side is therefore fixed at its
+start: the start logic picks it from the free counts of level 2, less one on the side of the insert one cycle
+ahead in the same subheap, and level 1 takes it. The counts may miss an entry that a delete ahead gives back,
+never one taken, so the side always has room; when neither side shows room, the insert's side is not fixed and no
+sink follows it.
+
 Whether the other child will be due is known from registered state. After a sink that started in its turn it is
 the other child's key as the step at level 2 leaves it. After a forced sink that followed another, the step at
 level 2 is about to rewrite that child, and level 1 tells from its fetch of the grandchildren whether a key due now
@@ -532,18 +544,24 @@ node is, because an item is never due.
 
 A run of forced sinks ends when one side of level 2 has no key due left. The next sink in that subheap would have
 to wait a cycle, so the queue instead takes the child that the last sink is moving up, without starting an
-operation. The top of the subheap is then a hole. The next operation in that subheap is a sink that fills it, a
-replace when a heap insert comes in that cycle and a delete otherwise, and it moves nothing into the queue. A hole
-is never shown to the time unit, takes no plain insert and keeps ``busy`` high. In those cycles a refill from the
-other subheap waits unless its top is due too, so that a near event does not take the queue ahead of the last due
-ones.
+operation. In the same way, a top due now that waits behind a plain insert in its own subheap, with no forced sink
+to follow the insert, goes into the queue without an operation. The top of the subheap is then a hole. Either
+take needs a free next root and no hole in the heap, so there is at most one hole, and with a root insert in the
+same cycle it needs an empty queue, where the top becomes the root and the insert the next root. The hole is
+filled by a sink in its subheap's turn, a replace when a heap insert comes in that cycle and a delete otherwise,
+which moves nothing into the queue; a forced sink that follows a plain insert may fill it too. Until then a plain
+insert into that subheap passes under the hole: level 1 meets a node smaller than any key, keeps the hole and
+carries the insert down. A hole is never shown to the time unit and keeps ``busy`` high. While it lasts, a refill
+from the other subheap waits unless its top is due too, so that a near event does not take the queue ahead of
+the last due ones, and a trade in the other subheap waits while the hole may be filled.
 
 Forced sinks keep the rate only while both sides of a subheap hold keys due now, so inserts spread equal keys over
 the two sides. A tick that fills a whole subheap keeps both sides due to its last event and leaves with no gap at
 all. A smaller one can end a run with one side empty and lose an edge before its last event. At the start an insert chooses the child with the larger key, and when both children hold the key
 that it carries down, it takes the two sides in turn. It takes the chosen side only when that side has room, and
-otherwise the one with more free entries, as before. The choice reads level 2 as the insert on level 2 in that
-cycle leaves it, so inserts two cycles apart into one subheap see each other.
+otherwise the one with more free entries, as before. The choice reads level 2 as the inserts on levels 1 and 2 in
+that cycle leave it, the one on level 1 with the side fixed at its start and the key that it carries down, so
+inserts one and two cycles apart into one subheap see each other.
 
 Leaving the heap
 ----------------
@@ -563,12 +581,13 @@ events.
 Each cycle the heap starts at most one operation, chosen in this order:
 
 * With a heap insert in the cycle, when no next root is held and a subheap top is due within 256 ticks, the top
-  moves into the queue and the insert sinks into its place, as one replace. Otherwise the insert goes to a subheap
-  with room, or into an empty queue when both subheaps are full.
+  moves into the queue and the insert sinks into its place, as one replace. Otherwise a hole whose turn it is
+  takes the insert as the item of its fill, or the insert goes to a subheap with room, or into the queue when both
+  subheaps are full.
 * Without a heap insert, a top due within 256 ticks refills the queue by a delete when no next root is held.
   Otherwise the next root trades places with a top that is due now while the next root is not, or with a top
   within 256 ticks while the next root is beyond the window. The trade is a replace that sinks the next root into
-  the top's subheap.
+  the top's subheap. Otherwise a hole whose turn it is is filled by a delete.
 
 The root itself never trades, because the top may take it in the same cycle. A top that moves into the queue
 becomes the root when the queue is empty, or when it is due now while the root is not, or within the window while

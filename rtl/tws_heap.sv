@@ -276,6 +276,7 @@ module tws_heap #(
   logic [1:0]  fast_q;
   logic [1:0]  take_ready;
   logic [1:0]  hole_q;
+  logic [1:0]  top_entry_valid;
 
   for (genvar s = 0; s < 2; s++) begin : top
     logic record_hit;
@@ -284,7 +285,8 @@ module tws_heap #(
     assign record_hit = record_valid[1] & (record_position[1][0] == 1'(s));
     assign written = level_write[1] & (level_position[1][0] == 1'(s));
 
-    assign top_valid_now[s] = !hole_q[s] & (record_hit ? record_key_valid[1] : level_valid[1][s]);
+    assign top_entry_valid[s] = record_hit ? record_key_valid[1] : level_valid[1][s];
+    assign top_valid_now[s] = !hole_q[s] & top_entry_valid[s];
     assign top_word[s] = record_hit ? record_key[1] : level_key[1][s*23 +: 23];
     assign top_data[s] = current_payload[1][s*42 +: 42];
     assign top_room[s] = top_free[s] != '0;
@@ -340,8 +342,14 @@ module tws_heap #(
   // Start of an operation, from registered state and the insert alone
   logic       previous_valid_q;
   logic       previous_subheap_q;
+  logic       previous_insert_q;
+  logic       previous_sure_q;
+  logic       previous_right_q;
   logic       insert;
   logic [1:0] allowed;
+  logic [1:0] follow_ok;
+  logic [1:0] take_top;
+  logic [1:0] hole_ready;
   logic [1:0] top_over_next;
   logic [1:0] wanted;
   logic [1:0] refill;
@@ -354,20 +362,71 @@ module tws_heap #(
   logic       full_q;
 
   assign insert = ins_valid & !full_q;
-  assign allowed[0] = !(previous_valid_q & !previous_subheap_q) | fast_q[0];
-  assign allowed[1] = !(previous_valid_q & previous_subheap_q) | fast_q[1];
+
+  // Children of both tops as the step at level 2 leaves them, with the
+  // level-2 record and the free count of the level-2 step forwarded. A key
+  // that the level-2 step writes now is marked late, and level 1 takes it
+  // from the record.
+  logic [3:0]      pair_valid;
+  logic [4*23-1:0] pair_key;
+  logic [4*6-1:0]  pair_free;
+  logic [3:0]      pair_late;
+  logic [3:0]      child_due;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      pair_valid[k] = level_valid[2][k];
+      pair_key[k*23 +: 23] = level_key[2][k*23 +: 23];
+      pair_free[k*6 +: 6] = level_free[2][k*6 +: 6];
+      if (level_active[2] && level_position[2][1:0] == 2'(k)) begin
+        pair_free[k*6 +: 6] = level_node_free[2][5:0];
+      end
+      if (record_valid[2] && record_position[2][1:0] == 2'(k)) begin
+        pair_valid[k] = record_key_valid[2];
+        pair_key[k*23 +: 23] = record_key[2];
+      end
+      pair_late[k] = level_write[2] && level_position[2][1:0] == 2'(k);
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : child
+    assign child_due[k] = (level_active[2] && level_position[2][1:0] == 2'(k)) ? level_step_due[2] :
+                          pair_valid[k] & is_due(pair_key[k*23 +: 22], now_q);
+  end
+
+  // Turns. A delete or replace in s waits a cycle after any operation in s,
+  // with two exceptions that need no compare at level 1. A forced sink may
+  // follow a forced sink on the other side (fast_q). It may also follow a
+  // plain insert whose side was fixed at its start, on the side that the
+  // insert does not take: an insert never displaces a top due within 256
+  // ticks, and carries a key that is never due, so the top and the due child
+  // stay as they are.
+  for (genvar s = 0; s < 2; s++) begin : turns
+    assign follow_ok[s] = previous_insert_q & previous_sure_q & (previous_subheap_q == 1'(s)) &
+                          child_due[{1'(s), !previous_right_q}];
+    assign allowed[s] = !(previous_valid_q & (previous_subheap_q == 1'(s))) | fast_q[s] | follow_ok[s];
+    assign hole_ready[s] = hole_q[s] & allowed[s];
+  end
 
   // A near top moves into the queue when the next root is free, but not while
   // the other subheap ends a run of due keys with a take and a hole. A next root
   // that is not due trades places with a top that is, and a next root beyond
-  // the window trades places with a top inside it. The exposed root never
-  // trades, because the wheel side may take it in the same cycle.
+  // the window trades places with a top inside it, once a hole that may be
+  // filled in the other subheap is filled. The exposed root never trades,
+  // because the wheel side may take it in the same cycle.
   for (genvar s = 0; s < 2; s++) begin : want
     assign top_over_next[s] = (top_due[s] & !next_due) | (top_near[s] & !next_near);
     assign wanted[s] = next_valid_q ? top_over_next[s] : top_near[s];
-    assign refill[s] = !next_valid_q & top_near[s] & allowed[s] & !((take_ready[1-s] | hole_q[1-s]) & !top_due[s]);
-    assign trade[s] = next_valid_q & top_over_next[s] & allowed[s];
-    assign waiting[s] = wanted[s] & !allowed[s];
+    assign refill[s] = !next_valid_q & top_near[s] & allowed[s] &
+                       !((take_ready[1-s] | take_top[1-s] | hole_q[1-s]) & !top_due[s]);
+    assign trade[s] = next_valid_q & top_over_next[s] & allowed[s] & !hole_ready[1-s];
+    assign waiting[s] = (wanted[s] | hole_q[s]) & !allowed[s];
+
+    // A top due now that waits behind a plain insert in its own subheap, with
+    // no forced sink to follow the insert, leaves for the queue without an
+    // operation and leaves a hole.
+    assign take_top[s] = previous_insert_q & (previous_subheap_q == 1'(s)) & !follow_ok[s] & !next_valid_q &
+                         top_due_q[s] & time_still & !hole_q[s];
   end
 
   // Between two equal candidates we take the subheap that the last operation
@@ -378,15 +437,17 @@ module tws_heap #(
                                      ((top_due[1] == top_due[0]) & fast_q[0]));
 
   // When a forced sink is one cycle ahead and no sink can follow it, the queue
-  // may still take the due child that it moves up, without an operation. The
-  // top is then a hole until a sink, with the next insert as its item if there
-  // is one, fills it. A hole is never shown and takes no plain insert.
+  // may still take the due child that it moves up, without an operation, and
+  // so may a top that waits behind a plain insert (take_top). The top is then
+  // a hole until a sink in its turn, with the insert of that cycle as its item
+  // if there is one, fills it. A hole is never shown, and a plain insert passes
+  // under it. There is at most one hole.
   logic take_only;
   logic take_subheap;
   logic hole_fill;
   logic hole_subheap;
 
-  assign take_subheap = take_ready[1];
+  assign take_subheap = take_ready[1] | take_top[1];
   assign hole_subheap = hole_q[1];
 
   // The subheap whose top leaves, or whose hole is filled. It waits for no
@@ -395,7 +456,9 @@ module tws_heap #(
                         (|hole_q) ? hole_subheap : take_subheap;
 
   // Inserts go to the subheap with more free entries, but away from one whose
-  // delete waits out its turn, so that inserts never starve it.
+  // delete or hole fill waits out its turn. When the other subheap has no
+  // room, the insert goes there all the same, and a due top behind it leaves
+  // by a forced sink that follows the insert, or without an operation.
   always_comb begin
     if (waiting[0] && top_room[1]) begin
       insert_subheap = 1'b1;
@@ -428,8 +491,9 @@ module tws_heap #(
   assign item_key = insert ? {insert_wrap, ins_entry[21:0]} : {next_wrap, next_key_q};
   assign item_payload = insert ? ins_entry[63:22] : next_payload_q;
 
-  // When both subheaps are full, fewer than 255 held means an empty queue, and
-  // the insert goes straight into the root (how 255 is reached).
+  // When both subheaps are full, fewer than 255 held means at most one entry
+  // in the queue, since at most one top is a hole, and the insert goes
+  // straight into the queue (how 255 is reached).
   always_comb begin
     start_insert = 1'b0;
     start_sink = 1'b0;
@@ -441,7 +505,7 @@ module tws_heap #(
         start_sink = 1'b1;
         start_subheap = refill_subheap;
         sink_item_valid = 1'b1;
-      end else if (|hole_q) begin
+      end else if (|hole_ready) begin
         start_sink = 1'b1;
         start_subheap = hole_subheap;
         sink_item_valid = 1'b1;
@@ -458,7 +522,7 @@ module tws_heap #(
       start_sink = 1'b1;
       start_subheap = trade_subheap;
       sink_item_valid = 1'b1;
-    end else if (|hole_q) begin
+    end else if (|hole_ready) begin
       start_sink = 1'b1;
       start_subheap = hole_subheap;
     end
@@ -466,8 +530,11 @@ module tws_heap #(
 
   // A hole fill moves nothing into the queue
   assign hole_fill = |hole_q & !(|refill) & !(|trade);
-  assign take_only = (|take_ready) & !next_valid_q & !start_sink & !(start_insert & insert_subheap == take_subheap) &
-                     !root_insert;
+  // A take without an operation needs a place in the queue. With a root
+  // insert in the same cycle, the queue must be empty, and the top then goes
+  // ahead of the insert.
+  assign take_only = ((|take_ready) | (|take_top)) & !next_valid_q & !start_sink & !(|hole_q) &
+                     !(root_insert & root_valid_q);
   assign top_moves = (start_sink & !hole_fill) | take_only;
 
   for (genvar s = 0; s < 2; s++) begin : hole
@@ -494,29 +561,26 @@ module tws_heap #(
     previous_subheap_q <= start_subheap;
   end
 
-  // Level 1 requests. Level 1 picks the children of its top from all four
-  // entries of level 2, with the level-2 record and the free count of the
-  // level-2 step forwarded. A key that the level-2 step writes now is marked
-  // late, and level 1 takes it from the record.
-  logic [3:0]      pair_valid;
-  logic [4*23-1:0] pair_key;
-  logic [4*6-1:0]  pair_free;
-  logic [3:0]      pair_late;
+  // A plain insert goes down the side fixed at its start when the free
+  // counts show room there, counting the insert one cycle ahead of it in the
+  // same subheap. The counts may still miss a free entry that a delete ahead
+  // gives back, never one taken, so the side is sure.
+  logic insert_right;
+  logic insert_sure;
+  logic insert_down;
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      pair_valid[k] = level_valid[2][k];
-      pair_key[k*23 +: 23] = level_key[2][k*23 +: 23];
-      pair_free[k*6 +: 6] = level_free[2][k*6 +: 6];
-      if (level_active[2] && level_position[2][1:0] == 2'(k)) begin
-        pair_free[k*6 +: 6] = level_node_free[2][5:0];
-      end
-      if (record_valid[2] && record_position[2][1:0] == 2'(k)) begin
-        pair_valid[k] = record_key_valid[2];
-        pair_key[k*23 +: 23] = record_key[2];
-      end
-      pair_late[k] = level_write[2] && level_position[2][1:0] == 2'(k);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_insert_q <= 1'b0;
+      previous_sure_q <= 1'b0;
+    end else begin
+      previous_insert_q <= start_insert;
+      previous_sure_q <= start_insert & insert_sure & insert_down;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    previous_right_q <= insert_right;
   end
 
   // Forced sinks. Keys due now are the smallest there can be, so a sink whose
@@ -527,8 +591,8 @@ module tws_heap #(
   // forced to the other child, whose key no step is writing. Consecutive
   // sinks in one subheap therefore alternate sides at level 2, where each
   // side still sees one operation every two cycles.
-  logic [3:0] child_due;
   logic       fast_start;
+  logic       follow_start;
   logic       left_due;
   logic       right_due;
   logic       start_forced;
@@ -537,18 +601,16 @@ module tws_heap #(
   logic [1:0] side_q;
   logic [1:0] child_index;
 
-  for (genvar k = 0; k < 4; k++) begin : child
-    assign child_due[k] = (level_active[2] && level_position[2][1:0] == 2'(k)) ? level_step_due[2] :
-                          pair_valid[k] & is_due(pair_key[k*23 +: 22], now_q);
-  end
-
   assign fast_start = fast_q[sink_subheap];
   assign left_due = child_due[{sink_subheap, 1'b0}];
   assign right_due = child_due[{sink_subheap, 1'b1}];
   assign start_forced = fast_start | left_due | right_due;
-  // Sides alternate, so that the two sides of a subheap run dry together
+  // A sink that follows a plain insert takes the other side. Otherwise sides
+  // alternate, so that the two sides of a subheap run dry together.
+  assign follow_start = previous_insert_q & previous_sure_q & (previous_subheap_q == sink_subheap);
   assign start_right = fast_start ? !side_q[sink_subheap] :
-                                    (left_due & right_due) ? !side_q[sink_subheap] : !left_due;
+                       follow_start ? !previous_right_q :
+                       (left_due & right_due) ? !side_q[sink_subheap] : !left_due;
 
   // After a forced sink one cycle ahead, the step below it is about to write
   // the other child, and level 1 forecasts that write from its fetch.
@@ -590,18 +652,27 @@ module tws_heap #(
 
   assign insert_key = {insert_wrap, ins_entry[21:0]};
 
-  // Children as an insert on level 2 leaves them, so that inserts two cycles
-  // apart in one subheap see each other
+  // Children as the inserts on levels 1 and 2 leave them, so that inserts one
+  // and two cycles apart in one subheap see each other. The insert on level 1
+  // is the one started in the last cycle, with the side fixed then and the key
+  // that it carries down.
+  logic [22:0] ahead_key_q;
+  logic [22:0] carried_key;
   logic [3:0]  landing_valid;
   logic [22:0] landing_key [4];
 
   for (genvar k = 0; k < 4; k++) begin : landing
-    logic passing;
+    logic        passing;
+    logic        ahead;
+    logic [22:0] below_key;
 
     assign passing = level_insert_valid[2] && level_position[2][1:0] == 2'(k) &&
                      key_less(1'b1, level_insert_key[2], pair_valid[k], pair_key[k*23 +: 23]);
-    assign landing_valid[k] = pair_valid[k] | passing;
-    assign landing_key[k] = passing ? level_insert_key[2] : pair_key[k*23 +: 23];
+    assign below_key = passing ? level_insert_key[2] : pair_key[k*23 +: 23];
+    assign ahead = previous_sure_q && {previous_subheap_q, previous_right_q} == 2'(k) &&
+                   key_less(1'b1, ahead_key_q, pair_valid[k] | passing, below_key);
+    assign landing_valid[k] = pair_valid[k] | passing | ahead;
+    assign landing_key[k] = ahead ? ahead_key_q : below_key;
   end
 
   for (genvar s = 0; s < 2; s++) begin : steering
@@ -639,6 +710,35 @@ module tws_heap #(
     end
   end
 
+  // Side of a plain insert, fixed at its start. The free counts of level 2
+  // lose one on the side of the insert one cycle ahead in the same subheap,
+  // or on both sides when its side was not sure.
+  logic [5:0] free_left;
+  logic [5:0] free_right;
+  logic       ahead_here;
+  logic       room_left;
+  logic       room_right;
+  logic       prefer_right;
+
+  assign free_left = pair_free[{insert_subheap, 1'b0}*6 +: 6];
+  assign free_right = pair_free[{insert_subheap, 1'b1}*6 +: 6];
+  assign ahead_here = previous_insert_q & (previous_subheap_q == insert_subheap);
+  assign room_left = free_left > 6'(ahead_here & !(previous_sure_q & previous_right_q));
+  assign room_right = free_right > 6'(ahead_here & !(previous_sure_q & !previous_right_q));
+  assign prefer_right = steer[insert_subheap] ? steer_right[insert_subheap] : free_right > free_left;
+  assign insert_right = prefer_right ? room_right : !room_left;
+  assign insert_sure = room_left | room_right;
+  assign insert_down = top_valid_now[insert_subheap] | hole_q[insert_subheap];
+
+  // The key that the insert carries to level 2
+  assign carried_key = (!hole_q[insert_subheap] &&
+                        key_less(top_valid_now[insert_subheap], top_word[insert_subheap], 1'b1, insert_key)) ?
+                       top_word[insert_subheap] : insert_key;
+
+  always_ff @(posedge clk) begin
+    ahead_key_q <= carried_key;
+  end
+
   for (genvar s = 0; s < 2; s++) begin : top_count
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -656,16 +756,18 @@ module tws_heap #(
   assign load_item_valid[1] = start_insert | sink_item_valid;
   assign load_item_key[1] = item_key;
   assign load_item_payload[1] = item_payload;
-  assign load_node_valid[1] = top_valid_now[insert_subheap];
-  assign load_node_key[1] = top_word[insert_subheap];
+  // Under a hole, the insert meets a node smaller than any key, so it keeps
+  // the hole and carries its item down.
+  assign load_node_valid[1] = top_valid_now[insert_subheap] | hole_q[insert_subheap];
+  assign load_node_key[1] = hole_q[insert_subheap] ? 23'd0 : top_word[insert_subheap];
   assign load_node_free[1] = start_insert ? top_free[insert_subheap] - 7'd1 :
                                             top_free[sink_subheap] + 7'(!sink_item_valid);
   assign load_pair_valid[1] = pair_valid;
   assign load_pair_key[1] = pair_key;
   assign load_pair_free[1] = pair_free;
   assign load_pair_late[1] = pair_late;
-  assign load_chosen[1] = start_sink ? start_forced : start_insert & steer[insert_subheap];
-  assign load_chosen_right[1] = start_sink ? start_right : steer_right[insert_subheap];
+  assign load_chosen[1] = start_sink ? start_forced : start_insert;
+  assign load_chosen_right[1] = start_sink ? start_right : insert_right;
   assign read_enable[1] = start_insert;
   assign read_index[1] = {7'd0, start_subheap};
   assign above_active[1] = start_insert | start_sink;
@@ -708,7 +810,16 @@ module tws_heap #(
     stay_valid = root_valid_q;
     behind_from = FROM_NEXT;
     behind_valid = next_valid_q;
-    if (root_insert) begin
+    if (root_insert && top_moves) begin
+      // Only into an empty queue, and the top is within the window
+      stay_from = FROM_TOP;
+      stay_valid = 1'b1;
+      behind_from = FROM_INSERT;
+      behind_valid = 1'b1;
+    end else if (root_insert && root_valid_q) begin
+      behind_from = FROM_INSERT;
+      behind_valid = 1'b1;
+    end else if (root_insert) begin
       stay_from = FROM_INSERT;
       stay_valid = 1'b1;
     end else if (top_moves) begin
@@ -727,10 +838,11 @@ module tws_heap #(
     end
   end
 
-  assign leave_valid = top_moves | next_valid_q;
+  assign leave_valid = top_moves | root_insert | next_valid_q;
 
-  // Entries that may stand in the queue in the next cycle
-  assign from_child = fast_start | take_only;
+  // Entries that may stand in the queue in the next cycle. A take without an
+  // operation after a forced sink takes the child that the sink moves up.
+  assign from_child = fast_start | (take_only & (|take_ready));
   assign top_key_in = from_child ? pair_key[child_index*23 +: 22] : top_word[sink_subheap][21:0];
   assign top_payload_in = from_child ? current_payload[2][child_index*42 +: 42] : top_data[sink_subheap];
 
@@ -765,6 +877,10 @@ module tws_heap #(
         behind_key = top_key_in;
         behind_payload = top_payload_in;
       end
+      FROM_INSERT: begin
+        behind_key = ins_entry[21:0];
+        behind_payload = ins_entry[63:22];
+      end
       default: begin
         behind_key = next_key_q;
         behind_payload = next_payload_q;
@@ -772,8 +888,10 @@ module tws_heap #(
     endcase
   end
 
-  assign leave_key = top_moves ? top_key_in : next_key_q;
-  assign leave_payload = top_moves ? top_payload_in : next_payload_q;
+  // After a take the root is the top that moves in, or a root insert, or the
+  // next root
+  assign leave_key = top_moves ? top_key_in : root_insert ? ins_entry[21:0] : next_key_q;
+  assign leave_payload = top_moves ? top_payload_in : root_insert ? ins_entry[63:22] : next_payload_q;
 
   assign stay_flags = {is_due(stay_key, now_q), is_near(stay_key, now_q)};
   assign leave_flags = {is_due(leave_key, now_q), is_near(leave_key, now_q)};
@@ -820,7 +938,7 @@ module tws_heap #(
   logic next_clk;
   logic next_clock_enable;
 
-  assign next_clock_enable = top_moves | swap | !rst_n;
+  assign next_clock_enable = top_moves | root_insert | swap | !rst_n;
 
   tws_clock_gate u_next_clock_gate (
     .clk         (clk),

@@ -100,6 +100,8 @@ module heap_unit_tb;
   bit  previous_start = 1'b0;
   int  previous_subheap = 0;
   bit  previous_forced = 1'b0;
+  bit  previous_sure_insert = 1'b0;
+  bit  previous_insert_right = 1'b0;
   int  forced_sinks = 0;
   int  follow_sinks = 0;
   bit  previous_right = 1'b0;
@@ -323,9 +325,15 @@ module heap_unit_tb;
         end
       end
     end
+    // A plain insert whose side was sure goes down that side
+    if (dut.level[1].u_level.active && dut.level[1].u_level.op_insert && dut.level[1].u_level.go_down &&
+        previous_sure_insert && dut.level[1].u_level.go_right != previous_insert_right) begin
+      fail("plain insert leaves the side fixed at its start");
+    end
     if (dut.start_sink) begin
       if (previous_start && previous_subheap == subheap &&
-          !(previous_forced && dut.load_chosen[1] && dut.load_chosen_right[1] != previous_right)) begin
+          !(previous_forced && dut.load_chosen[1] && dut.load_chosen_right[1] != previous_right) &&
+          !(previous_sure_insert && dut.load_chosen[1] && dut.load_chosen_right[1] != previous_insert_right)) begin
         fail("delete follows an operation on its own subheap");
       end
       if (!ins_valid && dut.next_valid_q) trades++;
@@ -352,6 +360,8 @@ module heap_unit_tb;
     end
     previous_forced = dut.start_sink & dut.load_chosen[1];
     previous_right = dut.load_chosen_right[1];
+    previous_sure_insert = dut.start_insert & dut.insert_sure & dut.insert_down;
+    previous_insert_right = dut.insert_right;
 
     // A forced step moves up a child that is due now
     if (dut.level[1].u_level.active && !dut.level[1].u_level.op_insert && dut.level[1].u_level.op_chosen) begin
