@@ -217,24 +217,26 @@ Rows that only the layout could cover name run r4, whose ``make signoff`` passed
        the next cycle, so A's due top leaves only when A is full: 103 cycles after the advance with 4 events due
        and 100 inserts, 70 with 60 and 150, 10 with 120 and 120.
      - serious
-     - Open, with no fix in the RTL yet. The intended fix lets a forced sink follow a plain insert one cycle behind, on the side
-       that the insert does not take, since an insert never displaces a due top, and lets a due top that waits
-       behind a plain insert leave without an operation.
-     - Heap unit bench ``+directed`` (``tests/cases/run_heap_directed.sh``), which fails on main at both
-       ``HEAP_FLOP_LEVELS`` and seeds 1 to 3
+     - A forced sink may follow a plain insert one cycle behind, on the side that the insert does not take, since
+       an insert never displaces a due top. The insert's side is fixed at its start. A due top that waits behind
+       a plain insert leaves without an operation (specification, Heap, Operations).
+     - Heap unit bench ``+directed`` (``tests/cases/run_heap_directed.sh``) at both ``HEAP_FLOP_LEVELS``: the
+       first due take 3 cycles after the advance in every case, and 100% for 120 events. The bench checks that
+       a sink follows an insert only on the other side and that the insert keeps its side.
    * - H3
      - A tick of 120 among 7 later events in A, with B full and a heap insert on every edge. The take without an
        operation gives way to the plain insert into A, and later a root insert holds takes back, so the tick
        issues at 96.0% to 97.6%.
      - serious
-     - Open, with no fix in the RTL yet. The intended fix keeps a take without an operation from giving way to a
-       plain insert, which then passes under the hole, and lets a root insert share its cycle with such a take.
-     - Heap unit bench ``+directed``, as H2
+     - A take without an operation no longer gives way to a plain insert, which passes under the hole. A root
+       insert shares an empty queue with such a take, goes behind a held root, and becomes the root when the
+       root is taken in its cycle. Hole fills take their turn, and there is at most one hole.
+     - Heap unit bench ``+directed``, as H2: 99.17% to 100% in every case
    * - H4
      - With B full, two inserts one cycle apart into A can take the same side, because steering sees an insert at
        level 2 but not one at level 1. A tick of 120 among 7 later events then issues at 97.56% (seed 3,
        ``HEAP_FLOP_LEVELS`` 4).
      - minor
-     - Open, with no fix in the RTL yet. The intended fix has each plain insert keep the side and key that it
-       carries, for the next insert's steering to count.
+     - Each plain insert keeps the side fixed at its start and the key that it carries, and the next insert's
+       steering counts them.
      - Heap unit bench ``+directed``, as H2
