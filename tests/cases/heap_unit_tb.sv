@@ -95,6 +95,11 @@ module heap_unit_tb;
   int  replaces = 0;
   int  trades = 0;
   int  root_inserts = 0;
+  int  root_inserts_behind = 0;
+  int  root_inserts_taking = 0;
+  int  inserts_under_hole = 0;
+  int  followed_inserts = 0;
+  int  top_takes = 0;
   int  waited_inserts = 0;
   int  due_wait = 0;
   bit  previous_start = 1'b0;
@@ -350,6 +355,9 @@ module heap_unit_tb;
       end
       if (dut.start_insert && dut.waiting != 2'b00) waited_inserts++;
       if (!dut.start_insert && !dut.start_sink) root_inserts++;
+      if (dut.root_insert && dut.root_valid_q) root_inserts_behind++;
+      if (dut.root_insert && dut.take_only) root_inserts_taking++;
+      if (dut.start_insert && dut.hole_q[dut.insert_subheap]) inserts_under_hole++;
     end
     previous_start = dut.start_insert | dut.start_sink;
     previous_subheap = subheap;
@@ -378,6 +386,8 @@ module heap_unit_tb;
                      dut.sink_subheap));
     end
     if (dut.take_only) take_only_count++;
+    if (dut.take_only && dut.take_top != 2'b00) top_takes++;
+    if (dut.start_sink && dut.follow_start) followed_inserts++;
     if (dut.start_sink && dut.hole_q != 2'b00) hole_fill_count++;
     if (ins_valid && dut.hole_q != 2'b00 && dut.trade != 2'b00) hole_trade_count++;
 
@@ -835,6 +845,8 @@ module heap_unit_tb;
     $display("HEAP_FLOP_LEVELS %0d: %0d cycles, %0d inserts, %0d taken, %0d replaces, %0d trades, %0d errors",
              HEAP_FLOP_LEVELS, cycles, inserts, taken, replaces, trades, errors);
     $display("forced sinks: %0d, of which %0d one cycle behind another in the same subheap", forced_sinks, follow_sinks);
+    $display("followed inserts %0d, top takes %0d, inserts under a hole %0d, root inserts behind the root %0d, with a take without an operation %0d",
+             followed_inserts, top_takes, inserts_under_hole, root_inserts_behind, root_inserts_taking);
     if (errors != 0) begin
       $fatal(1, "heap unit bench failed");
     end

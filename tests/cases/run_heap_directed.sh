@@ -34,7 +34,7 @@ for levels in ${HEAP_LEVELS:-5 4}; do
     status=0
     "$obj/heap_unit_tb" +directed +seed=$seed > "$log" 2>&1 || status=$?
     echo "HEAP_FLOP_LEVELS $levels, seed $seed:"
-    grep -E "^(crowded|directed|ERROR)" "$log" || true
+    grep -E "^(crowded|directed|followed|ERROR)" "$log" || true
     if [ "$status" -ne 0 ] || ! grep -q "heap unit bench passed" "$log"; then
       failed=1
     fi

@@ -35,7 +35,7 @@ for levels in 5 4; do
     status=0
     "$obj/heap_unit_tb" +seed=$seed > "$log" 2>&1 || status=$?
     echo "seed $seed:"
-    grep -E "^(mixed|capacity|replace|jumps|rate|HEAP_FLOP|forced)" "$log" || true
+    grep -E "^(mixed|capacity|replace|jumps|rate|HEAP_FLOP|forced|followed)" "$log" || true
     if [ "$status" -ne 0 ]; then
       { grep -E "^ERROR|Fatal" "$log" || tail -5 "$log"; } | tail -20
       echo "run failed at HEAP_FLOP_LEVELS=$levels, seed $seed"
