@@ -345,6 +345,10 @@ module tws_heap #(
   logic       previous_insert_q;
   logic       previous_sure_q;
   logic       previous_right_q;
+  logic       previous_forced_q;
+  logic       follow_q;
+  logic       start_forced;
+  logic [1:0] side_q;
   logic       insert;
   logic [1:0] allowed;
   logic [1:0] follow_ok;
@@ -398,12 +402,12 @@ module tws_heap #(
   // with two exceptions that need no compare at level 1. A forced sink may
   // follow a forced sink on the other side (fast_q). It may also follow a
   // plain insert whose side was fixed at its start, on the side that the
-  // insert does not take: an insert never displaces a top due within 256
-  // ticks, and carries a key that is never due, so the top and the due child
-  // stay as they are.
+  // insert does not take, when that child is due (follow_q, formed at the
+  // insert's start). An insert never displaces a top due within 256 ticks and
+  // carries a key that is never due, so the top and the due child stay as
+  // they are.
   for (genvar s = 0; s < 2; s++) begin : turns
-    assign follow_ok[s] = previous_insert_q & previous_sure_q & (previous_subheap_q == 1'(s)) &
-                          child_due[{1'(s), !previous_right_q}];
+    assign follow_ok[s] = follow_q & (previous_subheap_q == 1'(s));
     assign allowed[s] = !(previous_valid_q & (previous_subheap_q == 1'(s))) | fast_q[s] | follow_ok[s];
     assign hole_ready[s] = hole_q[s] & allowed[s];
   end
@@ -568,14 +572,20 @@ module tws_heap #(
   logic insert_right;
   logic insert_sure;
   logic insert_down;
+  logic sink_ahead;
+  logic follow_due;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       previous_insert_q <= 1'b0;
       previous_sure_q <= 1'b0;
+      previous_forced_q <= 1'b0;
+      follow_q <= 1'b0;
     end else begin
       previous_insert_q <= start_insert;
       previous_sure_q <= start_insert & insert_sure & insert_down;
+      previous_forced_q <= start_sink & start_forced;
+      follow_q <= start_insert & insert_sure & insert_down & follow_due;
     end
   end
 
@@ -595,10 +605,8 @@ module tws_heap #(
   logic       follow_start;
   logic       left_due;
   logic       right_due;
-  logic       start_forced;
   logic       start_right;
   logic       other_due;
-  logic [1:0] side_q;
   logic [1:0] child_index;
 
   assign fast_start = fast_q[sink_subheap];
@@ -666,11 +674,17 @@ module tws_heap #(
     logic        ahead;
     logic [22:0] below_key;
 
+    logic ahead_before_pair;
+    logic ahead_before_passing;
+
+    // Both compares of the insert ahead run beside the one of the insert below
     assign passing = level_insert_valid[2] && level_position[2][1:0] == 2'(k) &&
                      key_less(1'b1, level_insert_key[2], pair_valid[k], pair_key[k*23 +: 23]);
     assign below_key = passing ? level_insert_key[2] : pair_key[k*23 +: 23];
+    assign ahead_before_pair = key_less(1'b1, ahead_key_q, pair_valid[k], pair_key[k*23 +: 23]);
+    assign ahead_before_passing = key_less(1'b1, ahead_key_q, 1'b1, level_insert_key[2]);
     assign ahead = previous_sure_q && {previous_subheap_q, previous_right_q} == 2'(k) &&
-                   key_less(1'b1, ahead_key_q, pair_valid[k] | passing, below_key);
+                   (passing ? ahead_before_passing : ahead_before_pair);
     assign landing_valid[k] = pair_valid[k] | passing | ahead;
     assign landing_key[k] = ahead ? ahead_key_q : below_key;
   end
@@ -729,6 +743,16 @@ module tws_heap #(
   assign insert_right = prefer_right ? room_right : !room_left;
   assign insert_sure = room_left | room_right;
   assign insert_down = top_valid_now[insert_subheap] | hole_q[insert_subheap];
+
+  // Whether the child on the other side will still be due in the next cycle.
+  // A sink started in the last cycle in the same subheap rewrites its side at
+  // level 2 then, and level 1 forecasts that write for a forced one. The side
+  // of any other sink is not known yet.
+  assign sink_ahead = previous_valid_q & !previous_insert_q & (previous_subheap_q == insert_subheap);
+  assign follow_due = !sink_ahead ? child_due[{insert_subheap, !insert_right}] :
+                      !previous_forced_q ? 1'b0 :
+                      (side_q[insert_subheap] == !insert_right) ? level_forecast_due[1] :
+                                                                child_due[{insert_subheap, !insert_right}];
 
   // The key that the insert carries to level 2
   assign carried_key = (!hole_q[insert_subheap] &&
@@ -893,9 +917,33 @@ module tws_heap #(
   assign leave_key = top_moves ? top_key_in : root_insert ? ins_entry[21:0] : next_key_q;
   assign leave_payload = top_moves ? top_payload_in : root_insert ? ins_entry[63:22] : next_payload_q;
 
-  assign stay_flags = {is_due(stay_key, now_q), is_near(stay_key, now_q)};
-  assign leave_flags = {is_due(leave_key, now_q), is_near(leave_key, now_q)};
-  assign behind_flags = {is_due(behind_key, now_q), is_near(behind_key, now_q)};
+  // Flags of each entry that may stand in the queue, formed beside the
+  // selects so that the compares start at flops. A top that moves in has its
+  // subheap's flags, and an insert is never within the window.
+  logic [1:0] root_flags;
+  logic [1:0] next_flags;
+  logic [1:0] top_flags;
+
+  assign root_flags = {is_due(root_key_q, now_q), is_near(root_key_q, now_q)};
+  assign next_flags = {is_due(next_key_q, now_q), is_near(next_key_q, now_q)};
+  assign top_flags = {top_due[sink_subheap], top_near[sink_subheap]};
+
+  always_comb begin
+    case (stay_from)
+      FROM_ROOT: stay_flags = root_flags;
+      FROM_NEXT: stay_flags = next_flags;
+      FROM_TOP:  stay_flags = top_flags;
+      default:   stay_flags = 2'b00;
+    endcase
+    case (behind_from)
+      FROM_ROOT:   behind_flags = root_flags;
+      FROM_TOP:    behind_flags = top_flags;
+      FROM_INSERT: behind_flags = 2'b00;
+      default:     behind_flags = next_flags;
+    endcase
+  end
+
+  assign leave_flags = top_moves ? top_flags : root_insert ? 2'b00 : next_flags;
 
   // Root flops
   logic root_clk;
