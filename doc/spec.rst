@@ -140,11 +140,12 @@ cells took about 8,500 um2, so at 52% utilization the core needed (8,500 + 6,835
 210 x 140 um at 1.5:1. The larger count and the extra macro moved the outline to the one below.
 
 The flow derives the outline from the synthesized netlist and counts every flop at the area of the scan flop that
-replaces it. The 9,571.6 um2 of cells, 992.9 um2 of scan growth and 7,069.2 um2 of the 14 macros (run r9) need a
-core of 17,633.7 / 0.537 = 32,837 um2. At 1.5:1, rounded to whole rows and to 0.432 um in width, the core is
-222.048 x 147.96 um, and six rows of margin all round give a die of 225.288 x 151.2 um, the 34,064 um2 that the
-limit allows. At 53.6% the core rounds to one row more and the die exceeds the limit, so the planned utilization
-is 53.7%. It was 52% before the heap grew.
+replaces it. The 9,530.9 um2 of cells, 993.0 um2 of scan growth and 7,069.2 um2 of the 14 macros (run r9) need a
+core of 17,593.2 / 0.537 = 32,762 um2. At 1.5:1, rounded to whole rows and to 0.432 um in width, the core is
+221.616 x 147.69 um, and six rows of margin all round give a die of 224.856 x 150.93 um (33,937.5 um2), within the
+34,064 um2 that the limit allows. The planned utilization of 53.7% leaves room for the heap to grow by about
+40 um2 of cells. An earlier state of the same change had 17,633.7 um2 to place, and at 53.6% its core rounded
+to a row more and a die of 225.288 x 151.47 um, over the limit. It was 52% before the heap grew.
 
 Drain loop
 ----------

@@ -169,9 +169,15 @@ in the same way:
 ## Status
 
 The RTL was frozen at commit ba04c7f until a failing case reopened the heap: a tick whose events all sat in one
-subheap issued at 50% of one event a cycle (design review H1). Commits 5a0f745 and 9a79ebf changed the heap, and
-the bench's heap_rate run covers the case. The die of 225.288 x 151.2 um follows from the synthesized area at
-53.1% and 1.5:1 (`doc/spec.rst`), since at 52% the larger heap would have needed a die over the limit.
+subheap issued at 50% of one event a cycle (design review H1). Commits 5a0f745 and 9a79ebf changed the heap
+(forced sinks), and the bench's heap_rate run covers the case. The review of the forced sinks then showed that
+heap inserts on every edge into one subheap, with the other full, could hold a due top back for up to 103 cycles
+(H2 to H4). Commits 2499e0b and 0c6666e mend that: a forced sink may follow a plain insert on the other side, a
+due top behind an insert leaves without an operation, and plain inserts pass under a hole (`doc/spec.rst`, Heap,
+Operations). The heap unit bench's directed cases cover them. The die follows from the
+synthesized area at 53.7% and 1.5:1 (`doc/spec.rst`), 224.856 x 150.93 um in r9. The comment in `flow/config.mk`
+still gives the 225.288 x 151.2 um die of an earlier state of the change, and stays so that main's flow inputs
+equal those that r9 laid out.
 
 Run r4 was the first `make signoff` from a clean clone to pass in one go (commit 1f83bb1, with `--record`,
 which wrote `runs/signoff.csv`), and r5 signed off the later main on its database with the outline goal and
