@@ -79,6 +79,7 @@ module heap_unit_tb;
   // Bookkeeping
   int  errors = 0;
   bit  directed_only;
+  bit  review_only;
   bit  trace_on = 1'b0;
   int  trace_from = -1;
   int  trace_to = -2;
@@ -290,7 +291,10 @@ module heap_unit_tb;
     if (full) full_cycles++;
     ins_valid = 1'b0;
     if (planned.size() > 0 && !move_pending) begin
-      if (full) begin
+      // A planned delay of 0 marks a cycle without an insert
+      if (planned[0] == 0) begin
+        void'(planned.pop_front());
+      end else if (full) begin
         planned_full++;
       end else if (next_now == now) begin
         ins_valid = 1'b1;
@@ -683,6 +687,357 @@ module heap_unit_tb;
     end
   endtask
 
+  // Review cases (+review): forced sinks behind plain inserts, takes without an operation, holes, trades and
+  // root inserts, each held to the checks of cycle() and to the 99% goal on ticks of 100 or more
+
+  function automatic void shuffle(ref int values [$]);
+    int pick;
+    int kept;
+    for (int i = values.size() - 1; i > 0; i--) begin
+      pick = int'($urandom_range(i));
+      kept = values[i];
+      values[i] = values[pick];
+      values[pick] = kept;
+    end
+  endfunction
+
+  // One subheap full of events far beyond the cases and the other empty. Inserts into an empty heap go to the
+  // two subheaps in turn, so alternating near and far delays puts the near ones in one subheap.
+  task automatic review_one_full(input int full_side);
+    int delays [$];
+    for (int i = 0; i < 254; i++) begin
+      delays.push_back(((i % 2) == full_side) ? 200000 + int'($urandom_range(1000)) : 300);
+    end
+    insert_planned(delays);
+    ruled_drain_until(longint'(now) + 300);
+  endtask
+
+  // Takes of the tick due at landing. From the cycle after the move, inserts follow the pattern (1 an insert
+  // of the given delay, 0 none, repeated over length cycles), and the wheel port takes a near root in port
+  // percent of cycles. The rate counts the takes of the tick while root_due is high, from the first to the last.
+  task automatic review_tick(input string what, input longint unsigned landing, input int events,
+                             input int pattern [$], input int length, input int delay, input int port);
+    int  limit;
+    int  moved;
+    int  span;
+    int  root_inserts_before;
+    int  take_only_before;
+    int  fills_before;
+    real rate;
+
+    planned = {};
+    for (int i = 0; i < length; i++) begin
+      planned.push_back((pattern[i % pattern.size()] != 0) ? delay : 0);
+    end
+    measured_due = landing;
+    due_takes = 0;
+    first_due_take = -1;
+    last_due_take = -1;
+    planned_full = 0;
+    max_count = 0;
+    root_inserts_before = root_inserts;
+    take_only_before = take_only_count;
+    fills_before = hole_fill_count;
+    settings(0, 100, port, 0, 0, 0, 1, 1);
+    planned_move(landing[31:0]);
+    moved = cycles;
+    trace_on = $test$plusargs("trace");
+    limit = cycles + 3000;
+    while (reference_min() == landing && cycles < limit) begin
+      cycle();
+    end
+    planned = {};
+    trace_on = 1'b0;
+
+    span = last_due_take - first_due_take + 1;
+    rate = (due_takes > 0) ? 100.0 * real'(due_takes) / real'(span) : 0.0;
+    $display("review, %s: %0d due entries taken over %0d cycles, %0.2f%%, first %0d cycles after the move, %0d inserts held back by full, %0d root inserts, %0d takes without an operation, %0d hole fills, max count %0d",
+             what, due_takes, span, rate, first_due_take - moved, planned_full, root_inserts - root_inserts_before,
+             take_only_count - take_only_before, hole_fill_count - fills_before, max_count);
+    if (first_due_take - moved > 4) begin
+      fail($sformatf("%s: first entry due taken %0d cycles after the move", what, first_due_take - moved));
+    end
+    if (due_takes != events) begin
+      fail($sformatf("%s: %0d of the %0d entries due at %0d taken while due", what, due_takes, events, landing));
+    end else if (events >= 100 && 99 * span > 100 * events) begin
+      fail($sformatf("%s: take rate %0.2f%%, at least 99%% needed", what, rate));
+    end
+    settings(0, 100, 100, 0, 0, 0, 1, 1);
+  endtask
+
+  // Review case number id. Each case sets up its heap, then runs the common steps below, so that the bench
+  // calls the stepping tasks from one place each.
+  task automatic review_case(input int id);
+    string           what;
+    int              kind;
+    int              full_side;
+    int              events;
+    int              fillers;
+    int              order;
+    int              pattern [$];
+    int              port;
+    bit              capacity;
+    bit              root_far;
+    int              tick [$];
+    int              later [$];
+    int              a [$];
+    int              b [$];
+    int              delays [$];
+    int              sizes [$];
+    int              crowd [6];
+    int              ticks;
+    int              limit;
+    longint unsigned landing;
+
+    // Kind 0: a tick in subheap 1 - full_side with later fillers, the other subheap full of far events. Order 0
+    // puts the tick first, 1 the fillers first, 2 a random order, 3 blocks of ten of each in turn.
+    // Kind 1: lists a and b inserted in turn into an empty heap, so that A takes a and B takes b.
+    // Kind 2: small ticks one after another in A with B full, each left with an insert on every edge, so that
+    // every tick ends in a hole or a run of forced sinks and each move comes right after the heap settles.
+    // Kind 3: random traffic crowded onto a few ticks with one subheap full of far events.
+    kind = 0;
+    full_side = 1;
+    events = 120;
+    fillers = 7;
+    order = 2;
+    pattern = '{1};
+    port = 100;
+    capacity = 1'b0;
+    root_far = 1'b0;
+    ticks = 1;
+    case (id)
+      1: begin
+        what = "1a tick of 120 in B with A full, insert every cycle";
+        full_side = 0;
+        fillers = 0;
+      end
+      2: begin
+        what = "1b tick of 120 among 7 later in B with A full, random order, insert every cycle";
+        full_side = 0;
+      end
+      3: begin
+        what = "1c tick of 120 among 7 later in B with A full, random order, no inserts";
+        full_side = 0;
+        pattern = '{0};
+      end
+      4: begin
+        what = "2a tick of 120 among 7 later in A, B full, insert every other cycle";
+        pattern = '{1, 0};
+      end
+      5: begin
+        what = "2b tick of 120 among 7 later in A, B full, two inserts then a gap";
+        pattern = '{1, 1, 0};
+      end
+      6: begin
+        what = "2c tick of 120 among 7 later in A, B full, one insert then two gaps";
+        pattern = '{1, 0, 0};
+      end
+      7: begin
+        what = "2d tick of 120 among 7 later in A, B full, three inserts then a gap";
+        pattern = '{1, 1, 1, 0};
+      end
+      8: begin
+        what = "2e tick of 120 among 7 later in B, A full, insert every other cycle";
+        full_side = 0;
+        pattern = '{0, 1};
+      end
+      9: begin
+        what = "3a tick of 100 among 27 later in A, B full, fillers first, insert every cycle";
+        events = 100;
+        fillers = 27;
+        order = 1;
+      end
+      10: begin
+        what = "3b tick of 100 among 27 later in A, B full, fillers first, no inserts";
+        events = 100;
+        fillers = 27;
+        order = 1;
+        pattern = '{0};
+      end
+      11: begin
+        what = "3c tick of 100 among 27 later in A, B full, tick first, insert every cycle";
+        events = 100;
+        fillers = 27;
+        order = 0;
+      end
+      12: begin
+        what = "3d tick of 100 among 27 later in A, B full, blocks of ten, insert every cycle";
+        events = 100;
+        fillers = 27;
+        order = 3;
+      end
+      13: begin
+        what = "3e tick of 100 among 27 later in A, B full, blocks of ten, no inserts";
+        events = 100;
+        fillers = 27;
+        order = 3;
+        pattern = '{0};
+      end
+      14: begin
+        what = "3f tick of 100 among 20 later in A, B full, random order, insert every other cycle";
+        events = 100;
+        fillers = 20;
+        pattern = '{1, 0};
+      end
+      15, 16: begin
+        what = (id == 15) ? "4a tick of 120 among 7 later in A, B full of far events, both full, insert every cycle" :
+                            "4b as 4a with a 255th event far out in the root, insert every cycle";
+        kind = 1;
+        capacity = 1'b1;
+        root_far = (id == 16);
+        repeat (120) a.push_back(600);
+        repeat (7) a.push_back(5000 + int'($urandom_range(1000)));
+        shuffle(a);
+        repeat (127) b.push_back(200000 + int'($urandom_range(1000)));
+      end
+      17: begin
+        what = "4c tick of 126 split over both full subheaps, insert every cycle";
+        kind = 1;
+        capacity = 1'b1;
+        events = 126;
+        repeat (63) a.push_back(600);
+        repeat (64) a.push_back(5000 + int'($urandom_range(1000)));
+        repeat (63) b.push_back(600);
+        repeat (64) b.push_back(5000 + int'($urandom_range(1000)));
+        shuffle(a);
+        shuffle(b);
+      end
+      18, 19, 20: begin
+        what = (id == 18) ? "5a tick of 120 in A, one near event in B, port closed, insert every cycle" :
+               (id == 19) ? "5b tick of 120 in A, one near event in B, port closed, no inserts" :
+                            "5c tick of 120 in A, one near event in B, port open half the time, insert every cycle";
+        kind = 1;
+        repeat (120) a.push_back(600);
+        b.push_back(610);
+        repeat (119) b.push_back(200000 + int'($urandom_range(1000)));
+        port = (id == 20) ? 50 : 0;
+        if (id == 19) pattern = '{0};
+      end
+      21: begin
+        what = "6 small ticks in A with B full, port closed";
+        kind = 2;
+        ticks = 20;
+        port = 0;
+      end
+      22: begin
+        what = "7a crowded, B full";
+        kind = 3;
+        crowd = '{90, 100, 10, 2, 4, 5000};
+      end
+      23: begin
+        what = "7b crowded, B full";
+        kind = 3;
+        crowd = '{100, 100, 0, 1, 2, 5000};
+      end
+      24: begin
+        what = "7c crowded, B full";
+        kind = 3;
+        crowd = '{95, 90, 30, 3, 3, 5000};
+      end
+      25: begin
+        what = "7d crowded, A full";
+        kind = 3;
+        full_side = 0;
+        crowd = '{90, 100, 5, 2, 3, 5000};
+      end
+      default: begin
+        return;
+      end
+    endcase
+
+    // Set-up
+    ruled_drain();
+    if (kind != 1) begin
+      review_one_full(full_side);
+      if (int'(dut.top_free[full_side]) != 0 || int'(dut.top_free[1 - full_side]) != 127) begin
+        fail($sformatf("%s: free counts %0d and %0d after the fill", what, dut.top_free[0], dut.top_free[1]));
+      end
+    end
+    landing = longint'(now) + 600;
+    if (kind == 0) begin
+      repeat (events) tick.push_back(600);
+      repeat (fillers) later.push_back(5000 + int'($urandom_range(1000)));
+      if (order == 0) begin
+        delays = {tick, later};
+      end else if (order == 1) begin
+        delays = {later, tick};
+      end else if (order == 2) begin
+        delays = {tick, later};
+        shuffle(delays);
+      end else begin
+        while (tick.size() > 0 || later.size() > 0) begin
+          for (int i = 0; i < 10 && tick.size() > 0; i++) delays.push_back(tick.pop_front());
+          for (int i = 0; i < 10 && later.size() > 0; i++) delays.push_back(later.pop_front());
+        end
+      end
+    end else if (kind == 1) begin
+      for (int i = 0; i < a.size(); i++) begin
+        delays.push_back(a[i]);
+        delays.push_back(b[i]);
+      end
+      if (root_far) delays.push_back(300000);
+      // Two cycles without an insert, so that the free counts include the last insert
+      delays.push_back(0);
+      delays.push_back(0);
+    end else if (kind == 2) begin
+      for (int t = 0; t < ticks; t++) begin
+        sizes.push_back(1 + int'($urandom_range(4)));
+        repeat (sizes[t]) delays.push_back(600 + t);
+      end
+      repeat (10) delays.push_back(5000 + int'($urandom_range(1000)));
+      shuffle(delays);
+    end
+    insert_planned(delays);
+    if (kind == 1 && (int'(dut.top_free[0]) != 127 - a.size() || int'(dut.top_free[1]) != 127 - b.size())) begin
+      fail($sformatf("%s: free counts %0d and %0d after the fill", what, dut.top_free[0], dut.top_free[1]));
+    end
+
+    // Ticks
+    if (kind == 3) begin
+      crowded_ticks(crowd[0], crowd[1], crowd[2], crowd[3], crowd[4], crowd[5]);
+    end else begin
+      for (int t = 0; t < ticks; t++) begin
+        review_tick((kind == 2) ? $sformatf("%s, tick %0d of %0d events", what, t, sizes[t]) : what,
+                    landing + longint'(t), (kind == 2) ? sizes[t] : events, pattern, (kind == 2) ? 40 : 400,
+                    3000 + t, port);
+      end
+    end
+
+    // Capacity: far inserts one a cycle until the heap has been full for ten cycles
+    if (capacity) begin
+      planned = {};
+      repeat (300) planned.push_back(100000 + int'($urandom_range(1000)));
+      planned_full = 0;
+      max_count = 0;
+      limit = cycles + 600;
+      while (planned_full < 10 && planned.size() > 0 && cycles < limit) begin
+        cycle();
+      end
+      planned = {};
+      $display("review, capacity after %s: max count %0d, %0d held, full for %0d cycles", what, max_count,
+               held.size(), planned_full);
+      if (max_count != 255 || held.size() != 255 || planned_full == 0) begin
+        fail($sformatf("capacity after %s: max count %0d, %0d held", what, max_count, held.size()));
+      end
+    end
+    ruled_drain();
+  endtask
+
+  // +review_case=N runs case N alone, and every case runs without it
+  task automatic review_cases();
+    int only;
+    settings(0, 100, 100, 0, 0, 0, 1, 1);
+    if (!$value$plusargs("review_case=%d", only)) begin
+      only = 0;
+    end
+    for (int id = 1; id <= 25; id++) begin
+      if (only == 0 || only == id) begin
+        review_case(id);
+      end
+    end
+    $display("review: %0d errors", errors);
+  endtask
+
   // Jump with an empty heap to just below a multiple of 2^22
   task automatic jump_near_boundary(input int epoch, input int margin);
     @(negedge clk);
@@ -706,6 +1061,7 @@ module heap_unit_tb;
     end
 
     directed_only = $test$plusargs("directed");
+    review_only = $test$plusargs("review");
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
 
@@ -718,6 +1074,8 @@ module heap_unit_tb;
 
     if (directed_only) begin
       directed_cases();
+    end else if (review_only) begin
+      review_cases();
     end else begin
 
     // Mixed traffic across a 2^22 boundary
