@@ -5,7 +5,7 @@ Design review
 Reviewers who had no part in the plan got only the requirements and the plan, worked concrete cases through it step
 by step, and reported only the faults that they could show with a failing case. The plan was then fixed. The first
 review gave R1 to R16. A second review of the settled specification gave C1 to C4, and the reviews of the heap's
-forced sinks gave H1 to H4. Each row gives the failing case, its severity, the fix now in the specification or the
+forced sinks gave H1 to H5. Each row gives the failing case, its severity, the fix now in the specification or the
 reason for none, and the test or run that covers it. Runs are those of the testbench, named as in the
 specification, and all twelve pass on the RTL. Sign-off last ran them on both netlists in r8, where they passed.
 Rows that only the layout could cover name run r4, whose ``make signoff`` passed sign-off and every own check.
@@ -240,3 +240,17 @@ Rows that only the layout could cover name run r4, whose ``make signoff`` passed
      - Each plain insert keeps the side fixed at its start and the key that it carries, and the next insert's
        steering counts them.
      - Heap unit bench ``+directed``, as H2
+   * - H5
+     - A tick of 120 among 7 later events in A, with B full and a heap insert on every other edge. The run of
+       forced sinks ends when one side of level 2 has no due key left, and the queue takes the last child moved
+       up while an insert passes under the new hole. Steering has no rule for this cycle, and the trace shows
+       the insert going down the side that still holds a due key. No forced sink can then follow it on the dry
+       side, the hole waits its turn, and the queue is empty for two edges: 120 events over 122 edges (98.36%) at both ``HEAP_FLOP_LEVELS`` and seeds 1 to 3, and the
+       same with the subheaps swapped.
+     - serious
+     - Open, with no fix in the RTL yet. The intended fix sends a plain insert that passes under a take without
+       an operation down the side that the run left without due keys, so that a forced sink can fill the hole
+       on the other side in the next cycle, which leaves one lost edge. Taking the due child of a forced hole
+       fill straight into the queue would remove that edge too.
+     - Heap unit bench ``+review`` (``tests/cases/run_heap_review.sh``), cases 4 and 8, which fail on main; the
+       other 23 review cases pass

@@ -4,7 +4,7 @@ set -euo pipefail
 
 root_dir=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root_dir"
-out_dir=${HEAP_UNIT_OUT:-/var/cache/review3-build/heap_review}
+out_dir=${HEAP_UNIT_OUT:-build/heap_review}
 mkdir -p "$out_dir"
 
 # HEAP_RTL_DIR points the build at another copy of the heap RTL, for a run against a deliberate fault
