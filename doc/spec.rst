@@ -558,7 +558,9 @@ the last due ones, and a trade in the other subheap waits while the hole may be 
 
 Forced sinks keep the rate only while both sides of a subheap hold keys due now, so inserts spread equal keys over
 the two sides. A tick that fills a whole subheap keeps both sides due to its last event and leaves with no gap at
-all. A smaller one can end a run with one side empty and lose an edge before its last event. At the start an insert chooses the child with the larger key, and when both children hold the key
+all. A smaller one can end a run with one side empty and lose an edge before its last event. With a heap
+insert on every other edge, such a run can lose two edges, since the insert that passes under the hole may take
+the side that still holds due keys, and then no forced sink can follow it (design review H5, open). At the start an insert chooses the child with the larger key, and when both children hold the key
 that it carries down, it takes the two sides in turn. It takes the chosen side only when that side has room, and
 otherwise the one with more free entries, as before. The choice reads level 2 as the inserts on levels 1 and 2 in
 that cycle leave it, the one on level 1 with the side fixed at its start and the key that it carries down, so
