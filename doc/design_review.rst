@@ -251,6 +251,9 @@ Rows that only the layout could cover name run r4, whose ``make signoff`` passed
      - Open, with no fix in the RTL yet. The intended fix sends a plain insert that passes under a take without
        an operation down the side that the run left without due keys, so that a forced sink can fill the hole
        on the other side in the next cycle, which leaves one lost edge. Taking the due child of a forced hole
-       fill straight into the queue would remove that edge too.
+       fill straight into the queue would remove that edge too. A trial on a copy of the RTL, in which a plain
+       insert prefers the side opposite the last forced sink while a take without an operation is ready, gave
+       120 over 121 edges (99.17%) in cases 4 and 8 and kept cases 1 to 3, 9, 15, 21 and 22 passing
+       (``HEAP_FLOP_LEVELS`` 4, seed 1). It is not in the RTL, because the layout of r9 was already routed.
      - Heap unit bench ``+review`` (``tests/cases/run_heap_review.sh``), cases 4 and 8, which fail on main; the
        other 23 review cases pass

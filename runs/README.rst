@@ -245,6 +245,29 @@ macros.
      - 0
      - 0
      - `r8 sign-off of main <r8_signoff.rst>`_
+   * - r9a
+     - RTL of 2499e0b (forced sink behind a plain insert, take without an operation behind it, inserts under a
+       hole), core at 53.6%, a clean clone
+     - floorplan, stopped: die 225.288 x 151.47 um over the 34,064 um2 limit
+     - 77,133 (Yosys)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r9 sign-off of main <r9_signoff.rst>`_
+   * - r9b
+     - as r9a at 53.7% (10ca37e), a clean clone
+     - detailed placement, stopped
+     - 77,133 (Yosys)
+     - n/a
+     - -172.7 (``root_near_q``)
+     - -2.3
+     - +11.5 / -13.8 (ideal clocks)
+     - not routed
+     - not routed
+     - `r9 sign-off of main <r9_signoff.rst>`_
 
 Power grid runs
 ===============
