@@ -4,15 +4,20 @@ tws integration notes
 
 ``tws`` is one of the 32 event schedulers of the gate-level simulation accelerator. It sits between its evaluation
 tile on the west edge and the chip's time controller to the south, with a small register port on the north edge.
-The block is flat, in ASAP7, and runs its core clock at 850 MHz. Its die is 225.288 x 151.2 um and holds 77,825
+The block is flat, in ASAP7, and runs its core clock at 850 MHz. Its die is 224.856 x 150.93 um and holds 79,208
 placed cells and 14 SRAM macros. The overflow heap and four of the macros sit in a fenced region at the east end on
 the switched supply ``VDD_SW``, and the rest of the block is on ``VDD``. Signals use M1 to M7, and M8 and M9
 carry power only.
 
-Every figure here comes from run r8. It took a clean clone with the flow inputs of commit 9a79ebf through the flow
-to GDS and the views, then ran ``make signoff SIGNOFF_ARGS=--record`` at commit 5b79946, which has the same RTL and
-flow inputs. Sign-off gave SIGNOFF PASS with 28 checks passed. How the block works and what is seen at its pins are given in *tws specification* and
-*tws ports and registers*, and these notes give only what the chip needs from them.
+Every figure here comes from run r9 unless it is marked as r8's. r9 took a clean clone of commit 0c6666e, whose
+heap has followed inserts, takes without an operation behind an insert and inserts under a hole, through the flow
+to GDS from an empty build with ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record``. Once the GDS was written,
+sign-off, ``make views`` and the project's own checks ran side by side on that database. Sign-off had not finished
+when these notes were written, so its own slacks are not given, and the power, drop and bump-current figures are
+still those of run r8, on the earlier RTL of commit 9a79ebf. Each table that holds them says so. The project's own
+clock check fails on r9, because the skew at SS is 89.6 ps against a limit of 80 ps (see Clocks). How the block
+works and what is seen at its pins are given in *tws specification* and *tws ports and registers*, and these notes
+give only what the chip needs from them.
 
 Views
 =====
@@ -61,56 +66,41 @@ untimed in ``shift``. The copies drop that condition from those arcs alone, as s
 the block with the kit's files as they are sees the same ``func`` and ``heapoff`` timing, but in ``shift`` it
 leaves the gated flops out.
 
-On r8's database the views' timing agrees with sign-off's in every mode and corner to within 1 fs, the last digit
-that both print. The only difference is the FF setup slack of ``func`` and ``heapoff``, 319.414 ps in the views and
-319.413 ps in sign-off.
+The table gives the worst slack of ``tws.v`` in OpenSTA with the views, as ``sta_summary.txt`` lists it. Every
+register clock pin is reached by a clock in each session. Sign-off's slacks of r9 were not available to compare.
 
-.. list-table:: Worst slack of the final netlist, views in OpenSTA and sign-off (run r8, ps)
+.. list-table:: Worst slack of the final netlist, views in OpenSTA (run r9, ps)
    :header-rows: 1
-   :widths: 16 12 18 18 18 18
+   :widths: 20 16 32 32
 
    * - Mode
      - Corner
-     - Setup, views
-     - Setup, sign-off
-     - Hold, views
-     - Hold, sign-off
+     - Setup
+     - Hold
    * - ``func``
      - SS
-     - +14.6
-     - +14.6
-     - +25.1
-     - +25.1
+     - +17.5
+     - +23.2
    * - ``func``
      - FF
-     - +319.4
-     - +319.4
-     - +0.8
-     - +0.8
+     - +285.6
+     - +2.8
    * - ``heapoff``
      - SS
-     - +14.6
-     - +14.6
-     - +25.1
-     - +25.1
+     - +21.4
+     - +23.2
    * - ``heapoff``
      - FF
-     - +319.4
-     - +319.4
-     - +0.8
-     - +0.8
+     - +285.6
+     - +2.8
    * - ``shift``
      - SS
-     - +125.2
-     - +125.2
-     - +25.1
-     - +25.1
+     - +185.0
+     - +23.2
    * - ``shift``
      - FF
-     - +610.6
-     - +610.6
-     - +0.8
-     - +0.8
+     - +641.0
+     - +2.8
 
 Pins and supplies
 =================
@@ -123,7 +113,7 @@ M1 to M9 over the whole block except a 1.62 um strip along the east edge, where 
 below are pin centres along the edge, in x on the south and north edges and in y on the west edge. In every bus the
 lowest bit lies at the lower position.
 
-.. list-table:: Signal pins by edge (run r8, abstract LEF)
+.. list-table:: Signal pins by edge (run r9, abstract LEF)
    :header-rows: 1
    :widths: 10 28 12 8 8 17 17
 
@@ -139,169 +129,169 @@ lowest bit lies at the lower position.
      - output
      - 42
      - M4
-     - 18.732
-     - 66.636
+     - 18.684
+     - 66.492
    * - west
      - ``iss_ready``
      - input
      - 1
      - M4
-     - 67.788
-     - 67.788
+     - 67.692
+     - 67.692
    * - west
      - ``iss_valid``
      - output
      - 1
      - M4
-     - 68.988
-     - 68.988
+     - 68.844
+     - 68.844
    * - west
      - ``ins_data[63:0]``
      - input
      - 64
      - M4
-     - 76.044
-     - 133.788
+     - 75.900
+     - 133.548
    * - west
      - ``ins_ready``
      - output
      - 1
      - M4
-     - 134.700
-     - 134.700
+     - 134.460
+     - 134.460
    * - west
      - ``ins_valid``
      - input
      - 1
      - M4
-     - 135.612
-     - 135.612
+     - 135.372
+     - 135.372
    * - south
      - ``tick_advance``
      - input
      - 1
      - M5
-     - 11.580
-     - 11.580
+     - 11.532
+     - 11.532
    * - south
      - ``tick_advance_to[31:0]``
      - input
      - 32
      - M5
-     - 13.116
-     - 60.156
+     - 13.068
+     - 59.964
    * - south
      - ``clk``
      - input
      - 1
      - M5
-     - 64.428
-     - 64.428
+     - 64.236
+     - 64.236
    * - south
      - ``rst_n``
      - input
      - 1
      - M5
-     - 65.436
-     - 65.436
+     - 65.244
+     - 65.244
    * - south
      - ``tick_done``
      - output
      - 1
      - M5
-     - 69.852
-     - 69.852
+     - 69.612
+     - 69.612
    * - south
      - ``tick_next_time[31:0]``
      - output
      - 32
      - M5
-     - 71.628
-     - 127.644
+     - 71.436
+     - 127.212
    * - north
      - ``reg_ack``
      - output
      - 1
      - M5
-     - 11.388
-     - 11.388
+     - 11.340
+     - 11.340
    * - north
      - ``reg_addr[7:0]``
      - input
      - 8
      - M5
-     - 12.444
-     - 20.076
+     - 12.396
+     - 20.028
    * - north
      - ``reg_clk``
      - input
      - 1
      - M5
-     - 21.180
-     - 21.180
+     - 21.084
+     - 21.084
    * - north
      - ``reg_rdata[31:0]``
      - output
      - 32
      - M5
-     - 22.284
-     - 56.028
+     - 22.188
+     - 55.836
    * - north
      - ``reg_req``
      - input
      - 1
      - M5
-     - 57.132
-     - 57.132
+     - 56.940
+     - 56.940
    * - north
      - ``reg_rst_n``
      - input
      - 1
      - M5
-     - 58.188
-     - 58.188
+     - 58.044
+     - 58.044
    * - north
      - ``reg_wdata[31:0]``
      - input
      - 32
      - M5
-     - 59.292
-     - 93.084
+     - 59.100
+     - 92.748
    * - north
      - ``reg_we``
      - input
      - 1
      - M5
-     - 94.140
-     - 94.140
+     - 93.852
+     - 93.852
    * - north
      - ``scan_en``
      - input
      - 1
      - M5
-     - 98.268
-     - 98.268
+     - 97.980
+     - 97.980
    * - north
      - ``scan_in[7:0]``
      - input
      - 8
      - M5
-     - 99.996
-     - 112.092
+     - 99.660
+     - 111.756
    * - north
      - ``scan_mode``
      - input
      - 1
      - M5
-     - 113.820
-     - 113.820
+     - 113.484
+     - 113.484
    * - north
      - ``scan_out[7:0]``
      - output
      - 8
      - M5
-     - 115.548
-     - 127.644
+     - 115.212
+     - 127.260
 
 That is 273 signal pins: 110 on the west edge, 68 on the south edge and 95 on the north edge. ``reg_addr[1:0]``
 and ``reg_wdata[31:7]`` reach no register (*tws ports and registers*, section Registers), so the timing views give
@@ -311,151 +301,134 @@ Bumps and feed points
 ---------------------
 
 The supplies enter through bumps at a 40 um pitch, in a checkerboard of power and ground. The abstract gives each
-supply as its M9 straps, 1.8 um wide and running from y = 1.611 to 149.589 um: 24 straps of ``VDD`` between x =
-4.37 and 131.878 um, 16 of ``VDD_SW`` between x = 135.799 and 223.309 um, and 38 of ``VSS`` across the die. Each
+supply as its M9 straps, 1.8 um wide and running from y = 1.611 to 149.319 um: 23 straps of ``VDD`` between x =
+3.938 and 131.446 um, 16 of ``VDD_SW`` between x = 135.367 and 222.877 um, and 37 of ``VSS`` across the die. Each
 bump feeds the grid at nine points on each of the two M9 straps of its net under a 16 um pad, each point a 1.8 um
-square, as signoff/power_sources.toml gives them to the drop analysis. The package has not fixed the pad size, and
-a small pad errs towards more drop. The currents below are those entering at each bump's feed points at the
-workload, whose window is described under Power and IR drop.
+square. The package has not fixed the pad size, and a small pad errs towards more drop.
 
-.. list-table:: Bumps and their feed points on M9 (run r8)
+The bumps below are those of r9's bump plan. The feed points come from signoff/power_sources.toml, which was
+generated on r8's die, 0.432 um wider and 0.27 um taller. Its points lie 0.432 um east of the centres of r9's
+straps and 0.13 um north of r9's pads, and each still falls on a strap of its net. Sign-off's drop analysis of r9
+takes each point at the centre of that strap and keeps its row, so the table gives the strap centres of r9 and the
+rows of the file.
+
+.. list-table:: Bumps and their feed points on M9 (run r9)
    :header-rows: 1
-   :widths: 12 11 11 24 22 20
+   :widths: 14 14 14 30 28
 
    * - Rail
      - Bump x (um)
      - Bump y (um)
      - Strap x (um)
      - Feed y (um)
-     - Current (mA)
    * - ``VDD``
-     - 35.27
-     - 55.60
-     - 33.840, 39.554
+     - 34.84
+     - 55.47
+     - 33.408, 39.122
      - 48.500 to 62.700
-     - 13.21
    * - ``VDD``
-     - 35.27
-     - 135.60
-     - 33.840, 39.554
+     - 34.84
+     - 135.47
+     - 33.408, 39.122
      - 128.500 to 142.700
-     - 8.22
    * - ``VDD``
-     - 75.27
-     - 15.60
-     - 73.838, 79.552
+     - 74.84
+     - 15.47
+     - 73.406, 79.120
      - 8.500 to 22.700
-     - 10.95
    * - ``VDD``
-     - 75.27
-     - 95.60
-     - 73.838, 79.552
+     - 74.84
+     - 95.47
+     - 73.406, 79.120
      - 88.500 to 102.700
-     - 20.33
    * - ``VDD``
-     - 115.27
-     - 55.60
-     - 113.836, 119.550
+     - 114.84
+     - 55.47
+     - 113.404, 119.118
      - 48.500 to 62.700
-     - 11.29
    * - ``VDD``
-     - 115.27
-     - 135.60
-     - 113.836, 119.550
+     - 114.84
+     - 135.47
+     - 113.404, 119.118
      - 128.500 to 142.700
-     - 6.37
    * - ``VDD_SW``
-     - 155.27
-     - 15.60
-     - 153.841, 159.555
+     - 154.84
+     - 15.47
+     - 153.409, 159.123
      - 8.500 to 22.700
-     - 10.76
    * - ``VDD_SW``
-     - 155.27
-     - 95.60
-     - 153.841, 159.555
+     - 154.84
+     - 95.47
+     - 153.409, 159.123
      - 88.500 to 102.700
-     - 8.80
    * - ``VDD_SW``
-     - 195.27
-     - 55.60
-     - 193.839, 199.553
+     - 194.84
+     - 55.47
+     - 193.407, 199.121
      - 48.500 to 62.700
-     - 25.34
    * - ``VDD_SW``
-     - 195.27
-     - 135.60
-     - 193.839, 199.553
+     - 194.84
+     - 135.47
+     - 193.407, 199.121
      - 128.500 to 142.700
-     - 14.48
    * - ``VSS``
-     - 35.27
-     - 15.60
-     - 30.983, 36.697
+     - 34.84
+     - 15.47
+     - 30.551, 36.265
      - 8.500 to 22.700
-     - 7.44
    * - ``VSS``
-     - 35.27
-     - 95.60
-     - 30.983, 36.697
+     - 34.84
+     - 95.47
+     - 30.551, 36.265
      - 88.500 to 102.700
-     - 12.70
    * - ``VSS``
-     - 75.27
-     - 55.60
-     - 70.981, 76.695
+     - 74.84
+     - 55.47
+     - 70.549, 76.263
      - 48.500 to 62.700
-     - 19.40
    * - ``VSS``
-     - 75.27
-     - 135.60
-     - 70.981, 76.695
+     - 74.84
+     - 135.47
+     - 70.549, 76.263
      - 128.500 to 142.700
-     - 10.83
    * - ``VSS``
-     - 115.27
-     - 15.60
-     - 110.979, 116.693
+     - 114.84
+     - 15.47
+     - 110.547, 116.261
      - 8.500 to 22.700
-     - 8.50
    * - ``VSS``
-     - 115.27
-     - 95.60
-     - 110.979, 116.693
+     - 114.84
+     - 95.47
+     - 110.547, 116.261
      - 88.500 to 102.700
-     - 11.17
    * - ``VSS``
-     - 155.27
-     - 55.60
-     - 150.984, 156.698
+     - 154.84
+     - 55.47
+     - 150.552, 156.266
      - 48.500 to 62.700
-     - 10.78
    * - ``VSS``
-     - 155.27
-     - 135.60
-     - 150.984, 156.698
+     - 154.84
+     - 135.47
+     - 150.552, 156.266
      - 128.500 to 142.700
-     - 6.98
    * - ``VSS``
-     - 195.27
-     - 15.60
-     - 190.982, 196.696
+     - 194.84
+     - 15.47
+     - 190.550, 196.264
      - 8.500 to 22.700
-     - 18.39
    * - ``VSS``
-     - 195.27
-     - 95.60
-     - 190.982, 196.696
+     - 194.84
+     - 95.47
+     - 190.550, 196.264
      - 88.500 to 102.700
-     - 23.53
 
 Switched region
 ---------------
 
-The heap's fence is the rectangle from (135.27, 1.62) to (223.668, 149.58) um, the full height of the core from
-its west edge at x = 135.27 um to the core's east edge. ``VDD_SW`` has its own grid over exactly this region and
-is fed only from the two bump columns above it, at x = 155.27 and 195.27 um. Those columns also carry four of the
-``VSS`` bumps. The clamp cells stand in a column from (130.41, 1.62) to (134.73, 149.58) um on the ``VDD`` side.
+The heap's fence is the rectangle from (134.838, 1.62) to (223.236, 149.31) um, the full height of the core from
+its west edge at x = 134.838 um to the core's east edge. ``VDD_SW`` has its own grid over exactly this region and
+is fed only from the two bump columns above it, at x = 154.84 and 194.84 um. Those columns also carry four of the
+``VSS`` bumps. The clamp cells stand in a column from (129.978, 1.62) to (134.298, 149.31) um on the ``VDD`` side.
 The block has no power switch of its own, so ``VDD_SW`` is switched off the block, on the board.
 
 Clocks
@@ -465,10 +438,10 @@ Clocks
 57 flops on its side of the register crossing. The figures below are the late arrival of the rising edge at each
 pin, without the OCV derates, on the final database with sign-off's extraction, in the functional mode and with the
 constraints' BUFx4 driving each clock pin. The port registers are those that the interface inputs reach and those
-that launch onto the outputs (261 for ``clk``, 49 for ``reg_clk``). SS is 0.63 V and 100 C, FF 0.77 V and 0 C, and
+that launch onto the outputs (261 for ``clk``, 48 for ``reg_clk``). SS is 0.63 V and 100 C, FF 0.77 V and 0 C, and
 TT takes the kit's typical libraries. The macros have a typical view only, at every corner.
 
-.. list-table:: Insertion delay (run r8, ps)
+.. list-table:: Insertion delay (run r9, ps)
    :header-rows: 1
    :widths: 12 26 8 13 13 13 15
 
@@ -482,92 +455,96 @@ TT takes the kit's typical libraries. The macros have a typical view only, at ev
    * - ``clk``
      - 261 port registers
      - SS
-     - 269.0
-     - 284.5
-     - 319.2
-     - 50.3
+     - 269.6
+     - 283.7
+     - 313.4
+     - 43.9
    * - ``clk``
      - 261 port registers
      - TT
-     - 213.3
-     - 227.2
-     - 259.9
-     - 46.6
+     - 213.7
+     - 226.3
+     - 255.0
+     - 41.4
    * - ``clk``
      - 261 port registers
      - FF
-     - 184.0
-     - 197.2
-     - 229.0
-     - 45.0
+     - 183.9
+     - 196.3
+     - 225.1
+     - 41.2
    * - ``clk``
-     - 13,401 sinks (13,381 flops, 20 macro pins)
+     - 13,429 sinks (13,409 flops, 20 macro pins)
      - SS
-     - 256.4
-     - 282.1
-     - 319.9
-     - 63.6
+     - 257.6
+     - 280.2
+     - 347.2
+     - 89.6
    * - ``clk``
-     - 13,401 sinks
+     - 13,429 sinks
      - TT
-     - 204.0
-     - 225.6
-     - 260.5
-     - 56.6
+     - 203.6
+     - 223.8
+     - 286.2
+     - 82.6
    * - ``clk``
-     - 13,401 sinks
+     - 13,429 sinks
      - FF
-     - 177.0
-     - 196.5
-     - 229.6
-     - 52.7
+     - 175.3
+     - 194.7
+     - 254.3
+     - 79.0
    * - ``reg_clk``
-     - 49 port registers
+     - 48 port registers
      - SS
-     - 112.0
-     - 112.8
-     - 114.1
-     - 2.2
+     - 100.0
+     - 100.7
+     - 101.7
+     - 1.7
    * - ``reg_clk``
-     - 49 port registers
+     - 48 port registers
      - TT
-     - 84.3
-     - 85.3
-     - 86.7
-     - 2.3
+     - 75.3
+     - 76.1
+     - 77.1
+     - 1.8
    * - ``reg_clk``
-     - 49 port registers
+     - 48 port registers
      - FF
-     - 71.4
-     - 72.4
-     - 73.9
-     - 2.5
+     - 63.5
+     - 64.3
+     - 65.4
+     - 1.9
    * - ``reg_clk``
      - 57 sinks (all flops)
      - SS
-     - 112.0
-     - 112.9
-     - 114.1
-     - 2.2
+     - 100.0
+     - 100.7
+     - 101.7
+     - 1.7
    * - ``reg_clk``
      - 57 sinks
      - TT
-     - 84.3
-     - 85.3
-     - 86.7
-     - 2.3
+     - 75.3
+     - 76.1
+     - 77.1
+     - 1.8
    * - ``reg_clk``
      - 57 sinks
      - FF
-     - 71.4
-     - 72.4
-     - 73.9
-     - 2.5
+     - 63.5
+     - 64.3
+     - 65.4
+     - 1.9
 
 The evaluator and time-controller tiles balance their own trees to the same figure. With the chip's tree reaching
 each tile's clock pin at the same time, their port registers then see ``clk`` as the block's do, at a mean of
-284.5 ps after the pin at SS, 227.2 ps at TT and 197.2 ps at FF. The block keeps its insertion
-delay within 350 ps and its skew within 80 ps at every sink, and r8 has 319.9 ps and 63.6 ps at SS. The port
+283.7 ps after the pin at SS, 226.3 ps at TT and 196.3 ps at FF.
+
+The specification holds every sink within 350 ps of insertion delay and 80 ps of skew. In r9 the latest sink is at
+347.2 ps at SS, inside the limit, but the skew there is 89.6 ps, so the project's own clock check fails at SS. The
+spread lies in the always-on part, whose 3,519 flops run from 257.6 ps at ``u_insert/heap_entry[14]`` to 347.2 ps
+at ``u_pool/queue_tail[6][7]``, while the 9,890 heap flops lie within 30.5 ps. At FF the skew is 79.0 ps. The port
 budgets below count from the mean arrival at the flops, which sign-off also uses as its reference. ``reg_clk`` is
 asynchronous to ``clk`` and needs no balancing against it.
 
@@ -580,7 +557,7 @@ insert stream, 470 ps for the issue stream and 640 ps for the tick barrier, all 
 clock. The block's share is the period less that budget. The Liberty views give setup and hold against the clock
 pin, and clock-to-output from it, here at the ports' 10 fF load.
 
-.. list-table:: Port timing from the Liberty views (run r8, ps)
+.. list-table:: Port timing from the Liberty views (run r9, ps)
    :header-rows: 1
    :widths: 32 10 15 15 14 14
 
@@ -592,89 +569,95 @@ pin, and clock-to-output from it, here at the ports' 10 fF load.
      - FF hold or earliest output
    * - ``ins_valid``, ``ins_data`` (in)
      - ``clk``
-     - 78.6
-     - 180.7
-     - 7.7
-     - 133.0
+     - 94.5
+     - 202.0
+     - 22.4
+     - 133.2
    * - ``ins_ready`` (out)
      - ``clk``
-     - 538.4
-     - 537.2
-     - 331.4
-     - 330.8
+     - 562.0
+     - 557.3
+     - 342.0
+     - 341.4
    * - ``iss_ready`` (in)
      - ``clk``
-     - 148.7
-     - 124.2
-     - 46.1
-     - 110.3
+     - 242.6
+     - 77.2
+     - 143.0
+     - 76.4
    * - ``iss_valid``, ``iss_data`` (out)
      - ``clk``
-     - 510.2
-     - 413.8
-     - 315.3
-     - 267.2
+     - 522.8
+     - 401.8
+     - 325.7
+     - 257.1
    * - ``tick_advance``, ``tick_advance_to`` (in)
      - ``clk``
-     - -59.8
-     - 187.8
-     - -76.5
-     - 144.8
+     - -47.1
+     - 177.9
+     - -70.9
+     - 139.6
    * - ``tick_done``, ``tick_next_time`` (out)
      - ``clk``
-     - 503.6
-     - 390.4
-     - 298.3
-     - 249.3
+     - 497.5
+     - 387.4
+     - 296.2
+     - 246.0
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` (in)
      - ``reg_clk``
-     - 92.1
-     - 20.9
-     - 34.6
-     - 34.1
+     - 103.0
+     - 12.4
+     - 40.9
+     - 26.1
    * - ``reg_ack``, ``reg_rdata`` (out)
      - ``reg_clk``
-     - 250.8
-     - 199.7
-     - 155.1
-     - 125.1
+     - 249.8
+     - 191.4
+     - 150.8
+     - 118.6
    * - ``scan_in[6:0]`` (in)
      - ``clk``
-     - -64.4
-     - 198.6
-     - -87.9
-     - 145.3
+     - -56.8
+     - 202.6
+     - -78.3
+     - 140.9
    * - ``scan_out[6:0]`` (out)
      - ``clk``
-     - 734.5
-     - 444.7
-     - 458.6
-     - 306.5
+     - 700.4
+     - 438.3
+     - 429.9
+     - 297.8
    * - ``scan_in[7]`` (in)
      - ``reg_clk``
-     - 29.4
-     - -1.9
-     - -6.1
-     - 25.6
+     - 38.3
+     - -10.5
+     - 1.2
+     - 18.6
    * - ``scan_out[7]`` (out)
      - ``reg_clk``
-     - 191.1
-     - 191.1
-     - 119.1
-     - 117.9
+     - 187.7
+     - 187.5
+     - 113.9
+     - 112.8
    * - ``scan_en``, ``scan_mode`` (in)
      - ``clk``
-     - 520.0
-     - 174.4
-     - 284.0
-     - 144.5
+     - 520.9
+     - 147.0
+     - 278.7
+     - 128.3
+   * - ``scan_en``, ``scan_mode`` (in)
+     - ``reg_clk``
+     - 326.8
+     - no arc
+     - 149.4
+     - no arc
 
-The block's use of its share counts from the mean flop arrival of the table above (282.1 ps at SS, 196.5 ps at
-FF for ``clk``, 112.9 and 72.4 ps for ``reg_clk``). For an input it is the setup plus that arrival, and for an
+The block's use of its share counts from the mean flop arrival of the table above (280.2 ps at SS, 194.7 ps at
+FF for ``clk``, 100.7 and 64.3 ps for ``reg_clk``). For an input it is the setup plus that arrival, and for an
 output the latest output less it. The setup margin is the share less the use and the 35 ps setup uncertainty, and
 the hold margin is what is left above the 10 ps hold uncertainty with the outside's minimum delay at 0.
 
-.. list-table:: Budgets and what the block uses (run r8, ps)
+.. list-table:: Budgets and what the block uses (run r9, ps)
    :header-rows: 1
    :widths: 30 11 11 11 11 13 13
 
@@ -688,97 +671,96 @@ the hold margin is what is left above the 10 ps hold uncertainty with the outsid
    * - insert stream in
      - 590
      - 586.5
-     - 360.7
-     - 204.2
-     - 190.8
-     - 53.5
+     - 374.7
+     - 217.1
+     - 176.8
+     - 51.5
    * - insert stream out
      - 590
      - 586.5
-     - 256.3
-     - 134.9
-     - 295.2
-     - 124.3
+     - 281.8
+     - 147.3
+     - 269.7
+     - 136.7
    * - issue stream in
      - 470
      - 706.5
-     - 430.8
-     - 242.6
-     - 240.7
-     - 76.2
+     - 522.8
+     - 337.7
+     - 148.7
+     - 108.3
    * - issue stream out
      - 470
      - 706.5
-     - 228.1
-     - 118.8
-     - 443.4
-     - 60.7
+     - 242.6
+     - 131.0
+     - 428.9
+     - 52.4
    * - tick barrier in
      - 640
      - 536.5
-     - 222.3
-     - 120.0
-     - 279.2
-     - 41.7
+     - 233.1
+     - 123.8
+     - 268.4
+     - 45.1
    * - tick barrier out
      - 640
      - 536.5
-     - 221.5
-     - 101.8
-     - 280.0
-     - 42.8
+     - 217.3
+     - 101.5
+     - 284.2
+     - 41.3
    * - register port in
      - 4,500
      - 5,500
-     - 205.0
-     - 107.0
-     - 5,260.0
-     - 28.3
+     - 203.7
+     - 105.2
+     - 5,261.3
+     - 28.2
    * - register port out
      - 4,500
      - 5,500
-     - 137.9
-     - 82.7
-     - 5,327.1
-     - 42.7
+     - 149.1
+     - 86.5
+     - 5,315.9
+     - 44.3
    * - ``scan_in[6:0]``
      - 235.3
      - 941.2
-     - 217.7
-     - 108.6
-     - 688.5
-     - 41.2
+     - 223.4
+     - 116.4
+     - 682.8
+     - 43.8
    * - ``scan_out[6:0]``
      - 235.3
      - 941.2
-     - 452.4
-     - 262.1
-     - 453.8
-     - 100.0
+     - 420.2
+     - 235.2
+     - 486.0
+     - 93.1
    * - ``scan_in[7]``
      - 2,000
      - 8,000
-     - 142.3
-     - 66.3
-     - 7,822.7
-     - 36.8
+     - 139.0
+     - 65.5
+     - 7,826.0
+     - 35.7
    * - ``scan_out[7]``
      - 2,000
      - 8,000
-     - 78.2
-     - 46.7
-     - 7,886.8
-     - 35.5
+     - 87.0
+     - 49.6
+     - 7,878.0
+     - 38.5
 
 These margins are nominal. Sign-off times the same ports with 5% OCV and from the early or late arrival of its
-reference flop, and its worst port slacks in r8 are smaller: output setup +258.1 ps at SS (``tick_done``), input
-hold +25.1 ps at SS (``scan_in[0]``) and +6.6 ps at FF (``scan_in[3]``), and output hold +45.3 ps at FF
-(``tick_next_time[28]``). The chip should therefore keep at least the budgeted minimum delays of 0 on every port.
+reference flop, so its port slacks can be smaller. The chip should therefore keep at least the budgeted minimum
+delays of 0 on every port.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous (see Resets). They also reach ``ins_ready`` and ``reg_ack`` through
-the AND that drops each accept output at once, 433 to 443 ps after ``rst_n`` and 121 to 124 ps after
-``reg_rst_n`` at SS. In ``shift`` both clocks run at 10 ns and every port has 2 ns each way. ``scan_mode`` also
-reaches ``scan_out[6:4]`` combinationally through the heap chains' clamps.
+the AND that drops each accept output at once, 446 to 459 ps after ``rst_n`` and 105 to 106 ps after ``reg_rst_n``
+at SS. In ``shift`` both clocks run at 10 ns and every port has 2 ns each way. ``scan_mode`` also reaches
+``scan_out[6:4]`` combinationally through the heap chains' clamps.
 
 Resets
 ======
@@ -850,7 +832,7 @@ Events held in the heap at power-down are lost without a count or a flag, so sof
 first if it needs the number. While the heap is off, inserts with a delay of 256 or more are dropped and counted
 with ``DROP_HEAP_OFF``, and wheel events are not affected. After power-up ``HEAP_COUNT`` reads 0, and every insert
 accepted after ``reg_ack`` of the last write has risen sees the heap on. The four-state power-cycle simulation of
-the r8 netlist passes through both sequences in traffic, with the heap's outputs driven unknown while it is
+the r9 netlist passes through both sequences in traffic, with the heap's outputs driven unknown while it is
 isolated.
 
 The power intent gives two states, ``heap_on`` and ``heap_off``, with both supplies at 0.63 to 0.77 V when on.
@@ -867,7 +849,7 @@ give the chains as a DEF ``SCANCHAINS`` section (``tws_scan.def``) and as a tabl
 traced on the final database, and the chain list gives each chain's flops in shift order from ``scan_in``. Each
 flop passes on its inverted output, so a chain of odd length returns its input inverted.
 
-.. list-table:: Scan chains (run r8)
+.. list-table:: Scan chains (run r9)
    :header-rows: 1
    :widths: 14 16 40 30
 
@@ -883,14 +865,14 @@ flop passes on its inverted output, so a chain of odd length returns its input i
      - ``clk``
      - always on
      - 879
-   * - 4
+   * - 4 and 5
      - ``clk``
      - heap, ``VDD_SW``
-     - 3,288
-   * - 5 and 6
+     - 3,297 each
+   * - 6
      - ``clk``
      - heap, ``VDD_SW``
-     - 3,287 each
+     - 3,296
    * - 7
      - ``reg_clk``
      - always on
@@ -898,25 +880,26 @@ flop passes on its inverted output, so a chain of odd length returns its input i
    * - all
      -
      -
-     - 13,438
+     - 13,466
 
-Shift runs at 100 MHz on both clocks, with ``scan_en`` and ``scan_mode`` high and ``VDD_SW`` on. ``scan_en``
-turns every clock gate on. ``scan_mode`` bypasses both reset synchronizers, opens the clamps, including the AND
-clamps through which chains 4 to 6 leave the heap, and stops ``HEAP_ISO`` from holding the heap in reset. In the
-functional modes both are held low. In r8 the ``shift`` mode closes with +125.2 ps of setup and +25.1 ps of hold
-at SS, and a random pattern shifted through all eight chains of the final netlist comes out intact.
+Shift runs at 100 MHz on both clocks, with ``scan_en`` and ``scan_mode`` high and ``VDD_SW`` on. ``scan_en`` turns
+every clock gate on. ``scan_mode`` bypasses both reset synchronizers, opens the clamps, including the AND clamps
+through which chains 4 to 6 leave the heap, and stops ``HEAP_ISO`` from holding the heap in reset. In the
+functional modes both are held low. In r9 the views time the ``shift`` mode with +185.0 ps of setup and +23.2 ps of
+hold at SS, and a random pattern shifted through all eight chains of the final netlist comes out intact.
 
 Power and IR drop
 =================
 
 The workload is one burst of the testbench's ``workload`` run, a tick in which the drain issues an event from the
 pool, a heap event moves into the wheel and a long-delay insert goes into the heap every cycle. Its window is the
-third burst, 242 edges from 2,768.9 to 3,052.3 ns (bench ``test=workload`` on the RTL), and r8's sign-off
-counted the activity over that window. Power is taken at TT and 0.7 V. It is an estimate, because the SRAM macros
-have typical-only views and each is taken at its view's power plus the 1.2 mW at full rate that the specification
-sets. The activity comes from a simulation without cell delays, so glitch power is left out.
+third burst, 242 edges from 2,768.9 to 3,052.3 ns (bench ``test=workload`` on the RTL), and sign-off counts the
+activity over that window. The figures below are still those of run r8, on the RTL of commit 9a79ebf before the
+heap's new rules, because sign-off of r9 had not finished. Power is taken at TT and 0.7 V. It is an estimate,
+because the SRAM macros have typical-only views and each is taken at its view's power plus the 1.2 mW at full rate
+that the specification sets. The activity comes from a simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Power at the workload by rail (run r8, estimate)
+.. list-table:: Power at the workload by rail (run r8 on the earlier RTL, estimate)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -937,7 +920,7 @@ sets. The activity comes from a simulation without cell delays, so glitch power 
      - 90.81
      - 10, from 6.98 to 23.53 mA each
 
-.. list-table:: Power at the workload by group (run r8, estimate)
+.. list-table:: Power at the workload by group (run r8 on the earlier RTL, estimate)
    :header-rows: 1
    :widths: 40 20
 
@@ -954,14 +937,14 @@ sets. The activity comes from a simulation without cell delays, so glitch power 
    * - total
      - 90.81
 
-Of the macros' 64.47 mW, 47.67 mW is what their typical views give at the workload's activity and 16.80 mW is the
-1.2 mW added for each of the 14.
+In r8, of the macros' 64.47 mW, 47.67 mW is what their typical views gave at the workload's activity and 16.80 mW
+is the 1.2 mW added for each of the 14.
 
 The drop is static, with ideal supplies at the feed points. It is linear in current, so the drop at 1.25 times the
 workload's power is 1.25 times the drop at the workload, and the specification's limit there is 3% of the supply
 (21 mV).
 
-.. list-table:: Static IR drop (run r8, estimate)
+.. list-table:: Static IR drop (run r8 on the earlier RTL, estimate)
    :header-rows: 1
    :widths: 12 15 13 15 13 32
 
@@ -990,8 +973,8 @@ workload's power is 1.25 times the drop at the workload, and the specification's
      - 2.13
      - ``u_heap/level[5]`` payload macro (219.48, 57.12)
 
-The drop of the chip's own grid, the bumps and the package comes on top of these figures, since the two drops
-add. The 3% limit belongs to the block alone, so the chip's share must be budgeted separately. The per-rail maps
+The drop of the chip's own grid, the bumps and the package comes on top of these figures, since the two drops add.
+The 3% limit belongs to the block alone, so the chip's share must be budgeted separately. r8's per-rail maps
 (``runs/r8_ir_VDD.png``, ``runs/r8_ir_VDD_SW.png`` and ``runs/r8_ir_VSS.png``) show where the drop lies, with the
 bumps, the fence and the worst point marked.
 
@@ -1001,8 +984,8 @@ Not checked, or resting on estimates
 * The SRAM macros have a single typical view (0.7 V, 25 C). Their timing at SS and FF is that view, with 10% more
   OCV derate than the cells, and their power is that view plus 1.2 mW each, so every power and IR figure is an
   estimate.
-* The DRC deck ran on 74 of the die's 368 windows, as sign-off draws them, and the macros enter it as their LEF
-  pins alone. Its 91,283 markers in 16 rules that stock blocks break too were not judged.
+* In r8 the DRC deck ran on 74 of the die's 368 windows, as sign-off draws them, and the macros entered it as their
+  LEF pins alone. Its 91,283 markers in 16 rules that stock blocks break too were not judged.
 * Current density was not checked, because the ASAP7 technology LEF has no limits. The largest current in one
   grid segment at r8's workload is 2.31 mA on ``VDD`` (M9), 3.77 mA on ``VDD_SW`` (M8) and 2.42 mA on ``VSS``
   (M8), for the chip's own rules.
@@ -1011,9 +994,9 @@ Not checked, or resting on estimates
 * The Liberty views give ``VDD``, ``VDD_SW`` and ``VSS`` as plain input pins without a supply group, so the
   domain of each port comes from the UPF alone. They were written under the flow's functional constraints, which
   leave the scan controls free, and there are none at TT.
-* The views' hold figures can be more lenient than sign-off. At ``scan_in[0]`` the slow view gives 198.6 ps,
-  while sign-off's path at SS needs about 221 ps at the pin (the flop's clock at 291.9 ps and its 5.3 ps hold, less
-  76.3 ps from the pin to its scan input).
+* The views' hold figures can be more lenient than sign-off. In r8, at ``scan_in[0]`` the slow view gave 198.6 ps,
+  while sign-off's path at SS needed about 221 ps at the pin (the flop's clock at 291.9 ps and its 5.3 ps hold,
+  less 76.3 ps from the pin to its scan input).
 * The clock figures take the constraints' BUFx4 as the driver of each clock pin. The chip's own driver and slew at
   the pin shift them.
 * Timing includes no crosstalk delay, since OpenSTA does not analyse it, and the on-chip variation is a flat 5%.
@@ -1022,11 +1005,12 @@ Not checked, or resting on estimates
 Rebuilding
 ==========
 
-``make views`` rebuilds the views from a clean checkout into ``build/views/``. It runs the flow to GDS first,
-which took 3 h 13 min on 8 threads in r8 (global routing 49 min and detailed routing 1 h 10 min of it), and the
-views themselves took 8 minutes. ``make signoff`` also runs sign-off and the project's own checks, 2 h 44 min in
-all in r8. Sign-off took 2 h 28 min of that, and its ``rtl`` check alone ran for 8,866 s. The tools are those
-installed with this environment:
+``make views`` rebuilds the views from a clean checkout into ``build/views/``. It runs the flow to GDS first, which
+took 1 h 36 min on 12 threads in r9 (global routing 27 min and detailed routing 26 min of it). ``make signoff``
+also runs sign-off and the project's own checks. In r9 these two and the views ran side by side once the GDS was
+written. The views took 6 minutes and the own checks 16 minutes. Sign-off of r9 had not finished when these notes
+were written, and in r8 it took 2 h 28 min, with 8,866 s in its ``rtl`` check. The tools are those installed with
+this environment:
 
 .. list-table::
    :header-rows: 1
@@ -1062,5 +1046,5 @@ The figures in these notes come from four scripts, run on the build and on sign-
    python3 scripts/rail_power.py --signoff build/signoff/tws
 
 The clock script runs one OpenROAD session a corner. Its figures over every sink at SS and FF equal those of the
-project's own clock check in r8. Sign-off's worst port slacks under Port timing and its ``scan_in[0]`` hold path
+project's own clock check in r9. Sign-off's worst port slacks under Port timing and its ``scan_in[0]`` hold path
 are read from its own timing reports, ``build/signoff/tws/timing/func/CORNER/sta.tsv`` and ``hold.rpt``.
