@@ -9,15 +9,14 @@ placed cells and 14 SRAM macros. The overflow heap and four of the macros sit in
 the switched supply ``VDD_SW``, and the rest of the block is on ``VDD``. Signals use M1 to M7, and M8 and M9
 carry power only.
 
-Every figure here comes from run r9 unless it is marked as r8's. r9 took a clean clone of commit 0c6666e, whose
-heap has followed inserts, takes without an operation behind an insert and inserts under a hole, through the flow
-to GDS from an empty build with ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record``. Once the GDS was written,
-sign-off, ``make views`` and the project's own checks ran side by side on that database. Sign-off had not finished
-when these notes were written, so its own slacks are not given, and the power, drop and bump-current figures are
-still those of run r8, on the earlier RTL of commit 9a79ebf. Each table that holds them says so. The project's own
-clock check fails on r9, because the skew at SS is 89.6 ps against a limit of 80 ps (see Clocks). How the block
-works and what is seen at its pins are given in *tws specification* and *tws ports and registers*, and these notes
-give only what the chip needs from them.
+Every figure here comes from run r9. r9 took a clean clone of commit 0c6666e, whose heap has followed inserts,
+takes without an operation behind an insert and inserts under a hole, through the flow to GDS from an empty build
+with ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record``. Once the GDS was written, sign-off, ``make views`` and
+the project's own checks ran side by side on that database. Sign-off gave SIGNOFF FAIL with 27 checks passed. Its
+``clocks`` check failed, because five flop clock pins see a clock slew above the 60 ps limit at TT, 96.7 ps at
+worst. The project's own clock check also fails, because the skew at SS is 89.6 ps against a limit of 80 ps (see
+Clocks). How the block works and what is seen at its pins are given in *tws specification* and *tws ports and
+registers*, and these notes give only what the chip needs from them.
 
 Views
 =====
@@ -66,40 +65,55 @@ untimed in ``shift``. The copies drop that condition from those arcs alone, as s
 the block with the kit's files as they are sees the same ``func`` and ``heapoff`` timing, but in ``shift`` it
 leaves the gated flops out.
 
-The table gives the worst slack of ``tws.v`` in OpenSTA with the views, as ``sta_summary.txt`` lists it. Every
-register clock pin is reached by a clock in each session. Sign-off's slacks of r9 were not available to compare.
+On r9's database the views' timing equals sign-off's in every mode and corner. Sign-off's report rounds them to
+five significant digits, and its own timing tables (``timing/MODE/CORNER/sta.tsv``) give the same worst slacks as
+the views to the femtosecond.
 
-.. list-table:: Worst slack of the final netlist, views in OpenSTA (run r9, ps)
+.. list-table:: Worst slack of the final netlist, views in OpenSTA and sign-off (run r9, ps)
    :header-rows: 1
-   :widths: 20 16 32 32
+   :widths: 16 12 18 18 18 18
 
    * - Mode
      - Corner
-     - Setup
-     - Hold
+     - Setup, views
+     - Setup, sign-off
+     - Hold, views
+     - Hold, sign-off
    * - ``func``
      - SS
      - +17.5
+     - +17.5
+     - +23.2
      - +23.2
    * - ``func``
      - FF
      - +285.6
+     - +285.6
+     - +2.8
      - +2.8
    * - ``heapoff``
      - SS
      - +21.4
+     - +21.4
+     - +23.2
      - +23.2
    * - ``heapoff``
      - FF
      - +285.6
+     - +285.6
+     - +2.8
      - +2.8
    * - ``shift``
      - SS
      - +185.0
+     - +185.0
+     - +23.2
      - +23.2
    * - ``shift``
      - FF
      - +641.0
+     - +641.0
+     - +2.8
      - +2.8
 
 Pins and supplies
@@ -310,117 +324,139 @@ The bumps below are those of r9's bump plan. The feed points come from signoff/p
 generated on r8's die, 0.432 um wider and 0.27 um taller. Its points lie 0.432 um east of the centres of r9's
 straps and 0.13 um north of r9's pads, and each still falls on a strap of its net. Sign-off's drop analysis of r9
 takes each point at the centre of that strap and keeps its row, so the table gives the strap centres of r9 and the
-rows of the file.
+rows of the file. The currents are those entering at each bump's feed points at the workload, whose window is
+described under Power and IR drop.
 
-.. list-table:: Bumps and their feed points on M9 (run r9)
+.. list-table:: Bumps and their feed points on M9, and their currents at the workload (run r9)
    :header-rows: 1
-   :widths: 14 14 14 30 28
+   :widths: 12 11 11 24 22 20
 
    * - Rail
      - Bump x (um)
      - Bump y (um)
      - Strap x (um)
      - Feed y (um)
+     - Current (mA)
    * - ``VDD``
      - 34.84
      - 55.47
      - 33.408, 39.122
      - 48.500 to 62.700
+     - 13.32
    * - ``VDD``
      - 34.84
      - 135.47
      - 33.408, 39.122
      - 128.500 to 142.700
+     - 8.42
    * - ``VDD``
      - 74.84
      - 15.47
      - 73.406, 79.120
      - 8.500 to 22.700
+     - 10.74
    * - ``VDD``
      - 74.84
      - 95.47
      - 73.406, 79.120
      - 88.500 to 102.700
+     - 20.39
    * - ``VDD``
      - 114.84
      - 55.47
      - 113.404, 119.118
      - 48.500 to 62.700
+     - 11.10
    * - ``VDD``
      - 114.84
      - 135.47
      - 113.404, 119.118
      - 128.500 to 142.700
+     - 6.40
    * - ``VDD_SW``
      - 154.84
      - 15.47
      - 153.409, 159.123
      - 8.500 to 22.700
+     - 10.76
    * - ``VDD_SW``
      - 154.84
      - 95.47
      - 153.409, 159.123
      - 88.500 to 102.700
+     - 8.97
    * - ``VDD_SW``
      - 194.84
      - 55.47
      - 193.407, 199.121
      - 48.500 to 62.700
+     - 25.15
    * - ``VDD_SW``
      - 194.84
      - 135.47
      - 193.407, 199.121
      - 128.500 to 142.700
+     - 14.75
    * - ``VSS``
      - 34.84
      - 15.47
      - 30.551, 36.265
      - 8.500 to 22.700
+     - 7.75
    * - ``VSS``
      - 34.84
      - 95.47
      - 30.551, 36.265
      - 88.500 to 102.700
+     - 12.68
    * - ``VSS``
      - 74.84
      - 55.47
      - 70.549, 76.263
      - 48.500 to 62.700
+     - 19.42
    * - ``VSS``
      - 74.84
      - 135.47
      - 70.549, 76.263
      - 128.500 to 142.700
+     - 10.60
    * - ``VSS``
      - 114.84
      - 15.47
      - 110.547, 116.261
      - 8.500 to 22.700
+     - 8.66
    * - ``VSS``
      - 114.84
      - 95.47
      - 110.547, 116.261
      - 88.500 to 102.700
+     - 11.20
    * - ``VSS``
      - 154.84
      - 55.47
      - 150.552, 156.266
      - 48.500 to 62.700
+     - 10.70
    * - ``VSS``
      - 154.84
      - 135.47
      - 150.552, 156.266
      - 128.500 to 142.700
+     - 6.97
    * - ``VSS``
      - 194.84
      - 15.47
      - 190.550, 196.264
      - 8.500 to 22.700
+     - 18.85
    * - ``VSS``
      - 194.84
      - 95.47
      - 190.550, 196.264
      - 88.500 to 102.700
+     - 23.18
 
 Switched region
 ---------------
@@ -544,9 +580,13 @@ each tile's clock pin at the same time, their port registers then see ``clk`` as
 The specification holds every sink within 350 ps of insertion delay and 80 ps of skew. In r9 the latest sink is at
 347.2 ps at SS, inside the limit, but the skew there is 89.6 ps, so the project's own clock check fails at SS. The
 spread lies in the always-on part, whose 3,519 flops run from 257.6 ps at ``u_insert/heap_entry[14]`` to 347.2 ps
-at ``u_pool/queue_tail[6][7]``, while the 9,890 heap flops lie within 30.5 ps. At FF the skew is 79.0 ps. The port
-budgets below count from the mean arrival at the flops, which sign-off also uses as its reference. ``reg_clk`` is
-asynchronous to ``clk`` and needs no balancing against it.
+at ``u_pool/queue_tail[6][7]``, while the 9,890 heap flops lie within 30.5 ps. At FF the skew is 79.0 ps.
+
+Sign-off's ``clocks`` check fails on r9 for the clock slew at TT, which is held to 60 ps at every flop clock pin.
+In every mode five of the 13,466 flop clock pins are over, the worst being ``u_drain/iss_data[34]`` at 96.7 ps. Its
+port skew of ``clk`` passes, with 34.2 ps at SS against a limit of 58.8 ps. The port budgets below count from the
+mean arrival at the flops, which sign-off also uses as its reference. ``reg_clk`` is asynchronous to ``clk`` and
+needs no balancing against it.
 
 Port timing
 ===========
@@ -754,8 +794,10 @@ the hold margin is what is left above the 10 ps hold uncertainty with the outsid
      - 38.5
 
 These margins are nominal. Sign-off times the same ports with 5% OCV and from the early or late arrival of its
-reference flop, so its port slacks can be smaller. The chip should therefore keep at least the budgeted minimum
-delays of 0 on every port.
+reference flop, and its worst port slacks in r9 are smaller: input setup +66.4 ps at SS (``iss_ready``), output
+setup +240.9 ps at SS (``ins_ready``), input hold +23.2 ps at SS (``scan_in[6]``) and +10.2 ps at FF (``reg_req``),
+and output hold +43.2 ps at FF (``tick_next_time[28]``). The chip should therefore keep at least the budgeted
+minimum delays of 0 on every port.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous (see Resets). They also reach ``ins_ready`` and ``reg_ack`` through
 the AND that drops each accept output at once, 446 to 459 ps after ``rst_n`` and 105 to 106 ps after ``reg_rst_n``
@@ -885,21 +927,20 @@ flop passes on its inverted output, so a chain of odd length returns its input i
 Shift runs at 100 MHz on both clocks, with ``scan_en`` and ``scan_mode`` high and ``VDD_SW`` on. ``scan_en`` turns
 every clock gate on. ``scan_mode`` bypasses both reset synchronizers, opens the clamps, including the AND clamps
 through which chains 4 to 6 leave the heap, and stops ``HEAP_ISO`` from holding the heap in reset. In the
-functional modes both are held low. In r9 the views time the ``shift`` mode with +185.0 ps of setup and +23.2 ps of
-hold at SS, and a random pattern shifted through all eight chains of the final netlist comes out intact.
+functional modes both are held low. In r9 the ``shift`` mode closes with +185.0 ps of setup and +23.2 ps of hold at
+SS, and a random pattern shifted through all eight chains of the final netlist comes out intact.
 
 Power and IR drop
 =================
 
 The workload is one burst of the testbench's ``workload`` run, a tick in which the drain issues an event from the
 pool, a heap event moves into the wheel and a long-delay insert goes into the heap every cycle. Its window is the
-third burst, 242 edges from 2,768.9 to 3,052.3 ns (bench ``test=workload`` on the RTL), and sign-off counts the
-activity over that window. The figures below are still those of run r8, on the RTL of commit 9a79ebf before the
-heap's new rules, because sign-off of r9 had not finished. Power is taken at TT and 0.7 V. It is an estimate,
-because the SRAM macros have typical-only views and each is taken at its view's power plus the 1.2 mW at full rate
-that the specification sets. The activity comes from a simulation without cell delays, so glitch power is left out.
+third burst, 242 edges from 2,768.9 to 3,052.3 ns (bench ``test=workload`` on the RTL), and r9's sign-off counted
+the activity over that window. Power is taken at TT and 0.7 V. It is an estimate, because the SRAM macros have
+typical-only views and each is taken at its view's power plus the 1.2 mW at full rate that the specification sets.
+The activity comes from a simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Power at the workload by rail (run r8 on the earlier RTL, estimate)
+.. list-table:: Power at the workload by rail (run r9, estimate)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -910,17 +951,17 @@ that the specification sets. The activity comes from a simulation without cell d
    * - ``VDD``
      - 70.4
      - 49.26
-     - 6, from 6.37 to 20.33 mA each
+     - 6, from 6.40 to 20.39 mA each
    * - ``VDD_SW``
-     - 59.4
-     - 41.56
-     - 4, from 8.80 to 25.34 mA each
+     - 59.6
+     - 41.74
+     - 4, from 8.97 to 25.15 mA each
    * - ``VSS``
-     - 129.7
-     - 90.81
-     - 10, from 6.98 to 23.53 mA each
+     - 130.0
+     - 91.00
+     - 10, from 6.97 to 23.18 mA each
 
-.. list-table:: Power at the workload by group (run r8 on the earlier RTL, estimate)
+.. list-table:: Power at the workload by group (run r9, estimate)
    :header-rows: 1
    :widths: 40 20
 
@@ -929,22 +970,22 @@ that the specification sets. The activity comes from a simulation without cell d
    * - macros
      - 64.47
    * - clock tree
-     - 13.59
+     - 13.61
    * - sequential
-     - 8.57
+     - 8.66
    * - combinational
-     - 4.19
+     - 4.25
    * - total
-     - 90.81
+     - 91.00
 
-In r8, of the macros' 64.47 mW, 47.67 mW is what their typical views gave at the workload's activity and 16.80 mW
-is the 1.2 mW added for each of the 14.
+Of the macros' 64.47 mW, 47.67 mW is what their typical views give at the workload's activity and 16.80 mW is the
+1.2 mW added for each of the 14.
 
 The drop is static, with ideal supplies at the feed points. It is linear in current, so the drop at 1.25 times the
 workload's power is 1.25 times the drop at the workload, and the specification's limit there is 3% of the supply
 (21 mV).
 
-.. list-table:: Static IR drop (run r8 on the earlier RTL, estimate)
+.. list-table:: Static IR drop (run r9, estimate)
    :header-rows: 1
    :widths: 12 15 13 15 13 32
 
@@ -955,28 +996,28 @@ workload's power is 1.25 times the drop at the workload, and the specification's
      - 1.25 times (%)
      - Worst node
    * - ``VDD``
-     - 9.40
-     - 1.34
-     - 11.75
-     - 1.68
-     - ``u_heads/u_drain_copy/u_macro`` (70.82, 76.56)
+     - 9.79
+     - 1.40
+     - 12.24
+     - 1.75
+     - ``u_heads/u_drain_copy/u_macro`` (70.38, 76.56)
    * - ``VDD_SW``
      - 11.57
      - 1.65
      - 14.46
      - 2.07
-     - ``u_heap/level[4]`` payload macro (219.48, 24.72)
+     - ``u_heap/level[4]`` payload macro (219.05, 24.72)
    * - ``VSS``
-     - 11.91
-     - 1.70
-     - 14.88
-     - 2.13
-     - ``u_heap/level[5]`` payload macro (219.48, 57.12)
+     - 12.08
+     - 1.73
+     - 15.10
+     - 2.16
+     - ``u_heap/level[5]`` payload macro (219.05, 57.12)
 
 The drop of the chip's own grid, the bumps and the package comes on top of these figures, since the two drops add.
-The 3% limit belongs to the block alone, so the chip's share must be budgeted separately. r8's per-rail maps
-(``runs/r8_ir_VDD.png``, ``runs/r8_ir_VDD_SW.png`` and ``runs/r8_ir_VSS.png``) show where the drop lies, with the
-bumps, the fence and the worst point marked.
+The 3% limit belongs to the block alone, so the chip's share must be budgeted separately. The per-rail maps in
+``runs/`` are still r8's (``runs/r8_ir_VDD.png``, ``runs/r8_ir_VDD_SW.png`` and ``runs/r8_ir_VSS.png``), drawn on
+r8's database with the bumps, the fence and the worst point marked. r9's maps were not drawn.
 
 Not checked, or resting on estimates
 ====================================
@@ -984,19 +1025,19 @@ Not checked, or resting on estimates
 * The SRAM macros have a single typical view (0.7 V, 25 C). Their timing at SS and FF is that view, with 10% more
   OCV derate than the cells, and their power is that view plus 1.2 mW each, so every power and IR figure is an
   estimate.
-* In r8 the DRC deck ran on 74 of the die's 368 windows, as sign-off draws them, and the macros entered it as their
-  LEF pins alone. Its 91,283 markers in 16 rules that stock blocks break too were not judged.
-* Current density was not checked, because the ASAP7 technology LEF has no limits. The largest current in one
-  grid segment at r8's workload is 2.31 mA on ``VDD`` (M9), 3.77 mA on ``VDD_SW`` (M8) and 2.42 mA on ``VSS``
-  (M8), for the chip's own rules.
+* The DRC deck ran on 74 of the die's 368 windows, as sign-off draws them, and the macros enter it as their LEF
+  pins alone. Its 91,264 markers in 16 rules that stock blocks break too were not judged.
+* Current density was not checked, because the ASAP7 technology LEF has no limits. The largest current in one grid
+  segment at the workload is 2.32 mA on ``VDD`` (M9), 3.78 mA on ``VDD_SW`` (M8) and 2.49 mA on ``VSS`` (M8), for
+  the chip's own rules.
 * Antennas were not checked, since the kit has no antenna rules, and the layout has no antenna diodes.
 * The drop is static only. Dynamic drop and the inrush when ``VDD_SW`` is switched on were not analysed.
 * The Liberty views give ``VDD``, ``VDD_SW`` and ``VSS`` as plain input pins without a supply group, so the
   domain of each port comes from the UPF alone. They were written under the flow's functional constraints, which
   leave the scan controls free, and there are none at TT.
-* The views' hold figures can be more lenient than sign-off. In r8, at ``scan_in[0]`` the slow view gave 198.6 ps,
-  while sign-off's path at SS needed about 221 ps at the pin (the flop's clock at 291.9 ps and its 5.3 ps hold,
-  less 76.3 ps from the pin to its scan input).
+* The views' hold figures can be more lenient than sign-off. At ``scan_in[6]`` the slow view gives 202.6 ps, while
+  sign-off's path at SS needs about 223 ps at the pin (the flop's clock at 291.0 ps and its 2.8 ps hold, less
+  70.9 ps from the pin to its scan input).
 * The clock figures take the constraints' BUFx4 as the driver of each clock pin. The chip's own driver and slew at
   the pin shift them.
 * Timing includes no crosstalk delay, since OpenSTA does not analyse it, and the on-chip variation is a flat 5%.
@@ -1008,9 +1049,8 @@ Rebuilding
 ``make views`` rebuilds the views from a clean checkout into ``build/views/``. It runs the flow to GDS first, which
 took 1 h 36 min on 12 threads in r9 (global routing 27 min and detailed routing 26 min of it). ``make signoff``
 also runs sign-off and the project's own checks. In r9 these two and the views ran side by side once the GDS was
-written. The views took 6 minutes and the own checks 16 minutes. Sign-off of r9 had not finished when these notes
-were written, and in r8 it took 2 h 28 min, with 8,866 s in its ``rtl`` check. The tools are those installed with
-this environment:
+written. The views took 6 minutes and the own checks 16 minutes. Sign-off took 53 min, and its ``rtl`` check alone
+ran for 3,162 s. The tools are those installed with this environment:
 
 .. list-table::
    :header-rows: 1
@@ -1033,7 +1073,7 @@ this environment:
    * - Sign-off (``signoff --version``)
      - 1.6d
 
-The figures in these notes come from four scripts, run on the build and on sign-off's outputs in
+The figures in these notes come from five scripts, run on the build and on sign-off's outputs in
 ``build/signoff/tws/``:
 
 .. code-block:: text
@@ -1043,8 +1083,14 @@ The figures in these notes come from four scripts, run on the build and on sign-
        --spef build/signoff/tws/parasitics/SS.spef --out build/clock_insertion.tsv
    python3 scripts/port_timing.py --slow build/views/tws_slow.lib --fast build/views/tws_fast.lib \
        --arrivals build/clock_insertion.tsv
-   python3 scripts/rail_power.py --signoff build/signoff/tws
+   openroad -python scripts/power_sources.py --out build/power_sources.toml
+   python3 scripts/rail_power.py --signoff build/signoff/tws --sources build/power_sources.toml
+
+The feed points in signoff/power_sources.toml were written on r8's die. With them ``rail_power.py`` finds only
+38.23 mW of ``VDD``'s 49.30 mW entering at the feed points and stops, so the currents here take the points that
+``power_sources.py`` writes on r9's floorplan. They differ from the points that sign-off used only in their rows,
+by 0.13 um, and give the same current at every bump.
 
 The clock script runs one OpenROAD session a corner. Its figures over every sink at SS and FF equal those of the
-project's own clock check in r9. Sign-off's worst port slacks under Port timing and its ``scan_in[0]`` hold path
+project's own clock check in r9. Sign-off's worst port slacks under Port timing and its ``scan_in[6]`` hold path
 are read from its own timing reports, ``build/signoff/tws/timing/func/CORNER/sta.tsv`` and ``hold.rpt``.
