@@ -1015,9 +1015,9 @@ workload's power is 1.25 times the drop at the workload, and the specification's
      - ``u_heap/level[5]`` payload macro (219.05, 57.12)
 
 The drop of the chip's own grid, the bumps and the package comes on top of these figures, since the two drops add.
-The 3% limit belongs to the block alone, so the chip's share must be budgeted separately. The per-rail maps in
-``runs/`` are still r8's (``runs/r8_ir_VDD.png``, ``runs/r8_ir_VDD_SW.png`` and ``runs/r8_ir_VSS.png``), drawn on
-r8's database with the bumps, the fence and the worst point marked. r9's maps were not drawn.
+The 3% limit belongs to the block alone, so the chip's share must be budgeted separately. The per-rail maps
+``runs/r9_ir_VDD.png``, ``runs/r9_ir_VDD_SW.png`` and ``runs/r9_ir_VSS.png`` show r9's drop with the bumps, the
+fence and the worst point marked.
 
 Not checked, or resting on estimates
 ====================================

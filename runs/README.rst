@@ -268,6 +268,19 @@ macros.
      - not routed
      - not routed
      - `r9 sign-off of main <r9_signoff.rst>`_
+   * - r9
+     - RTL of 0c6666e (follow decided at the insert's start), a clean clone with an empty build, ``make signoff
+       NUM_CORES=12 SIGNOFF_ARGS=--record``; sign-off, views and own checks side by side after the GDS
+     - GDS, views and a full sign-off run: SIGNOFF FAIL on ``clocks`` (clock slew 96.7 ps at TT at 5 pins), own
+       clock check fails (skew 89.6 ps at SS), every other check passes
+     - 76,702
+     - 18,580 (11,511 cells, 7,069 macros)
+     - +17.5 (func, sign-off)
+     - 0
+     - +23.2 / +2.8 (sign-off)
+     - 0
+     - 0
+     - `r9 sign-off of main <r9_signoff.rst>`_
 
 Power grid runs
 ===============

@@ -6,7 +6,7 @@ tws,bench_cycles,7449
 tws,bench_heap_rate_alternate_insert_pct,100
 tws,bench_heap_rate_alternate_pct,99.17
 tws,bench_heap_rate_random1_insert_pct,100
-tws,bench_heap_rate_random1_pct,100
+tws,bench_heap_rate_random1_pct,99.17
 tws,bench_heap_rate_random2_insert_pct,100
 tws,bench_heap_rate_random2_pct,100
 tws,bench_heap_rate_random3_insert_pct,100
@@ -16,16 +16,16 @@ tws,bench_heap_rate_random4_pct,100
 tws,bench_insert_rate_pct,100
 tws,bench_issue_rate_pct,100
 tws,bench_migrate_rate_pct,100
-tws,cell_area_um2,11357.2
-tws,core_area_um2,32854.2
-tws,die_area_um2,34063.5
+tws,cell_area_um2,11511.2
+tws,core_area_um2,32730.5
+tws,die_area_um2,33937.5
 tws,excepted_endpoints,5982
 tws,exceptions,10
-tws,hold_slack_ns,0.000766
+tws,hold_slack_ns,0.002843
 tws,max_delays_ns,1.176
 tws,period_ns,1.1765
-tws,power_mw,90.8136
-tws,setup_slack_ns,0.01458
-tws,synth_cells,75472
-tws,timed_endpoints,84844
-tws,wire_length_um,567614
+tws,power_mw,90.9972
+tws,setup_slack_ns,0.017512
+tws,synth_cells,76702
+tws,timed_endpoints,85009
+tws,wire_length_um,578898

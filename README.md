@@ -7,49 +7,50 @@ banks. Later ones sit in a pipelined heap of 255 entries on a switchable supply 
 wheel as time approaches them. A tick barrier exchanges next-time and advance words with the chip's time
 controller. The block is built flat in ASAP7 at 850 MHz with 14 SRAM macros.
 
-![Routed layout, run r8](runs/route.png)
+![Routed layout, run r9](runs/route.png)
 
-Main is signed off in run r8 (**SIGNOFF PASS**, every own check passed, `runs/r8_signoff.rst`). r8 laid out the
-RTL and flow inputs of commit 9a79ebf, in which the heap lets events due now leave one subheap every cycle (forced
-sinks, `doc/spec.rst`, Heap, Operations), and its sign-off ran the testbench of commit 5b79946, whose workload
-window loads the wheel. Later commits change only documents, run records and the project's own benches. Release
-1.0 is still commit 97a237c, signed off in run r7. The heap unit bench's directed cases of a full subheap fail on
-this RTL (design review H2 to H4), and those faults are open.
+Main is not signed off. Run r9 laid out its RTL and flow inputs (commit 0c6666e, the heap mended for design
+review H2 to H4) and gave **SIGNOFF FAIL**: 27 checks pass, and `clocks` fails on the clock slew at five flop
+clock pins at TT (96.7 ps against 60 ps). The project's own clock check also fails, on 89.6 ps of skew at SS
+against 80 ps. Both stand in `signoff/pending` (`runs/r9_signoff.rst`). Later commits change only documents, run
+records and the project's own benches. The last signed-off layout is r8, of commit 9a79ebf, whose heap fails the
+heap unit bench's directed cases of a full subheap. Release 1.0 is still commit 97a237c, signed off in run r7.
+The heap unit bench's review cases 4 and 8 fail on main's RTL (design review H5, open).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C), `func` and `heapoff` | 850 MHz, setup slack >= 0 | +14.6 ps | r8 |
-| Hold, every mode, SS, TT and FF | slack >= 0 | met: +25.1 ps at SS, +11.1 ps at TT, +0.8 ps at FF | r8 |
-| Setup, `shift` at 100 MHz | slack >= 0 | +125.2 ps | r8 |
-| Data slew at SS | <= 0.32 ns | 0.3146 ns at worst | r8 |
-| Clock slew at flop clock pins, TT | <= 60 ps | 57.51 ps at worst (r2: 67.2 ps) | r8 |
-| Clock insertion delay and skew, every flop and macro clock pin | <= 350 ps, <= 80 ps | SS 319.9 ps and 63.6 ps, FF 229.6 ps and 52.7 ps (own check; r2: 83.8 ps skew at SS) | r8 |
-| SLVT share | <= 25% of cells | 4.2% of 77,825 | r8 |
-| Static IR drop at the workload's power (estimate) | <= 2.4% on VDD, VDD_SW and VSS | VDD 1.34%, VDD_SW 1.65%, VSS 1.70% | r8 |
-| Power of the workload burst (estimate, typical-only macro views) | reported | 90.8 mW at TT | r8 |
-| Signals on M1 to M7, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts, DRC and LVS pass | r8 |
-| Four-state power-cycle simulation | passes on the final netlist | pass | r8 |
-| Scan shift of all eight chains | passes on the final netlist | pass, 13,438 flops | r8 |
-| Four-state reset simulation (RTL) | no control output unknown | pass, 4,863 output checks | r8 |
-| Cells | about 48,000, ceiling 96,000; plan corrected to about 70,000 at first synthesis, since every heap key is also held in flops (heap about 46,000) | 75,472 at synthesis, 77,825 placed | r8 |
-| Outline | about 1.5:1 at 53.1%; die area at most 34,064 um2 | 225.288 x 151.2 um die (34,063.5 um2), 56.6% of the core when routed | r8 |
-| Insert, issue and migration rate, long-delay workload bursts | >= 99% each, windows of at least 200 edges | 100%, 100%, 100% (migration counted as moves into the wheel), windows of 242 edges | r8 (bench `test=workload`) |
-| Issue rate of a tick held in one subheap | >= 99% | 99.17% to 100% in every heap_rate tick; not met with the other subheap full (heap unit bench `+directed`: 96.0% to 97.6%, and a due top held back up to 103 cycles) | r8 (bench `test=heap_jump,heap_rate`); heap unit bench on the RTL of main |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | r8 |
-| Line and branch coverage | 90% each | 100%, 99.75% | r8 |
+| Core clock at SS (0.63 V, 100 C), `func` and `heapoff` | 850 MHz, setup slack >= 0 | +17.5 ps (`func`), +21.4 ps (`heapoff`) | r9 |
+| Hold, every mode, SS, TT and FF | slack >= 0 | met: +23.2 ps at SS, +15.0 ps at TT, +2.8 ps at FF | r9 |
+| Setup, `shift` at 100 MHz | slack >= 0 | +185.0 ps | r9 |
+| Data slew at SS | <= 0.32 ns | 0.3094 ns at worst | r9 |
+| Clock slew at flop clock pins, TT | <= 60 ps | **not met**: 96.7 ps at 5 of 13,466 pins, the far end of one leaf (r8: 57.51 ps) | r9 |
+| Clock insertion delay and skew, every flop and macro clock pin | <= 350 ps, <= 80 ps | SS 347.2 ps and **89.6 ps, not met**; FF 254.3 ps and 79.0 ps (own check; r8: 63.6 ps at SS) | r9 |
+| SLVT share | <= 25% of cells | 4.7% of 79,208 | r9 |
+| Static IR drop at the workload's power (estimate) | <= 2.4% on VDD, VDD_SW and VSS | VDD 1.40%, VDD_SW 1.65%, VSS 1.73% | r9 |
+| Power of the workload burst (estimate, typical-only macro views) | reported | 91.0 mW at TT | r9 |
+| Signals on M1 to M7, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts, DRC and LVS pass | r9 |
+| Four-state power-cycle simulation | passes on the final netlist | pass | r9 |
+| Scan shift of all eight chains | passes on the final netlist | pass, 13,466 flops | r9 |
+| Four-state reset simulation (RTL) | no control output unknown | pass, 4,863 output checks | r9 |
+| Cells | about 48,000, ceiling 96,000; plan corrected to about 70,000 at first synthesis, since every heap key is also held in flops (heap about 46,000) | 76,702 at synthesis, 79,208 placed | r9 |
+| Outline | about 1.5:1 at 53.7%; die area at most 34,064 um2 | 224.856 x 150.93 um die (33,937.5 um2), 57.3% of the core when routed | r9 |
+| Insert, issue and migration rate, long-delay workload bursts | >= 99% each, windows of at least 200 edges | 100%, 100%, 100% (migration counted as moves into the wheel), windows of 242 edges | r9 (bench `test=workload`) |
+| Issue rate of a tick held in one subheap | >= 99% | 99.17% to 100% in every heap_rate tick and in every directed case of the heap unit bench with the other subheap full; **98.36%** with a heap insert on every other edge (review cases 4 and 8, design review H5) | r9 (bench `test=heap_jump,heap_rate`); heap unit bench on main's RTL |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 80% | r9 |
+| Line and branch coverage | 90% each | 98.69%, 98.87% | r9 |
 
 Runs are listed in `runs/README.rst`, each with its record.
 
 ## Sign-off of main and release 1.0
 
-Run r8 signs off main (`runs/r8_signoff.rst`). The clean clone went to GDS in 3 h 13 min on 8 threads, and its
-sign-off run took 2 h 28 min, most of it in the `rtl` check (8,866 s), so a full `make signoff` now takes about
-six hours on this machine. It ran with `--record` and renewed `runs/signoff.csv`, and the views' timing in
-OpenSTA equals sign-off's in every mode and corner. The power-cycle check first failed on r8 at the reset
-release, because chain 0 now ends on a data flop that no reset loads and the bench checked `scan_out` before it
-gives such flops a value. The bench now checks `scan_out` with the always-on flops, and it passes on r8's netlist.
+Run r9 (`runs/r9_signoff.rst`) is the layout of main. The clean clone went to GDS in 1 h 36 min on 12 threads,
+and its sign-off run took 53 min, of which the `rtl` check took 3,162 s (8,866 s in r8). `make views` and the own
+checks ran beside sign-off once the GDS was written, so the whole run took 2 h 30 min. It ran with `--record` and
+renewed `runs/signoff.csv`, and the views' timing in OpenSTA equals sign-off's in every mode and corner. Sign-off
+fails only `clocks`, and the own checks fail only `clock_tree`. Run r8 (`runs/r8_signoff.rst`) signed off commit
+9a79ebf, the heap with forced sinks before the mend of H2 to H4.
 
 Release 1.0 is commit 97a237c, and run r7 is its release run (`runs/r7_release.rst`), with the heap before the
 forced sinks. It has not been followed by a release run of main.
@@ -67,26 +68,32 @@ The chip's integration takes the views that `make views` writes into `build/view
 | Power intent | `tws.upf` |
 | Timing of the netlist with these views | `sta_summary.txt` |
 
-The per-rail IR maps are `runs/r8_ir_VDD.png`, `runs/r8_ir_VDD_SW.png` and `runs/r8_ir_VSS.png`, and
+The per-rail IR maps are `runs/r9_ir_VDD.png`, `runs/r9_ir_VDD_SW.png` and `runs/r9_ir_VSS.png`, and
 `doc/integration.rst` gives pins, bumps, clock insertion, port timing, resets, the `VDD_SW` sequence, scan, power
 and what the notes cannot vouch for.
 
-Closed in r8: every target of the table above but the rate of a tick held in one subheap while the other is
-full, in every mode, with the three rails inside their drop limit on the workload burst and the power-cycle
-simulation passing. Open, or resting on estimates:
+Closed in r9: every target of the table above but the clock slew at TT, the clock skew at SS and the rate of a
+tick in one subheap with a heap insert on every other edge, in every mode, with the three rails inside their
+drop limit on the workload burst and the power-cycle simulation passing. Open, or resting on estimates:
 
-- With one subheap full, heap inserts on every edge hold back the other subheap's due top, by up to 103 cycles
-  with 4 events due, and a tick of 120 among later events issues at 96.0% to 97.6%. Two inserts one cycle apart
-  can also take the same side, with a tick then at 97.56%. The heap unit bench's directed cases
-  (`tests/cases/run_heap_directed.sh`) fail on main's RTL for these three (design review H2 to H4), and they
-  are listed misses until the heap is mended and laid out again.
-- A heap_rate tick of 60 events in a full heap with a far root (a variant not in the bench) loses one edge on most
-  seeds, 60 over 61 edges (98.4%). A tick smaller than a subheap can end a run with one side empty.
-- Reading the heap's start logic shows that an insert, a hole in one subheap and a trade wanted in the other in
-  the same cycle would fill the hole while the queue and the forced flags follow the trade's subheap. No run has
-  hit this case.
-- The fast-corner hold margin is +0.8 ps in sign-off (the flow's own extraction gave -3.3 ps on the same scan
-  path), and the clock slew is 57.51 ps against 60 ps.
+- The clock tree of r9 misses two limits. Leaf `clknet_leaf_118_clk_regs` has 24 flops spread over 48 um in x
+  with its buffer at the east end, and its far flops see 96.7 ps of slew at TT. The 30 flops of
+  `clknet_leaf_77_clk_regs` arrive 78.4 ps after their leaf buffer's input at SS, which sets the latest sink
+  (347.2 ps), while the 7 flops left on the original buffer of a leaf split across a pool bank are the earliest
+  (257.6 ps). The flow splits leaves only across macros and does not balance after the split. Leaf 77's delay is
+  not explained yet. Both are pending rows, and the fix needs a new layout.
+- With a heap insert on every other edge and the other subheap full, a run of forced sinks can end with the
+  passing insert on the side that still holds due keys, and a tick of 120 among 7 later events then leaves over
+  122 edges (98.36%). The heap unit bench's review cases 4 and 8 (`tests/cases/run_heap_review.sh`) fail on main
+  for it (design review H5). A trial on a copy of the RTL brought both to 99.17%, and it is not in main.
+- A heap_rate tick of 60 events in a full heap with a far root (a variant not in the bench) lost one edge on most
+  seeds with r8's RTL, 60 over 61 edges (98.4%). It was not run on r9's RTL. A tick smaller than a subheap can end
+  a run with one side empty.
+- The fast-corner hold margin is +2.8 ps in sign-off.
+- The bump feed points in `signoff/power_sources.toml` were generated on r8's die, 0.432 um wider and 0.27 um
+  taller than r9's, and were not generated again. r9's IR figures rest on them.
+- The block bench reaches no root insert behind a held root, so line coverage is 98.69%. The heap unit bench
+  reaches it.
 - The block has 14 SRAM macros with 20 macro clock pins, where the requirements count 13. The spec's macro table
   gives them as built.
 - The planned cell count was corrected from about 48,000 to about 70,000 at first synthesis, since every heap key
@@ -94,8 +101,10 @@ simulation passing. Open, or resting on estimates:
 - Power, and the timing and IR figures at the macros, rest on the macros' typical-only views and are estimates.
 - The DRC deck runs on the windows that sign-off draws (74 of the die's 368).
 - CI took 14 minutes on an idle machine (ci2) and 37 beside other work (ci1), against the 20-minute aim.
-- Two mutants of the control set survive (105 and 107, the two of `runs/f2_mutants.rst` at their new lines), and
-  the control mutants caught rose to 90% with the heap_rate cases.
+- Four mutants of r9's control set survive, 80% against 70%. Two are those of `runs/f2_mutants.rst` at their new
+  lines (107 and 109). The new ones are 96, the insert ahead's compare in steering stuck at 1 for a child that an
+  insert on level 2 passes, which changes only a side choice, and 98, `follow_q` without its reset, which the
+  first cycle without an insert clears. Neither has a test that catches it yet.
 
 ## Layout of the repository
 
@@ -136,7 +145,8 @@ placement at 11 to 13 (`runs/ci1_ci_time.rst`).
 
 `make signoff` builds everything from the committed files to GDS and the hand-off views, then runs
 `signoff run signoff/tws.toml` and `scripts/own_checks.sh`. It took about six hours on 8 threads in r8 (the flow
-3 h 13 min, sign-off 2 h 28 min), against 1 h 58 min in r7 before the heap grew. `make signoff
+3 h 13 min, sign-off 2 h 28 min), and 2 h 30 min in r9 with `NUM_CORES=12` on the command line and sign-off
+started beside the views. `make signoff
 SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, the figures that later sign-off runs are compared with. The stages are `make
 synth`, `floorplan`, `place`, `legalize`, `cts`, `groute`, `route`, `eco` (a change of cell flavour on the
 routed database against its extracted wires, `flow/scripts/eco_swap.tcl`), `finish` (GDS) and `views`. Results go to `build/flow/`. Stages rebuild when the content of their inputs
@@ -183,11 +193,12 @@ Run r4 was the first `make signoff` from a clean clone to pass in one go (commit
 which wrote `runs/signoff.csv`), and r5 signed off the later main on its database with the outline goal and
 the testbench's latency checks. Run r7 repeated r4 from an empty build at the release commit and gave the same
 figures at every stage, so the flow repeats at 8 threads. Run r8 laid out the heap with forced sinks and signed
-off main with `--record`. `runs/r8_signoff.txt`, generated from its report by `scripts/signoff_excerpt.py`, gives
-the worst paths per mode and corner, the clock items and the IR figures per rail. `runs/r8_path_groups.txt` gives
-the slack of each named risk's path group at SS and FF. A path inside heap level 4 carries the block's worst setup
-slack (+14.6 ps at SS), the heap steps' groups have +21.0 to +91.0 ps, the drain loop +352.3 ps and the bitmap
-search +337.9 ps.
+off its commit with `--record`. Run r9 laid out the mended heap and failed only on the clock tree.
+`runs/r9_signoff.txt`, generated from its report by `scripts/signoff_excerpt.py`, gives the worst paths per mode
+and corner, the clock items and the IR figures per rail. `runs/r9_path_groups.txt` gives the slack of each named
+risk's path group at SS and FF. The registered follow decision of the heap's start logic (`follow_q`) carries the
+block's worst setup slack (+17.5 ps at SS), the heap steps' groups have +21.4 to +155.1 ps, the drain loop
++323.8 ps and the bitmap search +297.2 ps.
 
 The closing steps were these. The flavour-swap stage (`make eco`, run e2) swaps, against the extracted wires of
 the routed database, the slowest RVT or LVT stage of each setup path under a 10 ps margin and the driver of each
