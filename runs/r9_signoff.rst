@@ -87,7 +87,11 @@ The own clock check measures 89.6 ps of skew at SS (257.6 to 347.2 ps), over the
 The latest sinks are the 30 flops of ``clknet_leaf_77_clk_regs`` (queue pointers of pool bank 6), 78.4 ps behind
 their leaf buffer's input at SS, with the net's wire at 8.4 fF. The
 earliest are the 7 flops that kept the original buffer of ``clknet_leaf_90_clk_regs`` when global routing split
-that leaf across a pool bank (26.6 ps behind it). r8 had 63.6 ps at SS on the same flow, so the spread comes from
+that leaf across a pool bank (26.6 ps behind it). A dump of every sink's arrival at SS (the own check's session, written out) shows 61 sinks
+after 340 ps and none between 337.6 and 340 ps, all of them pool queue pointers of banks 5 to 7, free-entry bits
+of bank 7, ``u_regs/status`` and a few like them, and only 15 sinks before 260 ps. The skew therefore comes from one
+late group of leaves rather than from the split halves, and speeding those leaves by 10 ps would meet the limit.
+r8 had 63.6 ps at SS on the same flow, so the spread comes from
 this layout's tree, and the cause of leaf 77's delay was not found. Both misses stand in ``signoff/pending``
 with these figures. A fix needs the flow to split leaves wider than the tree builder's 40 um clustering diameter
 and to balance the tree after its splits, and then a new layout.

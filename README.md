@@ -80,8 +80,10 @@ drop limit on the workload burst and the power-cycle simulation passing. Open, o
   with its buffer at the east end, and its far flops see 96.7 ps of slew at TT. The 30 flops of
   `clknet_leaf_77_clk_regs` arrive 78.4 ps after their leaf buffer's input at SS, which sets the latest sink
   (347.2 ps), while the 7 flops left on the original buffer of a leaf split across a pool bank are the earliest
-  (257.6 ps). The flow splits leaves only across macros and does not balance after the split. Leaf 77's delay is
-  not explained yet. Both are pending rows, and the fix needs a new layout.
+  (257.6 ps). 61 sinks arrive after 340 ps, all in leaves of the pool's queue
+  pointers, bank 7's free-entry bits and the status register, and only 15 before 260 ps, so speeding that group
+  of leaves by 10 ps meets the skew limit. The flow splits leaves only across macros, and leaf 77's delay is not
+  explained yet. Both are pending rows, and the fix needs a new layout.
 - With a heap insert on every other edge and the other subheap full, a run of forced sinks can end with the
   passing insert on the side that still holds due keys, and a tick of 120 among 7 later events then leaves over
   122 edges (98.36%). The heap unit bench's review cases 4 and 8 (`tests/cases/run_heap_review.sh`) fail on main
