@@ -92,7 +92,9 @@ after 340 ps and none between 337.6 and 340 ps, all of them pool queue pointers 
 of bank 7, ``u_regs/status`` and a few like them, and only 15 sinks before 260 ps. The skew therefore comes from one
 late group of leaves rather than from the split halves, and speeding those leaves by 10 ps would meet the limit.
 r8 had 63.6 ps at SS on the same flow, so the spread comes from
-this layout's tree, and the cause of leaf 77's delay was not found. Both misses stand in ``signoff/pending``
+this layout's tree. The 78.4 ps of leaf 77's stage include the wire from ``clkbuf_4_6__f_clk_regs`` to the leaf
+buffer, and that net carries 32.4 fF of wire to its 11 leaf buffers in sign-off's extraction, while leaf 77's own
+net has 8.4 fF and 3.0 kOhm, as its neighbours 76 and 78 do. Whether every leaf of the late group hangs below that net was not traced. Both misses stand in ``signoff/pending``
 with these figures. A fix needs the flow to split leaves wider than the tree builder's 40 um clustering diameter
 and to balance the tree after its splits, and then a new layout.
 
