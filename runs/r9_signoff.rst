@@ -85,7 +85,7 @@ The own clock check measures 89.6 ps of skew at SS (257.6 to 347.2 ps), over the
    FF      13409         20     175.3     254.3     254.3      79.0  pass   u_pool/queue_tail[6][7]$_DFFE_PP_/CLK
 
 The latest sinks are the 30 flops of ``clknet_leaf_77_clk_regs`` (queue pointers of pool bank 6), 78.4 ps behind
-their leaf buffer's input at SS, with the net's wire at 8.4 fF. The
+the output of the buffer above their leaf buffer at SS, with the net's wire at 8.4 fF. The
 earliest are the 7 flops that kept the original buffer of ``clknet_leaf_90_clk_regs`` when global routing split
 that leaf across a pool bank (26.6 ps behind it). A dump of every sink's arrival at SS (the own check's session, written out) shows 61 sinks
 after 340 ps and none between 337.6 and 340 ps, all of them pool queue pointers of banks 5 to 7, free-entry bits

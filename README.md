@@ -78,12 +78,13 @@ drop limit on the workload burst and the power-cycle simulation passing. Open, o
 
 - The clock tree of r9 misses two limits. Leaf `clknet_leaf_118_clk_regs` has 24 flops spread over 48 um in x
   with its buffer at the east end, and its far flops see 96.7 ps of slew at TT. The 30 flops of
-  `clknet_leaf_77_clk_regs` arrive 78.4 ps after their leaf buffer's input at SS, which sets the latest sink
+  `clknet_leaf_77_clk_regs` arrive 78.4 ps after the output of the buffer above their leaf buffer at SS, which sets the latest sink
   (347.2 ps), while the 7 flops left on the original buffer of a leaf split across a pool bank are the earliest
   (257.6 ps). 61 sinks arrive after 340 ps, all in leaves of the pool's queue
   pointers, bank 7's free-entry bits and the status register, and only 15 before 260 ps, so speeding that group
   of leaves by 10 ps meets the skew limit. Leaf 77 hangs below `clknet_4_6__leaf_clk_regs`, a net with 32.4 fF of
-  wire to its 11 leaf buffers; the rest of the group was not traced. The flow splits leaves only across macros. Both are pending rows, and the fix needs a new layout.
+  wire to its 11 leaf buffers, and the rest of the group was not traced. The flow splits leaves only across
+  macros. Both are pending rows, and the fix needs a new layout.
 - With a heap insert on every other edge and the other subheap full, a run of forced sinks can end with the
   passing insert on the side that still holds due keys, and a tick of 120 among 7 later events then leaves over
   122 edges (98.36%). The heap unit bench's review cases 4 and 8 (`tests/cases/run_heap_review.sh`) fail on main
