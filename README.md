@@ -13,7 +13,7 @@ Main is not signed off. Run r9 laid out its RTL and flow inputs (commit 0c6666e,
 review H2 to H4) and gave **SIGNOFF FAIL**: 27 checks pass, and `clocks` fails on the clock slew at five flop
 clock pins at TT (96.7 ps against 60 ps). The project's own clock check also fails, on 89.6 ps of skew at SS
 against 80 ps. Both stand in `signoff/pending` (`runs/r9_signoff.rst`). Later commits change only documents, run
-records and the project's own benches. The last signed-off layout is r8, of commit 9a79ebf, whose heap fails the
+records, the pending list and the project's own benches. The last signed-off layout is r8, of commit 9a79ebf, whose heap fails the
 heap unit bench's directed cases of a full subheap. Release 1.0 is still commit 97a237c, signed off in run r7.
 The heap unit bench's review cases 4 and 8 fail on main's RTL (design review H5, open).
 
