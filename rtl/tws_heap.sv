@@ -278,7 +278,9 @@ module tws_heap #(
   logic [1:0]  take_ready;
   logic [1:0]  run_due_q;
   logic [1:0]  hole_q;
+  logic [1:0]  hole_child_q;
   logic [1:0]  top_entry_valid;
+  logic [1:0]  move_due;
 
   for (genvar s = 0; s < 2; s++) begin : top
     logic record_hit;
@@ -320,6 +322,9 @@ module tws_heap #(
     // which the time moves, so its flags are masked like the others.
     assign top_due[s] = ((top_due_q[s] & !hole_q[s]) | ((fast_q[s] | take_ready[s]) & run_due_q[s])) & time_still;
     assign top_near[s] = ((top_near_q[s] & !hole_q[s]) | fast_q[s] | take_ready[s]) & time_still;
+
+    // A hole moves only when its fill takes the child of the run
+    assign move_due[s] = top_due[s] | (hole_q[s] & run_due_q[s] & time_still);
   end
 
   // Root queue: the exposed root and the next root behind it
@@ -461,6 +466,7 @@ module tws_heap #(
   logic take_only;
   logic take_subheap;
   logic hole_fill;
+  logic fill_take;
   logic hole_subheap;
 
   assign take_subheap = take_ready[1] | take_top[1];
@@ -551,7 +557,7 @@ module tws_heap #(
   // ahead of the insert.
   assign take_only = ((|take_ready) | (|take_top)) & !next_valid_q & !start_sink & !(|hole_q) &
                      !(root_insert & root_valid_q);
-  assign top_moves = (start_sink & !hole_fill) | take_only;
+  assign top_moves = (start_sink & !hole_fill) | take_only | fill_take;
 
   for (genvar s = 0; s < 2; s++) begin : hole
     always_ff @(posedge clk) begin
@@ -559,7 +565,7 @@ module tws_heap #(
         hole_q[s] <= 1'b0;
       end else if (take_only && take_subheap == 1'(s)) begin
         hole_q[s] <= 1'b1;
-      end else if (start_sink && hole_fill && hole_subheap == 1'(s)) begin
+      end else if (start_sink && hole_fill && !fill_take && hole_subheap == 1'(s)) begin
         hole_q[s] <= 1'b0;
       end
     end
@@ -624,11 +630,11 @@ module tws_heap #(
   assign fast_start = fast_q[sink_subheap];
   assign left_due = child_due[{sink_subheap, 1'b0}];
   assign right_due = child_due[{sink_subheap, 1'b1}];
-  assign start_forced = fast_start | left_due | right_due;
+  assign start_forced = fast_start | fill_take | left_due | right_due;
   // A sink that follows a plain insert takes the other side. Otherwise sides
   // alternate, so that the two sides of a subheap run dry together.
   assign follow_start = previous_insert_q & previous_sure_q & (previous_subheap_q == sink_subheap);
-  assign start_right = fast_start ? !side_q[sink_subheap] :
+  assign start_right = (fast_start | fill_take) ? (side_q[sink_subheap] ^ fast_start) :
                        follow_start ? !previous_right_q :
                        (left_due & right_due) ? !side_q[sink_subheap] : !left_due;
 
@@ -642,11 +648,38 @@ module tws_heap #(
         fast_q[s] <= 1'b0;
         take_ready[s] <= 1'b0;
       end else begin
-        fast_q[s] <= start_sink & (sink_subheap == 1'(s)) & start_forced & other_due;
-        take_ready[s] <= start_sink & (sink_subheap == 1'(s)) & start_forced & !other_due;
+        fast_q[s] <= start_sink & (sink_subheap == 1'(s)) & start_forced & other_due & !fill_take;
+        take_ready[s] <= start_sink & (sink_subheap == 1'(s)) & start_forced & !other_due & !fill_take;
       end
     end
   end
+
+  // The hole at the end of a run keeps the run's key in the child on the side
+  // of the last sink when level 1 forecasts it there. Only inserts, which never
+  // displace that key, pass under the hole until its fill. The fill then takes
+  // that child into the queue at its start, as a run does, and leaves the hole
+  // in its place, so the queue loses no cycle to the fill.
+  for (genvar s = 0; s < 2; s++) begin : hole_child
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hole_child_q[s] <= 1'b0;
+      end else if (start_sink && sink_subheap == 1'(s)) begin
+        hole_child_q[s] <= 1'b0;
+      end else if (previous_valid_q && !previous_insert_q && previous_forced_q && previous_subheap_q == 1'(s)) begin
+        hole_child_q[s] <= level_forecast_due[1];
+      end else if (!hole_q[s]) begin
+        hole_child_q[s] <= 1'b0;
+      end
+    end
+  end
+
+  // A sink stepping on that child at level 2 rewrites it in this cycle, so the
+  // fill then waits for the record and takes nothing.
+  logic child_rewritten;
+
+  assign child_rewritten = level_active[2] & !level_insert_valid[2] & (level_position[2][1:0] == child_index);
+  assign fill_take = start_sink & hole_fill & hole_child_q[sink_subheap] & !follow_start & !next_valid_q &
+                     !child_rewritten;
 
   for (genvar s = 0; s < 2; s++) begin : last_side
     always_ff @(posedge clk) begin
@@ -842,7 +875,7 @@ module tws_heap #(
 
   assign take = root_take & root_valid_q;
   assign swap = next_valid_q & ((next_due & !root_due_now) | (next_near & !root_near_now));
-  assign top_over_root = (top_due[sink_subheap] & !root_due_now) | (top_near[sink_subheap] & !root_near_now);
+  assign top_over_root = (move_due[sink_subheap] & !root_due_now) | ((top_near[sink_subheap] | fill_take) & !root_near_now);
 
   always_comb begin
     stay_from = FROM_ROOT;
@@ -881,7 +914,7 @@ module tws_heap #(
 
   // Entries that may stand in the queue in the next cycle. A take without an
   // operation after a forced sink takes the child that the sink moves up.
-  assign from_child = fast_start | (take_only & (|take_ready));
+  assign from_child = fast_start | (take_only & (|take_ready)) | fill_take;
   assign top_key_in = from_child ? pair_key[child_index*23 +: 22] : top_word[sink_subheap][21:0];
   assign top_payload_in = from_child ? current_payload[2][child_index*42 +: 42] : top_data[sink_subheap];
 
@@ -941,7 +974,7 @@ module tws_heap #(
 
   assign root_flags = {is_due(root_key_q, now_q), is_near(root_key_q, now_q)};
   assign next_flags = {is_due(next_key_q, now_q), is_near(next_key_q, now_q)};
-  assign top_flags = {top_due[sink_subheap], top_near[sink_subheap]};
+  assign top_flags = {move_due[sink_subheap], top_near[sink_subheap] | (fill_take & time_still)};
 
   always_comb begin
     case (stay_from)
