@@ -86,6 +86,8 @@ module heap_unit_tb;
   int  trace_from = -1;
   int  trace_to = -2;
   int  take_only_count = 0;
+  int  fill_take_count = 0;
+  int  still_cycles = 0;
   int  hole_fill_count = 0;
   int  hole_trade_count = 0;
   int  cycles = 0;
@@ -228,6 +230,31 @@ module heap_unit_tb;
       end
     end else if (root_due || root_near) begin
       fail("root_due or root_near without a root");
+    end
+
+    // Next root: a held event other than the root, never due while the root is not, nor within the window
+    // while the root is beyond it. Right after a time move the queue may still swap, so the order is judged
+    // once the time has stood still for three cycles.
+    still_cycles = (now == now_before) ? still_cycles + 1 : 0;
+    if (dut.next_valid_q) begin
+      id = int'(dut.next_payload_q);
+      if (!root_valid) begin
+        fail("next root without a root");
+      end else if (id <= 0 || id >= MAX_IDS || int'(location[id]) != HELD) begin
+        fail($sformatf("next root shows event %0d, which is not held", id));
+      end else if (dut.next_key_q != due_time[id][21:0]) begin
+        fail("next root key differs");
+      end else if (id == int'(root_entry[63:22])) begin
+        fail($sformatf("event %0d is both root and next root", id));
+      end else if (still_cycles >= 3) begin
+        if (due_time[id] == longint'(now) && due_time[root_entry[63:22]] != longint'(now)) begin
+          fail($sformatf("due event %0d waits behind root %0d, which is not due", id, root_entry[63:22]));
+        end
+        if (due_time[id] - longint'(now) < 256 && due_time[root_entry[63:22]] - longint'(now) >= 256) begin
+          fail($sformatf("event %0d within the window waits behind root %0d beyond it", id,
+                         root_entry[63:22]));
+        end
+      end
     end
     foreach (held[i]) begin
       if (due_time[held[i]] < longint'(now)) begin
@@ -408,6 +435,7 @@ module heap_unit_tb;
                      dut.sink_subheap));
     end
     if (dut.take_only) take_only_count++;
+    if (dut.fill_take) fill_take_count++;
     if (dut.take_only && dut.take_top != 2'b00) top_takes++;
     if (dut.start_sink && dut.follow_start) followed_inserts++;
     if (dut.start_sink && dut.hole_q != 2'b00) hole_fill_count++;
@@ -489,6 +517,8 @@ module heap_unit_tb;
     move_pending = 1'b0;
     if (held.size() > 0) begin
       fail($sformatf("drain left %0d events", held.size()));
+    end else if (busy) begin
+      fail("busy stays high with nothing held");
     end
   endtask
 
@@ -933,6 +963,81 @@ module heap_unit_tb;
     return remaining;
   endfunction
 
+  // A tick among later fillers and near events in subheap 1 - full_side, with the other subheap full of far
+  // events, or both subheaps full when both_full is set, and then a 255th event far out in the root when
+  // root_far is set. The tick falls offset ticks after the next multiple of 2^22 when crossing is set, and 600
+  // ticks ahead otherwise. The time then moves onto the tick, or short ticks before it, so that its runs of
+  // forced sinks end in holes whose fills meet the inserts of the pattern from cycle first, near roots that
+  // the port takes in port percent of cycles, and root inserts. When rated is set, a tick of 100 or more that
+  // is due, or near with the port open, is held to the rate goal.
+  task automatic hole_tick(input string what, input int full_side, input bit both_full, input bit root_far,
+                           input int events, input int fillers, input int near [$], input bit crossing,
+                           input longint unsigned offset, input int short, input int port, input int pattern [$],
+                           input int first, input bit rated);
+    int              tick [$];
+    int              far [$];
+    int              delays [$];
+    longint unsigned landing;
+    int              takes_before;
+    int              fills_before;
+    int              fill_takes_before;
+    int              root_inserts_before;
+
+    ruled_drain();
+    if (crossing) begin
+      if (next_boundary() - 2600 <= longint'(now)) begin
+        planned_move(32'(next_boundary() + 1000));
+      end
+      planned_move(32'(next_boundary() - 2600));
+      landing = next_boundary() + offset;
+
+      // The move lands at the next edge
+      cycle();
+    end
+    if (!both_full) begin
+      review_one_full(full_side);
+    end
+    if (!crossing) begin
+      landing = longint'(now) + 600;
+    end
+
+    repeat (events) tick.push_back(int'(landing - longint'(now)));
+    repeat (fillers) tick.push_back(int'(landing - longint'(now)) + 5000 + int'($urandom_range(1000)));
+    foreach (near[i]) tick.push_back(int'(landing - longint'(now)) + near[i]);
+    shuffle(tick);
+    if (both_full) begin
+      // An empty heap takes inserts into its subheaps in turn
+      repeat (tick.size()) far.push_back(200000 + int'($urandom_range(1000)));
+      for (int i = 0; i < tick.size(); i++) begin
+        delays.push_back((full_side == 1) ? tick[i] : far[i]);
+        delays.push_back((full_side == 1) ? far[i] : tick[i]);
+      end
+      if (root_far) delays.push_back(300000);
+    end else begin
+      delays = tick;
+    end
+    delays.push_back(0);
+    delays.push_back(0);
+    insert_planned(delays);
+    if (int'(dut.top_free[full_side]) != 0 || (both_full && int'(dut.top_free[1 - full_side]) != 0)) begin
+      fail($sformatf("%s: free counts %0d and %0d after the fill", what, dut.top_free[0], dut.top_free[1]));
+    end
+
+    foreach (held[i]) begin
+      if (due_time[held[i]] == landing) tracked[held[i]] = 1'b1;
+    end
+    takes_before = take_only_count;
+    fills_before = hole_fill_count;
+    fill_takes_before = fill_take_count;
+    root_inserts_before = root_inserts;
+    group_rate(what, landing - longint'(short), events, pattern, first, port,
+               rated && events >= 100 && (short == 0 || port == 100));
+    $display("review, %s: %0d takes without an operation, %0d hole fills, %0d of them taking a child, %0d root inserts, %0d errors so far",
+             what, take_only_count - takes_before, hole_fill_count - fills_before,
+             fill_take_count - fill_takes_before, root_inserts - root_inserts_before, errors);
+    ruled_drain();
+  endtask
+
   // Review case number id. Each case sets up its heap, then runs the common steps below, so that the bench
   // calls the stepping tasks from one place each.
   task automatic review_case(input int id);
@@ -958,6 +1063,12 @@ module heap_unit_tb;
     int              ticks;
     int              limit;
     longint unsigned landing;
+    bit              both_full;
+    bit              crossing;
+    int              short_by;
+    int              first;
+    int              near_offsets [$];
+    int              patterns [5][$];
 
     // Kind 0: a tick in subheap 1 - full_side with later fillers, the other subheap full of far events. Order 0
     // puts the tick first, 1 the fillers first, 2 a random order, 3 blocks of ten of each in turn.
@@ -968,6 +1079,8 @@ module heap_unit_tb;
     // Kind 4: near_traffic from just below a multiple of 2^22, with subheap full_side full of far events, or
     // neither when full_side is 2.
     // Kind 5: straddle_tick.
+    // Kind 6: hole_tick.
+    // Kind 7: hole_tick with settings drawn for each of several ticks, judged on order, content and flags only.
     kind = 0;
     full_side = 1;
     events = 120;
@@ -978,6 +1091,10 @@ module heap_unit_tb;
     capacity = 1'b0;
     root_far = 1'b0;
     ticks = 1;
+    both_full = 1'b0;
+    crossing = 1'b0;
+    short_by = 0;
+    first = 1;
     case (id)
       1: begin
         what = "1a tick of 120 in B with A full, insert every cycle";
@@ -1180,6 +1297,114 @@ module heap_unit_tb;
         full_side = 2;
         near = '{-1, -1, 0, -1, 60, 0};
       end
+      37: begin
+        what = "10a tick of 120 among 5 later and 2 near in A, B full, port closed, insert every cycle from cycle 2";
+        kind = 6;
+        fillers = 5;
+        near_offsets = '{10, 200};
+        port = 0;
+        first = 2;
+      end
+      38: begin
+        what = "10b tick of 120 among 4 later and 3 near in A, B full, port 50%, insert on even cycles";
+        kind = 6;
+        fillers = 4;
+        near_offsets = '{1, 60, 255};
+        port = 50;
+        pattern = '{1, 0};
+        first = 2;
+      end
+      39: begin
+        what = "10c near tick of 120 among 7 later in A, B full, time 150 short, insert every cycle from cycle 2";
+        kind = 6;
+        short_by = 150;
+        first = 2;
+      end
+      40: begin
+        what = "10d near tick of 120 among 7 later in B, A full, time 100 short, insert on even cycles";
+        kind = 6;
+        full_side = 0;
+        short_by = 100;
+        pattern = '{1, 0};
+        first = 2;
+      end
+      41: begin
+        what = "10e tick of 120 among 6 later and 1 near in A, both full, 255th far in the root, port closed, insert every cycle from cycle 2";
+        kind = 6;
+        both_full = 1'b1;
+        root_far = 1'b1;
+        fillers = 6;
+        near_offsets = '{30};
+        port = 0;
+        first = 2;
+      end
+      42: begin
+        what = "10f tick of 120 among 7 later in B, both full, insert every cycle from cycle 2";
+        kind = 6;
+        both_full = 1'b1;
+        full_side = 0;
+        first = 2;
+      end
+      43: begin
+        what = "10g tick of 120 among 7 later in A, B full, on a multiple of 2^22, insert every cycle from cycle 2";
+        kind = 6;
+        crossing = 1'b1;
+        offset = 0;
+        first = 2;
+      end
+      44: begin
+        what = "10h near tick of 120 among 7 later in B, A full, 40 after a multiple of 2^22, time 120 short, insert on even cycles";
+        kind = 6;
+        full_side = 0;
+        crossing = 1'b1;
+        offset = 40;
+        short_by = 120;
+        pattern = '{1, 0};
+        first = 2;
+      end
+      45: begin
+        what = "10i crowded with short delays of 256 to 258, B full, issue 80%";
+        kind = 3;
+        crowd = '{100, 80, 50, 2, 3, 5000};
+      end
+      46: begin
+        what = "11 ticks with settings drawn for each";
+        kind = 7;
+        ticks = 8;
+      end
+      47: begin
+        what = "12a near traffic on one due time, B full, insert every cycle, port 30%";
+        kind = 4;
+        near = '{100, 30, 1, 1, 30, 150};
+      end
+      48: begin
+        what = "12b near traffic on one due time, A full, insert 95%, port drawn for every phase";
+        kind = 4;
+        full_side = 0;
+        near = '{95, -1, 1, 1, 40, 0};
+      end
+      49: begin
+        what = "12c crowded with short delays of exactly 256, B full";
+        kind = 3;
+        crowd = '{100, 100, 50, 2, 1, 5000};
+      end
+      50: begin
+        what = "12d near traffic on two due times, A full, settings drawn for every phase";
+        kind = 4;
+        full_side = 0;
+        near = '{-1, -1, 2, -1, 60, 0};
+      end
+      51: begin
+        what = "12e near traffic on one due time, B full, insert 90%, port 80%";
+        kind = 4;
+        near = '{90, 80, 1, 1, 30, 150};
+      end
+      52: begin
+        what = "12f near traffic on one due time, neither full, insert 100%, port 10%";
+        kind = 4;
+        full_side = 2;
+        near = '{100, 10, 1, 1, 30, 150};
+      end
       default: begin
         return;
       end
@@ -1187,6 +1412,39 @@ module heap_unit_tb;
 
     // Set-up
     ruled_drain();
+    if (kind == 6) begin
+      hole_tick(what, full_side, both_full, root_far, events, fillers, near_offsets, crossing, offset, short_by, port,
+                pattern, first, 1'b1);
+      return;
+    end
+    if (kind == 7) begin
+      patterns = '{'{1}, '{1, 0}, '{1, 1, 0}, '{1, 0, 0}, '{0}};
+      for (int t = 0; t < ticks; t++) begin
+        full_side = int'($urandom_range(1));
+        both_full = $urandom_range(3) == 0;
+        root_far = both_full && $urandom_range(1) == 0;
+        events = 10 + int'($urandom_range(110));
+        near_offsets = {};
+        repeat ($urandom_range(3)) near_offsets.push_back(1 + int'($urandom_range(254)));
+        // Tick, fillers and near events fill at most one subheap
+        fillers = 127 - events - near_offsets.size();
+        if (!both_full && fillers > 7) begin
+          fillers = int'($urandom_range(7));
+        end
+        crossing = $urandom_range(3) == 0;
+        offset = longint'($urandom_range(300));
+        short_by = ($urandom_range(1) == 0) ? 0 : 1 + int'($urandom_range(199));
+        port = (short_by > 0) ? 30 + 70 * int'($urandom_range(1)) : 50 * int'($urandom_range(2));
+        pattern = patterns[$urandom_range(4)];
+        first = 1 + int'($urandom_range(2));
+        hole_tick($sformatf("%s, tick %0d: %0d among %0d later and %0d near, %s full, root far %0d, crossing %0d at +%0d, %0d short, port %0d%%, pattern %p from cycle %0d",
+                            what, t, events, fillers, near_offsets.size(), both_full ? "both" : (full_side == 1) ? "B" : "A",
+                            root_far, crossing, offset, short_by, port, pattern, first),
+                  full_side, both_full, root_far, events, fillers, near_offsets, crossing, offset, short_by, port,
+                  pattern, first, 1'b0);
+      end
+      return;
+    end
     if (kind == 4) begin
       if (next_boundary() - 2600 <= longint'(now)) begin
         planned_move(32'(next_boundary() + 1000));
@@ -1290,7 +1548,7 @@ module heap_unit_tb;
     if (!$value$plusargs("review_case=%d", only)) begin
       only = 0;
     end
-    for (int id = 1; id <= 36; id++) begin
+    for (int id = 1; id <= 52; id++) begin
       if (only == 0 || only == id) begin
         review_case(id);
       end
@@ -1319,9 +1577,10 @@ module heap_unit_tb;
 
   // Takes of the tracked events after a move to target. Cycle 1 is the first cycle with the new time, and from
   // cycle first on the inserts follow the pattern (1 an insert of 3,000 to 6,000 ticks ahead, 0 none). The
-  // rate counts the takes of the tracked events from the first to the last.
+  // wheel port takes a near root in port percent of cycles. The rate counts the takes of the tracked events
+  // from the first to the last, and is held to 99% when rate_goal is set.
   task automatic group_rate(input string what, input longint unsigned target, input int events,
-                            input int pattern [$], input int first);
+                            input int pattern [$], input int first, input int port, input bit rate_goal);
     int  limit;
     int  moved;
     int  span;
@@ -1346,7 +1605,7 @@ module heap_unit_tb;
     max_count = 0;
     inserts_before = inserts;
     drop_when_full = 1'b1;
-    settings(0, 100, 100, 0, 0, 0, 1, 1);
+    settings(0, 100, port, 0, 0, 0, 1, 1);
     planned_move(target[31:0]);
     moved = cycles;
     trace_on = $test$plusargs("trace");
@@ -1362,12 +1621,12 @@ module heap_unit_tb;
     rate = (due_takes > 0) ? 100.0 * real'(due_takes) / real'(span) : 0.0;
     $display("subheap rate, %s: %0d entries taken over %0d cycles, %0.2f%%, first %0d cycles after the move, %0d inserts, %0d refused by full, max count %0d",
              what, due_takes, span, rate, first_due_take - moved, inserts - inserts_before, planned_full, max_count);
-    if (first_due_take - moved > 4) begin
+    if (rate_goal && first_due_take - moved > 4) begin
       fail($sformatf("%s: first entry taken %0d cycles after the move", what, first_due_take - moved));
     end
     if (due_takes != events) begin
       fail($sformatf("%s: %0d of the %0d entries taken", what, due_takes, events));
-    end else if (99 * span > 100 * events) begin
+    end else if (rate_goal && 99 * span > 100 * events) begin
       fail($sformatf("%s: take rate %0.2f%%, at least 99%% needed", what, rate));
     end
   endtask
@@ -1414,7 +1673,7 @@ module heap_unit_tb;
 
     track_before(start + 1000);
     pattern.push_back(inserting ? 1 : 0);
-    group_rate(what, start + (due_now ? 600 : 400), 120, pattern, 1);
+    group_rate(what, start + (due_now ? 600 : 400), 120, pattern, 1, 100, 1'b1);
     ruled_drain();
   endtask
 
@@ -1438,7 +1697,7 @@ module heap_unit_tb;
     end
 
     track_before(start + 1000);
-    group_rate(what, start + 600, 120, pattern, first);
+    group_rate(what, start + 600, 120, pattern, first, 100, 1'b1);
     ruled_drain();
   endtask
 
@@ -1683,8 +1942,8 @@ module heap_unit_tb;
     $display("HEAP_FLOP_LEVELS %0d: %0d cycles, %0d inserts, %0d taken, %0d replaces, %0d trades, %0d errors",
              HEAP_FLOP_LEVELS, cycles, inserts, taken, replaces, trades, errors);
     $display("forced sinks: %0d, of which %0d one cycle behind another in the same subheap", forced_sinks, follow_sinks);
-    $display("followed inserts %0d, top takes %0d, inserts under a hole %0d, root inserts behind the root %0d, with a take without an operation %0d",
-             followed_inserts, top_takes, inserts_under_hole, root_inserts_behind, root_inserts_taking);
+    $display("followed inserts %0d, top takes %0d, inserts under a hole %0d, root inserts behind the root %0d, with a take without an operation %0d, hole fills taking a child %0d",
+             followed_inserts, top_takes, inserts_under_hole, root_inserts_behind, root_inserts_taking, fill_take_count);
     if (errors != 0) begin
       $fatal(1, "heap unit bench failed");
     end

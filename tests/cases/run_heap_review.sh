@@ -25,7 +25,7 @@ sources=(
 failed=0
 for levels in ${HEAP_LEVELS:-5 4}; do
   obj="$out_dir/obj_levels$levels"
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     --top-module heap_unit_tb -GHEAP_FLOP_LEVELS=$levels \
     --Mdir "$obj" -o heap_unit_tb "${sources[@]}" > "$out_dir/build_levels$levels.log" 2>&1 || {
       tail -30 "$out_dir/build_levels$levels.log"
@@ -33,7 +33,7 @@ for levels in ${HEAP_LEVELS:-5 4}; do
       exit 1
     }
   for seed in ${HEAP_SEEDS:-1 2 3}; do
-    for case_id in ${HEAP_REVIEW_CASES:-$(seq 1 36)}; do
+    for case_id in ${HEAP_REVIEW_CASES:-$(seq 1 52)}; do
       log="$out_dir/run_levels${levels}_seed${seed}_case$case_id.log"
       status=0
       "$obj/heap_unit_tb" +review +review_case=$case_id +seed=$seed > "$log" 2>&1 || status=$?
