@@ -5,9 +5,9 @@ Design review
 Reviewers who had no part in the plan got only the requirements and the plan, worked concrete cases through it step
 by step, and reported only the faults that they could show with a failing case. The plan was then fixed. The first
 review gave R1 to R16. A second review of the settled specification gave C1 to C4, and the reviews of the heap's
-forced sinks and of their rate cases gave H1 to H8. Each row gives the failing case, its severity, the fix now in the specification or the
+forced sinks and of their rate cases gave H1 to H9. Each row gives the failing case, its severity, the fix now in the specification or the
 reason for none, and the test or run that covers it. Runs are those of the testbench, named as in the
-specification, and all twelve pass on the RTL. Sign-off last ran them on both netlists in r11, where they passed.
+specification, and all twelve pass on the RTL. Sign-off last ran them on both netlists in r12, where they passed.
 Rows that only the layout could cover name run r4, whose ``make signoff`` passed sign-off and every own check.
 
 .. list-table::
@@ -277,14 +277,27 @@ Rows that only the layout could cover name run r4, whose ``make signoff`` passed
      - A tick of 120 among 7 later events in A, with B full and a heap insert on every cycle from the second cycle
        after the time move, or on every even cycle, through the heap's own ports. The inserts keep A full, so the
        only free entry lies on the run's side when the run ends, and the insert in the cycle of the take goes down
-       that side. The hole then waits its turn and the queue is empty for two cycles: 120 over 122 cycles
-       (98.36%), at both ``HEAP_FLOP_LEVELS`` and with either subheap full. The block with the same patterns gives
-       99.17% (``heap_full_side``), since its takes fall one cycle later.
+       that side. The hole then waited its turn, its fill moved nothing into the queue, and the queue was empty for
+       two cycles: 120 over 122 cycles (98.36%), at both ``HEAP_FLOP_LEVELS`` and with either subheap full. The
+       block with the same patterns gave 99.17% (``heap_full_side``), since its takes fall one cycle later.
      - serious
-     - Open. Taking the child that a hole fill moves up straight into the queue, as a run does, would remove
-       the second lost cycle.
-     - Heap unit bench ``+subheap_rate`` cases 13, 17, 21 and 25, which fail at seeds 1 to 3. The review's run
-       of the bench with its added cases also saw case 28 (no inserts) at 98.36% with seed 2.
+     - When level 1 found at the run's last sink that the child on that sink's side still holds the run's key,
+       the hole's fill is forced to that side, and the queue takes the child straight from level 2, as a run
+       does, while the top stays a hole (specification, Heap, Operations). The review of the change traced
+       case 13 and worked the forecast's timing, count and full with a hole that stays, the flags and the
+       queue's order by hand. It added ``+review`` cases 37 to 52 (ticks beside near events with the port
+       closed or open half the time, both subheaps full, ticks at and just after a multiple of 2^22, crowded
+       traffic, ticks drawn at random) and two bench checks: the next root is a held event with its own key, never
+       due behind a root that is not due, and a drain that empties the heap sees ``busy`` fall. Copies of the RTL
+       without the rewrite condition, without the free next root, without the forecast, with the child's flags
+       from the top, with the hole cleared by the fill, with the wrong side, or with the queue's order taken from
+       the top failed them. Two copies passed: one without the condition on a plain insert ahead, which only
+       costs rate, and one that keeps the forecast with no hole, a state that no case reaches. It found no
+       functional fault.
+     - Heap unit bench ``+subheap_rate`` cases 13, 17, 21 and 25, which failed before the change, and case 28:
+       120 over 121 cycles at both ``HEAP_FLOP_LEVELS``, seeds 1 to 10. ``+review`` cases 1 to 52 pass at both
+       levels, seeds 1 to 20, cases 37 to 52 also seeds 21 to 60. ``heap_full_side``: 99.17% to 100% in all
+       twelve rounds (r12).
    * - H8
      - 120 events within the window at 120 different times (T + 401 to T + 655), all in A, with the time at
        T + 400. No two share a key, so no forced sink moves them, and they leave A every other cycle: 50.2%
@@ -295,3 +308,17 @@ Rows that only the layout could cover name run r4, whose ``make signoff`` passed
        idle. A trial on a copy of the RTL gave 93.75% in case 9, because the last events of such a run sit on one
        side of level 2.
      - Heap unit bench ``+subheap_rate`` cases 9 to 12, which fail
+   * - H9
+     - Ticks drawn at random by ``+review`` case 46 (10 to 120 events due in one subheap, beside later and near
+       events, with the heap's other settings and insert pattern drawn for each tick), with the port taking a root
+       on every cycle. Over seeds 1 to 260 at both ``HEAP_FLOP_LEVELS``, 1,028 of 1,756 such ticks leave without a
+       gap, 584 lose one cycle, 142 lose two and 2 lose three. A tick that ends its run with one side of level 2
+       empty loses a cycle. A second is lost when the tail of the run sits on one side, since each fill of the hole
+       then falls in the cycle in which the step at level 2 rewrites the child, and takes nothing. Of the 380 ticks
+       of 99 events or more, 36 lose two cycles or more, down to 115 over 117 (98.29%). Any loss in a tick of fewer
+       than 99 events is below 99%. The ticks of seeds 4, 12, 38, 46, 47, 53 and 57 that lose two cycles lose the
+       same on the RTL before the fix of H7.
+     - serious
+     - Open.
+     - Heap unit bench ``+review`` case 46, which checks order, content and flags and has no rate goal, so its
+       losses show only in the rate lines of its log

@@ -96,8 +96,8 @@ the block was 71,587 cells at ``HEAP_FLOP_LEVELS`` = 5, with the heap at 42,193,
 at 3,657. We therefore set ``HEAP_FLOP_LEVELS`` = 4, which comes nearest the plan, and the planned size is
 corrected to about 70,000 cells, 73% of the ceiling.
 
-The block as built has 76,410 cells that ``scripts/unit_cells.py`` assigns to units in the synthesized netlist of
-run r11. The heap has 47,696 of them, the pool 19,805 and the bitmap 2,764. The forced sinks of the heap (see Heap,
+The block as built has 76,407 cells that ``scripts/unit_cells.py`` assigns to units in the synthesized netlist of
+run r12. The heap has 47,707 of them, the pool 19,805 and the bitmap 2,764. The forced sinks of the heap (see Heap,
 Operations) added about 3,200 cells to the 42,932 that the heap had in r4, and the rules for inserts beside them
 about 1,500 more.
 
@@ -141,11 +141,11 @@ cells took about 8,500 um2, so at 52% utilization the core needed (8,500 + 6,835
 210 x 140 um at 1.5:1. The larger count and the extra macro moved the outline to the one below.
 
 The flow derives the outline from the synthesized netlist and counts every flop at the area of the scan flop that
-replaces it. The 9,521.2 um2 of cells, 993.2 um2 of scan growth and 7,069.2 um2 of the 14 macros (run r11) need a
-core of 17,583.6 / 0.537 = 32,744 um2. At 1.5:1, rounded to whole rows and to 0.432 um in width, the core is
+replaces it. The 9,527.1 um2 of cells, 993.3 um2 of scan growth and 7,069.2 um2 of the 14 macros (run r12) need a
+core of 17,589.6 / 0.537 = 32,755 um2. At 1.5:1, rounded to whole rows and to 0.432 um in width, the core is
 221.616 x 147.69 um, and six rows of margin all round give a die of 224.856 x 150.93 um (33,937.5 um2), within the
-34,064 um2 that the limit allows. The planned utilization of 53.7% leaves room for the heap to grow by about
-40 um2 of cells. An earlier state of the same change had 17,633.7 um2 to place, and at 53.6% its core rounded
+34,064 um2 that the limit allows. The planned utilization of 53.7% leaves room for the heap to grow by less
+than 45 um2 of cells. An earlier state of the same change had 17,633.7 um2 to place, and at 53.6% its core rounded
 to a row more and a die of 225.288 x 151.47 um, over the limit. It was 52% before the heap grew.
 
 Drain loop
@@ -559,7 +559,11 @@ to follow the insert, goes into the queue without an operation. The top of the s
 take needs a free next root and no hole in the heap, so there is at most one hole, and with a root insert in the
 same cycle it needs an empty queue, where the top becomes the root and the insert the next root. The hole is
 filled by a sink in its subheap's turn, a replace when a heap insert comes in that cycle and a delete otherwise,
-which moves nothing into the queue; a forced sink that follows a plain insert may fill it too. Until then a plain
+and a forced sink that follows a plain insert may fill it too. A fill moves nothing into the queue, except when
+level 1 found at the run's last sink that the child on that sink's side still holds the run's key. The fill is
+then forced to that side, and the queue takes the child straight from level 2, as a run does, so the top stays a
+hole and the queue loses no cycle to the fill. This needs a free next root, no plain insert ahead for the fill to
+follow, and no step at level 2 on that child in that cycle, since that step rewrites it. Until then a plain
 insert into that subheap passes under the hole: level 1 meets a node smaller than any key, keeps the hole and
 carries the insert down. A hole is never shown to the time unit and keeps ``busy`` high. While a hole or the end
 of a run holds a key due now, a refill from the other subheap waits unless its top is due too, so that a near event
@@ -571,7 +575,9 @@ the two sides. A tick that fills a whole subheap keeps both sides in the run to 
 gap at all. A smaller one can end a run with one side empty and lose an edge before its last event. An insert in the
 cycle of the take that ends a run goes down the side that the run has emptied, when that side has room, so that a
 forced sink can follow it on the other side. In a subheap that inserts keep full, the free entry lies on the run's
-side, and the run loses two edges at its end (design review H7). At the start an insert chooses the child with the larger key, and when both children hold the key
+side, and the insert goes down it. The hole then waits its turn, and its fill takes the run's next key into the
+queue, so the run loses one edge at its end. At the start an insert chooses the child with the larger key, and when
+both children hold the key
 that it carries down, it takes the two sides in turn. It takes the chosen side only when that side has room, and
 otherwise the one with more free entries, as before. The choice reads level 2 as the inserts on levels 1 and 2 in
 that cycle leave it, the one on level 1 with the side fixed at its start and the key that it carries down, so
@@ -588,7 +594,9 @@ between two queue states formed from registered state, the queue as it stands an
 drives those multiplexers, the clock-gate enable of the root flops, the next root's valid bit, ``count`` and
 ``full``, and never reaches a subheap in its own cycle. At the next edge the next root, or a top moved out in the
 same cycle, becomes the root, and the next root is empty after every take. One take and one insert are sustained
-every cycle for the events of a tick, due now or within the window, whichever subheap holds them. Events within the
+every cycle for the events of a tick, due now or within the window, whichever subheap holds them, except that a
+run that ends with one side of level 2 empty loses a cycle, and up to two more when its tail sits on one side
+(design review H9). Events within the
 window at different times leave one subheap only every other cycle, since no forced sink can move them, so
 migration keeps one move a cycle for them only while both subheaps hold such events (design review H8).
 

@@ -550,7 +550,7 @@ module tws_heap #(
     end
   end
 
-  // A hole fill moves nothing into the queue
+  // A hole fill moves nothing into the queue, unless it takes the child (fill_take)
   assign hole_fill = |hole_q & !(|refill) & !(|trade);
   // A take without an operation needs a place in the queue. With a root
   // insert in the same cycle, the queue must be empty, and the top then goes
