@@ -326,6 +326,18 @@ macros.
      - 0
      - 0
      - `r11 sign-off of main <r11_signoff.rst>`_
+   * - r12
+     - RTL and flow of 541fff7 (hole fills that take the run's child), a clean clone with an empty build, ``make all
+       NUM_CORES=12``; sign-off (``--record``) and own checks side by side after the GDS
+     - GDS, views and a full sign-off run: SIGNOFF PASS, every own check passes
+     - 76,407 (unit count)
+     - 18,749 (11,680 cells, 7,069 macros, routed)
+     - +19.4 (func, sign-off)
+     - 0
+     - +12.8 / +2.5 (sign-off)
+     - 0
+     - 0
+     - `r12 sign-off of main <r12_signoff.rst>`_
 
 Power grid runs
 ===============

@@ -34,16 +34,16 @@ tws,bench_heap_rate_random4_pct,100
 tws,bench_insert_rate_pct,100
 tws,bench_issue_rate_pct,100
 tws,bench_migrate_rate_pct,100
-tws,cell_area_um2,11494.9
+tws,cell_area_um2,11513.4
 tws,core_area_um2,32730.5
 tws,die_area_um2,33937.5
 tws,excepted_endpoints,5982
 tws,exceptions,10
-tws,hold_slack_ns,0.001008
+tws,hold_slack_ns,0.002514
 tws,max_delays_ns,1.176
 tws,period_ns,1.1765
-tws,power_mw,91.7182
-tws,setup_slack_ns,0.010969
-tws,synth_cells,76718
-tws,timed_endpoints,85021
-tws,wire_length_um,570191
+tws,power_mw,91.7347
+tws,setup_slack_ns,0.019404
+tws,synth_cells,76715
+tws,timed_endpoints,85033
+tws,wire_length_um,570873

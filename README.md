@@ -7,45 +7,46 @@ banks. Later ones sit in a pipelined heap of 255 entries on a switchable supply 
 wheel as time approaches them. A tick barrier exchanges next-time and advance words with the chip's time
 controller. The block is built flat in ASAP7 at 850 MHz with 14 SRAM macros.
 
-![Routed layout, run r11](runs/route.png)
+![Routed layout, run r12](runs/route.png)
 
-Commit 151c4d9 is signed off: run r11 laid it out from a clean clone and gave **SIGNOFF PASS** with every own
-check passing (`runs/r11_signoff.rst`). Main's RTL, flow and constraints are those of that commit. Release 1.0 is
-still commit 97a237c, signed off in run r7, and has not been followed by a release run.
+Commit 541fff7 is signed off: run r12 laid it out from a clean clone and gave **SIGNOFF PASS** with every own
+check passing (`runs/r12_signoff.rst`). Main's flow and constraints are those of that commit, and its RTL differs
+from it only in one comment line of `rtl/tws_heap.sv`. Release 1.0 is still commit 97a237c, signed off in run r7,
+and has not been followed by a release run.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C), `func` and `heapoff` | 850 MHz, setup slack >= 0 | +11.0 ps (`func`), +12.7 ps (`heapoff`) | r11 |
-| Hold, every mode, SS, TT and FF | slack >= 0 | +4.5 ps at SS, +5.2 ps at TT, +1.0 ps at FF | r11 |
-| Setup, `shift` at 100 MHz | slack >= 0 | +196.7 ps | r11 |
-| Data slew at SS | <= 0.32 ns | 0.2895 ns at worst | r11 |
-| Clock slew at flop clock pins, TT | <= 60 ps | 40.2 ps | r11 |
-| Clock insertion delay and skew, every flop and macro clock pin | <= 350 ps, <= 80 ps | SS 317.2 ps and 56.3 ps, FF 223.1 ps and 45.0 ps (own check) | r11 |
-| SLVT share | <= 25% of cells | 5.2% of 79,072 | r11 |
-| Static IR drop at the workload's power (estimate) | <= 2.4% on VDD, VDD_SW and VSS | VDD 1.40%, VDD_SW 1.66%, VSS 1.73% | r11 |
-| Power of the workload burst (estimate, typical-only macro views) | reported | 91.7 mW at TT | r11 |
-| Signals on M1 to M7, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts, DRC and LVS pass | r11 |
-| Four-state power-cycle simulation | passes on the final netlist | pass | r11 |
-| Scan shift of all eight chains | passes on the final netlist | pass | r11 |
-| Four-state reset simulation (RTL) | no control output unknown | pass | r11 |
-| Cells | about 48,000, ceiling 96,000; plan corrected to about 70,000 at first synthesis, since every heap key is also held in flops (heap about 46,000) | 76,410 at synthesis (unit count), 79,072 when routed | r11 |
-| Outline | about 1.5:1 at 53.7%; die area at most 34,064 um2 | 224.856 x 150.93 um die (33,937.5 um2), 57.2% of the core when routed | r11 |
-| Insert, issue and migration rate, long-delay workload bursts | >= 99% each, windows of at least 200 edges | 100%, 100%, 100% (migration counted as moves into the wheel), windows of 242 edges | r11 (bench `test=workload`) |
-| Issue rate of a tick held in one subheap | >= 99% | 99.17% to 100% in every heap_rate tick and every heap_full_side round (six insert patterns, each subheap full), and in every directed and review case of the heap unit bench; **98.36%** in four `+subheap_rate` cases of the heap unit bench, a subheap that inserts on every cycle keep full (design review H7) | r11 (bench); heap unit bench on 151c4d9 |
-| Move rate into the wheel of a tick held in one subheap | >= 99% | `tick_done` 131 edges after the advance with the events in one subheap against 134 with them spread, 137 against 132 with a heap insert on every edge (`heap_move`); **50.2%** for events at 120 different times in one subheap (design review H8) | r11 (bench); heap unit bench `+subheap_rate` cases 9 to 12 on 151c4d9 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 85% | r11 |
-| Line and branch coverage | 90% each | 99.46%, 99.55% | r11 |
+| Core clock at SS (0.63 V, 100 C), `func` and `heapoff` | 850 MHz, setup slack >= 0 | +19.4 ps (`func`), +25.1 ps (`heapoff`) | r12 |
+| Hold, every mode, SS, TT and FF | slack >= 0 | +12.8 ps at SS, +11.0 ps at TT, +2.5 ps at FF | r12 |
+| Setup, `shift` at 100 MHz | slack >= 0 | +120.4 ps | r12 |
+| Data slew at SS | <= 0.32 ns | 0.2957 ns at worst | r12 |
+| Clock slew at flop clock pins, TT | <= 60 ps | 39.2 ps | r12 |
+| Clock insertion delay and skew, every flop and macro clock pin | <= 350 ps, <= 80 ps | SS 322.8 ps and 61.7 ps, FF 230.7 ps and 52.7 ps (own check) | r12 |
+| SLVT share | <= 25% of cells | 5.8% of 79,221 | r12 |
+| Static IR drop at the workload's power (estimate) | <= 2.4% on VDD, VDD_SW and VSS | VDD 1.40%, VDD_SW 1.65%, VSS 1.74% | r12 |
+| Power of the workload burst (estimate, typical-only macro views) | reported | 91.7 mW at TT | r12 |
+| Signals on M1 to M7, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts, DRC and LVS pass | r12 |
+| Four-state power-cycle simulation | passes on the final netlist | pass | r12 |
+| Scan shift of all eight chains | passes on the final netlist | pass | r12 |
+| Four-state reset simulation (RTL) | no control output unknown | pass | r12 |
+| Cells | about 48,000, ceiling 96,000; plan corrected to about 70,000 at first synthesis, since every heap key is also held in flops (heap about 46,000) | 76,407 at synthesis (unit count), 79,221 when routed | r12 |
+| Outline | about 1.5:1 at 53.7%; die area at most 34,064 um2 | 224.856 x 150.93 um die (33,937.5 um2), 57.3% of the core when routed | r12 |
+| Insert, issue and migration rate, long-delay workload bursts | >= 99% each, windows of at least 200 edges | 100%, 100%, 100% (migration counted as moves into the wheel), windows of 242 edges | r12 (bench `test=workload`) |
+| Issue rate of a tick held in one subheap | >= 99% | 99.17% to 100% in every heap_rate tick and every heap_full_side round (six insert patterns, each subheap full), and in every `+subheap_rate`, directed and review case of the heap unit bench that has a rate goal; **below 99%** in 578 of 1,756 ticks drawn at random by review case 46 with the port open on every cycle, which lose one to three cycles (design review H9) | r12 (bench); heap unit bench on 541fff7 |
+| Move rate into the wheel of a tick held in one subheap | >= 99% | `tick_done` 131 edges after the advance with the events in one subheap against 134 with them spread, 137 against 132 with a heap insert on every edge (`heap_move`); **50.2%** for events at 120 different times in one subheap (design review H8) | r12 (bench); heap unit bench `+subheap_rate` cases 9 to 12 on 541fff7 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 90% | r12 |
+| Line and branch coverage | 90% each | 99.46%, 99.56% | r12 |
 
 Runs are listed in `runs/README.rst`, each with its record.
 
 ## Sign-off of main and release 1.0
 
-Run r11 (`runs/r11_signoff.rst`) is the layout of main. The clean clone went to GDS in 1 h 29 min on 12 threads,
+Run r12 (`runs/r12_signoff.rst`) is the layout of main. The clean clone went to GDS in 1 h 39 min on 12 threads,
 and its sign-off run (`--record`, which renewed `runs/signoff.csv`) and the own checks ran beside the views once
-the GDS was written. Sign-off took 51 min, of which the `rtl` check took 3,090 s. It passed all 28 of its checks,
-and the own checks passed all six. The views' timing in OpenSTA equals sign-off's in every mode and corner.
+the GDS was written. Sign-off took 1 h 36 min, of which the `rtl` check took 5,737 s. It passed all 28 of its
+checks, and the own checks passed all six. The views' timing in OpenSTA equals sign-off's in every mode and corner.
 
 Release 1.0 is commit 97a237c, and run r7 is its release run (`runs/r7_release.rst`), with the heap before the
 forced sinks.
@@ -63,25 +64,22 @@ The chip's integration takes the views that `make views` writes into `build/view
 | Power intent | `tws.upf` |
 | Timing of the netlist with these views | `sta_summary.txt` |
 
-The per-rail IR maps are `runs/r11_ir_VDD.png`, `runs/r11_ir_VDD_SW.png` and `runs/r11_ir_VSS.png`, and
+The per-rail IR maps are `runs/r12_ir_VDD.png`, `runs/r12_ir_VDD_SW.png` and `runs/r12_ir_VSS.png`, and
 `doc/integration.rst` gives pins, bumps, clock insertion, port timing, resets, the `VDD_SW` sequence, scan, power
-and what the notes cannot vouch for. Its power, IR, bump and clock insertion tables are r11's, and its tables of
-pins, port timing, scan chains and budgets still come from r9, the layout of commit 0c6666e on the same floorplan.
+and what the notes cannot vouch for, all from r12.
 
 Open, or resting on estimates:
 
-- A tick in a subheap that heap inserts on every cycle keep full loses two cycles at its end in the heap unit
-  bench (`+subheap_rate` cases 13, 17, 21 and 25: 120 over 122 cycles, 98.36%), since the only free entry then lies
-  on the run's side (design review H7). The block's `heap_full_side` rounds of the same patterns give 99.17%.
 - Events within the window at different times that all sit in one subheap move into the wheel at one every two
   cycles (`+subheap_rate` cases 9 to 12, 48.8% to 50.2%), since only a child with the top's own key can be moved
   up without compares (design review H8). The unit bench's check that a forced step never takes the larger child
   rules out moving such events in any order.
-- Hold margins are small: +4.5 ps at SS and +1.0 ps at FF, both on scan shift paths.
-- A heap_rate tick of 60 events in a full heap with a far root (a variant not in the bench) lost one edge on most
-  seeds with r8's RTL, 60 over 61 edges (98.4%). It was not run on main's RTL. A tick smaller than a subheap can
-  end a run with one side empty.
-- The integration notes' pin, port timing, scan and budget tables are r9's and were not measured on r11.
+- Ticks drawn at random in one subheap (heap unit bench `+review` case 46, port open on every cycle, seeds 1 to
+  260 at both sizes) lose one cycle in 584 of 1,756 ticks, two in 142 and three in 2, so 578 of them fall below
+  99%, down to 115 over 117 (98.29%) among ticks of 99 events or more (design review H9). A run that ends with one
+  side of level 2 empty loses a cycle, and a tail on one side loses a second, since each hole fill then meets the
+  step that rewrites the child. The case has no rate goal, so the bench passes.
+- Hold margin at FF is small: +2.5 ps, on a scan shift path.
 - The block has 14 SRAM macros with 20 macro clock pins, where the requirements count 13. The spec's macro table
   gives them as built.
 - The planned cell count was corrected from about 48,000 to about 70,000 at first synthesis, since every heap key
@@ -89,9 +87,9 @@ Open, or resting on estimates:
 - Power, and the timing and IR figures at the macros, rest on the macros' typical-only views and are estimates.
 - The DRC deck runs on the windows that sign-off draws.
 - CI took 14 minutes on an idle machine (ci2) and 37 beside other work (ci1), against the 20-minute aim.
-- Three mutants of the control set survive, 85% against 70%. Two are those of `runs/f2_mutants.rst` at their new
-  lines (107 and 109). The third is 96, the insert ahead's compare in steering stuck at 1 for a child that an
-  insert on level 2 passes, which changes only a side choice, and no test catches it yet.
+- Two mutants of the control set survive, 90% against 70%. 106 is the level-7 insert valid bit of `runs/f2_mutants.rst` at its
+  new line, which no test can catch. 95 is the insert ahead's compare in steering stuck at 1 for a child that an insert on level 2 passes,
+  which changes only a side choice, and no test catches it yet.
 
 ## Layout of the repository
 
@@ -133,7 +131,9 @@ placement at 11 to 13 (`runs/ci1_ci_time.rst`).
 `make signoff` builds everything from the committed files to GDS and the hand-off views, then runs
 `signoff run signoff/tws.toml` and `scripts/own_checks.sh`. It took about six hours on 8 threads in r8 (the flow
 3 h 13 min, sign-off 2 h 28 min). With `NUM_CORES=12` on the command line and sign-off started beside the views
-once the GDS is written, r11 took 1 h 29 min to GDS and 51 min more for sign-off. `make signoff
+once the GDS is written, r11 took 1 h 29 min to GDS and 51 min more for sign-off, and r12, beside other
+simulations, 1 h 39 min and 1 h 36 min. Every `make` target that reaches the flow needs the same `NUM_CORES` as the
+run that built the results, since the stamps include it. `make signoff
 SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, the figures that later sign-off runs are compared with. The stages are `make
 synth`, `floorplan`, `place`, `legalize`, `cts`, `groute`, `route`, `eco` (a change of cell flavour on the
 routed database against its extracted wires, `flow/scripts/eco_swap.tcl`), `finish` (GDS) and `views`. Results go to `build/flow/`. Stages rebuild when the content of their inputs
@@ -173,21 +173,24 @@ heap inserts on every edge into one subheap, with the other full, could hold a d
 due top behind an insert leaves without an operation, and plain inserts pass under a hole (`doc/spec.rst`, Heap,
 Operations). The heap unit bench's directed cases cover them. Commit db2397d lets a forced sink
 take any child that holds the top's key, whether or not it stands on the run's side (H5 and H6), and the bench's
-heap_move and heap_full_side runs cover the cases of one subheap. The die follows from the synthesized area at
-53.7% and 1.5:1 (`doc/spec.rst`), 224.856 x 150.93 um in r9 and r11. Beyond the flow's flavour-swap stage the layout
-needs no ECO. The ECO script of run e1 is not in the tree, and commit 1f83bb1 is the last that holds it.
+heap_move and heap_full_side runs cover the cases of one subheap. Commit 541fff7 lets the fill of the hole that
+ends a run take the run's next child straight into the queue (H7), and the heap unit bench's `+subheap_rate` cases
+13, 17, 21 and 25 cover it. The die follows from the synthesized area at
+53.7% and 1.5:1 (`doc/spec.rst`), 224.856 x 150.93 um in r9, r11 and r12. Beyond the flow's flavour-swap stage the layout
+needs no ECO. The ECO script of run e1 stays in the tree as `flow/retired/eco_e1.tcl`, outside the build and CI,
+and runs in the flow of commit 1f83bb1, where it is `flow/scripts/eco.tcl`.
 
 Run r4 was the first `make signoff` from a clean clone to pass in one go (commit 1f83bb1, with `--record`,
 which wrote `runs/signoff.csv`), and r5 signed off the later main on its database with the outline goal and
 the testbench's latency checks. Run r7 repeated r4 from an empty build at the release commit and gave the same
 figures at every stage, so the flow repeats at 8 threads. Run r8 laid out the heap with forced sinks and signed
 off its commit with `--record`. Run r9 laid out the mended heap and failed only on the clock tree. Run r11 laid
-out main with the clock splits of run g1 and signed it off with `--record`. `runs/r11_signoff.txt`, generated
-from its report by `scripts/signoff_excerpt.py`, gives the worst paths per mode and corner, the clock items and
-the IR figures per rail. `runs/r11_path_groups.txt` gives the slack of each named risk's path group at SS and FF.
-The registered follow decision of the heap's start logic (`follow_q`) carries the block's worst setup slack
-(+11.0 ps at SS), the heap steps' groups have +41.9 to +131.2 ps, the drain loop +338.9 ps and the bitmap search
-+306.4 ps.
+out 151c4d9 with the clock splits of run g1 and signed it off with `--record`, and r12 did the same for 541fff7.
+`runs/r12_signoff.txt`, generated from its report by `scripts/signoff_excerpt.py`, gives the worst paths per mode
+and corner, the clock items and the IR figures per rail. `runs/r12_path_groups.txt` gives the slack of each named
+risk's path group at SS and FF. The registered follow decision of the heap's start logic (`follow_q`) carries the
+block's worst setup slack (+19.4 ps at SS), the heap steps' groups have +25.1 to +126.4 ps, the drain loop
++265.2 ps and the bitmap search +323.7 ps.
 
 The closing steps were these. The flavour-swap stage (`make eco`, run e2) swaps, against the extracted wires of
 the routed database, the slowest RVT or LVT stage of each setup path under a 10 ps margin and the driver of each
@@ -198,7 +201,7 @@ moves lone flops and macro clock buffers next to the median arrival or gives the
 nets that run across a macro before global routing. It took the skew at SS from 83.8 ps (r2) to 39.9 ps and the
 worst clock slew at TT from 67.2 to 46.56 ps. Since run g1 the flow also splits leaves and last-level trunk nets
 wider than 40 um and routes clock nets on M4 to M7, which in r11 gave 56.3 ps of skew at SS and 40.2 ps of clock
-slew at TT, where r9 had 89.6 and 96.7 ps. The records in `runs/` give each run's figures.
+slew at TT, and in r12 61.7 ps and 39.2 ps, where r9 had 89.6 and 96.7 ps. The records in `runs/` give each run's figures.
 
 The `lock` check compares the locked limits with a copy beside the checkout, so a clone without one reads N/A
 there (r3). Figures that rest on the SRAM macros' typical-only timing and power views are estimates.
