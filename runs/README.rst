@@ -338,6 +338,18 @@ macros.
      - 0
      - 0
      - `r12 sign-off of main <r12_signoff.rst>`_
+   * - r13
+     - candidate heap with forced sinks on the window (design review H8), not in main, with main's flow at 541fff7,
+       a clean clone, ``make groute NUM_CORES=12``
+     - global routing
+     - 79,225 (unit count)
+     - 16,918.8 (9,849.6 cells before scan growth, 7,069.2 macros)
+     - +23.4 (after global-route repair)
+     - 0
+     - +23.4 / +10.0
+     - 0
+     - not routed
+     - `r13 runs on the window, to global routing <r13_window_runs.rst>`_
 
 Power grid runs
 ===============
