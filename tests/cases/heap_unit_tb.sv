@@ -1038,6 +1038,123 @@ module heap_unit_tb;
     ruled_drain();
   endtask
 
+  // Events within the window at distinct times among later fillers. List a goes to subheap A and list b to B,
+  // inserted in turn into an empty heap, or list a goes to the subheap that is not full when full_side is 0 or 1.
+  // A near entry of a list is its offset from 401 to 655 ticks ahead, and a filler is 0 in the list. The time
+  // then moves 400 ticks ahead, short of every near event, and the near events leave through runs on the window
+  // while the inserts follow the pattern from cycle first and the wheel port takes a near root in port percent
+  // of cycles. The time first moves 500 ticks short of a multiple of 2^22 when crossing is set, so that the
+  // near events straddle it.
+  task automatic window_group(input string what, input int full_side, input int a [$], input int b [$],
+                              input bit crossing, input int pattern [$], input int first, input int port,
+                              input bit rated);
+    int              delays [$];
+    int              near_count;
+    longint unsigned start;
+
+    ruled_drain();
+    if (crossing) begin
+      if (next_boundary() - 1000 <= longint'(now)) begin
+        planned_move(32'(next_boundary() + 1000));
+      end
+      planned_move(32'(next_boundary() - ((full_side < 2) ? 800 : 500)));
+    end
+    if (full_side < 2) begin
+      review_one_full(full_side);
+    end
+    start = longint'(now);
+
+    near_count = 0;
+    foreach (a[i]) begin
+      if (a[i] != 0) near_count++;
+    end
+    foreach (b[i]) begin
+      if (b[i] != 0) near_count++;
+    end
+    if (full_side < 2) begin
+      foreach (a[i]) delays.push_back((a[i] != 0) ? a[i] : 5000 + int'($urandom_range(1000)));
+    end else begin
+      for (int i = 0; i < a.size() || i < b.size(); i++) begin
+        delays.push_back((i >= a.size()) ? 0 : (a[i] != 0) ? a[i] : 5000 + int'($urandom_range(1000)));
+        delays.push_back((i >= b.size()) ? 0 : (b[i] != 0) ? b[i] : 5000 + int'($urandom_range(1000)));
+      end
+    end
+    delays.push_back(0);
+    delays.push_back(0);
+    insert_planned(delays);
+    while (busy) begin
+      cycle();
+    end
+
+    track_before(start + 1000);
+    group_rate(what, start + 400, near_count, pattern, first, port, rated);
+    ruled_drain();
+  endtask
+
+  // Offsets from 401 to 655 in random order, count of them followed by fillers (0) in the order asked: 0 random,
+  // 1 blocks of ten of each in turn, 2 near events first, 3 one of each in turn
+  function automatic void window_list(ref int list [$], input int count, input int fillers, input int order);
+    int spread [$];
+    int near [$];
+    for (int d = 401; d <= 655; d++) spread.push_back(d);
+    shuffle(spread);
+    list = {};
+    for (int i = 0; i < count; i++) near.push_back(spread[i]);
+    if (order == 1) begin
+      while (near.size() > 0 || fillers > 0) begin
+        for (int i = 0; i < 10 && near.size() > 0; i++) list.push_back(near.pop_front());
+        for (int i = 0; i < 10 && fillers > 0; i++) begin
+          list.push_back(0);
+          fillers--;
+        end
+      end
+    end else if (order == 3) begin
+      while (near.size() > 0 || fillers > 0) begin
+        if (near.size() > 0) list.push_back(near.pop_front());
+        if (fillers > 0) begin
+          list.push_back(0);
+          fillers--;
+        end
+      end
+    end else begin
+      list = near;
+      repeat (fillers) list.push_back(0);
+      if (order == 0) shuffle(list);
+    end
+  endfunction
+
+  // Random traffic on many due times spread over the window, with random moves while the heap is idle and
+  // moves during operations, which the block itself never makes. The due times are drawn afresh as time goes.
+  task automatic window_jumps(input string what, input int full_side, input int insert, input int port,
+                              input int advance, input int forced, input int rounds);
+    int forced_before;
+    int fills_before;
+    int crossings_before;
+    forced_before = forced_sinks;
+    fills_before = hole_fill_count;
+    crossings_before = crossings;
+    if (next_boundary() - 2600 <= longint'(now)) begin
+      planned_move(32'(next_boundary() + 1000));
+    end
+    planned_move(32'(next_boundary() - 2600));
+    if (full_side < 2) begin
+      review_one_full(full_side);
+    end
+    for (int round = 0; round < rounds; round++) begin
+      key_choices = {};
+      for (int k = 0; k < 40 + int'($urandom_range(40)); k++) begin
+        key_choices.push_back(longint'(now) + 256 + longint'($urandom_range(400)));
+      end
+      settings(insert, 100, port, advance, forced, 100, 64, 64);
+      repeat (150) cycle();
+    end
+    key_choices = {};
+    $display("review, %s: %0d forced sinks, %0d hole fills, %0d crossings, max count %0d, %0d errors so far", what,
+             forced_sinks - forced_before, hole_fill_count - fills_before, crossings - crossings_before, max_count,
+             errors);
+    ruled_drain();
+  endtask
+
   // Review case number id. Each case sets up its heap, then runs the common steps below, so that the bench
   // calls the stepping tasks from one place each.
   task automatic review_case(input int id);
@@ -1081,6 +1198,8 @@ module heap_unit_tb;
     // Kind 5: straddle_tick.
     // Kind 6: hole_tick.
     // Kind 7: hole_tick with settings drawn for each of several ticks, judged on order, content and flags only.
+    // Kind 8: window_group, events within the window at distinct times among later ones.
+    // Kind 9: window_jumps, with crowd giving insert, port, advance and moved percentages and rounds.
     kind = 0;
     full_side = 1;
     events = 120;
@@ -1405,6 +1524,98 @@ module heap_unit_tb;
         full_side = 2;
         near = '{100, 10, 1, 1, 30, 150};
       end
+      53, 54, 55: begin
+        what = (id == 53) ? "13a 120 near at distinct times among 7 later in A, B full, no inserts" :
+               (id == 54) ? "13b 120 near at distinct times among 7 later in A, B full, insert every cycle from cycle 1" :
+                            "13c 120 near at distinct times among 7 later in A, B full, insert every cycle from cycle 2";
+        kind = 8;
+        window_list(a, 120, 7, 0);
+        pattern = (id == 53) ? '{0} : '{1};
+        first = (id == 55) ? 2 : 1;
+      end
+      56: begin
+        what = "13d 120 near at distinct times among 7 later in B, A full, blocks of ten, insert on even cycles";
+        kind = 8;
+        full_side = 0;
+        window_list(a, 120, 7, 1);
+        pattern = '{1, 0};
+        first = 2;
+      end
+      57: begin
+        what = "13e 100 near at distinct times in A and 20 in B, both among later events, neither full, insert every cycle";
+        kind = 8;
+        full_side = 2;
+        window_list(a, 100, 27, 0);
+        window_list(b, 20, 107, 0);
+        for (int i = 0; i < b.size(); i++) begin
+          if (b[i] != 0) b[i] = 401 + (b[i] * 7) % 255;
+        end
+      end
+      58: begin
+        what = "13f 60 near at distinct times among 67 later in A, B full, port 50%, insert every cycle";
+        kind = 8;
+        window_list(a, 60, 67, 0);
+        port = 50;
+      end
+      59: begin
+        what = "13g 120 near at distinct times among 7 later in A, B full, straddling a multiple of 2^22, insert every cycle";
+        kind = 8;
+        crossing = 1'b1;
+        window_list(a, 120, 7, 0);
+      end
+      60: begin
+        what = "13h near traffic on 40 due times 6 apart, B full";
+        kind = 4;
+        near = '{80, 30, 40, 6, 30, 150};
+      end
+      61: begin
+        what = "13i near traffic on 60 due times 4 apart, neither full, insert every cycle, port 10%";
+        kind = 4;
+        full_side = 2;
+        near = '{100, 10, 60, 4, 30, 150};
+      end
+      62: begin
+        what = "13j traffic on many due times in the window with moves in flight, B full";
+        kind = 9;
+        crowd = '{70, 40, 5, 20, 20, 0};
+      end
+      63: begin
+        what = "13k traffic on many due times in the window with moves in flight, neither full, port 10%";
+        kind = 9;
+        full_side = 2;
+        crowd = '{90, 10, 5, 30, 20, 0};
+      end
+      64: begin
+        what = "13l 60 near at distinct times among 67 later in A, B full, random order, no inserts";
+        kind = 8;
+        events = 60;
+        window_list(a, 60, 67, 0);
+        pattern = '{0};
+      end
+      65: begin
+        what = "13m 60 near at distinct times each followed by a later event in A, B full, insert every cycle";
+        kind = 8;
+        events = 60;
+        window_list(a, 60, 60, 3);
+      end
+      66: begin
+        what = "13n 100 near at distinct times among 27 later in A, near and later in turn, B full, no inserts";
+        kind = 8;
+        events = 100;
+        window_list(a, 100, 27, 3);
+        pattern = '{0};
+      end
+      67: begin
+        what = "13o 100 near at distinct times in A and 20 in B, both among later events, neither full, no inserts";
+        kind = 8;
+        full_side = 2;
+        window_list(a, 100, 27, 0);
+        window_list(b, 20, 107, 0);
+        for (int i = 0; i < b.size(); i++) begin
+          if (b[i] != 0) b[i] = 401 + (b[i] * 7) % 255;
+        end
+        pattern = '{0};
+      end
       default: begin
         return;
       end
@@ -1412,6 +1623,14 @@ module heap_unit_tb;
 
     // Set-up
     ruled_drain();
+    if (kind == 8) begin
+      window_group(what, full_side, a, b, crossing, pattern, first, port, port == 100 && events >= 100);
+      return;
+    end
+    if (kind == 9) begin
+      window_jumps(what, full_side, crowd[0], crowd[1], crowd[2], crowd[3], crowd[4]);
+      return;
+    end
     if (kind == 6) begin
       hole_tick(what, full_side, both_full, root_far, events, fillers, near_offsets, crossing, offset, short_by, port,
                 pattern, first, 1'b1);
@@ -1548,7 +1767,7 @@ module heap_unit_tb;
     if (!$value$plusargs("review_case=%d", only)) begin
       only = 0;
     end
-    for (int id = 1; id <= 52; id++) begin
+    for (int id = 1; id <= 67; id++) begin
       if (only == 0 || only == id) begin
         review_case(id);
       end
