@@ -5,7 +5,7 @@ Design review
 Reviewers who had no part in the plan got only the requirements and the plan, worked concrete cases through it step
 by step, and reported only the faults that they could show with a failing case. The plan was then fixed. The first
 review gave R1 to R16. A second review of the settled specification gave C1 to C4, and the reviews of the heap's
-forced sinks and of their rate cases gave H1 to H9. Each row gives the failing case, its severity, the fix now in the specification or the
+forced sinks and of their rate cases gave H1 to H10. Each row gives the failing case, its severity, the fix now in the specification or the
 reason for none, and the test or run that covers it. Runs are those of the testbench, named as in the
 specification, and all twelve pass on the RTL. Sign-off last ran them on both netlists in r12, where they passed.
 Rows that only the layout could cover name run r4, whose ``make signoff`` passed sign-off and every own check.
@@ -303,11 +303,16 @@ Rows that only the layout could cover name run r4, whose ``make signoff`` passed
        T + 400. No two share a key, so no forced sink moves them, and they leave A every other cycle: 50.2%
        (48.8% with an insert on every cycle).
      - serious
-     - Open. Runs that move any child within the window but not due, which the wheel orders anyway, would need
-       the top to stand above a smaller child while a run lasts, and a repair of that order before the heap goes
-       idle. A trial on a copy of the RTL gave 93.75% in case 9, because the last events of such a run sit on one
-       side of level 2.
-     - Heap unit bench ``+subheap_rate`` cases 9 to 12, which fail
+     - Open. Runs that move any child within the window but not due, which the wheel orders anyway, need the top
+       to stand above a smaller child while a run lasts, and a repair of that order before the heap goes idle. A
+       candidate with such runs, near flags registered a cycle ahead, a repair sink and inserts steered by free
+       counts takes cases 9 to 12 at 99.17%, but its 2,915 more heap cells outgrow the die at the planned
+       utilization (run r13), and its review measured down to 45% when the near events sit on one side of level 2
+       among later ones (``+review`` cases 64 to 66), since such a run then alternates a hole fill and a take.
+     - Heap unit bench ``+subheap_rate`` cases 9 to 12 and ``+review`` cases 53 to 57, 59, 66 and 67 (distinct
+       near times among later events, either subheap full or neither, with and without inserts, across 2^22),
+       which fail at 50.21% to 60.30% at seeds 1 to 5 and both ``HEAP_FLOP_LEVELS``. Cases 64 and 65 (60
+       events) measure without a goal.
    * - H9
      - Ticks drawn at random by ``+review`` case 46 (10 to 120 events due in one subheap, beside later and near
        events, with the heap's other settings and insert pattern drawn for each tick), with the port taking a root
@@ -322,3 +327,12 @@ Rows that only the layout could cover name run r4, whose ``make signoff`` passed
      - Open.
      - Heap unit bench ``+review`` case 46, which checks order, content and flags and has no rate goal, so its
        losses show only in the rate lines of its log
+   * - H10
+     - ``+review`` case 62: random traffic on 40 to 80 due times across the window, with subheap B full, ticks
+       across 2^22, and time moves both while the heap is idle and while operations are in flight. At seeds 2, 4,
+       20, 22 and 36 the root's due or near flag differs from the reference for a cycle after such a move, at
+       both ``HEAP_FLOP_LEVELS``.
+     - minor
+     - Open. The heap's input rules never move the time while ``busy`` is high, since the time moves only after
+       four quiet cycles, so the block does not reach this case. The bench's moves in flight go beyond them.
+     - Heap unit bench ``+review`` case 62, which fails at those seeds
