@@ -140,13 +140,12 @@ The plan at ``HEAP_FLOP_LEVELS`` = 5 had 13 macros of 6,835 um2. At an average o
 cells took about 8,500 um2, so at 52% utilization the core needed (8,500 + 6,835) / 0.52 = 29,490 um2, about
 210 x 140 um at 1.5:1. The larger count and the extra macro moved the outline to the one below.
 
-The flow derives the outline from the synthesized netlist and counts every flop at the area of the scan flop that
-replaces it. The 9,527.1 um2 of cells, 993.3 um2 of scan growth and 7,069.2 um2 of the 14 macros (run r12) need a
-core of 17,589.6 / 0.537 = 32,755 um2. At 1.5:1, rounded to whole rows and to 0.432 um in width, the core is
-221.616 x 147.69 um, and six rows of margin all round give a die of 224.856 x 150.93 um (33,937.5 um2), within the
-34,064 um2 that the limit allows. The planned utilization of 53.7% leaves room for the heap to grow by less
-than 45 um2 of cells. An earlier state of the same change had 17,633.7 um2 to place, and at 53.6% its core rounded
-to a row more and a die of 225.288 x 151.47 um, over the limit. It was 52% before the heap grew.
+The outline was set at the RTL freeze and is now fixed. The flow counts every flop of the synthesized netlist at
+the area of the scan flop that replaces it. In run r12, 9,527.1 um2 of cells, 993.3 um2 of scan growth and 7,069.2
+um2 of the 14 macros needed a core of 17,589.6 / 0.537 = 32,755 um2 at the planned 53.7%. At 1.5:1, rounded to
+whole rows and to 0.432 um in width, that core is 221.616 x 147.69 um, and six rows of margin all round give a die
+of 224.856 x 150.93 um (33,937.5 um2), within the 34,064 um2 that the limit allows. A later change to the RTL is
+placed in this die at the utilization that results, which the floorplan log reports.
 
 Drain loop
 ----------

@@ -43,8 +43,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(TWS_SCRIPTS)/rc.tcl
 
-# Floorplan. The core rounds to whole rows, and 53.7% keeps the die within the 34,064 um2 limit
-# (run r9: 224.856 x 150.93 um).
+# Floorplan. The core of the RTL freeze, 53.7% of it taken at synthesis (run r9), gives a die of
+# 224.856 x 150.93 um within the 34,064 um2 limit. It stays fixed, and a later repair is placed in it.
+export TWS_CORE_WIDTH   = 221.616
+export TWS_CORE_HEIGHT  = 147.69
 export TWS_UTILIZATION  = 53.7
 export TWS_ASPECT       = 1.5
 export TWS_FENCE_MIN_WIDTH   = 80

@@ -36,18 +36,12 @@ foreach inst [$block getInsts] {
 }
 set cell_area [expr {$cell_area - $scan_growth}]
 
-# Core at the planned utilization and aspect ratio
-set utilization [expr {$::env(TWS_UTILIZATION) / 100.0}]
-set aspect $::env(TWS_ASPECT)
+# Core fixed at the outline of the RTL freeze. A later repair is placed in the same die at the
+# utilization that results.
 set placed_area [expr {$cell_area + $scan_growth + $macro_area}]
-set core_area [expr {$placed_area / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect)}]
-set core_width [expr {$core_height * $aspect}]
-
-# Round the core to whole rows, and its width to 0.432 um (eight sites, nine M5 tracks)
+set core_width $::env(TWS_CORE_WIDTH)
+set core_height $::env(TWS_CORE_HEIGHT)
 set row_height 0.27
-set core_height [expr {$row_height * round($core_height / $row_height)}]
-set core_width [expr {0.432 * round($core_width / 0.432)}]
 
 # Die edge: six rows of margin all round
 set margin [expr {6 * $row_height}]
@@ -59,7 +53,6 @@ puts [format "  standard cells          %9.1f um2" $cell_area]
 puts [format "  scan swap (%5d flops) %9.1f um2" $flop_count $scan_growth]
 puts [format "  macros                  %9.1f um2" $macro_area]
 puts [format "  placed area             %9.1f um2" $placed_area]
-puts [format "  core at %2.0f%%            %9.1f um2" [expr {100 * $utilization}] $core_area]
 puts [format "  core %.3f x %.3f um (aspect %.2f), utilization %.1f%%" \
   $core_width $core_height [expr {$core_width / $core_height}] \
   [expr {100 * $placed_area / ($core_width * $core_height)}]]

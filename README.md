@@ -10,8 +10,9 @@ controller. The block is built flat in ASAP7 at 850 MHz with 14 SRAM macros.
 ![Routed layout, run r12](runs/route.png)
 
 Commit 541fff7 is signed off: run r12 laid it out from a clean clone and gave **SIGNOFF PASS** with every own
-check passing (`runs/r12_signoff.rst`). Main's flow and constraints are those of that commit, and its RTL differs
-from it only in one comment line of `rtl/tws_heap.sv`. Release 1.0 is still commit 97a237c, signed off in run r7,
+check passing (`runs/r12_signoff.rst`). Main's constraints are those of that commit, its flow differs only in
+fixing that run's die instead of deriving it from the synthesized area, and its RTL differs only in one comment line
+of `rtl/tws_heap.sv`. Release 1.0 is still commit 97a237c, signed off in run r7,
 and has not been followed by a release run.
 
 ## Targets
@@ -178,8 +179,9 @@ Operations). The heap unit bench's directed cases cover them. Commit db2397d let
 take any child that holds the top's key, whether or not it stands on the run's side (H5 and H6), and the bench's
 heap_move and heap_full_side runs cover the cases of one subheap. Commit 541fff7 lets the fill of the hole that
 ends a run take the run's next child straight into the queue (H7), and the heap unit bench's `+subheap_rate` cases
-13, 17, 21 and 25 cover it. The die follows from the synthesized area at
-53.7% and 1.5:1 (`doc/spec.rst`), 224.856 x 150.93 um in r9, r11 and r12. Beyond the flow's flavour-swap stage the layout
+13, 17, 21 and 25 cover it. The die of 224.856 x 150.93 um follows from the
+synthesized area of the RTL freeze at 53.7% and 1.5:1 (r9, r11 and r12), and the flow now keeps it fixed, so a later
+change to the RTL is placed in it at the utilization that results (`doc/spec.rst`). Beyond the flow's flavour-swap stage the layout
 needs no ECO. The ECO script of run e1 stays in the tree as `flow/retired/eco_e1.tcl`, outside the build and CI,
 and runs in the flow of commit 1f83bb1, where it is `flow/scripts/eco.tcl`.
 
