@@ -2625,11 +2625,14 @@ module tws_tb;
     end
   endtask
 
-  task automatic move_round(input int layout, input bit inserting, input string what, input string figure,
-                            output longint done);
+  task automatic move_round(input int layout, input bit inserting, input int near_delays [$], input string what,
+                            input string figure, output longint done);
     logic [31:0] start;
     bit slots [$];
     int first_id;
+    int near_index;
+    int first_delay;
+    int last_delay;
     longint span;
     real rate;
 
@@ -2638,17 +2641,30 @@ module tws_tb;
       fail($sformatf("%s: %0d events held before the inserts", what, live.num()));
     end
     start = now_model;
+    first_delay = near_delays[0];
+    last_delay = near_delays[0];
+    foreach (near_delays[i]) begin
+      if (near_delays[i] < first_delay) begin
+        first_delay = near_delays[i];
+      end
+      if (near_delays[i] > last_delay) begin
+        last_delay = near_delays[i];
+      end
+    end
+
     rate_delays.delete();
+    near_index = 0;
     for (int i = 0; i < 2 * MOVE_EVENTS; i++) begin
       if ((layout == NEAR_FIRST && i < MOVE_EVENTS) || (layout == NEAR_EVEN && i % 2 == 0) || (layout == NEAR_ODD && i % 2 == 1)) begin
-        rate_delays.push_back(RATE_DELAY);
+        rate_delays.push_back(near_delays[near_index]);
+        near_index++;
       end else begin
         rate_delays.push_back(RATE_LONG_LEAST + random_below(RATE_LONG_SPAN));
       end
     end
     insert_run(what);
-    if (tick_next_time != start + RATE_DELAY) begin
-      fail($sformatf("%s: tick_next_time %h at the barrier, expected %h", what, tick_next_time, start + RATE_DELAY));
+    if (tick_next_time != start + first_delay) begin
+      fail($sformatf("%s: tick_next_time %h at the barrier, expected %h", what, tick_next_time, start + first_delay));
     end
 
     // One heap insert an edge from a + 1 while the events move at full rate. The heap then never holds more than
@@ -2686,18 +2702,95 @@ module tws_tb;
 
     settle_drops(what);
     check_registers();
-    run_to(start + RATE_DELAY);
+    run_to(start + last_delay);
   endtask
 
   task automatic test_heap_move();
     longint spread_done;
     longint done;
+    int near_delays [$];
     string parity [2];
     string suffix;
     string kind;
 
     parity[0] = "even";
     parity[1] = "odd";
+    auto_advance = 1'b0;
+    iss_ready_pct = 100;
+    insert_gap_pct = 0;
+    repeat (MOVE_EVENTS) begin
+      near_delays.push_back(RATE_DELAY);
+    end
+
+    for (int inserting = 0; inserting < 2; inserting++) begin
+      suffix = "";
+      kind = "";
+      if (inserting != 0) begin
+        suffix = ", heap insert every edge";
+        kind = "_insert";
+      end
+      move_round(NEAR_FIRST, 1'(inserting), near_delays, {"near events in one run", suffix}, {"heap_move_spread", kind},
+                 spread_done);
+      for (int odd = 0; odd < 2; odd++) begin
+        move_round((odd != 0) ? NEAR_ODD : NEAR_EVEN, 1'(inserting), near_delays,
+                   {"near events on ", parity[odd], " edges", suffix}, {"heap_move_", parity[odd], kind}, done);
+        // At one move an edge, one subheap may end its moves at most one edge after both. With heap inserts on the
+        // same edges, tick_done waits for the last insert to come to rest and for the fill of a hole that the last
+        // take may leave, which depend on the heap's shape, so only the probe build (tests/cases/run_move_probe.sh)
+        // holds those rounds to the move rate.
+        if (!inserting && done > spread_done + 1) begin
+          fail($sformatf("near events on %s edges%s: tick_done high %0d edges after the advance, %0d with the events spread over both subheaps",
+                         parity[odd], suffix, done, spread_done));
+        end
+      end
+    end
+    heap_restart();
+  endtask
+
+  // heap_move_times: heap_move with the 120 near events due at 120 different times, drawn from 401 to 655 ticks
+  // ahead, so that no two share a key once the advance of 400 brings them within the window. Each layout is run
+  // with the near delays in ascending and in random order, without and with a heap insert on every edge.
+  localparam int TIMES_LEAST = 401;
+  localparam int TIMES_SPAN = 255;
+
+  int move_times [$];
+
+  function automatic void shuffle_times();
+    int pick;
+    int kept;
+    for (int i = move_times.size() - 1; i > 0; i--) begin
+      pick = random_below(i + 1);
+      kept = move_times[i];
+      move_times[i] = move_times[pick];
+      move_times[pick] = kept;
+    end
+  endfunction
+
+  // Each delay of the span is kept with the chance needed / remaining, which gives 120 different delays in order
+  function automatic void draw_times();
+    int needed;
+    needed = MOVE_EVENTS;
+    move_times.delete();
+    for (int delay = TIMES_LEAST; delay < TIMES_LEAST + TIMES_SPAN; delay++) begin
+      if (random_below(TIMES_LEAST + TIMES_SPAN - delay) < needed) begin
+        move_times.push_back(delay);
+        needed--;
+      end
+    end
+  endfunction
+
+  task automatic test_heap_move_times();
+    longint spread_done;
+    longint done;
+    string parity [2];
+    string order [2];
+    string suffix;
+    string kind;
+
+    parity[0] = "even";
+    parity[1] = "odd";
+    order[0] = "ascending";
+    order[1] = "random";
     auto_advance = 1'b0;
     iss_ready_pct = 100;
     insert_gap_pct = 0;
@@ -2709,17 +2802,25 @@ module tws_tb;
         suffix = ", heap insert every edge";
         kind = "_insert";
       end
-      move_round(NEAR_FIRST, 1'(inserting), {"near events in one run", suffix}, {"heap_move_spread", kind}, spread_done);
-      for (int odd = 0; odd < 2; odd++) begin
-        move_round((odd != 0) ? NEAR_ODD : NEAR_EVEN, 1'(inserting), {"near events on ", parity[odd], " edges", suffix},
-                   {"heap_move_", parity[odd], kind}, done);
-        // At one move an edge, one subheap may end its moves at most one edge after both. With heap inserts on the
-        // same edges, tick_done waits for the last insert to come to rest and for the fill of a hole that the last
-        // take may leave, which depend on the heap's shape, so only the probe build (tests/cases/run_move_probe.sh)
-        // holds those rounds to the move rate.
-        if (!inserting && done > spread_done + 1) begin
-          fail($sformatf("near events on %s edges%s: tick_done high %0d edges after the advance, %0d with the events spread over both subheaps",
-                         parity[odd], suffix, done, spread_done));
+      for (int shuffled = 0; shuffled < 2; shuffled++) begin
+        draw_times();
+        if (shuffled != 0) begin
+          shuffle_times();
+        end
+        move_round(NEAR_FIRST, 1'(inserting), move_times,
+                   {"near events at 120 times, ", order[shuffled], ", in one run", suffix},
+                   {"heap_move_times_", order[shuffled], "_spread", kind}, spread_done);
+        for (int odd = 0; odd < 2; odd++) begin
+          if (shuffled != 0) begin
+            shuffle_times();
+          end
+          move_round((odd != 0) ? NEAR_ODD : NEAR_EVEN, 1'(inserting), move_times,
+                     {"near events at 120 times, ", order[shuffled], ", on ", parity[odd], " edges", suffix},
+                     {"heap_move_times_", order[shuffled], "_", parity[odd], kind}, done);
+          if (!inserting && done > spread_done + 1) begin
+            fail($sformatf("near events at 120 times, %s, on %s edges%s: tick_done high %0d edges after the advance, %0d with the events spread over both subheaps",
+                           order[shuffled], parity[odd], suffix, done, spread_done));
+          end
         end
       end
     end
@@ -2761,11 +2862,27 @@ module tws_tb;
     endcase
   endfunction
 
+  // Both subheaps full, then the tick of the delay-300 events empties one of them
+  task automatic side_fill(input bit far_odd, input string what);
+    logic [31:0] start;
+
+    start = now_model;
+    rate_delays.delete();
+    for (int i = 0; i < HEAP_ENTRIES - 1; i++) begin
+      rate_delays.push_back((i % 2 == int'(far_odd)) ? SIDE_FAR_LEAST + random_below(SIDE_FAR_SPAN) : SIDE_FIRST_DELAY);
+    end
+    insert_run(what);
+    advance(start + SIDE_FIRST_DELAY);
+    wait_quiet();
+    if (tick_issues != (HEAP_ENTRIES - 1) / 2) begin
+      fail($sformatf("%s: %0d of %0d events issued at %h", what, tick_issues, (HEAP_ENTRIES - 1) / 2, now_model));
+    end
+  endtask
+
   task automatic side_round(input bit far_odd, input int pattern);
     string parity;
     string what;
     string figure;
-    logic [31:0] start;
     logic [31:0] landing;
     bit slots [$];
     int first_id;
@@ -2780,19 +2897,7 @@ module tws_tb;
     what = $sformatf("tick beside a full subheap, far events on %s edges, inserts %s", parity, side_pattern(pattern));
     figure = $sformatf("heap_full_side_%s_far_%s", side_pattern(pattern), parity);
     heap_restart();
-    start = now_model;
-
-    // Both subheaps full, then the tick of the delay-300 events empties one of them
-    rate_delays.delete();
-    for (int i = 0; i < HEAP_ENTRIES - 1; i++) begin
-      rate_delays.push_back((i % 2 == int'(far_odd)) ? SIDE_FAR_LEAST + random_below(SIDE_FAR_SPAN) : SIDE_FIRST_DELAY);
-    end
-    insert_run(what);
-    advance(start + SIDE_FIRST_DELAY);
-    wait_quiet();
-    if (tick_issues != (HEAP_ENTRIES - 1) / 2) begin
-      fail($sformatf("%s: %0d of %0d events issued at %h", what, tick_issues, (HEAP_ENTRIES - 1) / 2, now_model));
-    end
+    side_fill(far_odd, what);
 
     // The tick and the later events, all into the emptied subheap
     landing = now_model + RATE_DELAY;
@@ -2841,6 +2946,212 @@ module tws_tb;
       for (int far_odd = 0; far_odd < 2; far_odd++) begin
         side_round(1'(far_odd), pattern);
       end
+    end
+    heap_restart();
+  endtask
+
+  // heap_ticks: ticks of 10 to 120 events drawn at random, each in the subheap beside one full of far events, among
+  // later and near events and whatever earlier rounds left there, with heap inserts after the advance in a drawn
+  // pattern. The rounds follow each other on one heap. When the draw moves the far events to the other subheap,
+  // that subheap first fills with later far events and the earlier ones then leave, so the heap never runs empty.
+  // A subheap is named by the parity of the edges that fill it from an empty heap.
+  localparam int TICKS_ROUNDS = 12;
+  localparam int TICKS_LEAST = 10;
+  localparam int TICKS_SPAN = 111;
+  localparam int TICKS_LATER_MOST = 7;
+  localparam int TICKS_NEAR_MOST = 3;
+  localparam int TICKS_TAIL = 6;
+  localparam int WINDOW_TICKS = 256;
+
+  // The inserts after the advance run six edges past a tick at full rate and may lead its takes by three, so the
+  // emptied subheap holds at most 121 events at the advance. It then never fills and no insert goes to the root.
+  localparam int TICKS_ROOM = 121;
+
+  // Insert patterns of heap_full_side: every edge, every other edge, two of three edges, none
+  localparam int TICKS_PATTERNS = 4;
+  localparam int TICKS_PATTERN [TICKS_PATTERNS] = '{0, 1, 3, 5};
+
+  logic [31:0] ticks_drops = '0;
+
+  function automatic bit ticks_far(input int id);
+    return records[id].data[37:16] >= 22'(SIDE_FAR_LEAST);
+  endfunction
+
+  function automatic int ticks_held();
+    int count;
+    count = 0;
+    foreach (live[id]) begin
+      if (!ticks_far(id)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Time to run to before a tick of needed events goes in. Earlier events leave from the earliest on until the
+  // rest leave room, and so does every one that would lie within the window of the landing.
+  function automatic logic [31:0] ticks_clear_time(input int needed);
+    logic [31:0] dues [$];
+    logic [31:0] target;
+    int count;
+
+    foreach (live[id]) begin
+      if (!ticks_far(id)) begin
+        dues.push_back(records[id].due);
+      end
+    end
+    dues.sort();
+    count = dues.size() - (TICKS_ROOM - needed);
+    if (count < 0) begin
+      count = 0;
+    end
+    target = now_model;
+    if (count > 0) begin
+      target = dues[count - 1];
+    end
+    while (count < dues.size() && dues[count] - target < 32'(RATE_DELAY + WINDOW_TICKS)) begin
+      target = dues[count];
+      count++;
+    end
+    return target;
+  endfunction
+
+  // Far events into the other subheap once it is empty, as far beyond the earlier far events as those were
+  // beyond their fill, so that they are still far when the earlier ones have left
+  task automatic ticks_switch(input string what);
+    logic [31:0] far_last;
+    int least;
+
+    run_to(ticks_clear_time(TICKS_ROOM));
+    far_last = now_model;
+    foreach (live[id]) begin
+      if (ticks_far(id) && records[id].due > far_last) begin
+        far_last = records[id].due;
+      end
+    end
+    least = int'(far_last - now_model) + SIDE_FAR_LEAST;
+
+    rate_delays.delete();
+    repeat ((HEAP_ENTRIES - 1) / 2) begin
+      rate_delays.push_back(least + random_below(SIDE_FAR_SPAN));
+    end
+    insert_run(what);
+    run_to(far_last);
+    if (ticks_held() != 0) begin
+      fail($sformatf("%s: %0d events held beside the far ones", what, ticks_held()));
+    end
+  endtask
+
+  task automatic ticks_round(input int round, input bit far_odd);
+    string parity;
+    string what;
+    int events;
+    int later;
+    int near;
+    int pattern;
+    int earlier;
+    int first_id;
+    logic [31:0] landing;
+    logic [31:0] drops;
+    bit slots [$];
+    longint span;
+    real rate;
+
+    parity = "even";
+    if (far_odd) begin
+      parity = "odd";
+    end
+    events = TICKS_LEAST + random_below(TICKS_SPAN);
+    near = random_below(TICKS_NEAR_MOST + 1);
+    later = random_below(TICKS_LATER_MOST + 1);
+    if (events + near + later > TICKS_ROOM) begin
+      later = TICKS_ROOM - events - near;
+    end
+    if (later < 0) begin
+      near = TICKS_ROOM - events;
+      later = 0;
+    end
+    pattern = random_below(TICKS_PATTERNS);
+
+    run_to(ticks_clear_time(events + near + later));
+    earlier = ticks_held();
+    what = $sformatf("tick %0d of %0d events with %0d later, %0d near and %0d earlier, far events in the %s subheap, inserts %s",
+                     round, events, later, near, earlier, parity, side_pattern(TICKS_PATTERN[pattern]));
+
+    // The tick, later and near events in random order
+    landing = now_model + RATE_DELAY;
+    rate_delays.delete();
+    repeat (events) begin
+      rate_delays.push_back(RATE_DELAY);
+    end
+    repeat (later) begin
+      rate_delays.push_back(RATE_LONG_LEAST + random_below(RATE_LONG_SPAN));
+    end
+    repeat (near) begin
+      rate_delays.push_back(RATE_DELAY + 1 + random_below(RATE_NEAR_SPAN));
+    end
+    rate_shuffle();
+    insert_run(what);
+    if (tick_next_time != landing) begin
+      fail($sformatf("%s: tick_next_time %h at the barrier, expected %h", what, tick_next_time, landing));
+    end
+
+    // Heap inserts from a + 3 to six edges past a tick at full rate
+    inserts_enabled = 1'b0;
+    insert_plan.delete();
+    for (int k = 1; k < 3 + events + TICKS_TAIL; k++) begin
+      insert_plan.push_back(side_slot(TICKS_PATTERN[pattern], k));
+    end
+    plan_inserts(first_id);
+    slots = insert_plan;
+    advance(landing);
+    if (now_model != landing) begin
+      fail($sformatf("%s: advance to %h not taken", what, landing));
+    end
+    wait_quiet();
+    inserts_enabled = 1'b1;
+    check_plan(slots, first_id, what);
+
+    span = tick_last_issue - tick_first_issue + 1;
+    rate = (tick_issues > 0) ? 100.0 * real'(tick_issues) / real'(span) : 0.0;
+    $display("%s: %0d heap events of one tick issued over %0d edges", what, tick_issues, span);
+    $display("FIGURE heap_ticks_%0d_pct %0.2f", round, rate);
+    if (tick_issues != events) begin
+      fail($sformatf("%s: %0d of the %0d events due at %h issued in their tick", what, tick_issues, events, landing));
+    end else if (99 * span > 100 * longint'(events)) begin
+      fail($sformatf("%s: %0d heap events of one tick issued over %0d edges (%0.2f%%), at least 99%% needed", what,
+                     tick_issues, span, rate));
+    end
+
+    reg_read(ADDR_DROP_COUNT, drops);
+    if (drops != ticks_drops) begin
+      $display("%s: %0d heap inserts dropped", what, drops - ticks_drops);
+    end
+    ticks_drops = drops;
+    if (drops == 0) begin
+      settle_drops(what);
+    end
+    check_registers();
+  endtask
+
+  task automatic test_heap_ticks();
+    bit far_odd;
+    bit side;
+
+    auto_advance = 1'b0;
+    iss_ready_pct = 100;
+    insert_gap_pct = 0;
+    far_odd = 1'b0;
+    for (int round = 0; round < TICKS_ROUNDS; round++) begin
+      side = 1'(random_below(2));
+      if (round == 0) begin
+        heap_restart();
+        side_fill(side, "heap_ticks: first fill");
+      end else if (side != far_odd) begin
+        ticks_switch($sformatf("heap_ticks: far events moved before tick %0d", round));
+      end
+      far_odd = side;
+      ticks_round(round, far_odd);
     end
     heap_restart();
   endtask
@@ -3253,6 +3564,26 @@ module tws_tb;
   initial begin
     forever begin
       @(test_start);
+      if (test_name == "heap_move_times") begin
+        test_heap_move_times();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_start);
+      if (test_name == "heap_ticks") begin
+        test_heap_ticks();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_start);
       if (test_name == "heapoff") begin
         test_heapoff();
         test_finished = 1'b1;
@@ -3328,7 +3659,8 @@ module tws_tb;
     foreach (tests[i]) begin
       case (tests[i])
         "smoke", "same_slot", "heap_stress", "reset_core", "reset_reg", "pool_full", "time_end", "heap_jump",
-        "heap_rate", "heap_move", "heap_full_side", "heapoff", "power_cycle", "workload", "random": begin
+        "heap_rate", "heap_move", "heap_move_times", "heap_full_side", "heap_ticks", "heapoff", "power_cycle",
+        "workload", "random": begin
         end
         default: fatal($sformatf("unknown test %s", tests[i]));
       endcase

@@ -18,16 +18,19 @@ verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
     exit 1
   }
 
+# heap_move, or the tests that MOVE_PROBE_TESTS names
 failed=0
-for seed in ${MOVE_PROBE_SEEDS:-1}; do
-  log="$out_dir/run_seed$seed.log"
-  status=0
-  "$out_dir/obj/tws_tb" +test=heap_move +seed=$seed +period_ns=1.1765 > "$log" 2>&1 || status=$?
-  echo "seed $seed:"
-  grep -E "^(near events|FIGURE heap_move|BENCH FAIL)" "$log" || true
-  if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS" "$log"; then
-    failed=1
-  fi
+for test in ${MOVE_PROBE_TESTS:-heap_move}; do
+  for seed in ${MOVE_PROBE_SEEDS:-1}; do
+    log="$out_dir/run_${test}_seed$seed.log"
+    status=0
+    "$out_dir/obj/tws_tb" +test=$test +seed=$seed +period_ns=1.1765 > "$log" 2>&1 || status=$?
+    echo "$test, seed $seed:"
+    grep -E "^(near events|FIGURE heap_move|BENCH FAIL)" "$log" || true
+    if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS" "$log"; then
+      failed=1
+    fi
+  done
 done
 
 if [ "$failed" -ne 0 ]; then
