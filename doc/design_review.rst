@@ -312,21 +312,26 @@ Rows that only the layout could cover name run r4, whose ``make signoff`` passed
      - Heap unit bench ``+subheap_rate`` cases 9 to 12 and ``+review`` cases 53 to 57, 59, 66 and 67 (distinct
        near times among later events, either subheap full or neither, with and without inserts, across 2^22),
        which fail at 50.21% to 60.30% at seeds 1 to 5 and both ``HEAP_FLOP_LEVELS``. Cases 64 and 65 (60
-       events) measure without a goal.
+       events) measure without a goal. The block testbench's ``heap_move_times`` (the same events at the block,
+       on even or on odd edges, in ascending and in random order, with and without a heap insert on every edge),
+       which the sign-off bench list leaves out: ``tick_done`` is high 248 edges after the advance against 135
+       with the events spread (seeds 1 to 3), and the probe build (``MOVE_PROBE_TESTS=heap_move_times``) counts
+       50.21% of one move a cycle, 48.78% with the inserts.
    * - H9
-     - Ticks drawn at random by ``+review`` case 46 (10 to 120 events due in one subheap, beside later and near
-       events, with the heap's other settings and insert pattern drawn for each tick), with the port taking a root
-       on every cycle. Over seeds 1 to 260 at both ``HEAP_FLOP_LEVELS``, 1,028 of 1,756 such ticks leave without a
-       gap, 584 lose one cycle, 142 lose two and 2 lose three. A tick that ends its run with one side of level 2
-       empty loses a cycle. A second is lost when the tail of the run sits on one side, since each fill of the hole
-       then falls in the cycle in which the step at level 2 rewrites the child, and takes nothing. Of the 380 ticks
-       of 99 events or more, 36 lose two cycles or more, down to 115 over 117 (98.29%). Any loss in a tick of fewer
-       than 99 events is below 99%. The ticks of seeds 4, 12, 38, 46, 47, 53 and 57 that lose two cycles lose the
-       same on the RTL before the fix of H7.
+     - Ticks drawn at random by ``+review`` case 68 (10 to 120 events due in one subheap, beside later and near
+       events, with the heap's other settings and insert pattern drawn for each tick and earlier ticks left in the
+       heap), with the port taking a root on every cycle. At seeds 1 to 20 and both ``HEAP_FLOP_LEVELS``, 174 of
+       320 ticks leave without a gap, 120 lose one cycle and 26 lose two, so 124 fall below 99%, since any loss in
+       a tick of fewer than 100 events is below it. A tick that ends its run with one side of level 2 empty loses
+       a cycle. A second is lost when the tail of the run sits on one side, since each fill of the hole then falls
+       in the cycle in which the step at level 2 rewrites the child, and takes nothing.
      - serious
      - Open.
-     - Heap unit bench ``+review`` case 46, which checks order, content and flags and has no rate goal, so its
-       losses show only in the rate lines of its log
+     - Heap unit bench ``+review`` case 68, which fails at every seed from 1 to 20, and case 46, which also draws
+       the port and has no rate goal. The block testbench's ``heap_ticks`` (twelve such ticks on one heap without a reset
+       between them, each beside a full subheap, with a drawn insert pattern), which the sign-off bench list
+       leaves out: at seeds 1 to 10, 71 of 120 ticks leave without a gap, 37 lose one edge and 12 lose two, and
+       42 fall below 99%.
    * - H10
      - ``+review`` case 62: random traffic on 40 to 80 due times across the window, with subheap B full, ticks
        across 2^22, and time moves both while the heap is idle and while operations are in flight. At seeds 2, 4,

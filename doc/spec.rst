@@ -938,6 +938,12 @@ registers* (Issue stream) wherever their conditions hold. Its runs are:
      - Seeded traffic of every delay with random advances within ``tick_next_time`` and register reads, then the
        advance checks of ``smoke``
 
+Two more runs of the testbench are left out of that list, because the RTL fails them (design review H8 and H9).
+``heap_move_times`` repeats ``heap_move`` with the 120 near events due at 120 different times, in ascending and in
+random order, and holds the layouts of one subheap to the spread layout's ``tick_done``, and every round to 99% of one
+move a cycle in the probe build. ``heap_ticks`` runs twelve ticks of 10 to 120 events drawn at random, each beside a
+full subheap and after the earlier ones without a reset, and holds each to 99% of one issue an edge.
+
 The ``workload`` run builds its bursts as a chain, 200 ticks apart. The 248 events inserted in one burst, all with
 a delay of 400, lie beyond the window until the next advance, move into the wheel during the next burst and are
 issued in the one after. A burst's window runs from its first issue to its last issue or its last accepted insert,

@@ -74,6 +74,7 @@ module heap_unit_tb;
   int  short_span;
   int  long_span;
   bit  ramp_keys;
+  bit  rate_every_size;
   int  ramp_step;
   longint unsigned key_choices [$];
 
@@ -1031,7 +1032,7 @@ module heap_unit_tb;
     fill_takes_before = fill_take_count;
     root_inserts_before = root_inserts;
     group_rate(what, landing - longint'(short), events, pattern, first, port,
-               rated && events >= 100 && (short == 0 || port == 100));
+               rated && (events >= 100 || rate_every_size) && (short == 0 || port == 100));
     $display("review, %s: %0d takes without an operation, %0d hole fills, %0d of them taking a child, %0d root inserts, %0d errors so far",
              what, take_only_count - takes_before, hole_fill_count - fills_before,
              fill_take_count - fill_takes_before, root_inserts - root_inserts_before, errors);
@@ -1197,10 +1198,12 @@ module heap_unit_tb;
     // neither when full_side is 2.
     // Kind 5: straddle_tick.
     // Kind 6: hole_tick.
-    // Kind 7: hole_tick with settings drawn for each of several ticks, judged on order, content and flags only.
+    // Kind 7: hole_tick with settings drawn for each of several ticks, judged on order, content and flags only,
+    // or also on the 99% goal at every size with the port open (rate_every_size).
     // Kind 8: window_group, events within the window at distinct times among later ones.
     // Kind 9: window_jumps, with crowd giving insert, port, advance and moved percentages and rounds.
     kind = 0;
+    rate_every_size = 1'b0;
     full_side = 1;
     events = 120;
     fillers = 7;
@@ -1491,6 +1494,12 @@ module heap_unit_tb;
         kind = 7;
         ticks = 8;
       end
+      68: begin
+        what = "14 ticks with settings drawn for each after the earlier ones, port open, each held to 99%";
+        kind = 7;
+        ticks = 8;
+        rate_every_size = 1'b1;
+      end
       47: begin
         what = "12a near traffic on one due time, B full, insert every cycle, port 30%";
         kind = 4;
@@ -1654,13 +1663,16 @@ module heap_unit_tb;
         offset = longint'($urandom_range(300));
         short_by = ($urandom_range(1) == 0) ? 0 : 1 + int'($urandom_range(199));
         port = (short_by > 0) ? 30 + 70 * int'($urandom_range(1)) : 50 * int'($urandom_range(2));
+        if (rate_every_size) begin
+          port = 100;
+        end
         pattern = patterns[$urandom_range(4)];
         first = 1 + int'($urandom_range(2));
         hole_tick($sformatf("%s, tick %0d: %0d among %0d later and %0d near, %s full, root far %0d, crossing %0d at +%0d, %0d short, port %0d%%, pattern %p from cycle %0d",
                             what, t, events, fillers, near_offsets.size(), both_full ? "both" : (full_side == 1) ? "B" : "A",
                             root_far, crossing, offset, short_by, port, pattern, first),
                   full_side, both_full, root_far, events, fillers, near_offsets, crossing, offset, short_by, port,
-                  pattern, first, 1'b0);
+                  pattern, first, rate_every_size);
       end
       return;
     end
@@ -1767,7 +1779,7 @@ module heap_unit_tb;
     if (!$value$plusargs("review_case=%d", only)) begin
       only = 0;
     end
-    for (int id = 1; id <= 67; id++) begin
+    for (int id = 1; id <= 68; id++) begin
       if (only == 0 || only == id) begin
         review_case(id);
       end

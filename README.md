@@ -35,8 +35,8 @@ and has not been followed by a release run.
 | Cells | about 48,000, ceiling 96,000; plan corrected to about 70,000 at first synthesis, since every heap key is also held in flops (heap about 46,000) | 76,407 at synthesis (unit count), 79,221 when routed | r12 |
 | Outline | about 1.5:1 at 53.7%; die area at most 34,064 um2 | 224.856 x 150.93 um die (33,937.5 um2), 57.3% of the core when routed | r12 |
 | Insert, issue and migration rate, long-delay workload bursts | >= 99% each, windows of at least 200 edges | 100%, 100%, 100% (migration counted as moves into the wheel), windows of 242 edges | r12 (bench `test=workload`) |
-| Issue rate of a tick held in one subheap | >= 99% | 99.17% to 100% in every heap_rate tick and every heap_full_side round (six insert patterns, each subheap full), and in every case of a tick due now in the heap unit bench that has a rate goal; **below 99%** in 578 of 1,756 ticks drawn at random by review case 46 with the port open on every cycle, which lose one to three cycles (design review H9) | r12 (bench); heap unit bench on 541fff7 |
-| Move rate into the wheel of a tick held in one subheap | >= 99% | `tick_done` 131 edges after the advance with the events in one subheap against 134 with them spread, 137 against 132 with a heap insert on every edge (`heap_move`); **50.2% to 60.3%** for events at different times in one subheap (design review H8) | r12 (bench); heap unit bench `+subheap_rate` cases 9 to 12 and `+review` cases 53 to 67 on main's RTL |
+| Issue rate of a tick held in one subheap | >= 99% | 99.17% to 100% in every heap_rate tick and every heap_full_side round (six insert patterns, each subheap full), and in every case of a tick due now in the heap unit bench that has a rate goal; **below 99%** in 124 of 320 ticks drawn at random by review case 68 (seeds 1 to 20, both sizes), which lose one or two cycles, and in 42 of 120 ticks of the bench's `heap_ticks` (seeds 1 to 10), which the sign-off list leaves out (design review H9) | r12 (bench); heap unit bench and `heap_ticks` on main's RTL |
+| Move rate into the wheel of a tick held in one subheap | >= 99% | `tick_done` 131 edges after the advance with the events in one subheap against 134 with them spread, 137 against 132 with a heap insert on every edge (`heap_move`); **50.2% to 60.3%** for events at different times in one subheap, whose `tick_done` comes 248 edges after the advance against 135 with them spread (`heap_move_times`, left out of the sign-off list) (design review H8) | r12 (bench); heap unit bench `+subheap_rate` cases 9 to 12, `+review` cases 53 to 67 and `heap_move_times` on main's RTL |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100%, 90% | r12 |
 | Line and branch coverage | 90% each | 99.46%, 99.56% | r12 |
 
@@ -73,16 +73,17 @@ Open, or resting on estimates:
 
 - Events within the window at different times that all sit in one subheap move into the wheel at one every two
   cycles (`+subheap_rate` cases 9 to 12, 48.8% to 50.2%, and `+review` cases 53 to 57, 59, 66 and 67, 50.21% to
-  60.30%), since only a child with the top's own key can be moved up without compares (design review H8). The unit
-  bench's check that a forced step never takes the larger child rules out moving such events in any order. A
-  candidate that moves them (run r13) outgrows the die at the planned utilization.
+  60.30%), since only a child with the top's own key can be moved up without compares (design review H8). At the
+  block, the testbench's `heap_move_times` sees `tick_done` 248 edges after the advance against 135 with the events
+  spread, and its probe build 50.21% of one move a cycle.
 - With the time moved while operations are in flight, which the heap's input rules exclude, the root's due or near
   flag is wrong for a cycle in `+review` case 62 at seeds 2, 4, 20, 22 and 36 (design review H10).
-- Ticks drawn at random in one subheap (heap unit bench `+review` case 46, port open on every cycle, seeds 1 to
-  260 at both sizes) lose one cycle in 584 of 1,756 ticks, two in 142 and three in 2, so 578 of them fall below
-  99%, down to 115 over 117 (98.29%) among ticks of 99 events or more (design review H9). A run that ends with one
-  side of level 2 empty loses a cycle, and a tail on one side loses a second, since each hole fill then meets the
-  step that rewrites the child. The case has no rate goal, so the bench passes.
+- Ticks drawn at random in one subheap lose one or two cycles at a run's end (design review H9). Heap unit bench
+  `+review` case 68 (port open on every cycle, 99% goal at every size) fails at every seed from 1 to 20 at both
+  sizes, with 124 of 320 ticks below 99%, and the testbench's `heap_ticks` has 42 of 120 ticks below 99% at seeds
+  1 to 10.
+- `heap_move_times` and `heap_ticks` are in the testbench but not in the sign-off bench list of `design.json`,
+  since the RTL fails them, and `+review` case 68 fails in `tests/cases/run_heap_review.sh`.
 - Hold margin at FF is small: +2.5 ps, on a scan shift path.
 - The block has 14 SRAM macros with 20 macro clock pins, where the requirements count 13. The spec's macro table
   gives them as built.
