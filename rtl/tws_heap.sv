@@ -37,12 +37,11 @@ module tws_heap #(
   // The offset is below 256 when the high key bits equal the time's, or exceed
   // them by one with a borrow from the low bits.
   function automatic logic is_near(input logic [21:0] key, input logic [22:0] time_now);
-    logic [13:0] key_high_before;
-    key_high_before = key[21:8] - 14'd1;
+    // The increment of the time's high bits is shared by every compare
     if (key[7:0] >= time_now[7:0]) begin
       is_near = key[21:8] == time_now[21:8];
     end else begin
-      is_near = key_high_before == time_now[21:8];
+      is_near = key[21:8] == time_now[21:8] + 14'd1;
     end
   endfunction
 
@@ -162,6 +161,7 @@ module tws_heap #(
       .epoch_crossing         (epoch_crossing),
       .now_low                (now_q[21:0]),
       .top_keys               ({top_word[1], top_word[0]}),
+      .top_near_runs          (near_run),
       .above_active           (above_active[j]),
       .load_valid             (load_valid[j]),
       .load_insert            (load_insert[j]),
@@ -277,6 +277,12 @@ module tws_heap #(
   logic [1:0]  fast_q;
   logic [1:0]  take_ready;
   logic [1:0]  run_due_q;
+  logic [1:0]  run_near_q;
+  logic [1:0]  near_run;
+  logic [1:0]  disorder_q;
+  logic [1:0]  ahead_due;
+  logic [1:0]  stale_q;
+  logic [1:0]  trust;
   logic [1:0]  hole_q;
   logic [1:0]  hole_child_q;
   logic [1:0]  top_entry_valid;
@@ -305,26 +311,36 @@ module tws_heap #(
         top_due_q[s] <= 1'b0;
         top_near_q[s] <= 1'b0;
         run_due_q[s] <= 1'b0;
+        run_near_q[s] <= 1'b0;
       end else if (written) begin
         top_due_q[s] <= level_write_due[1];
         top_near_q[s] <= level_write_near[1];
         run_due_q[s] <= level_write_due[1];
+        run_near_q[s] <= level_write_near[1] & !level_write_due[1];
       end else begin
         top_due_q[s] <= top_due_next[s];
         top_near_q[s] <= top_near_next[s];
         run_due_q[s] <= is_due(top_word[s][21:0], now_q);
+        run_near_q[s] <= is_near(top_word[s][21:0], now_q) & !is_due(top_word[s][21:0], now_q);
       end
     end
 
+    // While the top word is within the window but not due, a forced sink may move up any child within the window.
+    // Nothing in the subheap is then due, and the events within the window leave in any order, so the top it moves
+    // up may be later than the other child (disorder_q below). Like the other flags, this one reads 0 for a cycle
+    // after the time moves.
+    assign near_run[s] = run_near_q[s] & time_still & trust[s];
+
     // While a forced sink is one cycle ahead in the subheap, its flags still
-    // show the top that the queue took, and the top it moves up holds the key
-    // of the run, which is within the window. A run may start in the cycle in
-    // which the time moves, so its flags are masked like the others.
-    assign top_due[s] = ((top_due_q[s] & !hole_q[s]) | ((fast_q[s] | take_ready[s]) & run_due_q[s])) & time_still;
+    // show the top that the queue took. The top it moves up is the child on
+    // the side of that sink, within the window, and due when that child's key
+    // is (ahead_due). A run may start in the cycle in which the time moves, so
+    // its flags are masked like the others.
+    assign top_due[s] = ((fast_q[s] | take_ready[s]) ? ahead_due[s] : (top_due_q[s] & !hole_q[s])) & time_still;
     assign top_near[s] = ((top_near_q[s] & !hole_q[s]) | fast_q[s] | take_ready[s]) & time_still;
 
     // A hole moves only when its fill takes the child of the run
-    assign move_due[s] = top_due[s] | (hole_q[s] & run_due_q[s] & time_still);
+    assign move_due[s] = top_due[s] | (hole_q[s] & ahead_due[s] & time_still);
   end
 
   // Root queue: the exposed root and the next root behind it
@@ -374,6 +390,9 @@ module tws_heap #(
   logic [1:0] trade;
   logic [1:0] waiting;
   logic       refill_subheap;
+  logic [1:0] repair;
+  logic       repair_subheap;
+  logic       repair_start;
   logic       trade_subheap;
   logic       sink_subheap;
   logic       insert_subheap;
@@ -409,10 +428,13 @@ module tws_heap #(
 
   // A child that holds its top's key is a least key of the subheap. Keys due
   // now are the least there can be, so they always qualify, and so do the
-  // events of one tick within the window.
+  // events of one tick within the window. While the top is within the window
+  // but not due, every child within the window qualifies.
   for (genvar k = 0; k < 4; k++) begin : child
-    assign child_due[k] = (level_active[2] && level_position[2][1:0] == 2'(k)) ? level_step_due[2] :
-                          pair_valid[k] & (pair_key[k*23 +: 23] == top_word[k/2]);
+    assign child_due[k] = trust[k/2] &
+                          ((level_active[2] && level_position[2][1:0] == 2'(k)) ? level_step_due[2] :
+                           pair_valid[k] & ((pair_key[k*23 +: 23] == top_word[k/2]) |
+                                            (near_run[k/2] & is_near(pair_key[k*23 +: 22], now_q))));
   end
 
   // Turns. A delete or replace in s waits a cycle after any operation in s,
@@ -425,7 +447,7 @@ module tws_heap #(
   // they are.
   for (genvar s = 0; s < 2; s++) begin : turns
     assign follow_ok[s] = follow_q & (previous_subheap_q == 1'(s));
-    assign allowed[s] = !(previous_valid_q & (previous_subheap_q == 1'(s))) | fast_q[s] | follow_ok[s];
+    assign allowed[s] = !(previous_valid_q & (previous_subheap_q == 1'(s))) | ((fast_q[s] | follow_ok[s]) & trust[s]);
     assign hole_ready[s] = hole_q[s] & allowed[s];
   end
 
@@ -450,6 +472,17 @@ module tws_heap #(
                          top_due_q[s] & time_still & !hole_q[s];
   end
 
+  // A top left in disorder by a near run while the queue has no place for it
+  // is sunk in its own subheap's turn, a replace with the top as its item and
+  // with compares, which moves nothing into the queue.
+  for (genvar s = 0; s < 2; s++) begin : repair_want
+    assign repair[s] = disorder_q[s] & !(previous_valid_q & (previous_subheap_q == 1'(s))) & next_valid_q &
+                       !(|hole_q);
+  end
+
+  assign repair_subheap = repair[1] & !repair[0];
+  assign repair_start = !insert & !(|trade) & (|repair);
+
   // Between two equal candidates we take the subheap that the last operation
   // did not use, so that the sinking inserts stay spread over both subheaps.
   assign refill_subheap = refill[1] & (!refill[0] | (top_due[1] & !top_due[0]) |
@@ -469,7 +502,9 @@ module tws_heap #(
   logic fill_take;
   logic hole_subheap;
 
-  assign take_subheap = take_ready[1] | take_top[1];
+  // A take without an operation needs a free next root, and a repair a held
+  // one, so the next root's valid bit tells which of them this subheap serves.
+  assign take_subheap = next_valid_q ? repair_subheap : (take_ready[1] | take_top[1]);
   assign hole_subheap = hole_q[1];
 
   // The subheap whose top leaves, or whose hole is filled. It waits for no
@@ -495,6 +530,7 @@ module tws_heap #(
 
   logic        insert_wrap;
   logic        next_wrap;
+  logic        repair_wrap;
   logic        start_insert;
   logic        start_sink;
   logic        top_moves;
@@ -505,13 +541,18 @@ module tws_heap #(
   logic [41:0] item_payload;
 
   // A key that is not overdue lies in the next epoch exactly when it is below
-  // now, so the queue needs no stored wrap bits of its own.
+  // now, so the queue needs no stored wrap bits of its own. The top that a
+  // repair sinks takes its bit the same way, since the stored one is cleared
+  // only a cycle after the time crosses a multiple of 2^22.
   assign insert_wrap = ins_entry[21:0] < now_q[21:0];
   assign next_wrap = next_key_q < now_q[21:0];
+  assign repair_wrap = top_word[repair_subheap][21:0] < now_q[21:0];
 
-  // The item of a sink is the insert, or the next root in a trade
-  assign item_key = insert ? {insert_wrap, ins_entry[21:0]} : {next_wrap, next_key_q};
-  assign item_payload = insert ? ins_entry[63:22] : next_payload_q;
+  // The item of a sink is the insert, the next root in a trade, or the top
+  // itself in a repair
+  assign item_key = insert ? {insert_wrap, ins_entry[21:0]} :
+                    repair_start ? {repair_wrap, top_word[repair_subheap][21:0]} : {next_wrap, next_key_q};
+  assign item_payload = insert ? ins_entry[63:22] : repair_start ? top_data[repair_subheap] : next_payload_q;
 
   // When both subheaps are full, fewer than 255 held means at most one entry
   // in the queue, since at most one top is a hole, and the insert goes
@@ -547,6 +588,10 @@ module tws_heap #(
     end else if (|hole_ready) begin
       start_sink = 1'b1;
       start_subheap = hole_subheap;
+    end else if (|repair) begin
+      start_sink = 1'b1;
+      start_subheap = repair_subheap;
+      sink_item_valid = 1'b1;
     end
   end
 
@@ -557,7 +602,45 @@ module tws_heap #(
   // ahead of the insert.
   assign take_only = ((|take_ready) | (|take_top)) & !next_valid_q & !start_sink & !(|hole_q) &
                      !(root_insert & root_valid_q);
-  assign top_moves = (start_sink & !hole_fill) | take_only | fill_take;
+  assign top_moves = (start_sink & !hole_fill & !repair_start) | take_only | fill_take;
+
+  // Disorder. A forced sink in a near run moves up a child within the window
+  // without comparing it with the other child, whose step one level down is
+  // still in flight. The top may then be later than that child, but both are
+  // within the window and neither is due. The top leaves by the next sink of
+  // the run or by a take without an operation, and a sink with compares at
+  // level 1 (a refill, trade, fill or repair) puts the least key back on top.
+  // Until then the top is not shown as the earliest, so busy stays high.
+  //
+  // The heap's rules move the time only while busy is low, so never in
+  // disorder. Should the time move all the same, a key below the top may fall
+  // due, and the top is then not a least key. Until the disorder ends, the
+  // subheap is not trusted: no forced sink starts in it, and its sinks take
+  // their turns and compare at level 1.
+  for (genvar s = 0; s < 2; s++) begin : disorder
+    logic disorder_next;
+
+    always_comb begin
+      disorder_next = disorder_q[s];
+      if (start_sink && start_subheap == 1'(s)) begin
+        disorder_next = start_forced & near_run[s] & !fill_take;
+      end else if (take_only && take_subheap == 1'(s)) begin
+        disorder_next = 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        disorder_q[s] <= 1'b0;
+        stale_q[s] <= 1'b0;
+      end else begin
+        disorder_q[s] <= disorder_next;
+        stale_q[s] <= disorder_next & (stale_q[s] | time_moving);
+      end
+    end
+
+    assign trust[s] = !stale_q[s];
+  end
 
   for (genvar s = 0; s < 2; s++) begin : hole
     always_ff @(posedge clk) begin
@@ -627,10 +710,10 @@ module tws_heap #(
   logic       other_due;
   logic [1:0] child_index;
 
-  assign fast_start = fast_q[sink_subheap];
+  assign fast_start = fast_q[sink_subheap] & trust[sink_subheap];
   assign left_due = child_due[{sink_subheap, 1'b0}];
   assign right_due = child_due[{sink_subheap, 1'b1}];
-  assign start_forced = fast_start | fill_take | left_due | right_due;
+  assign start_forced = !repair_start & (fast_start | fill_take | left_due | right_due);
   // A sink that follows a plain insert takes the other side. Otherwise sides
   // alternate, so that the two sides of a subheap run dry together.
   assign follow_start = previous_insert_q & previous_sure_q & (previous_subheap_q == sink_subheap);
@@ -679,7 +762,7 @@ module tws_heap #(
 
   assign child_rewritten = level_active[2] & !level_insert_valid[2] & (level_position[2][1:0] == child_index);
   assign fill_take = start_sink & hole_fill & hole_child_q[sink_subheap] & !follow_start & !next_valid_q &
-                     !child_rewritten;
+                     !child_rewritten & trust[sink_subheap];
 
   for (genvar s = 0; s < 2; s++) begin : last_side
     always_ff @(posedge clk) begin
@@ -693,10 +776,17 @@ module tws_heap #(
 
   assign child_index = {sink_subheap, side_q[sink_subheap]};
 
+  // Due flag of the child on the side of each subheap's last forced sink, the
+  // entry that a run or a fill takes straight from level 2
+  for (genvar s = 0; s < 2; s++) begin : ahead
+    assign ahead_due[s] = is_due(pair_key[{s[0], side_q[s]}*23 +: 22], now_q);
+  end
+
   // Insert steering. The forced sinks above need the events due in one tick
-  // spread evenly over both sides of the subheap, so an insert heads for the
-  // larger child, and when both children hold the key that it carries down, it
-  // takes the two sides in turn. Steering only picks between sides with room.
+  // spread evenly over both sides of the subheap, so an insert whose key equals
+  // the smaller child heads for the larger one, and when both children hold
+  // the key that it carries down, it takes the two sides in turn. Steering only
+  // picks between sides with room.
   logic [22:0] insert_key;
   logic [1:0]  steer;
   logic [1:0]  steer_right;
@@ -743,6 +833,9 @@ module tws_heap #(
     logic        right_smaller;
     logic        children_equal;
     logic        carried_equal;
+    logic [22:0] carried;
+    logic        carried_left;
+    logic        carried_right;
 
     assign left_valid = landing_valid[2*s];
     assign right_valid = landing_valid[2*s+1];
@@ -753,11 +846,17 @@ module tws_heap #(
     assign children_equal = left_valid & right_valid & (left_key == right_key);
 
     // The insert keeps the smaller of its key and the top and carries the other
-    assign carried_equal = key_less(1'b1, insert_key, top_valid_now[s], top_word[s]) ?
-                           top_word[s] == left_key : insert_key == left_key;
+    assign carried = key_less(1'b1, insert_key, top_valid_now[s], top_word[s]) ? top_word[s] : insert_key;
+    assign carried_left = left_valid & (carried == left_key);
+    assign carried_right = right_valid & (carried == right_key);
+    assign carried_equal = carried_left;
 
+    // A key equal to the smaller child goes to the larger one, so that both
+    // children hold it. Any other key goes to the side with more free entries,
+    // which keeps the sides even for the events within the window at
+    // different times.
     assign steer_by_turn[s] = children_equal & carried_equal;
-    assign steer[s] = left_smaller | right_smaller | steer_by_turn[s];
+    assign steer[s] = (left_smaller & carried_left) | (right_smaller & carried_right) | steer_by_turn[s];
     assign steer_right[s] = steer_by_turn[s] ? turn_q[s] : left_smaller;
 
     always_ff @(posedge clk) begin
@@ -974,7 +1073,10 @@ module tws_heap #(
 
   assign root_flags = {is_due(root_key_q, now_q), is_near(root_key_q, now_q)};
   assign next_flags = {is_due(next_key_q, now_q), is_near(next_key_q, now_q)};
-  assign top_flags = {move_due[sink_subheap], top_near[sink_subheap] | (fill_take & time_still)};
+  // An entry taken straight from level 2 is within the window, and its due
+  // flag is formed from its own key against the current time, so it needs no
+  // mask in the first cycle after the time moves.
+  assign top_flags = from_child ? {ahead_due[sink_subheap], 1'b1} : {move_due[sink_subheap], top_near[sink_subheap]};
 
   always_comb begin
     case (stay_from)
@@ -1127,7 +1229,7 @@ module tws_heap #(
     if (!rst_n) begin
       busy_q <= 1'b0;
     end else begin
-      busy_q <= insert | start_sink | take_only | (|hole_q) | any_active | (|wanted) | swap |
+      busy_q <= insert | start_sink | take_only | (|hole_q) | (|disorder_q) | any_active | (|wanted) | swap |
                 root_due_q | next_due_q | (|top_due_q) | time_moving | time_moved_q;
     end
   end

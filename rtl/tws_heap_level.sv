@@ -25,6 +25,7 @@ module tws_heap_level #(
   input  logic                                 epoch_crossing,
   input  logic [21:0]                          now_low,
   input  logic [45:0]                          top_keys,
+  input  logic [1:0]                           top_near_runs,
 
   // operation arriving from the level above
   input  logic                                 above_active,
@@ -127,18 +128,23 @@ module tws_heap_level #(
   endfunction
 
   function automatic logic is_near(input logic [21:0] key);
-    logic [13:0] key_high_before;
-    key_high_before = key[21:8] - 14'd1;
+    // The increment of the time's high bits is shared by every compare
     if (key[7:0] >= now_low[7:0]) begin
       is_near = key[21:8] == now_low[21:8];
     end else begin
-      is_near = key_high_before == now_low[21:8];
+      is_near = key[21:8] == now_low[21:8] + 14'd1;
     end
   endfunction
 
   // Key of the subheap top above the operation. A child that holds the same key is a least key of the subheap, so a
-  // sink can move it up without compares.
+  // sink can move it up without compares. While the top is within the window but not due (near_run), any key within
+  // the window qualifies too, since the events within the window leave in any order.
   logic [22:0] top_key;
+  logic        near_run;
+
+  function automatic logic qualifies(input logic valid, input logic [22:0] key);
+    qualifies = valid & ((key == top_key) | (near_run & is_near(key[21:0])));
+  endfunction
 
   // Copies of the wrap clear, one for each group of entries
   logic [GROUPS-1:0] epoch_clear;
@@ -265,6 +271,7 @@ module tws_heap_level #(
 
   assign position = op_position;
   assign top_key = op_position[LEVEL-1] ? top_keys[45:23] : top_keys[22:0];
+  assign near_run = op_position[LEVEL-1] ? top_near_runs[1] : top_near_runs[0];
   assign insert_item_valid = active & op_insert;
   assign insert_item_key = item_key;
 
@@ -602,7 +609,7 @@ module tws_heap_level #(
 
     for (genvar k = 0; k < 4; k++) begin : grand
       assign grand_due[k] = next_load_pair_late[k] ? grandchild_step_due :
-                            next_load_pair_valid[k] & (next_load_pair_key[k*23 +: 23] == top_key);
+                            qualifies(next_load_pair_valid[k], next_load_pair_key[k*23 +: 23]);
     end
 
     assign forecast_due = active & !op_insert & op_chosen &
@@ -616,8 +623,8 @@ module tws_heap_level #(
   // insert, whose item lies beyond the window, passes such a node untouched.
   // Levels 2 and 3 tell the forced sinks above.
   if (LEVEL == 2 || LEVEL == 3) begin : due_write
-    assign step_due = active & (op_insert ? node_valid & (node_key == top_key) :
-                                (left_valid & (left_key == top_key)) | (right_valid & (right_key == top_key)));
+    assign step_due = active & (op_insert ? qualifies(node_valid, node_key) :
+                                qualifies(left_valid, left_key) | qualifies(right_valid, right_key));
   end else begin : no_due_write
     assign step_due = 1'b0;
   end

@@ -123,6 +123,7 @@ module heap_unit_tb;
   bit                move_pending = 1'b0;
   logic [31:0]       move_target = '0;
   int                idle_cycles = 0;
+  int                near_passes = 0;
   longint unsigned   measured_due = 0;
   int                due_takes = 0;
   int                first_due_take = -1;
@@ -419,14 +420,33 @@ module heap_unit_tb;
     previous_sure_insert = dut.start_insert & dut.insert_sure & dut.insert_down;
     previous_insert_right = dut.insert_right;
 
-    // A forced step moves up a child that is no larger than the other one
+    // A forced step moves up a child that is no larger than the other one, except that events within the window
+    // leave in any order: a child within the window and not due may pass another such child. The start chose the
+    // child in the cycle before the step, so both are judged against the time of that cycle.
     if (dut.level[1].u_level.active && !dut.level[1].u_level.op_insert && dut.level[1].u_level.op_chosen) begin
-      if (dut.level[1].u_level.op_chosen_right ?
-          !(dut.level[1].u_level.right_valid && !(dut.level[1].u_level.left_valid &&
-            dut.level[1].u_level.left_key < dut.level[1].u_level.right_key)) :
-          !(dut.level[1].u_level.left_valid && !(dut.level[1].u_level.right_valid &&
-            dut.level[1].u_level.right_key < dut.level[1].u_level.left_key))) begin
+      logic [22:0] moved_key;
+      logic [22:0] other_key;
+      logic        moved_valid;
+      logic        other_valid;
+      longint unsigned moved_offset;
+      longint unsigned other_offset;
+      moved_valid = dut.level[1].u_level.op_chosen_right ? dut.level[1].u_level.right_valid :
+                                                            dut.level[1].u_level.left_valid;
+      other_valid = dut.level[1].u_level.op_chosen_right ? dut.level[1].u_level.left_valid :
+                                                            dut.level[1].u_level.right_valid;
+      moved_key = dut.level[1].u_level.op_chosen_right ? dut.level[1].u_level.right_key :
+                                                          dut.level[1].u_level.left_key;
+      other_key = dut.level[1].u_level.op_chosen_right ? dut.level[1].u_level.left_key :
+                                                          dut.level[1].u_level.right_key;
+      moved_offset = offset_of(moved_key[21:0], now_before);
+      other_offset = offset_of(other_key[21:0], now_before);
+      if (!moved_valid) begin
+        fail("forced step on an empty child");
+      end else if (other_valid && other_key < moved_key &&
+                   !(moved_offset > 0 && moved_offset < 256 && other_offset > 0 && other_offset < 256)) begin
         fail("forced step on a child that is larger than the other");
+      end else if (other_valid && other_key < moved_key) begin
+        near_passes++;
       end
     end
 
