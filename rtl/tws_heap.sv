@@ -332,15 +332,16 @@ module tws_heap #(
     assign near_run[s] = run_near_q[s] & time_still & trust[s];
 
     // While a forced sink is one cycle ahead in the subheap, its flags still
-    // show the top that the queue took. The top it moves up is the child on
-    // the side of that sink, within the window, and due when that child's key
-    // is (ahead_due). A run may start in the cycle in which the time moves, so
-    // its flags are masked like the others.
-    assign top_due[s] = ((fast_q[s] | take_ready[s]) ? ahead_due[s] : (top_due_q[s] & !hole_q[s])) & time_still;
+    // show the top that the queue took, and the top it moves up holds the key
+    // of the run, which is within the window. The start decisions take the
+    // run's due flag, a flop. The entry that moves into the queue carries its
+    // own flag (top_flags below). A run may start in the cycle in which the
+    // time moves, so its flags are masked like the others.
+    assign top_due[s] = ((top_due_q[s] & !hole_q[s]) | ((fast_q[s] | take_ready[s]) & run_due_q[s])) & time_still;
     assign top_near[s] = ((top_near_q[s] & !hole_q[s]) | fast_q[s] | take_ready[s]) & time_still;
 
     // A hole moves only when its fill takes the child of the run
-    assign move_due[s] = top_due[s] | (hole_q[s] & ahead_due[s] & time_still);
+    assign move_due[s] = top_due[s] | (hole_q[s] & run_due_q[s] & time_still);
   end
 
   // Root queue: the exposed root and the next root behind it
@@ -430,11 +431,19 @@ module tws_heap #(
   // now are the least there can be, so they always qualify, and so do the
   // events of one tick within the window. While the top is within the window
   // but not due, every child within the window qualifies.
+  logic record_near;
+
+  assign record_near = is_near(record_key[2][21:0], now_q);
+
   for (genvar k = 0; k < 4; k++) begin : child
+    logic near;
+
+    // Near flags of the entry and of the record, muxed after the compares
+    assign near = (record_valid[2] && record_position[2][1:0] == 2'(k)) ? record_near :
+                  is_near(level_key[2][k*23 +: 22], now_q);
     assign child_due[k] = trust[k/2] &
                           ((level_active[2] && level_position[2][1:0] == 2'(k)) ? level_step_due[2] :
-                           pair_valid[k] & ((pair_key[k*23 +: 23] == top_word[k/2]) |
-                                            (near_run[k/2] & is_near(pair_key[k*23 +: 22], now_q))));
+                           pair_valid[k] & ((pair_key[k*23 +: 23] == top_word[k/2]) | (near_run[k/2] & near)));
   end
 
   // Turns. A delete or replace in s waits a cycle after any operation in s,
