@@ -121,6 +121,7 @@ module tws_heap #(
   logic [22:0]       level_insert_key [1:7];
   logic [4*42-1:0]   current_payload [1:7];
   logic [22:0]       top_word [2];
+  logic [1:0]        near_run;
 
   // Nothing below level 7
   for (genvar j = 8; j <= 9; j++) begin : beyond
@@ -278,7 +279,6 @@ module tws_heap #(
   logic [1:0]  take_ready;
   logic [1:0]  run_due_q;
   logic [1:0]  run_near_q;
-  logic [1:0]  near_run;
   logic [1:0]  disorder_q;
   logic [1:0]  ahead_due;
   logic [1:0]  stale_q;
