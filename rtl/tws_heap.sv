@@ -844,7 +844,7 @@ module tws_heap #(
     logic        carried_equal;
     logic [22:0] carried;
     logic        carried_left;
-    logic        carried_right;
+    logic        carried_above;
 
     assign left_valid = landing_valid[2*s];
     assign right_valid = landing_valid[2*s+1];
@@ -857,15 +857,15 @@ module tws_heap #(
     // The insert keeps the smaller of its key and the top and carries the other
     assign carried = key_less(1'b1, insert_key, top_valid_now[s], top_word[s]) ? top_word[s] : insert_key;
     assign carried_left = left_valid & (carried == left_key);
-    assign carried_right = right_valid & (carried == right_key);
     assign carried_equal = carried_left;
 
-    // A key equal to the smaller child goes to the larger one, so that both
-    // children hold it. Any other key goes to the side with more free entries,
-    // which keeps the sides even for the events within the window at
-    // different times.
+    // A key below the larger child goes to that side, so that a key equal to
+    // the smaller child ends up in both. A key above both goes to the side with
+    // more free entries, which keeps the sides even for the events within the
+    // window at different times.
+    assign carried_above = key_less(left_valid, left_key, 1'b1, carried) & key_less(right_valid, right_key, 1'b1, carried);
     assign steer_by_turn[s] = children_equal & carried_equal;
-    assign steer[s] = (left_smaller & carried_left) | (right_smaller & carried_right) | steer_by_turn[s];
+    assign steer[s] = ((left_smaller | right_smaller) & !carried_above) | steer_by_turn[s];
     assign steer_right[s] = steer_by_turn[s] ? turn_q[s] : left_smaller;
 
     always_ff @(posedge clk) begin
@@ -886,6 +886,8 @@ module tws_heap #(
   logic       room_left;
   logic       room_right;
   logic       prefer_right;
+  logic       left_run;
+  logic       right_run;
 
   assign free_left = pair_free[{insert_subheap, 1'b0}*6 +: 6];
   assign free_right = pair_free[{insert_subheap, 1'b1}*6 +: 6];
@@ -894,7 +896,12 @@ module tws_heap #(
   assign room_right = free_right > 6'(ahead_here & !(previous_sure_q & !previous_right_q));
   // Behind the last sink of a run, one side has no key of the run left. An
   // insert takes that side, so that a forced sink can follow it on the other.
+  // In the same way, when only one child holds a key that a forced sink may
+  // move up, the insert takes the other side.
+  assign left_run = child_due[{insert_subheap, 1'b0}];
+  assign right_run = child_due[{insert_subheap, 1'b1}];
   assign prefer_right = take_ready[insert_subheap] ? !side_q[insert_subheap] :
+                        (left_run != right_run) ? left_run :
                         steer[insert_subheap] ? steer_right[insert_subheap] : free_right > free_left;
   assign insert_right = prefer_right ? room_right : !room_left;
   assign insert_sure = room_left | room_right;
