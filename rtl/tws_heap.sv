@@ -844,7 +844,7 @@ module tws_heap #(
     logic        carried_equal;
     logic [22:0] carried;
     logic        carried_left;
-    logic        carried_above;
+    logic        carried_right;
 
     assign left_valid = landing_valid[2*s];
     assign right_valid = landing_valid[2*s+1];
@@ -857,15 +857,15 @@ module tws_heap #(
     // The insert keeps the smaller of its key and the top and carries the other
     assign carried = key_less(1'b1, insert_key, top_valid_now[s], top_word[s]) ? top_word[s] : insert_key;
     assign carried_left = left_valid & (carried == left_key);
+    assign carried_right = right_valid & (carried == right_key);
     assign carried_equal = carried_left;
 
-    // A key below the larger child goes to that side, so that a key equal to
-    // the smaller child ends up in both. A key above both goes to the side with
-    // more free entries, which keeps the sides even for the events within the
-    // window at different times.
-    assign carried_above = key_less(left_valid, left_key, 1'b1, carried) & key_less(right_valid, right_key, 1'b1, carried);
+    // A key equal to the smaller child goes to the larger one, so that both
+    // children hold it. Any other key goes to the side with more free entries,
+    // which keeps the sides even for the events within the window at
+    // different times.
     assign steer_by_turn[s] = children_equal & carried_equal;
-    assign steer[s] = ((left_smaller | right_smaller) & !carried_above) | steer_by_turn[s];
+    assign steer[s] = (left_smaller & carried_left) | (right_smaller & carried_right) | steer_by_turn[s];
     assign steer_right[s] = steer_by_turn[s] ? turn_q[s] : left_smaller;
 
     always_ff @(posedge clk) begin
