@@ -886,8 +886,6 @@ module tws_heap #(
   logic       room_left;
   logic       room_right;
   logic       prefer_right;
-  logic       left_run;
-  logic       right_run;
 
   assign free_left = pair_free[{insert_subheap, 1'b0}*6 +: 6];
   assign free_right = pair_free[{insert_subheap, 1'b1}*6 +: 6];
@@ -896,12 +894,7 @@ module tws_heap #(
   assign room_right = free_right > 6'(ahead_here & !(previous_sure_q & !previous_right_q));
   // Behind the last sink of a run, one side has no key of the run left. An
   // insert takes that side, so that a forced sink can follow it on the other.
-  // In the same way, when only one child holds a key that a forced sink may
-  // move up, the insert takes the other side.
-  assign left_run = child_due[{insert_subheap, 1'b0}];
-  assign right_run = child_due[{insert_subheap, 1'b1}];
   assign prefer_right = take_ready[insert_subheap] ? !side_q[insert_subheap] :
-                        (left_run != right_run) ? left_run :
                         steer[insert_subheap] ? steer_right[insert_subheap] : free_right > free_left;
   assign insert_right = prefer_right ? room_right : !room_left;
   assign insert_sure = room_left | room_right;
