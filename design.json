@@ -62,7 +62,7 @@
       "+test=reset_reg",
       "+test=pool_full",
       "+test=time_end",
-      "+test=heap_jump,heap_rate,heap_move,heap_full_side",
+      "+test=heap_jump,heap_rate,heap_move,heap_full_side,heap_move_times",
       "+test=heapoff",
       "+test=power_cycle",
       "+test=workload",

@@ -300,44 +300,60 @@ Rows that only the layout could cover name run r4, whose ``make signoff`` passed
        twelve rounds (r12).
    * - H8
      - 120 events within the window at 120 different times (T + 401 to T + 655), all in A, with the time at
-       T + 400. No two share a key, so no forced sink moves them, and they leave A every other cycle: 50.2%
-       (48.8% with an insert on every cycle).
+       T + 400. No two share a key, so no forced sink moved them, and they left A every other cycle: 50.2%
+       (48.8% with an insert on every cycle), and at the block ``tick_done`` rose 248 edges after the advance
+       against 135 with the events spread.
      - serious
-     - Open. Runs that move any child within the window but not due, which the wheel orders anyway, need the top
-       to stand above a smaller child while a run lasts, and a repair of that order before the heap goes idle. A
-       candidate with such runs, near flags registered a cycle ahead, a repair sink and inserts steered by free
-       counts takes cases 9 to 12 at 99.17%, but its 2,915 more heap cells outgrow the die at the planned
-       utilization (run r13), and its review measured down to 45% when the near events sit on one side of level 2
-       among later ones (``+review`` cases 64 to 66), since such a run then alternates a hole fill and a take.
-     - Heap unit bench ``+subheap_rate`` cases 9 to 12 and ``+review`` cases 53 to 57, 59, 66 and 67 (distinct
-       near times among later events, either subheap full or neither, with and without inserts, across 2^22),
-       which fail at 50.21% to 60.30% at seeds 1 to 5 and both ``HEAP_FLOP_LEVELS``. Cases 64 and 65 (60
-       events) measure without a goal. The block testbench's ``heap_move_times`` (the same events at the block,
-       on even or on odd edges, in ascending and in random order, with and without a heap insert on every edge),
-       which the sign-off bench list leaves out: ``tick_done`` is high 248 edges after the advance against 135
-       with the events spread (seeds 1 to 3), and the probe build (``MOVE_PROBE_TESTS=heap_move_times``) counts
-       50.21% of one move a cycle, 48.78% with the inserts.
+     - Near runs (specification, Heap, Operations). While the top is within the window but not due, a forced sink
+       moves up any child within the window. The top may then stand above a smaller child (disorder) until it
+       leaves by the next sink of the run or a take without an operation, or until a sink with compares or a
+       repair (a replace with the top as its item, when the queue has no place for it) puts the least key back.
+       ``busy`` stays high meanwhile, and a subheap in which the time moves during disorder starts no forced sink
+       until the disorder ends. Inserts go to the side with more free entries unless they carry the smaller
+       child's key, so that the two sides hold even shares of the events at different times. The first form of
+       the change failed three cases of the heap unit bench: a repair in the cycle after a crossing of 2^22 sank
+       the top with its stale wrap bit (main random test, seed 2, an event overdue), an entry taken straight from
+       level 2 in the cycle after a time move had its flags masked (seed 1, "root_near differs"), and forced sinks
+       went on in a subheap whose hidden child fell due after a time move in flight (``+review`` case 62). The
+       repair now forms its wrap bit from the time, such an entry carries its own flags, and such a subheap is not
+       trusted.
+     - Heap unit bench ``+subheap_rate`` cases 9 to 12: 99.17% at both ``HEAP_FLOP_LEVELS``, seeds 1 to 3.
+       ``+review`` cases 53 to 56, 59, 64 and 65 pass. Cases 57, 66 and 67 (near events among later ones, in
+       both subheaps or with B full) still fail at 97.56%, 93.46% and 97.56% (seeds 1 and 2, both levels), since
+       the run's tail sits on one side of level 2 (H9). The testbench's ``heap_move_times``, now in the sign-off
+       bench list: ``tick_done`` 131 to 137 edges after the advance against 133 to 135 with the events spread
+       (seeds 1 to 3), and the probe build counts 99.17% to 100% of one move a cycle in all 36 rounds.
    * - H9
      - Ticks drawn at random by ``+review`` case 68 (10 to 120 events due in one subheap, beside later and near
        events, with the heap's other settings and insert pattern drawn for each tick and earlier ticks left in the
-       heap), with the port taking a root on every cycle. At seeds 1 to 20 and both ``HEAP_FLOP_LEVELS``, 174 of
-       320 ticks leave without a gap, 120 lose one cycle and 26 lose two, so 124 fall below 99%, since any loss in
-       a tick of fewer than 100 events is below it. A tick that ends its run with one side of level 2 empty loses
-       a cycle. A second is lost when the tail of the run sits on one side, since each fill of the hole then falls
-       in the cycle in which the step at level 2 rewrites the child, and takes nothing.
+       heap), with the port taking a root on every cycle. On main's RTL at seeds 1 to 10 and each
+       ``HEAP_FLOP_LEVELS``, 47 of 80 ticks leave without a gap, 26 lose one cycle and 7 lose two, so 26 fall below
+       99%, since any loss in a tick of fewer than 100 events is below it. A tick that ends its run with one side of
+       level 2 empty loses a cycle. A second is lost when the tail of the run sits on one side, since each fill of
+       the hole then falls in the cycle in which the step at level 2 rewrites the child, and takes nothing. At the
+       block (``heap_ticks``), a tick whose subheap holds many earlier events on one side gets most of its keys on
+       the other, and once the run has taken the few on the fuller side, the rest leave at half rate.
      - serious
-     - Open.
-     - Heap unit bench ``+review`` case 68, which fails at every seed from 1 to 20, and case 46, which also draws
-       the port and has no rate goal. The block testbench's ``heap_ticks`` (twelve such ticks on one heap without a reset
-       between them, each beside a full subheap, with a drawn insert pattern), which the sign-off bench list
-       leaves out: at seeds 1 to 10, 71 of 120 ticks leave without a gap, 37 lose one edge and 12 lose two, and
-       42 fall below 99%.
+     - Open. An insert that took the side away from a lone child that a forced sink may move up cut the largest
+       losses of ``heap_ticks`` to 17 edges, but cost a cycle in the main random test and in ``+review`` cases 41,
+       43 and 44, so it was taken out again. The run itself only alternates the two sides of level 2, so a tick
+       spread unevenly over them leaves at half rate once one side is empty.
+     - Heap unit bench ``+review`` case 68, which fails at every seed from 1 to 10, and case 46, which also draws
+       the port and has no rate goal. The block testbench's ``heap_ticks`` (twelve such ticks on one heap without a
+       reset between them, each beside a full subheap, with a drawn insert pattern), which the sign-off bench list
+       leaves out: at seeds 1 to 10, 60 of 120 ticks leave without a gap, 42 lose one edge, 13 lose two, and one
+       each loses 4, 9 and 39 and two lose 27, so 50 fall below 99%. On 541fff7 71 left without a gap and none lost
+       more than two.
    * - H10
      - ``+review`` case 62: random traffic on 40 to 80 due times across the window, with subheap B full, ticks
        across 2^22, and time moves both while the heap is idle and while operations are in flight. At seeds 2, 4,
-       20, 22 and 36 the root's due or near flag differs from the reference for a cycle after such a move, at
+       20, 22 and 36 the root's due or near flag differed from the reference for a cycle after such a move, at
        both ``HEAP_FLOP_LEVELS``.
      - minor
-     - Open. The heap's input rules never move the time while ``busy`` is high, since the time moves only after
-       four quiet cycles, so the block does not reach this case. The bench's moves in flight go beyond them.
-     - Heap unit bench ``+review`` case 62, which fails at those seeds
+     - An entry that the queue takes straight from level 2 carries its own due flag, a compare of its key with the
+       time, and its near flag, without the mask of the cycle after a move (specification, Heap, Operations). The
+       heap's input rules never move the time while ``busy`` is high, so the block does not reach this case.
+     - Heap unit bench ``+review`` case 62 passes at seeds 2, 4, 20, 22 and 36 at both levels, and case 63 at those
+       seeds at ``HEAP_FLOP_LEVELS`` 4. Case 69 moves the time onto the earliest event held while runs, takes,
+       fills and repairs are under way, across multiples of 2^22: it passes at seeds 1 to 3 at both levels, and
+       fails at each of them on a copy of the RTL whose repair takes the stored wrap bit.

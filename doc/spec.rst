@@ -479,8 +479,8 @@ Every output comes from a flop, and ``root_due`` and ``root_near`` pass one AND 
        and slot 1 the earlier of the two subheap tops. Otherwise slot 0 is the top of A and slot 1 that of B.
    * - ``busy``
      - Registered from an insert or the start of an operation, an operation in flight, a refill, trade or swap
-       that is wanted, a root, next root or top due now, and a change of time. So it is high in the cycle after
-       each of these, and in the first two cycles with a new ``now``.
+       that is wanted, a hole, a subheap in disorder (Operations), a root, next root or top due now, and a change
+       of time. So it is high in the cycle after each of these, and in the first two cycles with a new ``now``.
 
 The capacity is exactly 255 whatever the order of inserts and removals. Because ``full`` is registered, an insert
 that meets 255 held events in the cycle in which the root leaves is dropped. Once ``busy`` is low, the earliest of
@@ -539,17 +539,33 @@ ahead in the same subheap, and level 1 takes it. The counts may miss an entry th
 never one taken, so the side always has room; when neither side shows room, the insert's side is not fixed and no
 sink follows it.
 
-Whether the other child will hold the run's key is known from registered state, by equal compares with the top's
-key that levels 1 to 3 make beside their steps. After a sink that started in its turn it is the other child's key as
+Events within the window leave in any order, since the wheel slot orders the issue. So while a subheap's top is
+within the window but not due, a forced sink may move up any child within the window, not only one with the top's
+key. We call this a near run. Nothing in the subheap is then due, because the top was a least key when the run
+began and the time does not move while it lasts. The top that such a sink moves up is not compared with the other
+child, whose step at level 2 may still be in flight, so it may be later than that child. Both are within the window
+and neither is due. We say the subheap is in disorder. The next sink of the run takes that top into the queue, and
+so does a take without an operation at the run's end (below), which leaves a hole whose fill compares. A sink that
+compares at level 1, a refill, trade, fill or repair that is not forced, puts the least key back on top. When the
+queue holds a next root and so has no place for the top, a repair sinks it in its subheap's turn, in a cycle
+without a heap insert: a replace with the top as its item, which moves nothing into the queue. Its wrap bit is
+formed from the local time like the next root's. While a subheap is in disorder its top is not the earliest it
+holds, so ``busy`` stays high and the time does not move. Should the time move all the same, which the input
+rules exclude, a key below the top may fall due. The subheap is then not trusted until the disorder ends: no
+forced sink starts in it, so its sinks take their turns and compare.
+
+Whether the other child will hold the run's key, or in a near run a key within the window, is known from registered
+state, by compares with the top's key and the window that levels 1 to 3 make beside their steps. After a sink that started in its turn it is the other child's key as
 the step at level 2 leaves it. After a forced sink that followed another, the step at level 2 is about to rewrite
 that child, and level 1 tells from its fetch of the grandchildren whether a key equal to the top's will move up. A
 grandchild that the step at level 3 writes in that cycle counts when that step leaves the top's key. A step leaves
 that key in its node when one of its children holds it, or, for an insert, when the node does. No item is smaller
 than the top, so a mistake here can only miss a run, never break the heap's order.
 
-The due and near flags of a run's key are those of the top word, kept beside the top's own flags but without the
-hole and valid masks. A run may start in the cycle in which the time moves, so these flags, like the others, read
-0 for a cycle after a move.
+A run's near flag is registered from the top word beside the top's own flags, without the hole and valid masks.
+A run may start in the cycle in which the time moves, so this flag, like the others, reads 0 for a cycle after a
+move. An entry that the queue takes straight from level 2 is within the window, and its due flag is a compare of
+its own key with the local time, which needs no mask.
 
 A run of forced sinks ends when one side of level 2 has no key of the run left. The next sink in that subheap would
 have to wait a cycle, so the queue instead takes the child that the last sink is moving up, without starting an
@@ -575,11 +591,13 @@ gap at all. A smaller one can end a run with one side empty and lose an edge bef
 cycle of the take that ends a run goes down the side that the run has emptied, when that side has room, so that a
 forced sink can follow it on the other side. In a subheap that inserts keep full, the free entry lies on the run's
 side, and the insert goes down it. The hole then waits its turn, and its fill takes the run's next key into the
-queue, so the run loses one edge at its end. At the start an insert chooses the child with the larger key, and when
-both children hold the key
-that it carries down, it takes the two sides in turn. It takes the chosen side only when that side has room, and
-otherwise the one with more free entries, as before. The choice reads level 2 as the inserts on levels 1 and 2 in
-that cycle leave it, the one on level 1 with the side fixed at its start and the key that it carries down, so
+queue, so the run loses one edge at its end. At the start an insert that carries down a key equal to the smaller
+child chooses the larger one, so that both children then hold that key, and when both children hold it, it takes
+the two sides in turn. Any other insert goes to the side with more free entries, which keeps the two sides even for
+events at different times, as a near run needs. An insert takes the chosen side only when that side has room, and otherwise the one with more free entries. So when
+later events already fill much of one side, most keys of a tick go to the other side, and once the run has taken
+the few on the fuller side, the rest leave at half rate (design review H9). The choice reads level 2 as the inserts
+on levels 1 and 2 in that cycle leave it, the one on level 1 with the side fixed at its start and the key that it carries down, so
 inserts one and two cycles apart into one subheap see each other.
 
 Leaving the heap
@@ -593,11 +611,10 @@ between two queue states formed from registered state, the queue as it stands an
 drives those multiplexers, the clock-gate enable of the root flops, the next root's valid bit, ``count`` and
 ``full``, and never reaches a subheap in its own cycle. At the next edge the next root, or a top moved out in the
 same cycle, becomes the root, and the next root is empty after every take. One take and one insert are sustained
-every cycle for the events of a tick, due now or within the window, whichever subheap holds them, except that a
-run that ends with one side of level 2 empty loses a cycle, and up to two more when its tail sits on one side
-(design review H9). Events within the
-window at different times leave one subheap only every other cycle, since no forced sink can move them, so
-migration keeps one move a cycle for them only while both subheaps hold such events (design review H8).
+every cycle for the events of a tick due now and for the events within the window at one time or at many,
+whichever subheap holds them, while both sides of level 2 hold such events. A run that ends with one side of level
+2 empty loses a cycle, and more when its tail sits on one side, which ticks drawn at random and near events among
+later ones in one subheap still show (design review H8 and H9).
 
 Each cycle the heap starts at most one operation, chosen in this order:
 
@@ -608,7 +625,8 @@ Each cycle the heap starts at most one operation, chosen in this order:
 * Without a heap insert, a top due within 256 ticks refills the queue by a delete when no next root is held.
   Otherwise the next root trades places with a top that is due now while the next root is not, or with a top
   within 256 ticks while the next root is beyond the window. The trade is a replace that sinks the next root into
-  the top's subheap. Otherwise a hole whose turn it is is filled by a delete.
+  the top's subheap. Otherwise a hole whose turn it is is filled by a delete. Otherwise, with no hole in the heap
+  and a next root held, a top in disorder whose turn it is is repaired.
 
 The root itself never trades, because the top may take it in the same cycle. A top that moves into the queue
 becomes the root when the queue is empty, or when it is due now while the root is not, or within the window while
@@ -938,11 +956,12 @@ registers* (Issue stream) wherever their conditions hold. Its runs are:
      - Seeded traffic of every delay with random advances within ``tick_next_time`` and register reads, then the
        advance checks of ``smoke``
 
-Two more runs of the testbench are left out of that list, because the RTL fails them (design review H8 and H9).
-``heap_move_times`` repeats ``heap_move`` with the 120 near events due at 120 different times, in ascending and in
-random order, and holds the layouts of one subheap to the spread layout's ``tick_done``, and every round to 99% of one
-move a cycle in the probe build. ``heap_ticks`` runs twelve ticks of 10 to 120 events drawn at random, each beside a
-full subheap and after the earlier ones without a reset, and holds each to 99% of one issue an edge.
+``heap_move_times`` shares the simulation run of ``heap_jump`` too. It repeats ``heap_move`` with the 120 near events
+due at 120 different times, in ascending and in random order, and holds the layouts of one subheap to the spread
+layout's ``tick_done``, and every round to 99% of one move a cycle in the probe build. One more run of the
+testbench is left out of that list, because the RTL fails it (design review H9). ``heap_ticks`` runs twelve ticks of
+10 to 120 events drawn at random, each beside a full subheap and after the earlier ones without a reset, and holds
+each to 99% of one issue an edge.
 
 The ``workload`` run builds its bursts as a chain, 200 ticks apart. The 248 events inserted in one burst, all with
 a delay of 400, lie beyond the window until the next advance, move into the wheel during the next burst and are

@@ -124,6 +124,17 @@ module heap_unit_tb;
   logic [31:0]       move_target = '0;
   int                idle_cycles = 0;
   int                near_passes = 0;
+
+  // Moves onto the earliest event held in the cycles where a run, a take without an operation, a hole fill or a
+  // repair is under way (review case 69)
+  int                run_jump_pct = 0;
+  bit                run_jump_repair_only = 1'b0;
+  bit                run_jump_fill_only = 1'b0;
+  int                run_jumps = 0;
+  int                run_jump_crossings = 0;
+  int                repairs_after_crossing = 0;
+  int                child_takes_after_move = 0;
+  int                due_child_takes_after_move = 0;
   longint unsigned   measured_due = 0;
   int                due_takes = 0;
   int                first_due_take = -1;
@@ -364,6 +375,31 @@ module heap_unit_tb;
     end
     #0.1;
 
+    // Move onto the earliest event held at a step of a run. With run_jump_repair_only, only a repair about to
+    // start in the next cycle qualifies, so that the repair meets the first cycle after the move. With
+    // run_jump_fill_only, only a hole that keeps its time in a child and waits behind a sink in the other subheap
+    // qualifies, so that its fill, which takes that child into the queue, meets that cycle.
+    if (run_jump_pct > 0 && !ins_valid && next_now == now && held.size() > 0 && reference_min() > longint'(now) &&
+        int'($urandom_range(99)) < run_jump_pct) begin
+      bit repair_next;
+      bit run_step;
+      longint unsigned earliest;
+      repair_next = dut.disorder_q != 2'b00 && dut.next_valid_q && !dut.start_sink && !(root_take && root_valid) &&
+                    dut.hole_q == 2'b00;
+      run_step = dut.take_only || (dut.start_sink && (dut.start_forced || dut.hole_q != 2'b00));
+      if (run_jump_fill_only ? ((dut.hole_q & dut.hole_child_q) != 2'b00 && dut.start_sink &&
+                                !dut.hole_q[dut.start_subheap]) :
+                               (repair_next || (run_step && !run_jump_repair_only))) begin
+        earliest = reference_min();
+        next_now = earliest[31:0];
+        if (next_now[22] != now[22]) run_jump_crossings++;
+        now_next = next_now;
+        run_jumps++;
+        run_jump_repair_only = 1'b0;
+        #0.1;
+      end
+    end
+
     // Start decision
     subheap = int'(dut.start_subheap);
     if (root_take && root_valid) begin
@@ -456,6 +492,10 @@ module heap_unit_tb;
                      dut.sink_subheap));
     end
     if (dut.take_only) take_only_count++;
+    if (dut.repair_start && dut.level[1].u_level.epoch_clear[0]) repairs_after_crossing++;
+    if (dut.from_child && dut.top_moves && !dut.time_still) child_takes_after_move++;
+    if (dut.from_child && dut.top_moves && !dut.time_still && due_time[int'(dut.top_payload_in)] == longint'(now_next))
+      due_child_takes_after_move++;
     if (dut.fill_take) fill_take_count++;
     if (dut.take_only && dut.take_top != 2'b00) top_takes++;
     if (dut.start_sink && dut.follow_start) followed_inserts++;
@@ -1176,6 +1216,70 @@ module heap_unit_tb;
     ruled_drain();
   endtask
 
+  // Events on a few times just past a multiple of 2^22, reached by a quiet move to 60 ticks short of it. The time
+  // then jumps onto the earliest event held in the cycles where a run of forced sinks, a take without an operation,
+  // a hole fill or a repair is under way, which the heap's rules forbid but the heap must survive. In one round of
+  // four the first jump, which crosses the multiple of 2^22, waits for a repair due in the next cycle, and in
+  // another every jump waits for a hole fill that takes a child, with the port open and the events on one time.
+  task automatic jumps_in_runs(input string what, input int jump, input int rounds);
+    int              jumps_before;
+    int              crossings_before;
+    int              repairs_before;
+    int              takes_before;
+    int              due_takes_before;
+    longint unsigned boundary;
+    int              port;
+    int              insert;
+
+    jumps_before = run_jumps;
+    crossings_before = run_jump_crossings;
+    repairs_before = repairs_after_crossing;
+    takes_before = child_takes_after_move;
+    due_takes_before = due_child_takes_after_move;
+    for (int round = 0; round < rounds; round++) begin
+      if (next_boundary() - 400 <= longint'(now)) begin
+        planned_move(32'(next_boundary() + 1000));
+      end
+      boundary = next_boundary();
+      planned_move(32'(boundary - 400));
+      port = (round % 4 == 2) ? 100 : (round % 3 == 0) ? 0 : (round % 3 == 1) ? 40 : 100;
+      insert = (round % 8 < 4) ? 0 : 30;
+      // A round whose jumps wait for a hole fill holds one time within the window among later events, so that a
+      // run on that time ends in a take and a hole whose fill takes an entry of that time
+      key_choices = {};
+      if (round % 4 == 2) begin
+        key_choices.push_back(boundary + longint'($urandom_range(200)));
+        key_choices.push_back(key_choices[0]);
+        key_choices.push_back(boundary + 2000 + longint'($urandom_range(200)));
+      end else begin
+        for (int k = 0; k < 6 + int'($urandom_range(10)); k++) begin
+          key_choices.push_back(boundary + longint'($urandom_range(200)));
+        end
+      end
+      settings(90, 100, port, 0, 0, 100, 64, 64);
+      repeat (120) cycle();
+      key_choices = {};
+      settings(0, 100, port, 0, 0, 100, 64, 64);
+      planned_move(32'(boundary - 60));
+      settings(insert, 100, port, 0, 0, 100, 64, 64);
+      run_jump_repair_only = round % 4 == 1;
+      run_jump_fill_only = round % 4 == 2;
+      run_jump_pct = (round % 4 == 2) ? 100 : jump;
+      repeat (400) cycle();
+      run_jump_pct = 0;
+      run_jump_repair_only = 1'b0;
+      run_jump_fill_only = 1'b0;
+      ruled_drain();
+    end
+    $display("review, %s: %0d jumps, %0d across a multiple of 2^22, %0d repairs right after a crossing, %0d entries taken from level 2 right after a jump, %0d of them due, %0d errors so far",
+             what, run_jumps - jumps_before, run_jump_crossings - crossings_before,
+             repairs_after_crossing - repairs_before, child_takes_after_move - takes_before,
+             due_child_takes_after_move - due_takes_before, errors);
+    if (repairs_after_crossing == repairs_before || child_takes_after_move == takes_before) begin
+      fail($sformatf("%s: the jumps met no repair after a crossing or no entry taken from level 2", what));
+    end
+  endtask
+
   // Review case number id. Each case sets up its heap, then runs the common steps below, so that the bench
   // calls the stepping tasks from one place each.
   task automatic review_case(input int id);
@@ -1222,6 +1326,7 @@ module heap_unit_tb;
     // or also on the 99% goal at every size with the port open (rate_every_size).
     // Kind 8: window_group, events within the window at distinct times among later ones.
     // Kind 9: window_jumps, with crowd giving insert, port, advance and moved percentages and rounds.
+    // Kind 10: jumps_in_runs.
     kind = 0;
     rate_every_size = 1'b0;
     full_side = 1;
@@ -1645,6 +1750,10 @@ module heap_unit_tb;
         end
         pattern = '{0};
       end
+      69: begin
+        what = "15 jumps onto the earliest event during runs, takes, fills and repairs, across multiples of 2^22";
+        kind = 10;
+      end
       default: begin
         return;
       end
@@ -1652,6 +1761,10 @@ module heap_unit_tb;
 
     // Set-up
     ruled_drain();
+    if (kind == 10) begin
+      jumps_in_runs(what, 50, 32);
+      return;
+    end
     if (kind == 8) begin
       window_group(what, full_side, a, b, crossing, pattern, first, port, port == 100 && events >= 100);
       return;
@@ -1799,7 +1912,7 @@ module heap_unit_tb;
     if (!$value$plusargs("review_case=%d", only)) begin
       only = 0;
     end
-    for (int id = 1; id <= 68; id++) begin
+    for (int id = 1; id <= 69; id++) begin
       if (only == 0 || only == id) begin
         review_case(id);
       end

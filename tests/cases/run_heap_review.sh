@@ -33,7 +33,7 @@ for levels in ${HEAP_LEVELS:-5 4}; do
       exit 1
     }
   for seed in ${HEAP_SEEDS:-1 2 3}; do
-    for case_id in ${HEAP_REVIEW_CASES:-$(seq 1 68)}; do
+    for case_id in ${HEAP_REVIEW_CASES:-$(seq 1 69)}; do
       log="$out_dir/run_levels${levels}_seed${seed}_case$case_id.log"
       status=0
       "$obj/heap_unit_tb" +review +review_case=$case_id +seed=$seed > "$log" 2>&1 || status=$?

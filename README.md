@@ -10,10 +10,11 @@ controller. The block is built flat in ASAP7 at 850 MHz with 14 SRAM macros.
 ![Routed layout, run r12](runs/route.png)
 
 Commit 541fff7 is signed off: run r12 laid it out from a clean clone and gave **SIGNOFF PASS** with every own
-check passing (`runs/r12_signoff.rst`). Main's constraints are those of that commit, its flow differs only in
-fixing that run's die instead of deriving it from the synthesized area, and its RTL differs only in one comment line
-of `rtl/tws_heap.sv`. Release 1.0 is still commit 97a237c, signed off in run r7,
-and has not been followed by a release run.
+check passing (`runs/r12_signoff.rst`). Main's constraints are those of that commit, and its flow differs only in
+fixing that run's die instead of deriving it from the synthesized area. **Main's RTL is newer and is not signed
+off**: the heap's near runs (design review H8, commits 05b7364 to 471c3da) have been placed but not routed
+(run r14, `runs/r14_near_runs_placed.rst`), and their timing is not closed there. Release 1.0 is still commit
+97a237c, signed off in run r7, and has not been followed by a release run.
 
 ## Targets
 
@@ -35,8 +36,8 @@ and has not been followed by a release run.
 | Cells | about 48,000, ceiling 96,000; plan corrected to about 70,000 at first synthesis, since every heap key is also held in flops (heap about 46,000) | 76,407 at synthesis (unit count), 79,221 when routed | r12 |
 | Outline | about 1.5:1 at 53.7%; die area at most 34,064 um2 | 224.856 x 150.93 um die (33,937.5 um2), 57.3% of the core when routed | r12 |
 | Insert, issue and migration rate, long-delay workload bursts | >= 99% each, windows of at least 200 edges | 100%, 100%, 100% (migration counted as moves into the wheel), windows of 242 edges | r12 (bench `test=workload`) |
-| Issue rate of a tick held in one subheap | >= 99% | 99.17% to 100% in every heap_rate tick and every heap_full_side round (six insert patterns, each subheap full), and in every case of a tick due now in the heap unit bench that has a rate goal; **below 99%** in 124 of 320 ticks drawn at random by review case 68 (seeds 1 to 20, both sizes), which lose one or two cycles, and in 42 of 120 ticks of the bench's `heap_ticks` (seeds 1 to 10), which the sign-off list leaves out (design review H9) | r12 (bench); heap unit bench and `heap_ticks` on main's RTL |
-| Move rate into the wheel of a tick held in one subheap | >= 99% | `tick_done` 131 edges after the advance with the events in one subheap against 134 with them spread, 137 against 132 with a heap insert on every edge (`heap_move`); **50.2% to 60.3%** for events at different times in one subheap, whose `tick_done` comes 248 edges after the advance against 135 with them spread (`heap_move_times`, left out of the sign-off list) (design review H8) | r12 (bench); heap unit bench `+subheap_rate` cases 9 to 12, `+review` cases 53 to 67 and `heap_move_times` on main's RTL |
+| Issue rate of a tick held in one subheap | >= 99% | 99.17% to 100% in every heap_rate tick and every heap_full_side round (six insert patterns, each subheap full), and in every case of a tick due now in the heap unit bench that has a rate goal, except as follows; **below 99%** in 26 of 80 ticks drawn at random by review case 68 (seeds 1 to 10, at each size), which lose one or two cycles, and in 50 of 120 ticks of the bench's `heap_ticks` (seeds 1 to 10), where five ticks beside many earlier events lose 4 to 39 edges, against at most two on 541fff7; the sign-off list leaves `heap_ticks` out (design review H9) | main's RTL, 471c3da (bench of `make ci-checks`, heap unit bench, `heap_ticks`) |
+| Move rate into the wheel of a tick held in one subheap | >= 99% | `tick_done` 131 edges after the advance with the events in one subheap against 134 with them spread, 137 against 133 with a heap insert on every edge (`heap_move`); for events at different times in one subheap 131 to 137 edges against 133 to 135 spread (`heap_move_times`, now in the sign-off list), and 99.17% to 100% of one move a cycle in its probe build; heap unit bench `+subheap_rate` cases 9 to 12 at 99.17%; **below 99%** in `+review` cases 57, 66 and 67 (near events among later ones), 87.59% to 98.36% at seeds 1 to 10 (design review H8) | main's RTL, 471c3da (bench of `make ci-checks`, probe, heap unit bench) |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100%, 90% | r12 |
 | Line and branch coverage | 90% each | 99.46%, 99.56% | r12 |
 
@@ -71,19 +72,19 @@ and what the notes cannot vouch for, all from r12.
 
 Open, or resting on estimates:
 
-- Events within the window at different times that all sit in one subheap move into the wheel at one every two
-  cycles (`+subheap_rate` cases 9 to 12, 48.8% to 50.2%, and `+review` cases 53 to 57, 59, 66 and 67, 50.21% to
-  60.30%), since only a child with the top's own key can be moved up without compares (design review H8). At the
-  block, the testbench's `heap_move_times` sees `tick_done` 248 edges after the advance against 135 with the events
-  spread, and its probe build 50.21% of one move a cycle.
-- With the time moved while operations are in flight, which the heap's input rules exclude, the root's due or near
-  flag is wrong for a cycle in `+review` case 62 at seeds 2, 4, 20, 22 and 36 (design review H10).
-- Ticks drawn at random in one subheap lose one or two cycles at a run's end (design review H9). Heap unit bench
-  `+review` case 68 (port open on every cycle, 99% goal at every size) fails at every seed from 1 to 20 at both
-  sizes, with 124 of 320 ticks below 99%, and the testbench's `heap_ticks` has 42 of 120 ticks below 99% at seeds
-  1 to 10.
-- `heap_move_times` and `heap_ticks` are in the testbench but not in the sign-off bench list of `design.json`,
-  since the RTL fails them, and `+review` case 68 fails in `tests/cases/run_heap_review.sh`.
+- Main's RTL (near runs, 471c3da) is not laid out or signed off. Its placement in run r14 is slower than r12's
+  on the heap's start and queue paths (`runs/r14_near_runs_placed.rst`), so its timing must be closed before a
+  layout, and the figures of the targets table from r12 are those of 541fff7.
+- Near events at different times among later ones in one subheap still lose cycles at a run's tail: `+review`
+  cases 57, 66 and 67 give 87.59% to 98.36% at seeds 1 to 10, at both sizes (design review H8).
+- Ticks in one subheap lose cycles at a run's end (design review H9). Heap unit bench `+review` case 68 (port
+  open on every cycle, 99% goal at every size) has 26 of 80 ticks below 99% at seeds 1 to 10 at each size, none
+  losing more than two cycles. The testbench's `heap_ticks` has 50 of 120 ticks below 99% at seeds 1 to 10, and
+  five ticks that sit beside 38 to 69 earlier events lose 4 to 39 edges, where 541fff7 lost at most two: the
+  tick's keys go mostly to the side that the earlier events leave free, and once the run has taken the few on the
+  other side the rest leave at half rate, or a hole waits behind inserts that go down the run's side.
+- `heap_ticks` is in the testbench but not in the sign-off bench list of `design.json`, since the RTL fails it,
+  and `+review` cases 57, 66, 67 and 68 fail in `tests/cases/run_heap_review.sh`.
 - Hold margin at FF is small: +2.5 ps, on a scan shift path.
 - The block has 14 SRAM macros with 20 macro clock pins, where the requirements count 13. The spec's macro table
   gives them as built.
@@ -92,9 +93,12 @@ Open, or resting on estimates:
 - Power, and the timing and IR figures at the macros, rest on the macros' typical-only views and are estimates.
 - The DRC deck runs on the windows that sign-off draws.
 - CI took 14 minutes on an idle machine (ci2) and 37 beside other work (ci1), against the 20-minute aim.
-- Two mutants of the control set survive, 90% against 70%. 106 is the level-7 insert valid bit of `runs/f2_mutants.rst` at its
-  new line, which no test can catch. 95 is the insert ahead's compare in steering stuck at 1 for a child that an insert on level 2 passes,
-  which changes only a side choice, and no test catches it yet.
+- Mutants on main's RTL (`make ci-checks`): 29 of 30 caught (96.7%) and 18 of 20 of the control set (90%), above
+  the 85% and 70% bars. Survivor 0 inverts the near-run term in level 1's forecast; the testbench misses it, and the
+  heap unit bench's main random test catches it at seed 1 (a forced step on the larger child, then a due event
+  behind a root that is not due), so the testbench still needs such a case. Survivor 98 is the insert ahead's
+  compare in steering stuck at 1 for a child that an insert on level 2 passes, and 107 the equal compare of the
+  right child in steering stuck at 1; both change only a side choice, and no test catches them yet.
 
 ## Layout of the repository
 
@@ -180,7 +184,12 @@ Operations). The heap unit bench's directed cases cover them. Commit db2397d let
 take any child that holds the top's key, whether or not it stands on the run's side (H5 and H6), and the bench's
 heap_move and heap_full_side runs cover the cases of one subheap. Commit 541fff7 lets the fill of the hole that
 ends a run take the run's next child straight into the queue (H7), and the heap unit bench's `+subheap_rate` cases
-13, 17, 21 and 25 cover it. The die of 224.856 x 150.93 um follows from the
+13, 17, 21 and 25 cover it. Commits 05b7364 to 471c3da add near runs: while a subheap's top is within the window but
+not due, a forced sink moves up any child within the window, and a repair puts the least key back on top when the
+queue cannot take it (H8). Events within the window at different times then leave one subheap at one a cycle while
+both sides of level 2 hold them, and the testbench's `heap_move_times`, now in the sign-off list, covers the case.
+The same commits give an entry taken straight from level 2 its own flags after a time move (H10). They are not yet
+laid out. The die of 224.856 x 150.93 um follows from the
 synthesized area of the RTL freeze at 53.7% and 1.5:1 (r9, r11 and r12), and the flow now keeps it fixed, so a later
 change to the RTL is placed in it at the utilization that results (`doc/spec.rst`). Beyond the flow's flavour-swap stage the layout
 needs no ECO. The ECO script of run e1 stays in the tree as `flow/retired/eco_e1.tcl`, outside the build and CI,
