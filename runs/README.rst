@@ -350,6 +350,30 @@ macros.
      - 0
      - not routed
      - `r13 runs on the window, to global routing <r13_window_runs.rst>`_
+   * - r14a
+     - 05b7364 (near runs, with ``near_run`` read as one bit by synthesis), a clean clone, ``make all
+       NUM_CORES=12``, stopped after detailed placement
+     - detailed placement
+     - 78,524 (unit count)
+     - 16,683.8 (cells at synthesis and macros)
+     - -128.5 (placed)
+     - -14.1 (placed)
+     - n/a
+     - n/a
+     - not routed
+     - `r14 near runs, to placement <r14_near_runs_placed.rst>`_
+   * - r14b
+     - 129d93a (near runs of 471c3da, main), the placement of ``.ci/run`` on a clean clone, ``make legalize
+       NUM_CORES=8``
+     - legalization
+     - 78,429 (unit count)
+     - 16,669.6 (cells at synthesis and macros)
+     - -23.6 (placed repair, against its 50 ps margin)
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - `r14 near runs, to placement <r14_near_runs_placed.rst>`_
 
 Power grid runs
 ===============
@@ -487,6 +511,9 @@ failed with its reason.
    * - ``scripts/check_placed.py``
      - a signal net on M8, and a ``reg_clk`` flop on chain 0
      - FAIL on layers, and FAIL on chains
+   * - ``tests/cases/run_heap_review.sh`` case 69
+     - the repair's item taking the top word's stored wrap bit instead of one formed from the time
+     - ``heap shows 4194342 as earliest, reference 4194326`` (seed 1, cycle 159), and fails at seeds 2 and 3
    * - ``tests/cases/run_heap_unit.sh``
      - 24 single edits of the heap RTL (forwards, alternation rule, wrap clears, gate enables, steering, full,
        count, free counts)

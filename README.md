@@ -13,7 +13,7 @@ Commit 541fff7 is signed off: run r12 laid it out from a clean clone and gave **
 check passing (`runs/r12_signoff.rst`). Main's constraints are those of that commit, and its flow differs only in
 fixing that run's die instead of deriving it from the synthesized area. **Main's RTL is newer and is not signed
 off**: the heap's near runs (design review H8, commits 05b7364 to 471c3da) have been placed but not routed
-(run r14, `runs/r14_near_runs_placed.rst`), and their timing is not closed there. Release 1.0 is still commit
+(run r14, `runs/r14_near_runs_placed.rst`). Release 1.0 is still commit
 97a237c, signed off in run r7, and has not been followed by a release run.
 
 ## Targets
@@ -43,9 +43,9 @@ off**: the heap's near runs (design review H8, commits 05b7364 to 471c3da) have 
 
 Runs are listed in `runs/README.rst`, each with its record.
 
-## Sign-off of main and release 1.0
+## Sign-off of 541fff7 and release 1.0
 
-Run r12 (`runs/r12_signoff.rst`) is the layout of main. The clean clone went to GDS in 1 h 39 min on 12 threads,
+Run r12 (`runs/r12_signoff.rst`) is the layout of 541fff7, the last commit signed off; main's RTL is newer. The clean clone went to GDS in 1 h 39 min on 12 threads,
 and its sign-off run (`--record`, which renewed `runs/signoff.csv`) and the own checks ran beside the views once
 the GDS was written. Sign-off took 1 h 36 min, of which the `rtl` check took 5,737 s. It passed all 28 of its
 checks, and the own checks passed all six. The views' timing in OpenSTA equals sign-off's in every mode and corner.
@@ -72,9 +72,10 @@ and what the notes cannot vouch for, all from r12.
 
 Open, or resting on estimates:
 
-- Main's RTL (near runs, 471c3da) is not laid out or signed off. Its placement in run r14 is slower than r12's
-  on the heap's start and queue paths (`runs/r14_near_runs_placed.rst`), so its timing must be closed before a
-  layout, and the figures of the targets table from r12 are those of 541fff7.
+- Main's RTL (near runs, 471c3da) is not laid out or signed off, so the figures of the targets table from r12 are
+  those of 541fff7. Its placement (run r14b, `runs/r14_near_runs_placed.rst`) reads -23.6 ps at `follow_q` after
+  the placed repair against its 50 ps margin, where r12 read -32.6 ps; its clock tree, routing and sign-off are
+  not measured.
 - Near events at different times among later ones in one subheap still lose cycles at a run's tail: `+review`
   cases 57, 66 and 67 give 87.59% to 98.36% at seeds 1 to 10, at both sizes (design review H8).
 - Ticks in one subheap lose cycles at a run's end (design review H9). Heap unit bench `+review` case 68 (port
