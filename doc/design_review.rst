@@ -319,8 +319,8 @@ Rows that only the layout could cover name run r4, whose ``make signoff`` passed
        trusted.
      - Heap unit bench ``+subheap_rate`` cases 9 to 12: 99.17% at both ``HEAP_FLOP_LEVELS``, seeds 1 to 3.
        ``+review`` cases 53 to 56, 59, 64 and 65 pass. Cases 57, 66 and 67 (near events among later ones, in
-       both subheaps or with B full) still fail at 97.56%, 93.46% and 97.56% (seeds 1 and 2, both levels), since
-       the run's tail sits on one side of level 2 (H9). The testbench's ``heap_move_times``, now in the sign-off
+       both subheaps or with B full) still fail at 87.59% to 98.36% at seeds 1 to 10 and both levels, but for 57 and
+       67 at seed 6 (50.21% to 60.30% before), since the run's tail sits on one side of level 2 (H9). The testbench's ``heap_move_times``, now in the sign-off
        bench list: ``tick_done`` 131 to 137 edges after the advance against 133 to 135 with the events spread
        (seeds 1 to 3), and the probe build counts 99.17% to 100% of one move a cycle in all 36 rounds.
    * - H9
