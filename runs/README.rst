@@ -374,6 +374,17 @@ macros.
      - n/a
      - not routed
      - `r14 near runs, to placement <r14_near_runs_placed.rst>`_
+   * - r14c
+     - b2f62f0 (RTL of 471c3da, main), a clean clone, ``make groute NUM_CORES=12``, stopped in the clock tree stage
+     - clock tree, during its repair
+     - 78,429 (unit count)
+     - 16,669.6 (cells at synthesis and macros)
+     - -43.5 (placed), -65.9 (clock tree before its repair)
+     - -0.056 (placed)
+     - -27.2 / -49.7 (clock tree before its repair)
+     - n/a
+     - not routed
+     - `r14 near runs, to placement <r14_near_runs_placed.rst>`_
 
 Power grid runs
 ===============

@@ -10,6 +10,8 @@ in timing before a full layout. It has two parts, each a clean clone with an emp
   1 to 3 (fixed in 8d49edc). Its start decisions also took the due compare of the child that a run moves up.
 - r14b, commit 129d93a (RTL of 471c3da, the RTL on main): the placement of ``.ci/run`` on a clean clone with an
   empty HOME, ``make legalize`` at ``NUM_CORES=8`` without the placement reports.
+- r14c, commit b2f62f0 (the same RTL), ``make groute NUM_CORES=12`` on a clean clone, stopped in the clock tree
+  stage when the session ended.
 
 .. list-table::
    :header-rows: 1
@@ -51,9 +53,16 @@ trade decisions into the queue's selects at ``root_key_q``:
 Commit 904287e moved that compare out of the decisions: they take the run's due flag from its flop again, and only
 the entry that moves into the queue carries the child's flag, into the root's flag flops.
 
+r14c repeats r14b's placed repair exactly at 12 threads (-23.6 ps at ``follow_q``). Its detailed placement reads
+-43.5 ps of setup at SS (TNS -56.2 ps) and -14.0 ps of hold at FF with ideal clocks. With the clock tree built and
+before its repair, setup is -65.9 ps at SS and hold -27.2 ps at SS and -49.7 ps at FF. The clock tree stage's own
+repair then ended with no setup endpoint below its 25 ps margin (its table's last line reads +26.4 ps) and hold at
+its 10 ps margin after 1,659 buffers. The stage report after that repair, global routing and everything later were
+not reached. r12 read +11.4 ps of setup and +22.7 / +9.8 ps of hold after the same stage.
+
 With that, r14b's worst path after the placed repair is the registered follow decision again, as in r12, and it
 falls 23.6 ps short of the repair's 50 ps margin, where r12 fell 32.6 ps short. The run used 8 threads and r12 12,
 so the two placements differ in more than the RTL.
 
-The run was not taken past placement, so its clock tree, routing and sign-off are not measured. Main's RTL needs its
+No part of the run reached global routing, so routing, extracted timing and sign-off are not measured. Main's RTL needs its
 timing closed before a layout.

@@ -74,8 +74,8 @@ Open, or resting on estimates:
 
 - Main's RTL (near runs, 471c3da) is not laid out or signed off, so the figures of the targets table from r12 are
   those of 541fff7. Its placement (run r14b, `runs/r14_near_runs_placed.rst`) reads -23.6 ps at `follow_q` after
-  the placed repair against its 50 ps margin, where r12 read -32.6 ps; its clock tree, routing and sign-off are
-  not measured.
+  the placed repair against its 50 ps margin, where r12 read -32.6 ps, and r14c's clock tree repair ended with no
+  setup endpoint below its 25 ps margin; its routing and sign-off are not measured.
 - Near events at different times among later ones in one subheap still lose cycles at a run's tail: `+review`
   cases 57, 66 and 67 give 87.59% to 98.36% at seeds 1 to 10, at both sizes (design review H8).
 - Ticks in one subheap lose cycles at a run's end (design review H9). Heap unit bench `+review` case 68 (port
