@@ -368,33 +368,11 @@ proc net_driver_inst { net } {
   return ""
 }
 
-proc balance_clock_sinks { outlier } {
-  set ::tws_gating [dict create]
-  map_clock_pins
+# Candidate nets of a sink's move: every buffer-driven net of the clk tree behind no cell but buffers and clock
+# gates, with its loads' mean arrival and places, its clock gates and whether its driver is in the heap domain
+proc clock_net_candidates { } {
   set block [ord::get_db_block]
-  set destroyed [dict create]
-  set reach [ord::microns_to_dbu 40]
   set clock_net [[$block findBTerm clk] getNet]
-
-  # Flops on clk and their arrivals
-  set flop_arrivals {}
-  set flops_of [dict create]
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if { $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
-      continue
-    }
-    if { [get_name [lindex [get_property $pin clocks] 0]] ne "clk" } {
-      continue
-    }
-    set arrival [clock_arrival $pin]
-    lappend flop_arrivals $arrival
-    dict lappend flops_of [[$iterm getNet] getName] [list $iterm $arrival]
-  }
-  set sorted [lsort -real $flop_arrivals]
-  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
-
-  # Candidate nets: every net of the clk tree with its loads' mean arrival and their places
   set candidates {}
   foreach net [$block getNets] {
     if { [$net getSigType] ne "CLOCK" || [$net getName] eq [$clock_net getName] } {
@@ -421,9 +399,93 @@ proc balance_clock_sinks { outlier } {
       }
     }
     if { $count > 0 } {
-      lappend candidates [list $net [expr {$sum / $count}] $points $gating [in_heap_domain $driver] [$net getName]]
+      lappend candidates [list $net [expr {$sum / $count}] $points $gating [in_heap_domain $driver] [$net getName] \
+        [lrange [[$driver findITerm Y] getAvgXY] 1 2]]
     }
   }
+  return $candidates
+}
+
+# The candidate net whose driver stands nearest a sink, within the given distance (dbu), behind the same clock
+# gates, and whose loads arrive within the outlier (ps) of the target on average, as {net mean}, or ""
+proc nearest_clock_driver { candidates iterm gating heap target outlier distance } {
+  lassign [$iterm getAvgXY] found x y
+  set old [$iterm getNet]
+  set best ""
+  set best_distance $distance
+  foreach candidate $candidates {
+    lassign $candidate net mean points net_gating heap_driver name place
+    if { $net_gating ne $gating || ($heap_driver && !$heap) || $name eq [$old getName]
+         || abs($mean - $target) > $outlier } {
+      continue
+    }
+    set apart [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+    if { $apart <= $best_distance } {
+      set best [list $net $mean]
+      set best_distance $apart
+    }
+  }
+  return $best
+}
+
+# The candidate net within reach (um, in dbu) of a sink, behind the same clock gates, that brings the sink's
+# predicted arrival nearest the target, as {net predicted}, or "". An always-on sink takes no net driven from the
+# heap domain, and a net in the destroyed dictionary is gone.
+proc nearest_clock_net { candidates destroyed iterm gating heap delay target reach } {
+  lassign [$iterm getAvgXY] found x y
+  set old [$iterm getNet]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net mean points net_gating heap_driver name
+    if { [dict exists $destroyed $name] || $net_gating ne $gating || ($heap_driver && !$heap) || $name eq [$old getName] } {
+      continue
+    }
+    set near 0
+    foreach point $points {
+      if { abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $reach } {
+        set near 1
+        break
+      }
+    }
+    if { !$near } {
+      continue
+    }
+    # A buffer's input adds its own delay behind the net; a flop's pin arrives with the loads
+    set predicted [expr {$mean + $delay}]
+    if { $best eq "" || abs($predicted - $target) < abs([lindex $best 1] - $target) } {
+      set best [list $net $predicted]
+    }
+  }
+  return $best
+}
+
+proc balance_clock_sinks { outlier } {
+  set ::tws_gating [dict create]
+  map_clock_pins
+  set block [ord::get_db_block]
+  set destroyed [dict create]
+  set reach [ord::microns_to_dbu 40]
+  set clock_net [[$block findBTerm clk] getNet]
+
+  # Flops on clk and their arrivals
+  set flop_arrivals {}
+  set flops_of [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    if { [get_name [lindex [get_property $pin clocks] 0]] ne "clk" } {
+      continue
+    }
+    set arrival [clock_arrival $pin]
+    lappend flop_arrivals $arrival
+    dict lappend flops_of [[$iterm getNet] getName] [list $iterm $arrival]
+  }
+  set sorted [lsort -real $flop_arrivals]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+
+  set candidates [clock_net_candidates]
 
   # Outlying sinks: lone flops, and the macro clock buffers
   set sinks {}
@@ -469,28 +531,7 @@ proc balance_clock_sinks { outlier } {
     set heap [in_heap_domain $inst]
     lassign [$iterm getAvgXY] found x y
     set old [$iterm getNet]
-    set best ""
-    foreach candidate $candidates {
-      lassign $candidate net mean points net_gating heap_driver name
-      if { [dict exists $destroyed $name] || $net_gating ne $gating || ($heap_driver && !$heap) || [$net getName] eq [$old getName] } {
-        continue
-      }
-      set near 0
-      foreach point $points {
-        if { abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $reach } {
-          set near 1
-          break
-        }
-      }
-      if { !$near } {
-        continue
-      }
-      # A buffer's input adds its own delay behind the net; a flop's pin arrives with the loads
-      set predicted [expr {$mean + $delay}]
-      if { $best eq "" || abs($predicted - $median) < abs([lindex $best 1] - $median) } {
-        set best [list $net $predicted]
-      }
-    }
+    set best [nearest_clock_net $candidates $destroyed $iterm $gating $heap $delay $median $reach]
     if { $best eq "" || abs([lindex $best 1] - $median) >= abs($arrival - $median) - 2.0 } {
       puts [format "  %-70s %7.1f ps, kept on %s" [$inst getName]/[[$iterm getMTerm] getName] $arrival \
         [$old getName]]
@@ -583,6 +624,130 @@ proc balance_clock_sinks { outlier } {
       puts [format "  %-70s %.1f ps after a delay buffer (%.1f ps)" [$inst getName] $now $before]
     }
   }
+  return $moved
+}
+
+# Balance of the port registers (called by flow/scripts/cts_repair.tcl after balance_clock_sinks)
+#
+# Port budgets count from the mean clock arrival of the registers on clk's port paths (the interfaces, the core
+# reset and scan chains 0 to 6), and each of those registers must be clocked within 5% of the period (58.8 ps) of
+# that mean at every corner. A port register further than the given outlier (ps) from the mean moves to the
+# clock net within 40 um, behind the same clock gates, that brings it nearest the mean. A port register further
+# than the given distance (um) from its net's driver moves to the net whose driver stands nearest it, within that
+# distance, among those whose loads arrive within the outlier of the mean, since the placement estimate of a long
+# leaf wire reads far earlier than the routed wire. A move that leaves its old net without a load is
+# not made, and one whose estimated arrival lands beyond the outlier and further from the mean than the register
+# stood goes back.
+proc port_registers { } {
+  set inputs [get_ports {ins_valid ins_data[*] iss_ready tick_advance tick_advance_to[*]
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+  set outputs [get_ports {ins_ready iss_valid iss_data[*] tick_done tick_next_time[*]
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+  set registers [dict create]
+  # The core reset reaches its synchronizer, and in scan the reset bypass that the functional modes hold off
+  set pins [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]]
+  foreach pin [get_fanout -from [get_ports rst_n] -endpoints_only -flat] {
+    if { [string match "u_core_reset/*" [get_full_name $pin]] } {
+      lappend pins $pin
+    }
+  }
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    dict set registers [$inst getName] [$inst findITerm CLK]
+  }
+  return [dict values $registers]
+}
+
+proc port_register_spread { registers } {
+  set sum 0.0
+  foreach iterm $registers {
+    set sum [expr {$sum + [clock_arrival [sta_pin $iterm]]}]
+  }
+  set mean [expr {$sum / [llength $registers]}]
+  set worst 0.0
+  foreach iterm $registers {
+    set worst [expr {max($worst, abs([clock_arrival [sta_pin $iterm]] - $mean))}]
+  }
+  return [list $mean $worst]
+}
+
+proc balance_port_registers { outlier distance } {
+  set ::tws_gating [dict create]
+  map_clock_pins
+  set reach [ord::microns_to_dbu 40]
+  set far [ord::microns_to_dbu $distance]
+  set registers [port_registers]
+  if { [llength $registers] == 0 } {
+    utl::error FLW 978 "No port register found on the clk port paths."
+  }
+  lassign [port_register_spread $registers] mean worst
+  puts [format "Port registers: %d, mean clock arrival %.1f ps, furthest %.1f ps from it" [llength $registers] \
+    $mean $worst]
+  set candidates [clock_net_candidates]
+  set changes {}
+  foreach iterm $registers {
+    set arrival [clock_arrival [sta_pin $iterm]]
+    set inst [$iterm getInst]
+    set old [$iterm getNet]
+    set driver [net_driver_inst $old]
+    lassign [$iterm getAvgXY] found x y
+    lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+    set apart [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if { abs($arrival - $mean) <= $outlier && $apart <= $far } {
+      continue
+    }
+    set loads 0
+    foreach other [$old getITerms] {
+      incr loads [$other isInputSignal]
+    }
+    set gating [gating_of $old]
+    set heap [in_heap_domain $inst]
+    if { $apart > $far } {
+      set best [nearest_clock_driver $candidates $iterm $gating $heap $mean $outlier $far]
+    } else {
+      set best [nearest_clock_net $candidates {} $iterm $gating $heap 0 $mean $reach]
+      if { $best ne "" && abs([lindex $best 1] - $mean) >= abs($arrival - $mean) - 2.0 } {
+        set best ""
+      }
+    }
+    if { $loads < 2 || $best eq "" } {
+      puts [format "  %-70s %7.1f ps, %5.1f um from its driver, kept on %s" [$inst getName] $arrival \
+        [ord::dbu_to_microns $apart] [$old getName]]
+      continue
+    }
+    lassign $best net predicted
+    $iterm disconnect
+    $iterm connect $net
+    lappend changes [list $iterm $old $arrival]
+    puts [format "  %-70s %7.1f ps, %5.1f um from its driver, to %s (about %.1f ps)" [$inst getName] $arrival \
+      [ord::dbu_to_microns $apart] [$net getName] $predicted]
+  }
+  estimate_parasitics -placement
+  set moved 0
+  foreach change $changes {
+    lassign $change iterm old arrival
+    set now [clock_arrival [sta_pin $iterm]]
+    if { abs($now - $mean) > $outlier && abs($now - $mean) > abs($arrival - $mean) } {
+      $iterm disconnect
+      $iterm connect $old
+      puts [format "  %-70s back to %s: %.1f ps on the new net" [[$iterm getInst] getName] [$old getName] $now]
+    } else {
+      incr moved
+      puts [format "  %-70s %.1f ps now" [[$iterm getInst] getName] $now]
+    }
+  }
+  if { $moved < [llength $changes] } {
+    estimate_parasitics -placement
+  }
+  lassign [port_register_spread $registers] mean worst
+  puts [format "Port registers: %d moved, mean clock arrival %.1f ps, furthest %.1f ps from it" $moved $mean $worst]
   return $moved
 }
 

@@ -18,6 +18,10 @@ estimate_parasitics -placement
 puts "Clock balance: [balance_clock_sinks 12] sinks moved"
 estimate_parasitics -placement
 
+# Registers on clk's port paths more than 30 ps from their mean arrival, against sign-off's 58.8 ps, or more than
+# 20 um from their clock driver move to another net (flow/scripts/cts.tcl)
+balance_port_registers 30 20
+
 report_slack "Timing after the tree, before repair"
 
 settle_before_legalization

@@ -1,11 +1,13 @@
 # Flavour swap on the routed database: the stage between detailed routing and the final database
 #
 # ASAP7's LVT, RVT and SLVT cells of one function and size share footprint, pins and layout apart from the
-# threshold implant, so a cell takes a faster flavour with its wires as routed. Against the extracted wires of
+# threshold implant, so a cell takes another flavour with its wires as routed. Against the extracted wires of
 # both corners:
 #   - each setup path that misses its margin at the slow corner gets its slowest RVT or LVT stage swapped to
 #     SLVT, one stage at a time, until it meets the margin or has no stage left to swap;
-#   - each pin whose slew at the slow corner exceeds the margin below its limit gets its driver swapped.
+#   - each pin whose slew at the slow corner exceeds the margin below its limit gets its driver swapped;
+#   - each hold endpoint under its target at the fast corner gets stages of its path swapped one flavour slower
+#     (SLVT to LVT, LVT to RVT), where the paths through the stage keep the setup margin at the slow corner.
 # A swap that takes either corner's hold below its margin (or below the slack that it had, if that was lower)
 # goes back. The swaps are written as a script, which flow/scripts/eco_apply.tcl applies to the routed database
 # as loaded afresh: extract_parasitics drops the router's wire patches, so a database written after it loses them
@@ -16,11 +18,14 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 source $::env(TWS_ROOT)/flow/scripts/stage_report.tcl
 
 # Margins over the flow's own extraction (ps), and a bound on the swaps. Sign-off's data slew limit is 320 ps at
-# the slow corner.
+# the slow corner. The hold target covers the step from this extraction, with both corners in one session, to
+# sign-off's, one corner a session (run r8: -3.3 ps here, +0.8 ps at sign-off on the same path).
 set setup_margin 10
 set hold_margin  3
+set hold_target  5
 set slew_limit   300
 set max_swaps    200
+set max_hold_swaps 400
 
 # Extracted wires, read into each corner
 define_process_corner -ext_model_index 0 X
@@ -184,7 +189,171 @@ foreach miss $misses {
   puts [format "  %-70s %8.1f ps" [lindex $miss 0] [lindex $miss 1]]
 }
 
-puts "ECO: [dict size $::swapped] cells swapped to SLVT, [dict size $::refused] kept for hold"
+# Hold at the fast corner: the slower flavour of the same function and size (SLVT to LVT, LVT to RVT)
+proc slower_master { inst } {
+  set name [[$inst getMaster] getName]
+  if { ![regexp {^(.+_ASAP7_75t_)(SL|L)$} $name -> stem flavour] } {
+    return ""
+  }
+  set slower [[ord::get_db] findMaster ${stem}[expr {$flavour eq "SL" ? "L" : "R"}]]
+  if { $slower eq "NULL" } {
+    return ""
+  }
+  return $slower
+}
+
+# Worst slow-corner setup slack of the paths through the outputs of the instance that drives a timer pin, and
+# for a register also of the paths into its data inputs, whose setup time the flavour sets too
+proc setup_through { pin } {
+  set cell [get_cells -of_objects $pin]
+  set searches {}
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    lappend searches -through $output
+  }
+  if { [is_register [sta::sta_to_db_inst $cell]] } {
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      if { ![get_property $input is_register_clock] } {
+        lappend searches -to $input
+      }
+    }
+  }
+  set worst ""
+  foreach {option point} $searches {
+    foreach path_end [find_timing_paths -path_delay max -scenes slow $option $point \
+                        -group_path_count 1 -endpoint_path_count 1] {
+      set slack [get_property $path_end slack]
+      if { $worst eq "" || $slack < $worst } {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+proc is_register { inst } {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+# Output pins of a path's data stages, launching register included, as {timer pin, instance} pairs; the clock
+# tree's cells, whose output nets are clock nets, are left out
+proc path_outputs { path_end } {
+  set outputs {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm ne "NULL" && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+         && [[$iterm getNet] getSigType] ne "CLOCK" } {
+      lappend outputs [list $pin [$iterm getInst]]
+    }
+  }
+  return $outputs
+}
+
+# Worst fast-corner hold slack at an endpoint, given as its timer pin
+proc endpoint_hold { endpoint } {
+  set path_ends [find_timing_paths -path_delay min -scenes fast -to $endpoint \
+    -group_path_count 1 -endpoint_path_count 1]
+  return [get_property [lindex $path_ends 0] slack]
+}
+
+# Swaps an instance one flavour slower and keeps it only if the endpoint's hold rises, no corner's worst hold falls
+# below its floor, and the paths through the instance keep the setup margin at the slow corner (or the slack that
+# they had, if that was lower). A cell that took SLVT for setup keeps it.
+proc try_slow_swap { pin inst endpoint } {
+  set name [$inst getName]
+  set slower [slower_master $inst]
+  if { $slower eq "" || ([dict exists $::swapped $name]
+                         && [string match "setup*" [lindex [dict get $::swapped $name] 2]]) } {
+    return 0
+  }
+  set before [[$inst getMaster] getName]
+  set setup_before [setup_through $pin]
+  if { $setup_before eq "" || $setup_before < $::setup_margin } {
+    return 0
+  }
+  set hold_before [worst_hold]
+  set endpoint_before [endpoint_hold $endpoint]
+  replace_cell $name [$slower getName]
+  set setup_after [setup_through $pin]
+  set hold_after [worst_hold]
+  set endpoint_after [endpoint_hold $endpoint]
+  set keep [expr {$endpoint_after > $endpoint_before && $setup_after >= $::setup_margin}]
+  foreach old $hold_before new $hold_after {
+    if { $new < min($old, $::hold_margin) } {
+      set keep 0
+    }
+  }
+  if { !$keep } {
+    replace_cell $name $before
+    return 0
+  }
+  set original $before
+  if { [dict exists $::swapped $name] } {
+    set original [lindex [dict get $::swapped $name] 0]
+  }
+  dict set ::swapped $name [list $original [$slower getName] "hold at [get_full_name $endpoint]"]
+  puts [format "  %-50s %-26s -> %-26s hold %.1f -> %.1f ps, setup through it %.1f -> %.1f ps" $name $before \
+    [$slower getName] $endpoint_before $endpoint_after $setup_before $setup_after]
+  return 1
+}
+
+# Each fast-corner hold endpoint under the target gets stages of its worst path swapped slower, the stage with
+# the most setup slack first (gates before the launching register), until it meets the target or has no stage left to swap. A search drops the paths
+# of the one before, so the endpoints are taken as pins first and each path is read before the next search.
+set hold_swaps 0
+for { set round 1 } { $round <= 4 } { incr round } {
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_target \
+                      -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+    lappend endpoints [get_full_name [get_property $path_end endpoint]]
+  }
+  puts "ECO hold round $round: [llength $endpoints] endpoints under $hold_target ps at the fast corner"
+  set changed 0
+  foreach name $endpoints {
+    if { $hold_swaps >= $max_hold_swaps } {
+      break
+    }
+    set endpoint [get_pins -quiet $name]
+    if { $endpoint eq "" } {
+      set endpoint [get_ports $name]
+    }
+    set path_end [lindex [find_timing_paths -path_delay min -scenes fast -to $endpoint \
+                            -group_path_count 1 -endpoint_path_count 1] 0]
+    if { [get_property $path_end slack] >= $hold_target } {
+      continue
+    }
+    set outputs [path_outputs $path_end]
+    # Gates first, the launching register only after them, since its flavour also moves every path from it
+    set stages {}
+    foreach output $outputs {
+      lassign $output pin inst
+      set setup [setup_through $pin]
+      if { $setup ne "" } {
+        lappend stages [list $pin $inst $setup [is_register $inst]]
+      }
+    }
+    foreach stage [lsort -integer -increasing -index 3 [lsort -real -decreasing -index 2 $stages]] {
+      if { [try_slow_swap {*}[lrange $stage 0 1] $endpoint] } {
+        incr hold_swaps
+        set changed 1
+        if { [endpoint_hold $endpoint] >= $hold_target } {
+          break
+        }
+      }
+    }
+  }
+  if { !$changed } {
+    break
+  }
+}
+set path_ends [find_timing_paths -path_delay min -scenes fast -slack_max $hold_target \
+  -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+puts "ECO hold: $hold_swaps cells swapped slower; endpoints still under $hold_target ps: [llength $path_ends]"
+foreach path_end $path_ends {
+  puts [format "  %-70s %8.1f ps" [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+}
+
+puts "ECO: [dict size $::swapped] cells swapped, [dict size $::refused] kept for hold"
 dict for {name change} $::swapped {
   lassign $change before after reason
   puts [format "  %-50s %-26s -> %-26s %s" $name $before $after $reason]
