@@ -7,7 +7,8 @@
 #     SLVT, one stage at a time, until it meets the margin or has no stage left to swap;
 #   - each pin whose slew at the slow corner exceeds the margin below its limit gets its driver swapped;
 #   - each hold endpoint under its target at the fast corner gets stages of its path swapped one flavour slower
-#     (SLVT to LVT, LVT to RVT), where the paths through the stage keep the setup margin at the slow corner.
+#     (SLVT to LVT, LVT to RVT), where the paths through the stage keep the setup margin at the slow corner, and
+#     with none left, the clock buffer of its launching register, where the worst setup keeps that margin.
 # A swap that takes either corner's hold below its margin (or below the slack that it had, if that was lower)
 # goes back. The swaps are written as a script, which flow/scripts/eco_apply.tcl applies to the routed database
 # as loaded afresh: extract_parasitics drops the router's wire patches, so a database written after it loses them
@@ -256,6 +257,27 @@ proc endpoint_hold { endpoint } {
   return [get_property [lindex $path_ends 0] slack]
 }
 
+# Keeps a slower swap that passed its own tests and leaves every corner's worst hold above its floor, recorded
+# against the instance's original master, or puts the instance back; returns whether it was kept
+proc settle_slow_swap { name before after keep hold_before hold_after reason detail } {
+  foreach old $hold_before new $hold_after {
+    if { $new < min($old, $::hold_margin) } {
+      set keep 0
+    }
+  }
+  if { !$keep } {
+    replace_cell $name $before
+    return 0
+  }
+  set original $before
+  if { [dict exists $::swapped $name] } {
+    set original [lindex [dict get $::swapped $name] 0]
+  }
+  dict set ::swapped $name [list $original $after $reason]
+  puts [format "  %-50s %-26s -> %-26s %s" $name $before $after $detail]
+  return 1
+}
+
 # Swaps an instance one flavour slower and keeps it only if the endpoint's hold rises, no corner's worst hold falls
 # below its floor, and the paths through the instance keep the setup margin at the slow corner (or the slack that
 # they had, if that was lower). A cell that took SLVT for setup keeps it.
@@ -278,23 +300,61 @@ proc try_slow_swap { pin inst endpoint } {
   set hold_after [worst_hold]
   set endpoint_after [endpoint_hold $endpoint]
   set keep [expr {$endpoint_after > $endpoint_before && $setup_after >= $::setup_margin}]
-  foreach old $hold_before new $hold_after {
-    if { $new < min($old, $::hold_margin) } {
-      set keep 0
+  return [settle_slow_swap $name $before [$slower getName] $keep $hold_before $hold_after \
+    "hold at [get_full_name $endpoint]" \
+    [format "hold %.1f -> %.1f ps, setup through it %.1f -> %.1f ps" $endpoint_before $endpoint_after \
+      $setup_before $setup_after]]
+}
+
+# Total negative hold slack at the fast corner
+proc hold_tns { } {
+  return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene fast] min]]
+}
+
+proc worst_setup { } {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+}
+
+# The clock buffer that drives a register's clock pin, or ""
+proc clock_driver { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  if { $net eq "NULL" } {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match "BUF*" [[[$iterm getInst] getMaster] getName]] } {
+      return [$iterm getInst]
     }
   }
-  if { !$keep } {
-    replace_cell $name $before
+  return ""
+}
+
+# Swaps the clock buffer of a path's launching register one flavour slower, which delays the clock of every register
+# on that leaf. It is kept only if the endpoint's hold rises, no corner's worst hold falls below its floor, the
+# fast corner's total negative hold slack does not grow, and the slow corner's worst setup slack stays at the setup
+# margin (or at the slack that it had, if that was lower).
+proc try_slow_clock_swap { inst endpoint } {
+  set name [$inst getName]
+  set slower [slower_master $inst]
+  if { $slower eq "" } {
     return 0
   }
-  set original $before
-  if { [dict exists $::swapped $name] } {
-    set original [lindex [dict get $::swapped $name] 0]
-  }
-  dict set ::swapped $name [list $original [$slower getName] "hold at [get_full_name $endpoint]"]
-  puts [format "  %-50s %-26s -> %-26s hold %.1f -> %.1f ps, setup through it %.1f -> %.1f ps" $name $before \
-    [$slower getName] $endpoint_before $endpoint_after $setup_before $setup_after]
-  return 1
+  set before [[$inst getMaster] getName]
+  set hold_before [worst_hold]
+  set tns_before [hold_tns]
+  set setup_before [worst_setup]
+  set endpoint_before [endpoint_hold $endpoint]
+  replace_cell $name [$slower getName]
+  set hold_after [worst_hold]
+  set tns_after [hold_tns]
+  set setup_after [worst_setup]
+  set endpoint_after [endpoint_hold $endpoint]
+  set keep [expr {$endpoint_after > $endpoint_before && $tns_after >= $tns_before
+                  && $setup_after >= min($setup_before, $::setup_margin)}]
+  return [settle_slow_swap $name $before [$slower getName] $keep $hold_before $hold_after \
+    "hold at [get_full_name $endpoint], launching clock" \
+    [format "hold %.1f -> %.1f ps, worst setup %.1f -> %.1f ps" $endpoint_before $endpoint_after \
+      $setup_before $setup_after]]
 }
 
 # Each fast-corner hold endpoint under the target gets stages of its worst path swapped slower, the stage with
@@ -340,6 +400,19 @@ for { set round 1 } { $round <= 4 } { incr round } {
           break
         }
       }
+    }
+    # With no data stage left, the launching register's clock buffer, up to two flavours slower
+    set launch ""
+    foreach output $outputs {
+      if { [is_register [lindex $output 1]] } {
+        set launch [lindex $output 1]
+        break
+      }
+    }
+    set buffer [expr {$launch eq "" ? "" : [clock_driver $launch]}]
+    while { $buffer ne "" && [endpoint_hold $endpoint] < $hold_target && [try_slow_clock_swap $buffer $endpoint] } {
+      incr hold_swaps
+      set changed 1
     }
   }
   if { !$changed } {
