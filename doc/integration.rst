@@ -4,18 +4,18 @@ tws integration notes
 
 ``tws`` is one of the 32 event schedulers of the gate-level simulation accelerator. It sits between its evaluation
 tile on the west edge and the chip's time controller to the south, with a small register port on the north edge.
-The block is flat, in ASAP7, and runs its core clock at 850 MHz. Its die is 224.856 x 150.93 um and holds 79,221
+The block is flat, in ASAP7, and runs its core clock at 850 MHz. Its die is 224.856 x 150.93 um and holds 80,910
 placed cells and 14 SRAM macros. The overflow heap and four of the macros sit in a fenced region at the east end on
 the switched supply ``VDD_SW``, and the rest of the block is on ``VDD``. Signals use M1 to M7, and M8 and M9
 carry power only.
 
-Run r12 is the signed-off layout. It took a clean clone of commit 541fff7, whose heap takes the child of a run
-into the queue at its start when a hole fill follows that run, through the flow to GDS from an empty build with
-``make all NUM_CORES=12``, and sign-off (``--record``) and the project's own checks then ran side by side on that
-database. Sign-off gave SIGNOFF PASS and every own check passed, including the scan shift and power-cycle
-simulations of its final netlist. Every figure below is r12's, and sign-off's figures of r12 are in
-``runs/r12_signoff.rst``. The earlier sign-off, run r11 of commit 151c4d9, had the same floorplan and die, and the
-bump plan that sign-off reads was generated on it.
+Run r15 is the signed-off layout. It is commit 303f64e, whose heap has the near runs of main's RTL, built at the
+default 8 threads from an empty build, and sign-off (``--record``) and the project's own checks then ran side by
+side on that database. Sign-off gave SIGNOFF PASS. The own checks passed but for the clock tree's skew, 96.9 ps at
+SS and 80.2 ps at FF against 80 ps, which stays open (see Clocks). The scan shift and power-cycle simulations of its
+final netlist passed. Every figure below is r15's, and sign-off's figures of r15 are in ``runs/r15_signoff.rst``.
+The earlier sign-off, run r11 of commit 151c4d9, had the same floorplan and die, and the bump plan that sign-off
+reads was generated on it.
 How the block works and what is seen at its pins are given in *tws specification* and *tws ports and
 registers*, and these notes give only what the chip needs from them.
 
@@ -66,11 +66,11 @@ untimed in ``shift``. The copies drop that condition from those arcs alone, as s
 the block with the kit's files as they are sees the same ``func`` and ``heapoff`` timing, but in ``shift`` it
 leaves the gated flops out.
 
-On r12's database the views' timing equals sign-off's in every mode and corner. Sign-off's report rounds them to
+On r15's database the views' timing equals sign-off's in every mode and corner. Sign-off's report rounds them to
 five significant digits, and its own timing tables (``timing/MODE/CORNER/sta.tsv``) give the same worst slacks as
 the views to the femtosecond.
 
-.. list-table:: Worst slack of the final netlist, views in OpenSTA and sign-off (run r12, ps)
+.. list-table:: Worst slack of the final netlist, views in OpenSTA and sign-off (run r15, ps)
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -82,40 +82,40 @@ the views to the femtosecond.
      - Hold, sign-off
    * - ``func``
      - SS
-     - +19.4
-     - +19.4
-     - +12.8
-     - +12.8
+     - +23.3
+     - +23.3
+     - +17.1
+     - +17.1
    * - ``func``
      - FF
-     - +316.3
-     - +316.3
-     - +2.5
-     - +2.5
+     - +344.9
+     - +344.9
+     - +1.1
+     - +1.1
    * - ``heapoff``
      - SS
-     - +25.1
-     - +25.1
-     - +12.8
-     - +12.8
+     - +23.3
+     - +23.3
+     - +17.1
+     - +17.1
    * - ``heapoff``
      - FF
-     - +316.3
-     - +316.3
-     - +2.5
-     - +2.5
+     - +344.9
+     - +344.9
+     - +1.1
+     - +1.1
    * - ``shift``
      - SS
-     - +120.4
-     - +120.4
-     - +12.8
-     - +12.8
+     - +240.1
+     - +240.1
+     - +17.1
+     - +17.1
    * - ``shift``
      - FF
-     - +601.5
-     - +601.5
-     - +2.5
-     - +2.5
+     - +641.9
+     - +641.9
+     - +1.1
+     - +1.1
 
 Pins and supplies
 =================
@@ -124,11 +124,11 @@ Pins
 ----
 
 Every signal pin is a 0.024 x 0.24 um rectangle on the die edge. The east edge has none. The abstract obstructs
-M1 to M9 over the whole block except a 1.62 um strip along the east edge, where the layout has no metal. Positions
+M1 to M9 over the whole block except a 1.489 um strip along the east edge, where the layout has no metal. Positions
 below are pin centres along the edge, in x on the south and north edges and in y on the west edge. In every bus the
 lowest bit lies at the lower position.
 
-.. list-table:: Signal pins by edge (run r12, abstract LEF)
+.. list-table:: Signal pins by edge (run r15, abstract LEF)
    :header-rows: 1
    :widths: 10 28 12 8 8 17 17
 
@@ -322,12 +322,12 @@ bump feeds the grid at nine points on each of the two M9 straps of its net under
 square. The package has not fixed the pad size, and a small pad errs towards more drop.
 
 The bumps below are those of the bump plan that signoff/power_sources.toml gives, generated by
-``scripts/power_sources.py`` on the floorplan of r11, which has the same die and core as r12. Each point falls on a
-strap of its net.
+``scripts/power_sources.py`` on the floorplan of r11. The die and core of r15 are the same, and on r15's floorplan
+the script writes the same file. Each point falls on a strap of its net.
 The currents are those entering at each bump's feed points at the workload, whose window is
 described under Power and IR drop.
 
-.. list-table:: Bumps and their feed points on M9, and their currents at the workload (run r12)
+.. list-table:: Bumps and their feed points on M9, and their currents at the workload (run r15)
    :header-rows: 1
    :widths: 12 11 11 24 22 20
 
@@ -342,121 +342,121 @@ described under Power and IR drop.
      - 55.47
      - 33.408, 39.122
      - 48.370 to 62.570
-     - 13.30
+     - 13.22
    * - ``VDD``
      - 34.84
      - 135.47
      - 33.408, 39.122
      - 128.370 to 142.570
-     - 8.44
+     - 8.30
    * - ``VDD``
      - 74.84
      - 15.47
      - 73.406, 79.120
      - 8.370 to 22.570
-     - 10.69
+     - 10.67
    * - ``VDD``
      - 74.84
      - 95.47
      - 73.406, 79.120
      - 88.370 to 102.570
-     - 20.30
+     - 20.37
    * - ``VDD``
      - 114.84
      - 55.47
      - 113.404, 119.118
      - 48.370 to 62.570
-     - 10.98
+     - 11.13
    * - ``VDD``
      - 114.84
      - 135.47
      - 113.404, 119.118
      - 128.370 to 142.570
-     - 6.41
+     - 6.42
    * - ``VDD_SW``
      - 154.84
      - 15.47
      - 153.409, 159.123
      - 8.370 to 22.570
-     - 10.68
+     - 10.93
    * - ``VDD_SW``
      - 154.84
      - 95.47
      - 153.409, 159.123
      - 88.370 to 102.570
-     - 9.49
+     - 9.24
    * - ``VDD_SW``
      - 194.84
      - 55.47
      - 193.407, 199.121
      - 48.370 to 62.570
-     - 25.62
+     - 25.58
    * - ``VDD_SW``
      - 194.84
      - 135.47
      - 193.407, 199.121
      - 128.370 to 142.570
-     - 15.13
+     - 15.35
    * - ``VSS``
      - 34.84
      - 15.47
      - 30.551, 36.265
      - 8.370 to 22.570
-     - 7.75
+     - 7.67
    * - ``VSS``
      - 34.84
      - 95.47
      - 30.551, 36.265
      - 88.370 to 102.570
-     - 12.67
+     - 12.57
    * - ``VSS``
      - 74.84
      - 55.47
      - 70.549, 76.263
      - 48.370 to 62.570
-     - 19.33
+     - 19.40
    * - ``VSS``
      - 74.84
      - 135.47
      - 70.549, 76.263
      - 128.370 to 142.570
-     - 10.62
+     - 10.54
    * - ``VSS``
      - 114.84
      - 15.47
      - 110.547, 116.261
      - 8.370 to 22.570
-     - 8.63
+     - 8.69
    * - ``VSS``
      - 114.84
      - 95.47
      - 110.547, 116.261
      - 88.370 to 102.570
-     - 11.09
+     - 11.25
    * - ``VSS``
      - 154.84
      - 55.47
      - 150.552, 156.266
      - 48.370 to 62.570
-     - 11.17
+     - 11.02
    * - ``VSS``
      - 154.84
      - 135.47
      - 150.552, 156.266
      - 128.370 to 142.570
-     - 7.14
+     - 7.34
    * - ``VSS``
      - 194.84
      - 15.47
      - 190.550, 196.264
      - 8.370 to 22.570
-     - 18.86
+     - 19.09
    * - ``VSS``
      - 194.84
      - 95.47
      - 190.550, 196.264
      - 88.370 to 102.570
-     - 23.78
+     - 23.65
 
 Switched region
 ---------------
@@ -474,10 +474,10 @@ Clocks
 57 flops on its side of the register crossing. The figures below are the late arrival of the rising edge at each
 pin, without the OCV derates, on the final database with its own extraction, in the functional mode and with the
 constraints' BUFx4 driving each clock pin. The port registers are those that the interface inputs reach and those
-that launch onto the outputs (261 for ``clk``, 49 for ``reg_clk``). SS is 0.63 V and 100 C, FF 0.77 V and 0 C, and
+that launch onto the outputs (261 for ``clk``, 48 for ``reg_clk``). SS is 0.63 V and 100 C, FF 0.77 V and 0 C, and
 TT takes the kit's typical libraries. The macros have a typical view only, at every corner.
 
-.. list-table:: Insertion delay (run r12, ps)
+.. list-table:: Insertion delay (run r15, ps)
    :header-rows: 1
    :widths: 12 26 8 13 13 13 15
 
@@ -491,98 +491,102 @@ TT takes the kit's typical libraries. The macros have a typical view only, at ev
    * - ``clk``
      - 261 port registers
      - SS
-     - 274.1
-     - 288.6
-     - 322.7
-     - 48.6
+     - 260.9
+     - 283.2
+     - 319.4
+     - 58.5
    * - ``clk``
      - 261 port registers
-     - TT
-     - 214.9
-     - 229.2
-     - 261.8
-     - 46.9
-   * - ``clk``
-     - 261 port registers
-     - FF
-     - 184.2
-     - 198.6
-     - 230.6
-     - 46.3
-   * - ``clk``
-     - 13,433 sinks (13,413 flops, 20 macro pins)
-     - SS
-     - 261.0
-     - 281.4
-     - 322.8
-     - 61.7
-   * - ``clk``
-     - 13,433 sinks
      - TT
      - 206.7
-     - 224.6
-     - 261.9
-     - 55.2
+     - 223.7
+     - 253.3
+     - 46.6
    * - ``clk``
-     - 13,433 sinks
+     - 261 port registers
      - FF
-     - 178.0
-     - 195.3
-     - 230.7
-     - 52.7
-   * - ``reg_clk``
-     - 49 port registers
+     - 178.6
+     - 192.8
+     - 218.2
+     - 39.6
+   * - ``clk``
+     - 13,439 sinks (13,419 flops, 20 macro pins)
      - SS
-     - 108.3
-     - 109.2
-     - 110.1
-     - 1.9
-   * - ``reg_clk``
-     - 49 port registers
+     - 247.9
+     - 275.6
+     - 344.8
+     - 96.9
+   * - ``clk``
+     - 13,439 sinks
      - TT
-     - 81.6
-     - 82.6
-     - 83.6
-     - 2.0
-   * - ``reg_clk``
-     - 49 port registers
+     - 195.9
+     - 219.2
+     - 281.9
+     - 86.0
+   * - ``clk``
+     - 13,439 sinks
      - FF
-     - 69.0
-     - 70.0
-     - 71.1
-     - 2.2
+     - 168.9
+     - 190.1
+     - 249.1
+     - 80.2
+   * - ``reg_clk``
+     - 48 port registers
+     - SS
+     - 98.7
+     - 99.3
+     - 100.2
+     - 1.4
+   * - ``reg_clk``
+     - 48 port registers
+     - TT
+     - 71.6
+     - 72.2
+     - 73.0
+     - 1.3
+   * - ``reg_clk``
+     - 48 port registers
+     - FF
+     - 57.9
+     - 58.5
+     - 59.3
+     - 1.4
    * - ``reg_clk``
      - 57 sinks (all flops)
      - SS
-     - 108.3
-     - 109.2
-     - 110.1
-     - 1.9
+     - 98.7
+     - 99.3
+     - 100.2
+     - 1.5
    * - ``reg_clk``
      - 57 sinks
      - TT
-     - 81.6
-     - 82.6
-     - 83.6
-     - 2.0
+     - 71.6
+     - 72.2
+     - 73.0
+     - 1.4
    * - ``reg_clk``
      - 57 sinks
      - FF
-     - 69.0
-     - 70.0
-     - 71.1
-     - 2.2
+     - 57.8
+     - 58.5
+     - 59.3
+     - 1.5
 
 The evaluator and time-controller tiles balance their own trees to the same figure. With the chip's tree reaching
 each tile's clock pin at the same time, their port registers then see ``clk`` as the block's do, at a mean of
-288.6 ps after the pin at SS, 229.2 ps at TT and 198.6 ps at FF.
+283.2 ps after the pin at SS, 223.7 ps at TT and 192.8 ps at FF.
 
-The specification holds every sink within 350 ps of insertion delay and 80 ps of skew. In r12 the latest sink is
-a flop of the pool's queue tails (``u_pool/queue_tail[4][2]``) at 322.8 ps at SS, and the skew there is 61.7 ps,
-with 52.7 ps at FF.
+The specification holds every sink within 350 ps of insertion delay and 80 ps of skew. In r15 the latest sink is
+a flop of the pool's queue tails (``u_pool/queue_tail[5][3]``) at 344.8 ps at SS, inside the insertion limit, and
+the earliest is a flop of heap level 3 (``u_heap/level[3].u_level/pair_key[0][15]``) at 247.9 ps. The skew is
+therefore 96.9 ps at SS and 80.2 ps at FF, and r15 misses the skew limit at both corners. The 30 flops of that
+pool leaf are the only sinks after 328 ps at SS. Their leaf hangs on half of a wide trunk net that the flow splits
+before global routing, and that half's buffer stands 34 um west of the leaf, beyond pool bank 5. The chip sees this
+only as the hold and setup of the block's own paths, which sign-off closes, but the limit is not met.
 
-Sign-off's ``clocks`` check passes on r12 in every mode. The worst clock slew at TT is 39.2 ps against 60 ps, and
-the port skew of ``clk`` is 41.2 ps at SS against a limit of 58.8 ps. The port budgets below count from the mean
+Sign-off's ``clocks`` check passes on r15 in every mode. The worst clock slew at TT is 39.0 ps against 60 ps, and
+the port skew of ``clk`` is 44.0 ps at SS against a limit of 58.8 ps. The port budgets below count from the mean
 arrival at the flops, which sign-off also uses as its reference. ``reg_clk`` is asynchronous to ``clk`` and needs
 no balancing against it.
 
@@ -595,7 +599,7 @@ insert stream, 470 ps for the issue stream and 640 ps for the tick barrier, all 
 clock. The block's share is the period less that budget. The Liberty views give setup and hold against the clock
 pin, and clock-to-output from it, here at the ports' 10 fF load.
 
-.. list-table:: Port timing from the Liberty views (run r12, ps)
+.. list-table:: Port timing from the Liberty views (run r15, ps)
    :header-rows: 1
    :widths: 32 10 15 15 14 14
 
@@ -607,95 +611,95 @@ pin, and clock-to-output from it, here at the ports' 10 fF load.
      - FF hold or earliest output
    * - ``ins_valid``, ``ins_data`` (in)
      - ``clk``
-     - 82.5
-     - 206.2
-     - 12.3
-     - 137.3
+     - 51.6
+     - 191.3
+     - -11.3
+     - 135.2
    * - ``ins_ready`` (out)
      - ``clk``
-     - 543.9
-     - 541.6
-     - 331.2
-     - 330.7
+     - 531.6
+     - 530.1
+     - 319.5
+     - 319.1
    * - ``iss_ready`` (in)
      - ``clk``
-     - 200.1
-     - 138.9
-     - 95.1
-     - 117.0
+     - 176.6
+     - 124.2
+     - 52.3
+     - 107.0
    * - ``iss_valid``, ``iss_data`` (out)
      - ``clk``
-     - 527.5
-     - 402.4
-     - 332.3
-     - 260.2
+     - 571.9
+     - 399.9
+     - 347.0
+     - 254.1
    * - ``tick_advance``, ``tick_advance_to`` (in)
      - ``clk``
-     - -16.9
-     - 197.1
-     - -52.1
-     - 151.6
+     - -69.6
+     - 203.2
+     - -82.4
+     - 141.8
    * - ``tick_done``, ``tick_next_time`` (out)
      - ``clk``
-     - 483.2
-     - 398.4
-     - 287.8
-     - 254.0
+     - 491.1
+     - 391.2
+     - 291.2
+     - 247.5
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` (in)
      - ``reg_clk``
-     - 86.5
-     - 21.9
-     - 27.7
-     - 34.2
+     - 88.6
+     - 1.6
+     - 33.8
+     - 17.0
    * - ``reg_ack``, ``reg_rdata`` (out)
      - ``reg_clk``
-     - 302.8
-     - 198.2
-     - 174.1
-     - 124.1
+     - 226.9
+     - 181.4
+     - 129.8
+     - 109.3
    * - ``scan_in[6:0]`` (in)
      - ``clk``
-     - -84.4
-     - 213.1
-     - -106.0
-     - 143.9
+     - -64.9
+     - 191.9
+     - -75.7
+     - 134.0
    * - ``scan_out[6:0]`` (out)
      - ``clk``
-     - 685.9
-     - 445.4
-     - 422.1
-     - 287.3
+     - 697.4
+     - 427.2
+     - 420.9
+     - 290.0
    * - ``scan_in[7]`` (in)
      - ``reg_clk``
-     - 33.6
-     - -5.7
-     - -3.6
-     - 23.5
+     - 48.9
+     - -22.1
+     - 10.6
+     - 8.4
    * - ``scan_out[7]`` (out)
      - ``reg_clk``
-     - 186.4
-     - 186.3
-     - 115.9
-     - 114.5
+     - 169.3
+     - 169.2
+     - 100.9
+     - 99.5
    * - ``scan_en``, ``scan_mode`` (in)
      - ``clk``
-     - 519.6
-     - 174.5
-     - 337.5
-     - 139.2
+     - 523.5
+     - 186.2
+     - 309.7
+     - 141.6
    * - ``scan_en``, ``scan_mode`` (in)
      - ``reg_clk``
-     - 216.2
+     - 298.0
      - no arc
-     - 90.4
+     - 132.7
      - no arc
 
-The block's use of its share counts from the mean flop arrival of the table above (281.4 ps at SS, 195.3 ps at
-FF for ``clk``, 109.2 and 70.0 ps for ``reg_clk``). For an input it is the setup plus that arrival, and for an
+The block's use of its share counts from the mean flop arrival of the table above (275.6 ps at SS, 190.1 ps at
+FF for ``clk``, 99.3 and 58.5 ps for ``reg_clk``). For an input it is the setup plus that arrival, and for an
 output the latest output less it. The setup margin is the share less the use and the 35 ps setup uncertainty, and
 the hold margin is what is left above the 10 ps hold uncertainty with the outside's minimum delay at 0.
 
-.. list-table:: Budgets and what the block uses (run r12, ps)
+.. list-table:: Budgets and what the block uses (run r15, ps)
    :header-rows: 1
    :widths: 30 11 11 11 11 13 13
 
@@ -709,96 +713,96 @@ the hold margin is what is left above the 10 ps hold uncertainty with the outsid
    * - insert stream in
      - 590
      - 586.5
-     - 363.9
-     - 207.6
-     - 187.6
-     - 48.0
+     - 327.2
+     - 178.8
+     - 224.3
+     - 44.9
    * - insert stream out
      - 590
      - 586.5
-     - 262.5
-     - 135.9
-     - 289.0
-     - 125.4
+     - 256.0
+     - 129.4
+     - 295.5
+     - 119.0
    * - issue stream in
      - 470
      - 706.5
-     - 481.5
-     - 290.4
-     - 190.0
-     - 68.3
+     - 452.2
+     - 242.4
+     - 219.3
+     - 73.1
    * - issue stream out
      - 470
      - 706.5
-     - 246.1
-     - 137.0
-     - 425.4
-     - 54.9
+     - 296.3
+     - 156.9
+     - 375.2
+     - 54.0
    * - tick barrier in
      - 640
      - 536.5
-     - 264.5
-     - 143.2
-     - 237.0
-     - 33.7
+     - 206.0
+     - 107.7
+     - 295.5
+     - 38.3
    * - tick barrier out
      - 640
      - 536.5
-     - 201.8
-     - 92.5
-     - 299.7
-     - 48.7
+     - 215.5
+     - 101.1
+     - 286.0
+     - 47.4
    * - register port in
      - 4,500
      - 5,500
-     - 195.7
-     - 97.7
-     - 5,269.3
-     - 25.8
+     - 187.9
+     - 92.3
+     - 5,277.1
+     - 31.5
    * - register port out
      - 4,500
      - 5,500
-     - 193.6
-     - 104.1
-     - 5,271.4
-     - 44.1
+     - 127.6
+     - 71.3
+     - 5,337.4
+     - 40.8
    * - ``scan_in[6:0]``
      - 235.3
      - 941.2
-     - 197.0
-     - 89.3
-     - 709.2
-     - 41.4
+     - 210.7
+     - 114.4
+     - 695.5
+     - 46.1
    * - ``scan_out[6:0]``
      - 235.3
      - 941.2
-     - 404.5
-     - 226.8
-     - 501.7
-     - 82.0
+     - 421.8
+     - 230.8
+     - 484.4
+     - 89.9
    * - ``scan_in[7]``
      - 2,000
      - 8,000
-     - 142.8
-     - 66.4
-     - 7,822.2
-     - 36.5
+     - 148.2
+     - 69.1
+     - 7,816.8
+     - 40.1
    * - ``scan_out[7]``
      - 2,000
      - 8,000
-     - 77.2
-     - 45.9
-     - 7,887.8
-     - 34.5
+     - 70.0
+     - 42.4
+     - 7,895.0
+     - 31.0
 
 These margins are nominal. Sign-off times the same ports with 5% OCV and from the early or late arrival of its
-reference flop, and in r12 its worst port slacks are smaller than these margins in all but output hold: input
-setup +110.6 ps at SS (``iss_ready``), output setup +263.1 ps at SS (``ins_ready``), input hold +12.8 ps at SS
-(``scan_in[0]``) and +6.3 ps at FF (``reg_req``), and output hold +45.4 ps at FF (``scan_out[7]``, against its
-nominal 34.5 ps). The chip should therefore keep at least the budgeted minimum delays of 0 on every port.
+reference flop, and in r15 its worst port slacks are smaller than these margins in all but output hold: input
+setup +133.7 ps at SS (``iss_ready``), output setup +264.5 ps at SS (``tick_next_time[8]``), input hold +25.1 ps at
+SS (``ins_data[42]``) and +10.2 ps at FF (``reg_we``), and output hold +47.0 ps at FF (``scan_out[7]``, against its
+nominal 31.0 ps). The chip should therefore keep at least the budgeted minimum delays of 0 on every port.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous (see Resets). They also reach ``ins_ready`` and ``reg_ack`` through
-the AND that drops each accept output at once, 461 to 469 ps after ``rst_n`` and 153 to 161 ps after ``reg_rst_n``
+the AND that drops each accept output at once, 410 to 416 ps after ``rst_n`` and 104 to 106 ps after ``reg_rst_n``
 at SS. In ``shift`` both clocks run at 10 ns and every port has 2 ns each way. ``scan_mode`` also reaches
 ``scan_out[6:4]`` combinationally through the heap chains' clamps.
 
@@ -872,7 +876,7 @@ Events held in the heap at power-down are lost without a count or a flag, so sof
 first if it needs the number. While the heap is off, inserts with a delay of 256 or more are dropped and counted
 with ``DROP_HEAP_OFF``, and wheel events are not affected. After power-up ``HEAP_COUNT`` reads 0, and every insert
 accepted after ``reg_ack`` of the last write has risen sees the heap on. The four-state power-cycle simulation of
-the r12 netlist passes through both sequences in traffic, with the heap's 1,648 output bits driven unknown while
+the r15 netlist passes through both sequences in traffic, with the heap's 1,648 output bits driven unknown while
 it is isolated.
 
 The power intent gives two states, ``heap_on`` and ``heap_off``, with both supplies at 0.63 to 0.77 V when on.
@@ -889,7 +893,7 @@ give the chains as a DEF ``SCANCHAINS`` section (``tws_scan.def``) and as a tabl
 traced on the final database, and the chain list gives each chain's flops in shift order from ``scan_in``. Each
 flop passes on its inverted output, so a chain of odd length returns its input inverted.
 
-.. list-table:: Scan chains (run r12)
+.. list-table:: Scan chains (run r15)
    :header-rows: 1
    :widths: 14 16 40 30
 
@@ -908,7 +912,7 @@ flop passes on its inverted output, so a chain of odd length returns its input i
    * - 4 to 6
      - ``clk``
      - heap, ``VDD_SW``
-     - 3,298 each
+     - 3,300 each
    * - 7
      - ``reg_clk``
      - always on
@@ -916,25 +920,25 @@ flop passes on its inverted output, so a chain of odd length returns its input i
    * - all
      -
      -
-     - 13,470
+     - 13,476
 
 Shift runs at 100 MHz on both clocks, with ``scan_en`` and ``scan_mode`` high and ``VDD_SW`` on. ``scan_en`` turns
 every clock gate on. ``scan_mode`` bypasses both reset synchronizers, opens the clamps, including the AND clamps
 through which chains 4 to 6 leave the heap, and stops ``HEAP_ISO`` from holding the heap in reset. In the
-functional modes both are held low. In r12 the ``shift`` mode closes with +120.4 ps of setup and +12.8 ps of hold
-at SS. In r12 a random pattern shifted through all eight chains of the final netlist comes out intact.
+functional modes both are held low. In r15 the ``shift`` mode closes with +240.1 ps of setup and +17.1 ps of hold
+at SS. In r15 a random pattern shifted through all eight chains of the final netlist comes out intact.
 
 Power and IR drop
 =================
 
 The workload is one burst of the testbench's ``workload`` run, a tick in which the drain issues an event from the
 pool, a heap event moves into the wheel and a long-delay insert goes into the heap every cycle. Its window is the
-third burst, 242 edges from 2,768.9 to 3,052.3 ns (bench ``test=workload`` on the RTL), and r12's sign-off counted
+third burst, 242 edges from 2,768.9 to 3,052.3 ns (bench ``test=workload`` on the RTL), and r15's sign-off counted
 the activity over that window. Power is taken at TT and 0.7 V. It is an estimate, because the SRAM macros have
 typical-only views and each is taken at its view's power plus the 1.2 mW at full rate that the specification sets.
 The activity comes from a simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Power at the workload by rail (run r12, estimate)
+.. list-table:: Power at the workload by rail (run r15, estimate)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -944,18 +948,18 @@ The activity comes from a simulation without cell delays, so glitch power is lef
      - Bumps
    * - ``VDD``
      - 70.1
-     - 49.09
-     - 6, from 6.41 to 20.30 mA each
+     - 49.08
+     - 6, from 6.42 to 20.37 mA each
    * - ``VDD_SW``
-     - 60.9
-     - 42.64
-     - 4, from 9.49 to 25.62 mA each
+     - 61.1
+     - 42.77
+     - 4, from 9.24 to 25.58 mA each
    * - ``VSS``
-     - 131.1
-     - 91.74
-     - 10, from 7.14 to 23.78 mA each
+     - 131.2
+     - 91.85
+     - 10, from 7.34 to 23.65 mA each
 
-.. list-table:: Power at the workload by group (run r12, estimate)
+.. list-table:: Power at the workload by group (run r15, estimate)
    :header-rows: 1
    :widths: 40 20
 
@@ -964,13 +968,13 @@ The activity comes from a simulation without cell delays, so glitch power is lef
    * - macros
      - 64.47
    * - clock tree
-     - 13.80
+     - 13.92
    * - sequential
-     - 8.80
+     - 8.81
    * - combinational
-     - 4.67
+     - 4.65
    * - total
-     - 91.73
+     - 91.85
 
 Of the macros' 64.47 mW, 47.67 mW is what their typical views give at the workload's activity and 16.80 mW is the
 1.2 mW added for each of the 14.
@@ -979,7 +983,7 @@ The drop is static, with ideal supplies at the feed points. It is linear in curr
 workload's power is 1.25 times the drop at the workload, and the specification's limit there is 3% of the supply
 (21 mV).
 
-.. list-table:: Static IR drop (run r12, estimate)
+.. list-table:: Static IR drop (run r15, estimate)
    :header-rows: 1
    :widths: 12 15 13 15 13 32
 
@@ -992,25 +996,25 @@ workload's power is 1.25 times the drop at the workload, and the specification's
    * - ``VDD``
      - 9.79
      - 1.40
-     - 12.23
+     - 12.24
      - 1.75
      - ``u_heads/u_drain_copy/u_macro`` (70.38, 76.56)
    * - ``VDD_SW``
-     - 11.56
-     - 1.65
-     - 14.45
-     - 2.06
+     - 11.63
+     - 1.66
+     - 14.54
+     - 2.08
      - ``u_heap/level[4]`` payload macro (219.05, 24.72)
    * - ``VSS``
-     - 12.16
-     - 1.74
-     - 15.20
-     - 2.17
+     - 12.22
+     - 1.75
+     - 15.27
+     - 2.18
      - ``u_heap/level[5]`` payload macro (219.05, 57.12)
 
 The drop of the chip's own grid, the bumps and the package comes on top of these figures, since the two drops add.
 The 3% limit belongs to the block alone, so the chip's share must be budgeted separately. The per-rail maps
-``runs/r12_ir_VDD.png``, ``runs/r12_ir_VDD_SW.png`` and ``runs/r12_ir_VSS.png`` show r12's drop with the bumps, the
+``runs/r15_ir_VDD.png``, ``runs/r15_ir_VDD_SW.png`` and ``runs/r15_ir_VSS.png`` show r15's drop with the bumps, the
 fence and the worst point marked.
 
 Not checked, or resting on estimates
@@ -1020,18 +1024,18 @@ Not checked, or resting on estimates
   OCV derate than the cells, and their power is that view plus 1.2 mW each, so every power and IR figure is an
   estimate.
 * The DRC deck ran on 74 of the die's 368 windows, as sign-off draws them, and the macros enter it as their LEF
-  pins alone. Its 90,944 markers in 17 rules (r12) that stock blocks break too were not judged.
+  pins alone. Its 90,790 markers in 17 rules (r15) that stock blocks break too were not judged.
 * Current density was not checked, because the ASAP7 technology LEF has no limits. The largest current in one grid
-  segment at the workload is 2.31 mA on ``VDD`` (M9), 3.81 mA on ``VDD_SW`` (M8) and 2.54 mA on ``VSS`` (M8) in
-  r12, for the chip's own rules.
+  segment at the workload is 2.33 mA on ``VDD`` (M9), 3.84 mA on ``VDD_SW`` (M8) and 2.56 mA on ``VSS`` (M8) in
+  r15, for the chip's own rules.
 * Antennas were not checked, since the kit has no antenna rules, and the layout has no antenna diodes.
 * The drop is static only. Dynamic drop and the inrush when ``VDD_SW`` is switched on were not analysed.
 * The Liberty views give ``VDD``, ``VDD_SW`` and ``VSS`` as plain input pins without a supply group, so the
   domain of each port comes from the UPF alone. They were written under the flow's functional constraints, which
   leave the scan controls free, and there are none at TT.
-* The views' hold figures can be more lenient than sign-off. At ``scan_in[0]`` the slow view gives 213.1 ps, while
-  sign-off's path at SS needs about 236 ps at the pin (the flop's clock at 303.1 ps and its 5.8 ps hold, less
-  73.1 ps from the pin to its scan input).
+* The views' hold figures can be more lenient than sign-off. At ``scan_in[0]`` the slow view gives 191.9 ps, while
+  sign-off's path at SS needs about 213 ps at the pin (the flop's clock at 294.0 ps and its 5.2 ps hold, less
+  85.9 ps from the pin to its scan input).
 * The clock figures take the constraints' BUFx4 as the driver of each clock pin. The chip's own driver and slew at
   the pin shift them.
 * Timing includes no crosstalk delay, since OpenSTA does not analyse it, and the on-chip variation is a flat 5%.
@@ -1041,10 +1045,9 @@ Rebuilding
 ==========
 
 ``make views`` rebuilds the views from a clean checkout into ``build/views/``. It runs the flow to GDS first, which
-took 1 h 39 min on 12 threads in r12 (global routing 28 min and detailed routing 25 min of it). ``make signoff``
-also runs sign-off and the project's own checks. In r12 these two and the views ran side by side once the GDS was
-written. Sign-off took 1 h 36 min, and its ``rtl`` check alone ran for 5,737 s. The own checks took 17 min. The
-machine was also running other simulations at the time. The tools are those installed with this environment:
+took about 2 h 30 min at the default 8 threads in r15 (global routing 40 min and detailed routing 51 min of it),
+beside other runs. ``make signoff`` also runs sign-off and the project's own checks. In r15 these two and the views
+ran side by side once the GDS was written. Sign-off took 1 h 25 min, and its ``rtl`` check alone ran for 4,607 s. The tools are those installed with this environment:
 
 .. list-table::
    :header-rows: 1
@@ -1080,9 +1083,10 @@ The figures in these notes come from five scripts, run on the build and on sign-
    openroad -python scripts/power_sources.py --out build/power_sources.toml
    python3 scripts/rail_power.py --signoff build/signoff/tws --sources build/power_sources.toml
 
-In r12 the feed points of signoff/power_sources.toml, written on r11's floorplan with the same die and core,
-served ``rail_power.py`` directly. The clock script read the final database's own extraction (``6_final.spef``),
-which in r12 gave the same figures over every sink at SS and FF as the project's own clock check.
+In r15 the feed points of signoff/power_sources.toml, written on r11's floorplan with the same die and core,
+served ``rail_power.py`` directly, and ``power_sources.py`` wrote the same file on r15's floorplan. The clock
+script read sign-off's extraction as above, and in r15 it gave the same figures over every sink at SS and FF as the
+project's own clock check, which reads the final database's own extraction (``6_final.spef``).
 
 The clock script runs one OpenROAD session a corner. Sign-off's worst port slacks under Port timing and its ``scan_in[0]`` hold path
 are read from its own timing reports, ``build/signoff/tws/timing/func/CORNER/sta.tsv`` and ``hold.rpt``.

@@ -96,10 +96,10 @@ the block was 71,587 cells at ``HEAP_FLOP_LEVELS`` = 5, with the heap at 42,193,
 at 3,657. We therefore set ``HEAP_FLOP_LEVELS`` = 4, which comes nearest the plan, and the planned size is
 corrected to about 70,000 cells, 73% of the ceiling.
 
-The block as built has 76,407 cells that ``scripts/unit_cells.py`` assigns to units in the synthesized netlist of
-run r12. The heap has 47,707 of them, the pool 19,805 and the bitmap 2,764. The forced sinks of the heap (see Heap,
-Operations) added about 3,200 cells to the 42,932 that the heap had in r4, and the rules for inserts beside them
-about 1,500 more.
+The block as built has 78,429 cells that ``scripts/unit_cells.py`` assigns to units in the synthesized netlist of
+run r15. The heap has 49,676 of them, the pool 19,805 and the bitmap 2,764. The forced sinks of the heap (see Heap,
+Operations) added about 3,200 cells to the 42,932 that the heap had in r4, the rules for inserts beside them
+about 1,500 more, and the near runs about 2,000.
 
 .. list-table:: Macros as built, ``HEAP_FLOP_LEVELS`` = 4
    :header-rows: 1

@@ -385,6 +385,32 @@ macros.
      - n/a
      - not routed
      - `r14 near runs, to placement <r14_near_runs_placed.rst>`_
+   * - r15a
+     - f6d8a5a with the first form of the flavour swap's hold pass (a712a4c) and a port-register balance that moved
+       nothing, so the tree is f6d8a5a's; from r15's legalized database, GDS, then sign-off's timing group
+     - GDS and sign-off's timing group: port skew fails as on f6d8a5a (69.6 ps at SS), hold passes
+     - 78,429 (unit count)
+     - n/a
+     - +14.5 (func, sign-off)
+     - 0
+     - +27.9 / +6.1 (sign-off)
+     - 0
+     - 0
+     - `r15 sign-off of main <r15_signoff.rst>`_
+   * - r15
+     - RTL of 471c3da (main), commit 303f64e at ``NUM_CORES=8``: a clean clone of f6d8a5a with an empty build to
+       legalization (the same inputs), 303f64e from the clock tree on; sign-off (``--record``) and own checks side by
+       side after the GDS
+     - GDS, views and a full sign-off run: SIGNOFF PASS; own checks pass but ``clock_tree`` (skew 96.9 ps at SS,
+       open in ``signoff/pending``)
+     - 78,429 (unit count)
+     - 18,779 (11,710 cells, 7,069 macros, routed)
+     - +23.3 (func, sign-off)
+     - 0
+     - +17.1 / +1.1 (sign-off)
+     - 0
+     - 0
+     - `r15 sign-off of main <r15_signoff.rst>`_
 
 Power grid runs
 ===============

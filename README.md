@@ -7,48 +7,48 @@ banks. Later ones sit in a pipelined heap of 255 entries on a switchable supply 
 wheel as time approaches them. A tick barrier exchanges next-time and advance words with the chip's time
 controller. The block is built flat in ASAP7 at 850 MHz with 14 SRAM macros.
 
-![Routed layout, run r12](runs/route.png)
+![Routed layout, run r15](runs/route.png)
 
-Commit 541fff7 is signed off: run r12 laid it out from a clean clone and gave **SIGNOFF PASS** with every own
-check passing (`runs/r12_signoff.rst`). Main's constraints are those of that commit, and its flow differs only in
-fixing that run's die instead of deriving it from the synthesized area. **Main's RTL is newer and is not signed
-off**: the heap's near runs (design review H8, commits 05b7364 to 471c3da) have been placed but not routed
-(run r14, `runs/r14_near_runs_placed.rst`). Release 1.0 is still commit
-97a237c, signed off in run r7, and has not been followed by a release run.
+Commit 303f64e, with main's RTL (the heap's near runs, 471c3da), is signed off: run r15 laid it out at the default 8
+threads and gave **SIGNOFF PASS** (`runs/r15_signoff.rst`). The own checks pass but for the clock tree's skew,
+96.9 ps at SS against 80 ps, which stays open in `signoff/pending`. Release 1.0 is still commit 97a237c, signed off
+in run r7, and has not been followed by a release run.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C), `func` and `heapoff` | 850 MHz, setup slack >= 0 | +19.4 ps (`func`), +25.1 ps (`heapoff`) | r12 |
-| Hold, every mode, SS, TT and FF | slack >= 0 | +12.8 ps at SS, +11.0 ps at TT, +2.5 ps at FF | r12 |
-| Setup, `shift` at 100 MHz | slack >= 0 | +120.4 ps | r12 |
-| Data slew at SS | <= 0.32 ns | 0.2957 ns at worst | r12 |
-| Clock slew at flop clock pins, TT | <= 60 ps | 39.2 ps | r12 |
-| Clock insertion delay and skew, every flop and macro clock pin | <= 350 ps, <= 80 ps | SS 322.8 ps and 61.7 ps, FF 230.7 ps and 52.7 ps (own check) | r12 |
-| SLVT share | <= 25% of cells | 5.8% of 79,221 | r12 |
-| Static IR drop at the workload's power (estimate) | <= 2.4% on VDD, VDD_SW and VSS | VDD 1.40%, VDD_SW 1.65%, VSS 1.74% | r12 |
-| Power of the workload burst (estimate, typical-only macro views) | reported | 91.7 mW at TT | r12 |
-| Signals on M1 to M7, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts, DRC and LVS pass | r12 |
-| Four-state power-cycle simulation | passes on the final netlist | pass | r12 |
-| Scan shift of all eight chains | passes on the final netlist | pass | r12 |
-| Four-state reset simulation (RTL) | no control output unknown | pass | r12 |
-| Cells | about 48,000, ceiling 96,000; plan corrected to about 70,000 at first synthesis, since every heap key is also held in flops (heap about 46,000) | 76,407 at synthesis (unit count), 79,221 when routed | r12 |
-| Outline | about 1.5:1 at 53.7%; die area at most 34,064 um2 | 224.856 x 150.93 um die (33,937.5 um2), 57.3% of the core when routed | r12 |
-| Insert, issue and migration rate, long-delay workload bursts | >= 99% each, windows of at least 200 edges | 100%, 100%, 100% (migration counted as moves into the wheel), windows of 242 edges | r12 (bench `test=workload`) |
+| Core clock at SS (0.63 V, 100 C), `func` and `heapoff` | 850 MHz, setup slack >= 0 | +23.3 ps (`func`), +23.3 ps (`heapoff`) | r15 |
+| Hold, every mode, SS, TT and FF | slack >= 0 | +17.1 ps at SS, +11.5 ps at TT, +1.1 ps at FF | r15 |
+| Setup, `shift` at 100 MHz | slack >= 0 | +240.1 ps | r15 |
+| Data slew at SS | <= 0.32 ns | 0.2993 ns at worst | r15 |
+| Clock slew at flop clock pins, TT | <= 60 ps | 39.0 ps | r15 |
+| Clock insertion delay and skew, every flop and macro clock pin | <= 350 ps, <= 80 ps | SS 344.8 ps and **96.9 ps**, FF 249.1 ps and **80.2 ps** (own check, open in `signoff/pending`) | r15 |
+| SLVT share | <= 25% of cells | 5.4% of 80,910 | r15 |
+| Static IR drop at the workload's power (estimate) | <= 2.4% on VDD, VDD_SW and VSS | VDD 1.40%, VDD_SW 1.66%, VSS 1.75% | r15 |
+| Power of the workload burst (estimate, typical-only macro views) | reported | 91.9 mW at TT | r15 |
+| Signals on M1 to M7, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts, DRC and LVS pass | r15 |
+| Four-state power-cycle simulation | passes on the final netlist | pass | r15 |
+| Scan shift of all eight chains | passes on the final netlist | pass | r15 |
+| Four-state reset simulation (RTL) | no control output unknown | pass | r15 |
+| Cells | about 48,000, ceiling 96,000; plan corrected to about 70,000 at first synthesis, since every heap key is also held in flops (heap about 46,000) | 78,429 at synthesis (unit count), 80,910 when routed | r15 |
+| Outline | about 1.5:1 at 53.7%; die area at most 34,064 um2 | 224.856 x 150.93 um die (33,937.5 um2), 57.9% of the core when routed | r15 |
+| Insert, issue and migration rate, long-delay workload bursts | >= 99% each, windows of at least 200 edges | 100%, 100%, 100% (migration counted as moves into the wheel), windows of 242 edges | r15 (bench `test=workload`) |
 | Issue rate of a tick held in one subheap | >= 99% | 99.17% to 100% in every heap_rate tick and every heap_full_side round (six insert patterns, each subheap full), and in every case of a tick due now in the heap unit bench that has a rate goal, except as follows; **below 99%** in 26 of 80 ticks drawn at random by review case 68 (seeds 1 to 10, at each size), which lose one or two cycles, and in 50 of 120 ticks of the bench's `heap_ticks` (seeds 1 to 10), where five ticks beside many earlier events lose 4 to 39 edges, against at most two on 541fff7; the sign-off list leaves `heap_ticks` out (design review H9) | main's RTL, 471c3da (bench of `make ci-checks`, heap unit bench, `heap_ticks`) |
 | Move rate into the wheel of a tick held in one subheap | >= 99% | `tick_done` 131 edges after the advance with the events in one subheap against 134 with them spread, 137 against 133 with a heap insert on every edge (`heap_move`); for events at different times in one subheap 131 to 137 edges against 133 to 135 spread (`heap_move_times`, now in the sign-off list), and 99.17% to 100% of one move a cycle in its probe build; heap unit bench `+subheap_rate` cases 9 to 12 at 99.17%; **below 99%** in `+review` cases 57, 66 and 67 (near events among later ones), 87.59% to 98.36% at seeds 1 to 10 (design review H8) | main's RTL, 471c3da (bench of `make ci-checks`, probe, heap unit bench) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 90% | r12 |
-| Line and branch coverage | 90% each | 99.46%, 99.56% | r12 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 90% | r15 |
+| Line and branch coverage | 90% each | 99.48%, 99.57% | r15 |
 
 Runs are listed in `runs/README.rst`, each with its record.
 
-## Sign-off of 541fff7 and release 1.0
+## Sign-off of 303f64e and release 1.0
 
-Run r12 (`runs/r12_signoff.rst`) is the layout of 541fff7, the last commit signed off; main's RTL is newer. The clean clone went to GDS in 1 h 39 min on 12 threads,
-and its sign-off run (`--record`, which renewed `runs/signoff.csv`) and the own checks ran beside the views once
-the GDS was written. Sign-off took 1 h 36 min, of which the `rtl` check took 5,737 s. It passed all 28 of its
-checks, and the own checks passed all six. The views' timing in OpenSTA equals sign-off's in every mode and corner.
+Run r15 (`runs/r15_signoff.rst`) is the layout of 303f64e at 8 threads. Synthesis to the legalized database ran in
+a clean clone of f6d8a5a, whose inputs to those stages are the same files, and the clock tree onwards in a clone of
+303f64e on that build. Its sign-off run (`--record`, which renewed `runs/signoff.csv`) and the own checks ran beside
+the views once the GDS was written. Sign-off took 1 h 25 min, of which the `rtl` check took 4,607 s. It passed all 27
+of its checks that apply there, with `lock` passing in a run of its own. The own checks passed five of six, and
+`clock_tree` fails on skew (open, below). The views' timing in OpenSTA equals sign-off's in every mode and corner.
 
 Release 1.0 is commit 97a237c, and run r7 is its release run (`runs/r7_release.rst`), with the heap before the
 forced sinks.
@@ -66,16 +66,16 @@ The chip's integration takes the views that `make views` writes into `build/view
 | Power intent | `tws.upf` |
 | Timing of the netlist with these views | `sta_summary.txt` |
 
-The per-rail IR maps are `runs/r12_ir_VDD.png`, `runs/r12_ir_VDD_SW.png` and `runs/r12_ir_VSS.png`, and
+The per-rail IR maps are `runs/r15_ir_VDD.png`, `runs/r15_ir_VDD_SW.png` and `runs/r15_ir_VSS.png`, and
 `doc/integration.rst` gives pins, bumps, clock insertion, port timing, resets, the `VDD_SW` sequence, scan, power
-and what the notes cannot vouch for, all from r12.
+and what the notes cannot vouch for, all from r15.
 
 Open, or resting on estimates:
 
-- Main's RTL (near runs, 471c3da) is not laid out or signed off, so the figures of the targets table from r12 are
-  those of 541fff7. Its placement (run r14b, `runs/r14_near_runs_placed.rst`) reads -23.6 ps at `follow_q` after
-  the placed repair against its 50 ps margin, where r12 read -32.6 ps, and r14c's clock tree repair ended with no
-  setup endpoint below its 25 ps margin; its routing and sign-off are not measured.
+- The clock tree's skew is 96.9 ps at SS (247.9 to 344.8 ps) and 80.2 ps at FF against 80 ps, in the own check of
+  r15. The 30 `u_pool` queue flops of one leaf are the only sinks after 328 ps at SS, since the global-route stage's
+  split of a wide trunk net put that leaf on a half whose buffer stands 34 um west of it, beyond pool bank 5. The
+  split needs to place its buffer among the loads it takes, and the flow from global routing needs to run again.
 - Near events at different times among later ones in one subheap still lose cycles at a run's tail: `+review`
   cases 57, 66 and 67 give 87.59% to 98.36% at seeds 1 to 10, at both sizes (design review H8).
 - Ticks in one subheap lose cycles at a run's end (design review H9). Heap unit bench `+review` case 68 (port
@@ -86,7 +86,8 @@ Open, or resting on estimates:
   other side the rest leave at half rate, or a hole waits behind inserts that go down the run's side.
 - `heap_ticks` is in the testbench but not in the sign-off bench list of `design.json`, since the RTL fails it,
   and `+review` cases 57, 66, 67 and 68 fail in `tests/cases/run_heap_review.sh`.
-- Hold margin at FF is small: +2.5 ps, on a scan shift path.
+- Hold margin at FF is small: +1.1 ps, on a scan shift into `u_pool/queue_head[5][7]`, after the flavour swap
+  slowed its launching leaf's clock buffer to RVT.
 - The block has 14 SRAM macros with 20 macro clock pins, where the requirements count 13. The spec's macro table
   gives them as built.
 - The planned cell count was corrected from about 48,000 to about 70,000 at first synthesis, since every heap key
@@ -142,11 +143,12 @@ placement at 11 to 13 (`runs/ci1_ci_time.rst`).
 `signoff run signoff/tws.toml` and `scripts/own_checks.sh`. It took about six hours on 8 threads in r8 (the flow
 3 h 13 min, sign-off 2 h 28 min). With `NUM_CORES=12` on the command line and sign-off started beside the views
 once the GDS is written, r11 took 1 h 29 min to GDS and 51 min more for sign-off, and r12, beside other
-simulations, 1 h 39 min and 1 h 36 min. Every `make` target that reaches the flow needs the same `NUM_CORES` as the
+simulations, 1 h 39 min and 1 h 36 min. At the default 8 threads and beside other runs, r15's flow took about 2 h 30
+min to GDS and its sign-off 1 h 25 min. Every `make` target that reaches the flow needs the same `NUM_CORES` as the
 run that built the results, since the stamps include it. `make signoff
 SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, the figures that later sign-off runs are compared with. The stages are `make
 synth`, `floorplan`, `place`, `legalize`, `cts`, `groute`, `route`, `eco` (a change of cell flavour on the
-routed database against its extracted wires, `flow/scripts/eco_swap.tcl`), `finish` (GDS) and `views`. Results go to `build/flow/`. Stages rebuild when the content of their inputs
+routed database against its extracted wires, for setup, slew and hold, `flow/scripts/eco_swap.tcl`), `finish` (GDS) and `views`. Results go to `build/flow/`. Stages rebuild when the content of their inputs
 changes.
 
 `make views` writes the hand-off views into `build/views/`: GDS, abstract LEF, Liberty at SS and FF (each
@@ -189,8 +191,8 @@ ends a run take the run's next child straight into the queue (H7), and the heap 
 not due, a forced sink moves up any child within the window, and a repair puts the least key back on top when the
 queue cannot take it (H8). Events within the window at different times then leave one subheap at one a cycle while
 both sides of level 2 hold them, and the testbench's `heap_move_times`, now in the sign-off list, covers the case.
-The same commits give an entry taken straight from level 2 its own flags after a time move (H10). They are not yet
-laid out. The die of 224.856 x 150.93 um follows from the
+The same commits give an entry taken straight from level 2 its own flags after a time move (H10). Run r15 lays them
+out. The die of 224.856 x 150.93 um follows from the
 synthesized area of the RTL freeze at 53.7% and 1.5:1 (r9, r11 and r12), and the flow now keeps it fixed, so a later
 change to the RTL is placed in it at the utilization that results (`doc/spec.rst`). Beyond the flow's flavour-swap stage the layout
 needs no ECO. The ECO script of run e1 stays in the tree as `flow/retired/eco_e1.tcl`, outside the build and CI,
@@ -201,23 +203,29 @@ which wrote `runs/signoff.csv`), and r5 signed off the later main on its databas
 the testbench's latency checks. Run r7 repeated r4 from an empty build at the release commit and gave the same
 figures at every stage, so the flow repeats at 8 threads. Run r8 laid out the heap with forced sinks and signed
 off its commit with `--record`. Run r9 laid out the mended heap and failed only on the clock tree. Run r11 laid
-out 151c4d9 with the clock splits of run g1 and signed it off with `--record`, and r12 did the same for 541fff7.
-`runs/r12_signoff.txt`, generated from its report by `scripts/signoff_excerpt.py`, gives the worst paths per mode
-and corner, the clock items and the IR figures per rail. `runs/r12_path_groups.txt` gives the slack of each named
-risk's path group at SS and FF. The registered follow decision of the heap's start logic (`follow_q`) carries the
-block's worst setup slack (+19.4 ps at SS), the heap steps' groups have +25.1 to +126.4 ps, the drain loop
-+265.2 ps and the bitmap search +323.7 ps.
+out 151c4d9 with the clock splits of run g1 and signed it off with `--record`, r12 did the same for 541fff7, and
+r15 for 303f64e, with main's RTL. `runs/r15_signoff.txt`, generated from its report by `scripts/signoff_excerpt.py`,
+gives the worst paths per mode and corner, the clock items and the IR figures per rail. `runs/r15_path_groups.txt`
+gives the slack of each named risk's path group at SS and FF. The heap's near-run flag (`run_near_q`) carries the
+block's worst setup slack (+23.3 ps at SS), the heap steps' groups have +35.2 to +137.3 ps, the drain loop
++411.7 ps and the bitmap search +314.1 ps.
 
 The closing steps were these. The flavour-swap stage (`make eco`, run e2) swaps, against the extracted wires of
 the routed database, the slowest RVT or LVT stage of each setup path under a 10 ps margin and the driver of each
-pin over 300 ps of slew to the SLVT cell of the same footprint, keeping no swap that costs hold. It writes its
+pin over 300 ps of slew to the SLVT cell of the same footprint, keeping no swap that costs hold. Since r15 it also
+swaps stages of each hold path under 5 ps at FF one flavour slower where their setup paths keep 10 ps, and for a
+path with no such stage left, the clock buffer of its launching register's leaf. It writes its
 swaps as a script and applies them to the routed database loaded afresh, since a database written after
 extraction loses the router's wire patches. The clock tree of r3 uses leaf clusters of 30 flops within 40 um,
 moves lone flops and macro clock buffers next to the median arrival or gives them a delay buffer, and splits leaf
 nets that run across a macro before global routing. It took the skew at SS from 83.8 ps (r2) to 39.9 ps and the
 worst clock slew at TT from 67.2 to 46.56 ps. Since run g1 the flow also splits leaves and last-level trunk nets
 wider than 40 um and routes clock nets on M4 to M7, which in r11 gave 56.3 ps of skew at SS and 40.2 ps of clock
-slew at TT, and in r12 61.7 ps and 39.2 ps, where r9 had 89.6 and 96.7 ps. The records in `runs/` give each run's figures.
+slew at TT, and in r12 61.7 ps and 39.2 ps, where r9 had 89.6 and 96.7 ps. In r15 a trunk split left one leaf late
+and the skew at 96.9 ps (open). Since r15 the tree stage also moves each port register that stands more than 20 um
+from its leaf buffer, or more than 30 ps from the port registers' mean arrival, to a nearer net that arrives near
+that mean, since the placement estimate of a long leaf wire reads far earlier than the routed wire. The records in
+`runs/` give each run's figures.
 
 The `lock` check compares the locked limits with a copy beside the checkout, so a clone without one reads N/A
 there (r3). Figures that rest on the SRAM macros' typical-only timing and power views are estimates.
