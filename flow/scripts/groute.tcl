@@ -180,16 +180,55 @@ proc mean_point { items } {
 
 # A leaf wider than the tree builder's 40 um clustering diameter gives its far flops a slow edge (run r9: 96.7 ps at
 # TT on a leaf of 24 flops spanning 48 um, driven from one end). Such a leaf is split at the median of its wider
-# side, again with a copy of its driver at the centre of each part. The last trunk level is split in the same way:
-# in r9 the two leaf buffers at the far end of a 49 um trunk net arrived 44 ps after their siblings at global route,
-# and held the 61 latest sinks of the block.
+# side, again with a copy of its driver at the centre of each part.
+#
+# The last trunk level is split too (in r9 the two leaf buffers at the far end of a 49 um trunk net arrived 44 ps
+# after their siblings at global route, and held the 61 latest sinks of the block), but at the cut that leaves the
+# least squared distance from each part's centre, and each part is split again while it is still too wide. A cut
+# at the median put the buffer of a part between a cluster of five leaf buffers and two more standing 35 um east
+# of them beyond a pool bank, and those two leaves' 30 flops were the latest sinks of the block (run r15: 96.9 ps
+# of skew at SS against 80).
+
+# Index at which a list of {x y ...} items, sorted along one axis, is cut into two parts with the least sum of
+# squared distances from each part's mean point
+proc cut_index { sorted } {
+  set count [llength $sorted]
+  set sx 0.0
+  set sy 0.0
+  set sq 0.0
+  set prefix {}
+  foreach item $sorted {
+    lassign $item x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    set sq [expr {$sq + double($x) * $x + double($y) * $y}]
+    lappend prefix [list $sx $sy $sq]
+  }
+  lassign [lindex $prefix end] tx ty tq
+  set best 1
+  set best_cost ""
+  for { set i 1 } { $i < $count } { incr i } {
+    lassign [lindex $prefix [expr {$i - 1}]] ax ay aq
+    set bx [expr {$tx - $ax}]
+    set by [expr {$ty - $ay}]
+    set bq [expr {$tq - $aq}]
+    set cost [expr {$aq - ($ax * $ax + $ay * $ay) / $i + $bq - ($bx * $bx + $by * $by) / ($count - $i)}]
+    if { $best_cost eq "" || $cost < $best_cost } {
+      set best $i
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
 proc split_wide_nets { kind reach } {
   set block [ord::get_db_block]
   set limit [ord::microns_to_dbu $reach]
   set split 0
   foreach net [$block getNets] {
     lassign [clock_fanout $net $kind] driver sinks
-    if { $driver eq "" || [llength $sinks] < 4 } {
+    set min_sinks [expr {$kind eq "leaf" ? 4 : 2}]
+    if { $driver eq "" || [llength $sinks] < $min_sinks } {
       continue
     }
     set xs [lmap sink $sinks { lindex $sink 0 }]
@@ -201,7 +240,11 @@ proc split_wide_nets { kind reach } {
     }
     set axis [expr {$width >= $height ? 0 : 1}]
     set sorted [lsort -real -index $axis $sinks]
-    set half [expr {[llength $sorted] / 2}]
+    if { $kind eq "leaf" } {
+      set half [expr {[llength $sorted] / 2}]
+    } else {
+      set half [cut_index $sorted]
+    }
     split_leaf $net $driver [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end] \
       [format "%.1f x %.1f um" [ord::dbu_to_microns $width] [ord::dbu_to_microns $height]]
     incr split
@@ -214,9 +257,15 @@ puts "Clock leaves split across macros: $split"
 set wide [split_wide_nets leaf 40]
 puts "Clock leaves split for their width: $wide"
 incr split $wide
-set trunks [split_wide_nets trunk 40]
-puts "Clock trunk nets split for their width: $trunks"
-incr split $trunks
+# Each pass splits the trunk nets that are still too wide, the parts of the last pass among them
+for { set pass 1 } { $pass <= 4 } { incr pass } {
+  set trunks [split_wide_nets trunk 40]
+  puts "Clock trunk nets split for their width, pass $pass: $trunks"
+  incr split $trunks
+  if { $trunks == 0 } {
+    break
+  }
+}
 if { $split > 0 } {
   detailed_placement
   # The copies were made in the database, so the estimates are taken again: the repair after global routing
