@@ -9,15 +9,15 @@ placed cells and 14 SRAM macros. The overflow heap and four of the macros sit in
 the switched supply ``VDD_SW``, and the rest of the block is on ``VDD``. Signals use M1 to M7, and M8 and M9
 carry power only.
 
-Run r15 is the signed-off layout. It is commit 303f64e, whose heap has the near runs of main's RTL, built at the
-default 8 threads from an empty build, and sign-off (``--record``) and the project's own checks then ran side by
-side on that database. Sign-off gave SIGNOFF PASS. The own checks passed but for the clock tree's skew, 96.9 ps at
-SS and 80.2 ps at FF against 80 ps, which stays open (see Clocks). The scan shift and power-cycle simulations of its
-final netlist passed. Every figure below is r15's, and sign-off's figures of r15 are in ``runs/r15_signoff.rst``.
-The earlier sign-off, run r11 of commit 151c4d9, had the same floorplan and die, and the bump plan that sign-off
-reads was generated on it.
-How the block works and what is seen at its pins are given in *tws specification* and *tws ports and
-registers*, and these notes give only what the chip needs from them.
+Run r15 is the last finished layout. It is not signed off, because its clock-tree check fails on skew. It is commit
+303f64e, whose heap has the near runs of main's RTL, built at the default 8 threads from an empty build, and
+sign-off (``--record``) and the project's own checks then ran side by side on that database. Sign-off gave SIGNOFF
+PASS. The own checks passed but for the clock tree's skew, 96.9 ps at SS and 80.2 ps at FF against 80 ps, which
+stays open (see Clocks). The scan shift and power-cycle simulations of its final netlist passed. Every figure below
+is r15's, and sign-off's figures of r15 are in ``runs/r15_signoff.rst``. The earlier sign-off, run r11 of commit
+151c4d9, had the same floorplan and die, and the bump plan that sign-off reads was generated on it. How the block
+works and what is seen at its pins are given in *tws specification* and *tws ports and registers*, and these notes
+give only what the chip needs from them.
 
 Views
 =====

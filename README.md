@@ -9,10 +9,10 @@ controller. The block is built flat in ASAP7 at 850 MHz with 14 SRAM macros.
 
 ![Routed layout, run r15](runs/route.png)
 
-Commit 303f64e, with main's RTL (the heap's near runs, 471c3da), is signed off: run r15 laid it out at the default 8
-threads and gave **SIGNOFF PASS** (`runs/r15_signoff.rst`). The own checks pass but for the clock tree's skew,
-96.9 ps at SS against 80 ps, which stays open in `signoff/pending`. Release 1.0 is still commit 97a237c, signed off
-in run r7, and has not been followed by a release run.
+Commit 303f64e, with main's RTL (the heap's near runs, 471c3da), is laid out in run r15 and is not signed off.
+Sign-off gave **SIGNOFF PASS** (`runs/r15_signoff.rst`), but the own clock-tree check fails on skew (96.9 ps at SS
+against 80 ps), which stays open in `signoff/pending`. Release 1.0 is still commit 97a237c, signed off in run r7,
+and has not been followed by a release run.
 
 ## Targets
 
@@ -41,14 +41,15 @@ in run r7, and has not been followed by a release run.
 
 Runs are listed in `runs/README.rst`, each with its record.
 
-## Sign-off of 303f64e and release 1.0
+## Layout of 303f64e and release 1.0
 
-Run r15 (`runs/r15_signoff.rst`) is the layout of 303f64e at 8 threads. Synthesis to the legalized database ran in
-a clean clone of f6d8a5a, whose inputs to those stages are the same files, and the clock tree onwards in a clone of
-303f64e on that build. Its sign-off run (`--record`, which renewed `runs/signoff.csv`) and the own checks ran beside
-the views once the GDS was written. Sign-off took 1 h 25 min, of which the `rtl` check took 4,607 s. It passed all 27
-of its checks that apply there, with `lock` passing in a run of its own. The own checks passed five of six, and
-`clock_tree` fails on skew (open, below). The views' timing in OpenSTA equals sign-off's in every mode and corner.
+Run r15 (`runs/r15_signoff.rst`) is the last finished layout, of 303f64e at 8 threads, and it is not signed off.
+Synthesis to the legalized database ran in a clean clone of f6d8a5a, whose inputs to those stages are the same
+files, and the clock tree onwards in a clone of 303f64e on that build. Its sign-off run (`--record`, which renewed
+`runs/signoff.csv`) and the own checks ran beside the views once the GDS was written. Sign-off took 1 h 25 min, of
+which the `rtl` check took 4,607 s. It passed all 27 of its checks that apply there, with `lock` passing in a run
+of its own. The own checks passed five of six, and `clock_tree` fails on skew (open, below), so the layout is not
+signed off. The views' timing in OpenSTA equals sign-off's in every mode and corner.
 
 Release 1.0 is commit 97a237c, and run r7 is its release run (`runs/r7_release.rst`), with the heap before the
 forced sinks.
@@ -119,8 +120,8 @@ Open, or resting on estimates:
 ## Tools
 
 The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout and
-the `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/tws.toml`
-counts as signed off. `pytest` is installed by `.ci/run` when missing.
+the `signoff` command, which is the project's sign-off. The design is signed off when `make signoff` gives
+`SIGNOFF PASS` and every own check passes. `pytest` is installed by `.ci/run` when missing.
 
 ## Running
 
