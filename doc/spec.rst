@@ -958,10 +958,17 @@ registers* (Issue stream) wherever their conditions hold. Its runs are:
 
 ``heap_move_times`` shares the simulation run of ``heap_jump`` too. It repeats ``heap_move`` with the 120 near events
 due at 120 different times, in ascending and in random order, and holds the layouts of one subheap to the spread
-layout's ``tick_done``, and every round to 99% of one move a cycle in the probe build. One more run of the
-testbench is left out of that list, because the RTL fails it (design review H9). ``heap_ticks`` runs twelve ticks of
-10 to 120 events drawn at random, each beside a full subheap and after the earlier ones without a reset, and holds
-each to 99% of one issue an edge.
+layout's ``tick_done``, and every round to 99% of one move a cycle in the probe build. Three more runs of the
+testbench are left out of that list, because the RTL fails them (design review H9). ``heap_ticks`` runs twelve ticks
+of 10 to 120 events drawn at random, each beside a full subheap and after the earlier ones without a reset, and
+holds each to 99% of one issue an edge. ``heap_tick_beside`` fills one subheap with far events, then puts a tick of
+120 into the other with a heap insert of delay 5,000 on every other edge after its advance, which leaves 62 later
+events there. Two ticks of 60 follow in that subheap, the first with no insert after its advance and the second
+with a heap insert on every edge from the third, and each is held to 99% of one issue an edge.
+``heap_move_beside`` puts 60 near events due at 60 different times, 1,001 to 1,060 ticks ahead, beside those 62
+later events, and an advance of 1,000 brings all of them within the window. ``tick_done`` must rise at most 61
+edges after it does for a single such event there, which is one move a cycle and two edges more. Both runs place
+the far events in either subheap, and ``tests/cases/run_heap_beside.sh`` runs them at both sizes.
 
 The ``workload`` run builds its bursts as a chain, 200 ticks apart. The 248 events inserted in one burst, all with
 a delay of 400, lie beyond the window until the next advance, move into the wheel during the next burst and are

@@ -221,6 +221,7 @@ module tws_tb;
   int iss_ready_pct = 100;
   bit noisy_inputs = 1'b1;
   int heap_cap = 200;
+  bit own_nets = 1'b0;
   int pool_floor = POOL_FULL_FLOOR;
   int near_waiting = 0;
 
@@ -307,13 +308,17 @@ module tws_tb;
     return int'({data[25:18], data[15:0]});
   endfunction
 
-  // Net bits [7:0] and the tag carry a unique number, the rest is noise
+  // Net bits [7:0] and the tag carry a unique number, the rest is noise. With own_nets set, the net's upper bits
+  // carry the tag too, so that every event has a net of its own.
   function automatic logic [63:0] make_event(input logic [21:0] delay);
     logic [23:0] id;
     logic [31:0] noise;
     id = 24'(next_id);
     next_id++;
     noise = random32();
+    if (own_nets) begin
+      return {id[15:0], id[23:16], noise[17:16], delay, id[15:0]};
+    end
     return {noise[15:0], id[23:16], noise[17:16], delay, id[15:0]};
   endfunction
 
@@ -2554,15 +2559,20 @@ module tws_tb;
   localparam int NEAR_EVEN = 1;
   localparam int NEAR_ODD = 2;
 
-  // Heap inserts from the edge after the next advance, from insert_plan, whose entry k is the edge a + 1 + k
-  task automatic plan_inserts(output int first_id);
+  // Heap inserts from the edge after the next advance, from insert_plan, whose entry k is the edge a + 1 + k. The
+  // delays are drawn unless one is given.
+  task automatic plan_inserts(output int first_id, input int delay = 0);
     while (insert_plan.size() > 0 && !insert_plan[$]) begin
       void'(insert_plan.pop_back());
     end
     first_id = next_id;
     foreach (insert_plan[k]) begin
       if (insert_plan[k]) begin
-        send(MOVE_INSERT_LEAST + random_below(MOVE_INSERT_SPAN));
+        if (delay > 0) begin
+          send(delay);
+        end else begin
+          send(MOVE_INSERT_LEAST + random_below(MOVE_INSERT_SPAN));
+        end
       end
     end
     plan_after_advance = insert_plan.size() > 0;
@@ -3156,6 +3166,262 @@ module tws_tb;
     heap_restart();
   endtask
 
+  // heap_tick_beside: one subheap full of far events and, in the other, ticks of 60 beside 62 events of a later
+  // tick that went in before them. Far events and a tick at now + 300 fill both subheaps on alternate edges, and
+  // once that tick has left, a tick of 120 goes into the emptied subheap with a heap insert of delay 5,000 on every
+  // other edge after its advance, which leaves the 62 later events there. Two ticks of 60 follow in that subheap,
+  // the first with no insert after its advance and the second with a heap insert of delay 5,000 on every edge from
+  // a + 3 to six edges past the tick at full rate. Each of the two must issue at 99% of one event an edge, and every
+  // event of the test must be issued once, in its tick, with its payload. The far events go on even edges and then
+  // on odd ones, which puts them in either subheap.
+  localparam int BESIDE_FAR_LEAST = 1000000;
+  localparam int BESIDE_EARLIER = 120;
+  localparam int BESIDE_LATER_DELAY = 5000;
+  localparam int BESIDE_LATER_FIRST = 4;
+  localparam int BESIDE_LATER_LAST = 126;
+  localparam int BESIDE_TICK = 60;
+  localparam int BESIDE_INSERT_FIRST = 3;
+
+  // Both subheaps filled from an empty heap, then the tick at now + 300 leaves one of them empty
+  task automatic beside_fill(input bit far_odd, input string what);
+    logic [31:0] start;
+
+    heap_restart();
+    wait_quiet();
+    if (live.num() != 0) begin
+      fail($sformatf("%s: %0d events held before the inserts", what, live.num()));
+    end
+    start = now_model;
+    rate_delays.delete();
+    for (int i = 0; i < HEAP_ENTRIES - 1; i++) begin
+      if (i % 2 == int'(far_odd)) begin
+        rate_delays.push_back(BESIDE_FAR_LEAST + i);
+      end else begin
+        rate_delays.push_back(SIDE_FIRST_DELAY);
+      end
+    end
+    insert_run(what);
+    advance(start + SIDE_FIRST_DELAY);
+    if (now_model != start + SIDE_FIRST_DELAY) begin
+      fail($sformatf("%s: advance to %h not taken", what, start + SIDE_FIRST_DELAY));
+    end
+    wait_quiet();
+    if (tick_issues != (HEAP_ENTRIES - 1) / 2) begin
+      fail($sformatf("%s: %0d of %0d events issued at %h", what, tick_issues, (HEAP_ENTRIES - 1) / 2, now_model));
+    end
+    reg_expect(ADDR_HEAP_COUNT, (HEAP_ENTRIES - 1) / 2, {what, ", HEAP_COUNT with one subheap full"});
+  endtask
+
+  // A tick of 120 into the emptied subheap, with a heap insert on every other edge from a + 4 to a + 126
+  task automatic beside_earlier(input string what);
+    logic [31:0] landing;
+    bit slots [$];
+    int first_id;
+
+    landing = now_model + RATE_DELAY;
+    rate_delays.delete();
+    repeat (BESIDE_EARLIER) begin
+      rate_delays.push_back(RATE_DELAY);
+    end
+    insert_run(what);
+    if (tick_next_time != landing) begin
+      fail($sformatf("%s: tick_next_time %h at the barrier, expected %h", what, tick_next_time, landing));
+    end
+
+    inserts_enabled = 1'b0;
+    insert_plan.delete();
+    for (int k = 1; k <= BESIDE_LATER_LAST; k++) begin
+      insert_plan.push_back(k >= BESIDE_LATER_FIRST && k % 2 == 0);
+    end
+    plan_inserts(first_id, BESIDE_LATER_DELAY);
+    slots = insert_plan;
+    advance(landing);
+    if (now_model != landing) begin
+      fail($sformatf("%s: advance to %h not taken", what, landing));
+    end
+    wait_quiet();
+    inserts_enabled = 1'b1;
+    check_plan(slots, first_id, what);
+    $display("%s: tick of %0d issued from a + %0d to a + %0d", what, tick_issues, tick_first_issue - last_advance_edge,
+             tick_last_issue - last_advance_edge);
+    if (tick_issues != BESIDE_EARLIER) begin
+      fail($sformatf("%s: %0d of the %0d events due at %h issued in their tick", what, tick_issues, BESIDE_EARLIER,
+                     landing));
+    end
+    settle_drops(what);
+  endtask
+
+  // A tick of 60 at now + 600, measured from its first issue to its last
+  task automatic beside_tick(input bit inserting, input string what, input string figure);
+    logic [31:0] landing;
+    bit slots [$];
+    int first_id;
+    longint span;
+    real rate;
+
+    landing = now_model + RATE_DELAY;
+    rate_delays.delete();
+    repeat (BESIDE_TICK) begin
+      rate_delays.push_back(RATE_DELAY);
+    end
+    insert_run(what);
+    if (tick_next_time != landing) begin
+      fail($sformatf("%s: tick_next_time %h at the barrier, expected %h", what, tick_next_time, landing));
+    end
+
+    inserts_enabled = 1'b0;
+    insert_plan.delete();
+    if (inserting) begin
+      for (int k = 1; k < BESIDE_INSERT_FIRST + BESIDE_TICK + TICKS_TAIL; k++) begin
+        insert_plan.push_back(k >= BESIDE_INSERT_FIRST);
+      end
+    end
+    plan_inserts(first_id, BESIDE_LATER_DELAY);
+    slots = insert_plan;
+    advance(landing);
+    if (now_model != landing) begin
+      fail($sformatf("%s: advance to %h not taken", what, landing));
+    end
+    wait_quiet();
+    inserts_enabled = 1'b1;
+    check_plan(slots, first_id, what);
+
+    span = tick_last_issue - tick_first_issue + 1;
+    rate = (tick_issues > 0) ? 100.0 * real'(tick_issues) / real'(span) : 0.0;
+    $display("%s: %0d heap events of one tick issued over %0d edges, from a + %0d to a + %0d", what, tick_issues, span,
+             tick_first_issue - last_advance_edge, tick_last_issue - last_advance_edge);
+    $display("FIGURE %s_edges %0d", figure, span);
+    $display("FIGURE %s_pct %0.2f", figure, rate);
+    if (tick_issues != BESIDE_TICK) begin
+      fail($sformatf("%s: %0d of the %0d events due at %h issued in their tick", what, tick_issues, BESIDE_TICK, landing));
+    end else if (99 * span > 100 * longint'(BESIDE_TICK)) begin
+      fail($sformatf("%s: %0d heap events of one tick issued over %0d edges (%0.2f%%), at least 99%% needed", what,
+                     tick_issues, span, rate));
+    end
+    settle_drops(what);
+    check_registers();
+  endtask
+
+  task automatic test_heap_tick_beside();
+    string parity;
+    string what;
+
+    auto_advance = 1'b0;
+    iss_ready_pct = 100;
+    insert_gap_pct = 0;
+    own_nets = 1'b1;
+    for (int far_odd = 0; far_odd < 2; far_odd++) begin
+      parity = "even";
+      if (far_odd != 0) begin
+        parity = "odd";
+      end
+      what = $sformatf("tick beside earlier events, far events on %s edges", parity);
+      beside_fill(1'(far_odd), what);
+      beside_earlier(what);
+      beside_tick(1'b0, what, {"heap_tick_beside_far_", parity});
+      beside_tick(1'b1, {what, ", heap insert every edge"}, {"heap_tick_beside_far_", parity, "_insert"});
+
+      // Every event of the test leaves in its tick, the far ones too
+      drain_all();
+      check_registers();
+    end
+    own_nets = 1'b0;
+    heap_restart();
+  endtask
+
+  // heap_move_beside: near events due at 60 different times, 1,001 to 1,060 ticks ahead, in the subheap beside one
+  // full of far events, once with the 62 later events that heap_tick_beside leaves there and once alone. An advance
+  // of 1,000 brings them all within the window and none is due, so each must move into the wheel before tick_done
+  // rises. At one move an edge the last of them moves 59 edges after a single near event would, so beside the later
+  // events tick_done must rise at most 61 edges after it does for a single event of delay 1,001 there, which allows
+  // two edges for the heap's last operations. Each near event is then issued in its tick, and so are the later
+  // ones. The far events go on even edges and then on odd ones.
+  localparam int BESIDE_NEAR_STEP = 1000;
+  localparam int BESIDE_MOVE_SLACK = 2;
+
+  task automatic move_beside_round(input bit far_odd, input bit earlier, input int events, input string what,
+                                   input string figure, output longint done);
+    logic [31:0] start;
+
+    beside_fill(far_odd, what);
+    if (earlier) begin
+      beside_earlier(what);
+    end
+    start = now_model;
+    rate_delays.delete();
+    for (int i = 1; i <= events; i++) begin
+      rate_delays.push_back(BESIDE_NEAR_STEP + i);
+    end
+    insert_run(what);
+    if (tick_next_time != start + BESIDE_NEAR_STEP + 1) begin
+      fail($sformatf("%s: tick_next_time %h at the barrier, expected %h", what, tick_next_time,
+                     start + BESIDE_NEAR_STEP + 1));
+    end
+
+    advance(start + BESIDE_NEAR_STEP);
+    if (now_model != start + BESIDE_NEAR_STEP) begin
+      fail($sformatf("%s: advance to %h not taken", what, start + BESIDE_NEAR_STEP));
+    end
+    wait_quiet();
+    done = done_edges;
+    $display("%s: tick_done high %0d edges after the advance", what, done);
+    $display("FIGURE %s_done_edges %0d", figure, done);
+    if (MOVE_PROBE_BUILT) begin
+      $display("%s: %0d moves into the wheel from a + %0d to a + %0d", what, move_count, move_first - last_advance_edge,
+               move_last - last_advance_edge);
+      if (move_count != events) begin
+        fail($sformatf("%s: %0d of %0d events moved into the wheel", what, move_count, events));
+      end else if (move_last >= last_advance_edge + done) begin
+        fail($sformatf("%s: last move at a + %0d, tick_done high at a + %0d", what, move_last - last_advance_edge, done));
+      end
+    end
+
+    // POOL_COUNT and HEAP_COUNT show that every near event has moved
+    settle_drops(what);
+    check_registers();
+    run_to(start + BESIDE_NEAR_STEP + events);
+    if (earlier) begin
+      run_to(start + BESIDE_LATER_DELAY);
+    end
+  endtask
+
+  task automatic test_heap_move_beside();
+    longint single_earlier;
+    longint single_alone;
+    longint earlier_done;
+    longint alone_done;
+    string parity;
+    string what;
+    string figure;
+
+    auto_advance = 1'b0;
+    iss_ready_pct = 100;
+    insert_gap_pct = 0;
+    own_nets = 1'b1;
+    for (int far_odd = 0; far_odd < 2; far_odd++) begin
+      parity = "even";
+      if (far_odd != 0) begin
+        parity = "odd";
+      end
+      what = $sformatf("far events on %s edges", parity);
+      figure = {"_far_", parity};
+      move_beside_round(1'(far_odd), 1'b1, 1, {"one near event beside later events, ", what},
+                        {"heap_move_beside_1_earlier", figure}, single_earlier);
+      move_beside_round(1'(far_odd), 1'b1, BESIDE_TICK, {"60 near events beside later events, ", what},
+                        {"heap_move_beside_60_earlier", figure}, earlier_done);
+      move_beside_round(1'(far_odd), 1'b0, 1, {"one near event alone, ", what},
+                        {"heap_move_beside_1_alone", figure}, single_alone);
+      move_beside_round(1'(far_odd), 1'b0, BESIDE_TICK, {"60 near events alone, ", what},
+                        {"heap_move_beside_60_alone", figure}, alone_done);
+      if (earlier_done > single_earlier + (BESIDE_TICK - 1) + BESIDE_MOVE_SLACK) begin
+        fail($sformatf("60 near events beside later events, %s: tick_done high %0d edges after the advance, %0d for one near event there, at most %0d allowed",
+                       what, earlier_done, single_earlier, single_earlier + (BESIDE_TICK - 1) + BESIDE_MOVE_SLACK));
+      end
+    end
+    own_nets = 1'b0;
+    heap_restart();
+  endtask
+
   // heapoff: heap events dropped while either CTRL bit is set, wheel unaffected
   task automatic test_heapoff();
     logic [1:0] settings [4];
@@ -3584,6 +3850,26 @@ module tws_tb;
   initial begin
     forever begin
       @(test_start);
+      if (test_name == "heap_tick_beside") begin
+        test_heap_tick_beside();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_start);
+      if (test_name == "heap_move_beside") begin
+        test_heap_move_beside();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_start);
       if (test_name == "heapoff") begin
         test_heapoff();
         test_finished = 1'b1;
@@ -3659,8 +3945,8 @@ module tws_tb;
     foreach (tests[i]) begin
       case (tests[i])
         "smoke", "same_slot", "heap_stress", "reset_core", "reset_reg", "pool_full", "time_end", "heap_jump",
-        "heap_rate", "heap_move", "heap_move_times", "heap_full_side", "heap_ticks", "heapoff", "power_cycle",
-        "workload", "random": begin
+        "heap_rate", "heap_move", "heap_move_times", "heap_full_side", "heap_ticks", "heap_tick_beside",
+        "heap_move_beside", "heapoff", "power_cycle", "workload", "random": begin
         end
         default: fatal($sformatf("unknown test %s", tests[i]));
       endcase

@@ -85,8 +85,16 @@ Open, or resting on estimates:
   five ticks that sit beside 38 to 69 earlier events lose 4 to 39 edges, where 541fff7 lost at most two: the
   tick's keys go mostly to the side that the earlier events leave free, and once the run has taken the few on the
   other side the rest leave at half rate, or a hole waits behind inserts that go down the run's side.
-- `heap_ticks` is in the testbench but not in the sign-off bench list of `design.json`, since the RTL fails it,
-  and `+review` cases 57, 66, 67 and 68 fail in `tests/cases/run_heap_review.sh`.
+- A tick or near events beside earlier events in one subheap leave at half rate, since a run of forced sinks
+  keeps one take a cycle only while both sides of level 2 hold its keys, and the earlier events leave one side
+  almost full (design review H9). The testbench's `heap_tick_beside` gives 53.57% (60 issues over 112 edges) with
+  no insert after the advance and 48.39% (124 edges) with a heap insert on every edge, and `heap_move_beside`
+  raises `tick_done` 134 edges after the advance for 60 near events beside 62 later ones, against 70 alone and at
+  most 77 allowed (16 for a single event there). The figures are the same at both sizes and with either subheap
+  full (`tests/cases/run_heap_beside.sh`, seed 1, main's RTL).
+- `heap_ticks`, `heap_tick_beside` and `heap_move_beside` are in the testbench but not in the sign-off bench list
+  of `design.json`, since the RTL fails them, and `+review` cases 57, 66, 67 and 68 fail in
+  `tests/cases/run_heap_review.sh`.
 - Hold margin at FF is small: +1.1 ps, on a scan shift into `u_pool/queue_head[5][7]`, after the flavour swap
   slowed its launching leaf's clock buffer to RVT.
 - The block has 14 SRAM macros with 20 macro clock pins, where the requirements count 13. The spec's macro table
