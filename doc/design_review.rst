@@ -337,13 +337,22 @@ Rows that only the layout could cover name run r4, whose ``make signoff`` passed
      - Open. An insert that took the side away from a lone child that a forced sink may move up cut the largest
        losses of ``heap_ticks`` to 17 edges, but cost a cycle in the main random test and in ``+review`` cases 41,
        43 and 44, so it was taken out again. The run itself only alternates the two sides of level 2, so a tick
-       spread unevenly over them leaves at half rate once one side is empty.
+       spread unevenly over them leaves at half rate once one side is empty. Earlier events can leave one side
+       almost full, and no steering of the later inserts then spreads a tick evenly. A mend needs a run that takes
+       from one side of level 2 on every cycle: a forced step at level 2 too, alternating between the two children
+       on level 3, with the queue taking its entry from level 3 and the start deciding such a follow from level
+       2's forecast of the level below. That decision lies on the start logic's paths, which had 23.3 ps of setup
+       slack at SS in run r15.
      - Heap unit bench ``+review`` case 68, which fails at every seed from 1 to 10, and case 46, which also draws
        the port and has no rate goal. The block testbench's ``heap_ticks`` (twelve such ticks on one heap without a
        reset between them, each beside a full subheap, with a drawn insert pattern), which the sign-off bench list
        leaves out: at seeds 1 to 10, 60 of 120 ticks leave without a gap, 42 lose one edge, 13 lose two, and one
        each loses 4, 9 and 39 and two lose 27, so 50 fall below 99%. On 541fff7 71 left without a gap and none lost
-       more than two.
+       more than two. The block testbench's ``heap_tick_beside`` (ticks of 60 beside 62 later events in one
+       subheap, the other full) gives 53.57% with no insert after the advance and 48.39% with one on every edge,
+       and ``heap_move_beside`` raises ``tick_done`` 134 edges after the advance for 60 near events there, against
+       70 alone and 77 allowed. Both fail at both levels and with either subheap full, and the sign-off bench list
+       leaves them out.
    * - H10
      - ``+review`` case 62: random traffic on 40 to 80 due times across the window, with subheap B full, ticks
        across 2^22, and time moves both while the heap is idle and while operations are in flight. At seeds 2, 4,
