@@ -180,55 +180,16 @@ proc mean_point { items } {
 
 # A leaf wider than the tree builder's 40 um clustering diameter gives its far flops a slow edge (run r9: 96.7 ps at
 # TT on a leaf of 24 flops spanning 48 um, driven from one end). Such a leaf is split at the median of its wider
-# side, again with a copy of its driver at the centre of each part.
-#
-# The last trunk level is split too (in r9 the two leaf buffers at the far end of a 49 um trunk net arrived 44 ps
-# after their siblings at global route, and held the 61 latest sinks of the block), but at the cut that leaves the
-# least squared distance from each part's centre, and each part is split again while it is still too wide. A cut
-# at the median put the buffer of a part between a cluster of five leaf buffers and two more standing 35 um east
-# of them beyond a pool bank, and those two leaves' 30 flops were the latest sinks of the block (run r15: 96.9 ps
-# of skew at SS against 80).
-
-# Index at which a list of {x y ...} items, sorted along one axis, is cut into two parts with the least sum of
-# squared distances from each part's mean point
-proc cut_index { sorted } {
-  set count [llength $sorted]
-  set sx 0.0
-  set sy 0.0
-  set sq 0.0
-  set prefix {}
-  foreach item $sorted {
-    lassign $item x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-    set sq [expr {$sq + double($x) * $x + double($y) * $y}]
-    lappend prefix [list $sx $sy $sq]
-  }
-  lassign [lindex $prefix end] tx ty tq
-  set best 1
-  set best_cost ""
-  for { set i 1 } { $i < $count } { incr i } {
-    lassign [lindex $prefix [expr {$i - 1}]] ax ay aq
-    set bx [expr {$tx - $ax}]
-    set by [expr {$ty - $ay}]
-    set bq [expr {$tq - $aq}]
-    set cost [expr {$aq - ($ax * $ax + $ay * $ay) / $i + $bq - ($bx * $bx + $by * $by) / ($count - $i)}]
-    if { $best_cost eq "" || $cost < $best_cost } {
-      set best $i
-      set best_cost $cost
-    }
-  }
-  return $best
-}
-
+# side, again with a copy of its driver at the centre of each part. The last trunk level is split in the same way:
+# in r9 the two leaf buffers at the far end of a 49 um trunk net arrived 44 ps after their siblings at global route,
+# and held the 61 latest sinks of the block.
 proc split_wide_nets { kind reach } {
   set block [ord::get_db_block]
   set limit [ord::microns_to_dbu $reach]
   set split 0
   foreach net [$block getNets] {
     lassign [clock_fanout $net $kind] driver sinks
-    set min_sinks [expr {$kind eq "leaf" ? 4 : 2}]
-    if { $driver eq "" || [llength $sinks] < $min_sinks } {
+    if { $driver eq "" || [llength $sinks] < 4 } {
       continue
     }
     set xs [lmap sink $sinks { lindex $sink 0 }]
@@ -240,11 +201,7 @@ proc split_wide_nets { kind reach } {
     }
     set axis [expr {$width >= $height ? 0 : 1}]
     set sorted [lsort -real -index $axis $sinks]
-    if { $kind eq "leaf" } {
-      set half [expr {[llength $sorted] / 2}]
-    } else {
-      set half [cut_index $sorted]
-    }
+    set half [expr {[llength $sorted] / 2}]
     split_leaf $net $driver [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end] \
       [format "%.1f x %.1f um" [ord::dbu_to_microns $width] [ord::dbu_to_microns $height]]
     incr split
@@ -252,20 +209,119 @@ proc split_wide_nets { kind reach } {
   return $split
 }
 
+# A leaf driver far from its trunk buffer hangs on a long trunk wire, which the tree stage's estimate on M5 does not
+# see. In run r15 two leaf drivers beyond pool bank 5 stood 46 and 53 um (x plus y) from their trunk buffer, and
+# their 31 flops were the latest of the block (336 to 340 ps at SS in sign-off's timing, 97 ps of skew against
+# 80), while the buffer of a trunk net of the other branch stood 23 and 29 um from them. Such a leaf driver moves to
+# the last-level trunk net whose buffer stands nearest it, when that buffer is at least 15 um nearer than its own.
+# Only nets that clk reaches through buffers alone take part, and a driver keeps its power domain. On r15's tree
+# ten leaf drivers move, those two among them.
+
+# Whether clk reaches a net through buffers alone
+proc ungated_clock_net { net } {
+  for { set depth 0 } { $depth < 16 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "clk"}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if { $net eq "NULL" } {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc move_far_leaves { reach gain } {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $reach]
+  set margin [ord::microns_to_dbu $gain]
+  # Last-level trunk nets as {net driver x y fence}: nets that clk reaches through buffers alone, whose loads are
+  # buffers that drive leaves and the tree builder's load cells
+  set trunks {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" || ![ungated_clock_net $net] } {
+      continue
+    }
+    lassign [leaf_sinks $net] driver sinks
+    if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+      continue
+    }
+    set buffers 0
+    foreach sink $sinks {
+      set inst [[lindex $sink 2] getInst]
+      if { [string match BUF* [[$inst getMaster] getName]] && [drives_leaf $inst] } {
+        incr buffers
+      } elseif { ![string match clkload* [$inst getName]] } {
+        set buffers -1
+        break
+      }
+    }
+    if { $buffers > 0 } {
+      lassign [$driver getLocation] x y
+      lappend trunks [list $net $driver $x $y [in_fence_group $driver]]
+    }
+  }
+  set moved 0
+  foreach trunk $trunks {
+    lassign $trunk net driver x y fence
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set leaf [$iterm getInst]
+      if { ![string match BUF* [[$leaf getMaster] getName]] } {
+        continue
+      }
+      lassign [$leaf getLocation] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if { $distance <= $limit } {
+        continue
+      }
+      set best ""
+      set best_distance $distance
+      foreach other $trunks {
+        lassign $other other_net other_driver ox oy other_fence
+        if { $other_net eq $net || $other_fence != [in_fence_group $leaf] } {
+          continue
+        }
+        set other_distance [expr {abs($lx - $ox) + abs($ly - $oy)}]
+        if { $other_distance < $best_distance } {
+          set best $other_net
+          set best_distance $other_distance
+        }
+      }
+      if { $best ne "" && $best_distance <= $distance - $margin } {
+        $iterm disconnect
+        $iterm connect $best
+        puts [format "Clock leaf %s moved from %s (%.1f um) to %s (%.1f um)" [$leaf getName] [$net getName] \
+          [ord::dbu_to_microns $distance] [$best getName] [ord::dbu_to_microns $best_distance]]
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
 set split [split_leaves_across_macros]
 puts "Clock leaves split across macros: $split"
 set wide [split_wide_nets leaf 40]
 puts "Clock leaves split for their width: $wide"
 incr split $wide
-# Each pass splits the trunk nets that are still too wide, the parts of the last pass among them
-for { set pass 1 } { $pass <= 4 } { incr pass } {
-  set trunks [split_wide_nets trunk 40]
-  puts "Clock trunk nets split for their width, pass $pass: $trunks"
-  incr split $trunks
-  if { $trunks == 0 } {
-    break
-  }
-}
+set far [move_far_leaves 30 15]
+puts "Clock leaves moved to a nearer trunk net: $far"
+incr split $far
+set trunks [split_wide_nets trunk 40]
+puts "Clock trunk nets split for their width: $trunks"
+incr split $trunks
 if { $split > 0 } {
   detailed_placement
   # The copies were made in the database, so the estimates are taken again: the repair after global routing
