@@ -11,6 +11,13 @@ estimate_parasitics -placement
 source $::env(TWS_ROOT)/flow/constraints/func.sdc
 source $::env(TWS_ROOT)/flow/scripts/port_hold.tcl
 
+# The scan inputs run from the die edge to the first flop of their chain through a long wire and its repeater,
+# whose delay the global-route estimate overstates. In run r16a the shift path from scan_in[3] lost 19.2 ps of hold
+# at FF from global route (+14.6 ps) to the extracted wires (-4.6 ps), 12.7 ps of it in the repeater's wire, so
+# their repair here keeps 25 ps in place of port_hold.tcl's 10.
+set_input_delay {*}[at_mean_arrival clk] -min -25 \
+  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+
 # Repair after routing is ours (flow/scripts/groute_repair.tcl), and legalizes after each step.
 # Heap cells that it adds are renamed only once the incremental routes are done.
 set ::tws_renames_held 1
