@@ -7,7 +7,7 @@ by step, and reported only the faults that they could show with a failing case. 
 review gave R1 to R16. A second review of the settled specification gave C1 to C4, and the reviews of the heap's
 forced sinks and of their rate cases gave H1 to H10. Each row gives the failing case, its severity, the fix now in the specification or the
 reason for none, and the test or run that covers it. Runs are those of the testbench, named as in the
-specification, and all twelve pass on the RTL. Sign-off last ran them on both netlists in r15, where they passed.
+specification, and all twelve pass on the RTL. Sign-off last ran them on both netlists in r16, where they passed.
 Rows that only the layout could cover name run r4, whose ``make signoff`` passed sign-off and every own check.
 
 .. list-table::

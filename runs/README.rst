@@ -411,6 +411,31 @@ macros.
      - 0
      - 0
      - `r15 sign-off of main <r15_signoff.rst>`_
+   * - r16a
+     - RTL of 471c3da (main), commit e93d894 at ``NUM_CORES=8``: a clean clone with an empty build to the clock tree
+       at a29c87c (the same inputs), e93d894 from global routing on
+     - flavour swap: clock skew 58.3 ps at SS and 40.8 ps at FF (own check, flow extraction); hold at FF -5.3 ps on
+       the shift path from ``scan_in[3]``, so the run stopped before sign-off
+     - 78,429 (unit count)
+     - n/a
+     - +11.7 (flow extraction)
+     - 0
+     - +10.4 / -5.3 (flow extraction)
+     - 0
+     - 0
+     - `r16 sign-off of main <r16_signoff.rst>`_
+   * - r16
+     - RTL of 471c3da (main), commit a34f7b8 at ``NUM_CORES=8``: r16a's clone and build, a34f7b8 from global routing
+       on; ``make signoff SIGNOFF_ARGS=--record``, own checks again at abae367 (empty pending list)
+     - GDS, views and a full sign-off run: SIGNOFF PASS; own checks pass (skew 57.5 ps at SS)
+     - 78,429 (unit count)
+     - 18,771 (11,702 cells, 7,069 macros, routed)
+     - +12.2 (func, sign-off)
+     - 0
+     - +25.8 / +5.0 (sign-off)
+     - 0
+     - 0
+     - `r16 sign-off of main <r16_signoff.rst>`_
 
 Power grid runs
 ===============

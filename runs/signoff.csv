@@ -46,16 +46,16 @@ tws,bench_heap_rate_random4_pct,100
 tws,bench_insert_rate_pct,100
 tws,bench_issue_rate_pct,100
 tws,bench_migrate_rate_pct,100
-tws,cell_area_um2,11709.7
+tws,cell_area_um2,11701.5
 tws,core_area_um2,32730.5
 tws,die_area_um2,33937.5
 tws,excepted_endpoints,5986
 tws,exceptions,10
-tws,hold_slack_ns,0.001141
+tws,hold_slack_ns,0.005039
 tws,max_delays_ns,1.176
 tws,period_ns,1.1765
-tws,power_mw,91.8545
-tws,setup_slack_ns,0.023252
+tws,power_mw,91.8007
+tws,setup_slack_ns,0.012182
 tws,synth_cells,78737
 tws,timed_endpoints,85069
-tws,wire_length_um,597393
+tws,wire_length_um,596316

@@ -7,49 +7,51 @@ banks. Later ones sit in a pipelined heap of 255 entries on a switchable supply 
 wheel as time approaches them. A tick barrier exchanges next-time and advance words with the chip's time
 controller. The block is built flat in ASAP7 at 850 MHz with 14 SRAM macros.
 
-![Routed layout, run r15](runs/route.png)
+![Routed layout, run r16](runs/route.png)
 
-Commit 303f64e, with main's RTL (the heap's near runs, 471c3da), is laid out in run r15 and is not signed off.
-Sign-off gave **SIGNOFF PASS** (`runs/r15_signoff.rst`), but the own clock-tree check fails on skew (96.9 ps at SS
-against 80 ps), which stays open in `signoff/pending`. Release 1.0 is still commit 97a237c, signed off in run r7,
-and has not been followed by a release run.
+Commit a34f7b8, with main's RTL (the heap's near runs, 471c3da), is signed off: run r16 laid it out with `make
+signoff SIGNOFF_ARGS=--record` from a clean clone at the default 8 threads, and sign-off gave **SIGNOFF PASS**
+(`runs/r16_signoff.rst`). Every own check passes on that build with the empty pending list of abae367, which changes
+nothing else. The heap's rate misses listed below stay open. Release 1.0 is still commit 97a237c, signed off in run
+r7, and has not been followed by a release run.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C), `func` and `heapoff` | 850 MHz, setup slack >= 0 | +23.3 ps (`func`), +23.3 ps (`heapoff`) | r15 |
-| Hold, every mode, SS, TT and FF | slack >= 0 | +17.1 ps at SS, +11.5 ps at TT, +1.1 ps at FF | r15 |
-| Setup, `shift` at 100 MHz | slack >= 0 | +240.1 ps | r15 |
-| Data slew at SS | <= 0.32 ns | 0.2993 ns at worst | r15 |
-| Clock slew at flop clock pins, TT | <= 60 ps | 39.0 ps | r15 |
-| Clock insertion delay and skew, every flop and macro clock pin | <= 350 ps, <= 80 ps | SS 344.8 ps and **96.9 ps**, FF 249.1 ps and **80.2 ps** (own check, open in `signoff/pending`) | r15 |
-| SLVT share | <= 25% of cells | 5.4% of 80,910 | r15 |
-| Static IR drop at the workload's power (estimate) | <= 2.4% on VDD, VDD_SW and VSS | VDD 1.40%, VDD_SW 1.66%, VSS 1.75% | r15 |
-| Power of the workload burst (estimate, typical-only macro views) | reported | 91.9 mW at TT | r15 |
-| Signals on M1 to M7, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts, DRC and LVS pass | r15 |
-| Four-state power-cycle simulation | passes on the final netlist | pass | r15 |
-| Scan shift of all eight chains | passes on the final netlist | pass | r15 |
-| Four-state reset simulation (RTL) | no control output unknown | pass | r15 |
-| Cells | about 48,000, ceiling 96,000; plan corrected to about 70,000 at first synthesis, since every heap key is also held in flops (heap about 46,000) | 78,429 at synthesis (unit count), 80,910 when routed | r15 |
-| Outline | about 1.5:1 at 53.7%; die area at most 34,064 um2 | 224.856 x 150.93 um die (33,937.5 um2), 57.9% of the core when routed | r15 |
-| Insert, issue and migration rate, long-delay workload bursts | >= 99% each, windows of at least 200 edges | 100%, 100%, 100% (migration counted as moves into the wheel), windows of 242 edges | r15 (bench `test=workload`) |
+| Core clock at SS (0.63 V, 100 C), `func` and `heapoff` | 850 MHz, setup slack >= 0 | +12.2 ps (`func`), +12.2 ps (`heapoff`) | r16 |
+| Hold, every mode, SS, TT and FF | slack >= 0 | +25.8 ps at SS, +15.2 ps at TT, +5.0 ps at FF | r16 |
+| Setup, `shift` at 100 MHz | slack >= 0 | +251.4 ps | r16 |
+| Data slew at SS | <= 0.32 ns | 0.2991 ns at worst | r16 |
+| Clock slew at flop clock pins, TT | <= 60 ps | 36.0 ps | r16 |
+| Clock insertion delay and skew, every flop and macro clock pin | <= 350 ps, <= 80 ps | SS 309.5 ps and 57.5 ps, FF 212.3 ps and 40.6 ps (own check) | r16 |
+| SLVT share | <= 25% of cells | 5.4% of 80,802 | r16 |
+| Static IR drop at the workload's power (estimate) | <= 2.4% on VDD, VDD_SW and VSS | VDD 1.40%, VDD_SW 1.66%, VSS 1.75% | r16 |
+| Power of the workload burst (estimate, typical-only macro views) | reported | 91.8 mW at TT | r16 |
+| Signals on M1 to M7, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts, DRC and LVS pass | r16 |
+| Four-state power-cycle simulation | passes on the final netlist | pass | r16 |
+| Scan shift of all eight chains | passes on the final netlist | pass | r16 |
+| Four-state reset simulation (RTL) | no control output unknown | pass | r16 |
+| Cells | about 48,000, ceiling 96,000; plan corrected to about 70,000 at first synthesis, since every heap key is also held in flops (heap about 46,000) | 78,429 at synthesis (unit count), 80,802 when routed | r16 |
+| Outline | about 1.5:1 at 53.7%; die area at most 34,064 um2 | 224.856 x 150.93 um die (33,937.5 um2), 57.9% of the core when routed | r16 |
+| Insert, issue and migration rate, long-delay workload bursts | >= 99% each, windows of at least 200 edges | 100%, 100%, 100% (migration counted as moves into the wheel), windows of 242 edges | r16 (bench `test=workload`) |
 | Issue rate of a tick held in one subheap | >= 99% | 99.17% to 100% in every heap_rate tick and every heap_full_side round (six insert patterns, each subheap full), and in every case of a tick due now in the heap unit bench that has a rate goal, except as follows; **below 99%** in 26 of 80 ticks drawn at random by review case 68 (seeds 1 to 10, at each size), which lose one or two cycles, and in 50 of 120 ticks of the bench's `heap_ticks` (seeds 1 to 10), where five ticks beside many earlier events lose 4 to 39 edges, against at most two on 541fff7; the sign-off list leaves `heap_ticks` out (design review H9) | main's RTL, 471c3da (bench of `make ci-checks`, heap unit bench, `heap_ticks`) |
 | Move rate into the wheel of a tick held in one subheap | >= 99% | `tick_done` 131 edges after the advance with the events in one subheap against 134 with them spread, 137 against 133 with a heap insert on every edge (`heap_move`); for events at different times in one subheap 131 to 137 edges against 133 to 135 spread (`heap_move_times`, now in the sign-off list), and 99.17% to 100% of one move a cycle in its probe build; heap unit bench `+subheap_rate` cases 9 to 12 at 99.17%; **below 99%** in `+review` cases 57, 66 and 67 (near events among later ones), 87.59% to 98.36% at seeds 1 to 10 (design review H8) | main's RTL, 471c3da (bench of `make ci-checks`, probe, heap unit bench) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 90% | r15 |
-| Line and branch coverage | 90% each | 99.48%, 99.57% | r15 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 90% | r16 |
+| Line and branch coverage | 90% each | 99.48%, 99.57% | r16 |
 
 Runs are listed in `runs/README.rst`, each with its record.
 
-## Layout of 303f64e and release 1.0
+## Sign-off of a34f7b8 and release 1.0
 
-Run r15 (`runs/r15_signoff.rst`) is the last finished layout, of 303f64e at 8 threads, and it is not signed off.
-Synthesis to the legalized database ran in a clean clone of f6d8a5a, whose inputs to those stages are the same
-files, and the clock tree onwards in a clone of 303f64e on that build. Its sign-off run (`--record`, which renewed
-`runs/signoff.csv`) and the own checks ran beside the views once the GDS was written. Sign-off took 1 h 25 min, of
-which the `rtl` check took 4,607 s. It passed all 27 of its checks that apply there, with `lock` passing in a run
-of its own. The own checks passed five of six, and `clock_tree` fails on skew (open, below), so the layout is not
-signed off. The views' timing in OpenSTA equals sign-off's in every mode and corner.
+Run r16 (`runs/r16_signoff.rst`) is the layout of a34f7b8 at 8 threads, built by `make signoff
+SIGNOFF_ARGS=--record` in a clean clone. Synthesis to the clock tree ran there at a29c87c, whose inputs to those
+stages are the same files, and the flow went on from global routing at a34f7b8. Sign-off renewed
+`runs/signoff.csv`, took 1 h 46 min, of which the `rtl` check took 6,354 s, and passed all 28 of its checks that
+apply. Its own-check step ran at a34f7b8, whose `signoff/pending` still listed the clock tree, and the clock
+report passed there (57.5 ps of skew), which `scripts/own_checks.sh` counts as a failure while the row stands. With
+the row gone (abae367) all six own checks pass on the same build. The views' timing in OpenSTA equals sign-off's in
+every mode and corner.
 
 Release 1.0 is commit 97a237c, and run r7 is its release run (`runs/r7_release.rst`), with the heap before the
 forced sinks.
@@ -67,16 +69,12 @@ The chip's integration takes the views that `make views` writes into `build/view
 | Power intent | `tws.upf` |
 | Timing of the netlist with these views | `sta_summary.txt` |
 
-The per-rail IR maps are `runs/r15_ir_VDD.png`, `runs/r15_ir_VDD_SW.png` and `runs/r15_ir_VSS.png`, and
+The per-rail IR maps are `runs/r16_ir_VDD.png`, `runs/r16_ir_VDD_SW.png` and `runs/r16_ir_VSS.png`, and
 `doc/integration.rst` gives pins, bumps, clock insertion, port timing, resets, the `VDD_SW` sequence, scan, power
-and what the notes cannot vouch for, all from r15.
+and what the notes cannot vouch for, all from r16.
 
 Open, or resting on estimates:
 
-- The clock tree's skew is 96.9 ps at SS (247.9 to 344.8 ps) and 80.2 ps at FF against 80 ps, in the own check of
-  r15. The 30 `u_pool` queue flops of one leaf are the only sinks after 328 ps at SS, since the global-route stage's
-  split of a wide trunk net put that leaf on a half whose buffer stands 34 um west of it, beyond pool bank 5. The
-  split needs to place its buffer among the loads it takes, and the flow from global routing needs to run again.
 - Near events at different times among later ones in one subheap still lose cycles at a run's tail: `+review`
   cases 57, 66 and 67 give 87.59% to 98.36% at seeds 1 to 10, at both sizes (design review H8).
 - Ticks in one subheap lose cycles at a run's end (design review H9). Heap unit bench `+review` case 68 (port
@@ -95,8 +93,8 @@ Open, or resting on estimates:
 - `heap_ticks`, `heap_tick_beside` and `heap_move_beside` are in the testbench but not in the sign-off bench list
   of `design.json`, since the RTL fails them, and `+review` cases 57, 66, 67 and 68 fail in
   `tests/cases/run_heap_review.sh`.
-- Hold margin at FF is small: +1.1 ps, on a scan shift into `u_pool/queue_head[5][7]`, after the flavour swap
-  slowed its launching leaf's clock buffer to RVT.
+- Hold margin at FF is +5.0 ps, on the scan shift from `u_drain/iss_data[15]` into `u_drain/iss_data[16]/SI`, and
+  setup at SS is +12.2 ps, in the heap's start logic (r16).
 - The block has 14 SRAM macros with 20 macro clock pins, where the requirements count 13. The spec's macro table
   gives them as built.
 - The planned cell count was corrected from about 48,000 to about 70,000 at first synthesis, since every heap key
@@ -152,8 +150,8 @@ placement at 11 to 13 (`runs/ci1_ci_time.rst`).
 `signoff run signoff/tws.toml` and `scripts/own_checks.sh`. It took about six hours on 8 threads in r8 (the flow
 3 h 13 min, sign-off 2 h 28 min). With `NUM_CORES=12` on the command line and sign-off started beside the views
 once the GDS is written, r11 took 1 h 29 min to GDS and 51 min more for sign-off, and r12, beside other
-simulations, 1 h 39 min and 1 h 36 min. At the default 8 threads and beside other runs, r15's flow took about 2 h 30
-min to GDS and its sign-off 1 h 25 min. Every `make` target that reaches the flow needs the same `NUM_CORES` as the
+simulations, 1 h 39 min and 1 h 36 min. At the default 8 threads and beside other runs, r16's flow took about 2 h 30
+min to GDS in stage times and its sign-off 1 h 46 min. Every `make` target that reaches the flow needs the same `NUM_CORES` as the
 run that built the results, since the stamps include it. `make signoff
 SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, the figures that later sign-off runs are compared with. The stages are `make
 synth`, `floorplan`, `place`, `legalize`, `cts`, `groute`, `route`, `eco` (a change of cell flavour on the
@@ -200,8 +198,8 @@ ends a run take the run's next child straight into the queue (H7), and the heap 
 not due, a forced sink moves up any child within the window, and a repair puts the least key back on top when the
 queue cannot take it (H8). Events within the window at different times then leave one subheap at one a cycle while
 both sides of level 2 hold them, and the testbench's `heap_move_times`, now in the sign-off list, covers the case.
-The same commits give an entry taken straight from level 2 its own flags after a time move (H10). Run r15 lays them
-out. The die of 224.856 x 150.93 um follows from the
+The same commits give an entry taken straight from level 2 its own flags after a time move (H10). Runs r15 and r16
+lay them out. The die of 224.856 x 150.93 um follows from the
 synthesized area of the RTL freeze at 53.7% and 1.5:1 (r9, r11 and r12), and the flow now keeps it fixed, so a later
 change to the RTL is placed in it at the utilization that results (`doc/spec.rst`). Beyond the flow's flavour-swap stage the layout
 needs no ECO. The ECO script of run e1 stays in the tree as `flow/retired/eco_e1.tcl`, outside the build and CI,
@@ -213,11 +211,12 @@ the testbench's latency checks. Run r7 repeated r4 from an empty build at the re
 figures at every stage, so the flow repeats at 8 threads. Run r8 laid out the heap with forced sinks and signed
 off its commit with `--record`. Run r9 laid out the mended heap and failed only on the clock tree. Run r11 laid
 out 151c4d9 with the clock splits of run g1 and signed it off with `--record`, r12 did the same for 541fff7, and
-r15 for 303f64e, with main's RTL. `runs/r15_signoff.txt`, generated from its report by `scripts/signoff_excerpt.py`,
-gives the worst paths per mode and corner, the clock items and the IR figures per rail. `runs/r15_path_groups.txt`
-gives the slack of each named risk's path group at SS and FF. The heap's near-run flag (`run_near_q`) carries the
-block's worst setup slack (+23.3 ps at SS), the heap steps' groups have +35.2 to +137.3 ps, the drain loop
-+411.7 ps and the bitmap search +314.1 ps.
+r15 laid out 303f64e and missed the own clock skew. Run r16 signed off a34f7b8 with `--record`, with main's RTL as
+r15 had it. `runs/r16_signoff.txt`, generated from its report by `scripts/signoff_excerpt.py`, gives the worst paths
+per mode and corner, the clock items and the IR figures per rail. `runs/r16_path_groups.txt` gives the slack of each
+named risk's path group at SS and FF. The heap's start logic (`u_heap/level[1].u_level/op_chosen_right`) carries the
+block's worst setup slack (+12.2 ps at SS), the heap steps' groups have +36.4 to +141.3 ps, the drain loop +345.1 ps
+and the bitmap search +308.2 ps.
 
 The closing steps were these. The flavour-swap stage (`make eco`, run e2) swaps, against the extracted wires of
 the routed database, the slowest RVT or LVT stage of each setup path under a 10 ps margin and the driver of each
@@ -230,8 +229,11 @@ moves lone flops and macro clock buffers next to the median arrival or gives the
 nets that run across a macro before global routing. It took the skew at SS from 83.8 ps (r2) to 39.9 ps and the
 worst clock slew at TT from 67.2 to 46.56 ps. Since run g1 the flow also splits leaves and last-level trunk nets
 wider than 40 um and routes clock nets on M4 to M7, which in r11 gave 56.3 ps of skew at SS and 40.2 ps of clock
-slew at TT, and in r12 61.7 ps and 39.2 ps, where r9 had 89.6 and 96.7 ps. In r15 a trunk split left one leaf late
-and the skew at 96.9 ps (open). Since r15 the tree stage also moves each port register that stands more than 20 um
+slew at TT, and in r12 61.7 ps and 39.2 ps, where r9 had 89.6 and 96.7 ps. In r15 a trunk split left two leaf drivers
+53 and 46 um from their trunk buffer and the skew at 96.9 ps. Since r16 the global-route stage moves a leaf driver
+more than 30 um from its trunk buffer to the nearest trunk net whose buffer stands at least 15 um nearer, which gave
+57.5 ps of skew at SS and 40.6 ps at FF, with every sink within 309.5 ps, and its repair keeps 25 ps of hold on the
+scan inputs. Since r15 the tree stage also moves each port register that stands more than 20 um
 from its leaf buffer, or more than 30 ps from the port registers' mean arrival, to a nearer net that arrives near
 that mean, since the placement estimate of a long leaf wire reads far earlier than the routed wire. The records in
 `runs/` give each run's figures.
